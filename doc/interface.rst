@@ -1,0 +1,502 @@
+Chenab-ITX interface
+====================
+
+``chenab_itx`` is seen from outside through two valid/ready streams on the
+core clock, an AHB-Lite register slave on the fabric clock, an interrupt and
+the scan ports. This document gives everything a user or a testbench can
+observe at those ports. The arithmetic is the inverse transform of ITU-T H.266,
+clause 8.7.4 (transformation process for scaled transform coefficients), and
+is described in the specification.
+
+Ports
+-----
+
+Every input is sampled on the rising edge of its clock. Every core-clock
+output and the interrupt are driven straight from a flip-flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 14 44
+
+   * - port
+     - dir
+     - clock
+     - edge
+     - function
+   * - ``clk_core``
+     - in
+     - 
+     - southwest corner
+     - core clock, 943 ps
+   * - ``rst_core_n``
+     - in
+     - ``clk_core``
+     - west, south end
+     - synchronous core reset, active low
+   * - ``coef_valid``
+     - in
+     - ``clk_core``
+     - west
+     - a coefficient beat is offered
+   * - ``coef_first``
+     - in
+     - ``clk_core``
+     - west
+     - the beat is a block header
+   * - ``coef_last``
+     - in
+     - ``clk_core``
+     - west
+     - the beat is the last data beat of the block
+   * - ``coef_data[63:0]``
+     - in
+     - ``clk_core``
+     - west
+     - header or four coefficients
+   * - ``coef_ready``
+     - out
+     - ``clk_core``
+     - west
+     - the block accepts the beat
+   * - ``resid_valid``
+     - out
+     - ``clk_core``
+     - east
+     - a residual beat is offered
+   * - ``resid_last``
+     - out
+     - ``clk_core``
+     - east
+     - the beat is the last of an output block
+   * - ``resid_data[63:0]``
+     - out
+     - ``clk_core``
+     - east
+     - output header or four residuals
+   * - ``resid_ready``
+     - in
+     - ``clk_core``
+     - east
+     - downstream accepts the beat
+   * - ``clk_fabric``
+     - in
+     - 
+     - south
+     - fabric clock, 2.5 ns, asynchronous to ``clk_core``
+   * - ``rst_fabric_n``
+     - in
+     - ``clk_fabric``
+     - south
+     - synchronous fabric reset, active low
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``,
+       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``,
+       ``ahb_hprot[3:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     - ``clk_fabric``
+     - south
+     - AHB-Lite slave inputs
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``
+     - out
+     - ``clk_fabric``
+     - south
+     - AHB-Lite slave outputs
+   * - ``irq``
+     - out
+     - ``clk_fabric``
+     - south
+     - interrupt, active high, level
+   * - ``scan_en``
+     - in
+     - both
+     - north
+     - scan shift enable
+   * - ``scan_in[8:0]``
+     - in
+     - both
+     - north
+     - scan chain inputs, chains 0 to 7 on ``clk_core``, chain 8 on ``clk_fabric``
+   * - ``scan_out[8:0]``
+     - out
+     - both
+     - north
+     - scan chain outputs
+
+A beat is transferred on a rising edge of ``clk_core`` at which both
+``valid`` and ``ready`` of its stream are high. ``coef_ready`` and
+``resid_valid`` are low while ``rst_core_n`` is low and in the first cycle
+after it rises. In the RTL, ``scan_out`` is driven low and ``scan_in`` is
+unread. The chains are stitched in the layout. ``scan_en`` must be low in
+functional operation.
+
+Coefficient stream
+------------------
+
+An input block is one header beat, marked by ``coef_first``, followed by data
+beats. The data beats cover only the nonzero region of nonZeroW columns by
+nonZeroH rows. They are sent in column order. Each beat holds four vertically
+adjacent coefficients of one column:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - ``[15:0]``
+     - coefficient of row 4r, signed
+   * - ``[31:16]``
+     - row 4r + 1
+   * - ``[47:32]``
+     - row 4r + 2
+   * - ``[63:48]``
+     - row 4r + 3
+
+Beat b of the block (counting from 0 after the header) holds column
+x = b / (nonZeroH / 4) and row group r = b mod (nonZeroH / 4). A block
+therefore has nonZeroW x nonZeroH / 4 data beats, and ``coef_last`` marks the
+last of them.
+
+Header beat
+~~~~~~~~~~~
+
+Field names follow the syntax elements and variables of ITU-T H.266. Bits not
+listed are reserved and ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - legal values
+   * - ``[2:0]``
+     - ``LOG2_W``, log2 of nTbW
+     - 2 to 6
+   * - ``[6:4]``
+     - ``LOG2_H``, log2 of nTbH
+     - 2 to 6
+   * - ``[9:8]``
+     - ``CIDX``, colour component
+     - 0 luma, 1 Cb, 2 Cr
+   * - ``[11:10]``
+     - ``TREE_TYPE``
+     - 0 SINGLE_TREE, 1 DUAL_TREE_LUMA, 2 DUAL_TREE_CHROMA
+   * - ``[12]``
+     - ``INTRA``, CuPredMode is MODE_INTRA
+     - 0, 1
+   * - ``[13]``
+     - ``MIP``, intra_mip_flag
+     - 0, 1
+   * - ``[15:14]``
+     - ``ISP``, IntraSubPartitionsSplitType
+     - 0 ISP_NO_SPLIT, 1 ISP_HOR_SPLIT, 2 ISP_VER_SPLIT
+   * - ``[16]``
+     - ``SBT``, cu_sbt_flag
+     - 0, 1
+   * - ``[17]``
+     - ``SBT_HOR``, cu_sbt_horizontal_flag
+     - 0, 1
+   * - ``[18]``
+     - ``SBT_POS``, cu_sbt_pos_flag
+     - 0, 1
+   * - ``[21:20]``
+     - ``LFNST_IDX``, lfnst_idx
+     - 0 to 2
+   * - ``[26:24]``
+     - ``MTS_IDX``, mts_idx
+     - 0 to 4
+   * - ``[28]``
+     - ``MTS_EN``, sps_mts_enabled_flag
+     - 0, 1
+   * - ``[29]``
+     - ``MTS_INTRA_EN``, sps_explicit_mts_intra_enabled_flag
+     - 0, 1
+   * - ``[30]``
+     - ``MTS_INTER_EN``, sps_explicit_mts_inter_enabled_flag
+     - 0, 1
+   * - ``[63:48]``
+     - ``TAG``, returned in the output header
+     - any
+
+``MTS_INTER_EN`` is carried for completeness. The transform-type derivation of
+clause 8.7.4.1 does not read it, and neither does the block.
+
+Header substitutes
+~~~~~~~~~~~~~~~~~~
+
+A header that the standard cannot produce is processed with the substitute
+below. Each substitute sets ``ERR_HEADER`` in the output header and in
+IRQ_STATUS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - header
+     - processed as
+   * - ``LOG2_W`` or ``LOG2_H`` of 7
+     - 6 (64 samples)
+   * - ``LOG2_W`` or ``LOG2_H`` of 0 or 1
+     - 2 (4 samples)
+   * - ``CIDX`` of 3
+     - 2
+   * - ``TREE_TYPE`` of 3
+     - 0
+   * - ``ISP`` of 3
+     - 0
+   * - ``LFNST_IDX`` of 3
+     - 0
+   * - ``MTS_IDX`` of 5 to 7
+     - 0
+   * - trTypeHor or trTypeVer of DST-7 or DCT-8 on a 64-sample direction
+     - DCT-2 in that direction
+
+The substitutes are applied in the order of the table: sizes and field codes
+first, then the type derivation, then the 64-sample rule. The nonzero region
+and the expected beat count follow the processed types, so a 64x8 block with
+``MTS_IDX`` 1 is processed as DCT-2 across and expects 32 x 8 coefficients. All
+other combinations are processed as given, without an error.
+
+Block framing
+~~~~~~~~~~~~~
+
+A block starts at a beat with ``coef_first`` and ends at its first beat with
+``coef_last`` or at the next beat with ``coef_first``, whichever comes first.
+The beat with the next ``coef_first`` is that block's header. A header beat
+that also carries ``coef_last`` ends its block at once, with every data beat
+missing.
+
+* Missing data beats (the block ends before its expected count) are taken as
+  zero and set ``ERR_SHORT``.
+* Data beats past the expected count, up to and including the one with
+  ``coef_last``, are dropped and set ``ERR_LONG``.
+* Data beats outside any block (after ``coef_last`` and before the next
+  ``coef_first``, or before the first header after reset) are dropped. They
+  set ``ERR_LONG`` in IRQ_STATUS only, because no output block belongs to
+  them.
+
+A block that has all its data beats and is ended by the next ``coef_first``
+instead of ``coef_last`` has no error.
+
+The output header of a block is sent only after the block has ended, so its
+error flags never depend on input timing. Note that a block that never ends
+(no ``coef_last`` and no further header) is never output.
+
+Each input block gives exactly one output block.
+
+Residual stream
+---------------
+
+An output block is one header beat followed by nTbW x nTbH / 4 residual beats
+in row order, with ``resid_last`` on the last beat. Output blocks leave in the
+order of their input blocks. The first beat after reset and the first beat
+after each ``resid_last`` is a header.
+
+Residual beat m of a block holds row y = m / (nTbW / 4) and columns
+x = 4c to 4c + 3 with c = m mod (nTbW / 4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - ``[15:0]``
+     - residual of column 4c, signed
+   * - ``[31:16]``
+     - column 4c + 1
+   * - ``[47:32]``
+     - column 4c + 2
+   * - ``[63:48]``
+     - column 4c + 3
+
+Output header
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[15:0]``
+     - ``TAG`` of the input header
+   * - ``[18:16]``
+     - log2 of nTbW as processed
+   * - ``[22:20]``
+     - log2 of nTbH as processed
+   * - ``[25:24]``
+     - trTypeHor as processed: 0 DCT-2, 1 DST-7, 2 DCT-8
+   * - ``[27:26]``
+     - trTypeVer as processed
+   * - ``[28]``
+     - ApplyLfnstFlag
+   * - ``[29]``
+     - bit depth of the block: 0 for 8 bits, 1 for 10 bits
+   * - ``[32]``
+     - ``ERROR``, the OR of bits 33 to 35
+   * - ``[33]``
+     - ``ERR_HEADER``
+   * - ``[34]``
+     - ``ERR_SHORT``
+   * - ``[35]``
+     - ``ERR_LONG``
+
+All other bits are zero.
+
+Register map
+------------
+
+The registers are 32 bits wide and live in the core clock domain. Each AHB
+transfer is carried to them over a request and acknowledge handshake, so every
+access inserts wait states (``ahb_hreadyout`` low), at most 10 fabric cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 10 18 38
+
+   * - offset
+     - name
+     - access
+     - reset value
+     - content
+   * - 0x000
+     - ID
+     - RO
+     - 0x4954_0108
+     - ``[31:16]`` block code 0x4954, ``[15:8]`` version 1, ``[7:0]`` LANES
+   * - 0x004
+     - CTRL
+     - RW
+     - 0x0000_0000
+     - ``[0]`` BIT_DEPTH: 0 for 8 bits, 1 for 10 bits
+   * - 0x008
+     - STATUS
+     - RO
+     - 0x0000_0000
+     - ``[0]`` BUSY, a block is accepted and not yet output. ``[1]`` OPEN,
+       a block has started and not yet ended
+   * - 0x00C
+     - IRQ_ENABLE
+     - RW
+     - 0x0000_0000
+     - ``[3:0]``, one enable for each IRQ_STATUS bit
+   * - 0x010
+     - IRQ_STATUS
+     - W1C
+     - 0x0000_0000
+     - ``[0]`` BLOCK_DONE, ``[1]`` ERR_HEADER, ``[2]`` ERR_SHORT,
+       ``[3]`` ERR_LONG
+   * - 0x014
+     - BLOCKS_IN
+     - RO, write clears
+     - 0x0000_0000
+     - headers accepted
+   * - 0x018
+     - BLOCKS_OUT
+     - RO, write clears
+     - 0x0000_0000
+     - output blocks completed (``resid_last`` transferred)
+   * - 0x01C
+     - ARRAY_BUSY_CYCLES
+     - RO, write clears
+     - 0x0000_0000
+     - cycles in which the kernel array issued an operation
+   * - 0x020
+     - ARRAY_STALL_CYCLES
+     - RO, write clears
+     - 0x0000_0000
+     - array stall cycles, as defined in the specification
+
+Unused bits read as zero and ignore writes. The counters are 32 bits and wrap.
+IRQ_STATUS bits are sticky. BLOCK_DONE sets when ``resid_last`` is
+transferred. ERR_HEADER sets when a header with a substitute is accepted,
+ERR_SHORT and ERR_LONG when the block that has them ends (or, for ERR_LONG, when
+a beat outside any block is dropped). ``irq`` is high while any bit is set in
+both IRQ_STATUS and IRQ_ENABLE. It follows the register through a
+synchronizer, so it rises and falls 2 to 3 fabric cycles after the core-side
+change. ``irq`` is low while ``rst_fabric_n`` is low and for up to three fabric
+cycles after it rises, until the synchronizer has refilled.
+
+AHB-Lite transfers
+~~~~~~~~~~~~~~~~~~
+
+A transfer starts when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are
+high at a rising edge of ``clk_fabric``. IDLE and BUSY transfers get a
+zero-wait OKAY response. ``ahb_hburst`` and ``ahb_hprot`` are ignored, so a
+burst is a sequence of single transfers.
+
+The slave gives the two-cycle ERROR response (``ahb_hresp`` high with
+``ahb_hreadyout`` low for one cycle, then high for one cycle) to:
+
+* an access whose ``ahb_hsize`` is not 2 (word) or whose ``ahb_haddr[1:0]`` is
+  not zero,
+* an offset above 0x020,
+* every transfer while the core is in reset, as described below,
+* every transfer whose address phase is sampled while ``rst_fabric_n`` is low,
+  and a transfer whose data phase is open when ``rst_fabric_n`` falls.
+
+A write or read that gets ERROR changes no register. A write to a read-only
+register with no clear action (ID, STATUS) completes with OKAY and changes
+nothing.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - requests
+     - outcome
+   * - CTRL write and a header accepted in the same core cycle
+     - The header takes the old BIT_DEPTH. A block's bit depth is fixed when
+       its header is accepted, so a CTRL write never changes a block already
+       accepted.
+   * - IRQ_STATUS write of 1 and a new event of the same bit in the same core
+       cycle
+     - The bit stays set. The new event wins.
+   * - Counter write and a count in the same core cycle
+     - The counter reads 0 afterwards. The write wins and that event is not
+       counted.
+   * - Counter read while counting
+     - The value is taken in one core cycle, with all 32 bits from the same
+       cycle. It is not defined which cycle within the wait states of the
+       transfer.
+   * - AHB transfer and ``rst_core_n`` low
+     - The transfer gets ERROR once the fabric side has seen the core reset.
+       Within a window from one core cycle before to one core cycle plus three
+       fabric cycles after each edge of ``rst_core_n``, either outcome is
+       allowed: ERROR with no
+       effect, or OKAY with the normal effect on the register (a read returns
+       a value the register held in that window). Outside the window, a
+       transfer during core reset gets ERROR, and any other gets OKAY.
+   * - A transfer waiting on the bridge when the core reset is seen
+     - It gets ERROR, and its request is withdrawn. The core never performs a
+       withdrawn request after its reset.
+   * - AHB transfer and ``rst_fabric_n``
+     - ERROR, as listed above. After ``rst_fabric_n`` rises,
+       ``ahb_hreadyout`` stays low for up to four fabric cycles while the
+       core reset status synchronizer refills. A fabric reset alone leaves the
+       core processing blocks and the registers unchanged, except that a
+       request pending in the bridge may complete in the core.
+
+Resets
+------
+
+Both resets are synchronous and active low, and both clocks must run while a
+reset is low. Each reset must stay low for at least its minimum length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it clears
+   * - ``rst_core_n``
+     - 16 ``clk_core`` cycles (15.1 ns, 6.0 ``clk_fabric`` cycles)
+     - every block in flight, the input and output buffers, all registers
+       (reset values as above)
+   * - ``rst_fabric_n``
+     - 4 ``clk_fabric`` cycles (10 ns, 10.6 ``clk_core`` cycles)
+     - the AHB slave and the fabric half of the bridge
+
+Blocks in flight when ``rst_core_n`` falls are lost, partly transferred
+output blocks included. After the core reset the first output beat is a header
+and the first input beat that is accepted must be a header (other beats are
+dropped as described under block framing).
