@@ -1,0 +1,162 @@
+Chenab-ITX design review
+========================
+
+Each row is a fault that was shown on a concrete case worked through the
+design. R1 to R12 were found before design work began, and L1 to L4 were found
+later in the schedule and the register bridge. The fixes are part of
+the Chenab-ITX specification. A ``test=`` entry is a run of the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R1
+     - A 4x4, a 32x32 DST-7 and a 64x64 block, then no more input. The fixed
+       pass order waited for P1(3), so pass 2 of the 64x64 block and its
+       1,025 output beats never issued.
+     - high
+     - The next pass-1 vector is preferred only when its header has been
+       accepted. Otherwise pass 2 of the earlier block issues.
+     - ``test=drain``, ``test=alternating``
+   * - R2
+     - A 32x32 DCT-2 then a 4x4 block from an empty pipeline. The last words of
+       column 31 went into macro 3 of half 0 at t+7 and t+8, while the old rule
+       released P2(0) from t+5 and pass 2 reads all four macros of the half.
+     - high
+     - P2(n) waits until the last pass-1 write of block n has retired, and
+       issues no earlier than 8 cycles after the last pass-1 operation.
+     - bank wrapper assertion that no half, and so no macro, is read and
+       written in one cycle (all runs), ``test=drain``
+   * - R3
+     - Three 4x4 blocks from an empty pipeline left the array idle for three
+       cycles while P2 of the first block waited for its writes. The old stall
+       definition counted zero.
+     - medium
+     - Scoreboard waits count as stalls. Waits after a restart (up to 3
+       cycles) and before a block that drains alone (up to 7) are counted and
+       documented.
+     - ``test=alternating`` (zero stalls), ``test=drain`` (4x4 stream from
+       an empty pipeline)
+   * - R4
+     - A 32x32 luma DCT-2 block with lfnst_idx 1 has an 8x8 nonzero region by
+       ITU-T H.266, clause 8.7.4.1, which is 16 beats. 256 beats were expected,
+       so each LFNST block from a standard upstream ended early with an error.
+     - medium
+     - With ApplyLfnstFlag the region is 4x4 when a side is 4 and 8x8
+       otherwise. The header carries the tree type so the resolver can derive
+       the flag.
+     - ``test=lfnst``
+   * - R5
+     - A write in flight when ``rst_fabric_n`` fell. The core took the request
+       through its synchronizer and wrote fields that the reset had just
+       cleared. A core reset likewise cleared the read data after the fabric
+       had seen the acknowledge, and a read returned 0 with OKAY.
+     - high
+     - The request fields and the read-data holding register have no reset
+       and load only in their phase of the handshake. Each minimum reset
+       length covers the synchronizers of the far side and its action.
+     - ``test=resets``
+   * - R6
+     - ``rst_fabric_n`` low for three fabric cycles during a NONSEQ read. The
+       cleared slave completed it with OKAY and reset-value data.
+     - high
+     - A transfer sampled during the fabric reset, or with its data phase
+       open when the reset falls, gets the two-cycle ERROR response from a
+       tracker that the reset does not clear.
+     - ``test=resets``
+   * - R7
+     - The fabric saw the core reset status up to two fabric cycles late at
+       both edges. An access just after the core reset ended got ERROR, one
+       just after it began reached a core in reset, and the reset value of
+       the synchronizer decided a third case.
+     - medium
+     - The response follows the synchronized status, with a window of one
+       core cycle plus three fabric cycles at each edge in which either outcome
+       is allowed. A waiting transfer gets ERROR and its request is withdrawn.
+     - ``test=resets``
+   * - R8
+     - A 4x4 block whose last beat lacked ``coef_last``, then an 8x8 block.
+       Dropping beats up to ``coef_last`` dropped the whole 8x8 block, and
+       counting beats instead made a phantom header of a surplus beat.
+     - medium
+     - ``coef_first`` marks each header. A block ends at its ``coef_last``
+       or the next ``coef_first``. Missing beats are zero and surplus beats
+       are dropped.
+     - ``test=errors``
+   * - R9
+     - An outline of 165 x 105 um starts at 45.5%, not 53%. At the 53% outline
+       the 83 x 43 um bank block overlapped the centred array, and three of
+       four macro columns faced the pinless back of a neighbour, so about 276
+       nets crossed one macro row on M6 (82% of its tracks).
+     - high
+     - The outline follows from the synthesized area at 53% and 1.6:1. The
+       two columns of each half face a shared channel that holds its bank
+       logic, and the array sits west and southwest of the bank block.
+     - CI floorplan check (``scripts/check_floorplan.py``), congestion map of
+       the first placement (planned)
+   * - R10
+     - Measured from the clock pin, an east-edge output flop at 350 ps
+       insertion would leave 167 ps for the output path.
+     - medium
+     - No fault. Port budgets count from the mean clock arrival, so the
+       insertion cancels. Each core-clock output is still driven straight from
+       a flop at the pin.
+     - sign-off clocks and timing checks
+   * - R11
+     - Fewer than 8 lanes were said to miss 4K60. At 7 lanes a 32x32 DCT-2
+       takes 2.5 cycles a sample, under the 2.84 available. Only 6 lanes (3.0)
+       miss, and 7 lanes fail the 16x16 limit instead (384 cycles against
+       293).
+     - low
+     - The sizing rule was corrected.
+     - first-synthesis run record in ``runs/``
+   * - R12
+     - The loop path runs from accumulator bit 0 to bit 29, two flops whose
+       clock paths part below the clock gate of the lane, so OCV and local
+       skew apply. It still closes, at about 300 ps needed against about
+       750 ps available (estimates).
+     - low
+     - The loop budget includes local skew, and the loop report gives the
+       earliest and latest clock arrival over the 30 accumulator flops of each
+       lane at SS and FF.
+     - accumulator-loop report (planned)
+   * - L1
+     - A 4x16 block with LFNST has a 4x4 nonzero region. With groups of eight,
+       each single-beat operation finished eight results of a column, which is
+       two words for one single-port macro in each cycle. A 16x4 block made
+       two output beats a cycle in pass 2. The same holds from 4x8 to 4x64 and
+       from 8x4 to 64x4.
+     - high
+     - A vector with four inputs is computed in groups of four outputs on
+       lanes 0 to 3, so an operation makes at most one bank word or one output
+       beat.
+     - ``test=lfnst``, bank wrapper assertion
+   * - L2
+     - A register request withdrawn just before the core left its reset was
+       still high in the core's request synchronizer and was performed.
+     - high
+     - The core acts on a request only after seeing it low since its reset.
+       The minimum core reset of 16 core cycles lets a withdrawn request be
+       low for about 5 ns before the core leaves reset.
+     - ``test=resets``
+   * - L3
+     - The input paused after the header of block n+1. P1(n+1) issued beat by
+       beat and kept priority, so the finished block n waited for the input
+       to resume.
+     - high
+     - A pass-1 vector starts only when all its beats are buffered. Otherwise
+       pass-2 vectors issue, switching only at vector boundaries.
+     - ``test=drain``
+   * - L4
+     - Pass 2 of a block could start once its expected beats had arrived,
+       while surplus beats were still coming. The output header then left
+       before ERR_LONG was known.
+     - medium
+     - Pass 2 and the output header start only after the block has ended by
+       framing.
+     - ``test=errors``

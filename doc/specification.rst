@@ -1,0 +1,1039 @@
+Chenab-ITX specification
+========================
+
+``chenab_itx`` is the inverse-transform engine of a VVC decoder in a 4K60
+media SoC. It receives the dequantized coefficients of one transform block at
+a time, after LFNST, applies the two-pass inverse transform of ITU-T H.266,
+clause 8.7.4 (transformation process for scaled transform coefficients), and
+passes the residual block on to reconstruction. The decoder contains two
+instances, which take alternate CTUs.
+
+The block is hardened as one flat ASAP7 macro for a core clock of 943 ps
+(1.06 GHz). It contains about 50,000 placed cells (estimate) and eight
+``fakeram7_128x64`` SRAMs. You feed it through a coefficient stream on the
+west edge and take residuals from a stream on the east edge, both on the core
+clock. The registers are reached over AHB-Lite on the fabric clock. The ports,
+the beat and header formats, the register map and the outcome where requests
+meet are given in Chenab-ITX interface and are not repeated here.
+
+Function
+--------
+
+Transform
+~~~~~~~~~
+
+A block of nTbW x nTbH samples (4 to 64 on a side) passes the kernel array
+twice. The first pass is vertical. Each column x < nonZeroW is transformed
+from its nonZeroH coefficients into nTbH intermediates, and each result e is
+rounded and clipped to 16 bits:
+
+::
+
+   g = Clip3(-32768, 32767, (e + 64) >> 7)
+
+The second pass is horizontal. Each row y < nTbH is transformed from its
+nonZeroW intermediates into nTbW residuals, and each result s becomes:
+
+::
+
+   r = (s + (1 << (bdShift - 1))) >> bdShift      bdShift = 20 - bitDepth
+
+bdShift is 12 at 8 bits and 10 at 10 bits. r is then clipped to 16 bits, as
+the reference decoder stores residuals. Both shifts are arithmetic, so
+rounding is half up. The bit depth is taken from CTRL.BIT_DEPTH when the
+header of the block is accepted. The residuals must match the reference model
+of the inverse transform bit for bit.
+
+Transform types
+~~~~~~~~~~~~~~~
+
+The resolver derives trTypeHor, trTypeVer and ApplyLfnstFlag from the header
+as ITU-T H.266, clause 8.7.4.1 (transformation process for scaled transform
+coefficients, general) does. Its inputs are the block size, the colour
+component and tree type, the intra, MIP, ISP and SBT fields, the LFNST and MTS
+indices and the SPS MTS enables. A header that the standard cannot produce is
+processed with the substitutes of Chenab-ITX interface, section Header
+substitutes. As a result no 64-point direction is ever given DST-7 or DCT-8.
+
+Nonzero region
+~~~~~~~~~~~~~~
+
+Only the top-left nonZeroW x nonZeroH coefficients of a block can be nonzero,
+and only these are sent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - nonZeroW
+     - nonZeroH
+   * - ApplyLfnstFlag = 1, nTbW = 4 or nTbH = 4
+     - 4
+     - 4
+   * - ApplyLfnstFlag = 1, both sides 8 or more
+     - 8
+     - 8
+   * - ApplyLfnstFlag = 0
+     - Min(nTbW, trTypeHor > 0 ? 16 : 32)
+     - Min(nTbH, trTypeVer > 0 ? 16 : 32)
+
+A vector therefore has at most 32 inputs, even in a 64-point transform.
+
+DCT-8 and the ROM
+~~~~~~~~~~~~~~~~~
+
+The coefficient ROM holds the 64-point DCT-2 matrix and the DST-7 matrices at
+4, 8, 16 and 32 points. A smaller DCT-2 uses a subsampled set of rows of the
+64-point one. DCT-8 reuses the DST-7 entries:
+
+::
+
+   C8[k][n] = (-1)^k * S7[k][N-1-n]
+
+k is the input (frequency) index and n the output position. The ROM slice
+negates the entry for odd k. A lane that computes DST-7 output m then delivers
+DCT-8 output N-1-m. The sequencer runs the output groups of a DCT-8 vector in
+descending order, and the transpose write (pass 1) or the output assembly
+(pass 2) reverses the lane order within each group. The outputs then leave in
+ascending order and no row buffer is needed.
+
+Arithmetic widths
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - largest magnitude
+   * - input coefficient, intermediate g
+     - 16 bits signed
+     - 32,768
+   * - matrix entry
+     - 8 bits signed
+     - 90
+   * - one product
+     - 23 bits signed
+     - 32,768 x 90 = 2,949,120 < 2^22
+   * - sum of four products (S4)
+     - 26 bits signed
+     - 4 x 2,949,120 = 11,796,480 < 2^24
+   * - dot product (accumulator)
+     - 30 bits signed
+     - 32 x 2,949,120 = 94,371,840 < 2^27
+
+The accumulator cannot wrap. A dot product has at most 32 terms because no
+vector has more than 32 inputs, and both passes take 16-bit inputs because
+pass 1 clips its results. The sum therefore stays below 2^27 in magnitude and
+fits in 28 signed bits. The 30-bit accumulator has two bits to spare, which
+also cover the rounding offsets (at most 2^11).
+
+Units and data flow
+-------------------
+
+Coefficients enter on the west edge, pass the kernel array twice and leave as
+residuals on the east edge. Each unit is one module in one file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - unit
+     - module
+     - function
+   * - input buffer
+     - ``itx_coef_in``
+     - 24-beat buffer with a registered ready, block framing by ``coef_first``
+       and ``coef_last``, replay of the beats of the current vector
+   * - header decode and type resolver
+     - ``itx_type_resolver``
+     - checks the header, derives the transform types and the nonzero region,
+       queues a block context
+   * - sequencer
+     - ``itx_sequencer``
+     - issues one array operation a cycle, interleaves the passes, keeps the
+       bank scoreboard
+   * - coefficient ROM
+     - ``itx_coef_rom``
+     - one slice per lane, addressed by a per-lane copy of the matrix index
+   * - kernel array
+     - ``itx_lane`` (LANES copies)
+     - four signed 16x8 multipliers, an adder tree and a 30-bit accumulator
+       per lane
+   * - round and clip
+     - ``itx_round_clip``
+     - pass-1 and pass-2 shifts and the 16-bit clip, per lane
+   * - transpose write
+     - ``itx_transpose_write``
+     - packs pass-1 results into bank words, mirrors DCT-8 outputs
+   * - transpose banks
+     - ``itx_bank``, ``itx_sram_128x64``
+     - eight macros in two halves of four
+   * - residual output
+     - ``itx_resid_out``
+     - assembles four residuals a beat, 16-beat output buffer, output header
+   * - register slave
+     - ``itx_ahb_slave``, ``itx_reg_bridge``, ``itx_regs``
+     - AHB-Lite on the fabric clock, registers on the core clock
+   * - wrappers
+     - ``itx_clock_gate``, ``itx_sync``, ``itx_sram_128x64``
+     - clock gate, two-flop synchronizer, SRAM
+
+The top module ``chenab_itx`` only connects these. Its one parameter is
+``LANES``, default 8. The figures in this document are for 8 lanes.
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - stage
+     - work
+   * - S0
+     - sequencer issue of the buffer or bank read address, matrix index, first
+       and last flags, lane enables
+   * - S1
+     - SRAM or buffer read, per-lane copies of the matrix index, ROM lookup
+   * - S2
+     - operand and matrix-entry registers at each lane
+   * - S3
+     - Booth partial products of the four products, compressed to carry-save
+   * - S4
+     - carry-propagate add of the four-product sum (26 bits)
+   * - S5
+     - accumulate, a 30-bit add with the feedback operand gated to zero by
+       the load flag
+   * - S6
+     - round and clip
+   * - S7
+     - transpose-write register or output assembly
+
+The accumulator loop is S5 alone. The load flag gates the feedback input to
+zero instead of selecting after the adder. The loop is therefore one AND gate,
+a 30-bit parallel-prefix adder and the flop. The matrix index is registered
+once per lane in S1, so the index that changes every cycle drives eight local
+copies and no wire crosses the array with 32 matrix entries.
+
+Lane mapping and schedule
+-------------------------
+
+Operations and output groups
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A vector is a column in pass 1 and a row in pass 2. All lanes work on the same
+vector. One array operation delivers one beat of four inputs to all lanes.
+The N outputs of a vector are computed in groups of G, where
+
+* G = 4 when the vector has nz = 4 inputs,
+* G = LANES (8) otherwise.
+
+Lane j computes output k = g x G + j of group g over nz / 4 consecutive
+operations. It loads its accumulator on the first and passes the result to
+round and clip on the last. A lane with j >= G or k >= N is idle, and its
+clock gate is off.
+
+A group makes G / 4 bank words in pass 1 or G / 4 output beats in pass 2, and
+takes nz / 4 operations. Since G / 4 is at most nz / 4 in both cases above,
+an operation adds at most one bank word or one output beat. With G = 8 and
+nz = 8, the two words of a group come from its second operation and the second
+word waits one cycle for its macro. The narrow group matters only with LFNST
+on a block with one side of 4 samples and a longer other side (4x8 to 4x64 and
+8x4 to 64x4). There, eight-wide groups would make two bank words or two output
+beats in each cycle.
+
+A pass of V vectors takes
+
+::
+
+   V x ceil(N / G) x nz / 4 cycles
+
+with V = nonZeroW, N = nTbH and nz = nonZeroH in pass 1, and V = nTbH,
+N = nTbW and nz = nonZeroW in pass 2.
+
+Pass order
+~~~~~~~~~~
+
+Block n uses bank half n mod 2. P1(n) and P2(n) denote its two passes. In a
+continuous stream the sequencer runs pass 1 of the next block between the two
+passes of the current one: P1(0), P1(1), P2(0), P1(2), P2(1) and so on. The
+header of the next block is decoded while the current one runs, and a block
+boundary costs no cycle.
+
+A vector of a pass may start only when all conditions in its row hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - pass
+     - conditions
+   * - P1(n)
+     - The header of block n is accepted. P2(n-2) is complete, which frees half
+       n mod 2. All beats of the vector (nz / 4, at most eight) are in the
+       input buffer.
+   * - P2(n)
+     - Block n has ended by the framing rule. The last pass-1 write of block n
+       has retired. P2(n-1) is complete. The output buffer has room for the
+       results of the vector, counting beats still in the pipeline.
+
+A pass is complete when its last operation has issued. The sequencer prefers
+the next pass-1 vector when its header is accepted and its half is free, and
+otherwise the next pass-2 vector. If the preferred pass-1 vector cannot start
+because its beats have not all arrived, pass-2 vectors of the earlier block
+issue instead. The sequencer switches only at vector boundaries. A finished
+block therefore drains even when the input pauses after the next header.
+
+Pass 2 of a block, and with it the output header, starts only after the block
+has ended by framing (Chenab-ITX interface, section Block framing). The error
+flags of the output header then do not depend on input timing.
+
+The last bank write of an operation issued in cycle t retires at the end of
+cycle t + 8. The word leaves the transpose-write register of S7, and a second
+word of the same group waits one cycle for the same macro. The scoreboard
+therefore releases P2(n) in cycle t + 8 at the earliest, where t is the cycle
+of the last operation of P1(n). A read issued then reaches the macros at the
+end of cycle t + 9, after the last write. In a continuous stream, P2(n-1) and
+P1(n+1) run between the last operation of P1(n) and the first of P2(n). The
+shortest pass takes 4 cycles, so these take at least 4 + 4 = 8 cycles and the
+scoreboard does not hold P2(n).
+
+Schedule
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - nonzero
+     - pass 1
+     - pass 2
+     - total
+     - input beats
+     - output beats
+     - cycles a sample
+   * - 4x4 DCT-2
+     - 4x4
+     - 4
+     - 4
+     - 8
+     - 1 + 4
+     - 1 + 4
+     - 0.50
+   * - 8x8 DCT-2
+     - 8x8
+     - 16
+     - 16
+     - 32
+     - 1 + 16
+     - 1 + 16
+     - 0.50
+   * - 16x16 DCT-2
+     - 16x16
+     - 128
+     - 128
+     - 256
+     - 1 + 64
+     - 1 + 64
+     - 1.00
+   * - 32x32 DST-7
+     - 16x16
+     - 256
+     - 512
+     - 768
+     - 1 + 64
+     - 1 + 256
+     - 0.75
+   * - 32x32 DCT-2
+     - 32x32
+     - 1,024
+     - 1,024
+     - 2,048
+     - 1 + 256
+     - 1 + 256
+     - 2.00
+   * - 64x64 DCT-2
+     - 32x32
+     - 2,048
+     - 4,096
+     - 6,144
+     - 1 + 256
+     - 1 + 1,024
+     - 1.50
+   * - 4x16 with LFNST
+     - 4x4
+     - 16
+     - 16
+     - 32
+     - 1 + 4
+     - 1 + 16
+     - 0.50
+   * - 16x4 with LFNST
+     - 4x4
+     - 4
+     - 16
+     - 20
+     - 1 + 4
+     - 1 + 16
+     - 0.31
+   * - 4x64 with LFNST
+     - 4x4
+     - 64
+     - 64
+     - 128
+     - 1 + 4
+     - 1 + 64
+     - 0.50
+   * - 64x4 with LFNST
+     - 4x4
+     - 4
+     - 64
+     - 68
+     - 1 + 4
+     - 1 + 64
+     - 0.27
+   * - 8x8 with LFNST
+     - 8x8
+     - 16
+     - 16
+     - 32
+     - 1 + 16
+     - 1 + 16
+     - 0.50
+   * - 16x16 with LFNST
+     - 8x8
+     - 32
+     - 64
+     - 96
+     - 1 + 16
+     - 1 + 64
+     - 0.38
+   * - 32x32 with LFNST
+     - 8x8
+     - 64
+     - 256
+     - 320
+     - 1 + 16
+     - 1 + 256
+     - 0.31
+
+Each block takes at least as many array cycles as it has input or output
+beats, and no operation consumes or produces more than one beat. In steady
+state the array therefore sets the rate, and the streams keep up at one beat
+a cycle.
+
+Throughput
+~~~~~~~~~~
+
+Each output of a pass costs nz / (4G) cycles. That is at most 32 / 32 = 1
+cycle with G = 8, and 4 / 16 cycle with G = 4. A pass produces at most
+nTbW x nTbH results, and no block therefore takes more than 2.0 cycles a
+sample. The 32x32 and 32x64 DCT-2 blocks reach that bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value
+   * - samples at 4K60, 4:2:0
+     - 3840 x 2160 x 1.5 x 60
+     - 746.5 Msamples/s
+   * - load on one of two instances
+     - 746.5 / 2
+     - 373.2 Msamples/s
+   * - cycles available a sample
+     - 1,060.4 MHz / 373.2 Msamples/s
+     - 2.84
+   * - worst block
+     - 32x32 DCT-2, 2,048 cycles for 1,024 samples
+     - 2.00
+   * - margin
+     - 2.84 / 2.00
+     - 1.42
+
+A 16x16 block takes 256 array cycles. At other lane counts its time is
+2,048 / LANES only where LANES divides 16, and the specification's limit is
+that the cycles of a 16x16 block times the lane count do not exceed 2,048.
+
+Array stalls
+~~~~~~~~~~~~
+
+ARRAY_STALL_CYCLES counts the array stalls. A cycle in which the array issues
+nothing is a stall unless the preferred operation is held only by one of the
+following:
+
+* input beats that have not arrived,
+* a block that has not ended by framing,
+* a full output buffer.
+
+The preferred operation is the next pass-1 vector if its header is accepted
+and its half is free, and otherwise the next pass-2 vector. When the preferred
+operation is a pass-2 vector held by the scoreboard, the cycle is a stall. A
+cycle with no accepted block waiting for either pass is not a stall. The
+alternating sequence of 4x4, 32x32 DST-7 and 64x64 blocks must give zero
+stalls, which is the specification's limit.
+
+The scoreboard holds P2(n) for at most 7 cycles less the operations issued
+after the last operation of P1(n). In a continuous stream that is zero. Two
+cases give counted waits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - counted stall cycles
+   * - restart from an empty pipeline with a P1(1) of 4 cycles (a 4x4
+       block, or a block with LFNST and a height of 4)
+     - up to 3, before P2(0)
+   * - a block drains with no next header accepted
+     - up to 7, before its pass 2
+
+You can therefore expect a nonzero count from a stream of 4x4 blocks that
+starts from an empty pipeline, and after each input gap that lets a block
+drain alone.
+
+Transpose memory
+----------------
+
+Each ``fakeram7_128x64`` macro holds 128 words of 64 bits. A word holds four
+16-bit intermediates of one column, rows 4r to 4r+3. Column x lives in macro
+x mod 4 of the half, at address (x / 4) x 16 + r. A half of four macros
+therefore holds 32 columns of 64 rows, which is 2,048 intermediates, enough
+for the 32x32 nonzero region of a 64x64 block.
+
+Pass 1 writes at most one word a cycle, into one macro. Pass 2 reads the same
+address from the four macros of a half, which gives a tile of four columns by
+four rows, and selects one row of it next to each macro. 16 bits a macro
+travel to the array, and the four make one operation of four inputs.
+
+The macros are single-port. A macro must not be read and written in the same
+cycle. Because the halves alternate, a write of P1(n) can meet only a read of
+P2(n-2) or of P2(n). The pass order prevents both. P1(n) waits for P2(n-2) to
+complete, and P2(n) waits for the last pass-1 write of block n to retire. The
+bank wrapper asserts in simulation that no half, and so no macro, is read and
+written in one cycle.
+
+Pass 2 reads only columns below nonZeroW and rows below nTbH, and pass 1 of
+the same block has written all of these, missing beats included. No word is
+read before it is written. The macros need no initialisation, and the
+simulator sees no unknown value from them. The half that is neither read nor
+written has its clock gate and its chip enables off.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - functional mode
+     - scan shift
+   * - core
+     - ``clk_core``
+     - 943 ps
+     - 10 ns
+   * - fabric
+     - ``clk_fabric``
+     - 2.5 ns, asynchronous to the core clock
+     - 10 ns
+
+The modes are ``func`` and ``shift``. Both have a setup uncertainty of 28 ps,
+a hold uncertainty of 8 ps and 5% OCV. Setup is checked at the slow corner
+(SS, 0.63 V, 100 C), and hold at the slow and the fast corner.
+
+All registers live in the core domain. The signals below cross between the
+clocks. Four of them pass a two-flop synchronizer (``itx_sync``). The others
+are held registers, which the receiving side reads only while a synchronized
+handshake signal shows that they are steady.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 16 46
+
+   * - signal
+     - from
+     - reset value
+     - crossing
+   * - request
+     - fabric
+     - 0
+     - ``itx_sync`` on the core clock, reset value 1
+   * - request fields (write flag, index, write data)
+     - fabric
+     - none
+     - held, loaded only while the request and the synchronized acknowledge
+       are both low
+   * - acknowledge
+     - core
+     - 0
+     - ``itx_sync`` on the fabric clock, reset value 1
+   * - response (error flag, read data)
+     - core
+     - none
+     - held, loaded only when the core performs a new request
+   * - core reset status
+     - core
+     - 1
+     - ``itx_sync`` on the fabric clock, reset value 1
+   * - interrupt
+     - core
+     - 0
+     - ``itx_sync`` on the fabric clock, reset value 0
+
+Register bridge
+~~~~~~~~~~~~~~~
+
+``itx_reg_bridge`` carries one register access at a time from the AHB slave
+to the registers over a four-phase request and acknowledge handshake.
+
+1. The slave samples the address phase. In the next cycle it checks the size
+   and the alignment. If the core is not in reset and the bridge is idle, it
+   loads the request fields and raises the request.
+2. The core sees the request two or three core cycles later and performs the
+   access in the following cycle.
+3. In the cycle after that the registers return the response. The core loads
+   it into the holding register and raises the acknowledge.
+4. The fabric side sees the acknowledge two or three fabric cycles later,
+   drops the request and completes the transfer with the held response.
+5. The core sees the request low and drops the acknowledge. The bridge takes
+   the next request only after the fabric side has seen the acknowledge low.
+
+An undisturbed access has 5 or 6 wait states, or 7 when both synchronizers
+take their extra cycle. The register map quotes about 10 as a safe figure for
+software. A bad size or alignment is refused by the slave without a request.
+The index is checked in the core, so an offset above 0x020 crosses the bridge
+and returns ERROR with no effect.
+
+Neither the request fields nor the holding register has a reset. The fields
+load only in step 1 and the holding register only in step 3, so a reset on one
+side cannot change data that the other side is about to use.
+
+Resets
+~~~~~~
+
+Both resets are synchronous and active low. Both clocks must run while either
+reset is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - reset
+     - what it clears
+     - what the other domain does
+   * - ``rst_core_n``
+     - All blocks in flight, the input and output buffers, the registers and
+       the core half of the bridge. ``coef_ready`` and ``resid_valid`` are
+       held low.
+     - The slave sees the core reset status and answers all transfers with
+       ERROR. A request still waiting in the bridge is withdrawn, and its
+       transfer ends with ERROR.
+   * - ``rst_fabric_n``
+     - The AHB slave and the fabric half of the bridge.
+     - The core goes on processing blocks. It completes a request that it has
+       already taken, then sees the request low and drops the acknowledge.
+
+A flop in the core holds the core reset status. It is set in each core cycle
+in which ``rst_core_n`` is sampled low and cleared in the first cycle after.
+The core reset clears the acknowledge, so a handshake in flight is dropped.
+The holding register keeps its value. A read that the fabric side completes
+from an acknowledge captured just before the reset therefore returns the
+value of the register and not a reset value.
+
+After its reset the core acts on a request only once it has seen the
+synchronized request low. Its request synchronizer resets to 1 for this
+reason. A request that the fabric side withdraws late can still show high in
+the core after the reset, and without this rule the core would perform a
+write for which the master has already been given ERROR.
+
+The fabric reset drops the request at its first edge and leaves the request
+fields and the response alone. If the core has already taken the request, the
+register may change although the master is given ERROR. The response tracker
+of the slave (``ahb_hreadyout``, ``ahb_hresp`` and the second ERROR cycle) has
+no reset. It gives the two-cycle ERROR response to a transfer whose address
+phase is sampled while ``rst_fabric_n`` is low, and to one whose data phase
+is open when the reset is first sampled. From any start state with the reset
+held low, it has no open response after two edges and is idle (OKAY, ready)
+after three.
+
+Both fabric synchronizers reset to 1. After ``rst_fabric_n`` rises,
+``ahb_hreadyout`` stays low for two cycles while they refill, and no request
+starts in that time. A transfer sampled in those cycles waits and is then
+answered from the refilled status.
+
+A synchronous reset reaches a register only while its clock runs. A register
+with a reset must therefore sit on an ungated clock or behind a clock gate
+that is enabled while its reset is low. The control flags of the lanes and the
+bank halves run on the ungated clock with a reset, and the data registers
+behind the gates have none.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+Both lengths count from the first edge of the reset's own clock that samples
+it low. A synchronizer takes up to one cycle of the receiving clock to catch a
+change, one more when its first stage goes metastable and settles to the old
+value, and one cycle for its second stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 24 40
+
+   * - reset
+     - needed
+     - minimum length
+     - limiting path
+   * - ``rst_core_n``
+     - 11 core cycles
+     - 16 core cycles (15.1 ns, 6.0 fabric cycles)
+     - the fabric side sees the status and withdraws a pending request
+   * - ``rst_fabric_n``
+     - 2 fabric cycles
+     - 4 fabric cycles (10 ns, 10.6 core cycles)
+     - the acknowledge for a request cut by the reset rises before the first
+       fabric sample after the reset
+
+Core reset. The status flop is set at the first edge, r0. The fabric side
+catches it within one fabric cycle, or two if the first sample is
+metastable, the second stage follows one cycle later, and the slave and the
+bridge act in the next cycle. A pending request is therefore withdrawn, and
+no new one is started, at most 4 fabric cycles (10 ns) after r0. The core
+must still be in reset then. Otherwise a request started on the stale status
+after the core has left reset could be performed and then withdrawn. 10 ns is
+10.6 core cycles, so 11 are needed. The minimum of 16 leaves 5 core cycles of
+margin. The request withdrawn last has then been low for about 5 ns when the
+core leaves reset, and the core synchronizer refills with a settled low.
+
+Fabric reset. A request raised at the last fabric edge before the reset can
+still be taken by the core. The core catches it within one core cycle, or two
+if metastable, and raises the acknowledge four core cycles later (second
+stage, perform, capture, acknowledge). That is at most 6 core cycles (5.7 ns)
+after the request rose, or 3.2 ns after the first edge of the reset. The
+acknowledge synchronizer on the fabric side takes its first real sample at
+the first edge after the reset, 2.5 ns after the first reset edge for a
+one-cycle reset and 5 ns for a two-cycle reset. An acknowledge that rose after
+that sample would be taken for the next request, so 2 fabric cycles are
+needed. The minimum of 4 (10 ns) leaves 6.8 ns of margin. The request fields
+are safe at any length, because the core reads them at most 4 core cycles
+after the request rose, and no new request starts before the third fabric
+edge after the reset.
+
+Window around each core reset edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fabric side learns of each edge of ``rst_core_n`` through the status
+synchronizer, so for a short time the outcome of a transfer depends on the
+clock phase. The window runs from one core cycle before to three fabric
+cycles after the first core clock edge that samples the new reset level. Since
+the reset is synchronous, ``rst_core_n`` itself changes up to one core cycle
+before that edge. Measured from the change of the port, the window therefore
+ends one core cycle plus three fabric cycles after it.
+
+A transfer is inside the window when its data phase, from the edge that
+samples its address phase to the edge that completes it, overlaps the window.
+Its outcomes are given in Chenab-ITX interface, section Where requests meet. A
+write that the core performs just before the reset and then loses to it
+counts as ERROR with no lasting effect.
+
+Scan
+~~~~
+
+The block has full scan with the ASAP7 SDFH flops in nine chains. Chains 0 to
+7 are on the core clock and chain 8 is on the fabric clock, so no chain
+crosses a clock domain. Both clocks run at 10 ns in shift mode, and the scan
+ports on the north edge have 4 ns each way. ``scan_en`` opens all clock gates
+through their SE pin and holds the SRAM chip enables low to avoid SRAM
+accesses while shifting. The RTL contains plain flops. They are replaced
+by scan flops after floorplanning and stitched in placement order after global
+placement. The RTL therefore drives ``scan_out`` low and leaves ``scan_in``
+unread.
+
+Clock gating
+~~~~~~~~~~~~
+
+The clock gates are ``itx_clock_gate`` wrappers around the integrated clock
+gate of the kit. Each lane has one, which is off while the lane is idle
+(outside the group or beyond the output count of the vector). Each bank half
+has one, which is off with the chip enables while the half is neither read
+nor written.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle at 1.6:1 whose area gives 53% utilization for the
+synthesized cell area plus the macros. It is fixed at RTL freeze. The CI
+floorplan check computes it from the synthesized netlist. The figures below
+are the estimate that the measured area replaces.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value
+   * - standard cells
+     - 50,000 cells x 0.1 um2 (estimate)
+     - 5,000 um2
+   * - macros
+     - 8 x 16.72 um x 21.6 um
+     - 2,890 um2
+   * - core area at 53%
+     - 7,890 um2 / 0.53
+     - 14,900 um2
+   * - outline at 1.6:1
+     - width sqrt(1.6 x 14,900), height width / 1.6
+     - about 154 x 96.5 um (estimate)
+
+Macros
+~~~~~~
+
+The eight macros form a block of four columns by two rows in the northeast
+corner. Each half is two adjacent columns that face one shared channel. The
+western column is mirrored so that its M4 pins face east, and the eastern
+column keeps its pins facing west. The channel holds the bank logic of the
+half: the write register, address, enables, clock gate and the row select.
+
+The channel is at least 5 um wide. The 64 write bits, the address and the
+enables run its full height to reach the four macros of the half, and the 64
+selected read bits leave it for the array, about 150 nets in all. At 5 um the
+channel has 104 M5 tracks (48 nm pitch) and 138 M3 tracks (36 nm pitch), so
+these nets fill about 60% of them and leave room for the pin access of the
+channel cells. The macros block M1 to M4 over their area, and the
+channel also carries the M4 stubs from the pins of both columns.
+
+The bank block is 4 x 16.72 + 2 x 5 = 77 um wide and 2 x 21.6 = 43.2 um tall,
+half the width and less than half the height of the estimated outline.
+
+Placement of the units
+~~~~~~~~~~~~~~~~~~~~~~
+
+The kernel array is placed west and southwest of the bank block. Its operand
+registers sit at the centre of the array so the broadcast to the lanes is
+balanced, and each ROM slice sits beside its lane. The input buffer and the
+resolver are placed against the west edge. The residual output logic and its
+pins take the east edge south of the bank block. The AHB slave, the bridge
+and the registers are placed along the south edge, west of centre. No cell is
+placed on the path from the southwest clock pin to the centre of the array,
+which carries the clock trunk.
+
+At the first placement this arrangement is compared with one alternative,
+half A along the north edge and half B along the south edge of the east half,
+both turned so that their pins face the array between them. The one with the
+shorter transpose wiring and the cleaner congestion map is kept.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - edge length (estimate)
+   * - southwest corner
+     - ``clk_core``
+     - 1
+     -
+   * - west
+     - ``rst_core_n`` (south end), coefficient stream
+     - 69
+     - 96.5 um
+   * - east, south of the bank block
+     - residual stream
+     - 67
+     - 53.3 um
+   * - south
+     - ``clk_fabric`` and ``rst_fabric_n`` (west of the AHB pins), AHB-Lite,
+       ``irq``
+     - 96
+     - 154 um
+   * - north
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 19
+     - 154 um
+
+The tightest edge, the east one, leaves 0.8 um a pin.
+
+Clock trunk
+~~~~~~~~~~~
+
+The core clock enters at the southwest corner, where the media clock spine
+reaches the block. A trunk runs from the pin to the centre of the array on M6
+and M7 at double width and double spacing, and the tree is built below it. The
+SRAM clock pins hang on the register tree. At each corner the insertion delay
+must stay at or under 350 ps and the skew at or under 80 ps, to balance the
+block with its neighbours in the decoder.
+
+Routing and power grid
+~~~~~~~~~~~~~~~~~~~~~~
+
+Signals route on M1 to M7. M8 and M9 carry power only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - power grid
+   * - M1, M2
+     - standard-cell rails
+   * - M5, M6
+     - straps, with M5 straps across the M4 supply pins of the SRAMs
+   * - M7
+     - sparse straps for via landing
+   * - M8, M9
+     - straps. The M9 straps are the supply pins of the block.
+
+Static IR drop must stay at or under 3% on each rail. For the analysis each
+SRAM is taken to draw 2.5 mW.
+
+Timing budget
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - budget
+     - derivation
+     - value
+   * - core period less setup uncertainty, at SS
+     - 943 - 28
+     - 915 ps
+   * - accumulator loop, for the AND gate and the adder
+     - (915 - setup - local skew) / 1.05 - clock-to-output
+     - about 750 ps (estimate)
+   * - input port to first flop
+     - 943 - 425 - 28
+     - 490 ps
+   * - last flop to output port
+     - 943 - 380 - 28
+     - 535 ps
+   * - AHB-Lite, each way
+     - 2,500 - 1,250 - 28
+     - 1,222 ps
+   * - scan ports, each way
+     - 10,000 - 4,000 - 28
+     - 5,972 ps
+   * - SRAM clock to output
+     - 218 ps in the typical-only Liberty view of the kit, plus 10%
+     - 240 ps (estimate)
+
+The accumulator loop runs from one accumulator bit to another. The two flops
+share the clock path down to the clock gate of the lane and part below it. The
+local skew of the last branch and OCV on the uncommon part therefore apply to
+the loop. The AND gate and the 30-bit adder need about 300 ps (estimate), which
+leaves about 450 ps of the loop budget. The multiply is split over S3 and S4
+because one 16x8 Booth product and a four-way sum exceed one cycle at SS.
+
+Port budgets count from the mean clock arrival at the registers. The
+insertion delay therefore cancels, and only the distance of a port register
+from the mean counts. Each core-clock output is driven straight from a flop at
+the pin, loaded from the buffer, with no logic after it.
+
+The SRAM read path starts with the clock-to-output time of the macro. Its
+Liberty view is typical-only, and sign-off adds 10% to it. The path then
+keeps about 675 ps (estimate) for the row select in the channel, the route to
+the array and the setup of the operand register.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells (estimate)
+   * - eight lanes, multipliers to accumulator
+     - 13,000
+   * - eight ROM slices
+     - 9,000
+   * - input buffer, output buffer and assembly
+     - 7,000
+   * - transpose write, bank interface, sequencer, resolver
+     - 5,000
+   * - registers, bridge, AHB slave, counters
+     - 2,000
+   * - scan, clock tree, buffering after synthesis
+     - 9,000
+   * - total
+     - 45,000
+
+The measured count of the first synthesis replaces this estimate. See the run
+record of the first synthesis in runs/.
+
+If the count lies within 20% of the planned 50,000 cells, LANES stays at 8 and
+the planned size is corrected to the measured one. Otherwise LANES moves within
+6 to 12 to come nearest. A lane count that does not divide 16 gains nothing at
+16x16 with this mapping. Such a change therefore also needs a sequencer that
+spreads output groups across vectors, and it is reviewed as a change of
+architecture. At 6 lanes a 32x32 DCT-2 takes 3.0 cycles a sample, above the
+2.84 available. At 7 lanes a 16x16 block takes 384 cycles against 2,048 / 7 =
+293.
+
+SLVT cells may make up at most 35% of the cells. LVT is unrestricted.
+
+Sign-off
+--------
+
+The design has one level, ``chenab_itx``, with no hardened partition. 50,000
+cells and eight macros time and sign off flat within the memory of the machine,
+and a lane partition would add a second clock tree to the 80 ps skew budget.
+Sign-off times the flat layout, which makes its timing the flat timing of the
+block. The constraints name the clocks ``clk_core`` and ``clk_fabric`` and the
+modes ``func`` and ``shift``. The configuration includes the specification's
+limits, which are locked.
+
+The testbench prints three figures, which the limits check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 36 28
+
+   * - line
+     - source
+     - limit
+   * - ``FIGURE lanes N``
+     - LANES field of the ID register
+     - 6 to 12
+   * - ``FIGURE array_cycles_16x16 N``
+     - steady-state cycles between 16x16 blocks in the workload run
+     - N x lanes at most 2,048
+   * - ``FIGURE array_stall_cycles N``
+     - ARRAY_STALL_CYCLES after the alternating run
+     - 0
+
+Short scripts of the project cover what the sign-off command does not
+measure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - script
+     - checks
+   * - clock tree
+     - insertion delay and skew over all register and SRAM clock pins, at
+       each corner
+   * - cell mix
+     - SLVT share of the cells
+   * - floorplan
+     - utilization, aspect ratio, pin sides, macro orientation and channels,
+       routing layers, scan chains
+   * - scan shift
+     - a shift simulation through each chain
+   * - reset
+     - a four-state simulation in which no control output is unknown after
+       reset
+   * - accumulator loop
+     - the worst loop slack of each lane at SS and FF, with the earliest and
+       latest clock arrival over its 30 accumulator flops
