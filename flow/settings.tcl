@@ -1,0 +1,74 @@
+# Layout flow settings
+
+# design and kit
+set design chenab_itx
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set site asap7sc7p5t
+set macro_master fakeram7_128x64
+set threads 8
+
+# floorplan outline
+set utilization 0.53
+set utilization_tolerance 0.01
+set aspect_ratio 1.6
+set aspect_tolerance 0.01
+set core_margin 1.08
+
+# bank block
+set bank_arrangement columns
+set bank_macro_pattern {g_bank\[(\d)\].*g_macro\[(\d)\]}
+set bank_channel 6.0
+set bank_channel_min 5.0
+set macro_halo 1.08
+
+# clock trunk corridor to the array centre, west and southwest of the bank block, as shares of the core
+set array_centre_x 0.36
+set array_centre_y 0.46
+set trunk_corridor_width 3.0
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 20
+
+# pins
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set pin_corner_avoidance 1.0
+set clock_pin_offset 1.5
+set clock_pin_layer M7
+
+# power grid
+set rail_width 0.018
+set strap_m5_width 0.12
+set strap_m5_pitch 4.8
+set strap_m6_width 0.288
+set strap_m6_pitch 5.76
+set strap_m7_width 0.288
+set strap_m7_pitch 19.2
+set strap_m8_width 1.6
+set strap_m8_pitch 19.2
+set strap_m9_width 1.6
+set strap_m9_pitch 19.2
+set macro_strap_m5_width 0.12
+set macro_strap_m5_pitch 2.4
+set cut_pitch_m6_m7 {0.322 0.078}
+set cut_pitch_m8_m9 0.114
+
+# routing
+set signal_layers M2-M7
+set supply_layers M8-M9
+
+# scan
+set scan_chains_core 8
+set scan_chains_fabric 1
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_buffer BUFx2_ASAP7_75t_R
+set sync_first_stage_pattern {*first_stage*}
+
+# placement and repair
+set place_density 0.62
+set port_register_depth 2.16
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set setup_margin 0

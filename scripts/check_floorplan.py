@@ -1,0 +1,876 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check"""
+
+import argparse
+import fnmatch
+import re
+import sys
+from collections import defaultdict
+
+FAILURES = []
+
+
+class ParseError(Exception):
+    pass
+
+
+def report(name, passed, detail):
+    print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}", flush=True)
+    if not passed:
+        FAILURES.append(name)
+
+
+def tokenize(path):
+    """Split a LEF or DEF file into tokens, keeping quoted strings whole."""
+    with open(path, encoding="utf-8") as handle:
+        text = handle.read()
+    tokens = []
+    position = 0
+    pattern = re.compile(r'\s+|#[^\n]*|"[^"]*"|[^\s"#]+')
+    while position < len(text):
+        match = pattern.match(text, position)
+        if not match:
+            raise ParseError(f"{path}: unreadable text at offset {position}")
+        word = match.group(0)
+        position = match.end()
+        if word.isspace() or word.startswith("#"):
+            continue
+        tokens.append(word)
+    return tokens
+
+
+def statement(tokens, index, path):
+    """Return the tokens up to the next ';' and the index after it."""
+    end = index
+    while end < len(tokens) and tokens[end] != ";":
+        end += 1
+    if end >= len(tokens):
+        raise ParseError(f"{path}: statement '{' '.join(tokens[index:index + 6])}' has no ';'")
+    return tokens[index:end], end + 1
+
+
+def skip_block(tokens, index, closing, path):
+    """Skip to the tokens 'END closing' and return the index after them."""
+    while index < len(tokens) - 1:
+        if tokens[index] == "END" and tokens[index + 1] == closing:
+            return index + 2
+        index += 1
+    raise ParseError(f"{path}: block has no 'END {closing}'")
+
+
+LEF_STATEMENTS = {"VERSION", "BUSBITCHARS", "DIVIDERCHAR", "CLEARANCEMEASURE", "USEMINSPACING",
+                  "MANUFACTURINGGRID", "NAMESCASESENSITIVE", "NOWIREEXTENSIONATPIN", "FIXEDMASK"}
+LEF_NAMED_BLOCKS = {"LAYER", "VIA", "VIARULE", "SITE", "NONDEFAULTRULE"}
+LEF_PLAIN_BLOCKS = {"UNITS", "PROPERTYDEFINITIONS", "SPACING", "MAXVIASTACK"}
+
+
+def read_lef(path, library):
+    tokens = tokenize(path)
+    index = 0
+    while index < len(tokens):
+        word = tokens[index]
+        if word == "END" and index + 1 < len(tokens) and tokens[index + 1] == "LIBRARY":
+            return
+        if word in LEF_STATEMENTS:
+            _, index = statement(tokens, index, path)
+        elif word in LEF_PLAIN_BLOCKS:
+            index = skip_block(tokens, index + 1, word, path)
+        elif word == "LAYER":
+            name = tokens[index + 1]
+            end = skip_block(tokens, index + 2, name, path)
+            body = tokens[index + 2:end - 2]
+            layer = {"type": None, "direction": None}
+            position = 0
+            while position < len(body):
+                words, position = statement(body, position, path)
+                if words and words[0] == "TYPE":
+                    layer["type"] = words[1]
+                elif words and words[0] == "DIRECTION":
+                    layer["direction"] = words[1]
+            if layer["type"] == "ROUTING":
+                library["layers"].append((name, layer["direction"]))
+            index = end
+        elif word == "SITE":
+            name = tokens[index + 1]
+            end = skip_block(tokens, index + 2, name, path)
+            body = tokens[index + 2:end - 2]
+            position = 0
+            while position < len(body):
+                words, position = statement(body, position, path)
+                if words[0] == "SIZE":
+                    library["sites"][name] = (float(words[1]), float(words[3]))
+            index = end
+        elif word in LEF_NAMED_BLOCKS:
+            index = skip_block(tokens, index + 2, tokens[index + 1], path)
+        elif word == "MACRO":
+            index = read_macro(tokens, index + 1, path, library)
+        else:
+            raise ParseError(f"{path}: unparsed LEF statement '{word}'")
+    raise ParseError(f"{path}: no 'END LIBRARY'")
+
+
+def read_macro(tokens, index, path, library):
+    name = tokens[index]
+    index += 1
+    macro = {"size": None, "class": None, "pins": {}}
+    while True:
+        if index >= len(tokens):
+            raise ParseError(f"{path}: macro {name} has no END")
+        word = tokens[index]
+        if word == "END":
+            if tokens[index + 1] != name:
+                raise ParseError(f"{path}: macro {name} ends as {tokens[index + 1]}")
+            index += 2
+            break
+        if word == "PIN":
+            pin_name = tokens[index + 1]
+            end = skip_block(tokens, index + 2, pin_name, path)
+            body = tokens[index + 2:end - 2]
+            pin = {"direction": None, "use": "SIGNAL", "rects": []}
+            position = 0
+            layer = None
+            while position < len(body):
+                if body[position] == "PORT":
+                    position += 1
+                    continue
+                if body[position] == "END":
+                    position += 1
+                    continue
+                words, position = statement(body, position, path)
+                if words[0] == "DIRECTION":
+                    pin["direction"] = words[1]
+                elif words[0] == "USE":
+                    pin["use"] = words[1]
+                elif words[0] == "LAYER":
+                    layer = words[1]
+                elif words[0] == "RECT":
+                    values = [float(value) for value in words[1:] if value != "MASK"][-4:]
+                    pin["rects"].append((layer, values))
+            macro["pins"][pin_name] = pin
+            index = end
+        elif word == "OBS":
+            position = index + 1
+            while tokens[position] != "END":
+                _, position = statement(tokens, position, path)
+            index = position + 1
+        else:
+            words, index = statement(tokens, index, path)
+            if words[0] == "SIZE":
+                macro["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "CLASS":
+                macro["class"] = " ".join(words[1:])
+    if macro["size"] is None:
+        raise ParseError(f"{path}: macro {name} has no SIZE")
+    library["macros"][name] = macro
+    return index
+
+
+DEF_STATEMENTS = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "UNITS", "DIEAREA", "ROW", "TRACKS",
+                  "GCELLGRID", "TECHNOLOGY", "HISTORY"}
+DEF_SKIPPED_SECTIONS = {"PROPERTYDEFINITIONS", "VIAS", "NONDEFAULTRULES",
+                        "COMPONENTMASKSHIFT", "STYLES", "FILLS", "SCANCHAINS"}
+ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+
+
+def point_pair(words, position):
+    """Read '( x y )' at position."""
+    if words[position] != "(" or words[position + 3] != ")":
+        raise ParseError(f"bad point in '{' '.join(words[:8])}'")
+    return (words[position + 1], words[position + 2]), position + 4
+
+
+def read_def(path):
+    tokens = tokenize(path)
+    design = {"units": None, "die": None, "rows": [], "components": {}, "pins": {}, "blockages": [],
+              "nets": {}, "special_layers": defaultdict(set), "routed_layers": set(), "regions": {}, "groups": {}}
+    index = 0
+    while index < len(tokens):
+        word = tokens[index]
+        if word == "END" and tokens[index + 1] == "DESIGN":
+            return design
+        if word in DEF_STATEMENTS:
+            words, index = statement(tokens, index, path)
+            if word == "UNITS":
+                design["units"] = int(words[3])
+            elif word == "DIEAREA":
+                points = [float(value) for value in words[1:] if value not in "()"]
+                xs, ys = points[0::2], points[1::2]
+                design["die"] = (min(xs), min(ys), max(xs), max(ys))
+            elif word == "ROW":
+                design["rows"].append((words[1], words[2], float(words[3]), float(words[4]), words[5],
+                                       int(words[7]), int(words[9]), float(words[11]), float(words[12])))
+        elif word in DEF_SKIPPED_SECTIONS:
+            index = skip_block(tokens, index + 1, word, path)
+        elif word in SECTION_READERS:
+            _, index = statement(tokens, index, path)
+            while tokens[index] == "-":
+                words, index = statement(tokens, index, path)
+                SECTION_READERS[word](words, design)
+            if tokens[index] != "END" or tokens[index + 1] != word:
+                raise ParseError(f"{path}: unparsed statement '{tokens[index]}' in {word}")
+            index += 2
+        else:
+            raise ParseError(f"{path}: unparsed DEF statement '{word}'")
+    raise ParseError(f"{path}: no 'END DESIGN'")
+
+
+def read_component(words, design):
+    name, master = words[1], words[2]
+    component = {"master": master, "status": None, "location": None, "orient": None, "halo": None}
+    position = 3
+    while position < len(words):
+        if words[position] != "+":
+            raise ParseError(f"component {name}: unparsed '{words[position]}'")
+        key = words[position + 1]
+        if key in {"PLACED", "FIXED", "FIRM", "COVER"}:
+            location, after = point_pair(words, position + 2)
+            component["status"] = key
+            component["location"] = (float(location[0]), float(location[1]))
+            component["orient"] = words[after]
+            position = after + 1
+        elif key == "UNPLACED":
+            component["status"] = key
+            position += 2
+        elif key == "HALO":
+            after = position + 2
+            if words[after] == "SOFT":
+                after += 1
+            component["halo"] = [float(value) for value in words[after:after + 4]]
+            position = after + 4
+        elif key in {"SOURCE", "WEIGHT", "EEQMASTER", "REGION"}:
+            position += 3
+        else:
+            raise ParseError(f"component {name}: unparsed '+ {key}'")
+    design["components"][name] = component
+
+
+def read_pin(words, design):
+    name = words[1]
+    pin = {"net": None, "direction": None, "use": None, "ports": [], "status": None}
+    port = None
+    position = 2
+    while position < len(words):
+        if words[position] != "+":
+            raise ParseError(f"pin {name}: unparsed '{words[position]}'")
+        key = words[position + 1]
+        if key == "NET":
+            pin["net"] = words[position + 2]
+            position += 3
+        elif key in {"DIRECTION", "USE"}:
+            pin[key.lower()] = words[position + 2]
+            position += 3
+        elif key == "SPECIAL":
+            position += 2
+        elif key == "PORT":
+            port = {"layer": None, "rect": None, "location": None, "orient": None}
+            pin["ports"].append(port)
+            position += 2
+        elif key == "LAYER":
+            if port is None:
+                port = {"layer": None, "rect": None, "location": None, "orient": None}
+                pin["ports"].append(port)
+            port["layer"] = words[position + 2]
+            after = position + 3
+            if words[after] == "MASK":
+                after += 2
+            low, after = point_pair(words, after)
+            high, after = point_pair(words, after)
+            port["rect"] = (float(low[0]), float(low[1]), float(high[0]), float(high[1]))
+            position = after
+        elif key in {"PLACED", "FIXED", "COVER"}:
+            if port is None:
+                raise ParseError(f"pin {name}: placement before a layer")
+            location, after = point_pair(words, position + 2)
+            port["location"] = (float(location[0]), float(location[1]))
+            port["orient"] = words[after]
+            pin["status"] = key
+            position = after + 1
+        else:
+            raise ParseError(f"pin {name}: unparsed '+ {key}'")
+    design["pins"][name] = pin
+
+
+def read_blockage(words, design):
+    blockage = {"kind": words[1], "soft": False, "partial": None, "component": None, "rects": []}
+    position = 2
+    while position < len(words):
+        word = words[position]
+        if word == "+":
+            key = words[position + 1]
+            if key == "SOFT":
+                blockage["soft"] = True
+                position += 2
+            elif key == "PARTIAL":
+                blockage["partial"] = float(words[position + 2])
+                position += 3
+            elif key == "COMPONENT":
+                blockage["component"] = words[position + 2]
+                position += 3
+            elif key in {"PUSHDOWN", "FILLS", "SLOTS", "EXCEPTPGNET"}:
+                position += 2
+            elif key in {"SPACING", "DESIGNRULEWIDTH", "MASK"}:
+                position += 3
+            else:
+                raise ParseError(f"blockage: unparsed '+ {key}'")
+        elif word == "RECT":
+            low, after = point_pair(words, position + 1)
+            high, after = point_pair(words, after)
+            blockage["rects"].append((float(low[0]), float(low[1]), float(high[0]), float(high[1])))
+            position = after
+        elif word == "PLACEMENT" or (blockage["kind"] == "LAYER" and position == 2):
+            blockage["layer"] = word
+            position += 1
+        else:
+            raise ParseError(f"blockage: unparsed '{word}'")
+    design["blockages"].append(blockage)
+
+
+def routed_layers(words):
+    """Layers that follow ROUTED, FIXED, COVER or NEW in a wiring statement."""
+    layers = set()
+    for position, word in enumerate(words[:-1]):
+        if word in {"ROUTED", "FIXED", "COVER", "NEW"} and re.fullmatch(r"M\d+|Pad", words[position + 1]):
+            layers.add(words[position + 1])
+    return layers
+
+
+def read_special_net(words, design):
+    name = words[1]
+    design["special_layers"][name] |= routed_layers(words)
+
+
+def read_net(words, design):
+    name = words[1]
+    connections = []
+    position = 2
+    while position < len(words) and words[position] == "(":
+        if words[position + 3] != ")":
+            raise ParseError(f"net {name}: unparsed connection")
+        connections.append((words[position + 1], words[position + 2]))
+        position += 4
+    rest = words[position:]
+    if rest and rest[0] != "+":
+        raise ParseError(f"net {name}: unparsed '{rest[0]}'")
+    design["nets"][name] = connections
+    design["routed_layers"] |= routed_layers(rest)
+
+
+def read_region(words, design):
+    name = words[1]
+    region = {"rects": [], "type": None}
+    position = 2
+    while position < len(words):
+        if words[position] == "(":
+            low, position = point_pair(words, position)
+            high, position = point_pair(words, position)
+            region["rects"].append((float(low[0]), float(low[1]), float(high[0]), float(high[1])))
+        elif words[position] == "+" and words[position + 1] == "TYPE":
+            region["type"] = words[position + 2]
+            position += 3
+        else:
+            raise ParseError(f"region {name}: unparsed '{words[position]}'")
+    design["regions"][name] = region
+
+
+def read_group(words, design):
+    name = words[1]
+    group = {"members": [], "region": None}
+    position = 2
+    while position < len(words) and words[position] != "+":
+        group["members"].append(words[position])
+        position += 1
+    while position < len(words):
+        if words[position] == "+" and words[position + 1] == "REGION":
+            group["region"] = words[position + 2]
+            position += 3
+        else:
+            raise ParseError(f"group {name}: unparsed '{words[position]}'")
+    design["groups"][name] = group
+
+
+SECTION_READERS = {"COMPONENTS": read_component, "PINS": read_pin, "BLOCKAGES": read_blockage,
+                   "SPECIALNETS": read_special_net, "NETS": read_net, "REGIONS": read_region,
+                   "GROUPS": read_group}
+
+
+def read_settings(path):
+    settings = {}
+    with open(path, encoding="utf-8") as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            match = re.fullmatch(r"set\s+(\w+)\s+(\{[^{}]*\}|\"[^\"]*\"|\S+)", text)
+            if not match:
+                raise ParseError(f"{path}:{number}: unparsed setting '{text}'")
+            value = match.group(2)
+            if value[0] in "{\"":
+                value = value[1:-1]
+            settings[match.group(1)] = value
+    return settings
+
+
+def read_chains(path):
+    chains = []
+    with open(path, encoding="utf-8") as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            words = text.split()
+            if words[0] == "chain":
+                if len(words) != 6 or not words[1].isdigit() or not words[5].isdigit():
+                    raise ParseError(f"{path}:{number}: unparsed chain header '{text}'")
+                chains.append({"index": int(words[1]), "clock": words[2], "in": words[3], "out": words[4],
+                               "length": int(words[5]), "flops": []})
+            elif len(words) == 1 and chains:
+                chains[-1]["flops"].append(words[0])
+            else:
+                raise ParseError(f"{path}:{number}: unparsed line '{text}'")
+    return chains
+
+
+SIDE_VECTORS = {"west": (-1, 0), "east": (1, 0), "south": (0, -1), "north": (0, 1)}
+ORIENT_MATRICES = {"N": (1, 0, 0, 1), "S": (-1, 0, 0, -1), "W": (0, -1, 1, 0), "E": (0, 1, -1, 0),
+                   "FN": (-1, 0, 0, 1), "FS": (1, 0, 0, -1), "FW": (0, 1, 1, 0), "FE": (0, -1, -1, 0)}
+
+
+def turned_side(side, orient):
+    x, y = SIDE_VECTORS[side]
+    a, b, c, d = ORIENT_MATRICES[orient]
+    vector = (a * x + b * y, c * x + d * y)
+    return next(name for name, value in SIDE_VECTORS.items() if value == vector)
+
+
+def macro_pin_side(macro):
+    """The edge of an unturned macro that holds its signal pins."""
+    width, height = macro["size"]
+    xs, ys = [], []
+    for pin in macro["pins"].values():
+        if pin["use"] not in {"SIGNAL", "CLOCK"}:
+            continue
+        for _, (x0, y0, x1, y1) in pin["rects"]:
+            xs.append((x0 + x1) / 2)
+            ys.append((y0 + y1) / 2)
+    if not xs:
+        raise ParseError("macro has no signal pins")
+    distances = {"west": max(xs), "east": width - min(xs), "south": max(ys), "north": height - min(ys)}
+    return min(distances, key=distances.get)
+
+
+def box_of(component, library, units):
+    width, height = library["macros"][component["master"]]["size"]
+    if component["orient"] in {"E", "W", "FE", "FW"}:
+        width, height = height, width
+    x, y = component["location"]
+    return (x / units, y / units, x / units + width, y / units + height)
+
+
+def overlap(first, second):
+    return min(first[2], second[2]) - max(first[0], second[0]) > 1e-6 and \
+        min(first[3], second[3]) - max(first[1], second[1]) > 1e-6
+
+
+def layer_range(text, layers):
+    names = [name for name, _ in layers]
+    low, high = text.split("-")
+    return names.index(low), names.index(high)
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def check_outline(floorplan, library, settings):
+    units = floorplan["units"]
+    die = [value / units for value in floorplan["die"]]
+    width, height = die[2] - die[0], die[3] - die[1]
+    aspect = width / height
+    target = float(settings["aspect_ratio"])
+    tolerance = float(settings["aspect_tolerance"])
+    report("aspect", abs(aspect - target) <= tolerance,
+           f"die {width:.3f} x {height:.3f} um is {aspect:.4f}:1, target {target} +- {tolerance}")
+    rows = floorplan["rows"]
+    if not rows:
+        report("utilization", False, "the floorplan has no rows")
+        return
+    sites = library["sites"]
+    core = (min(row[2] for row in rows) / units, min(row[3] for row in rows) / units,
+            max(row[2] / units + row[5] * row[7] / units for row in rows),
+            max(row[3] / units + sites[row[1]][1] for row in rows))
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    area = 0.0
+    for name, component in floorplan["components"].items():
+        macro = library["macros"].get(component["master"])
+        if macro is None:
+            raise ParseError(f"component {name}: no LEF for {component['master']}")
+        if macro["class"] and "WELLTAP" in macro["class"]:
+            continue
+        area += macro["size"][0] * macro["size"][1]
+    utilization = area / core_area
+    target = float(settings["utilization"])
+    tolerance = float(settings["utilization_tolerance"])
+    report("utilization", abs(utilization - target) <= tolerance,
+           f"{area:.1f} um2 of synthesized cells and macros in {core_area:.1f} um2 of core is "
+           f"{100 * utilization:.2f}%, target {100 * target:.0f}% +- {100 * tolerance:.0f} points")
+
+
+def check_macros(design, library, settings):
+    units = design["units"]
+    die = [value / units for value in design["die"]]
+    master = settings["macro_master"]
+    macros = {name: component for name, component in design["components"].items()
+              if component["master"] == master}
+    report("macro count", len(macros) == 8, f"{len(macros)} instances of {master}")
+    if len(macros) != 8:
+        return
+    boxes = {name: box_of(component, library, units) for name, component in macros.items()}
+    outside = [plain(name) for name, box in boxes.items()
+               if box[0] < die[0] or box[1] < die[1] or box[2] > die[2] or box[3] > die[3]]
+    report("macros inside die", not outside, ", ".join(outside) or "all eight")
+    names = sorted(boxes)
+    clashes = [f"{plain(first)} / {plain(second)}" for position, first in enumerate(names)
+               for second in names[position + 1:] if overlap(boxes[first], boxes[second])]
+    report("macros apart", not clashes, ", ".join(clashes) or "no overlap")
+    unfixed = [plain(name) for name, component in macros.items() if component["status"] not in {"FIXED", "FIRM"}]
+    report("macros fixed", not unfixed, ", ".join(unfixed) or "all fixed or firm")
+
+    # Halves, columns and facing
+    pin_side = macro_pin_side(library["macros"][master])
+    pattern = re.compile(settings["bank_macro_pattern"])
+    halves = defaultdict(list)
+    for name in names:
+        match = pattern.search(plain(name))
+        if not match:
+            report("bank names", False, f"{plain(name)} does not match {settings['bank_macro_pattern']}")
+            return
+        halves[int(match.group(1))].append(name)
+    report("bank halves", sorted(halves) == [0, 1] and all(len(halves[half]) == 4 for half in halves),
+           ", ".join(f"half {half}: {len(members)}" for half, members in sorted(halves.items())))
+    if sorted(halves) != [0, 1]:
+        return
+    channel_min = float(settings["bank_channel_min"])
+    arrangement = settings["bank_arrangement"]
+    for half, members in sorted(halves.items()):
+        sides = {name: turned_side(pin_side, macros[name]["orient"]) for name in members}
+        if arrangement == "columns":
+            lefts = sorted({round(boxes[name][0], 3) for name in members})
+            if len(lefts) != 2:
+                report(f"half {half} columns", False, f"{len(lefts)} columns")
+                continue
+            west = [name for name in members if round(boxes[name][0], 3) == lefts[0]]
+            east = [name for name in members if round(boxes[name][0], 3) == lefts[1]]
+            facing = all(sides[name] == "east" for name in west) and all(sides[name] == "west" for name in east)
+            report(f"half {half} orientation", facing,
+                   "west column pins " + "/".join(sorted({sides[name] for name in west})) +
+                   ", east column pins " + "/".join(sorted({sides[name] for name in east})))
+            channel = min(boxes[name][0] for name in east) - max(boxes[name][2] for name in west)
+        else:
+            rows = sorted({round(boxes[name][1], 3) for name in members})
+            expected = "south" if half == 0 else "north"
+            facing = all(sides[name] == expected for name in members)
+            report(f"half {half} orientation", facing and len(rows) == 1,
+                   f"{len(rows)} row, pins " + "/".join(sorted(set(sides.values()))) + f", expected {expected}")
+            channel = min(boxes[name][1] for name in halves[0]) - max(boxes[name][3] for name in halves[1])
+        report(f"half {half} channel", channel >= channel_min - 1e-6,
+               f"{channel:.3f} um between the facing pin edges, at least {channel_min}")
+    if arrangement == "columns":
+        west_half = max(boxes[name][2] for name in halves[0])
+        east_half = min(boxes[name][0] for name in halves[1])
+        report("half A west of half B", west_half <= east_half + 1e-6,
+               f"half A ends at {west_half:.3f}, half B starts at {east_half:.3f} um")
+        corner = (max(box[2] for box in boxes.values()), max(box[3] for box in boxes.values()))
+        reach = 2.0
+        report("bank block northeast", die[2] - corner[0] <= reach and die[3] - corner[1] <= reach,
+               f"block corner {corner[0]:.3f} {corner[1]:.3f} um within {reach} um of the die corner "
+               f"{die[2]:.3f} {die[3]:.3f}")
+
+    # Keep-outs
+    halo = float(settings["macro_halo"])
+    short = [plain(name) for name, component in macros.items()
+             if component["halo"] is None or min(component["halo"]) / units < halo - 1e-6]
+    report("macro halos", not short, ", ".join(short) or f"every macro has a halo of {halo} um or more")
+    placement = [blockage for blockage in design["blockages"] if blockage["kind"] == "PLACEMENT"]
+    if arrangement == "columns":
+        for half, members in sorted(halves.items()):
+            low = min(boxes[name][2] for name in members)
+            high = max(boxes[name][0] for name in members)
+            fences = [name for name, region in design["regions"].items() if region["type"] == "FENCE" and
+                      region["rects"] and all(rect[0] / units >= low - 1e-6 and rect[2] / units <= high + 1e-6
+                                              for rect in region["rects"])]
+            groups = [group for group in design["groups"].values() if group["region"] in fences]
+            cells = [member for group in groups for member in group["members"]]
+            strays = []
+            for member in cells:
+                component = design["components"].get(member)
+                if component is None or component["location"] is None:
+                    strays.append(plain(member))
+                    continue
+                x, y = (value / units for value in component["location"])
+                if not any(rect[0] / units - 1e-6 <= x <= rect[2] / units + 1e-6 and
+                           rect[1] / units - 1e-6 <= y <= rect[3] / units + 1e-6
+                           for fence in fences for rect in design["regions"][fence]["rects"]):
+                    strays.append(plain(member))
+            report(f"half {half} channel fence", len(fences) == 1 and bool(cells) and not strays,
+                   f"{len(fences)} fence(s) in the channel holding {len(cells)} cells" +
+                   (f", {len(strays)} outside it such as {strays[0]}" if strays else ""))
+    corridor = [blockage for blockage in placement if blockage["soft"] and
+                any(rect[0] / units <= die[0] + 2.0 and rect[1] / units <= die[1] + 2.0 for rect in blockage["rects"])]
+    soft = [blockage for blockage in placement if blockage["soft"]]
+    report("clock corridor", bool(corridor), f"{len(soft)} soft blockages, {len(corridor)} at the southwest corner")
+
+
+def pin_edge(pin, die, units):
+    rect = pin_rect(pin, units)
+    if rect is None:
+        return None
+    tolerance = 0.001
+    if rect[0] <= die[0] + tolerance:
+        return "west"
+    if rect[2] >= die[2] - tolerance:
+        return "east"
+    if rect[1] <= die[1] + tolerance:
+        return "south"
+    if rect[3] >= die[3] - tolerance:
+        return "north"
+    return "inside"
+
+
+def pin_rect(pin, units):
+    for port in pin["ports"]:
+        if port["location"] is None or port["rect"] is None:
+            continue
+        x, y = port["location"]
+        x0, y0, x1, y1 = port["rect"]
+        a, b, c, d = ORIENT_MATRICES[port["orient"]]
+        corners = [(x + a * px + b * py, y + c * px + d * py) for px, py in ((x0, y0), (x1, y1))]
+        xs = [corner[0] / units for corner in corners]
+        ys = [corner[1] / units for corner in corners]
+        return (min(xs), min(ys), max(xs), max(ys))
+    return None
+
+
+def check_pins(design, library, settings):
+    units = design["units"]
+    die = [value / units for value in design["die"]]
+    supplies = {name: pin for name, pin in design["pins"].items() if pin["use"] in {"POWER", "GROUND"}}
+    top_supply = settings["supply_layers"].split("-")[-1]
+    on_top = [name for name, pin in supplies.items() if any(port["layer"] == top_supply for port in pin["ports"])]
+    report("supply pins", sorted(on_top) == ["VDD", "VSS"] and len(supplies) == 2,
+           f"{', '.join(sorted(supplies)) or 'none'}, on {top_supply}: {', '.join(sorted(on_top)) or 'none'}")
+    pins = {name: pin for name, pin in design["pins"].items() if name not in supplies}
+    unplaced = [name for name, pin in pins.items() if pin_rect(pin, units) is None]
+    report("pins placed", not unplaced and bool(pins), f"{len(pins) - len(unplaced)} of {len(pins)} placed" +
+           (f", not {', '.join(unplaced[:5])}" if unplaced else ""))
+    edges = {name: pin_edge(pin, die, units) for name, pin in pins.items()}
+    groups = [("coefficient pins west", r"coef_", "west"), ("residual pins east", r"resid_", "east"),
+              ("AHB and interrupt pins south", r"ahb_|irq$", "south"),
+              ("fabric clock and reset south", r"clk_fabric$|rst_fabric_n$", "south"),
+              ("core reset west", r"rst_core_n$", "west"), ("scan pins north", r"scan_", "north")]
+    for title, pattern, edge in groups:
+        members = [name for name in pins if re.match(pattern, name)]
+        wrong = [f"{name} ({edges[name]})" for name in members if edges[name] != edge]
+        report(title, bool(members) and not wrong,
+               f"{len(members)} pins" + (f", off the edge: {', '.join(wrong[:6])}" if wrong else ""))
+    ahb = [pin_rect(pins[name], units)[0] for name in pins if name.startswith("ahb_") and edges[name] == "south"]
+    fabric = [pin_rect(pins[name], units)[2] for name in ("clk_fabric", "rst_fabric_n") if name in pins and edges[name] == "south"]
+    report("fabric pins west of AHB", bool(ahb) and len(fabric) == 2 and max(fabric) < min(ahb),
+           f"fabric pins end at {max(fabric) if fabric else 'none'}, AHB pins start at {min(ahb) if ahb else 'none'} um")
+    corner_reach = 5.0
+    clock = pin_rect(pins["clk_core"], units) if "clk_core" in pins else None
+    at_corner = clock is not None and ((edges["clk_core"] == "south" and clock[2] - die[0] <= corner_reach) or
+                                       (edges["clk_core"] == "west" and clock[3] - die[1] <= corner_reach))
+    report("core clock at southwest corner", at_corner,
+           f"clk_core on the {edges.get('clk_core')} edge at {clock[0]:.3f} {clock[1]:.3f} um, within {corner_reach} um "
+           "of the corner along its edge" if clock else "clk_core missing")
+    reset = pin_rect(pins["rst_core_n"], units) if "rst_core_n" in pins else None
+    south_end = 0.2 * (die[3] - die[1])
+    report("core reset at south end", reset is not None and reset[3] - die[1] <= south_end,
+           f"rst_core_n at {reset[1]:.3f} um up the west edge, within the south fifth ({south_end:.1f} um)"
+           if reset else "rst_core_n missing")
+
+    # Pin layers
+    directions = dict(library["layers"])
+    horizontal = settings["pin_layers_horizontal"].split()
+    vertical = settings["pin_layers_vertical"].split()
+    bad = []
+    for name, pin in pins.items():
+        layer = next((port["layer"] for port in pin["ports"] if port["layer"]), None)
+        allowed = horizontal if edges[name] in {"west", "east"} else vertical
+        if layer not in allowed or directions.get(layer) != ("HORIZONTAL" if edges[name] in {"west", "east"} else "VERTICAL"):
+            bad.append(f"{name} on {layer} ({edges[name]})")
+    report("pin layers", not bad, ", ".join(bad[:6]) or
+           f"west and east on {'/'.join(horizontal)}, north and south on {'/'.join(vertical)}")
+
+
+def check_layers(design, library, settings):
+    layers = library["layers"]
+    names = [name for name, _ in layers]
+    top = names.index("M7")
+    low, high = layer_range(settings["signal_layers"], layers)
+    report("signal layer setting", high <= top, f"signal_layers {settings['signal_layers']}, top M7")
+    over = sorted(layer for layer in design["routed_layers"] if layer in names and names.index(layer) > top)
+    report("signal wires", not over, f"routed signal layers {', '.join(sorted(design['routed_layers'])) or 'none yet'}")
+    supplies = {name for name, pin in design["pins"].items() if pin["use"] in {"POWER", "GROUND"}}
+    upper = [f"{net} on {layer}" for net, used in design["special_layers"].items() for layer in used
+             if layer in names and names.index(layer) > top and net not in supplies]
+    report("upper layers carry power", not upper and bool(design["special_layers"]),
+           ", ".join(upper) or f"special nets {', '.join(sorted(design['special_layers']))}")
+
+
+def driver_of(net, design, library):
+    """The instance pin or port that drives a net."""
+    for inst, pin in design["nets"].get(net, []):
+        if inst == "PIN":
+            if design["pins"][pin]["direction"] == "INPUT":
+                return ("PIN", pin)
+            continue
+        master = library["macros"][design["components"][inst]["master"]]
+        if master["pins"][pin]["direction"] == "OUTPUT":
+            return (inst, pin)
+    return None
+
+
+def check_chains(design, library, settings, chains_path):
+    chains = read_chains(chains_path)
+    core_count = int(settings["scan_chains_core"])
+    fabric_count = int(settings["scan_chains_fabric"])
+    report("chain count", len(chains) == core_count + fabric_count and
+           [chain["index"] for chain in chains] == list(range(core_count + fabric_count)),
+           f"{len(chains)} chains, {core_count} on clk_core and {fabric_count} on clk_fabric expected")
+    pin_net = {}
+    net_of = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            net_of[(inst, pin)] = net
+            if inst == "PIN":
+                pin_net[pin] = net
+
+    def upstream(net):
+        """Follow a net back through buffers and inverters to a flop output or a port."""
+        seen = 0
+        while net is not None and seen < 64:
+            seen += 1
+            driver = driver_of(net, design, library)
+            if driver is None:
+                return None
+            inst, pin = driver
+            if inst == "PIN":
+                return driver
+            master = design["components"][inst]["master"]
+            if re.match(r"(BUF|INV|HB)", master):
+                net = net_of.get((inst, "A"))
+            else:
+                return driver
+        return None
+
+    def clock_of(inst):
+        net = net_of.get((inst, "CLK"))
+        seen = 0
+        while net is not None and seen < 64:
+            seen += 1
+            driver = driver_of(net, design, library)
+            if driver is None:
+                return None
+            if driver[0] == "PIN":
+                return driver[1]
+            master = design["components"][driver[0]]["master"]
+            if master.startswith("ICG"):
+                net = net_of.get((driver[0], "CLK"))
+            elif re.match(r"(BUF|INV|HB|CKINV)", master):
+                net = net_of.get((driver[0], "A"))
+            else:
+                return None
+        return None
+
+    flops = {name for name, component in design["components"].items() if component["master"].startswith("SDFH")}
+    listed = defaultdict(int)
+    for chain in chains:
+        for flop in chain["flops"]:
+            listed[flop] += 1
+    twice = [plain(name) for name, count in listed.items() if count > 1]
+    missing = [plain(name) for name in flops if name not in listed]
+    unknown = [plain(name) for name in listed if name not in flops]
+    report("chains cover every scan flop once", not twice and not missing and not unknown and bool(flops),
+           f"{len(flops)} scan flops, {len(missing)} missing, {len(twice)} twice, {len(unknown)} not scan flops" +
+           (f" (such as {(missing + twice + unknown)[0]})" if missing or twice or unknown else ""))
+    unscanned = [plain(name) for name, component in design["components"].items()
+                 if re.match(r"DFF|DHL|DLL", component["master"])]
+    report("every flop scanned", not unscanned,
+           f"{len(unscanned)} flops without scan" + (f", such as {unscanned[0]}" if unscanned else ""))
+
+    for chain in chains:
+        index = chain["index"]
+        expected = "clk_core" if index < core_count else "clk_fabric"
+        clocks = defaultdict(int)
+        for flop in chain["flops"]:
+            clocks[clock_of(flop)] += 1
+        report(f"chain {index} clock", chain["clock"] == expected and set(clocks) == {expected},
+               f"{len(chain['flops'])} flops on " + ", ".join(f"{clock} ({count})" for clock, count in clocks.items()))
+        broken = []
+        previous = ("PIN", chain["in"])
+        for flop in chain["flops"]:
+            source = upstream(net_of.get((flop, "SI")))
+            if source != previous:
+                broken.append(f"{plain(flop)}/SI from {source}")
+            previous = (flop, "QN")
+        end = upstream(pin_net.get(chain["out"]))
+        if end != previous:
+            broken.append(f"{chain['out']} from {end}")
+        report(f"chain {index} stitched", not broken and len(chain["flops"]) == chain["length"],
+               f"{chain['in']} to {chain['out']} through {len(chain['flops'])} flops" +
+               (f", breaks at {broken[0]}" if broken else ""))
+        if chain["flops"]:
+            last = chain["flops"][-1]
+            source = upstream(net_of.get((last, "D")))
+            first_stage = fnmatch.fnmatchcase(plain(last), settings["sync_first_stage_pattern"]) or (
+                source is not None and source[0] != "PIN" and
+                design["components"][source[0]]["master"].startswith("SDFH") and clock_of(source[0]) != clock_of(last))
+            report(f"chain {index} end", not first_stage,
+                   f"ends on {plain(last)}" + (", a synchronizer first stage" if first_stage else ""))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check the floorplan, pins, keep-outs, layers and scan chains.")
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--floorplan", required=True, help="DEF written at the floorplan")
+    parser.add_argument("--placed", help="DEF written after placement")
+    parser.add_argument("--chains", help="scan chain list written at stitching")
+    parser.add_argument("--lef", nargs="+", required=True)
+    arguments = parser.parse_args()
+    try:
+        settings = read_settings(arguments.settings)
+        library = {"layers": [], "macros": {}, "sites": {}}
+        for path in arguments.lef:
+            print(f"reading {path}", flush=True)
+            read_lef(path, library)
+        print(f"reading {arguments.floorplan}", flush=True)
+        floorplan = read_def(arguments.floorplan)
+        check_outline(floorplan, library, settings)
+        design = floorplan
+        if arguments.placed:
+            print(f"reading {arguments.placed}", flush=True)
+            design = read_def(arguments.placed)
+            unplaced = [plain(name) for name, component in design["components"].items()
+                        if component["status"] not in {"PLACED", "FIXED", "FIRM", "COVER"}]
+            report("cells placed", not unplaced, f"{len(design['components']) - len(unplaced)} of "
+                   f"{len(design['components'])}" + (f", not {unplaced[0]}" if unplaced else ""))
+        check_macros(design, library, settings)
+        check_pins(design, library, settings)
+        check_layers(design, library, settings)
+        if arguments.placed:
+            if not arguments.chains:
+                raise ParseError("a placed design needs its scan chain list")
+            check_chains(design, library, settings, arguments.chains)
+    except (OSError, ParseError, KeyError, ValueError, IndexError) as error:
+        print(f"FAIL input: {type(error).__name__}: {error}", flush=True)
+        return 1
+    if FAILURES:
+        print(f"check_floorplan: {len(FAILURES)} checks failed: {', '.join(FAILURES)}")
+        return 1
+    print("check_floorplan: all checks passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
