@@ -409,8 +409,8 @@ transferred. ERR_HEADER sets when a header with a substitute is accepted,
 ERR_SHORT and ERR_LONG when the block that has them ends (or, for ERR_LONG, when
 a beat outside any block is dropped). ``irq`` is high while any bit is set in
 both IRQ_STATUS and IRQ_ENABLE. It follows the register through a
-synchronizer, so it rises and falls 2 to 3 fabric cycles after the core-side
-change. ``irq`` is low while ``rst_fabric_n`` is low and for up to three fabric
+synchronizer, so it rises and falls one core cycle plus 2 to 3 fabric cycles
+after the register changes. ``irq`` is low while ``rst_fabric_n`` is low and for up to three fabric
 cycles after it rises, until the synchronizer has refilled.
 
 AHB-Lite transfers
@@ -418,7 +418,8 @@ AHB-Lite transfers
 
 A transfer starts when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are
 high at a rising edge of ``clk_fabric``. IDLE and BUSY transfers get a
-zero-wait OKAY response. ``ahb_hburst`` and ``ahb_hprot`` are ignored, so a
+zero-wait OKAY response, except in the cycles after a fabric reset in which
+``ahb_hreadyout`` is held low. ``ahb_hburst`` and ``ahb_hprot`` are ignored, so a
 burst is a sequence of single transfers.
 
 The slave gives the two-cycle ERROR response (``ahb_hresp`` high with
@@ -431,7 +432,10 @@ The slave gives the two-cycle ERROR response (``ahb_hresp`` high with
 * every transfer whose address phase is sampled while ``rst_fabric_n`` is low,
   and a transfer whose data phase is open when ``rst_fabric_n`` falls.
 
-A write or read that gets ERROR changes no register. A write to a read-only
+A write that gets ERROR for its size, alignment or offset, or during a core
+reset, changes no register. A write whose transfer is cut off by a fabric
+reset may still complete in the core, as described under "Where requests
+meet". A write to a read-only
 register with no clear action (ID, STATUS) completes with OKAY and changes
 nothing.
 
