@@ -1,0 +1,199 @@
+// Residual output assembly and buffer
+
+module itx_resid_out #(
+  parameter int LANES = 8
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        header_push,
+  input  logic [63:0] header_word,
+
+  input  logic [15:0] result [LANES],
+  input  logic        result_output,
+  input  logic        result_header,
+  input  logic        result_block_last,
+  input  logic        result_wide,
+  input  logic        result_mirror,
+
+  output logic        resid_valid,
+  output logic        resid_last,
+  output logic [63:0] resid_data,
+  input  logic        resid_ready,
+
+  input  logic        block_accepted,
+  output logic        beat_release,
+  output logic        block_done,
+  output logic        busy
+);
+
+  localparam int DEPTH = 16;
+
+  // Pending output headers
+  logic [63:0] header_entry [2];
+  logic        header_write_pointer;
+  logic        header_read_pointer;
+
+  always_ff @(posedge clk) begin
+    if (header_push) begin
+      header_entry[header_write_pointer] <= header_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_write_pointer <= 1'b0;
+      header_read_pointer <= 1'b0;
+    end else begin
+      header_write_pointer <= header_write_pointer ^ header_push;
+      header_read_pointer <= header_read_pointer ^ result_header;
+    end
+  end
+
+  // Arrange lanes into beats, reversed for DCT-8
+  logic [63:0] first_beat;
+  logic [63:0] second_beat;
+
+  always_comb begin
+    if (!result_mirror) begin
+      first_beat = {result[3], result[2], result[1], result[0]};
+      second_beat = {result[7], result[6], result[5], result[4]};
+    end else if (result_wide) begin
+      first_beat = {result[4], result[5], result[6], result[7]};
+      second_beat = {result[0], result[1], result[2], result[3]};
+    end else begin
+      first_beat = {result[0], result[1], result[2], result[3]};
+      second_beat = {result[4], result[5], result[6], result[7]};
+    end
+  end
+
+  // Assembly register. An operation adds up to two items: two beats of a
+  // group of eight, or the block header and the beat of a narrow group, so
+  // the buffer takes two writes a cycle.
+  logic [1:0]  item_count;
+  logic [64:0] item [2];
+  logic [1:0]  item_count_next;
+  logic [64:0] item_next [2];
+
+  always_comb begin
+    item_count_next = 2'd0;
+    item_next[0] = {result_block_last && !result_wide, first_beat};
+    item_next[1] = {result_block_last, second_beat};
+
+    if (result_header) begin
+      item_next[0] = {1'b0, header_entry[header_read_pointer]};
+      item_next[1] = {result_block_last, first_beat};
+      item_count_next = result_output ? 2'd2 : 2'd1;
+    end else if (result_output) begin
+      item_count_next = result_wide ? 2'd2 : 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      item_count <= 2'd0;
+    end else begin
+      item_count <= item_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (item_count_next != 2'd0) begin
+      item[0] <= item_next[0];
+      item[1] <= item_next[1];
+    end
+  end
+
+  // Output buffer with two write ports
+  logic [64:0] entry [DEPTH];
+  logic [3:0]  write_pointer;
+  logic [3:0]  read_pointer;
+  logic [4:0]  count;
+  logic        pop;
+
+  always_ff @(posedge clk) begin
+    if (item_count != 2'd0) begin
+      entry[write_pointer] <= item[0];
+    end
+
+    if (item_count == 2'd2) begin
+      entry[write_pointer + 4'd1] <= item[1];
+    end
+  end
+
+  // The ready input arrives late, so it only selects between counts and
+  // pointers prepared without it
+  logic [4:0] count_pushed;
+  logic [3:0] read_pointer_next;
+
+  assign pop = count != 5'd0 && (!resid_valid || resid_ready);
+  assign count_pushed = count + 5'(item_count);
+  assign read_pointer_next = read_pointer + 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= 4'd0;
+      read_pointer <= 4'd0;
+      count <= 5'd0;
+    end else begin
+      write_pointer <= write_pointer + 4'(item_count);
+
+      if (pop) begin
+        read_pointer <= read_pointer_next;
+        count <= count_pushed - 5'd1;
+      end else begin
+        count <= count_pushed;
+      end
+    end
+  end
+
+  // Port registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resid_valid <= 1'b0;
+      resid_last <= 1'b0;
+    end else if (pop) begin
+      resid_valid <= 1'b1;
+      resid_last <= entry[read_pointer][64];
+    end else if (resid_ready) begin
+      resid_valid <= 1'b0;
+      resid_last <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      resid_data <= entry[read_pointer][63:0];
+    end
+  end
+
+  // Return credits and count finished blocks one cycle late, to keep the
+  // ready input off the sequencer and the register file
+  logic transfer_last;
+
+  assign transfer_last = resid_valid && resid_ready && resid_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_release <= 1'b0;
+      block_done <= 1'b0;
+    end else begin
+      beat_release <= pop;
+      block_done <= transfer_last;
+    end
+  end
+
+  // Blocks accepted and not yet output
+  logic [4:0] blocks_in_flight;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      blocks_in_flight <= 5'd0;
+    end else begin
+      blocks_in_flight <= blocks_in_flight + 5'(block_accepted) - 5'(block_done);
+    end
+  end
+
+  assign busy = blocks_in_flight != 5'd0;
+
+endmodule
