@@ -99,12 +99,14 @@ set macro_height [expr {double([$macro_master_object getHeight]) / $dbu}]
 set bank_places {}
 if {$bank_arrangement eq "columns"} {
   # Face each half's two columns across its channel, pins on M4 towards the channel.
+  # Back-to-back columns and stacked macros keep a gap, because their M4 obstructions
+  # touching edge to edge break the spacing rules and hem in the corner pins.
   set x3 [expr {floor(($core_x1 - $macro_width) / $site_width) * $site_width}]
   set x2 [expr {floor(($x3 - $bank_channel - $macro_width) / $site_width) * $site_width}]
-  set x1 [expr {floor(($x2 - $macro_width) / $site_width) * $site_width}]
+  set x1 [expr {floor(($x2 - $bank_gap - $macro_width) / $site_width) * $site_width}]
   set x0 [expr {floor(($x1 - $bank_channel - $macro_width) / $site_width) * $site_width}]
   set upper_y [expr {floor(($core_y1 - $macro_height) / $m4_pitch) * $m4_pitch}]
-  set lower_y [expr {$upper_y - $macro_height}]
+  set lower_y [expr {floor(($upper_y - $bank_gap - $macro_height) / $m4_pitch) * $m4_pitch}]
   set columns [list [list $x0 MY] [list $x1 R0] [list $x2 MY] [list $x3 R0]]
   foreach half {0 1} {
     foreach index {0 1 2 3} {

@@ -1,4 +1,4 @@
-# Layout flow through placement
+# Layout flow
 
 ifndef PNR
 $(error PNR is not set: include tools/tools.mk ahead of flow/flow.mk)
@@ -16,15 +16,22 @@ FLOW_COMMON = flow/settings.tcl flow/libraries.tcl $(FLOW_SDC_FILES)
 FLOW_STAMPS = $(FLOW_RESULTS)/stamps
 FLOW_ENV = FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_RESULTS=$(FLOW_RESULTS) \
 	BANK_ARRANGEMENT=$(BANK_ARRANGEMENT)
-FLOW_PROGRESS = ^(floorplan|scan|stitch|global placement|place|pictures):|ERROR|^Error|GPL-1019
+FLOW_PROGRESS = ^(floorplan|scan|stitch|global placement|place|pictures|cts|global route|detail route|final):|ERROR|^Error|GPL-1019
 OPENROAD ?= openroad
 SIGNOFF_CONFIG ?= signoff/chenab_itx.toml
 SIGNOFF_EARLY = build/signoff-early
 
-.PHONY: floorplan place pictures check-floorplan bank-compare flow-ci
+.PHONY: floorplan place pictures check-floorplan bank-compare flow-ci cts global-route detail-route final gds route \
+	route-pictures clock-report
 
 floorplan: $(FLOW_RESULTS)/2_1_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+global-route: $(FLOW_RESULTS)/5_1_grt.odb
+detail-route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.odb
+gds: $(FLOW_RESULTS)/6_final.gds
+route: final gds
 
 # Time each stage where the machine has /usr/bin/time
 ifneq ($(wildcard /usr/bin/time),)
@@ -69,6 +76,97 @@ $(FLOW_STAMPS)/place: $(FLOW_RESULTS)/3_1_global_place.odb FORCE
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place
 	$(call flow_stage,place,3_place)
+
+# Clock tree and repair at three corners
+FLOW_CORNERS = flow/corners.tcl
+
+$(FLOW_STAMPS)/cts: $(FLOW_RESULTS)/3_place.odb FORCE
+	@$(STAMP) $@ $< flow/cts.tcl $(FLOW_CORNERS) $(FLOW_COMMON)
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts
+	$(call flow_stage,cts,4_cts)
+
+# Global route and repair
+$(FLOW_STAMPS)/global_route: $(FLOW_RESULTS)/4_cts.odb FORCE
+	@$(STAMP) $@ $< flow/global_route.tcl $(FLOW_CORNERS) $(FLOW_COMMON)
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/global_route
+	$(call flow_stage,global_route,5_1_grt)
+
+# Detailed route and fill
+$(FLOW_STAMPS)/detail_route: $(FLOW_RESULTS)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $< flow/detail_route.tcl $(FLOW_CORNERS) $(FLOW_COMMON)
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/detail_route
+	$(call flow_stage,detail_route,5_route)
+
+# Final database, netlist and parasitics
+$(FLOW_STAMPS)/final: $(FLOW_RESULTS)/5_route.odb FORCE
+	@$(STAMP) $@ $< flow/final.tcl $(FLOW_CORNERS) $(FLOW_COMMON)
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/final
+	$(call flow_stage,final,6_final)
+
+# Merge the kit's cell layouts into the routed DEF
+# The SRAM has no layout in the kit and stays a black box.
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_STAMPS)/gds: $(FLOW_RESULTS)/6_final.odb FORCE
+	@$(STAMP) $@ $(FLOW_RESULTS)/6_final.def flow/gds_merge.py $(GDS_CELLS)
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/gds
+	@echo "gds: $(FLOW_RESULTS)/6_final.def"
+	@rm -f $@
+	@bash -o pipefail -c '$(call flow_timer,6_final_gds) $(GDS_PYTHON) flow/gds_merge.py \
+		--def $(FLOW_RESULTS)/6_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(TECH_LEF) $(CELL_LEFS) --gds $(GDS_CELLS) --allow-empty "fakeram7_*" --out $@.part 2>&1 | \
+		tee $(FLOW_RESULTS)/logs/6_final_gds.log | { grep -E --line-buffered "^gds:" || true; }'
+	@mv $@.part $@
+	@if [ -f $(FLOW_RESULTS)/logs/6_final_gds.time ]; then cat $(FLOW_RESULTS)/logs/6_final_gds.time; fi
+
+# Clock insertion and skew at every corner
+# CLOCK_STAGE=cts reads the tree's DEF with estimated wires, the default the final DEF with its SPEF.
+CLOCK_STAGE ?= final
+CLOCK_MAX_INSERTION ?= 350
+CLOCK_MAX_SKEW ?= 80
+ifeq ($(CLOCK_STAGE),cts)
+CLOCK_INPUT = $(FLOW_RESULTS)/4_cts.odb
+CLOCK_DEF = $(FLOW_RESULTS)/4_cts.def
+CLOCK_SPEF =
+else
+CLOCK_INPUT = $(FLOW_RESULTS)/6_final.odb
+CLOCK_DEF = $(FLOW_RESULTS)/6_final.def
+CLOCK_SPEF = $(FLOW_RESULTS)/6_final.spef
+endif
+CLOCK_DEF_FILE ?= $(CLOCK_DEF)
+CLOCK_REPORTS = $(FLOW_RESULTS)/reports/clock_$(CLOCK_STAGE)
+
+clock-report: $(CLOCK_INPUT)
+	@mkdir -p $(CLOCK_REPORTS)
+	@rm -f $(CLOCK_REPORTS)/clock_report_*.txt
+	@status=0; \
+	for corner in SS TT FF; do \
+	  CLOCK_CORNER=$$corner CLOCK_DEF=$(CLOCK_DEF_FILE) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SDC=$(FLOW_SDC) \
+	    CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) CLOCK_REPORTS=$(CLOCK_REPORTS) \
+	    $(PNR) scripts/clock_report.tcl > $(CLOCK_REPORTS)/$$corner.log 2>&1 || status=1; \
+	  grep -E "^clock report:|ERROR|^Error" $(CLOCK_REPORTS)/$$corner.log; \
+	  grep -qx PASS $(CLOCK_REPORTS)/clock_report_$$corner.txt 2>/dev/null || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "FAIL clock-report: see $(CLOCK_REPORTS)"; exit 1; fi; \
+	echo "PASS clock-report: $(CLOCK_REPORTS)"
+
+# Pictures of the route
+route-pictures: $(FLOW_RESULTS)/6_final_layout.png
+
+$(FLOW_RESULTS)/6_final_layout.png: $(FLOW_RESULTS)/6_final.odb flow/route_pictures.tcl
+	@for picture in layout congestion; do \
+	  echo "pictures: $$picture"; \
+	  ROUTE_PICTURE=$$picture FLOW_RESULTS=$(FLOW_RESULTS) QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -no_splash -exit flow/route_pictures.tcl > $(FLOW_RESULTS)/logs/route_pictures_$$picture.log 2>&1 || \
+	    { tail -20 $(FLOW_RESULTS)/logs/route_pictures_$$picture.log; exit 1; }; \
+	  grep -E "^pictures:" $(FLOW_RESULTS)/logs/route_pictures_$$picture.log; \
+	done
 
 # Pictures of the placement
 pictures: $(FLOW_RESULTS)/3_place_layout.png

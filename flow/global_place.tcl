@@ -320,7 +320,8 @@ foreach domain {clk_core clk_fabric} {
 }
 
 # Stitch each chain from its scan input to its scan output
-set buffer_master [$db findMaster $scan_buffer]
+set gate_master [$db findMaster $scan_output_gate]
+set enable_net [[$block findBTerm $scan_enable_port] getNet]
 set chain_file [open $results/scan_chains.txt w]
 puts $chain_file "# Scan chains, written by flow/global_place.tcl"
 puts $chain_file "# Each flop takes SI and drives QN, so every stage inverts the shifted bit."
@@ -384,12 +385,15 @@ foreach chain $chains {
     }
     remove_dead_cell $old_driver
   }
-  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain_index"]
-  [$buffer findITerm A] connect $link_net
-  [$buffer findITerm Y] connect $out_net
+  # Gate the chain's end with scan_en. The last flop of most chains has no
+  # reset, and scan_out must read 0 outside scan shift, as the RTL drives it.
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain_index"]
+  [$gate findITerm A] connect $link_net
+  [$gate findITerm B] connect $enable_net
+  [$gate findITerm Y] connect $out_net
   lassign [[lindex $flops end] getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
 
   # Record the chain
   puts $chain_file "chain $chain_index $domain $scan_in_port\[$chain_index\] $scan_out_port\[$chain_index\] [llength $flops]"

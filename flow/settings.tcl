@@ -19,6 +19,7 @@ set bank_arrangement columns
 set bank_macro_pattern {g_bank\[(\d)\].*g_macro\[(\d)\]}
 set bank_channel 6.0
 set bank_channel_min 5.0
+set bank_gap 0.48
 set macro_halo 1.08
 
 # clock trunk corridor to the array centre, west and southwest of the bank block, as shares of the core
@@ -64,7 +65,7 @@ set scan_chains_fabric 1
 set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
-set scan_buffer BUFx2_ASAP7_75t_R
+set scan_output_gate AND2x2_ASAP7_75t_R
 set sync_first_stage_pattern {*first_stage*}
 
 # placement and repair
@@ -72,3 +73,28 @@ set place_density 0.62
 set port_register_depth 2.16
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set setup_margin 0
+
+# timing corners from the tree on, each with its Liberty suffix
+set timing_corners {ss SS tt TT ff FF}
+
+# clock tree
+set clock_wire_layer M5
+set trunk_layers {M6 M7}
+# M6 and M7 take only the widths of their table (0.032, 0.16, 0.288 um and up), so the
+# trunk's wide rule uses the first one above the default, with the spacing it needs.
+set trunk_width 0.16
+set trunk_spacing 0.072
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_root_inset 1.0
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_cluster_size 24
+set clock_max_skew 40
+set clock_max_slew 50
+set macro_clock_pin clk
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+set bank_gate_cell ICGx4_ASAP7_75t_L
+set hold_margin 15
+
+# fill
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
