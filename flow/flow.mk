@@ -22,7 +22,7 @@ SIGNOFF_CONFIG ?= signoff/chenab_itx.toml
 SIGNOFF_EARLY = build/signoff-early
 
 .PHONY: floorplan place pictures check-floorplan bank-compare flow-ci cts global-route detail-route final gds route \
-	route-pictures clock-report
+	route-pictures clock-report record-pictures
 
 floorplan: $(FLOW_RESULTS)/2_1_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
@@ -204,3 +204,12 @@ flow-ci: place check-floorplan
 	$(MAKE) eqcheck NETLIST=$(FLOW_RESULTS)/3_place.v
 	@echo "flow: early sign-off of $(FLOW_RESULTS)/3_place.def"
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_RESULTS)/3_place.def --out $(SIGNOFF_EARLY)
+
+# Small pictures for the run records
+RECORD_PICTURES = runs/pictures
+
+record-pictures: pictures route-pictures
+	@mkdir -p $(RECORD_PICTURES)
+	cp $(FLOW_RESULTS)/6_final_small.png $(RECORD_PICTURES)/chenab_itx_routed.png
+	cp $(FLOW_RESULTS)/3_place_small.png $(RECORD_PICTURES)/chenab_itx_placed.png
+	cp $(FLOW_RESULTS)/3_place_rudy_small.png $(RECORD_PICTURES)/chenab_itx_placed_rudy.png

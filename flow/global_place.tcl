@@ -321,6 +321,7 @@ foreach domain {clk_core clk_fabric} {
 
 # Stitch each chain from its scan input to its scan output
 set gate_master [$db findMaster $scan_output_gate]
+set buffer_master [$db findMaster $scan_buffer]
 set enable_net [[$block findBTerm $scan_enable_port] getNet]
 set chain_file [open $results/scan_chains.txt w]
 puts $chain_file "# Scan chains, written by flow/global_place.tcl"
@@ -387,13 +388,19 @@ foreach chain $chains {
   }
   # Gate the chain's end with scan_en. The last flop of most chains has no
   # reset, and scan_out must read 0 outside scan shift, as the RTL drives it.
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$chain_index"]
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain_index"]
   [$gate findITerm A] connect $link_net
   [$gate findITerm B] connect $enable_net
-  [$gate findITerm Y] connect $out_net
+  [$gate findITerm Y] connect $gated_net
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain_index"]
+  [$buffer findITerm A] connect $gated_net
+  [$buffer findITerm Y] connect $out_net
   lassign [[lindex $flops end] getLocation] x y
-  $gate setLocation $x $y
-  $gate setPlacementStatus PLACED
+  foreach inst [list $gate $buffer] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
 
   # Record the chain
   puts $chain_file "chain $chain_index $domain $scan_in_port\[$chain_index\] $scan_out_port\[$chain_index\] [llength $flops]"

@@ -21,3 +21,8 @@ save_image -resolution 0.1 -display_option {{Heat Maps/Estimated Congestion (RUD
 puts "pictures: wrote $results/3_place_rudy.png"
 save_image -resolution 0.1 -display_option {{Heat Maps/Placement Density} true} $results/3_place_density.png
 puts "pictures: wrote $results/3_place_density.png"
+
+# Draw small copies for the records
+save_image -resolution 0.25 -display_option {{Layers/*} false} $results/3_place_small.png
+save_image -resolution 0.25 -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} $results/3_place_rudy_small.png
+puts "pictures: wrote $results/3_place_small.png and 3_place_rudy_small.png"

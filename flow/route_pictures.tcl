@@ -17,6 +17,10 @@ if {$picture eq "layout"} {
   read_def $results/6_final.def
   save_image -resolution 0.05 -display_option {{Instances/Physical/Fill cell} false} $results/6_final_layout.png
   puts "pictures: wrote $results/6_final_layout.png"
+
+  # Draw a small copy for the records
+  save_image -resolution 0.25 -display_option {{Instances/Physical/Fill cell} false} $results/6_final_small.png
+  puts "pictures: wrote $results/6_final_small.png"
 } elseif {$picture eq "congestion"} {
   # Route the placement of the global route stage again and draw its congestion
   # The router's own database can't be read here, so this session routes the same DEF

@@ -66,6 +66,7 @@ set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_output_gate AND2x2_ASAP7_75t_R
+set scan_buffer BUFx2_ASAP7_75t_R
 set sync_first_stage_pattern {*first_stage*}
 
 # placement and repair
