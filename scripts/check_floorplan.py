@@ -815,6 +815,14 @@ def check_chains(design, library, settings, chains_path):
                 broken.append(f"{plain(flop)}/SI from {source}")
             previous = (flop, "QN")
         end = upstream(pin_net.get(chain["out"]))
+
+        # Step over the gate that holds scan_out low outside shift
+        if end is not None and end[0] != "PIN" and design["components"][end[0]]["master"].startswith("AND2"):
+            enable = upstream(net_of.get((end[0], "B")))
+            if enable == ("PIN", settings["scan_enable_port"]):
+                end = upstream(net_of.get((end[0], "A")))
+            else:
+                broken.append(f"{chain['out']} gated by {enable}, not by {settings['scan_enable_port']}")
         if end != previous:
             broken.append(f"{chain['out']} from {end}")
         report(f"chain {index} stitched", not broken and len(chain["flops"]) == chain["length"],
