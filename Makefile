@@ -7,8 +7,9 @@ include tools/tools.mk
 include tools/own_checks_tools.mk
 include flow/flow.mk
 include scripts/own_checks.mk
+include flow/handoff.mk
 
-.PHONY: test model cases function
+.PHONY: test model cases function signoff
 
 # README test command
 test: model cases function flow-ci
@@ -21,6 +22,17 @@ model:
 cases:
 	python3 model/gen_cases.py --check
 
-# Run the lock, design, bench and mutant checks
+# Run the lock, design, bench, coverage and mutant checks
 function:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff-function
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-function
+
+# Build everything to GDS, then run the whole sign-off and the own checks
+# Every check runs even when an earlier one fails, and any failure fails the target.
+signoff: route
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/chenab_itx || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) clock-report || status=1; \
+	$(MAKE) own-checks OWN_STAGE=6_final OWN_SPEF=build/flow/6_final.spef || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; \
+	exit $$status
