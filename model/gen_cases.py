@@ -463,6 +463,32 @@ def build_errors():
     s.data([pack16([2, 2, 2, 2]), pack16([1, 1, 1, 1])], last=False)
     good()
 
+    # header-only block ending a short open block
+    block = s.header(log2_w=3, log2_h=3, **DCT2_INTER)
+    s.data(s.coefficient_beats(block, "realistic")[:6], last=False)
+    s.header(last=True, log2_w=2, log2_h=3, **DCT2_INTER)
+    good()
+
+    # header-only block ending an open block that has all its beats
+    block = s.header(log2_w=2, log2_h=2, **DCT2_INTER)
+    s.data(s.coefficient_beats(block, "realistic"), last=False)
+    s.header(last=True, log2_w=3, log2_h=2, **DCT2_INTER)
+    s.header(last=True, log2_w=2, log2_h=2, **DCT2_INTER)
+    good()
+
+    # header-only block ending an open block with extra beats
+    block = s.header(log2_w=2, log2_h=3, **DCT2_INTER)
+    s.data(s.coefficient_beats(block, "realistic")
+           + [pack16([8, 8, 8, 8])], last=False)
+    s.header(last=True, log2_w=4, log2_h=2, **DCT2_INTER)
+    s.block(log2_w=2, log2_h=2, **DCT2_INTER)
+
+    # short block ended by coef_last, then a header-only block at once
+    block = s.header(log2_w=3, log2_h=2, **DCT2_INTER)
+    s.data(s.coefficient_beats(block, "realistic")[:3])
+    s.header(last=True, log2_w=2, log2_h=2, **DCT2_INTER)
+    good()
+
     # illegal codes
     illegal = [
         dict(log2_w=7, log2_h=2), dict(log2_w=0, log2_h=2),
@@ -570,6 +596,12 @@ def build_drain():
     s.block(log2_w=4, log2_h=4, **DCT2_INTER)
     block = s.header(log2_w=3, log2_h=3, **DCT2_INTER)
     s.gap(200)
+    s.data(s.coefficient_beats(block, "realistic"))
+
+    # next header accepted, its data held until the block before has left
+    s.block(log2_w=4, log2_h=4, **DCT2_INTER)
+    block = s.header(log2_w=3, log2_h=3, **DCT2_INTER)
+    s.drain()
     s.data(s.coefficient_beats(block, "realistic"))
 
     # gap inside a block's data
