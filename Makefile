@@ -9,10 +9,10 @@ include flow/flow.mk
 include scripts/own_checks.mk
 include flow/handoff.mk
 
-.PHONY: test model cases function signoff
+.PHONY: test model cases function formal signoff
 
 # README test command
-test: model cases function flow-ci
+test: model cases formal function flow-ci
 
 # Check the reference model
 model:
@@ -25,6 +25,10 @@ cases:
 # Run the lock, design, bench, coverage and mutant checks
 function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-function
+
+# Prove that zero padding never meets a data write in the input buffer
+formal:
+	sby -f -d build/formal/pad_write tests/formal/pad_write.sby
 
 # Build everything to GDS, then run the whole sign-off and the own checks
 # Every check runs even when an earlier one fails, and any failure fails the target.
