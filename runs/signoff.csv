@@ -1,0 +1,18 @@
+name,figure,value
+chenab_itx,bench_array_cycles_16x16,256
+chenab_itx,bench_array_stall_cycles,0
+chenab_itx,bench_lanes,8
+chenab_itx,cell_area_um2,6360.54
+chenab_itx,core_area_um2,16010.9
+chenab_itx,die_area_um2,16577.9
+chenab_itx,excepted_endpoints,836
+chenab_itx,exceptions,6
+chenab_itx,hold_slack_ns,0.008466
+chenab_itx,lane_cycles_16x16,2048
+chenab_itx,max_delays_ns,13.443
+chenab_itx,period_ns,0.943
+chenab_itx,power_mw,50.804
+chenab_itx,setup_slack_ns,0.023421
+chenab_itx,synth_cells,40980
+chenab_itx,timed_endpoints,27441
+chenab_itx,wire_length_um,287141
