@@ -64,7 +64,7 @@ The two reports gave the results below.
      - route-2
    * - array stall cycles after the alternating run
      - 0
-     - signoff-1
+     - signoff-3
 
 The resolved SDC files still source the sign-off command's own helper for the
 mean clock arrival, because the port budgets depend on it. You need that
@@ -222,7 +222,7 @@ The supply pins ``VDD`` and ``VSS`` are the block's M9 straps. They are
 ``VSS``. The IR drop below was analysed with an ideal supply on every strap,
 so you must connect every one of them from above.
 
-.. list-table:: Power and IR drop (run signoff-1, workload test, TT, 943 ps)
+.. list-table:: Power and IR drop (run signoff-3, workload test, TT, 943 ps)
    :header-rows: 1
 
    * - figure
@@ -241,8 +241,8 @@ so you must connect every one of them from above.
      - 1.95%
 
 These figures are estimates, because the SRAM's Liberty view is typical-only
-and its power is only what that view states. Run signoff-1 timed the layout
-of run route-1, before the scan output change of route-2. The drop of your
+and its power is only what that view states, with the specification's
+2.5 mW for each macro. The drop of your
 top's grid adds to the block's own, and the two together must stay within
 the specification's 3%. With 2.48% in the block, that leaves 0.52% for your
 grid.
@@ -285,13 +285,13 @@ Place the decoder's coefficient source west of the block and its residual
 sink east of it, next to the stream pins. The SRAMs sit in the northeast
 corner of the block.
 
-What is not yet signed off
---------------------------
+Sign-off status
+---------------
 
-The block has not yet passed a whole sign-off run. Run signoff-1 failed the
-port buffer check on the scan outputs, which route-2 fixed. A partial sign-off
-of route-2 passed slack and the electrical checks, but no whole run has passed
-on that layout yet. The open items are listed in ``signoff/pending``.
+The route-2 layout passed a whole sign-off run (signoff-3, SIGNOFF PASS) in
+both modes at SS, TT and FF. The paths into and out of the SRAMs, the power
+and the IR drop in that run rest on the typical-only view of
+``fakeram7_128x64`` and are estimates.
 
 Sign-off does not judge the hand-off views against the layout. ``make
 handoff`` checks that the LEF pins equal the top's ports in name and

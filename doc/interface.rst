@@ -125,8 +125,9 @@ A beat is transferred on a rising edge of ``clk_core`` at which both
 ``valid`` and ``ready`` of its stream are high. ``coef_ready`` and
 ``resid_valid`` are low while ``rst_core_n`` is low and in the first cycle
 after it rises. In the RTL, ``scan_out`` is driven low and ``scan_in`` is
-unread. The chains are stitched in the layout. ``scan_en`` must be low in
-functional operation.
+unread. The chains are stitched in the layout, where each ``scan_out`` is
+gated by ``scan_en``, so it reads 0 while ``scan_en`` is low. ``scan_en`` must
+be low in functional operation.
 
 Coefficient stream
 ------------------

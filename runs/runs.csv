@@ -1,0 +1,12 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,notes
+synth-1,2026-12-23,uncommitted,synthesis,-217.5,-16139.5,,,,11795.8,79854,"SS ideal clocks before repair; every lane held the whole coefficient ROM; SLVT 7.6%"
+synth-2,2026-12-23,uncommitted,synthesis,-82.9,,,,,8362.6,42279,"SS ideal clocks before repair; lane constant joined after the index register; SLVT 5.7%"
+synth-3,2026-12-23,uncommitted,synthesis,-33.9,-693.2,,,,8363.2,40988,"SS ideal clocks before repair; clock tree depth not lent to ports; effort high; SLVT 2.6%; 62 failing endpoints in the lane multipliers"
+place-1,2026-12-23,35d620c,placement,38.0,0.0,,0,,6240.0,42830,"bank columns, SS ideal clocks, 5% OCV; rows arrangement 26.4 ps with 39% longer bank nets (place-1.rst)"
+route-1,2026-12-23,40957ba,cts,19.5,0.0,15.0,,,,,"estimated wires; insertion SS 268 ps, skew 35 ps; 482 hold buffers (route-1.rst)"
+route-1,2026-12-23,40957ba,global route,19.4,0.0,15.0,0,,,,"658 hold buffers"
+route-1,2026-12-23,40957ba,final,23.0,0.0,12.8,0,0,6359.3,43824,"extracted; insertion SS 230 ps, skew 32 ps"
+signoff-1,2026-12-23,uncommitted,sign-off,25.3,0.0,13.5,0,0,6356.0,43807,"full run: electrical failed on scan_out port buffers, record had no row; IR drop 2.48% (signoff.rst)"
+route-2,2026-12-23,35d620c,final,17.1,0.0,8.5,0,0,,43844,"scan_out gated by scan_en behind a port buffer; sign-off slack and electrical pass, setup 23.4 ps, hold 8.5 ps"
+signoff-2,2026-12-23,uncommitted,sign-off,23.4,0.0,8.5,0,0,6360.5,43844,"route-2 layout; every check passed but record (no row yet); bench mid-edit"
+signoff-3,2026-12-23,1012b6d,sign-off,23.4,0.0,8.5,0,0,6360.5,43844,"route-2 layout, --record; SIGNOFF PASS; IR drop 2.48%, power 50.8 mW, latency 215 ps, skew 15.5 ps"

@@ -1,0 +1,114 @@
+Sign-off runs of the routed block
+=================================
+
+The routed block was taken through the whole sign-off command, in both modes
+at SS, TT and FF, three times. signoff-1 ran on the route-1 layout with the
+first form of the scan output gate, signoff-2 and signoff-3 on the route-2
+layout. Each took about 19 minutes on 8 cores.
+
+signoff-1
+---------
+
+Twenty-seven checks passed and two failed::
+
+    FAIL  electrical   12 of 13 items passed, 146 s
+            fail port_buffers: 9 ports meet logic with no buffer or pad between: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 4 more
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for chenab_itx: run once with --record, and commit it
+
+Each scan output had just been gated by ``scan_en``. The four-state reset
+simulation of the netlist had shown ``scan_out`` unknown after reset, because
+the last flop of eight of the nine chains has no reset, and the gate makes it
+read 0 outside shift, as the RTL drives it. The gate drove the port directly,
+which the port-buffer rule does not allow. The stitching now puts a buffer
+between the gate and the port (route-2), and the floorplan check steps over
+the gate only when its other input comes from ``scan_en``. The record row is
+written by a run with ``--record``.
+
+signoff-2
+---------
+
+Every check passed but ``record``, which still had no row. ``frozen``,
+``rebuilt``, ``antenna``, ``levels`` and ``faults`` have nothing to judge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-1
+     - signoff-2
+   * - setup slack, func, SS / TT / FF (ps)
+     - 25.3 / 192.6 / 259.0
+     - 23.4 / 188.8 / 257.3
+   * - hold slack, func, SS / TT / FF (ps)
+     - 32.7 / 22.9 / 13.5
+     - 28.4 / 18.0 / 9.2
+   * - hold slack, shift, FF (ps)
+     - 13.5
+     - 8.5
+   * - setup slack, shift, SS (ps)
+     - 5,536
+     - 5,528
+   * - clock latency, skew (ps)
+     - 217.6, 16.3
+     - 215.2, 15.5
+   * - clock slew at TT (ps)
+     - 34.4
+     - 33.0
+   * - static IR drop
+     - 2.48% (17.3 mV)
+     - 2.48% (17.3 mV)
+   * - power (mW)
+     - 50.8
+     - 50.8
+   * - placed cells
+     - 43,807
+     - 43,844
+   * - router violations, DRC markers beyond a stock block's
+     - 0, 0
+     - 0, 0
+   * - lines and branches covered
+     - 99.8%, 99.9%
+     - 100%, 100%
+   * - mutants caught, all and control
+     - 29 of 30, 17 of 20
+     - 29 of 30, 18 of 20
+
+The clock latency and skew above are sign-off's own figures. The project's
+clock report, which takes each pin at the middle of its early and late
+arrival over every register and SRAM clock pin, gave 230 ps of insertion and
+32 ps of skew at SS on route-2. Power, IR drop and the paths into and out of
+the SRAMs rest on the typical-only view of ``fakeram7_128x64``, with the
+specification's 2.5 mW for each macro, and are estimates. signoff-2 ran its
+bench while the testbench was being extended, so its coverage and mutant
+figures belong to a testbench between the committed versions.
+
+signoff-3
+---------
+
+signoff-3 ran with ``--record`` on the route-2 layout and the testbench of
+commit 1012b6d, and wrote ``runs/signoff.csv``. Its verdict::
+
+    SIGNOFF PASS chenab_itx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - func
+     - shift
+   * - setup slack SS / TT / FF (ps)
+     - 23.4 / 188.8 / 257.3
+     - 5,528 / 5,669 / 5,739
+   * - hold slack SS / TT / FF (ps)
+     - 28.4 / 18.0 / 9.2
+     - 28.4 / 16.7 / 8.5
+
+Clock latency 215.2 ps and skew 15.5 ps (sign-off's figures), clock slew
+33.0 ps at TT, port skew 4.8 ps, static IR drop 2.48% (17.3 mV), power
+50.8 mW of which 29.5 mW are the SRAMs' stated 2.5 mW each and their Liberty,
+100% of lines and branches covered, 29 of 30 mutants and 18 of 20 in control
+caught, 0 router violations and 0 DRC markers beyond those of a stock block.
+The record check compares nothing in the run that writes the file. The rtl
+check rests 819 of its 20,332 compare points on 20,000 random cycles, most of
+them bits of the lanes' four-product sums.
