@@ -28,7 +28,7 @@ SLVT_LIMIT_PCT = 35
 export SYNTH_SDC SLVT_LIMIT_PCT
 STAMP = scripts/stamp.sh
 
-.PHONY: synth eqcheck eqcheck-synth FORCE
+.PHONY: synth equivalence equivalence-synth FORCE
 
 synth: $(SYNTH_NETLIST)
 
@@ -48,10 +48,10 @@ NETLIST ?= build/flow/3_place.v
 EQCHECK_DIR = build/eqcheck/$(basename $(notdir $(NETLIST)))
 EQCHECK_BUDGET_S = 1800
 
-eqcheck: $(EQCHECK_DIR)/equivalent
+equivalence: $(EQCHECK_DIR)/equivalent
 
-eqcheck-synth:
-	$(MAKE) eqcheck NETLIST=$(SYNTH_NETLIST)
+equivalence-synth:
+	$(MAKE) equivalence NETLIST=$(SYNTH_NETLIST)
 
 $(EQCHECK_DIR)/inputs.stamp: FORCE
 	@mkdir -p $(EQCHECK_DIR)
