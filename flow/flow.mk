@@ -201,7 +201,7 @@ bank-compare: place
 
 # Synthesis through placement, checked
 flow-ci: place check-floorplan
-	$(MAKE) eqcheck NETLIST=$(FLOW_RESULTS)/3_place.v
+	$(MAKE) equivalence NETLIST=$(FLOW_RESULTS)/3_place.v
 	@echo "flow: early sign-off of $(FLOW_RESULTS)/3_place.def"
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_RESULTS)/3_place.def --out $(SIGNOFF_EARLY)
 

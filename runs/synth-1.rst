@@ -127,7 +127,7 @@ Unchecked
 ---------
 
 Hold is not timed by synthesis. The equivalence check passed on the synth-2
-and synth-3 netlists (``make eqcheck-synth``, 42 s and 38 s) with an x of the
+and synth-3 netlists (``make equivalence-synth``, 42 s and 38 s) with an x of the
 RTL taken as any value, because the reference holds x values, one of them from
 a read past the end of the 24-entry input buffer (``itx_coef_in.sv``, line
 207). The same check with x taken literally gave no verdict within 15 minutes.
