@@ -98,7 +98,7 @@ the Chenab-ITX specification. A ``test=`` entry is a run of the testbench.
        two columns of each half face a shared channel that holds its bank
        logic, and the array sits west and southwest of the bank block.
      - CI floorplan check (``scripts/check_floorplan.py``), congestion map of
-       the first placement (planned)
+       the first placement (run record place-1)
    * - R10
      - Measured from the clock pin, an east-edge output flop at 350 ps
        insertion would leave 167 ps for the output path.
@@ -124,7 +124,7 @@ the Chenab-ITX specification. A ``test=`` entry is a run of the testbench.
      - The loop budget includes local skew, and the loop report gives the
        earliest and latest clock arrival over the 30 accumulator flops of each
        lane at SS and FF.
-     - accumulator-loop report (planned)
+     - accumulator-loop report (``make acc-loop``, run route-2)
    * - L1
      - A 4x16 block with LFNST has a 4x4 nonzero region. With groups of eight,
        each single-beat operation finished eight results of a column, which is
