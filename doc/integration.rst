@@ -158,20 +158,20 @@ the register and SRAM clock pins of the routed block.
      - ``clk_core`` skew (ps)
      - ``clk_fabric`` mean (ps)
    * - SS
-     - 210.9
-     - 230.1
-     - 32.2
-     - 73.2
+     - 208.5
+     - 233.4
+     - 33.4
+     - 73.1
    * - TT
-     - 155.3
-     - 168.1
-     - 21.2
-     - 52.0
+     - 153.5
+     - 170.5
+     - 23.2
+     - 51.9
    * - FF
-     - 124.8
-     - 134.4
-     - 16.9
-     - 40.7
+     - 123.3
+     - 136.0
+     - 19.3
+     - 40.6
 
 The core clock insertion delay stays below 350 ps and its skew below 80 ps at
 every corner, so you can balance the block against its neighbours with the

@@ -5,8 +5,9 @@ synth-3,2026-12-23,uncommitted,synthesis,-33.9,-693.2,,,,8363.2,40988,"SS ideal 
 place-1,2026-12-23,35d620c,placement,38.0,0.0,,0,,6240.0,42830,"bank columns, SS ideal clocks, 5% OCV; rows arrangement 26.4 ps with 39% longer bank nets (place-1.rst)"
 route-1,2026-12-23,40957ba,cts,19.5,0.0,15.0,,,,,"estimated wires; insertion SS 268 ps, skew 35 ps; 482 hold buffers (route-1.rst)"
 route-1,2026-12-23,40957ba,global route,19.4,0.0,15.0,0,,,,"658 hold buffers"
-route-1,2026-12-23,40957ba,final,23.0,0.0,12.8,0,0,6359.3,43824,"extracted; insertion SS 230 ps, skew 32 ps"
+route-1,2026-12-23,40957ba,final,23.0,0.0,12.8,0,0,6359.3,43824,"extracted; insertion SS 230 ps, skew 32 ps (route-1 layout)"
 signoff-1,2026-12-23,uncommitted,sign-off,25.3,0.0,13.5,0,0,6356.0,43807,"full run: electrical failed on scan_out port buffers, record had no row; IR drop 2.48% (signoff.rst)"
 route-2,2026-12-23,35d620c,final,17.1,0.0,8.5,0,0,,43844,"scan_out gated by scan_en behind a port buffer; sign-off slack and electrical pass, setup 23.4 ps, hold 8.5 ps"
 signoff-2,2026-12-23,uncommitted,sign-off,23.4,0.0,8.5,0,0,6360.5,43844,"route-2 layout; every check passed but record (no row yet); bench mid-edit"
 signoff-3,2026-12-23,1012b6d,sign-off,23.4,0.0,8.5,0,0,6360.5,43844,"route-2 layout, --record; SIGNOFF PASS; IR drop 2.48%, power 50.8 mW, latency 215 ps, skew 15.5 ps"
+signoff-4,2026-12-23,40a34fd,sign-off,23.4,0.0,8.5,0,0,6360.5,43844,"make signoff from a clean clone; layout equal to route-2; SIGNOFF PASS with record; own checks pass; clock report insertion 233 ps, skew 33 ps"

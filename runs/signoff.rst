@@ -76,8 +76,8 @@ Every check passed but ``record``, which still had no row. ``frozen``,
 
 The clock latency and skew above are sign-off's own figures. The project's
 clock report, which takes each pin at the middle of its early and late
-arrival over every register and SRAM clock pin, gave 230 ps of insertion and
-32 ps of skew at SS on route-2. Power, IR drop and the paths into and out of
+arrival over every register and SRAM clock pin, gave 233 ps of insertion and
+33 ps of skew at SS on route-2. Power, IR drop and the paths into and out of
 the SRAMs rest on the typical-only view of ``fakeram7_128x64``, with the
 specification's 2.5 mW for each macro, and are estimates. signoff-2 ran its
 bench while the testbench was being extended, so its coverage and mutant
@@ -112,3 +112,20 @@ caught, 0 router violations and 0 DRC markers beyond those of a stock block.
 The record check compares nothing in the run that writes the file. The rtl
 check rests 819 of its 20,332 compare points on 20,000 random cycles, most of
 them bits of the lanes' four-product sums.
+
+signoff-4
+---------
+
+``make signoff`` ran in a clean clone of commit 40a34fd with 8 threads and
+took 22 minutes. It synthesized, laid out and streamed the block again, and
+the final DEF came out byte for byte equal to that of route-2. The sign-off
+run ended::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS chenab_itx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks that followed all passed: the floorplan check, the clock
+report (SS insertion 233.4 ps, skew 33.4 ps), SLVT 4.03% of 43,844 cells,
+the accumulator loop (worst setup 77.8 ps at SS in lane 0, worst hold
+45.7 ps at FF), the scan shift through all nine chains (6,524 flops) and the
+four-state reset simulations of the RTL and the final netlist.

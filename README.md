@@ -24,8 +24,8 @@ residuals leaving on the east edge.
 | lanes | 6 to 12, planned 8 | 8 | signoff-3 | 1012b6d |
 | 16x16 array time | 2,048 / lanes | 256 cycles at 8 lanes | signoff-3 | 1012b6d |
 | stalls on alternating 4x4, 32x32 DST-7, 64x64 | 0 | 0 | signoff-3 | 1012b6d |
-| core clock insertion delay | at most 350 ps | 230 ps at SS (clock report), 215 ps (sign-off) | route-2, signoff-3 | 35d620c |
-| core clock skew | at most 80 ps | 32 ps at SS (clock report), 15.5 ps (sign-off) | route-2, signoff-3 | 35d620c |
+| core clock insertion delay | at most 350 ps | 233 ps at SS (clock report), 215 ps (sign-off) | route-2, signoff-3 | 35d620c |
+| core clock skew | at most 80 ps | 33 ps at SS (clock report), 15.5 ps (sign-off) | route-2, signoff-3 | 35d620c |
 | SLVT share | at most 35% | 4.0% | route-2 | 35d620c |
 | static IR drop | at most 3% a rail | 2.48% on VSS, 1.95% on VDD | signoff-3 | 1012b6d |
 | outline | 1.6:1 at 53% starting utilization | 162.864 x 101.790 um (16,578 um2), 53.1% | place-1 | 35d620c |
@@ -49,10 +49,12 @@ review or a failing test.
 
 ## Status
 
-The routed block passed a whole sign-off run: `SIGNOFF PASS` in signoff-3,
-with the project's own checks (clock report, floorplan check, SLVT share,
-utilization, accumulator loop, scan shift and four-state reset simulations)
-passing on the same layout. No item is pending.
+The block is signed off. `make signoff` from a clean checkout (run
+signoff-4, commit 40a34fd) rebuilt the layout bit for bit equal to route-2,
+gave `SIGNOFF PASS` with the record check passing against
+`runs/signoff.csv`, and passed the project's own checks: clock report,
+floorplan check, SLVT share, utilization, accumulator loop, scan shift and
+four-state reset simulations. No item is pending.
 
 ## Using the repository
 
