@@ -195,18 +195,20 @@ Pipeline
      - sequencer issue of the buffer or bank read address, matrix index, first
        and last flags, lane enables
    * - S1
-     - SRAM or buffer read, per-lane copies of the matrix index, ROM lookup
+     - SRAM or buffer read, per-lane copies of the matrix index
    * - S2
-     - operand and matrix-entry registers at each lane
+     - ROM lookup and Booth recoding of the matrix entries, operand and
+       matrix-entry registers at each lane
    * - S3
-     - Booth partial products of the four products, compressed to carry-save
+     - the four products, built from the Booth digits
    * - S4
-     - carry-propagate add of the four-product sum (26 bits)
+     - four-product sum (26 bits), with the rounding offset of the pass added
+       on the first beat of a group
    * - S5
      - accumulate, a 30-bit add with the feedback operand gated to zero by
        the load flag
    * - S6
-     - round and clip
+     - shift and clip
    * - S7
      - transpose-write register or output assembly
 
@@ -214,7 +216,10 @@ The accumulator loop is S5 alone. The load flag gates the feedback input to
 zero instead of selecting after the adder. The loop is therefore one AND gate,
 a 30-bit parallel-prefix adder and the flop. The matrix index is registered
 once per lane in S1, so the index that changes every cycle drives eight local
-copies and no wire crosses the array with 32 matrix entries.
+copies and no wire crosses the array with 32 matrix entries. Only the group
+bits of the index are registered, and the lane's own number joins them after
+the register, so each ROM slice holds only the rows of its lane. Adding the
+rounding offset in S4 keeps a carry chain out of S6.
 
 Lane mapping and schedule
 -------------------------
@@ -772,7 +777,13 @@ Outline
 The outline is a rectangle at 1.6:1 whose area gives 53% utilization for the
 synthesized cell area plus the macros. It is fixed at RTL freeze. The CI
 floorplan check computes it from the synthesized netlist. The figures below
-are the estimate that the measured area replaces.
+are the plan's estimate. The first placement (run record place-1) measured
+5,611 um2 of standard cells and 2,889 um2 of macros, which gives a die of
+162.864 x 101.790 um (16,578 um2) and a core of 160.704 x 99.630 um.
+
+The RTL is frozen, and with it the outline. From the freeze on the die is
+162.864 um wide and 101.790 um high (16,578 um2), and an RTL change needs a
+reason from a report, a review or a failing test.
 
 .. list-table::
    :header-rows: 1
@@ -932,7 +943,10 @@ The accumulator loop runs from one accumulator bit to another. The two flops
 share the clock path down to the clock gate of the lane and part below it. The
 local skew of the last branch and OCV on the uncommon part therefore apply to
 the loop. The AND gate and the 30-bit adder need about 300 ps (estimate), which
-leaves about 450 ps of the loop budget. The multiply is split over S3 and S4
+leaves about 450 ps of the loop budget. The adder that synthesis built is
+deeper than that estimate. On the routed block the loop still closes with a
+worst setup slack of 77.8 ps at SS and a worst hold slack of 45.7 ps at FF
+(accumulator-loop report of run route-2). The multiply is split over S3 and S4
 because one 16x8 Booth product and a four-way sum exceed one cycle at SS.
 
 Port budgets count from the mean clock arrival at the registers. The
@@ -948,37 +962,41 @@ the array and the setup of the operand register.
 Size
 ----
 
+The plan estimated about 45,000 placed cells at 8 lanes against the
+requirement's 50,000. The first synthesis gave 79,854 cells, because each lane
+registered the constant bits of its own lane number into the matrix index and
+so kept the whole coefficient table in its ROM slice. With those bits joined
+after the register, each slice folds to its own rows (run records synth-1 and
+place-1 in runs/).
+
 .. list-table::
    :header-rows: 1
 
-   * - unit
-     - cells (estimate)
-   * - eight lanes, multipliers to accumulator
-     - 13,000
-   * - eight ROM slices
-     - 9,000
-   * - input buffer, output buffer and assembly
-     - 7,000
-   * - transpose write, bank interface, sequencer, resolver
-     - 5,000
-   * - registers, bridge, AHB slave, counters
-     - 2,000
-   * - scan, clock tree, buffering after synthesis
-     - 9,000
-   * - total
-     - 45,000
+   * - stage
+     - cells
+     - run
+   * - first synthesis, whole ROM in every lane
+     - 79,854
+     - synth-1
+   * - synthesis, eight SRAMs included
+     - 40,980
+     - synth-3
+   * - placement, with scan flops and repair
+     - 42,830
+     - place-1
+   * - routed, with the clock tree and hold buffers (taps and fill aside)
+     - 43,844
+     - route-2
 
-The measured count of the first synthesis replaces this estimate. See the run
-record of the first synthesis in runs/.
+The placed count lies 14% below 50,000, inside the 20% band, so LANES stays at
+8. The block's planned size is therefore about 44,000 placed cells.
 
-If the count lies within 20% of the planned 50,000 cells, LANES stays at 8 and
-the planned size is corrected to the measured one. Otherwise LANES moves within
-6 to 12 to come nearest. A lane count that does not divide 16 gains nothing at
-16x16 with this mapping. Such a change therefore also needs a sequencer that
-spreads output groups across vectors, and it is reviewed as a change of
-architecture. At 6 lanes a 32x32 DCT-2 takes 3.0 cycles a sample, above the
-2.84 available. At 7 lanes a 16x16 block takes 384 cycles against 2,048 / 7 =
-293.
+A lane count outside 8 would have needed more than a parameter change. A lane
+count that does not divide 16 gains nothing at 16x16 with this mapping, so it
+also needs a sequencer that spreads output groups across vectors, reviewed as
+a change of architecture. At 6 lanes a 32x32 DCT-2 takes 3.0 cycles a sample,
+above the 2.84 available. At 7 lanes a 16x16 block takes 384 cycles against
+2,048 / 7 = 293.
 
 SLVT cells may make up at most 35% of the cells. LVT is unrestricted.
 
