@@ -14,8 +14,8 @@ What you receive
 You build the views from the routed block with ``make route`` followed by
 ``make handoff``. The hand-off target takes the files of the final stage as
 they stand and never starts the layout flow. It writes everything into
-``build/handoff/``, checks the views against the routed block and lists their
-SHA-256 sums in ``chenab_itx.sha256``.
+``build/handoff/``, checks the views against the routed block, lists their
+SHA-256 sums in ``chenab_itx.sha256`` and prints that list at its end.
 
 .. list-table::
    :header-rows: 1
@@ -30,25 +30,29 @@ SHA-256 sums in ``chenab_itx.sha256``.
      - the abstract, with the signal pins on their layers, the supply pins on
        M9 and obstructions over the whole block on M1 to M9
    * - ``chenab_itx_ss.lib``, ``chenab_itx_tt.lib``, ``chenab_itx_ff.lib``
-     - timing views at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
-       (0.77 V, 0 C), each written from the extracted layout in a session that
-       had only that corner loaded
+     - functional timing views at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
+       FF (0.77 V, 0 C)
+   * - ``chenab_itx_shift_ss.lib``, ``chenab_itx_shift_ff.lib``
+     - scan shift timing views at SS and FF
    * - ``chenab_itx.v``
      - the final netlist, without fill cells
    * - ``chenab_itx.spef``
      - the parasitics of the routed block. The kit has one set of extraction
        rules, so this one file serves every corner.
    * - ``chenab_itx_func.sdc``, ``chenab_itx_shift.sdc``
-     - the constraints of the functional and the scan shift mode as sign-off
-       reads them, each resolved into one file
-   * - ``chenab_itx_acc_loop.txt``
-     - the accumulator-loop report, the worst loop slack of each lane at SS
-       and FF, run afresh on the routed block
-   * - ``chenab_itx_stalls.txt``
+     - the constraints of the functional and the scan shift mode, each in one
+       file that sources nothing
+   * - ``chenab_itx_acc_loop.rst``
+     - the accumulator-loop report: the worst loop slack of each lane at SS
+       and FF and the clock arrival at every accumulator register, run afresh
+       on the routed block
+   * - ``chenab_itx_stalls.rst``
      - the array stall count of the alternating run, taken from the bench
        check of a sign-off run whose RTL and testbench equal the checkout
 
-The two reports gave the results below.
+Each of the two reports names the routed files by their SHA-256, the commit
+of the checkout and the run that it came from. They gave the results below on
+the route-2 layout.
 
 .. list-table::
    :header-rows: 1
@@ -58,23 +62,30 @@ The two reports gave the results below.
      - run
    * - accumulator loop, worst setup slack at SS
      - 77.8 ps (lane 0)
-     - route-2
+     - ``make handoff`` on route-2
    * - accumulator loop, worst hold slack at FF
      - 45.7 ps (lane 0)
-     - route-2
+     - ``make handoff`` on route-2
    * - array stall cycles after the alternating run
      - 0
-     - signoff-3
-
-The resolved SDC files still source the sign-off command's own helper for the
-mean clock arrival, because the port budgets depend on it. You need that
-command on your machine to read them.
+     - sign-off run in ``build/signoff/chenab_itx``
 
 The stall count is taken from ``build/signoff/chenab_itx/report.json`` by
-default. The hand-off fails when that run read other RTL or testbench files
-than the checkout. In that case, run ``make handoff-bench``, which runs the
+default. The hand-off stops with an error, naming the files, when that run
+read other RTL or testbench files than the checkout or another layout than
+the routed block. In that case, run ``make handoff-bench``, which runs the
 sign-off bench alone into ``build/handoff/bench/``, and give ``make handoff``
 the setting ``HANDOFF_SIGNOFF_REPORT=build/handoff/bench/report.json``.
+
+The delivered SDC files can be read without the sign-off command. Its helper
+for the mean clock arrival is resolved for the routed block, so every port
+budget names its clock and the register whose clock arrival it counts from.
+That register was chosen with SS, TT and FF loaded together, as the one
+nearest the mean arrival at every corner. It lies within 0.05 ps of the mean
+for ``clk_core`` and within 0.02 ps for ``clk_fabric`` at each corner. The
+working constraints choose their register anew in every session, so a
+session with one corner loaded can name another register, nearer that
+corner's mean.
 
 Connecting the block
 --------------------
@@ -111,9 +122,9 @@ The block has nine scan chains with their ports on the north edge. Chains 0
 to 7 are on ``clk_core`` and chain 8 is on ``clk_fabric``. You must hold
 ``scan_en`` low in functional operation. In shift mode both clocks run at
 10 ns, and the scan ports have a budget of 4 ns each way. The shift
-constraints are in ``chenab_itx_shift.sdc``. The timing views describe the
-functional mode only, in which ``scan_en`` is held low, so they carry no arcs
-for it.
+constraints are in ``chenab_itx_shift.sdc``, and the shift views carry the
+arcs of ``scan_en``, ``scan_in`` and ``scan_out``. Every ``scan_out`` is
+gated by ``scan_en`` and reads 0 outside shift.
 
 Port budgets and clocking
 -------------------------
@@ -175,12 +186,41 @@ the register and SRAM clock pins of the routed block.
 
 The core clock insertion delay stays below 350 ps and its skew below 80 ps at
 every corner, so you can balance the block against its neighbours with the
-clock tree figures of the timing views. The views were checked with the
-results below, measured on the views that ``make handoff`` wrote from the
-route-2 layout. Clock-to-output is given at the smallest clock slew and load
-of the tables.
+clock tree figures of the timing views.
 
-.. list-table:: Timing views of the route-2 layout
+Timing views
+------------
+
+Each view was written from the extracted layout in a session that had one
+corner and one mode loaded. Use the views of the mode that you time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - views
+     - constraints they were written from
+   * - functional
+     - ``chenab_itx_ss.lib``, ``chenab_itx_tt.lib``, ``chenab_itx_ff.lib``
+     - ``func.sdc``, ``scan_en`` held low
+   * - scan shift
+     - ``chenab_itx_shift_ss.lib``, ``chenab_itx_shift_ff.lib``
+     - ``shift.sdc`` with ``scan_en`` free
+
+The functional views carry no arcs for ``scan_en``, which is held low, and
+none for ``scan_out``, which then reads 0. The shift views were written with
+both clocks at 10 ns and the shift budgets, but with ``scan_en`` free instead
+of held high, because a port held by case analysis gets no arc in a timing
+model. They therefore also time the functional paths at 10 ns. In a trial on
+the route-2 layout, an SS view written with ``scan_en`` held high had
+``scan_in`` and ``scan_out`` arcs within 1.6 ps of these.
+
+The views were checked with the results below, measured on the views that
+``make handoff`` wrote from the route-2 layout. Every figure is taken at the
+smallest clock slew and load of the tables, and a setup or hold figure is the
+larger of rise and fall.
+
+.. list-table:: Functional views of the route-2 layout
    :header-rows: 1
 
    * - corner
@@ -200,19 +240,107 @@ of the tables.
      - 184.2
      - 510.4
 
+.. list-table:: Shift views of the route-2 layout
+   :header-rows: 1
+
+   * - figure
+     - SS (ps)
+     - FF (ps)
+   * - ``clk_core`` to ``scan_out[0]``, late
+     - 408.4
+     - 218.9
+   * - ``clk_core`` to ``scan_out[0]``, early
+     - 384.7
+     - 208.6
+   * - ``scan_en`` to ``scan_out[0]``, late
+     - 524.3
+     - 270.2
+   * - ``scan_en`` setup, hold to ``clk_core``
+     - 1,058.7, 233.7
+     - 488.7, 136.1
+   * - ``scan_en`` setup, hold to ``clk_fabric``
+     - 699.9, -192.5
+     - 344.8, -93.7
+   * - ``scan_in``, worst setup, worst hold
+     - 218.6, 143.0
+     - 93.0, 91.9
+
+Derates
+~~~~~~~
+
+The block's on-chip variation derates (5% on cells and wires and 10% on the
+SRAMs) are in the timing checks of the views (setup, hold, minimum period and
+pulse width), but not in their delay arcs (clock-to-output, ``scan_en`` to
+``scan_out`` and the clock tree). The view writer leaves the derates out of
+delays and keeps them in checks. Give the block's instance your top's cell
+and wire derates, which then count once in its delays, and exempt the block
+from any derate of timing checks with these two lines in your top's timer:
+
+.. code-block:: tcl
+
+   set_timing_derate -early -cell_check 1.0 [get_lib_cells */chenab_itx]
+   set_timing_derate -late -cell_check 1.0 [get_lib_cells */chenab_itx]
+
+Do not give the block's instance a cell delay derate of 1.0, because that
+drops the 5% from its clock-to-output. Every output of the block is driven
+from a flip-flop, so no delay arc of the views passes an SRAM, and your 5%
+is the block's own derate on all of them. If your sign-off requires a
+derate on every instance, record the two lines as an exception with this
+reason.
+
+``make handoff`` checks the setting on a top that instantiates the SS view,
+times it in OpenSTA with clocks propagated and 5% derates on cells, wires and
+checks, and compares it with the flat routed block timed with its SPEF at SS.
+Both take their input and output delays from the clock edge, with 10 fF on
+``resid_valid``. The check requires each figure within 1% or 1 ps of the flat
+one, and a slack within 1 ps.
+
+.. list-table:: Top against the flat block, SS, route-2 layout
+   :header-rows: 1
+
+   * - figure
+     - flat block (ps)
+     - top with the setting (ps)
+     - top without the check exemption (ps)
+     - top with a cell delay derate of 1.0 (ps)
+   * - ``clk_core`` to ``resid_valid``, late arrival
+     - 396.26
+     - 396.39
+     - 396.39
+     - 377.51
+   * - ``clk_core`` to ``resid_valid``, early arrival
+     - 327.85
+     - 327.71
+     - 327.71
+     - 344.96
+   * - ``coef_valid`` setup slack
+     - 762.66
+     - 762.66
+     - 762.66
+     - 762.66
+   * - ``coef_valid`` hold slack
+     - -149.69
+     - -149.69
+     - -142.61
+     - -149.69
+
+The hold slack of ``coef_valid`` is negative here only because the
+comparison counts the input from the clock edge at the pin. Against its port
+budget, which counts from the mean clock arrival, the input meets hold.
+
 Note the following about the timing views.
 
 * They were written from constraints without the port driving cells, so that
   no driver is counted into their arcs. Give the block's inputs the drivers of
   your own top.
-* Their arcs already contain the block's on-chip variation derates (5% on the
-  cells and wires and 10% on the SRAMs). A derate that your top applies to
-  the block's instance comes on top of that.
+* Time your top with propagated clocks. With an ideal clock, OpenSTA leaves
+  the block's internal clock latency out of its arcs (167.3 ps in place of
+  396.4 ps from ``clk_core`` to ``resid_valid`` in the comparison above).
 * They leave out the bounds on the paths between ``clk_core`` and
   ``clk_fabric``. Those paths start and end inside the block, where sign-off
   checks them.
-* The area in the views is the area of the block's cells and SRAMs
-  (9,112 um2). Plan your floorplan with the outline of the LEF.
+* Their area is the area of the die in the LEF, 16,577.93 um2, which your top
+  must reserve for the block.
 
 Power
 -----
@@ -295,10 +423,16 @@ and the IR drop in that run rest on the typical-only view of
 
 Sign-off does not judge the hand-off views against the layout. ``make
 handoff`` checks that the LEF pins equal the top's ports in name and
-direction, that the supply pins lie on M9, that each Liberty view loads in
-OpenSTA with every port, has arcs from ``clk_core`` to every stream output and
-checks at every stream input, and that the TT and FF views are faster than the
-SS view. It also reads each delivered SDC file and its source in the timer and
-requires the same constraints from both. ``make handoff-check-bad`` runs these
-checks on broken copies, where each must fail. The hand-off does not compare
-the views' arcs with a flat timing run of the block.
+direction, that the supply pins lie on M9 and that each Liberty view loads in
+OpenSTA with every port and has the area of the LEF outline. It checks that
+each functional view has arcs from ``clk_core`` to every stream output and
+checks at every stream input, that each shift view has arcs to every
+``scan_out`` from its chain's clock and from ``scan_en``, and checks at every
+``scan_in`` and at ``scan_en``, and that the TT and FF views are faster than
+the SS view. It compares the top against the flat block as above, and
+requires this guide to state the derate setting that the comparison used. It
+also reads each delivered SDC file and its source in the timer, with the three
+corners and the parasitics loaded, requires the same constraints from both
+and fails on a delivered file that sources a file or names ``/opt``. ``make
+handoff-check-bad`` runs these checks, and the two report documents, on
+broken copies, where each must fail.

@@ -11,14 +11,22 @@ HANDOFF_SIGNOFF_REPORT ?= build/signoff/chenab_itx/report.json
 HANDOFF_DESIGN = chenab_itx
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_ROUTED = $(foreach kind,odb def v spef gds,$(HANDOFF_FROM)/6_final.$(kind))
-HANDOFF_SDC_FILES = constraints/views.sdc constraints/func.sdc constraints/shift.sdc constraints/clocks.sdc \
-	constraints/ports.sdc constraints/scan_ports.sdc
+HANDOFF_SDC_FILES = constraints/views.sdc constraints/views_shift.sdc constraints/views_arc_block.sdc \
+	constraints/func.sdc constraints/shift.sdc constraints/clocks.sdc constraints/ports.sdc constraints/scan_ports.sdc
 HANDOFF_MAKEFILES ?= $(firstword $(MAKEFILE_LIST))
 HANDOFF_MAKE = $(MAKE) --no-print-directory $(addprefix -f ,$(HANDOFF_MAKEFILES))
 HANDOFF_FILES = $(HANDOFF_DESIGN).gds $(HANDOFF_DESIGN).lef $(HANDOFF_DESIGN).v $(HANDOFF_DESIGN).spef \
 	$(foreach corner,ss tt ff,$(HANDOFF_DESIGN)_$(corner).lib) \
+	$(foreach corner,ss ff,$(HANDOFF_DESIGN)_shift_$(corner).lib) \
 	$(HANDOFF_DESIGN)_func.sdc $(HANDOFF_DESIGN)_shift.sdc \
-	$(HANDOFF_DESIGN)_acc_loop.txt $(HANDOFF_DESIGN)_stalls.txt
+	$(HANDOFF_DESIGN)_acc_loop.rst $(HANDOFF_DESIGN)_stalls.rst
+
+# Views of each session, as mode:corner:constraints
+HANDOFF_VIEWS = func:SS:constraints/views.sdc func:TT:constraints/views.sdc func:FF:constraints/views.sdc \
+	shift:SS:constraints/views_shift.sdc shift:FF:constraints/views_shift.sdc
+
+# Hold every timer session of the hand-off to its own thread budget
+$(HANDOFF_DIR)/views.done handoff-check handoff-sdc-check handoff-sdc-check-bad: THREADS = $(HANDOFF_THREADS)
 
 .PHONY: handoff handoff-views handoff-reports handoff-bench handoff-check handoff-check-bad handoff-sdc-check \
 	handoff-sdc-check-bad
@@ -28,55 +36,70 @@ HANDOFF_FILES = $(HANDOFF_DESIGN).gds $(HANDOFF_DESIGN).lef $(HANDOFF_DESIGN).v 
 .NOTPARALLEL: handoff
 handoff: handoff-views handoff-reports handoff-check handoff-sdc-check
 	@sha256sum $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) > $(HANDOFF_DIR)/$(HANDOFF_DESIGN).sha256
-	@echo "PASS handoff: $(HANDOFF_DIR)"
+	@echo "PASS handoff: $(HANDOFF_DIR), sha256 of every file in $(HANDOFF_DIR)/$(HANDOFF_DESIGN).sha256:"
+	@cat $(HANDOFF_DIR)/$(HANDOFF_DESIGN).sha256
 
 # Stamp the routed block and the scripts
 # The routed files are taken as they stand, so a hand-off never starts the layout flow.
 $(HANDOFF_DIR)/stamps/views: FORCE
-	@$(STAMP) $@ $(HANDOFF_ROUTED) flow/handoff.tcl flow/handoff_sdc.tcl flow/settings.tcl flow/corners.tcl \
-		$(HANDOFF_SDC_FILES)
+	@$(STAMP) $@ $(HANDOFF_ROUTED) flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_arc.tcl flow/settings.tcl \
+		flow/corners.tcl $(HANDOFF_SDC_FILES)
 
-# Write the views, one corner a session
+# Write the views, one corner and mode a session
 $(HANDOFF_DIR)/views.done: $(HANDOFF_DIR)/stamps/views
-	@mkdir -p $(HANDOFF_LOGS)
+	@mkdir -p $(HANDOFF_LOGS) $(HANDOFF_DIR)/arc
 	@rm -f $@
-	@for corner in SS TT FF; do \
-	  echo "handoff: $$corner views from $(HANDOFF_FROM)/6_final.odb with $(HANDOFF_THREADS) threads"; \
-	  FLOW_RESULTS=$(HANDOFF_FROM) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner \
-	    HANDOFF_SDC=constraints/views.sdc HANDOFF_THREADS=$(HANDOFF_THREADS) \
-	    bash -o pipefail -c '$(PNR) flow/handoff.tcl 2>&1 | tee $(HANDOFF_LOGS)/'$$corner'.log | \
+	@for view in $(HANDOFF_VIEWS); do \
+	  mode=$${view%%:*}; rest=$${view#*:}; corner=$${rest%%:*}; sdc=$${rest#*:}; \
+	  echo "handoff: $$mode $$corner view from $(HANDOFF_FROM)/6_final.odb with $(HANDOFF_THREADS) threads"; \
+	  FLOW_RESULTS=$(HANDOFF_FROM) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
+	    HANDOFF_SDC=$$sdc HANDOFF_THREADS=$(HANDOFF_THREADS) \
+	    bash -o pipefail -c '$(PNR) flow/handoff.tcl 2>&1 | tee $(HANDOFF_LOGS)/'$$mode'_'$$corner'.log | \
 	    { grep -E --line-buffered "^handoff:|ERROR|^Error" || true; }' || exit 1; \
 	done
 	@echo "handoff: copying the netlist, parasitics and GDS"
 	cp $(HANDOFF_FROM)/6_final.v $(HANDOFF_DIR)/$(HANDOFF_DESIGN).v
 	cp $(HANDOFF_FROM)/6_final.spef $(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef
 	cp $(HANDOFF_FROM)/6_final.gds $(HANDOFF_DIR)/$(HANDOFF_DESIGN).gds
-	tclsh flow/handoff_sdc.tcl constraints/func.sdc $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_func.sdc
-	tclsh flow/handoff_sdc.tcl constraints/shift.sdc $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_shift.sdc
+	@for mode in func shift; do \
+	  echo "handoff: resolving constraints/$$mode.sdc for the routed block"; \
+	  FLOW_RESULTS=$(HANDOFF_FROM) HANDOFF_SDC=constraints/$$mode.sdc \
+	    HANDOFF_SDC_OUT=$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$$mode.sdc HANDOFF_THREADS=$(HANDOFF_THREADS) \
+	    bash -o pipefail -c '$(PNR) flow/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_LOGS)/sdc_'$$mode'.log | \
+	    { grep -E --line-buffered "^handoff sdc:|ERROR|^Error" || true; }' || exit 1; \
+	done
+	@echo "handoff: flat timing of the compared paths at SS"
+	@FLOW_RESULTS=$(HANDOFF_FROM) HANDOFF_SDC=constraints/views_arc_block.sdc \
+	  HANDOFF_ARC_OUT=$(HANDOFF_DIR)/arc/flat.rpt HANDOFF_THREADS=$(HANDOFF_THREADS) \
+	  bash -o pipefail -c '$(PNR) flow/handoff_arc.tcl 2>&1 | tee $(HANDOFF_LOGS)/arc.log | \
+	  { grep -E --line-buffered "^handoff arc:|ERROR|^Error" || true; }'
 	@touch $@
 
 handoff-views: $(HANDOFF_DIR)/views.done
 
-# Take the two customer reports
+# Write the two customer reports
 # The loop report is run afresh on the routed block. The stall count comes from the
 # bench check of a sign-off run whose RTL and bench equal the checkout.
 handoff-reports:
 	@mkdir -p $(HANDOFF_DIR)
-	@rm -f $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_acc_loop.txt $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_stalls.txt
+	@rm -f $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_acc_loop.rst $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_stalls.rst
 	$(HANDOFF_MAKE) acc-loop OWN_STAGE=6_final \
 		OWN_DEF=$(HANDOFF_FROM)/6_final.def OWN_SPEF=$(HANDOFF_FROM)/6_final.spef OWN_DIR=$(HANDOFF_DIR)/own
-	cp $(HANDOFF_DIR)/own/acc_loop/acc_loop.txt $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_acc_loop.txt
-	python3 scripts/stall_figure.py $(HANDOFF_SIGNOFF_REPORT) --out $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_stalls.txt
+	python3 scripts/acc_loop_document.py --loop $(HANDOFF_DIR)/own/acc_loop --routed $(HANDOFF_ROUTED) \
+		--out $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_acc_loop.rst
+	python3 scripts/stall_figure.py $(HANDOFF_SIGNOFF_REPORT) --routed $(HANDOFF_ROUTED) \
+		--out $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_stalls.rst
 
 # Run the bench alone, for a stall count where no sign-off run matches the checkout
 # Use it with HANDOFF_SIGNOFF_REPORT=$(HANDOFF_DIR)/bench/report.json.
 handoff-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(HANDOFF_THREADS) --only bench --out $(HANDOFF_DIR)/bench
 
-# Check the views against the routed block
+# Check the views against the routed block and a top built on the SS view
 handoff-check: handoff-views
 	python3 scripts/check_views.py --views $(HANDOFF_DIR) --netlist $(HANDOFF_FROM)/6_final.v \
-		--spef $(HANDOFF_FROM)/6_final.spef --gds $(HANDOFF_FROM)/6_final.gds --def $(HANDOFF_FROM)/6_final.def
+		--spef $(HANDOFF_FROM)/6_final.spef --gds $(HANDOFF_FROM)/6_final.gds --def $(HANDOFF_FROM)/6_final.def \
+		--arc-flat $(HANDOFF_DIR)/arc/flat.rpt --top-sdc constraints/views_arc_top.sdc --doc doc/integration.rst
 
 # Compare each delivered SDC with its source as the timer reads them
 HANDOFF_SDC_DELIVERED ?= $(HANDOFF_DIR)
@@ -85,7 +108,12 @@ HANDOFF_SDC_READ = $(HANDOFF_DIR)/sdc_read
 handoff-sdc-check: handoff-views
 	@mkdir -p $(HANDOFF_SDC_READ)
 	@for mode in func shift; do \
-	  for sdc in constraints/$$mode.sdc $(HANDOFF_SDC_DELIVERED)/$(HANDOFF_DESIGN)_$$mode.sdc; do \
+	  delivered=$(HANDOFF_SDC_DELIVERED)/$(HANDOFF_DESIGN)_$$mode.sdc; \
+	  if [ ! -f $$delivered ]; then echo "FAIL handoff-sdc-check: no $$delivered"; exit 1; fi; \
+	  if grep -n -E '\bsource\b|/opt' $$delivered; then \
+	    echo "FAIL handoff-sdc-check: $$delivered sources a file or names /opt"; exit 1; \
+	  fi; \
+	  for sdc in constraints/$$mode.sdc $$delivered; do \
 	    out=$(HANDOFF_SDC_READ)/$$(basename $$(dirname $$sdc))_$$mode.sdc; \
 	    FLOW_RESULTS=$(HANDOFF_FROM) HANDOFF_SDC=$$sdc HANDOFF_SDC_OUT=$$out HANDOFF_THREADS=$(HANDOFF_THREADS) \
 	      $(PNR) flow/handoff_sdc_check.tcl > $$out.log 2>&1 || { tail -5 $$out.log; exit 1; }; \
@@ -99,18 +127,35 @@ handoff-sdc-check: handoff-views
 	  fi; \
 	done
 
-# Break one budget in a delivered copy, which the comparison must find
+# Break each delivered copy once, which the check must find
+# budget changes one output budget, and helper puts back the sign-off helper, which reads the same.
 handoff-sdc-check-bad: handoff-views
-	@rm -rf $(HANDOFF_DIR)/bad_sdc && mkdir -p $(HANDOFF_DIR)/bad_sdc
-	cp $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_shift.sdc $(HANDOFF_DIR)/bad_sdc/
+	@rm -rf $(HANDOFF_DIR)/bad_sdc && mkdir -p $(HANDOFF_DIR)/bad_sdc/budget $(HANDOFF_DIR)/bad_sdc/helper
+	cp $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_shift.sdc $(HANDOFF_DIR)/bad_sdc/budget/
 	sed -e 's/^set core_output 380$$/set core_output 390/' $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_func.sdc \
-		> $(HANDOFF_DIR)/bad_sdc/$(HANDOFF_DESIGN)_func.sdc
-	@if $(HANDOFF_MAKE) handoff-sdc-check HANDOFF_SDC_DELIVERED=$(HANDOFF_DIR)/bad_sdc; then \
-	  echo "FAIL handoff-sdc-check-bad: a changed output budget went unseen"; exit 1; \
-	else \
-	  echo "PASS handoff-sdc-check-bad: the changed output budget was found"; \
-	fi
+		> $(HANDOFF_DIR)/bad_sdc/budget/$(HANDOFF_DESIGN)_func.sdc
+	cp $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_shift.sdc $(HANDOFF_DIR)/bad_sdc/helper/
+	sed -e '1a source /opt/signoff/sdc.tcl' $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_func.sdc \
+		> $(HANDOFF_DIR)/bad_sdc/helper/$(HANDOFF_DESIGN)_func.sdc
+	@status=0; \
+	for case in budget:"reads unlike constraints/func.sdc" helper:"sources a file or names /opt"; do \
+	  name=$${case%%:*}; expected=$${case#*:}; \
+	  if cmp -s $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_func.sdc $(HANDOFF_DIR)/bad_sdc/$$name/$(HANDOFF_DESIGN)_func.sdc; then \
+	    echo "FAIL handoff-sdc-check-bad: the $$name copy is unchanged"; status=1; continue; \
+	  fi; \
+	  $(HANDOFF_MAKE) handoff-sdc-check HANDOFF_SDC_DELIVERED=$(HANDOFF_DIR)/bad_sdc/$$name \
+	    > $(HANDOFF_DIR)/bad_sdc/$$name.log 2>&1; \
+	  result=$$?; \
+	  if [ $$result -ne 0 ] && grep -q "FAIL handoff-sdc-check: .*$$expected" $(HANDOFF_DIR)/bad_sdc/$$name.log; then \
+	    echo "handoff-sdc-check-bad: ok $$name failed as it must ($$(grep -m1 'FAIL handoff-sdc-check' $(HANDOFF_DIR)/bad_sdc/$$name.log))"; \
+	  else \
+	    echo "FAIL handoff-sdc-check-bad: $$name exited $$result without '$$expected'"; status=1; \
+	  fi; \
+	done; \
+	if [ $$status -ne 0 ]; then exit 1; fi; \
+	echo "PASS handoff-sdc-check-bad: the changed budget and the helper's source line were both found"
 
-# Run the view check and the stall figure on broken inputs, where they must fail
+# Run the view check and the two report documents on broken inputs, where they must fail
 handoff-check-bad: handoff-views handoff-sdc-check-bad
-	bash scripts/check_views_bad.sh $(HANDOFF_DIR) $(HANDOFF_FROM) $(HANDOFF_SIGNOFF_REPORT)
+	bash scripts/check_views_bad.sh $(HANDOFF_DIR) $(HANDOFF_FROM) $(HANDOFF_SIGNOFF_REPORT) \
+		constraints/views_arc_top.sdc doc/integration.rst

@@ -1,10 +1,11 @@
-# Hand-off views of one corner
+# Hand-off views of one corner and mode
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 set results [file normalize $::env(FLOW_RESULTS)]
 set handoff [file normalize $::env(HANDOFF_DIR)]
 set view_corner $::env(HANDOFF_CORNER)
+set view_mode $::env(HANDOFF_MODE)
 file mkdir $handoff
 set_thread_count $::env(HANDOFF_THREADS)
 
@@ -16,7 +17,7 @@ if {![dict exists [lreverse $timing_corners] $view_corner]} {
 set view_corner_name [dict get [lreverse $timing_corners] $view_corner]
 set timing_corners [list $view_corner_name $view_corner]
 source $flow_dir/corners.tcl
-puts "handoff: $view_corner corner only"
+puts "handoff: $view_corner corner only, $view_mode mode"
 
 # Load the routed block and its parasitics
 read_db $results/6_final.odb
@@ -27,12 +28,34 @@ read_spef $results/6_final.spef
 puts "handoff: read 6_final.odb, $::env(HANDOFF_SDC) and 6_final.spef"
 
 # Write the timing view
-set library chenab_itx_$view_corner_name
-write_timing_model -corner $view_corner_name -library_name $library -cell_name $design $handoff/$library.lib
-puts "handoff: wrote $library.lib"
+switch $view_mode {
+  func {set library ${design}_$view_corner_name}
+  shift {set library ${design}_shift_$view_corner_name}
+  default {error "handoff: mode $view_mode is neither func nor shift"}
+}
+write_timing_model -corner $view_corner_name -library_name $library -cell_name $design $handoff/$library.lib.part
+
+# Give the view the die's area
+# The writer gives the area of the cells and SRAMs, but the top must reserve the whole outline.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set microns [$block getDbUnitsPerMicron]
+set die_area [expr {double([$die dx]) * [$die dy] / ($microns * $microns)}]
+set input [open $handoff/$library.lib.part r]
+set text [read $input]
+close $input
+set found [regsub -all -line {^(\s*)area : [0-9.]+;$} $text [format {\1area : %.4f;} $die_area] text]
+if {$found != 1} {
+  error "handoff: $library.lib.part has $found area lines, where exactly one was expected"
+}
+set output [open $handoff/$library.lib w]
+puts -nonewline $output $text
+close $output
+file delete $handoff/$library.lib.part
+puts "handoff: wrote $library.lib with the die area [format %.4f $die_area] um2"
 
 # Write the abstract once, with the typical corner
-if {$view_corner eq "TT"} {
+if {$view_corner eq "TT" && $view_mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $handoff/$design.lef
   puts "handoff: wrote $design.lef"
 }

@@ -12,9 +12,20 @@ from pathlib import Path
 
 STREAM_OUTPUTS = re.compile(r"^(coef_ready|resid_valid|resid_last|resid_data\[\d+\])$")
 STREAM_INPUTS = re.compile(r"^(coef_valid|coef_first|coef_last|coef_data\[\d+\]|resid_ready)$")
+SCAN_CLOCKS = {chain: "clk_core" for chain in range(8)} | {8: "clk_fabric"}
 SIGNAL_PIN_LAYERS = {"M4", "M5", "M6", "M7"}
 SUPPLY_PIN_LAYER = "M9"
 CORNER_VOLTAGES = {"ss": 0.63, "tt": 0.70, "ff": 0.77}
+
+# Paths of the arc comparison, each with the figure compared
+ARC_PATHS = {
+    "resid_valid_late": ("-to [get_ports resid_valid] -path_delay max", "arrival"),
+    "resid_valid_early": ("-to [get_ports resid_valid] -path_delay min", "arrival"),
+    "coef_valid_setup": ("-from [get_ports coef_valid] -path_delay max", "slack"),
+    "coef_valid_hold": ("-from [get_ports coef_valid] -path_delay min", "slack"),
+}
+ARC_BOUND_PS = 1.0
+ARC_BOUND_SHARE = 0.01
 
 
 def netlist_ports(path, top):
@@ -112,7 +123,7 @@ def liberty_groups(text):
 
 
 def liberty_cell(path, library, top):
-    """Return the nominal voltage and {pin: (direction, timing groups)} of the view's cell."""
+    """Return the nominal voltage, the cell area and {pin: (direction, timing groups)} of the view's cell."""
     root = liberty_groups(Path(path).read_text())
     libraries = [group for group in root[3] if group[0] == "library"]
     if len(libraries) != 1 or libraries[0][1] != library:
@@ -132,7 +143,8 @@ def liberty_cell(path, library, top):
 
     collect(cells[0])
     voltage = float(libraries[0][2].get("nom_voltage", "nan"))
-    return voltage, pins
+    area = float(cells[0][2].get("area", "nan"))
+    return voltage, area, pins
 
 
 def first_value(timing, table):
@@ -193,6 +205,59 @@ def sha256(path):
     return digest.hexdigest()
 
 
+def arcs_of(pins, port, clock, kinds):
+    """Return the timing types of the port's arcs related to the clock or pin, among the given kinds."""
+    if port not in pins:
+        return set()
+    return {timing[2].get("timing_type") for timing in pins[port][1]
+            if timing[2].get("related_pin") == clock} & set(kinds)
+
+
+def path_figures(text, source):
+    """Return {path: (figure, start, end)} from the report_checks output of each path."""
+    figures = {}
+    for name, body in re.findall(r"^path (\w+)\n(.*?)(?=^path \w+\n|\Z)", text, re.S | re.M):
+        start = re.search(r"^Startpoint: (\S+)", body, re.M)
+        end = re.search(r"^Endpoint: (\S+)", body, re.M)
+        arrival = re.search(r"^\s*(-?[\d.]+)\s+data arrival time\s*$", body, re.M)
+        slack = re.search(r"^\s*(-?[\d.]+)\s+slack \((?:MET|VIOLATED)\)\s*$", body, re.M)
+        if name not in ARC_PATHS or not (start and end and arrival and slack):
+            raise ValueError(f"{source}: path {name} has no complete report")
+        figure = float(arrival.group(1) if ARC_PATHS[name][1] == "arrival" else slack.group(1))
+        figures[name] = (figure, start.group(1), end.group(1))
+    missing = sorted(set(ARC_PATHS) - set(figures))
+    if missing:
+        raise ValueError(f"{source}: no report of {' '.join(missing)}")
+    return figures
+
+
+def top_timing(sta, library_file, top_sdc, top, work):
+    """Time a top that holds one instance of the view and return its path figures."""
+    netlist = Path(work) / "arc_top.v"
+    netlist.write_text(
+        "module arc_top (clk_core, coef_valid, resid_valid);\n"
+        "  input clk_core;\n  input coef_valid;\n  output resid_valid;\n"
+        f"  {top} u_block (.clk_core(clk_core), .coef_valid(coef_valid), .resid_valid(resid_valid));\n"
+        "endmodule\n")
+    script = Path(work) / "arc_top.tcl"
+    lines = [f"read_liberty {library_file}", f"read_verilog {netlist}", "link_design arc_top",
+             f"read_sdc {top_sdc}"]
+    for name, (arguments, _) in ARC_PATHS.items():
+        lines.append(f"with_output_to_variable text {{report_checks {arguments} -digits 3}}")
+        lines.append(f"puts \"path {name}\\n$text\"")
+    lines.append("puts \"timed arc_top\"")
+    script.write_text("\n".join(lines) + "\n")
+    result = subprocess.run([sta, "-no_init", "-exit", str(script)], capture_output=True, text=True, timeout=600)
+    output = result.stdout + result.stderr
+    (Path(work) / "arc_top.log").write_text(output)
+    if result.returncode != 0 or "timed arc_top" not in output or re.search(r"^(Error|\[ERROR)", output, re.M):
+        raise ValueError(f"OpenSTA did not time the top of {library_file}:\n{output[-2000:]}")
+    first = re.search(r"^path \w+$", output, re.M)
+    if not first:
+        raise ValueError(f"OpenSTA reported no path of the top of {library_file}")
+    return path_figures(output[first.start():output.index("timed arc_top")], f"top of {library_file}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the hand-off views against the routed block")
     parser.add_argument("--views", required=True, help="folder of the views")
@@ -201,8 +266,12 @@ def main():
     parser.add_argument("--spef", required=True, help="parasitics of the routed block")
     parser.add_argument("--gds", required=True, help="GDS of the routed block")
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of the routed block, for its die")
+    parser.add_argument("--arc-flat", required=True, help="flat timing of the compared paths, from flow/handoff_arc.tcl")
+    parser.add_argument("--top-sdc", required=True, help="constraints of the top that instantiates the SS view")
+    parser.add_argument("--doc", required=True, help="integration guide that states the top's derate setting")
     parser.add_argument("--sta", default="sta", help="OpenSTA command")
-    parser.add_argument("--corners", nargs="+", default=["ss", "tt", "ff"])
+    parser.add_argument("--corners", nargs="+", default=["ss", "tt", "ff"], help="corners of the functional views")
+    parser.add_argument("--shift-corners", nargs="+", default=["ss", "ff"], help="corners of the shift views")
     args = parser.parse_args()
 
     views = Path(args.views)
@@ -228,6 +297,7 @@ def main():
     # Check the abstract
     size, pins, obstruction_layers = lef_macro(views / f"{top}.lef", top)
     die = die_size(args.def_file)
+    outline = size[0] * size[1]
     check(abs(size[0] - die[0]) < 1e-3 and abs(size[1] - die[1]) < 1e-3,
           f"LEF size {size[0]} x {size[1]} um is the die {die[0]} x {die[1]} um")
     signal_pins = {name: pin for name, pin in pins.items() if pin["use"] not in ("power", "ground")}
@@ -248,32 +318,39 @@ def main():
               f"{' with %d shapes' % pin['shapes'] if pin else ''}")
     check({f"M{layer}" for layer in range(1, 10)} <= obstruction_layers, "LEF obstructs M1 to M9")
 
-    # Check each timing view
+    # Check what every timing view shares
     sta = shutil.which(args.sta)
     check(sta is not None, f"OpenSTA ({args.sta}) is on PATH")
-    delays = {}
+    views_pins = {}
     with tempfile.TemporaryDirectory() as work:
+        for mode, corners in (("func", args.corners), ("shift", args.shift_corners)):
+            for corner in corners:
+                library = f"{top}_{corner}" if mode == "func" else f"{top}_shift_{corner}"
+                library_file = views / f"{library}.lib"
+                voltage, area, lib_pins = liberty_cell(library_file, library, top)
+                views_pins[mode, corner] = lib_pins
+                check(abs(voltage - CORNER_VOLTAGES[corner]) < 1e-6,
+                      f"{library} is at {voltage} V, the {corner.upper()} corner's {CORNER_VOLTAGES[corner]} V")
+                check(abs(area - outline) < 0.01,
+                      f"{library} has the area {area:.4f} um2 of the LEF outline {outline:.4f} um2")
+                if sta is not None:
+                    loaded = opensta_pins(sta, library_file, library, top, work)
+                    differ = sorted(set(loaded.items()) ^ set(ports.items()))
+                    check(not differ, f"{library} loads in OpenSTA with every port and direction "
+                          f"({len(differ)} differ{': ' + ' '.join(name for name, _ in differ[:8]) if differ else ''})")
+
+        # Check the functional arcs
+        delays = {}
         for corner in args.corners:
             library = f"{top}_{corner}"
-            library_file = views / f"{library}.lib"
-            voltage, lib_pins = liberty_cell(library_file, library, top)
-            check(abs(voltage - CORNER_VOLTAGES[corner]) < 1e-6,
-                  f"{library} is at {voltage} V, the {corner.upper()} corner's {CORNER_VOLTAGES[corner]} V")
-            if sta is not None:
-                loaded = opensta_pins(sta, library_file, library, top, work)
-                differ = sorted(set(loaded.items()) ^ set(ports.items()))
-                check(not differ, f"{library} loads in OpenSTA with every port and direction "
-                      f"({len(differ)} differ{': ' + ' '.join(name for name, _ in differ[:8]) if differ else ''})")
+            lib_pins = views_pins["func", corner]
             outputs = [name for name in ports if STREAM_OUTPUTS.match(name)]
-            unarced = [name for name in outputs if name not in lib_pins or not any(
-                timing[2].get("related_pin") == "clk_core" and timing[2].get("timing_type") == "rising_edge"
-                for timing in lib_pins[name][1])]
+            unarced = [name for name in outputs if not arcs_of(lib_pins, name, "clk_core", ["rising_edge"])]
             check(outputs and not unarced, f"{library} has arcs from clk_core to all {len(outputs)} stream outputs"
                   f"{' (missing: ' + ' '.join(unarced[:8]) + ')' if unarced else ''}")
             inputs = [name for name in ports if STREAM_INPUTS.match(name)]
-            unchecked = [name for name in inputs if name not in lib_pins or not {"setup_rising", "hold_rising"} <= {
-                timing[2].get("timing_type") for timing in lib_pins[name][1]
-                if timing[2].get("related_pin") == "clk_core"}]
+            checks = ["setup_rising", "hold_rising"]
+            unchecked = [name for name in inputs if len(arcs_of(lib_pins, name, "clk_core", checks)) != 2]
             check(inputs and not unchecked, f"{library} has setup and hold to clk_core at all {len(inputs)} stream inputs"
                   f"{' (missing: ' + ' '.join(unchecked[:8]) + ')' if unchecked else ''}")
             late, early = clock_to_output(lib_pins, "resid_valid", "clk_core")
@@ -281,6 +358,56 @@ def main():
             delays[corner] = (late, early, period)
             print(f"check views: {library} clk_core to resid_valid rise, late {late:.1f} ps, early {early:.1f} ps, "
                   f"clk_core minimum period {period:.1f} ps", flush=True)
+
+        # Check the shift arcs
+        shift_delays = {}
+        for corner in args.shift_corners:
+            library = f"{top}_shift_{corner}"
+            lib_pins = views_pins["shift", corner]
+            unarced = [f"scan_out[{chain}]" for chain, clock in SCAN_CLOCKS.items()
+                       if not arcs_of(lib_pins, f"scan_out[{chain}]", clock, ["rising_edge"])]
+            check(not unarced, f"{library} has arcs from the chain's clock to all {len(SCAN_CLOCKS)} scan outputs"
+                  f"{' (missing: ' + ' '.join(unarced) + ')' if unarced else ''}")
+            unchecked = [f"scan_in[{chain}]" for chain, clock in SCAN_CLOCKS.items()
+                         if len(arcs_of(lib_pins, f"scan_in[{chain}]", clock, ["setup_rising", "hold_rising"])) != 2]
+            check(not unchecked, f"{library} has setup and hold to the chain's clock at all {len(SCAN_CLOCKS)} scan inputs"
+                  f"{' (missing: ' + ' '.join(unchecked) + ')' if unchecked else ''}")
+            clocks = sorted(set(SCAN_CLOCKS.values()))
+            unchecked = [clock for clock in clocks
+                         if len(arcs_of(lib_pins, "scan_en", clock, ["setup_rising", "hold_rising"])) != 2]
+            check(not unchecked, f"{library} has setup and hold of scan_en to {' and '.join(clocks)}"
+                  f"{' (missing: ' + ' '.join(unchecked) + ')' if unchecked else ''}")
+            ungated = [f"scan_out[{chain}]" for chain in SCAN_CLOCKS
+                       if not arcs_of(lib_pins, f"scan_out[{chain}]", "scan_en", ["combinational"])]
+            check(not ungated, f"{library} has arcs from scan_en to all {len(SCAN_CLOCKS)} scan outputs"
+                  f"{' (missing: ' + ' '.join(ungated) + ')' if ungated else ''}")
+            late, early = clock_to_output(lib_pins, "scan_out[0]", "clk_core")
+            shift_delays[corner] = (late, early)
+            print(f"check views: {library} clk_core to scan_out[0] rise, late {late:.1f} ps, early {early:.1f} ps",
+                  flush=True)
+
+        # Compare a top-level arc with the flat block
+        flat = path_figures(Path(args.arc_flat).read_text(), args.arc_flat)
+        top_figures = top_timing(sta or args.sta, (views / f"{top}_ss.lib").resolve(), Path(args.top_sdc).resolve(),
+                                 top, work)
+        for name, (_, figure) in ARC_PATHS.items():
+            flat_value, start, end = flat[name]
+            top_value = top_figures[name][0]
+            # A slack is held to the 1 ps alone, since a share of it has no meaning.
+            bound = max(ARC_BOUND_PS, ARC_BOUND_SHARE * abs(flat_value)) if figure == "arrival" else ARC_BOUND_PS
+            difference = top_value - flat_value
+            port, kind = name.rsplit("_", 1)
+            check(abs(difference) <= bound,
+                  f"top {port} {kind} {figure} {top_value:.2f} ps equals the flat block's {flat_value:.2f} ps "
+                  f"within {bound:.2f} ps (differs by {difference:+.2f} ps; flat path {start} to {end})")
+
+    # Find the top's setting for the block in the guide
+    settings = [line.strip() for line in Path(args.top_sdc).read_text().splitlines()
+                if line.strip().startswith("set_timing_derate") and top in line]
+    guide = {line.strip() for line in Path(args.doc).read_text().splitlines()}
+    absent = [line for line in settings if line not in guide]
+    check(settings and not absent, f"{args.doc} states the top's {len(settings)} derate lines for {top}"
+          f"{' (absent: ' + '; '.join(absent) + ')' if absent else ''}")
 
     # Compare the corners
     order = [corner for corner in ("ss", "tt", "ff") if corner in delays]
@@ -290,6 +417,13 @@ def main():
             check(delays[faster][index] < delays[slower][index],
                   f"{kind} is shorter at {faster.upper()} "
                   f"({delays[faster][index]:.1f} ps) than at {slower.upper()} ({delays[slower][index]:.1f} ps)")
+    order = [corner for corner in ("ss", "tt", "ff") if corner in shift_delays]
+    for slower, faster in zip(order, order[1:]):
+        for index, kind in enumerate(("late shift clock-to-output of scan_out[0]",
+                                      "early shift clock-to-output of scan_out[0]")):
+            check(shift_delays[faster][index] < shift_delays[slower][index],
+                  f"{kind} is shorter at {faster.upper()} "
+                  f"({shift_delays[faster][index]:.1f} ps) than at {slower.upper()} ({shift_delays[slower][index]:.1f} ps)")
 
     if failures:
         print(f"FAIL check views: {len(failures)} failed", flush=True)

@@ -3,18 +3,38 @@
 
 set -uo pipefail
 
-if [ $# -ne 3 ]; then
-  echo "usage: $0 VIEWS ROUTED SIGNOFF_REPORT" >&2
+if [ $# -ne 5 ]; then
+  echo "usage: $0 VIEWS ROUTED SIGNOFF_REPORT TOP_SDC GUIDE" >&2
   exit 2
 fi
 views=$(realpath "$1")
 routed=$2
 report=$3
+top_sdc=$(realpath "$4")
+guide=$(realpath "$5")
 design=chenab_itx
+routed_files="$routed/6_final.odb $routed/6_final.def $routed/6_final.v $routed/6_final.spef $routed/6_final.gds"
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 passed=0
 failed=0
+
+# Judge one case from its exit status and log
+# $1 case name, $2 message it must print (empty: it must pass), $3 exit status, $4 log
+judge() {
+  local name=$1 expected=$2 status=$3 log=$4
+  if [ -z "$expected" ] && [ "$status" -eq 0 ]; then
+    echo "check views bad: ok $name passed, so the cases below fail by their edit alone"
+    passed=$((passed + 1))
+  elif [ -n "$expected" ] && [ "$status" -ne 0 ] && grep -q -- "$expected" "$log"; then
+    echo "check views bad: ok $name failed as it must ($(grep -m1 -- "$expected" "$log"))"
+    passed=$((passed + 1))
+  else
+    echo "check views bad: FAIL $name exited $status${expected:+ without '$expected'}"
+    tail -5 "$log"
+    failed=$((failed + 1))
+  fi
+}
 
 # Run the check on one broken copy, which must fail with the given message
 # $1 case name, $2 message the check must print, $3 command that breaks the copy in $case_dir
@@ -25,29 +45,27 @@ run_case() {
   for file in "$views"/*; do
     ln -s "$file" "$case_dir/$(basename "$file")"
   done
+  case_top_sdc=$top_sdc
+  case_guide=$guide
+  case_arc_flat=$views/arc/flat.rpt
+  extra_options=
   eval "$breaker"
   echo "check views bad: $name"
   python3 scripts/check_views.py --views "$case_dir" --netlist "$routed/6_final.v" --spef "$routed/6_final.spef" \
-    --gds "$routed/6_final.gds" --def "$routed/6_final.def" $extra_options > "$work/$name.log" 2>&1
-  status=$?
-  if [ $status -ne 0 ] && grep -q -- "$expected" "$work/$name.log"; then
-    echo "check views bad: ok $name failed as it must ($(grep -m1 -- "$expected" "$work/$name.log"))"
-    passed=$((passed + 1))
-  else
-    echo "check views bad: FAIL $name exited $status without '$expected'"
-    tail -5 "$work/$name.log"
-    failed=$((failed + 1))
-  fi
-  extra_options=
+    --gds "$routed/6_final.gds" --def "$routed/6_final.def" --arc-flat "$case_arc_flat" \
+    --top-sdc "$case_top_sdc" --doc "$case_guide" $extra_options > "$work/$name.log" 2>&1
+  judge "$name" "$expected" $? "$work/$name.log"
 }
 
 # Replace a linked view with an edited copy
 edit_copy() {
   local file=$1 script=$2
   rm "$case_dir/$file"
-  sed -e "$script" "$views/$file" > "$case_dir/$file"
+  sed -E -e "$script" "$views/$file" > "$case_dir/$file"
 }
-extra_options=
+
+# Check the unbroken views first
+run_case unchanged "" ':'
 
 # Break the abstract
 run_case lef_pin_missing "FAIL LEF pins equal the ports" \
@@ -57,18 +75,53 @@ run_case lef_direction "FAIL LEF pin directions" \
 run_case lef_supply_layer "FAIL VDD is a power pin on M9" \
   'edit_copy $design.lef "/^  PIN VDD$/,/^  END VDD$/s/LAYER M9/LAYER M8/"'
 
+# Give a view the area of its cells and SRAMs, as the writer does
+run_case cell_area "FAIL ${design}_ss has the area" \
+  'edit_copy ${design}_ss.lib "s/^(\s*)area : [0-9.]+;$/\1area : 9112.419;/"'
+
 # Give the fast view the slow clock-to-output, as a session with several corners does
 run_case fast_view_slow "FAIL late clock-to-output of resid_valid is shorter at FF" \
   'rm $case_dir/${design}_ff.lib; sed -e "s/library (${design}_ss)/library (${design}_ff)/; s/nom_voltage : 0.63/nom_voltage : 0.77/" \
    $views/${design}_ss.lib > $case_dir/${design}_ff.lib'
 
 # Give the fast view the slow minimum period alone, as the writer did with three corners loaded
-run_case fast_view_slow_period "FAIL minimum period of clk_core is shorter at FF" \
-  'edit_copy ${design}_ff.lib "s/values(\"510.44159\")/values(\"925.94507\")/"'
+copy_period() {
+  rm "$case_dir/${design}_ff.lib"
+  python3 - "$views/${design}_ss.lib" "$views/${design}_ff.lib" "$case_dir/${design}_ff.lib" <<'EOF'
+import re
+import sys
+pattern = re.compile(r'pin\("clk_core"\).*?timing_type : minimum_period;\s*rise_constraint\(scalar\) \{\s*values\("([\d.]+)"\)', re.S)
+slow, fast = (open(name).read() for name in sys.argv[1:3])
+period = pattern.search(fast)
+open(sys.argv[3], "w").write(fast[:period.start(1)] + pattern.search(slow).group(1) + fast[period.end(1):])
+EOF
+}
+run_case fast_view_slow_period "FAIL minimum period of clk_core is shorter at FF" copy_period
 
 # Drop the arcs of one stream output
 run_case output_arc_missing "FAIL ${design}_tt has arcs from clk_core" \
-  'edit_copy ${design}_tt.lib "/pin(\"resid_last\")/,/pin(\"resid_ready\")/s/timing_type : rising_edge/timing_type : combinational/"'
+  'edit_copy ${design}_tt.lib "/pin\(\"resid_last\"\)/,/pin\(\"resid_ready\"\)/s/timing_type : rising_edge/timing_type : combinational/"'
+
+# Break the shift views
+run_case shift_scan_en_unchecked "FAIL ${design}_shift_ss has setup and hold of scan_en" \
+  'edit_copy ${design}_shift_ss.lib "/pin\(\"scan_en\"\)/,/^    bus\(/s/timing_type : setup_rising/timing_type : combinational/"'
+run_case shift_scan_out_unarced "FAIL ${design}_shift_ff has arcs from the chain's clock" \
+  'edit_copy ${design}_shift_ff.lib "/pin\(\"scan_out\[8\]\"\)/,/pin\(\"scan_out\[7\]\"\)/s/timing_type : rising_edge/timing_type : combinational/"'
+run_case shift_fast_view_slow "FAIL late shift clock-to-output of scan_out\[0\] is shorter at FF" \
+  'rm $case_dir/${design}_shift_ff.lib; sed -e "s/library (${design}_shift_ss)/library (${design}_shift_ff)/; s/nom_voltage : 0.63/nom_voltage : 0.77/" \
+   $views/${design}_shift_ss.lib > $case_dir/${design}_shift_ff.lib'
+run_case shift_view_missing "FAIL check views" 'rm $case_dir/${design}_shift_ff.lib'
+
+# Break the arc comparison with the flat block
+# The top first exempts the block's delays from its derate as well, then keeps its check derate on the block.
+run_case top_delay_exempt "FAIL top resid_valid late arrival" \
+  'case_top_sdc=$case_dir/top.sdc; { cat $top_sdc; echo "set_timing_derate -early -cell_delay 1.0 [get_lib_cells */$design]"; \
+   echo "set_timing_derate -late -cell_delay 1.0 [get_lib_cells */$design]"; } > $case_top_sdc'
+run_case top_check_derate_kept "FAIL top coef_valid hold slack" \
+  'case_top_sdc=$case_dir/top.sdc; grep -v "cell_check 1.0 \[get_lib_cells" $top_sdc > $case_top_sdc'
+run_case flat_report_missing "FAIL check views" 'case_arc_flat=$case_dir/no-such-report.rpt'
+run_case guide_setting_missing "FAIL .* states the top's 2 derate lines" \
+  'case_guide=$case_dir/guide.rst; sed -e "s/-late -cell_check 1.0/-late -cell_check 1.05/" $guide > $case_guide'
 
 # Cut a view short, remove one and hide the timer
 run_case liberty_truncated "FAIL check views" \
@@ -80,7 +133,7 @@ run_case timer_missing "FAIL OpenSTA" 'extra_options="--sta no-such-timer"'
 run_case netlist_changed "FAIL $design.v equals" \
   'rm $case_dir/$design.v; sed -e "1s/^/\/\/ changed\n/" $views/$design.v > $case_dir/$design.v'
 
-# Run the stall figure on an edited sign-off report
+# Write the stall document from an edited sign-off report
 # The report's source hashes are first set to the checkout, so that only the edit can fail it.
 # $1 case name, $2 message it must print (empty: it must pass), $3 Python that edits the report held in data
 run_report_case() {
@@ -91,30 +144,46 @@ inputs = data['inputs']; \
 inputs.update({key: hashlib.sha256(open(key, 'rb').read()).hexdigest() for key in inputs if key.startswith(('rtl/', 'tb/'))}); \
 $edit; json.dump(data, open(sys.argv[2], 'w'))" "$report" "$work/$name.json" ||
     { echo "check views bad: FAIL $name could not edit $report"; failed=$((failed + 1)); return; }
-  python3 scripts/stall_figure.py "$work/$name.json" --out "$work/$name.txt" > "$work/$name.log" 2>&1
-  status=$?
-  if [ -z "$expected" ] && [ $status -eq 0 ]; then
-    echo "check views bad: ok $name passed, so the cases below fail by their edit alone"
-    passed=$((passed + 1))
-  elif [ -n "$expected" ] && [ $status -ne 0 ] && grep -q -- "$expected" "$work/$name.log"; then
-    echo "check views bad: ok $name failed as it must ($(grep -m1 -- "$expected" "$work/$name.log"))"
-    passed=$((passed + 1))
-  else
-    echo "check views bad: FAIL $name exited $status${expected:+ without '$expected'}"
-    tail -5 "$work/$name.log"
-    failed=$((failed + 1))
-  fi
+  python3 scripts/stall_figure.py "$work/$name.json" --routed $routed_files --out "$work/$name.rst" \
+    > "$work/$name.log" 2>&1
+  judge "$name" "$expected" $? "$work/$name.log"
 }
 
 # Break the sign-off report
 run_report_case report_unchanged "" "pass"
-run_report_case stalls_nonzero "limit: 0, FAIL" \
+run_report_case stalls_nonzero "limit 0, FAIL" \
   "data['checks']['bench']['figures']['bench_array_stall_cycles']['value'] = 3.0"
 run_report_case rtl_changed "ran other sources than the checkout" \
   "data['inputs']['rtl/itx_sequencer.sv'] = '0' * 64"
+run_report_case layout_changed "read another layout than the routed block" \
+  "data['inputs']['$routed/6_final.def'] = '0' * 64"
 run_report_case alternating_failed "run/test=alternating is fail" \
   "[item.update(status='fail') for item in data['checks']['bench']['items'] if item['name'] == 'run/test=alternating']"
 run_report_case bench_missing "has no bench check" "del data['checks']['bench']"
+
+# Write the loop document from an edited copy of the loop report
+# $1 case name, $2 message it must print (empty: it must pass), $3 command that breaks the copy in $loop_dir
+run_loop_case() {
+  local name=$1 expected=$2 breaker=$3
+  loop_dir=$work/$name
+  cp -r "$views/own/acc_loop" "$loop_dir"
+  eval "$breaker"
+  echo "check views bad: $name"
+  python3 scripts/acc_loop_document.py --loop "$loop_dir" --routed $routed_files --out "$work/$name.rst" \
+    > "$work/$name.log" 2>&1
+  judge "$name" "$expected" $? "$work/$name.log"
+}
+
+# Break the loop report
+run_loop_case loop_unchanged "" ':'
+run_loop_case loop_register_missing "registers, expected 240" \
+  'sed -i -e "/^g_lane\[5\]\.u_lane\.accumulator\[7\]/d" $loop_dir/acc_loop_SS_arrivals.txt'
+run_loop_case loop_lane_failed "negative slack in lane 3 at FF" \
+  'sed -i -E -e "s/^(   3 +FF .*)PASS$/\1FAIL/" $loop_dir/acc_loop_FF.txt'
+run_loop_case loop_lane_missing "lanes \[0, 1, 2, 3, 4, 5, 6\]" \
+  'sed -i -E -e "/^   7 +SS /d" $loop_dir/acc_loop_SS.txt'
+run_loop_case loop_other_layout "which is not a routed file given" \
+  'sed -i -e "s|^acc loop: SS corner, setup check, .*|acc loop: SS corner, setup check, build/flow/5_route.def|" $loop_dir/SS.log'
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -2,23 +2,22 @@
 # Alternating-run stall count
 
 import argparse
-import hashlib
 import json
 import sys
 from pathlib import Path
 
+from handoff_release import checkout, layout_section, paragraph, sha256, table, validate
+
 FIGURE = "bench_array_stall_cycles"
 RUN = "run/test=alternating"
-
-
-def sha256(path):
-    return hashlib.sha256(Path(path).read_bytes()).hexdigest()
+LIMIT = 0
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Take the alternating-run stall count from a sign-off report")
+    parser = argparse.ArgumentParser(description="Write the alternating-run stall count of a sign-off report")
     parser.add_argument("report", help="report.json of a sign-off run that ran the bench")
-    parser.add_argument("--out", required=True, help="text report to write")
+    parser.add_argument("--routed", nargs="+", required=True, help="files of the routed block")
+    parser.add_argument("--out", required=True, help="document to write")
     args = parser.parse_args()
 
     # Read the bench check of the run
@@ -32,6 +31,7 @@ def main():
     figure = bench.get("figures", {}).get(FIGURE)
     if figure is None or not isinstance(figure.get("value"), (int, float)):
         raise ValueError(f"{args.report} has no figure {FIGURE}")
+    print(f"stall figure: {args.report}, bench {bench.get('status')}, {RUN} pass", flush=True)
 
     # Match the run's RTL and bench with the checkout
     inputs = report.get("inputs", {})
@@ -44,21 +44,65 @@ def main():
     unlisted = sorted(str(path) for path in Path("rtl").glob("*.sv") if str(path) not in inputs)
     if unlisted:
         raise ValueError(f"{args.report} did not read {' '.join(unlisted)}")
+    print(f"stall figure: {len(sources)} RTL and bench files equal the checkout", flush=True)
 
-    # Write the figure
+    # Match the run's layout with the routed block
+    routed = {Path(path).name: path for path in args.routed}
+    layout = sorted(name for name in inputs if Path(name).name in routed)
+    differ = [name for name in layout if sha256(routed[Path(name).name]) != inputs[name]]
+    if differ:
+        raise ValueError(f"{args.report} read another layout than the routed block: {' '.join(differ)}")
+    print(f"stall figure: {len(layout)} layout files equal the routed block", flush=True)
+    commit, changed_files = checkout()
+
+    # Write the document
     stalls = figure["value"]
-    lines = [
-        f"alternating-run stall count, from the bench check of {args.report}",
-        f"sign-off verdict: {report.get('verdict', 'unknown')}",
-        f"bench run {RUN}: pass",
-        f"sources: {len(sources)} RTL and bench files, equal to the checkout",
-        f"FIGURE array_stall_cycles {stalls:g}",
-        f"limit: 0, {'PASS' if stalls == 0 else 'FAIL'}",
-    ]
-    Path(args.out).write_text("\n".join(lines) + "\n")
-    for line in lines:
-        print(f"stall figure: {line}", flush=True)
-    return 0 if stalls == 0 else 1
+    verdict = report.get("verdict", "unknown")
+    others = []
+    for name, check in sorted(report.get("checks", {}).items()):
+        if check.get("status") in ("pass", "n/a"):
+            continue
+        texts = [item.get("text", "") for item in check.get("items", []) if item.get("status") not in ("pass", "n/a")]
+        others.append(f"``{name}`` ({check.get('status')}{': ' + texts[0] if texts else ''})")
+    lines = ["Chenab-ITX array stalls of the alternating run", "==============================================", ""]
+    lines += paragraph(
+        "The alternating run of the testbench (``test=alternating``) streams 4x4, 32x32 DST-7 and 64x64 "
+        "blocks through ``chenab_itx`` in turn, checks every output block against the reference model and "
+        "then reads ``ARRAY_STALL_CYCLES`` over AHB-Lite. The specification's limit for that count is "
+        f"{LIMIT}.")
+    lines += table(["figure", "value", "limit", "result"],
+                   [["``ARRAY_STALL_CYCLES`` after the alternating run", f"{stalls:g}", str(LIMIT),
+                     "pass" if stalls <= LIMIT else "fail"]])
+    lines += ["Run", "---", ""]
+    lines += paragraph(
+        f"The count is the figure ``{FIGURE}`` of the bench check in ``{args.report}`` "
+        f"(SHA-256 ``{sha256(args.report)}``), written by sign-off version {report.get('version', 'unknown')}. "
+        f"The bench check's status is {bench.get('status')}, and its run ``{RUN}`` passed. Only that run "
+        "reports the figure.")
+    not_run = report.get("not_run", [])
+    lines += paragraph(
+        f"The run's verdict is {verdict}."
+        + (f" It ran {', '.join(f'``{name}``' for name in report.get('checks', {}))} alone and left the other "
+           f"{len(not_run)} checks out." if not_run else "")
+        + (f" The checks that did not pass are {'; '.join(others)}." if others else
+           " Every check that it ran passed or had nothing to judge."))
+    lines += paragraph(
+        f"The run read {len(sources)} RTL and testbench files, and each equals the checkout, so the count "
+        "holds for this release. The hand-off stops with an error when any of them differs.")
+    lines += table(["source", "SHA-256"], [[f"``{name}``", f"``{inputs[name]}``"] for name in sources],
+                   widths=[30, 70])
+    lines += layout_section(args.routed, commit, changed_files, {Path(name).name for name in layout})
+    lines += paragraph(
+        (f"The sign-off run read {' and '.join(f'``{Path(name).name}``' for name in layout)} of this routed "
+         "block, with the SHA-256 given above. The bench itself runs the RTL and reads no layout.")
+        if layout else
+        "The sign-off run read no layout file, so the count rests on the RTL and the testbench alone.")
+    text = "\n".join(lines)
+    validate(text, args.out)
+    Path(args.out).write_text(text)
+    print(f"stall figure: FIGURE array_stall_cycles {stalls:g}, limit {LIMIT}, "
+          f"{'PASS' if stalls <= LIMIT else 'FAIL'}; wrote {args.out}", flush=True)
+    return 0 if stalls <= LIMIT else 1
 
 
 if __name__ == "__main__":

@@ -1,0 +1,11 @@
+# Chenab-ITX flat timing for the view check
+
+set core_period 943
+set fabric_period 2500
+source [file join [file dirname [info script]] clocks.sdc]
+
+# Time one input and one output against the ideal clock edge
+# The top cannot see the block's registers, so neither side takes a reference pin.
+set_input_delay -clock clk_core 0 [get_ports coef_valid]
+set_output_delay -clock clk_core 0 [get_ports resid_valid]
+set_load 10 [get_ports resid_valid]
