@@ -7,6 +7,7 @@ include tools/tools.mk
 include tools/own_checks_tools.mk
 include flow/flow.mk
 include scripts/own_checks.mk
+include scripts/covers.mk
 include flow/handoff.mk
 
 .PHONY: test model cases function formal signoff

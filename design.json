@@ -43,7 +43,8 @@
       "+test=errors +seed=5",
       "+test=drain",
       "+test=resets +seed=6",
-      "+test=regs +seed=7"
+      "+test=regs +seed=7",
+      "+test=pipeline +seed=8"
     ]
   },
   "spec": "doc/specification.rst",

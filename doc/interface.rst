@@ -433,6 +433,38 @@ The slave gives the two-cycle ERROR response (``ahb_hresp`` high with
 * every transfer whose address phase is sampled while ``rst_fabric_n`` is low,
   and a transfer whose data phase is open when ``rst_fabric_n`` falls.
 
+The slave takes the address phase of the next transfer in the cycle in which
+``ahb_hreadyout`` rises, so a master can place it on the bus during the data
+phase of the transfer before it, as AHB-Lite masters do. The write data is
+taken in the data phase. Transfers reach the registers in bus order, and each
+one is performed in the core before the next one is started, so back-to-back
+transfers have the same effect as the same transfers with IDLE cycles between
+them. Each one waits for the handshake of the one before to finish, so it can
+take more wait states than a lone transfer, within the limit given above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - bus sequence
+     - outcome
+   * - a write followed at once by a read of the same register
+     - The read returns the register after the write, for IRQ_STATUS the bits
+       that the write left set.
+   * - an ERROR response, with the next transfer left on the bus
+     - The next transfer is taken at the end of the second ERROR cycle and
+       performed as usual.
+   * - an ERROR response, with the next transfer replaced by IDLE in the first
+       or the second ERROR cycle
+     - The replaced transfer is never started and has no effect.
+   * - ``ahb_hready`` low while another slave holds its data phase
+     - No transfer starts. A transfer offered to this slave waits in its
+       address phase until ``ahb_hready`` is high. ``ahb_hreadyout`` stays
+       high, apart from the cycles after a fabric reset.
+
+The ERROR rules above and the reset outcomes under "Where requests meet" apply
+to each transfer of a pipelined sequence on its own.
+
 A write that gets ERROR for its size, alignment or offset, or during a core
 reset, changes no register. A write whose transfer is cut off by a fabric
 reset may still complete in the core, as described under "Where requests

@@ -50,6 +50,17 @@ Testbench runs
    * - ``test=regs``
      - every register, W1C, the counters and their clear, STATUS, the
        interrupt pin, and every ERROR case of the AHB slave
+   * - ``test=pipeline``
+     - pipelined AHB-Lite transfers, each address phase offered in the data
+       phase of the transfer before it: back-to-back NONSEQ transfers, writes
+       and W1C writes followed at once by a read, refused transfers followed
+       by the next transfer or by IDLE in either ERROR cycle, IDLE, BUSY and
+       SEQ beats, a second slave that holds ``ahb_hready`` low, and a fabric
+       or core reset started at every third fabric cycle of a sequence. A
+       register model in the testbench checks every response and read value,
+       and each transfer away from a reset must end within 10 wait states
+       (8 was the most in seed 8). The run then steps register accesses across stream events,
+       one core cycle at a time, to reach the covers of the register unit.
 
 The bank wrapper holds an assertion that no half, and so no macro, is read
 and written in one cycle. A proof in ``tests/formal/`` (``make formal``)
@@ -82,21 +93,93 @@ survive, and no test can reach them from the ports:
    * - zero padding ignoring a data write in the same cycle
      - The two never meet, by the proof in ``tests/formal/``.
 
+Register unit covers
+--------------------
+
+The register unit holds an assertion for each outcome of Chenab-ITX
+interface, section "Where requests meet", that it decides, and a cover
+property for each meeting of requests in one core cycle. ``assert_event_wins``
+checks that an IRQ_STATUS bit stays set when a write of 1 meets a new event of
+that bit. ``assert_blocks_in_clear`` and its three siblings check that a
+counter reads 0 after every write, and ``assert_blocks_in_read`` and its
+siblings that a counter read returns all 32 bits of the request cycle.
+
+``test=pipeline`` reaches every cover by stepping an access across an event,
+one core cycle at a time. Events at the stream ports are stepped in three
+passes, each at another phase of the fabric clock to the core clock, because
+the core cycle in which an access acts moves with that phase. The counts below
+are how often each cover fired in that run (seed 8), made with ``make covers``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 52 16
+
+   * - cover
+     - requests in the same core cycle
+     - count
+   * - ``cover_block_done_clear``
+     - IRQ_STATUS write of 1 to BLOCK_DONE, ``resid_last`` transferred
+     - 5
+   * - ``cover_err_header_clear``
+     - IRQ_STATUS write of 1 to ERR_HEADER, a header with a substitute
+       accepted
+     - 4
+   * - ``cover_err_short_clear``
+     - IRQ_STATUS write of 1 to ERR_SHORT, a short block ended
+     - 4
+   * - ``cover_err_long_clear``
+     - IRQ_STATUS write of 1 to ERR_LONG, a beat outside any block dropped
+     - 2
+   * - ``cover_blocks_in_write``
+     - BLOCKS_IN write, a header accepted
+     - 5
+   * - ``cover_blocks_out_write``
+     - BLOCKS_OUT write, an output block completed
+     - 2
+   * - ``cover_array_busy_write``
+     - ARRAY_BUSY_CYCLES write, an array operation
+     - 7
+   * - ``cover_array_stall_write``
+     - ARRAY_STALL_CYCLES write, an array stall
+     - 6
+   * - ``cover_blocks_in_read``
+     - BLOCKS_IN read, a header accepted
+     - 4
+   * - ``cover_blocks_out_read``
+     - BLOCKS_OUT read, an output block completed
+     - 2
+   * - ``cover_array_busy_read``
+     - ARRAY_BUSY_CYCLES read, an array operation
+     - 9
+   * - ``cover_array_stall_read``
+     - ARRAY_STALL_CYCLES read, an array stall
+     - 5
+
+``make covers`` builds the testbench with Verilator's cover counting, runs it
+once (``COVER_RUN``, by default ``+test=pipeline +seed=8``), and reads the
+count of every cover of the register unit from the coverage file. It fails
+when the run does not pass, when a count is missing from the file or when a
+count is zero, and it writes the counts to ``COVER_DIR/counts.txt``. With
+``COVER_RUN="+test=pipeline +seed=8 +steps=0"`` the run takes no step, and
+the target fails with every count at zero. The simulator prints no cover
+counts, so the target uses Verilator.
+
 Known weaknesses
 ----------------
 
-These rules are not tested, or only in part, because they cannot be lined up
-to a core cycle from the ports or because the testbench does not yet drive
-them:
+These rules are tested only in part:
 
-* an IRQ_STATUS write of 1 against a new event in the same core cycle,
-* a counter write against a count in the same cycle (bracketed in time for
-  BLOCKS_IN only),
-* pipelined AHB transfers (the testbench master issues one transfer at a
-  time, with SINGLE and INCR bursts),
-* torn counter reads, checked only as monotonic reads across a carry,
-* the scan ports, which the testbench does not drive. A shift simulation of
-  the final netlist covers the chains (``make scan-shift``).
+* The meetings at the register unit are lined up from the ports, where the
+  core cycle of an access cannot be seen, so the testbench itself checks only
+  the outcomes that the port times bracket. The assertions check the meeting,
+  and they are in the RTL only, so the gate-level runs of ``test=pipeline``
+  check the brackets alone.
+* The pipelined master and the second slave are models written for the
+  testbench, so a misreading of AHB-Lite that they share with the slave would
+  pass. A withdrawn transfer is always replaced with IDLE, never with a
+  transfer to another slave.
+* The scan ports are not driven by the testbench. A shift simulation of the
+  final netlist covers the chains (``make scan-shift``).
 
 The case in ``test=drain`` in which a block must leave while the next header
 is accepted has not been run against a design that holds the block back, so

@@ -148,4 +148,59 @@ module itx_regs #(
 
   assign unused_wdata = ^core_req_wdata[31:4];
 
+  // Check where requests meet
+  // A write of 1 to IRQ_STATUS leaves a bit set that a new event sets in the
+  // same cycle, a counter reads 0 after every write, and a counter read
+  // returns all 32 bits of the request cycle.
+  assert_event_wins: assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    |(irq_clear & irq_events) |=> (irq_status & $past(irq_clear & irq_events)) == $past(irq_clear & irq_events));
+
+  assert_blocks_in_clear: assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    write && core_req_index == INDEX_BLOCKS_IN |=> blocks_in == 32'd0);
+  assert_blocks_out_clear: assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    write && core_req_index == INDEX_BLOCKS_OUT |=> blocks_out == 32'd0);
+  assert_array_busy_clear: assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    write && core_req_index == INDEX_ARRAY_BUSY |=> array_busy_cycles == 32'd0);
+  assert_array_stall_clear: assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    write && core_req_index == INDEX_ARRAY_STALL |=> array_stall_cycles == 32'd0);
+
+  assert_blocks_in_read: assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    core_req_valid && !core_req_write && core_req_index == INDEX_BLOCKS_IN |=> core_rsp_rdata == $past(blocks_in));
+  assert_blocks_out_read: assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    core_req_valid && !core_req_write && core_req_index == INDEX_BLOCKS_OUT |=> core_rsp_rdata == $past(blocks_out));
+  assert_array_busy_read: assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    core_req_valid && !core_req_write && core_req_index == INDEX_ARRAY_BUSY |=>
+    core_rsp_rdata == $past(array_busy_cycles));
+  assert_array_stall_read: assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    core_req_valid && !core_req_write && core_req_index == INDEX_ARRAY_STALL |=>
+    core_rsp_rdata == $past(array_stall_cycles));
+
+  // Cover each meeting
+  cover_block_done_clear: cover property (@(posedge clk_core) disable iff (!rst_core_n)
+    irq_clear[0] && ev_block_done);
+  cover_err_header_clear: cover property (@(posedge clk_core) disable iff (!rst_core_n)
+    irq_clear[1] && ev_err_header);
+  cover_err_short_clear: cover property (@(posedge clk_core) disable iff (!rst_core_n)
+    irq_clear[2] && ev_err_short);
+  cover_err_long_clear: cover property (@(posedge clk_core) disable iff (!rst_core_n)
+    irq_clear[3] && ev_err_long);
+
+  cover_blocks_in_write: cover property (@(posedge clk_core) disable iff (!rst_core_n)
+    write && core_req_index == INDEX_BLOCKS_IN && ev_header);
+  cover_blocks_out_write: cover property (@(posedge clk_core) disable iff (!rst_core_n)
+    write && core_req_index == INDEX_BLOCKS_OUT && ev_block_done);
+  cover_array_busy_write: cover property (@(posedge clk_core) disable iff (!rst_core_n)
+    write && core_req_index == INDEX_ARRAY_BUSY && ev_array_busy);
+  cover_array_stall_write: cover property (@(posedge clk_core) disable iff (!rst_core_n)
+    write && core_req_index == INDEX_ARRAY_STALL && ev_array_stall);
+
+  cover_blocks_in_read: cover property (@(posedge clk_core) disable iff (!rst_core_n)
+    core_req_valid && !core_req_write && core_req_index == INDEX_BLOCKS_IN && ev_header);
+  cover_blocks_out_read: cover property (@(posedge clk_core) disable iff (!rst_core_n)
+    core_req_valid && !core_req_write && core_req_index == INDEX_BLOCKS_OUT && ev_block_done);
+  cover_array_busy_read: cover property (@(posedge clk_core) disable iff (!rst_core_n)
+    core_req_valid && !core_req_write && core_req_index == INDEX_ARRAY_BUSY && ev_array_busy);
+  cover_array_stall_read: cover property (@(posedge clk_core) disable iff (!rst_core_n)
+    core_req_valid && !core_req_write && core_req_index == INDEX_ARRAY_STALL && ev_array_stall);
+
 endmodule
