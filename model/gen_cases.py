@@ -537,7 +537,10 @@ def build_errors():
     s.data(s.coefficient_beats(block, "extreme"))
     good()
 
-    # four beats without coef_last, a gap, then a fifth with it
+    # four beats without coef_last, a gap, then a fifth with it, from an
+    # empty pipeline so that back-pressure cannot hold the block until the
+    # fifth beat has come
+    s.drain()
     block = s.header(log2_w=2, log2_h=2, **DCT2_INTER)
     s.data(s.coefficient_beats(block, "realistic"), last=False)
     s.gap(50)
@@ -612,6 +615,15 @@ def build_drain():
     s.data(words[20:])
     s.block(log2_w=2, log2_h=2, **DCT2_INTER)
     s.drain()
+
+    # next header and the first beat of its two-beat vector accepted, the
+    # rest held until the block before has left
+    s.block(log2_w=4, log2_h=4, **DCT2_INTER)
+    block = s.header(log2_w=3, log2_h=3, **DCT2_INTER)
+    words = s.coefficient_beats(block, "realistic")
+    s.data(words[:1], last=False)
+    s.drain()
+    s.data(words[1:])
     return s
 
 
