@@ -63,3 +63,40 @@ what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]",
          "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "bursts are taken as single transfers and protection is ignored, SEQ and NONSEQ are alike to the slave, and no register has a writable bit above bit 3"
+
+# Design-review faults, each planted as the design was before its fix
+[[fault]]
+patch = "tests/faults/r1_pass1_always_preferred.patch"
+fails = "bench:run/test=drain"
+
+[[fault]]
+patch = "tests/faults/r2_early_pass2_release.patch"
+fails = "bench:run/test=drain"
+
+[[fault]]
+patch = "tests/faults/r5_request_data_reset.patch"
+fails = "bench:run/test=resets,seed=6"
+
+[[fault]]
+patch = "tests/faults/r5_response_reset.patch"
+fails = "bench:run/test=resets,seed=6"
+
+[[fault]]
+patch = "tests/faults/r6_response_tracker_reset.patch"
+fails = "bench:run/test=resets,seed=6"
+
+[[fault]]
+patch = "tests/faults/l1_no_narrow_groups.patch"
+fails = "bench:run/test=lfnst,seed=4"
+
+[[fault]]
+patch = "tests/faults/l2_request_unarmed.patch"
+fails = "bench:run/test=resets,seed=6"
+
+[[fault]]
+patch = "tests/faults/l3_pass1_beat_by_beat.patch"
+fails = "bench:run/test=drain"
+
+[[fault]]
+patch = "tests/faults/l4_header_before_end.patch"
+fails = "bench:run/test=errors,seed=5"
