@@ -5,6 +5,8 @@ Each row is a fault that was shown on a concrete case worked through the
 design. R1 to R12 were found before design work began, and L1 to L4 were found
 later in the schedule and the register bridge. The fixes are part of
 the Chenab-ITX specification. A ``test=`` entry is a run of the testbench.
+A ``.patch`` entry is the fault put back into the RTL from ``tests/faults/``,
+and the sign-off faults check needs the run listed first to fail on it.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +24,8 @@ the Chenab-ITX specification. A ``test=`` entry is a run of the testbench.
      - high
      - The next pass-1 vector is preferred only when its header has been
        accepted. Otherwise pass 2 of the earlier block issues.
-     - ``test=drain``, ``test=alternating``
+     - ``test=drain``, ``test=alternating``,
+       ``r1_pass1_always_preferred.patch``
    * - R2
      - A 32x32 DCT-2 then a 4x4 block from an empty pipeline. The last words of
        column 31 went into macro 3 of half 0 at t+7 and t+8, while the old rule
@@ -31,7 +34,8 @@ the Chenab-ITX specification. A ``test=`` entry is a run of the testbench.
      - P2(n) waits until the last pass-1 write of block n has retired, and
        issues no earlier than 8 cycles after the last pass-1 operation.
      - bank wrapper assertion that no half, and so no macro, is read and
-       written in one cycle (all runs), ``test=drain``
+       written in one cycle (all runs), ``test=drain``,
+       ``r2_early_pass2_release.patch``
    * - R3
      - Three 4x4 blocks from an empty pipeline left the array idle for three
        cycles while P2 of the first block waited for its writes. The old stall
@@ -60,7 +64,8 @@ the Chenab-ITX specification. A ``test=`` entry is a run of the testbench.
      - The request fields and the read-data holding register have no reset
        and load only in their phase of the handshake. Each minimum reset
        length covers the synchronizers of the far side and its action.
-     - ``test=resets``
+     - ``test=resets``, ``r5_request_data_reset.patch``,
+       ``r5_response_reset.patch``
    * - R6
      - ``rst_fabric_n`` low for three fabric cycles during a NONSEQ read. The
        cleared slave completed it with OKAY and reset-value data.
@@ -68,7 +73,7 @@ the Chenab-ITX specification. A ``test=`` entry is a run of the testbench.
      - A transfer sampled during the fabric reset, or with its data phase
        open when the reset falls, gets the two-cycle ERROR response from a
        tracker that the reset does not clear.
-     - ``test=resets``
+     - ``test=resets``, ``r6_response_tracker_reset.patch``
    * - R7
      - The fabric saw the core reset status up to two fabric cycles late at
        both edges. An access just after the core reset ended got ERROR, one
@@ -135,7 +140,8 @@ the Chenab-ITX specification. A ``test=`` entry is a run of the testbench.
      - A vector with four inputs is computed in groups of four outputs on
        lanes 0 to 3, so an operation makes at most one bank word or one output
        beat.
-     - ``test=lfnst``, bank wrapper assertion
+     - ``test=lfnst``, bank wrapper assertion,
+       ``l1_no_narrow_groups.patch``
    * - L2
      - A register request withdrawn just before the core left its reset was
        still high in the core's request synchronizer and was performed.
@@ -143,7 +149,7 @@ the Chenab-ITX specification. A ``test=`` entry is a run of the testbench.
      - The core acts on a request only after seeing it low since its reset.
        The minimum core reset of 16 core cycles lets a withdrawn request be
        low for about 5 ns before the core leaves reset.
-     - ``test=resets``
+     - ``test=resets``, ``l2_request_unarmed.patch``
    * - L3
      - The input paused after the header of block n+1. P1(n+1) issued beat by
        beat and kept priority, so the finished block n waited for the input
@@ -151,7 +157,7 @@ the Chenab-ITX specification. A ``test=`` entry is a run of the testbench.
      - high
      - A pass-1 vector starts only when all its beats are buffered. Otherwise
        pass-2 vectors issue, switching only at vector boundaries.
-     - ``test=drain``
+     - ``test=drain``, ``l3_pass1_beat_by_beat.patch``
    * - L4
      - Pass 2 of a block could start once its expected beats had arrived,
        while surplus beats were still coming. The output header then left
@@ -159,4 +165,4 @@ the Chenab-ITX specification. A ``test=`` entry is a run of the testbench.
      - medium
      - Pass 2 and the output header start only after the block has ended by
        framing.
-     - ``test=errors``
+     - ``test=errors``, ``l4_header_before_end.patch``

@@ -36,17 +36,25 @@ Testbench runs
    * - ``test=errors``
      - missing, early and late ``coef_last``, extra and stray beats,
        header-only beats that end open blocks, every header substitute, a
-       bit-depth change, and a surplus beat that arrives after a gap
+       bit-depth change, and a surplus beat that arrives after a gap, with
+       the pipeline drained before its block so that the block's output
+       header is ready to leave before the surplus beat
    * - ``test=drain``
      - streams that end after a large and after a small block, input gaps, a
        4x4 storm from empty with its restart stalls, collisions of pass 2
        with pass-1 writes from an empty pipeline, and a block that must
-       leave while the next block's header is accepted and its data held
+       leave while the next block's header is accepted and its data held,
+       once from the header on and once after the first beat of a two-beat
+       vector
    * - ``test=resets``
      - each reset alone in mid-traffic, accesses in the first cycle after each
        reset, both resets at their minimum length alone and together, a core
        reset started in each fabric cycle of a register transfer, and a core
-       reset inside an open block
+       reset inside an open block. A read must keep its old value when every
+       core reset during it fell within its last two fabric cycles plus one
+       core cycle, because the core had answered it before. The fabric reset
+       sweep writes IRQ_ENABLE from 0xC to 0x3, so a write that reaches the
+       core with cleared data leaves a value the register never held.
    * - ``test=regs``
      - every register, W1C, the counters and their clear, STATUS, the
        interrupt pin, and every ERROR case of the AHB slave
@@ -99,5 +107,76 @@ them:
   the final netlist covers the chains (``make scan-shift``).
 
 The case in ``test=drain`` in which a block must leave while the next header
-is accepted has not been run against a design that holds the block back, so
-it has not been seen to fail.
+is accepted and none of its data has come has not been run against a design
+that holds the block back, so it has not been seen to fail. Its variant with
+the first beat of a vector buffered fails on the L3 fault below.
+
+Design-review faults
+--------------------
+
+The high findings of the design review that the testbench must catch, and
+L4, are kept as patches in ``tests/faults/`` that put each fault back into
+the RTL. The
+sign-off faults check applies each patch to a copy of the project and needs
+the listed run to fail. You apply one by hand with ``patch -p1`` from the top
+of the repository. In the faults check run after the patches were added, all
+nine were caught as the table shows, and every run passed without them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 32 20 38
+
+   * - finding
+     - patch
+     - run
+     - how the run fails
+   * - R1
+     - ``r1_pass1_always_preferred.patch``
+     - ``test=drain``
+     - The 64x64 block before the first drain point never leaves, and the
+       watchdog stops the run. Every other run hangs the same way.
+   * - R2
+     - ``r2_early_pass2_release.patch``
+     - ``test=drain``
+     - The bank wrapper assertion fails, a half being read and written in
+       one cycle. All runs but ``test=workload`` fail.
+   * - R5
+     - ``r5_request_data_reset.patch``
+     - ``test=resets``
+     - IRQ_ENABLE reads 0, which it never held, after a fabric reset met a
+       write of 0x3 in the fabric reset sweep.
+   * - R5
+     - ``r5_response_reset.patch``
+     - ``test=resets``
+     - A read of CTRL returns 0 with OKAY in the core reset sweep, although
+       the core reset fell after the core had answered it.
+   * - R6
+     - ``r6_response_tracker_reset.patch``
+     - ``test=resets``
+     - The read that is open when ``rst_fabric_n`` falls gets OKAY.
+   * - L1
+     - ``l1_no_narrow_groups.patch``
+     - ``test=lfnst``
+     - The transpose write assertion that a half never takes two words in
+       one cycle fails. The random runs fail too, with the assertion or with
+       wrong residuals.
+   * - L2
+     - ``l2_request_unarmed.patch``
+     - ``test=resets``
+     - CTRL reads 1 where only 0 is possible, because after a core reset
+       the core performs a request it has not seen low.
+   * - L3
+     - ``l3_pass1_beat_by_beat.patch``
+     - ``test=drain``
+     - The 16x16 block before the last drain point never leaves while the
+       next 8x8 block holds one beat, and the watchdog stops the run.
+   * - L4
+     - ``l4_header_before_end.patch``
+     - ``test=errors``
+     - The header of the block with the late surplus beat lacks ERR_LONG.
+
+R5 on the request side is planted as the write data alone cleared by the
+fabric reset. Clearing the write flag or the index as well turns the request
+into a read of ID, which changes nothing that the ports show. R9 is not
+planted, because its fault lies in the floorplan and only a new synthesis
+and placement in the copy would show it to the floorplan check.
