@@ -6,7 +6,7 @@ design. R1 to R12 were found before design work began, and L1 to L4 were found
 later in the schedule and the register bridge. The fixes are part of
 the Chenab-ITX specification. A ``test=`` entry is a run of the testbench.
 A ``.patch`` entry is the fault put back into the RTL from ``tests/faults/``,
-and the sign-off faults check needs the run listed first to fail on it.
+and the sign-off faults check needs one of the listed runs to fail on it.
 
 .. list-table::
    :header-rows: 1
