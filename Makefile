@@ -13,7 +13,7 @@ include flow/handoff.mk
 .PHONY: test model cases function formal signoff
 
 # README test command
-test: model cases formal function flow-ci
+test: model cases formal covers function flow-ci
 
 # Check the reference model
 model:
@@ -33,9 +33,12 @@ formal:
 
 # Build everything to GDS, then run the whole sign-off and the own checks
 # Every check runs even when an earlier one fails, and any failure fails the target.
+# SIGNOFF_ARGS passes --record or --release to the sign-off run.
+SIGNOFF_ARGS ?=
+
 signoff: route
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/chenab_itx || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/chenab_itx || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) own-checks OWN_STAGE=6_final OWN_SPEF=build/flow/6_final.spef || status=1; \
