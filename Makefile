@@ -10,7 +10,7 @@ include scripts/own_checks.mk
 include scripts/covers.mk
 include flow/handoff.mk
 
-.PHONY: test model cases function formal signoff
+.PHONY: test model cases function formal formal-bad signoff
 
 # README test command
 test: model cases formal covers function flow-ci
@@ -27,9 +27,27 @@ cases:
 function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-function
 
-# Prove that zero padding never meets a data write in the input buffer
+# Prove that zero padding never meets a data write in the input buffer, and
+# that the stuck chip enable of a transpose SRAM stays unseen
 formal:
 	sby -f -d build/formal/pad_write tests/formal/pad_write.sby
+	sby -f -d build/formal/bank_enable tests/formal/bank_enable.sby proof
+
+# Check that each proof finds a counterexample for its bad variant
+# A bad task passes only with FAIL (rc=2), so an undecided or broken run fails here.
+formal-bad:
+	python3 tests/formal/bridge_mutant.py rtl/itx_reg_bridge.sv build/formal/itx_reg_bridge_mutant.sv
+	@status=0; \
+	for job in bank_enable bridge_capture; do \
+	  echo "formal-bad: $$job"; \
+	  sby -f -d build/formal/$${job}_bad tests/formal/$$job.sby bad; rc=$$?; \
+	  if [ $$rc -eq 2 ] && grep -q "failed assertion" build/formal/$${job}_bad/logfile.txt; then \
+	    echo "formal-bad: $$job failed as expected"; \
+	  else \
+	    echo "formal-bad: $$job gave rc=$$rc, no counterexample"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # Build everything to GDS, then run the whole sign-off and the own checks
 # Every check runs even when an earlier one fails, and any failure fails the target.
