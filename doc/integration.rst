@@ -8,6 +8,10 @@ at 2.5 ns. The ports, the streams, the registers and the reset behaviour are
 specified in "Chenab-ITX interface", and the design in "Chenab-ITX
 specification".
 
+The figures in this document belong to release 1.0 (commit cf2af95), whose
+layout is route-2. The release's sign-off run, hand-off run and the SHA-256
+of every view are recorded in ``runs/release-1.0.rst``.
+
 What you receive
 ----------------
 
@@ -62,13 +66,13 @@ the route-2 layout.
      - run
    * - accumulator loop, worst setup slack at SS
      - 77.8 ps (lane 0)
-     - ``make handoff`` on route-2
+     - ``make handoff`` in the release-1.0 clone
    * - accumulator loop, worst hold slack at FF
      - 45.7 ps (lane 0)
-     - ``make handoff`` on route-2
+     - ``make handoff`` in the release-1.0 clone
    * - array stall cycles after the alternating run
      - 0
-     - sign-off run in ``build/signoff/chenab_itx``
+     - release-1.0 sign-off run
 
 The stall count is taken from ``build/signoff/chenab_itx/report.json`` by
 default. The hand-off stops with an error, naming the files, when that run
@@ -416,8 +420,9 @@ corner of the block.
 Sign-off status
 ---------------
 
-The route-2 layout passed a whole sign-off run (signoff-3, SIGNOFF PASS) in
-both modes at SS, TT and FF. The paths into and out of the SRAMs, the power
+Release 1.0 on the route-2 layout passed a whole sign-off run with the
+release bars (release-1.0, SIGNOFF PASS, 30 checks, the locked limits
+compared and nothing pending) in both modes at SS, TT and FF. The paths into and out of the SRAMs, the power
 and the IR drop in that run rest on the typical-only view of
 ``fakeram7_128x64`` and are estimates.
 

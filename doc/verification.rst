@@ -80,26 +80,66 @@ Coverage and mutants
 
 The runs together reach 100% of the RTL's lines and branches, and the bench
 catches 29 of 30 mutants over all modules and 18 of 20 in control logic
-(sign-off run signoff-3, recorded in ``runs/signoff.csv``). Three mutants
-survive, and no test can reach them from the ports:
+(sign-off run signoff-5, recorded in ``runs/signoff.csv``). Three mutants
+survive:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 35 15 50
 
    * - mutant
-     - why no test catches it
-   * - chip enable of one SRAM of half B stuck at 1
-     - The half's clock is gated while idle, and the macro is already enabled
-       for its reads and writes. The only extra activity is a read while
-       another macro of the half is written, and the array never takes read
-       data in that cycle. It changes power only (reasoning, not a proof).
-   * - read-data holding register of the bridge loading every cycle
-     - ``itx_regs`` holds its response from one request to the next, and no
-       request can be issued between the capture and the fabric's sample,
-       because the acknowledge blocks it (reasoning, not a proof).
+     - formal job
+     - result
+   * - ``itx_bank.sv`` line 48, chip enable of macro 3 of half B stuck at 1
+     - ``bank_enable``
+     - proved unobservable at the lanes' operand with ``scan_en`` low, under
+       one assumption (below)
+   * - ``itx_reg_bridge.sv`` line 145, ``capture`` stuck at 1 as the load
+       condition of ``response_rdata``
+     - ``bridge_capture``
+     - observable only when a core reset is shorter than its minimum of 16
+       core cycles; unproved (below)
    * - zero padding ignoring a data write in the same cycle
-     - The two never meet, by the proof in ``tests/formal/``.
+     - ``pad_write``
+     - proved: the two never meet
+
+``make formal`` runs the two proofs, and ``make formal-bad`` runs each job on
+a deliberately observable variant, which must end in a counterexample (the
+bank job with the same enable stuck at 0, the bridge job with one read-data
+bit inverted).
+
+The bank job is a miter of two copies of both bank halves with the operand
+select, driven by one sequencer and one transpose write unit. It proves by
+k-induction (depth 6, 3 s) that the operand is equal in both copies in every
+cycle in which the lanes take it, the cycle after ``issue_valid``. That the
+lanes use only that operand was read from ``itx_lane.sv`` and is not part of
+the proof. Each SRAM is modelled by its read port. A read returns a value
+chosen freely in each cycle, the same for both copies, and a write holds the
+output or takes that value. This is sound with ``scan_en`` low, because both
+copies write the same words at the same times, and the mutant macro's extra
+accesses are reads. The proof assumes that a half is never read and written
+in one cycle, which the bank's ``read_write_exclusive`` assertion checks in
+simulation only. Shift mode, in which the mutant macro can be written, is not
+covered.
+
+The register bank's response register loads only with a request, and
+``capture`` follows the request by one cycle, so between captures the bridge
+mutant reloads the same value. The two differ only after a core reset that
+meets an issue or a capture. The bridge job builds the mutant from
+``rtl/itx_reg_bridge.sv`` at run time (``tests/formal/bridge_mutant.py``,
+which fails unless its edit matches exactly once) and compares the AHB
+outputs of the original and the mutant with both clocks and both resets free.
+Its induction ends undecided, so it is not part of ``make formal``. A bounded
+run from reset shows ``ahb_hrdata`` different at step 26. That trace uses core
+resets of one or two core cycles and starts a transfer while ``ahb_hreadyout``
+is low, which the interface does not allow. A directed sweep at 0.943 ns and
+2.5 ns with every core reset 16 core cycles long, which placed the second
+reset on an issue 46 to 48 times and on a capture 32 to 39 times in each of
+seeds 9 to 12, gave the same responses for the original and the mutant and
+never answered a read OKAY with another transfer's data. The sweep is not in
+the bench, which already has the twelve runs that sign-off allows, and no
+formal job with the minimum reset lengths was run. The mutant therefore
+remains a survivor, unobservable by reasoning and by that sweep.
 
 Register unit covers
 --------------------
@@ -188,6 +228,10 @@ These rules are tested only in part:
   transfer to another slave.
 * The scan ports are not driven by the testbench. A shift simulation of the
   final netlist covers the chains (``make scan-shift``).
+* Core resets shorter than the minimum of 16 core cycles are not run. In the
+  directed bridge sweep described under "Coverage and mutants", core resets
+  of one or two cycles made the register handshake stop, which lies outside
+  the interface's rules and was not looked into further.
 
 The case in ``test=drain`` in which a block must leave while the next header
 is accepted and none of its data has come has not been run against a design
@@ -204,6 +248,9 @@ sign-off faults check applies each patch to a copy of the project and needs
 the listed run to fail. You apply one by hand with ``patch -p1`` from the top
 of the repository. In the faults check run after the patches were added, all
 nine were caught as the table shows, and every run passed without them.
+The whole sign-off run signoff-5 repeated that, 9 of 9. R1 and L3 are caught
+only by the watchdog after 100,000 core cycles. The medium findings R3, R4,
+R7 and R8 are not planted.
 
 .. list-table::
    :header-rows: 1

@@ -11,3 +11,5 @@ route-2,2026-12-23,35d620c,final,17.1,0.0,8.5,0,0,,43844,"scan_out gated by scan
 signoff-2,2026-12-23,uncommitted,sign-off,23.4,0.0,8.5,0,0,6360.5,43844,"route-2 layout; every check passed but record (no row yet); bench mid-edit"
 signoff-3,2026-12-23,1012b6d,sign-off,23.4,0.0,8.5,0,0,6360.5,43844,"route-2 layout, --record; SIGNOFF PASS; IR drop 2.48%, power 50.8 mW, latency 215 ps, skew 15.5 ps"
 signoff-4,2026-12-23,40a34fd,sign-off,23.4,0.0,8.5,0,0,6360.5,43844,"make signoff from a clean clone; layout equal to route-2; SIGNOFF PASS with record; own checks pass; clock report insertion 233 ps, skew 33 ps"
+signoff-5,2026-12-23,de5212d,sign-off,23.4,0.0,8.5,0,0,6360.5,43844,"make signoff --record from a clean clone; layout equal to route-2; 9 of 9 faults caught; SIGNOFF PASS, lock not reachable from the clone"
+release-1.0,2026-12-23,cf2af95,sign-off,23.4,0.0,8.5,0,0,6360.5,43844,"make signoff --release and make handoff from a clean clone; SIGNOFF PASS, 30 passed, lock compared, 9 of 9 faults, record within bounds"

@@ -129,3 +129,55 @@ report (SS insertion 233.4 ps, skew 33.4 ps), SLVT 4.03% of 43,844 cells,
 the accumulator loop (worst setup 77.8 ps at SS in lane 0, worst hold
 45.7 ps at FF), the scan shift through all nine chains (6,524 flops) and the
 four-state reset simulations of the RTL and the final netlist.
+
+signoff-5
+---------
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a clean clone of commit
+de5212d with 8 threads. This was the first whole run with the nine planted
+design-review faults, the twelfth bench run (``test=pipeline``) and the
+register unit's assertions. Synthesis gave the same netlist as before, and the
+final DEF and netlist came out byte for byte equal to route-2. The run wrote
+``runs/signoff.csv`` again, with the same 17 figures. It ended::
+
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       9 of 9 items passed, 660 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS chenab_itx: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+The lock check had nothing to compare in that clone, because the locked
+files are not reachable from its folder. The release run below compared
+them. The die-area goal read 16,578 um2 (bounds 16,577 to 16,579). Every
+planted fault failed the run that guards it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - caught by
+     - how
+   * - ``r1_pass1_always_preferred``
+     - ``test=drain``
+     - watchdog after 100,000 core cycles
+   * - ``r2_early_pass2_release``
+     - ``test=drain``
+     - bank assertion ``read_write_exclusive``
+   * - ``r5_request_data_reset``, ``r5_response_reset``,
+       ``r6_response_tracker_reset``, ``l2_request_unarmed``
+     - ``test=resets,seed=6``
+     - BENCH FAIL on a register value or response
+   * - ``l1_no_narrow_groups``
+     - ``test=lfnst,seed=4``
+     - transpose assertion ``word_collision``
+   * - ``l3_pass1_beat_by_beat``
+     - ``test=drain``
+     - watchdog after 100,000 core cycles
+   * - ``l4_header_before_end``
+     - ``test=errors,seed=5``
+     - BENCH FAIL on the output header
+
+Timing, clocks, IR drop, power, coverage and mutants gave the figures of
+signoff-3 to the last digit (setup 23.4 ps at SS, hold 8.5 ps at FF in
+shift, IR drop 2.48%, power 50.8 mW, 29 of 30 and 18 of 20 mutants). The rtl
+check now rests 241 of 20,332 compare points on 20,000 random cycles. The own
+checks that followed all passed.
