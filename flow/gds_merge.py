@@ -71,6 +71,8 @@ def main():
         layout.cell(name).ghost_cell = False
     save_options = db.SaveLayoutOptions()
     save_options.format = "GDS2"
+    # Write zeros in the date fields, so that the same layout always gives the same file.
+    save_options.gds2_write_timestamps = False
     layout.write(arguments.out, save_options)
     print(f"gds: wrote {arguments.out}, {len(layout.top_cells())} top cell, {layout.cells()} cells")
 
