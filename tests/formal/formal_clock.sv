@@ -1,0 +1,13 @@
+// Clock that toggles in every solver step
+
+module formal_clock (
+  output logic clk
+);
+
+  initial clk = 1'b0;
+
+  always @($global_clock) begin
+    clk <= !clk;
+  end
+
+endmodule
