@@ -292,45 +292,175 @@ is the block's own derate on all of them. If your sign-off requires a
 derate on every instance, record the two lines as an exception with this
 reason.
 
-``make handoff`` checks the setting on a top that instantiates the SS view,
-times it in OpenSTA with clocks propagated and 5% derates on cells, wires and
-checks, and compares it with the flat routed block timed with its SPEF at SS.
-Both take their input and output delays from the clock edge, with 10 fF on
-``resid_valid``. The check requires each figure within 1% or 1 ps of the flat
-one, and a slack within 1 ps.
+``make handoff`` checks the setting on a top that instantiates one view. It
+times that top in OpenSTA with clocks propagated and 5% derates on cells,
+wires and checks, and compares it with the flat routed block timed with its
+SPEF at the same corner. This is done at SS with the SS view and at FF with
+the FF view, and every timer session has one corner loaded. The comparison
+takes one input and one output of each interface.
 
-.. list-table:: Top against the flat block, SS, route-2 layout
+.. list-table:: Ports of the arc comparison
    :header-rows: 1
 
-   * - figure
-     - flat block (ps)
-     - top with the setting (ps)
-     - top without the check exemption (ps)
-     - top with a cell delay derate of 1.0 (ps)
-   * - ``clk_core`` to ``resid_valid``, late arrival
+   * - interface
+     - clock
+     - input
+     - output
+   * - coefficient stream
+     - ``clk_core``
+     - ``coef_valid``
+     - ``coef_ready``
+   * - residual stream
+     - ``clk_core``
+     - ``resid_ready``
+     - ``resid_valid``
+   * - AHB-Lite
+     - ``clk_fabric``
+     - ``ahb_hsel``
+     - ``ahb_hreadyout``
+   * - interrupt
+     - ``clk_fabric``
+     -
+     - ``irq``
+
+Both sides take the input and output delays from the clock edge, with 10 fF
+on each output. At each corner the check compares the setup and hold slack
+of every input and the late and early arrival of every output. It requires
+an arrival within 1% or 1 ps of the flat one, whichever is larger, and a
+slack within 1 ps. It also requires every flat arrival to be shorter at FF
+than at SS, which a flat session with the slow corner's delays would not be.
+
+.. list-table:: Top against the flat block, route-2 layout (``make handoff-check`` into ``build/handoff-arc``)
+   :header-rows: 1
+
+   * - interface
+     - figure
+     - SS, flat (ps)
+     - SS, top (ps)
+     - FF, flat (ps)
+     - FF, top (ps)
+   * - coefficient stream
+     - ``coef_valid`` setup slack
+     - 762.66
+     - 762.66
+     - 845.71
+     - 845.71
+   * -
+     - ``coef_valid`` hold slack
+     - -149.69
+     - -149.69
+     - -92.25
+     - -92.25
+   * -
+     - ``coef_ready`` late arrival
+     - 378.50
+     - 378.62
+     - 204.47
+     - 204.69
+   * -
+     - ``coef_ready`` early arrival
+     - 312.56
+     - 312.30
+     - 173.87
+     - 173.76
+   * - residual stream
+     - ``resid_ready`` setup slack
+     - 699.01
+     - 699.01
+     - 815.19
+     - 815.19
+   * -
+     - ``resid_ready`` hold slack
+     - -121.70
+     - -121.70
+     - -84.00
+     - -84.00
+   * -
+     - ``resid_valid`` late arrival
      - 396.26
      - 396.39
-     - 396.39
-     - 377.51
-   * - ``clk_core`` to ``resid_valid``, early arrival
+     - 214.96
+     - 215.17
+   * -
+     - ``resid_valid`` early arrival
      - 327.85
      - 327.71
-     - 327.71
-     - 344.96
-   * - ``coef_valid`` setup slack
-     - 762.66
-     - 762.66
-     - 762.66
-     - 762.66
-   * - ``coef_valid`` hold slack
-     - -149.69
-     - -149.69
-     - -142.61
-     - -149.69
+     - 182.22
+     - 182.11
+   * - AHB-Lite
+     - ``ahb_hsel`` setup slack
+     - 2,179.06
+     - 2,179.05
+     - 2,336.36
+     - 2,336.28
+   * -
+     - ``ahb_hsel`` hold slack
+     - 20.78
+     - 20.78
+     - 0.51
+     - 0.51
+   * -
+     - ``ahb_hreadyout`` late arrival
+     - 198.82
+     - 198.98
+     - 103.66
+     - 103.75
+   * -
+     - ``ahb_hreadyout`` early arrival
+     - 164.63
+     - 164.63
+     - 89.13
+     - 89.13
+   * - interrupt
+     - ``irq`` late arrival
+     - 205.08
+     - 205.24
+     - 106.40
+     - 106.48
+   * -
+     - ``irq`` early arrival
+     - 170.94
+     - 170.94
+     - 91.62
+     - 91.63
 
-The hold slack of ``coef_valid`` is negative here only because the
-comparison counts the input from the clock edge at the pin. Against its port
-budget, which counts from the mean clock arrival, the input meets hold.
+The largest differences were 0.26 ps in an arrival and 0.08 ps in a slack.
+The same run, with the top's setting changed, gave the largest differences
+below. A cell delay derate of 1.0 on the block moves every arrival, and
+keeping the check derate on the block moves the input slacks.
+
+.. list-table:: Largest difference from the flat block, route-2 layout
+   :header-rows: 1
+
+   * - top setting
+     - SS arrival (ps)
+     - SS slack (ps)
+     - FF arrival (ps)
+     - FF slack (ps)
+   * - as given above
+     - 0.26
+     - 0.01
+     - 0.22
+     - 0.08
+   * - without the check exemption
+     - 0.26
+     - 14.66
+     - 0.22
+     - 6.87
+   * - with a cell delay derate of 1.0
+     - 18.75
+     - 0.01
+     - 10.03
+     - 0.08
+
+Without the check exemption, the hold slack of ``ahb_hsel`` at FF moves by
+only 0.43 ps, within the 1 ps, because its hold constraint is close to zero.
+The other inputs at FF move by 3.47 ps or more and fail the check.
+
+The hold slacks of ``coef_valid`` and ``resid_ready`` are negative here only
+because the comparison counts each input from the clock edge at the pin.
+Against its port budget, which counts from the mean clock arrival, every
+input meets hold.
 
 Note the following about the timing views.
 

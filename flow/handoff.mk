@@ -21,6 +21,10 @@ HANDOFF_FILES = $(HANDOFF_DESIGN).gds $(HANDOFF_DESIGN).lef $(HANDOFF_DESIGN).v 
 	$(HANDOFF_DESIGN)_func.sdc $(HANDOFF_DESIGN)_shift.sdc \
 	$(HANDOFF_DESIGN)_acc_loop.rst $(HANDOFF_DESIGN)_stalls.rst
 
+# Corners of the top-level arc check, each timed flat in a session of its own
+HANDOFF_ARC_CORNERS = ss ff
+HANDOFF_ARC_FLAT = $(foreach corner,$(HANDOFF_ARC_CORNERS),$(HANDOFF_DIR)/arc/flat_$(corner).rpt)
+
 # Views of each session, as mode:corner:constraints
 HANDOFF_VIEWS = func:SS:constraints/views.sdc func:TT:constraints/views.sdc func:FF:constraints/views.sdc \
 	shift:SS:constraints/views_shift.sdc shift:FF:constraints/views_shift.sdc
@@ -68,11 +72,15 @@ $(HANDOFF_DIR)/views.done: $(HANDOFF_DIR)/stamps/views
 	    bash -o pipefail -c '$(PNR) flow/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_LOGS)/sdc_'$$mode'.log | \
 	    { grep -E --line-buffered "^handoff sdc:|ERROR|^Error" || true; }' || exit 1; \
 	done
-	@echo "handoff: flat timing of the compared paths at SS"
-	@FLOW_RESULTS=$(HANDOFF_FROM) HANDOFF_SDC=constraints/views_arc_block.sdc \
-	  HANDOFF_ARC_OUT=$(HANDOFF_DIR)/arc/flat.rpt HANDOFF_THREADS=$(HANDOFF_THREADS) \
-	  bash -o pipefail -c '$(PNR) flow/handoff_arc.tcl 2>&1 | tee $(HANDOFF_LOGS)/arc.log | \
-	  { grep -E --line-buffered "^handoff arc:|ERROR|^Error" || true; }'
+	@rm -f $(HANDOFF_ARC_FLAT)
+	@for corner in $(HANDOFF_ARC_CORNERS); do \
+	  echo "handoff: flat timing of the compared paths at $$corner"; \
+	  FLOW_RESULTS=$(HANDOFF_FROM) HANDOFF_SDC=constraints/views_arc_block.sdc \
+	    HANDOFF_CORNER=$$(echo $$corner | tr a-z A-Z) HANDOFF_ARC_OUT=$(HANDOFF_DIR)/arc/flat_$$corner.rpt \
+	    HANDOFF_THREADS=$(HANDOFF_THREADS) \
+	    bash -o pipefail -c '$(PNR) flow/handoff_arc.tcl 2>&1 | tee $(HANDOFF_LOGS)/arc_'$$corner'.log | \
+	    { grep -E --line-buffered "^handoff arc:|ERROR|^Error" || true; }' || exit 1; \
+	done
 	@touch $@
 
 handoff-views: $(HANDOFF_DIR)/views.done
@@ -95,11 +103,12 @@ handoff-reports:
 handoff-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(HANDOFF_THREADS) --only bench --out $(HANDOFF_DIR)/bench
 
-# Check the views against the routed block and a top built on the SS view
+# Check the views against the routed block and a top built on each arc corner's view
 handoff-check: handoff-views
 	python3 scripts/check_views.py --views $(HANDOFF_DIR) --netlist $(HANDOFF_FROM)/6_final.v \
 		--spef $(HANDOFF_FROM)/6_final.spef --gds $(HANDOFF_FROM)/6_final.gds --def $(HANDOFF_FROM)/6_final.def \
-		--arc-flat $(HANDOFF_DIR)/arc/flat.rpt --top-sdc constraints/views_arc_top.sdc --doc doc/integration.rst
+		--arc-flat $(HANDOFF_ARC_FLAT) --arc-corners $(HANDOFF_ARC_CORNERS) \
+		--top-sdc constraints/views_arc_top.sdc --doc doc/integration.rst
 
 # Compare each delivered SDC with its source as the timer reads them
 HANDOFF_SDC_DELIVERED ?= $(HANDOFF_DIR)

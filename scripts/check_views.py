@@ -17,13 +17,32 @@ SIGNAL_PIN_LAYERS = {"M4", "M5", "M6", "M7"}
 SUPPLY_PIN_LAYER = "M9"
 CORNER_VOLTAGES = {"ss": 0.63, "tt": 0.70, "ff": 0.77}
 
-# Paths of the arc comparison, each with the figure compared
-ARC_PATHS = {
-    "resid_valid_late": ("-to [get_ports resid_valid] -path_delay max", "arrival"),
-    "resid_valid_early": ("-to [get_ports resid_valid] -path_delay min", "arrival"),
-    "coef_valid_setup": ("-from [get_ports coef_valid] -path_delay max", "slack"),
-    "coef_valid_hold": ("-from [get_ports coef_valid] -path_delay min", "slack"),
+# Ports of the arc comparison, one input and one output of each interface
+ARC_PORTS = {
+    "coef_valid": ("input", "clk_core"),
+    "coef_ready": ("output", "clk_core"),
+    "resid_ready": ("input", "clk_core"),
+    "resid_valid": ("output", "clk_core"),
+    "ahb_hsel": ("input", "clk_fabric"),
+    "ahb_hreadyout": ("output", "clk_fabric"),
+    "irq": ("output", "clk_fabric"),
 }
+
+
+def arc_paths():
+    """Return {path: (report_checks options, figure compared)} of every port of the comparison."""
+    paths = {}
+    for port, (direction, _) in ARC_PORTS.items():
+        if direction == "input":
+            kinds, side, figure = (("setup", "max"), ("hold", "min")), "-from", "slack"
+        else:
+            kinds, side, figure = (("late", "max"), ("early", "min")), "-to", "arrival"
+        for kind, delay in kinds:
+            paths[f"{port}_{kind}"] = (f"{side} [get_ports {port}] -path_delay {delay}", figure)
+    return paths
+
+
+ARC_PATHS = arc_paths()
 ARC_BOUND_PS = 1.0
 ARC_BOUND_SHARE = 0.01
 
@@ -214,7 +233,10 @@ def arcs_of(pins, port, clock, kinds):
 
 
 def path_figures(text, source):
-    """Return {path: (figure, start, end)} from the report_checks output of each path."""
+    """Return the corner and {path: (figure, start, end)} of a report of every compared path."""
+    corner = re.match(r"corner (\w+)\n", text)
+    if not corner:
+        raise ValueError(f"{source}: no corner line at its head")
     figures = {}
     for name, body in re.findall(r"^path (\w+)\n(.*?)(?=^path \w+\n|\Z)", text, re.S | re.M):
         start = re.search(r"^Startpoint: (\S+)", body, re.M)
@@ -223,25 +245,31 @@ def path_figures(text, source):
         slack = re.search(r"^\s*(-?[\d.]+)\s+slack \((?:MET|VIOLATED)\)\s*$", body, re.M)
         if name not in ARC_PATHS or not (start and end and arrival and slack):
             raise ValueError(f"{source}: path {name} has no complete report")
+        clocks = set(re.findall(r"clocked by (\w+)\)", body[start.start():arrival.start()]))
+        expected = ARC_PORTS[name.rsplit("_", 1)[0]][1]
+        if clocks != {expected}:
+            raise ValueError(f"{source}: path {name} is clocked by {' and '.join(sorted(clocks)) or 'nothing'}, "
+                             f"not {expected} alone")
         figure = float(arrival.group(1) if ARC_PATHS[name][1] == "arrival" else slack.group(1))
         figures[name] = (figure, start.group(1), end.group(1))
     missing = sorted(set(ARC_PATHS) - set(figures))
     if missing:
         raise ValueError(f"{source}: no report of {' '.join(missing)}")
-    return figures
+    return corner.group(1).lower(), figures
 
 
-def top_timing(sta, library_file, top_sdc, top, work):
-    """Time a top that holds one instance of the view and return its path figures."""
-    netlist = Path(work) / "arc_top.v"
+def top_timing(sta, library_file, top_sdc, top, corner, work):
+    """Time a top that holds one instance of the corner's view and return its path figures."""
+    ports = ["clk_core", "clk_fabric"] + list(ARC_PORTS)
+    netlist = Path(work) / f"arc_top_{corner}.v"
     netlist.write_text(
-        "module arc_top (clk_core, coef_valid, resid_valid);\n"
-        "  input clk_core;\n  input coef_valid;\n  output resid_valid;\n"
-        f"  {top} u_block (.clk_core(clk_core), .coef_valid(coef_valid), .resid_valid(resid_valid));\n"
+        f"module arc_top ({', '.join(ports)});\n"
+        + "".join(f"  {ARC_PORTS.get(port, ('input',))[0]} {port};\n" for port in ports)
+        + f"  {top} u_block ({', '.join(f'.{port}({port})' for port in ports)});\n"
         "endmodule\n")
-    script = Path(work) / "arc_top.tcl"
+    script = Path(work) / f"arc_top_{corner}.tcl"
     lines = [f"read_liberty {library_file}", f"read_verilog {netlist}", "link_design arc_top",
-             f"read_sdc {top_sdc}"]
+             f"read_sdc {top_sdc}", f"puts \"corner {corner}\""]
     for name, (arguments, _) in ARC_PATHS.items():
         lines.append(f"with_output_to_variable text {{report_checks {arguments} -digits 3}}")
         lines.append(f"puts \"path {name}\\n$text\"")
@@ -249,13 +277,13 @@ def top_timing(sta, library_file, top_sdc, top, work):
     script.write_text("\n".join(lines) + "\n")
     result = subprocess.run([sta, "-no_init", "-exit", str(script)], capture_output=True, text=True, timeout=600)
     output = result.stdout + result.stderr
-    (Path(work) / "arc_top.log").write_text(output)
-    if result.returncode != 0 or "timed arc_top" not in output or re.search(r"^(Error|\[ERROR)", output, re.M):
-        raise ValueError(f"OpenSTA did not time the top of {library_file}:\n{output[-2000:]}")
-    first = re.search(r"^path \w+$", output, re.M)
+    (Path(work) / f"arc_top_{corner}.log").write_text(output)
+    if result.returncode != 0 or "timed arc_top" not in output or re.search(r"^(Error|\[ERROR|Warning)", output, re.M):
+        raise ValueError(f"OpenSTA did not time the top of {library_file} cleanly:\n{output[-2000:]}")
+    first = re.search(r"^corner \w+$", output, re.M)
     if not first:
         raise ValueError(f"OpenSTA reported no path of the top of {library_file}")
-    return path_figures(output[first.start():output.index("timed arc_top")], f"top of {library_file}")
+    return path_figures(output[first.start():output.index("timed arc_top")], f"top of {library_file}")[1]
 
 
 def main():
@@ -266,8 +294,10 @@ def main():
     parser.add_argument("--spef", required=True, help="parasitics of the routed block")
     parser.add_argument("--gds", required=True, help="GDS of the routed block")
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of the routed block, for its die")
-    parser.add_argument("--arc-flat", required=True, help="flat timing of the compared paths, from flow/handoff_arc.tcl")
-    parser.add_argument("--top-sdc", required=True, help="constraints of the top that instantiates the SS view")
+    parser.add_argument("--arc-flat", required=True, nargs="+",
+                        help="flat timing of the compared paths, one report a corner, from flow/handoff_arc.tcl")
+    parser.add_argument("--arc-corners", nargs="+", default=["ss", "ff"], help="corners of the arc comparison")
+    parser.add_argument("--top-sdc", required=True, help="constraints of the top that instantiates a view")
     parser.add_argument("--doc", required=True, help="integration guide that states the top's derate setting")
     parser.add_argument("--sta", default="sta", help="OpenSTA command")
     parser.add_argument("--corners", nargs="+", default=["ss", "tt", "ff"], help="corners of the functional views")
@@ -386,20 +416,33 @@ def main():
             print(f"check views: {library} clk_core to scan_out[0] rise, late {late:.1f} ps, early {early:.1f} ps",
                   flush=True)
 
-        # Compare a top-level arc with the flat block
-        flat = path_figures(Path(args.arc_flat).read_text(), args.arc_flat)
-        top_figures = top_timing(sta or args.sta, (views / f"{top}_ss.lib").resolve(), Path(args.top_sdc).resolve(),
-                                 top, work)
-        for name, (_, figure) in ARC_PATHS.items():
-            flat_value, start, end = flat[name]
-            top_value = top_figures[name][0]
-            # A slack is held to the 1 ps alone, since a share of it has no meaning.
-            bound = max(ARC_BOUND_PS, ARC_BOUND_SHARE * abs(flat_value)) if figure == "arrival" else ARC_BOUND_PS
-            difference = top_value - flat_value
-            port, kind = name.rsplit("_", 1)
-            check(abs(difference) <= bound,
-                  f"top {port} {kind} {figure} {top_value:.2f} ps equals the flat block's {flat_value:.2f} ps "
-                  f"within {bound:.2f} ps (differs by {difference:+.2f} ps; flat path {start} to {end})")
+        # Read the flat timing of each corner
+        flat = {}
+        for report in args.arc_flat:
+            corner, figures = path_figures(Path(report).read_text(), report)
+            if corner in flat:
+                raise ValueError(f"{report} and {flat[corner][0]} are both at {corner.upper()}")
+            flat[corner] = (report, figures)
+        if set(flat) != set(args.arc_corners):
+            raise ValueError(f"flat timing at {' '.join(sorted(flat)) or 'no corner'}, "
+                             f"where the comparison takes {' '.join(args.arc_corners)}")
+
+        # Compare a top on each view with the flat block
+        for corner in args.arc_corners:
+            flat_figures = flat[corner][1]
+            top_figures = top_timing(sta or args.sta, (views / f"{top}_{corner}.lib").resolve(),
+                                     Path(args.top_sdc).resolve(), top, corner, work)
+            for name, (_, figure) in ARC_PATHS.items():
+                flat_value, start, end = flat_figures[name]
+                top_value = top_figures[name][0]
+                # A slack is held to the 1 ps alone, since a share of it has no meaning.
+                bound = max(ARC_BOUND_PS, ARC_BOUND_SHARE * abs(flat_value)) if figure == "arrival" else ARC_BOUND_PS
+                difference = top_value - flat_value
+                port, kind = name.rsplit("_", 1)
+                check(abs(difference) <= bound,
+                      f"top {port} {kind} {figure} at {corner.upper()} {top_value:.2f} ps equals the flat block's "
+                      f"{flat_value:.2f} ps within {bound:.2f} ps (differs by {difference:+.2f} ps; "
+                      f"flat path {start} to {end})")
 
     # Find the top's setting for the block in the guide
     settings = [line.strip() for line in Path(args.top_sdc).read_text().splitlines()
@@ -417,6 +460,15 @@ def main():
             check(delays[faster][index] < delays[slower][index],
                   f"{kind} is shorter at {faster.upper()} "
                   f"({delays[faster][index]:.1f} ps) than at {slower.upper()} ({delays[slower][index]:.1f} ps)")
+    order = [corner for corner in ("ss", "tt", "ff") if corner in flat]
+    for slower, faster in zip(order, order[1:]):
+        for name, (_, figure) in ARC_PATHS.items():
+            if figure != "arrival":
+                continue
+            port, kind = name.rsplit("_", 1)
+            fast_value, slow_value = flat[faster][1][name][0], flat[slower][1][name][0]
+            check(fast_value < slow_value, f"flat {port} {kind} arrival is shorter at {faster.upper()} "
+                  f"({fast_value:.2f} ps) than at {slower.upper()} ({slow_value:.2f} ps)")
     order = [corner for corner in ("ss", "tt", "ff") if corner in shift_delays]
     for slower, faster in zip(order, order[1:]):
         for index, kind in enumerate(("late shift clock-to-output of scan_out[0]",

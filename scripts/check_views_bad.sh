@@ -47,12 +47,12 @@ run_case() {
   done
   case_top_sdc=$top_sdc
   case_guide=$guide
-  case_arc_flat=$views/arc/flat.rpt
+  case_arc_flat="$views/arc/flat_ss.rpt $views/arc/flat_ff.rpt"
   extra_options=
   eval "$breaker"
   echo "check views bad: $name"
   python3 scripts/check_views.py --views "$case_dir" --netlist "$routed/6_final.v" --spef "$routed/6_final.spef" \
-    --gds "$routed/6_final.gds" --def "$routed/6_final.def" --arc-flat "$case_arc_flat" \
+    --gds "$routed/6_final.gds" --def "$routed/6_final.def" --arc-flat $case_arc_flat \
     --top-sdc "$case_top_sdc" --doc "$case_guide" $extra_options > "$work/$name.log" 2>&1
   judge "$name" "$expected" $? "$work/$name.log"
 }
@@ -119,9 +119,69 @@ run_case top_delay_exempt "FAIL top resid_valid late arrival" \
    echo "set_timing_derate -late -cell_delay 1.0 [get_lib_cells */$design]"; } > $case_top_sdc'
 run_case top_check_derate_kept "FAIL top coef_valid hold slack" \
   'case_top_sdc=$case_dir/top.sdc; grep -v "cell_check 1.0 \[get_lib_cells" $top_sdc > $case_top_sdc'
-run_case flat_report_missing "FAIL check views" 'case_arc_flat=$case_dir/no-such-report.rpt'
+run_case flat_report_missing "FAIL check views" 'case_arc_flat="$views/arc/flat_ss.rpt $case_dir/no-such-report.rpt"'
+run_case flat_fast_report_missing "FAIL check views: flat timing at ss, where the comparison takes ss ff" \
+  'case_arc_flat=$views/arc/flat_ss.rpt'
 run_case guide_setting_missing "FAIL .* states the top's 2 derate lines" \
   'case_guide=$case_dir/guide.rst; sed -e "s/-late -cell_check 1.0/-late -cell_check 1.05/" $guide > $case_guide'
+
+# Break the comparison at FF
+# Each case changes one fast figure, as a session with the slow corner loaded or a writer
+# that drops the early arc would.
+run_case flat_fast_from_slow "FAIL top resid_valid late arrival at FF" \
+  'case_arc_flat="$views/arc/flat_ss.rpt $case_dir/flat_ff.rpt"; sed -e "1s/^corner ss$/corner ff/" \
+   $views/arc/flat_ss.rpt > $case_dir/flat_ff.rpt'
+
+# Copy the tables of one timing group of a pin into another, value lists only
+# $1 view to copy from, $2 pin, $3 group copied, $4 group replaced in the FF view
+# A group is hold_rising, setup_rising, late (rising_edge) or early (rising_edge with sdf_cond).
+copy_tables() {
+  rm "$case_dir/${design}_ff.lib"
+  python3 - "$1" "$views/${design}_ff.lib" "$case_dir/${design}_ff.lib" "$2" "$3" "$4" <<'EOF_PYTHON'
+import re
+import sys
+source_file, fast_file, out_file, pin, copied, replaced = sys.argv[1:]
+
+def block(text, start):
+    depth = 0
+    for position in range(text.index("{", start), len(text)):
+        depth += {"{": 1, "}": -1}.get(text[position], 0)
+        if depth == 0:
+            return start, position + 1
+    raise SystemExit(f"unclosed group at {start}")
+
+def group(text, kind):
+    pin_start, pin_end = block(text, text.index(f'pin("{pin}")'))
+    for match in re.finditer(r"timing\(\) \{", text[pin_start:pin_end]):
+        start, end = block(text, pin_start + match.start())
+        body = text[start:end]
+        timing_type = re.search(r"timing_type : (\w+);", body).group(1)
+        name = timing_type if timing_type != "rising_edge" else ("early" if "sdf_cond" in body else "late")
+        if name == kind:
+            return start, end
+    raise SystemExit(f"{pin} has no {kind} group")
+
+source = open(source_file).read()
+fast = open(fast_file).read()
+start, end = group(source, copied)
+values = re.findall(r'values\((.*?)\);', source[start:end], re.S)
+start, end = group(fast, replaced)
+targets = list(re.finditer(r'values\((.*?)\);', fast[start:end], re.S))
+def shape(value):
+    return [len(row.split(",")) for row in re.findall(r'"([^"]*)"', value)]
+
+if [shape(value) for value in values] != [shape(target.group(1)) for target in targets]:
+    raise SystemExit(f"{pin} {copied} and {replaced} tables differ in shape")
+body = fast[start:end]
+for value, target in reversed(list(zip(values, targets))):
+    body = body[:target.start(1)] + value + body[target.end(1):]
+open(out_file, "w").write(fast[:start] + body + fast[end:])
+EOF_PYTHON
+}
+run_case fast_hold_from_slow "FAIL top ahb_hsel hold slack at FF" \
+  'copy_tables $views/${design}_ss.lib ahb_hsel hold_rising hold_rising'
+run_case fast_early_arc_dropped "FAIL top irq early arrival at FF" \
+  'copy_tables $views/${design}_ff.lib irq late early'
 
 # Cut a view short, remove one and hide the timer
 run_case liberty_truncated "FAIL check views" \
