@@ -9,11 +9,12 @@ include flow/flow.mk
 include scripts/own_checks.mk
 include scripts/covers.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 .PHONY: test model cases function formal formal-bad signoff
 
 # README test command
-test: model cases formal covers function flow-ci
+test: model cases formal covers function eco-covers eco-function flow-ci
 
 # Check the reference model
 model:
@@ -51,9 +52,10 @@ formal-bad:
 	done; \
 	exit $$status
 
-# Build everything to GDS, then run the whole sign-off and the own checks
+# Build the release layout and the ECO's to GDS, then run the whole sign-off and the
+# own checks of each
 # Every check runs even when an earlier one fails, and any failure fails the target.
-# SIGNOFF_ARGS passes --record or --release to the sign-off run.
+# SIGNOFF_ARGS passes --record or --release to both sign-off runs.
 SIGNOFF_ARGS ?=
 
 signoff: route
@@ -62,5 +64,6 @@ signoff: route
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) own-checks OWN_STAGE=6_final OWN_SPEF=build/flow/6_final.spef || status=1; \
+	$(MAKE) eco-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; \
 	exit $$status

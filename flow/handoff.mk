@@ -4,10 +4,13 @@ ifndef PNR
 $(error PNR is not set: include tools/tools.mk ahead of flow/handoff.mk)
 endif
 
+# The current release, 1.1, is the ECO layout. Release 1.0 is handed off with
+# HANDOFF_FROM=build/flow HANDOFF_SIGNOFF_REPORT=build/signoff/chenab_itx/report.json HANDOFF_SOURCES=
 HANDOFF_DIR ?= build/handoff
-HANDOFF_FROM ?= build/flow
+HANDOFF_FROM ?= build/eco1/flow
 HANDOFF_THREADS ?= 4
-HANDOFF_SIGNOFF_REPORT ?= build/signoff/chenab_itx/report.json
+HANDOFF_SIGNOFF_REPORT ?= build/signoff/chenab_itx-eco1/report.json
+HANDOFF_SOURCES ?= build/eco1/src
 HANDOFF_DESIGN = chenab_itx
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_ROUTED = $(foreach kind,odb def v spef gds,$(HANDOFF_FROM)/6_final.$(kind))
@@ -96,7 +99,7 @@ handoff-reports:
 	python3 scripts/acc_loop_document.py --loop $(HANDOFF_DIR)/own/acc_loop --routed $(HANDOFF_ROUTED) \
 		--out $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_acc_loop.rst
 	python3 scripts/stall_figure.py $(HANDOFF_SIGNOFF_REPORT) --routed $(HANDOFF_ROUTED) \
-		--out $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_stalls.rst
+		--sources "$(HANDOFF_SOURCES)" --out $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_stalls.rst
 
 # Run the bench alone, for a stall count where no sign-off run matches the checkout
 # Use it with HANDOFF_SIGNOFF_REPORT=$(HANDOFF_DIR)/bench/report.json.

@@ -591,7 +591,11 @@ def check_macros(design, library, settings):
              if component["halo"] is None or min(component["halo"]) / units < halo - 1e-6]
     report("macro halos", not short, ", ".join(short) or f"every macro has a halo of {halo} um or more")
     placement = [blockage for blockage in design["blockages"] if blockage["kind"] == "PLACEMENT"]
-    if arrangement == "columns":
+    if arrangement == "columns" and settings.get("after_tree"):
+        for half in sorted(halves):
+            print(f"SKIP half {half} channel fence: the clock tree stage releases the fences, so a DEF from "
+                  f"after it has none; the placement's DEF is checked for them", flush=True)
+    elif arrangement == "columns":
         for half, members in sorted(halves.items()):
             low = min(boxes[name][2] for name in members)
             high = max(boxes[name][0] for name in members)
@@ -845,9 +849,11 @@ def main():
     parser.add_argument("--placed", help="DEF written after placement")
     parser.add_argument("--chains", help="scan chain list written at stitching")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--after-tree", action="store_true", help="the placed DEF is from after the clock tree")
     arguments = parser.parse_args()
     try:
         settings = read_settings(arguments.settings)
+        settings["after_tree"] = arguments.after_tree
         library = {"layers": [], "macros": {}, "sites": {}}
         for path in arguments.lef:
             print(f"reading {path}", flush=True)

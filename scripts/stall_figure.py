@@ -18,7 +18,9 @@ def main():
     parser.add_argument("report", help="report.json of a sign-off run that ran the bench")
     parser.add_argument("--routed", nargs="+", required=True, help="files of the routed block")
     parser.add_argument("--out", required=True, help="document to write")
+    parser.add_argument("--sources", default="", help="folder that holds the run's rtl/ and tb/, if not the checkout's")
     args = parser.parse_args()
+    root = args.sources.rstrip("/") + "/" if args.sources else ""
 
     # Read the bench check of the run
     report = json.loads(Path(args.report).read_text())
@@ -35,13 +37,13 @@ def main():
 
     # Match the run's RTL and bench with the checkout
     inputs = report.get("inputs", {})
-    sources = sorted(name for name in inputs if name.startswith(("rtl/", "tb/")))
-    if not any(name.startswith("rtl/") for name in sources):
+    sources = sorted(name for name in inputs if name.startswith((root + "rtl/", root + "tb/")))
+    if not any(name.startswith(root + "rtl/") for name in sources):
         raise ValueError(f"{args.report} lists no RTL among its inputs")
     changed = [name for name in sources if not Path(name).is_file() or sha256(name) != inputs[name]]
     if changed:
         raise ValueError(f"{args.report} ran other sources than the checkout: {' '.join(changed)}")
-    unlisted = sorted(str(path) for path in Path("rtl").glob("*.sv") if str(path) not in inputs)
+    unlisted = sorted(str(path) for path in Path(root + "rtl").glob("*.sv") if str(path) not in inputs)
     if unlisted:
         raise ValueError(f"{args.report} did not read {' '.join(unlisted)}")
     print(f"stall figure: {len(sources)} RTL and bench files equal the checkout", flush=True)
