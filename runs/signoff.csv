@@ -16,3 +16,20 @@ chenab_itx,setup_slack_ns,0.023421
 chenab_itx,synth_cells,40980
 chenab_itx,timed_endpoints,27441
 chenab_itx,wire_length_um,287141
+chenab_itx-eco1,bench_array_cycles_16x16,256
+chenab_itx-eco1,bench_array_stall_cycles,0
+chenab_itx-eco1,bench_lanes,8
+chenab_itx-eco1,cell_area_um2,6394.34
+chenab_itx-eco1,core_area_um2,16010.9
+chenab_itx-eco1,die_area_um2,16577.9
+chenab_itx-eco1,excepted_endpoints,940
+chenab_itx-eco1,exceptions,6
+chenab_itx-eco1,hold_slack_ns,0.008517
+chenab_itx-eco1,lane_cycles_16x16,2048
+chenab_itx-eco1,max_delays_ns,13.443
+chenab_itx-eco1,period_ns,0.943
+chenab_itx-eco1,power_mw,50.8355
+chenab_itx-eco1,setup_slack_ns,0.023582
+chenab_itx-eco1,synth_cells,40977
+chenab_itx-eco1,timed_endpoints,27573
+chenab_itx-eco1,wire_length_um,290752
