@@ -2,8 +2,9 @@ Chenab-ITX design review
 ========================
 
 Each row is a fault that was shown on a concrete case worked through the
-design. R1 to R12 were found before design work began, and L1 to L4 were found
-later in the schedule and the register bridge. The fixes are part of
+design. R1 to R12 were found before design work began, L1 to L4 were found
+later in the schedule and the register bridge, and ECO1 to ECO5 in the plan of
+the ECO that adds ERR_BLOCK for release 1.1. The fixes are part of
 the Chenab-ITX specification. A ``test=`` entry is a run of the testbench.
 A ``.patch`` entry is the fault put back into the RTL from ``tests/faults/``,
 and the sign-off faults check needs one of the listed runs to fail on it.
@@ -166,3 +167,56 @@ and the sign-off faults check needs one of the listed runs to fail on it.
      - Pass 2 and the output header start only after the block has ended by
        framing.
      - ``test=errors``, ``l4_header_before_end.patch``
+   * - ECO1
+     - ERR_BLOCK written straight into ``rtl/itx_regs.sv``. ``make`` then
+       synthesizes the new RTL for the release flow too, so the 1.0 database
+       can no longer be rebuilt and its routed files no longer match the
+       release list.
+     - high
+     - ``rtl/``, ``tb/`` and ``model/`` stay at 1.0. ``make eco-src`` applies
+       ``eco/*.patch`` to a copy in ``build/eco1/src``, and only that copy is
+       synthesized for the ECO.
+     - ``make eco-start`` (the rebuilt 1.0 netlist, SPEF and LEF against the
+       release list, before anything changes), ``make eco-start-bad``, the 1.0
+       sign-off run of ``make signoff``
+   * - ECO2
+     - A second sign-off configuration of the same name, run with
+       ``--record``, replaces the rows of 1.0 in ``runs/signoff.csv``, since
+       the record keeps one set of rows for each name. 1.0's record check then
+       compares against the ECO's figures.
+     - medium
+     - The ECO's configuration is named ``chenab_itx-eco1``, so its rows stand
+       beside those of ``chenab_itx``.
+     - the record check of both runs of ``make signoff``
+   * - ECO3
+     - The new registers stand 2 to 7 um from flops of chain 8, the
+       ``clk_fabric`` chain of the AHB-Lite slave and the bridge's fabric half
+       along the south edge. A join to the nearest chain that ignores the
+       clock can take a core flop into chain 8, which then shifts across two
+       clocks.
+     - high
+     - A new flop joins the nearest chain whose clock is its own clock's root,
+       traced through the tree.
+     - floorplan check of chain clocks and stitching on the ECO's DEF
+       (``make eco-check-floorplan``), scan shift simulation of the ECO's
+       netlist
+   * - ECO4
+     - The changed registers (``u_regs.core_rsp_rdata``,
+       ``u_regs.core_rsp_error``) keep their names and places. A pattern such
+       as ``u_regs.*`` under ``[frozen] except`` would also let a move, a new
+       size or a new clock of any release register of the unit pass.
+     - medium
+     - ``except`` names the new registers by their own stems and each removed
+       cell by name. ``make eco-except`` checks the list against what the ECO
+       removed and added.
+     - frozen check, ``make eco-except``, ``make eco-except-bad``
+   * - ECO5
+     - The register unit receives only the error events. The top folds a beat
+       outside any block into ``ev_err_long``, the header's size is not wired
+       to the unit, and in the cycle that a header ends the open block,
+       ``header_data`` already holds the next block's size.
+     - high
+     - The top brings the beat outside any block as ``ev_stray_beat`` and the
+       header's size fields to the unit, which holds the open block's size.
+     - ``assert_err_two_errors``, ``assert_err_stray_beat``,
+       ``test=errors``, ``test=pipeline`` and its covers

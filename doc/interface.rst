@@ -8,6 +8,10 @@ observe at those ports. The arithmetic is the inverse transform of ITU-T H.266,
 clause 8.7.4 (transformation process for scaled transform coefficients), and
 is described in the specification.
 
+This document describes release 1.1. Release 1.0 has another ID value and no
+ERR_BLOCK register, and is otherwise the same. The text notes each place where
+release 1.0 differs.
+
 Ports
 -----
 
@@ -359,8 +363,10 @@ access inserts wait states (``ahb_hreadyout`` low), at most 10 fabric cycles.
    * - 0x000
      - ID
      - RO
-     - 0x4954_0108
-     - ``[31:16]`` block code 0x4954, ``[15:8]`` version 1, ``[7:0]`` LANES
+     - 0x4954_0208
+     - ``[31:16]`` block code 0x4954, ``[15:8]`` version 2, ``[7:0]`` LANES.
+       Release 1.0 reads 0x4954_0108 (version 1) and has no ERR_BLOCK, so an
+       access to 0x024 gets ERROR there.
    * - 0x004
      - CTRL
      - RW
@@ -403,6 +409,11 @@ access inserts wait states (``ahb_hreadyout`` low), at most 10 fabric cycles.
      - RO, write clears
      - 0x0000_0000
      - array stall cycles, as defined in the specification
+   * - 0x024
+     - ERR_BLOCK
+     - RO, write clears
+     - 0x0000_0000
+     - first error since the core reset or the last write, fields below
 
 Unused bits read as zero and ignore writes. The counters are 32 bits and wrap.
 IRQ_STATUS bits are sticky. BLOCK_DONE sets when ``resid_last`` is
@@ -413,6 +424,67 @@ both IRQ_STATUS and IRQ_ENABLE. It follows the register through a
 synchronizer, so it rises and falls one core cycle plus 2 to 3 fabric cycles
 after the register changes. ``irq`` is low while ``rst_fabric_n`` is low and for up to three fabric
 cycles after it rises, until the synchronizer has refilled.
+
+ERR_BLOCK
+~~~~~~~~~
+
+ERR_BLOCK records the first error after the core reset or after the last
+write to ERR_BLOCK, together with the number and size of the block it belongs
+to. Bits 1 to 3 have the positions they have in IRQ_STATUS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - bits
+     - field
+     - content
+   * - ``[0]``
+     - VALID
+     - an error has been captured
+   * - ``[1]``
+     - ERR_HEADER
+     - ERR_HEADER was raised in the captured cycle
+   * - ``[2]``
+     - ERR_SHORT
+     - ERR_SHORT was raised in the captured cycle
+   * - ``[3]``
+     - ERR_LONG
+     - ERR_LONG was raised in the captured cycle
+   * - ``[6:4]``
+     - LOG2_W
+     - header bits ``[2:0]`` of the block, as received
+   * - ``[10:8]``
+     - LOG2_H
+     - header bits ``[6:4]`` of the block, as received
+   * - ``[31:16]``
+     - BLOCK
+     - low 16 bits of the number of the block in the BLOCKS_IN count
+
+ERR_BLOCK captures in the first core cycle in which an ERR_HEADER, ERR_SHORT
+or ERR_LONG event of a block is raised. This is the cycle in which the event
+also sets its bit in IRQ_STATUS. VALID is set, bits 1 to 3 show each of the
+three events raised in that cycle, and the other fields describe one block.
+LOG2_W and LOG2_H are taken before any substitute, so a header with
+``LOG2_W`` of 7 reads 7 there. BLOCK numbers the blocks as BLOCKS_IN counts
+their headers, so the first block after the core reset is block 1 unless
+BLOCKS_IN has been written. A header accepted in a cycle is counted by
+BLOCKS_IN only from the next cycle.
+
+* An ERR_SHORT or ERR_LONG belongs to the block that ends. BLOCK is the value
+  that BLOCKS_IN holds in that cycle, which counts the header of the ending
+  block, and LOG2_W and LOG2_H come from that header.
+* An ERR_HEADER belongs to the header accepted in that cycle. BLOCK is the
+  value that BLOCKS_IN holds in that cycle plus 1, and LOG2_W and LOG2_H come
+  from this header.
+
+The block that is captured when errors of two blocks are raised in one cycle
+is given under "Where requests meet". After the capture, ERR_BLOCK keeps its
+value through later errors until you write it. Any write, whatever its data,
+clears every field to 0, and the next error is captured again.
+
+A data beat outside any block sets ERR_LONG in IRQ_STATUS only. It never
+changes ERR_BLOCK, because no block belongs to it.
 
 AHB-Lite transfers
 ~~~~~~~~~~~~~~~~~~
@@ -428,7 +500,7 @@ The slave gives the two-cycle ERROR response (``ahb_hresp`` high with
 
 * an access whose ``ahb_hsize`` is not 2 (word) or whose ``ahb_haddr[1:0]`` is
   not zero,
-* an offset above 0x020,
+* an offset above 0x024 (above 0x020 in release 1.0),
 * every transfer while the core is in reset, as described below,
 * every transfer whose address phase is sampled while ``rst_fabric_n`` is low,
   and a transfer whose data phase is open when ``rst_fabric_n`` falls.
@@ -495,6 +567,47 @@ Where requests meet
      - The value is taken in one core cycle, with all 32 bits from the same
        cycle. It is not defined which cycle within the wait states of the
        transfer.
+   * - ERR_BLOCK write and a new error in the same core cycle
+     - The new error is captured and VALID reads 1. The error wins over the
+       clear, as a new event does in IRQ_STATUS.
+   * - A new error while VALID is set, with no ERR_BLOCK write in that cycle
+     - ERR_BLOCK is unchanged. The error still sets its bit in IRQ_STATUS.
+   * - A header with a substitute that ends a block with ERR_SHORT or
+       ERR_LONG
+     - Both errors are captured from that cycle. BLOCK, LOG2_W and LOG2_H are
+       those of the ending block, with BLOCK the value that BLOCKS_IN holds in
+       that cycle. ERR_HEADER belongs to the header's own block, whose number
+       is BLOCK + 1.
+   * - A header with ``coef_last`` while no block is open
+     - The header's own block ends at once with ERR_SHORT, together with
+       ERR_HEADER if the header has a substitute. Both belong to this block,
+       so BLOCK is the value that BLOCKS_IN holds in that cycle plus 1, and
+       LOG2_W and LOG2_H come from this header.
+   * - A header with ``coef_last`` while a block is open
+     - The open block ends in the header's cycle, and errors in that cycle
+       are captured as for any header that ends a block. The header's own
+       block ends one cycle later with ERR_SHORT. That error belongs to the
+       header's block, with BLOCK the value that BLOCKS_IN holds in the later
+       cycle (which counts the header) and LOG2_W and LOG2_H from the header.
+       It is captured only if VALID is still 0 or ERR_BLOCK is written in
+       that cycle. VALID is still 0 there if it was 0 before the header, the
+       open block had every data beat and the header had no substitute.
+   * - A data beat outside any block
+     - ERR_LONG sets in IRQ_STATUS. ERR_BLOCK is not changed, even while
+       VALID is 0. An ERR_BLOCK write in the same cycle clears it as usual.
+   * - BLOCKS_IN write while a block is open
+     - An end error of that block takes BLOCK from the value that BLOCKS_IN
+       holds in the cycle of the end, so the count starts again at the write.
+       BLOCK reads 0 if no header was accepted between the write and the end.
+       A write in the cycle of the end is too late to change BLOCK.
+   * - BLOCKS_IN write and a header in the same core cycle
+     - The header is not counted, as for any counter write. An ERR_HEADER
+       captured in that cycle still takes the count before the write plus 1,
+       and an end error captured in that cycle takes the count before the
+       write.
+   * - ``rst_core_n`` low while VALID is set
+     - ERR_BLOCK reads 0x0000_0000 after the reset, like every register. A
+       fabric reset alone leaves ERR_BLOCK unchanged.
    * - AHB transfer and ``rst_core_n`` low
      - The transfer gets ERROR once the fabric side has seen the core reset.
        Within a window from one core cycle before to one core cycle plus three

@@ -612,8 +612,9 @@ to the registers over a four-phase request and acknowledge handshake.
 An undisturbed access has 5 or 6 wait states, or 7 when both synchronizers
 take their extra cycle. The register map quotes about 10 as a safe figure for
 software. A bad size or alignment is refused by the slave without a request.
-The index is checked in the core, so an offset above 0x020 crosses the bridge
-and returns ERROR with no effect.
+The index is checked in the core, so an offset above 0x024 (0x020 in release
+1.0, which has no ERR_BLOCK) crosses the bridge and returns ERROR with no
+effect.
 
 Neither the request fields nor the holding register has a reset. The fields
 load only in step 1 and the holding register only in step 3, so a reset on one
@@ -1055,3 +1056,36 @@ measure.
    * - accumulator loop
      - the worst loop slack of each lane at SS and FF, with the earliest and
        latest clock arrival over its 30 accumulator flops
+
+Releases and ECOs
+-----------------
+
+Release 1.0 is the RTL and layout of ``rtl/`` and the flow in ``flow/``.
+Release 1.1 adds ERR_BLOCK (Chenab-ITX interface, section ERR_BLOCK) as ECO 1
+on the routed 1.0 database, so its floorplan, pins, placement, clock tree and
+power grid are those of 1.0. The release's RTL, testbench, model and flow
+stay as they are, so ``make route`` always rebuilds the 1.0 database.
+
+An ECO is built in these steps, each one a make target of ``flow/eco.mk``:
+
+#. ``eco-start`` rebuilds the 1.0 layout and compares its netlist, SPEF and
+   LEF with the release record.
+#. ``eco-src`` applies ``eco/*.patch`` (RTL, testbench and model) to a copy of
+   the sources in ``build/eco1/src``, and ``eco-synth`` synthesizes the copy
+   with the release's script.
+#. ``eco-difference`` compares the routed 1.0 netlist with the new synthesis
+   by function and writes the patch: the new registers, the new gates of each
+   changed or new cone, and the nets of the routed design that the new cones
+   can reuse, each proved equal by a solver.
+#. ``eco-patch`` applies the patch to the routed database. Changed registers
+   keep their places and get new data cones, gates that then drive nothing are
+   removed, new cells are legalized among the locked release cells, new flops
+   hang on clock leaves of their own unit and join the nearest chain of their
+   own clock, and the touched nets lose their wires.
+#. ``eco-route`` routes the touched nets with the release's detailed-route
+   script, fills the rows, and writes the final netlist, DEF, SPEF and GDS.
+
+The ECO has its own sign-off configuration, ``signoff/chenab_itx_eco1.toml``
+(name ``chenab_itx-eco1``), with the same locked limits, a ``[frozen]`` table
+that holds the ECO's layout to the 1.0 layout, and the ECO's own targets for
+cells added, removed, moved and resized, nets rerouted and slack.

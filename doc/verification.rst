@@ -212,6 +212,107 @@ count is zero, and it writes the counts to ``COVER_DIR/counts.txt``. With
 the target fails with every count at zero. The simulator prints no cover
 counts, so the target uses Verilator.
 
+Release 1.1: ERR_BLOCK
+----------------------
+
+The sections above describe the testbench of release 1.0. Release 1.1 runs
+the same twelve runs from the patched copy in ``build/eco1/src``, where
+``eco/bench.patch`` and ``eco/model.patch`` add ERR_BLOCK. The testbench
+works out the expected ERR_BLOCK itself: one process follows every accepted
+beat at its transfer cycle, with the framing and the BLOCKS_IN count, and
+takes short and long blocks from the data beats counted against the size in
+the expected output header, cross-checked with that header's error flags. The
+model's ``run_stream`` gives the same value for a stream. It assumes that the
+late ERR_SHORT of a header-only block inside an open block has a core cycle
+of its own, which ``coef_ready`` ensures, since it is low in the cycle after
+every header. The testbench counted that meeting in every run and never saw
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - ERR_BLOCK checks
+   * - every run
+     - ID reads 0x4954_0208. Every run that reads registers after a stream
+       reads ERR_BLOCK against the worked-out value, 0 in ``test=workload``,
+       ``test=alternating``, ``test=sizes``, ``test=random``, ``test=lfnst``
+       and ``test=drain``.
+   * - ``test=errors``
+     - 0x0004_0335 at the drain point (block 4, short, 8x8), then a clear,
+       then 0x0049_0229 at the end (block 73, long, the surplus beat after the
+       gap)
+   * - ``test=regs``
+     - the reset value, a clear by any write, 0x024 legal and 0x028 and up
+       refused, and 16 directed cases, each against the worked-out value and
+       a value worked by hand: short and long blocks ended by ``coef_last``,
+       a short block ended by a header, a header with a substitute that ends
+       a short and a long block, ERR_HEADER alone with a size code of 7,
+       header-only blocks with and without a substitute, with no block open
+       and inside a complete, a short and a long block, beats outside any
+       block, later errors, a write and a new capture, and a BLOCKS_IN clear
+       inside a block
+   * - ``test=resets``
+     - a capture cleared by a core reset and kept through a fabric reset,
+       beats outside any block after a core reset not captured
+   * - ``test=pipeline``
+     - ERR_BLOCK in the register model, in the back-to-back, refused, burst
+       and reset sequences, and two stepped sweeps: an ERR_BLOCK write across
+       an ERR_HEADER with an ERR_SHORT, which accepts the capture or 0 as the
+       port times allow (the capture stayed 26 times and was cleared 22), and
+       an IRQ_STATUS write across an ERR_LONG of a long block
+
+The register unit holds five more assertions, one for each ERR_BLOCK meeting
+of Chenab-ITX interface: ``assert_err_write_loses``,
+``assert_err_two_errors``, ``assert_err_kept``, ``assert_err_stray_beat`` and
+``assert_err_reset``. ``make eco-covers`` counts all 17 covers in
+``test=pipeline`` (seed 8) of the patched copy, with these counts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 52 16
+
+   * - cover
+     - requests in the same core cycle
+     - count
+   * - the twelve covers above
+     - as above, ``cover_err_long_clear`` now with an ERR_LONG of a long
+       block, because a beat outside any block no longer drives
+       ``ev_err_long``
+     - 2 to 9
+   * - ``cover_err_write_error``
+     - ERR_BLOCK write and an error
+     - 4
+   * - ``cover_err_two_errors``
+     - ERR_HEADER and an end error captured in one cycle
+     - 55
+   * - ``cover_err_while_valid``
+     - an error while VALID is set, no write
+     - 191
+   * - ``cover_err_stray_beat``
+     - a beat outside any block
+     - 54
+   * - ``cover_err_reset``
+     - core reset while VALID is set
+     - 1
+
+Sign-off of the patched copy (eco1-signoff) gave 100% of lines and branches,
+29 of 30 mutants and 18 of 20 in control logic, the same three survivors as
+1.0, every mutant in the register unit and the new wiring caught, and 9 of 9
+planted faults. The model's tests (``model/test_model.py`` of the copy) pass
+29 tests, nine of them on ERR_BLOCK.
+
+Not run for ERR_BLOCK: a wrap of the 16-bit BLOCK field (65,536 headers), a
+BLOCKS_IN write in the cycle of a capturing header with a count above 0, and
+an ERR_BLOCK read in the cycle of a capture. The stepped ERR_BLOCK write
+sweep never placed the error after the write had acted (0 of 48), so that
+outcome rests on the directed cases. ``cover_err_reset`` fires once in seed
+8. The ERR_BLOCK meetings are checked by assertions in RTL runs only. The
+patched testbench takes about 9 minutes to build, against about 4 for 1.0's,
+which makes every bench, coverage and mutant stage of the ECO's sign-off
+slower.
+
 Known weaknesses
 ----------------
 
