@@ -112,3 +112,19 @@ SHA-256 of the files that ``make handoff`` wrote in the release clone::
 
 The GDS holds each SRAM as an empty cell of its name, to be merged at the
 top.
+
+The GDS hash above, and the two report documents that quote it
+(``chenab_itx_acc_loop.rst`` and ``chenab_itx_stalls.rst``, which list the
+SHA-256 of every routed file they rest on), cannot be reproduced. The GDS
+writer of commit cf2af95 put the time of writing into the library and
+structure records, so a rebuild of the same layout gives another file. A
+rebuild after the release, whose netlist, SPEF and LEF equal the list (the
+start check of ECO 1, ``make eco-start``), gave another GDS hash. The GDS is now
+written with zeroed date fields (commit 15e81e4), so from then on one layout
+gives one GDS file.
+
+Sign-off's rtl check leaves the compare points that its proof does not close
+to 20,000 random cycles, and how many it leaves varies between runs of the same
+layout and RTL. Runs of this layout left 241 of 20,332 points (signoff-5), 819
+(release-1.0, and a working run of the same commit) and 822 (another working
+run, not recorded). Every run passed.

@@ -13,3 +13,6 @@ signoff-3,2026-12-23,1012b6d,sign-off,23.4,0.0,8.5,0,0,6360.5,43844,"route-2 lay
 signoff-4,2026-12-23,40a34fd,sign-off,23.4,0.0,8.5,0,0,6360.5,43844,"make signoff from a clean clone; layout equal to route-2; SIGNOFF PASS with record; own checks pass; clock report insertion 233 ps, skew 33 ps"
 signoff-5,2026-12-23,de5212d,sign-off,23.4,0.0,8.5,0,0,6360.5,43844,"make signoff --record from a clean clone; layout equal to route-2; 9 of 9 faults caught; SIGNOFF PASS, lock not reachable from the clone"
 release-1.0,2026-12-23,cf2af95,sign-off,23.4,0.0,8.5,0,0,6360.5,43844,"make signoff --release and make handoff from a clean clone; SIGNOFF PASS, 30 passed, lock compared, 9 of 9 faults, record within bounds"
+eco1-synth,2026-12-23,272766a,synthesis,,,,,,,40977,"patched copy (ERR_BLOCK), release script; 33 registers more; SS ideal clocks before repair"
+eco1-route,2026-12-23,272766a,final,17.1,0.0,8.7,0,0,6394.3,44111,"ECO on the routed 1.0 database: 363 cells added, 96 removed, 0 moved or resized, 703 nets rerouted by the stage; clock report insertion 233.5 ps, skew 33.4 ps (eco-1.rst)"
+eco1-signoff,2026-12-23,uncommitted,sign-off,23.6,0.0,8.5,0,0,6394.3,44111,"chenab_itx-eco1 --record on eco1-route; SIGNOFF PASS, 30 passed, frozen judged, 9 of 9 faults; nets rerouted 838; bench patch before its last edit"
