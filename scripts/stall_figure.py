@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import os
 import sys
 from pathlib import Path
 
@@ -49,9 +50,11 @@ def main():
     print(f"stall figure: {len(sources)} RTL and bench files equal the checkout", flush=True)
 
     # Match the run's layout with the routed block
-    routed = {Path(path).name: path for path in args.routed}
-    layout = sorted(name for name in inputs if Path(name).name in routed)
-    differ = [name for name in layout if sha256(routed[Path(name).name]) != inputs[name]]
+    # A run may read other layouts too, such as the start of a frozen check, so
+    # only the routed block's own paths are compared.
+    routed = {os.path.normpath(path): path for path in args.routed}
+    layout = sorted(name for name in inputs if os.path.normpath(name) in routed)
+    differ = [name for name in layout if sha256(routed[os.path.normpath(name)]) != inputs[name]]
     if differ:
         raise ValueError(f"{args.report} read another layout than the routed block: {' '.join(differ)}")
     print(f"stall figure: {len(layout)} layout files equal the routed block", flush=True)
