@@ -170,4 +170,4 @@ handoff-sdc-check-bad: handoff-views
 # Run the view check and the two report documents on broken inputs, where they must fail
 handoff-check-bad: handoff-views handoff-sdc-check-bad
 	bash scripts/check_views_bad.sh $(HANDOFF_DIR) $(HANDOFF_FROM) $(HANDOFF_SIGNOFF_REPORT) \
-		constraints/views_arc_top.sdc doc/integration.rst
+		constraints/views_arc_top.sdc doc/integration.rst "$(HANDOFF_SOURCES)"

@@ -3,10 +3,12 @@
 
 set -uo pipefail
 
-if [ $# -ne 5 ]; then
-  echo "usage: $0 VIEWS ROUTED SIGNOFF_REPORT TOP_SDC GUIDE" >&2
+if [ $# -ne 5 ] && [ $# -ne 6 ]; then
+  echo "usage: $0 VIEWS ROUTED SIGNOFF_REPORT TOP_SDC GUIDE [SOURCES]" >&2
   exit 2
 fi
+sources=${6:-}
+prefix=${sources:+${sources%/}/}
 views=$(realpath "$1")
 routed=$2
 report=$3
@@ -201,10 +203,10 @@ run_report_case() {
   echo "check views bad: $name"
   python3 -c "import hashlib, json, sys; data = json.load(open(sys.argv[1])); \
 inputs = data['inputs']; \
-inputs.update({key: hashlib.sha256(open(key, 'rb').read()).hexdigest() for key in inputs if key.startswith(('rtl/', 'tb/'))}); \
+inputs.update({key: hashlib.sha256(open(key, 'rb').read()).hexdigest() for key in inputs if key.startswith(('${prefix}rtl/', '${prefix}tb/'))}); \
 $edit; json.dump(data, open(sys.argv[2], 'w'))" "$report" "$work/$name.json" ||
     { echo "check views bad: FAIL $name could not edit $report"; failed=$((failed + 1)); return; }
-  python3 scripts/stall_figure.py "$work/$name.json" --routed $routed_files --out "$work/$name.rst" \
+  python3 scripts/stall_figure.py "$work/$name.json" --routed $routed_files --sources "$sources" --out "$work/$name.rst" \
     > "$work/$name.log" 2>&1
   judge "$name" "$expected" $? "$work/$name.log"
 }
@@ -214,7 +216,7 @@ run_report_case report_unchanged "" "pass"
 run_report_case stalls_nonzero "limit 0, FAIL" \
   "data['checks']['bench']['figures']['bench_array_stall_cycles']['value'] = 3.0"
 run_report_case rtl_changed "ran other sources than the checkout" \
-  "data['inputs']['rtl/itx_sequencer.sv'] = '0' * 64"
+  "data['inputs']['${prefix}rtl/itx_sequencer.sv'] = '0' * 64"
 run_report_case layout_changed "read another layout than the routed block" \
   "data['inputs']['$routed/6_final.def'] = '0' * 64"
 run_report_case alternating_failed "run/test=alternating is fail" \
