@@ -16,3 +16,5 @@ release-1.0,2026-12-23,cf2af95,sign-off,23.4,0.0,8.5,0,0,6360.5,43844,"make sign
 eco1-synth,2026-12-23,272766a,synthesis,,,,,,,40977,"patched copy (ERR_BLOCK), release script; 33 registers more; SS ideal clocks before repair"
 eco1-route,2026-12-23,272766a,final,17.1,0.0,8.7,0,0,6394.3,44111,"ECO on the routed 1.0 database: 363 cells added, 96 removed, 0 moved or resized, 703 nets rerouted by the stage; clock report insertion 233.5 ps, skew 33.4 ps (eco-1.rst)"
 eco1-signoff,2026-12-23,uncommitted,sign-off,23.6,0.0,8.5,0,0,6394.3,44111,"chenab_itx-eco1 --record on eco1-route; SIGNOFF PASS, 30 passed, frozen judged, 9 of 9 faults; nets rerouted 838; bench patch before its last edit"
+signoff-6,2026-12-23,a831646,sign-off,23.6,0.0,8.5,0,0,6394.3,44111,"make signoff from a clean clone: 1.0 layout equal to the release list, SIGNOFF PASS for chenab_itx (30 passed) and chenab_itx-eco1 (31 passed), own checks of both pass; figures of the ECO"
+release-1.1,2026-12-23,a831646,sign-off,23.6,0.0,8.5,0,0,6394.3,44111,"chenab_itx-eco1 --release from a clean clone, SIGNOFF PASS 31 passed, 9 of 9 faults, record 19 of 19; make handoff passed at c04e828 (release-1.1.rst)"

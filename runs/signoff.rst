@@ -181,3 +181,39 @@ signoff-3 to the last digit (setup 23.4 ps at SS, hold 8.5 ps at FF in
 shift, IR drop 2.48%, power 50.8 mW, 29 of 30 and 18 of 20 mutants). The rtl
 check now rests 241 of 20,332 compare points on 20,000 random cycles. The own
 checks that followed all passed.
+
+eco1-signoff
+------------
+
+The first whole run of the ECO configuration ``chenab_itx-eco1``, with
+``--record``, ran in the working tree on the eco1-route layout, with the
+testbench patch as it stood before its last edit. It wrote the 17 rows of
+``chenab_itx-eco1`` in ``runs/signoff.csv`` beside those of ``chenab_itx``
+and ended::
+
+    PASS  goals        13 of 13 items passed, 0 s
+    PASS  faults       9 of 9 items passed, 1596 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS chenab_itx-eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The frozen check judged ports, placement, pins, pin order, outline, clock
+tree and the M8, V8 and M9 wiring, with 363 cells added, 96 removed, none
+moved or resized and 838 nets rerouted. Setup slack was 23.6 ps at SS and
+hold slack 8.5 ps at FF in shift, the same as 1.0 within 0.2 ps. Partial runs
+before it found the two faults of the ECO's difference step that eco-1.rst
+describes.
+
+signoff-6
+---------
+
+``make signoff`` ran in a clean clone of commit a831646 with 8 threads. It
+rebuilt the 1.0 layout equal to the release list, signed it off, ran its own
+checks, then built the ECO layout (equal to eco1-route) and signed that off
+with its own checks and the equivalence of its final netlist with the
+patched RTL. The two sign-off verdicts were::
+
+    SIGNOFF PASS chenab_itx: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS chenab_itx-eco1: 31 passed; not applicable: antenna, rebuilt, levels
+
+Both record checks compared their own rows. The 1.0 run's rtl check rested
+819 of 20,332 compare points on random cycles.
