@@ -10,7 +10,12 @@ specification".
 
 The figures in this document belong to release 1.0 (commit cf2af95), whose
 layout is route-2. The release's sign-off run, hand-off run and the SHA-256
-of every view are recorded in ``runs/release-1.0.rst``.
+of every view are recorded in ``runs/release-1.0.rst``. Release 1.1 (commit
+a831646) adds the ERR_BLOCK register as an ECO on that layout and keeps its
+outline, pins, LEF and clock tree. Its views passed the same checks, with
+the top on each of its SS and FF views within 0.26 ps of its flat block, and
+its sign-off and SHA-256 list are in ``runs/release-1.1.rst``. ``make handoff`` writes the 1.1
+views.
 
 What you receive
 ----------------
