@@ -95,7 +95,7 @@ delivered SDC files read the same as the working constraints, and the top
 built on each of the SS and FF views matched the flat block for one input
 and one output of each interface (``coef_valid``, ``coef_ready``,
 ``resid_ready``, ``resid_valid``, ``ahb_hsel``, ``ahb_hreadyout`` and
-``irq``), 28 comparisons, the largest difference 0.21 ps of arrival.
+``irq``), 28 comparisons, the largest difference 0.26 ps.
 
 Views
 -----
