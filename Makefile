@@ -1,7 +1,8 @@
 # Chenab-ITX build
 THREADS ?= 8
 export TMPDIR := /tmp
-SIGNOFF_CONFIG := signoff/chenab_itx.toml
+SIGNOFF_CONFIG := signoff/chenab_itx_g12.toml
+SIGNOFF_NAME := chenab_itx_g12
 
 include tools/tools.mk
 include tools/own_checks_tools.mk
@@ -9,12 +10,11 @@ include flow/flow.mk
 include scripts/own_checks.mk
 include scripts/covers.mk
 include flow/handoff.mk
-include flow/eco.mk
 
 .PHONY: test model cases function formal formal-bad signoff
 
 # README test command
-test: model cases formal covers function eco-covers eco-function flow-ci
+test: model cases formal covers function flow-ci
 
 # Check the reference model
 model:
@@ -52,18 +52,16 @@ formal-bad:
 	done; \
 	exit $$status
 
-# Build the release layout and the ECO's to GDS, then run the whole sign-off and the
-# own checks of each
+# Build the layout to GDS, then run the whole sign-off and the own checks
 # Every check runs even when an earlier one fails, and any failure fails the target.
-# SIGNOFF_ARGS passes --record or --release to both sign-off runs.
+# SIGNOFF_ARGS passes --record or --release to the sign-off run.
 SIGNOFF_ARGS ?=
 
 signoff: route
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/chenab_itx || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(SIGNOFF_NAME) || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) own-checks OWN_STAGE=6_final OWN_SPEF=build/flow/6_final.spef || status=1; \
-	$(MAKE) eco-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; \
 	exit $$status

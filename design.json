@@ -20,7 +20,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.943, "target_ns": 0.943},
+    {"port": "clk_core", "period_ns": 0.833, "target_ns": 0.833},
     {"port": "clk_fabric", "period_ns": 2.5, "target_ns": 2.5}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": true},

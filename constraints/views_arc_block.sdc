@@ -1,6 +1,6 @@
 # Chenab-ITX flat timing for the view check
 
-set core_period 943
+set core_period 833
 set fabric_period 2500
 source [file join [file dirname [info script]] clocks.sdc]
 

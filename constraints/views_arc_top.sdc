@@ -1,7 +1,7 @@
 # Top of the view check
 
 # Clocks, after the top's clock tree
-create_clock -name clk_core -period 943 [get_ports clk_core]
+create_clock -name clk_core -period 833 [get_ports clk_core]
 set_clock_uncertainty -setup 28 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 create_clock -name clk_fabric -period 2500 [get_ports clk_fabric]

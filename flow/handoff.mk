@@ -4,13 +4,11 @@ ifndef PNR
 $(error PNR is not set: include tools/tools.mk ahead of flow/handoff.mk)
 endif
 
-# The current release, 1.1, is the ECO layout. Release 1.0 is handed off with
-# HANDOFF_FROM=build/flow HANDOFF_SIGNOFF_REPORT=build/signoff/chenab_itx/report.json HANDOFF_SOURCES=
 HANDOFF_DIR ?= build/handoff
-HANDOFF_FROM ?= build/eco1/flow
+HANDOFF_FROM ?= build/flow
 HANDOFF_THREADS ?= 4
-HANDOFF_SIGNOFF_REPORT ?= build/signoff/chenab_itx-eco1/report.json
-HANDOFF_SOURCES ?= build/eco1/src
+HANDOFF_SIGNOFF_REPORT ?= build/signoff/$(SIGNOFF_NAME)/report.json
+HANDOFF_SOURCES ?=
 HANDOFF_DESIGN = chenab_itx
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_ROUTED = $(foreach kind,odb def v spef gds,$(HANDOFF_FROM)/6_final.$(kind))

@@ -56,7 +56,20 @@ IRQ_ERR_HEADER = 2
 IRQ_ERR_SHORT = 4
 IRQ_ERR_LONG = 8
 
+# ERR_BLOCK fields, with the kinds at their IRQ_STATUS bit positions
+ERR_VALID = 1
+ERR_KINDS = IRQ_ERR_HEADER | IRQ_ERR_SHORT | IRQ_ERR_LONG
+ERR_LOG2_W = 4
+ERR_LOG2_H = 8
+ERR_NUMBER = 16
+
 MASK64 = (1 << 64) - 1
+
+
+def err_block_word(kinds, number, log2_w, log2_h):
+    """ERR_BLOCK value for an error of the given kinds in one block."""
+    return (ERR_VALID | (kinds & ERR_KINDS) | (log2_w & 7) << ERR_LOG2_W
+            | (log2_h & 7) << ERR_LOG2_H | (number & 0xFFFF) << ERR_NUMBER)
 
 
 def clip3(low, high, value):
@@ -212,6 +225,7 @@ class Block:
         self.beats = []
         self.err_short = False
         self.err_long = False
+        self.number = 0
 
     def output_header(self):
         word = self.tag
@@ -357,6 +371,8 @@ class StreamResult:
         self.blocks_out = 0
         self.dropped_outside = 0
         self.drain_marks = []
+        self.error_cycles = []
+        self.err_block = 0
 
 
 def run_stream(events, bit_depth=8):
@@ -364,22 +380,42 @@ def run_stream(events, bit_depth=8):
 
     Gaps and drains only change timing. A drain records how many output
     beats precede it.
+
+    The result also lists the errors of each core cycle that raises any
+    (error_cycles) and gives ERR_BLOCK after the stream (err_block), as the
+    first of them since the core reset. A header-only block that arrives
+    while a block is open raises its ERR_SHORT one cycle after its header.
+    The model takes that cycle on its own, before the next beat, which holds
+    at any input timing because the block drops coef_ready in the cycle after
+    every header.
     """
     result = StreamResult()
     block = None
 
     def finish(current):
+        kinds = 0
         if len(current.beats) < current.expected_beats:
             current.err_short = True
-            result.irq_status |= IRQ_ERR_SHORT
+            kinds |= IRQ_ERR_SHORT
         if current.err_long:
-            result.irq_status |= IRQ_ERR_LONG
+            kinds |= IRQ_ERR_LONG
+        result.irq_status |= kinds
         beats = [current.output_header()] + current.residual_beats()
         for i, word in enumerate(beats):
             result.beats.append((int(i == len(beats) - 1), word))
         result.blocks.append(current)
         result.blocks_out += 1
         result.irq_status |= IRQ_BLOCK_DONE
+        return kinds
+
+    def raised(kinds, owner):
+        if not kinds:
+            return
+        word = err_block_word(kinds, owner.number, owner.fields["log2_w"],
+                              owner.fields["log2_h"])
+        result.error_cycles.append(word)
+        if not result.err_block:
+            result.err_block = word
 
     for event in events:
         if isinstance(event, SetBitDepth):
@@ -393,16 +429,29 @@ def run_stream(events, bit_depth=8):
         if not isinstance(event, Beat):
             raise TypeError("unknown stream event %r" % (event,))
 
-        # open a block on a header
+        # open a block on a header, ending the open one
         if event.first:
-            if block is not None:
-                finish(block)
+            ended = block
+            end_kinds = finish(ended) if ended is not None else 0
             block = Block(event.data, bit_depth)
             result.blocks_in += 1
-            if block.err_header:
-                result.irq_status |= IRQ_ERR_HEADER
+            block.number = result.blocks_in
+            header_kinds = IRQ_ERR_HEADER if block.err_header else 0
+            result.irq_status |= header_kinds
+            late_kinds = 0
             if event.last:
-                finish(block)
+                if ended is None:
+                    header_kinds |= finish(block)
+                else:
+                    late_kinds = finish(block)
+
+            # errors of both blocks in one cycle go to the block that ends
+            if end_kinds:
+                raised(end_kinds | header_kinds, ended)
+            else:
+                raised(header_kinds, block)
+            raised(late_kinds, block)
+            if event.last:
                 block = None
             continue
 
@@ -418,7 +467,7 @@ def run_stream(events, bit_depth=8):
         else:
             block.err_long = True
         if event.last:
-            finish(block)
+            raised(finish(block), block)
             block = None
 
     result.open_block = block

@@ -510,6 +510,172 @@ class StreamTests(unittest.TestCase):
         self.assertEqual(plain.beats, timed.beats)
 
 
+class ErrBlockTests(unittest.TestCase):
+    """ERR_BLOCK after a stream, each case worked by hand."""
+
+    SHORT = model.IRQ_ERR_SHORT
+    LONG = model.IRQ_ERR_LONG
+    HEADER = model.IRQ_ERR_HEADER
+
+    def word(self, kinds, number, log2_w, log2_h):
+        return model.err_block_word(kinds, number, log2_w, log2_h)
+
+    def zeros(self, count):
+        return [0] * count
+
+    def test_field_layout(self):
+        self.assertEqual(model.err_block_word(0, 0, 0, 0), 0x0000_0001)
+        self.assertEqual(self.word(self.SHORT, 4, 3, 3), 0x0004_0335)
+        self.assertEqual(self.word(self.HEADER | self.SHORT | self.LONG,
+                                   0xFFFF, 7, 7), 0xFFFF_077F)
+        # BLOCK keeps the low 16 bits of the count
+        self.assertEqual(self.word(self.LONG, 0x1_0002, 2, 2), 0x0002_0229)
+
+    def test_no_error(self):
+        small = header(log2_w=2, log2_h=2)
+        result = run_stream(stream_block(small, self.zeros(4))
+                            + stream_block(small, self.zeros(4), last=False)
+                            + stream_block(small, self.zeros(4)))
+        self.assertEqual(result.err_block, 0)
+        self.assertEqual(result.error_cycles, [])
+
+    def test_end_errors_take_the_ending_block(self):
+        small = header(log2_w=2, log2_h=2)
+        large = header(log2_w=3, log2_h=3)
+
+        # early coef_last on block 2, 8x8
+        result = run_stream(stream_block(small, self.zeros(4))
+                            + stream_block(large, self.zeros(5)))
+        self.assertEqual(result.err_block, self.word(self.SHORT, 2, 3, 3))
+
+        # late coef_last on block 1, 4x8
+        tall = header(log2_w=2, log2_h=3)
+        result = run_stream(stream_block(tall, self.zeros(10))
+                            + stream_block(small, self.zeros(4)))
+        self.assertEqual(result.err_block, self.word(self.LONG, 1, 2, 3))
+
+        # short block 1 ended by the header of block 2
+        wide = header(log2_w=3, log2_h=2)
+        result = run_stream(stream_block(wide, self.zeros(3), last=False)
+                            + stream_block(small, self.zeros(4)))
+        self.assertEqual(result.err_block, self.word(self.SHORT, 1, 3, 2))
+
+    def test_two_errors_in_one_cycle(self):
+        small = header(log2_w=2, log2_h=2)
+        wide = header(log2_w=3, log2_h=2)
+        zero_width = header(log2_w=0, log2_h=2)
+
+        # a header with a substitute ends short block 2: both kinds, block 2
+        result = run_stream(stream_block(small, self.zeros(4))
+                            + stream_block(wide, self.zeros(3), last=False)
+                            + stream_block(zero_width, self.zeros(4)))
+        self.assertEqual(result.err_block,
+                         self.word(self.SHORT | self.HEADER, 2, 3, 2))
+        self.assertEqual(len(result.error_cycles), 1)
+
+        # the same with a long block 1 and a height code of 1
+        result = run_stream(stream_block(small, self.zeros(6), last=False)
+                            + stream_block(header(log2_w=2, log2_h=1),
+                                           self.zeros(4)))
+        self.assertEqual(result.err_block,
+                         self.word(self.LONG | self.HEADER, 1, 2, 2))
+
+    def test_header_error_takes_its_own_block(self):
+        small = header(log2_w=2, log2_h=2)
+
+        # the size is the code as received, 7, not the substitute 6
+        result = run_stream(stream_block(small, self.zeros(4), last=False)
+                            + stream_block(header(log2_w=7, log2_h=2),
+                                           self.zeros(32)))
+        self.assertEqual(result.err_block, self.word(self.HEADER, 2, 7, 2))
+
+        # a field substitute leaves the size codes as they are
+        result = run_stream(stream_block(header(log2_w=3, log2_h=4, cidx=3),
+                                         self.zeros(32)))
+        self.assertEqual(result.err_block, self.word(self.HEADER, 1, 3, 4))
+
+    def test_header_only_blocks(self):
+        small = header(log2_w=2, log2_h=2)
+
+        # no block open: ERR_SHORT in the header's cycle, its own block
+        result = run_stream(stream_block(small, self.zeros(4))
+                            + [Beat(1, 1, header(log2_w=3, log2_h=2))])
+        self.assertEqual(result.err_block, self.word(self.SHORT, 2, 3, 2))
+
+        result = run_stream([Beat(1, 1, header(log2_w=1, log2_h=6))])
+        self.assertEqual(result.err_block,
+                         self.word(self.SHORT | self.HEADER, 1, 1, 6))
+
+        # inside a complete block: its own ERR_SHORT one cycle later
+        result = run_stream(stream_block(small, self.zeros(4), last=False)
+                            + [Beat(1, 1, header(log2_w=2, log2_h=3))])
+        self.assertEqual(result.err_block, self.word(self.SHORT, 2, 2, 3))
+
+        # with a substitute inside a complete block, ERR_HEADER comes first
+        # and the late ERR_SHORT is a cycle of its own
+        result = run_stream(stream_block(small, self.zeros(4), last=False)
+                            + [Beat(1, 1, header(log2_w=0, log2_h=0))])
+        self.assertEqual(result.err_block, self.word(self.HEADER, 2, 0, 0))
+        self.assertEqual(result.error_cycles,
+                         [self.word(self.HEADER, 2, 0, 0),
+                          self.word(self.SHORT, 2, 0, 0)])
+
+        # inside a short block: the open block's ERR_SHORT is captured
+        result = run_stream(stream_block(header(log2_w=3, log2_h=3),
+                                         self.zeros(3), last=False)
+                            + [Beat(1, 1, small)])
+        self.assertEqual(result.err_block, self.word(self.SHORT, 1, 3, 3))
+        self.assertEqual(len(result.error_cycles), 2)
+
+        # with a substitute inside a long block
+        result = run_stream(stream_block(small, self.zeros(5), last=False)
+                            + [Beat(1, 1, header(log2_w=7, log2_h=7))])
+        self.assertEqual(result.err_block,
+                         self.word(self.LONG | self.HEADER, 1, 2, 2))
+
+    def test_beats_outside_blocks(self):
+        small = header(log2_w=2, log2_h=2)
+        outside = [Beat(0, 0, 1), Beat(0, 1, 2)]
+
+        # ERR_LONG in IRQ_STATUS only
+        result = run_stream(outside)
+        self.assertEqual(result.err_block, 0)
+        self.assertEqual(result.irq_status, model.IRQ_ERR_LONG)
+
+        # they neither capture nor disturb a later capture
+        events = outside + stream_block(small, self.zeros(4)) + outside
+        events += [Beat(1, 1, header(log2_w=0, log2_h=0))] + outside
+        result = run_stream(events)
+        self.assertEqual(result.err_block,
+                         self.word(self.SHORT | self.HEADER, 2, 0, 0))
+        self.assertEqual(len(result.error_cycles), 1)
+
+    def test_first_error_is_kept(self):
+        small = header(log2_w=2, log2_h=2)
+        events = stream_block(small, self.zeros(2))
+        events += stream_block(header(log2_w=7, log2_h=2), self.zeros(40))
+        result = run_stream(events)
+        self.assertEqual(result.err_block, self.word(self.SHORT, 1, 2, 2))
+        self.assertEqual(result.error_cycles[1:],
+                         [self.word(self.HEADER, 2, 7, 2),
+                          self.word(self.LONG, 2, 7, 2)])
+
+    def test_error_set(self):
+        # block 3 of the error set, an 8x8 block with 10 of 16 beats, is the
+        # first error, with BLOCKS_IN at 4
+        events, _ = read_input(os.path.join(gen_cases.CASES, "errors.in.hex"))
+        result = run_stream(events)
+        self.assertEqual(result.err_block, 0x0004_0335)
+
+        # after the only drain point the first error is the surplus beat of
+        # block 73, a 4x4 block
+        drain = [i for i, event in enumerate(events)
+                 if isinstance(event, Drain)][0]
+        before = run_stream(events[:drain])
+        self.assertEqual(result.error_cycles[len(before.error_cycles)],
+                         self.word(self.LONG, 73, 2, 2))
+
+
 class GeneratorTests(unittest.TestCase):
 
     def test_deterministic(self):

@@ -72,6 +72,9 @@ module chenab_itx #(
   logic        ev_err_header;
   logic        ev_err_short;
   logic        ev_err_long;
+  logic        ev_stray_beat;
+  logic [2:0]  header_log2_width;
+  logic [2:0]  header_log2_height;
   logic        status_busy;
   logic        status_open;
 
@@ -141,6 +144,9 @@ module chenab_itx #(
     .ev_err_header(ev_err_header),
     .ev_err_short(ev_err_short),
     .ev_err_long(ev_err_long),
+    .ev_stray_beat(ev_stray_beat),
+    .header_log2_width(header_log2_width),
+    .header_log2_height(header_log2_height),
     .status_busy(status_busy),
     .status_open(status_open),
     .ctrl_bit_depth(ctrl_bit_depth),
@@ -251,7 +257,10 @@ module chenab_itx #(
   assign ev_header = header_valid;
   assign ev_err_header = header_valid && header_error;
   assign ev_err_short = block_end && block_short;
-  assign ev_err_long = (block_end && block_long) || stray_beat;
+  assign ev_err_long = block_end && block_long;
+  assign ev_stray_beat = stray_beat;
+  assign header_log2_width = header_data[2:0];
+  assign header_log2_height = header_data[6:4];
 
   // Sequencer
   logic        issue_valid;

@@ -97,7 +97,7 @@ def main():
     lines += paragraph(
         f"Each of the {LANES} lanes of ``chenab_itx`` holds a {WIDTH}-bit accumulator. Its loop runs from one "
         "accumulator register through the AND gate of the load flag and the 30-bit adder back to another, and "
-        "must close in one ``clk_core`` period of 943 ps. The loop was timed on the routed block with its "
+        "must close in one ``clk_core`` period of 833 ps. The loop was timed on the routed block with its "
         "extracted parasitics and the functional constraints, setup at SS and hold at FF, each corner in a "
         "timer session of its own.")
     lines += paragraph(

@@ -2,11 +2,12 @@
 
 COVER_DIR ?= build/covers
 COVER_RUN ?= +test=pipeline +seed=8
-COVER_PERIOD_NS = 0.943
+COVER_PERIOD_NS = 0.833
 COVER_JOBS ?= 4
 COVER_NAMES = block_done_clear err_header_clear err_short_clear err_long_clear \
 	blocks_in_write blocks_out_write array_busy_write array_stall_write \
-	blocks_in_read blocks_out_read array_busy_read array_stall_read
+	blocks_in_read blocks_out_read array_busy_read array_stall_read \
+	err_write_error err_two_errors err_while_valid err_stray_beat err_reset
 COVER_SOURCES = tb/models/fakeram7_128x64.sv $(sort $(wildcard rtl/*.sv)) tb/chenab_itx_tb.sv
 COVER_BENCH = $(COVER_DIR)/obj/bench
 

@@ -1,11 +1,16 @@
-# Chenab-ITX sign-off configuration
-include = ["signoff/chenab_itx.limits.toml", "signoff/chenab_itx_common.toml"]
+# Chenab-ITX 1.2 GHz speed grade sign-off configuration
+include = ["signoff/chenab_itx_g12.limits.toml", "signoff/chenab_itx_common.toml"]
 design = "design.json"
 
 [files]
 synth = "build/synth/chenab_itx.synth.v"
 def = "build/flow/6_final.def"
 gds = "build/flow/6_final.gds"
+
+# The parent grid keeps 0.52% of the 3% drop budget, as for the 1.06 GHz block
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.48
 
 # Design-review faults, each planted as the design was before its fix
 [[fault]]
