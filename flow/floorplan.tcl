@@ -52,30 +52,37 @@ if {[dict size $bank_slots] != 8 || [llength $macros] != 8} {
   error "floorplan: expected eight banks in two halves of four, found [dict keys $bank_slots]"
 }
 
-# Size the outline
-# The die keeps the aspect ratio, so the core is derived from it with the margin on each side.
+# Take the outline, rows and signal pins of the 1.06 GHz block
+# The grade drops into that block's place, so its die, core and pin shapes come
+# from the routed release 1.0 layout and are not sized from this netlist.
 set site_width 0.054
 set row_height 0.27
 set m4_pitch 0.048
+read_def -floorplan_initialize [file join $flow_dir $outline_def]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
 set total_area [expr {$cell_area + $macro_area}]
-set core_target [expr {$total_area / $utilization}]
-set margin2 [expr {2.0 * $core_margin}]
-set height [expr {(-($aspect_ratio - 1.0) * $margin2 + \
-  sqrt(pow(($aspect_ratio - 1.0) * $margin2, 2) + 4.0 * $aspect_ratio * $core_target)) / (2.0 * $aspect_ratio)}]
-set core_height [expr {round($height / $row_height) * $row_height}]
-set core_width [expr {$aspect_ratio * ($core_height + $margin2) - $margin2}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set die_width [expr {$core_width + $margin2}]
-set die_height [expr {$core_height + $margin2}]
-set core_x0 $core_margin
-set core_y0 $core_margin
-set core_x1 [expr {$core_margin + $core_width}]
-set core_y1 [expr {$core_margin + $core_height}]
 puts [format "floorplan: die %.3f x %.3f um (%.4f:1), core %.3f x %.3f um, utilization %.2f%%" \
   $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height \
   [expr {100.0 * $total_area / ($core_width * $core_height)}]]
-initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $site
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced] > 0} {
+  error "floorplan: $outline_def places no pin for [join $unplaced { }]"
+}
+puts "floorplan: [llength [$block getBTerms]] pins placed from $outline_def"
 
 # Make the routing tracks
 # M2 has seven tracks in each cell row, on the row's own grid rather than a plain pitch.
@@ -167,30 +174,6 @@ for {set step 0} {$step < $steps} {incr step} {
     [expr {max($core_y0, $ya - $half_width)}] [expr {$xb + $half_width}] [expr {$yb + $half_width}]]
 }
 puts [format "floorplan: trunk corridor of %d steps to %.1f %.1f" $steps $centre_x $centre_y]
-
-# Place the clock and reset pins
-place_pin -pin_name clk_core -layer $clock_pin_layer -location [list $clock_pin_offset 0] -force_to_die_boundary
-place_pin -pin_name rst_core_n -layer M4 -location [list 0 [expr {$clock_pin_offset + 2.0}]] -force_to_die_boundary
-place_pin -pin_name clk_fabric -layer M5 -location [list [expr {$clock_pin_offset + 3.0}] 0] -force_to_die_boundary
-place_pin -pin_name rst_fabric_n -layer M5 -location [list [expr {$clock_pin_offset + 4.0}] 0] -force_to_die_boundary
-
-# Constrain the pin groups to their edges
-set ahb_start [expr {$clock_pin_offset + 6.0}]
-set ahb_end [expr {$die_width / 2.0}]
-set_io_pin_constraint -pin_names [get_ports {coef_*}] \
-  -region left:[expr {$clock_pin_offset + 4.0}]-[expr {$die_height - $pin_corner_avoidance}]
-set_io_pin_constraint -pin_names [get_ports {ahb_* irq}] -region bottom:$ahb_start-$ahb_end
-if {$bank_arrangement eq "columns"} {
-  set resid_end [expr {$bank_lly - $macro_halo}]
-} else {
-  set resid_end [expr {$bank_ury - $macro_width - $macro_halo}]
-}
-set resid_start [expr {$bank_arrangement eq "columns" ? $pin_corner_avoidance : $bank_lly + $macro_width + $macro_halo}]
-set_io_pin_constraint -pin_names [get_ports {resid_*}] -region right:$resid_start-$resid_end
-set_io_pin_constraint -pin_names [get_ports {scan_*}] \
-  -region top:$pin_corner_avoidance-[expr {$bank_llx - $macro_halo}]
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-  -corner_avoidance $pin_corner_avoidance -min_distance 2 -min_distance_in_tracks
 
 # Connect the supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

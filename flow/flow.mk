@@ -51,7 +51,7 @@ endef
 
 # Floorplan, pins and power grid
 $(FLOW_STAMPS)/floorplan: $(SYNTH_NETLIST) FORCE
-	@$(STAMP) $@ $(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_COMMON)
+	@$(STAMP) $@ $(SYNTH_NETLIST) flow/floorplan.tcl flow/release_1.0_outline.def $(FLOW_COMMON)
 
 $(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_STAMPS)/floorplan
 	$(call flow_stage,floorplan,2_1_floorplan)
@@ -213,3 +213,24 @@ record-pictures: pictures route-pictures
 	cp $(FLOW_RESULTS)/6_final_small.png $(RECORD_PICTURES)/chenab_itx_routed.png
 	cp $(FLOW_RESULTS)/3_place_small.png $(RECORD_PICTURES)/chenab_itx_placed.png
 	cp $(FLOW_RESULTS)/3_place_rudy_small.png $(RECORD_PICTURES)/chenab_itx_placed_rudy.png
+
+# Worst setup path of each class and port at SS
+# CLASS_STAGE=place reads the placement with estimated wires, the default the final DEF with its SPEF.
+CLASS_STAGE ?= final
+ifeq ($(CLASS_STAGE),place)
+CLASS_DEF = $(FLOW_RESULTS)/3_place.def
+CLASS_SPEF =
+else
+CLASS_DEF = $(FLOW_RESULTS)/6_final.def
+CLASS_SPEF = $(FLOW_RESULTS)/6_final.spef
+endif
+CLASS_REPORT = $(FLOW_RESULTS)/reports/path_classes_$(CLASS_STAGE).txt
+
+.PHONY: path-classes
+
+path-classes: $(CLASS_DEF)
+	@mkdir -p $(FLOW_RESULTS)/reports $(FLOW_RESULTS)/logs
+	@CLASS_DEF=$(CLASS_DEF) CLASS_SPEF=$(CLASS_SPEF) CLASS_SDC=$(FLOW_SDC) CLASS_OUT=$(CLASS_REPORT) \
+		CLASS_THREADS=$(THREADS) $(PNR) scripts/path_classes.tcl > $(FLOW_RESULTS)/logs/path_classes_$(CLASS_STAGE).log 2>&1 || \
+		{ tail -5 $(FLOW_RESULTS)/logs/path_classes_$(CLASS_STAGE).log; exit 1; }
+	@sed -n '1,/^Startpoint/p' $(CLASS_REPORT) | grep -v '^Startpoint'

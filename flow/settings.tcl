@@ -7,12 +7,12 @@ set site asap7sc7p5t
 set macro_master fakeram7_128x64
 set threads 8
 
-# floorplan outline
+# floorplan outline, from the routed 1.06 GHz block
+set outline_def release_1.0_outline.def
 set utilization 0.53
 set utilization_tolerance 0.01
 set aspect_ratio 1.6
 set aspect_tolerance 0.01
-set core_margin 1.08
 
 # bank block
 set bank_arrangement columns
@@ -34,9 +34,6 @@ set tap_distance 20
 # pins
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
-set pin_corner_avoidance 1.0
-set clock_pin_offset 1.5
-set clock_pin_layer M7
 
 # power grid
 set rail_width 0.018

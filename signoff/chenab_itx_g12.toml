@@ -7,6 +7,12 @@ synth = "build/synth/chenab_itx.synth.v"
 def = "build/flow/6_final.def"
 gds = "build/flow/6_final.gds"
 
+# The grade drops into the place of the 1.06 GHz block
+[frozen]
+start = "flow/release_1.0_outline.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the 1.2 GHz grade replaces the 1.06 GHz block in its parent, so its ports, pin shapes, pin order, die and core are those of the routed release 1.0 layout, from which scripts/outline_def.py wrote the start file"
+
 # The parent grid keeps 0.52% of the 3% drop budget, as for the 1.06 GHz block
 [[goal]]
 figure = "ir_drop_pct"

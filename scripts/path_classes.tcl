@@ -1,0 +1,121 @@
+# Worst setup path of each class
+
+set def_file $::env(CLASS_DEF)
+set sdc_file $::env(CLASS_SDC)
+set out_file $::env(CLASS_OUT)
+set spef_file [expr {[info exists ::env(CLASS_SPEF)] ? $::env(CLASS_SPEF) : ""}]
+set_thread_count [expr {[info exists ::env(CLASS_THREADS)] ? $::env(CLASS_THREADS) : 4}]
+foreach input [list $def_file $sdc_file] {
+  if {![file exists $input]} {
+    error "path classes: no $input"
+  }
+}
+puts "path classes: SS corner, $def_file"
+
+# Read the kit views at SS
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/fakeram7_128x64.lef
+set liberty_dir $platform_dir/lib/NLDM
+foreach flavour {RVT LVT SLVT} {
+  read_liberty $liberty_dir/asap7sc7p5t_AO_${flavour}_SS_nldm_211120.lib.gz
+  read_liberty $liberty_dir/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz
+  read_liberty $liberty_dir/asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz
+  read_liberty $liberty_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
+  read_liberty $liberty_dir/asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz
+}
+read_liberty $liberty_dir/fakeram7_128x64.lib
+
+# Load the layout and decide whether the clock tree is built
+read_def $def_file
+set block [ord::get_db_block]
+set tree_built 1
+foreach iterm [[[$block findBTerm clk_core] getNet] getITerms] {
+  if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+    set tree_built 0
+  }
+}
+set ::clock_tree_built $tree_built
+read_sdc $sdc_file
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
+if {$spef_file ne ""} {
+  read_spef $spef_file
+} else {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+}
+puts "path classes: clock tree [expr {$tree_built ? {built, clocks propagated} : {not built, clocks ideal}}]"
+
+# Classes by their endpoints, and ports by name
+# Each entry is a class name, the -from pins or ports (empty for any) and the -to pins or ports.
+proc register_pins {pattern pin} {
+  set pins {}
+  foreach inst [get_cells -hierarchical $pattern] {
+    if {[get_property $inst is_sequential]} {
+      lappend pins [get_pins -of_objects $inst -filter "name == $pin"]
+    }
+  }
+  return $pins
+}
+set sram_outputs [get_pins *u_macro/rd_out*]
+set classes [list \
+  [list "S1 SRAM read" $sram_outputs [all_registers -data_pins]] \
+  [list "S2 ROM and recoding" {} [register_pins *coefficient_reg* D]] \
+  [list "S3 Booth products" {} [register_pins *u_lane.product* D]] \
+  [list "S4 four-product sum" {} [register_pins *u_lane.sum_* D]] \
+  [list "S5 accumulator loop" {} [register_pins *u_lane.accumulator* D]] \
+  [list "clock-gate enables" {} [get_pins *u_clock_gate.u_cell/ENA]] \
+]
+foreach port [lsort [lmap object [all_inputs -no_clocks] {get_full_name $object}]] {
+  regsub {\[[0-9]+\]$} $port {[*]} group
+  if {![info exists seen($group)]} {
+    set seen($group) 1
+    lappend classes [list "input $group" [get_ports $group] {}]
+  }
+}
+foreach port [lsort [lmap object [all_outputs] {get_full_name $object}]] {
+  regsub {\[[0-9]+\]$} $port {[*]} group
+  if {![info exists seen($group)]} {
+    set seen($group) 1
+    lappend classes [list "output $group" {} [get_ports $group]]
+  }
+}
+
+# Report each class, a table first and the paths after it
+set table [open $out_file w]
+puts $table [format "%-28s %10s  %s" class slack_ps endpoint]
+set details {}
+foreach class $classes {
+  lassign $class name from to
+  set arguments [list -path_delay max -group_path_count 1]
+  if {[llength $from] > 0} {
+    lappend arguments -from $from
+  }
+  if {[llength $to] > 0} {
+    lappend arguments -to $to
+  }
+  if {[llength $from] == 0 && [llength $to] == 0} {
+    error "path classes: $name matches no pin"
+  }
+  set paths [find_timing_paths {*}$arguments]
+  if {[llength $paths] == 0} {
+    puts $table [format "%-28s %10s  %s" $name "-" "no constrained path"]
+    continue
+  }
+  set path [lindex $paths 0]
+  set slack [expr {[get_property $path slack]}]
+  set endpoint [get_full_name [get_property $path endpoint]]
+  puts $table [format "%-28s %10.1f  %s" $name $slack $endpoint]
+  lappend details $name $arguments
+}
+close $table
+foreach {name arguments} $details {
+  puts "path classes: worst path of $name"
+  report_checks {*}$arguments -fields {fanout cap slew} -digits 1 >> $out_file
+}
+puts "path classes: wrote $out_file"
