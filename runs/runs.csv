@@ -18,3 +18,7 @@ eco1-route,2026-12-23,272766a,final,17.1,0.0,8.7,0,0,6394.3,44111,"ECO on the ro
 eco1-signoff,2026-12-23,uncommitted,sign-off,23.6,0.0,8.5,0,0,6394.3,44111,"chenab_itx-eco1 --record on eco1-route; SIGNOFF PASS, 30 passed, frozen judged, 9 of 9 faults; nets rerouted 838; bench patch before its last edit"
 signoff-6,2026-12-23,a831646,sign-off,23.6,0.0,8.5,0,0,6394.3,44111,"make signoff from a clean clone: 1.0 layout equal to the release list, SIGNOFF PASS for chenab_itx (30 passed) and chenab_itx-eco1 (31 passed), own checks of both pass; figures of the ECO"
 release-1.1,2026-12-23,a831646,sign-off,23.6,0.0,8.5,0,0,6394.3,44111,"chenab_itx-eco1 --release from a clean clone, SIGNOFF PASS 31 passed, 9 of 9 faults, record 19 of 19; make handoff passed at c04e828 (release-1.1.rst)"
+g12-synth-1,2026-12-23,5e62b7e,synthesis,-55.9,-1579.9,,,,8420.4,41515,"833 ps, folded 1.1 sources; SS ideal clocks before repair; latest path through the coefficient ROM; SLVT 4.5% (g12-trial.rst)"
+g12-trial,2026-12-23,5e62b7e,final,17.7,0.0,10.9,0,,,,"833 ps on a die sized from the netlist (163.728 x 102.330 um, 52.88%); placed +34.9 ps"
+g12-place-1,2026-12-23,d840649,placement,36.2,0.0,,0,,6324.8,43368,"1.0 die and pins from release_1.0_outline.def, 53.45% at the floorplan; every class meets (g12-trial.rst)"
+g12-route-1,2026-12-23,d840649,final,9.7,0.0,13.6,0,,,44659,"1.0 grid; S3 Booth products +9.7 ps, S4 sum +14.9 ps, resid_ready +19.0 ps; SLVT 5.0%"
