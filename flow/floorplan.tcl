@@ -84,6 +84,11 @@ if {[llength $unplaced] > 0} {
 }
 puts "floorplan: [llength [$block getBTerms]] pins placed from $outline_def"
 
+# Free the macros again, since the bank block below places them
+foreach inst $macros {
+  $inst setPlacementStatus NONE
+}
+
 # Make the routing tracks
 # M2 has seven tracks in each cell row, on the row's own grid rather than a plain pitch.
 make_tracks M1 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
