@@ -42,7 +42,9 @@ set strap_m5_pitch 4.8
 set strap_m6_width 0.288
 set strap_m6_pitch 5.76
 set strap_m7_width 0.288
-set strap_m7_pitch 19.2
+# M7 straps every 9.6 um give each SRAM a VDD and a VSS strap above it. At
+# 19.2 um the SRAMs' ground current ran along M6 to a strap beside the macro.
+set strap_m7_pitch 9.6
 set strap_m8_width 1.6
 set strap_m8_pitch 19.2
 set strap_m9_width 1.6
