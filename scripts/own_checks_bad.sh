@@ -40,7 +40,7 @@ expect_failure utilization_unknown_cell utilization OWN_DEF="$bad/unknown_cell.d
 # Core clock at 500 ps, so the accumulator loop misses setup
 mkdir -p "$bad/constraints"
 cp constraints/*.sdc "$bad/constraints/"
-sed -i 's/^set core_period 943$/set core_period 500/' "$bad/constraints/func.sdc"
+sed -i 's/^set core_period 833$/set core_period 500/' "$bad/constraints/func.sdc"
 grep -q "core_period 500" "$bad/constraints/func.sdc" || echo "bad input: the core period was not changed"
 expect_failure acc_loop_period acc-loop OWN_SDC="$bad/constraints/func.sdc" OWN_DIR="$bad/own"
 

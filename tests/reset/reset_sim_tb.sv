@@ -4,8 +4,8 @@
 
 module reset_sim_tb;
 
-  localparam real CORE_HIGH = 0.471;
-  localparam real CORE_LOW = 0.472;
+  localparam real CORE_HIGH = 0.416;
+  localparam real CORE_LOW = 0.417;
   localparam real FABRIC_PERIOD = 2.5;
   localparam real FABRIC_PHASE = 0.61;
   localparam int CORE_RESET_CYCLES = 16;
