@@ -60,6 +60,9 @@ module scan_shift_tb;
 
   localparam int CYCLES = 2 * LONGEST + 8;
   localparam int LOADED_CYCLE = LONGEST + 3;
+  // Two neighbours swapped in the chain file show only where their bits differ, so the
+  // flops are checked over 18 cycles. The 16-bit pattern never alternates that long.
+  localparam int CHECKED_CYCLES = 18;
 
   // Run both clocks at 100 MHz
   // The fabric clock rises a quarter period after the core clock, so a chain that crossed from one
@@ -107,8 +110,10 @@ module scan_shift_tb;
           end
         end
       end
-      $display("scan shift: chain %0d, %0d of %0d flops hold their bit after cycle %0d", chain,
-        CHAIN_LENGTH[chain] - wrong, CHAIN_LENGTH[chain], cycle);
+      if (cycle == LOADED_CYCLE || wrong > 0) begin
+        $display("scan shift: chain %0d, %0d of %0d flops hold their bit after cycle %0d", chain,
+          CHAIN_LENGTH[chain] - wrong, CHAIN_LENGTH[chain], cycle);
+      end
     end
   endtask
 
@@ -158,8 +163,8 @@ module scan_shift_tb;
           compared[chain]++;
         end
       end
-      if (edge_index == LOADED_CYCLE) begin
-        check_flops(LOADED_CYCLE);
+      if (edge_index >= LOADED_CYCLE && edge_index < LOADED_CYCLE + CHECKED_CYCLES) begin
+        check_flops(edge_index);
       end
       if (edge_index + 1 < CYCLES) begin
         for (int chain = 0; chain < CHAINS; chain++) begin
