@@ -8,11 +8,15 @@ clause 8.7.4 (transformation process for scaled transform coefficients), and
 passes the residual block on to reconstruction. The decoder contains two
 instances, which take alternate CTUs.
 
-The block is hardened as one flat ASAP7 macro for a core clock of 943 ps
-(1.06 GHz). It contains about 50,000 placed cells (estimate) and eight
-``fakeram7_128x64`` SRAMs. You feed it through a coefficient stream on the
-west edge and take residuals from a stream on the east edge, both on the core
-clock. The registers are reached over AHB-Lite on the fabric clock. The ports,
+This tree builds the 1.2 GHz speed grade of the block, sign-off level
+``chenab_itx_g12``, hardened as one flat ASAP7 macro for a core clock of
+833 ps. The grade replaces the 1.06 GHz block of releases 1.0 and 1.1
+(943 ps) in its parent. It keeps that block's die, pin shapes and pin order,
+and it has the function and register map of release 1.1, bit-exact against
+the same reference model. The top module is ``chenab_itx`` with 8 lanes. The
+block contains about 45,000 standard cells and eight ``fakeram7_128x64``
+SRAMs. You feed it through a coefficient stream on the west edge and take
+residuals from a stream on the east edge, both on the core clock. The registers are reached over AHB-Lite on the fabric clock. The ports,
 the beat and header formats, the register map and the outcome where requests
 meet are given in Chenab-ITX interface and are not repeated here.
 
@@ -449,14 +453,17 @@ sample. The 32x32 and 32x64 DCT-2 blocks reach that bound.
      - 746.5 / 2
      - 373.2 Msamples/s
    * - cycles available a sample
-     - 1,060.4 MHz / 373.2 Msamples/s
-     - 2.84
+     - 1,200.5 MHz / 373.2 Msamples/s
+     - 3.22
    * - worst block
      - 32x32 DCT-2, 2,048 cycles for 1,024 samples
      - 2.00
    * - margin
-     - 2.84 / 2.00
-     - 1.42
+     - 3.22 / 2.00
+     - 1.61
+
+The 1.06 GHz block of releases 1.0 and 1.1 has 2.84 cycles a sample, a
+margin of 1.42.
 
 A 16x16 block takes 256 array cycles. At other lane counts its time is
 2,048 / LANES only where LANES divides 16, and the specification's limit is
@@ -541,7 +548,7 @@ Clocks
      - scan shift
    * - core
      - ``clk_core``
-     - 943 ps
+     - 833 ps (943 ps in releases 1.0 and 1.1)
      - 10 ns
    * - fabric
      - ``clk_fabric``
@@ -685,7 +692,9 @@ Minimum reset lengths
 Both lengths count from the first edge of the reset's own clock that samples
 it low. A synchronizer takes up to one cycle of the receiving clock to catch a
 change, one more when its first stage goes metastable and settles to the old
-value, and one cycle for its second stage.
+value, and one cycle for its second stage. The lengths in cycles are those of
+releases 1.0 and 1.1. The times below are given at 833 ps, with the figures
+at 943 ps in parentheses where they differ.
 
 .. list-table::
    :header-rows: 1
@@ -696,12 +705,12 @@ value, and one cycle for its second stage.
      - minimum length
      - limiting path
    * - ``rst_core_n``
-     - 11 core cycles
-     - 16 core cycles (15.1 ns, 6.0 fabric cycles)
+     - 13 core cycles (11 at 943 ps)
+     - 16 core cycles (13.3 ns, 5.3 fabric cycles)
      - the fabric side sees the status and withdraws a pending request
    * - ``rst_fabric_n``
      - 2 fabric cycles
-     - 4 fabric cycles (10 ns, 10.6 core cycles)
+     - 4 fabric cycles (10 ns, 12.0 core cycles)
      - the acknowledge for a request cut by the reset rises before the first
        fabric sample after the reset
 
@@ -712,20 +721,23 @@ bridge act in the next cycle. A pending request is therefore withdrawn, and
 no new one is started, at most 4 fabric cycles (10 ns) after r0. The core
 must still be in reset then. Otherwise a request started on the stale status
 after the core has left reset could be performed and then withdrawn. 10 ns is
-10.6 core cycles, so 11 are needed. The minimum of 16 leaves 5 core cycles of
-margin. The request withdrawn last has then been low for about 5 ns when the
-core leaves reset, and the core synchronizer refills with a settled low.
+12.0 core cycles (10.6), so 13 are needed (11). The minimum of 16 leaves 3
+core cycles of margin (5). The request withdrawn last has then been low for
+about 3.3 ns when the core leaves reset (5 ns). That is more than the three
+core cycles (2.5 ns) in which the core synchronizer refills with a settled
+low.
 
 Fabric reset. A request raised at the last fabric edge before the reset can
 still be taken by the core. The core catches it within one core cycle, or two
 if metastable, and raises the acknowledge four core cycles later (second
-stage, perform, capture, acknowledge). That is at most 6 core cycles (5.7 ns)
-after the request rose, or 3.2 ns after the first edge of the reset. The
-acknowledge synchronizer on the fabric side takes its first real sample at
-the first edge after the reset, 2.5 ns after the first reset edge for a
-one-cycle reset and 5 ns for a two-cycle reset. An acknowledge that rose after
-that sample would be taken for the next request, so 2 fabric cycles are
-needed. The minimum of 4 (10 ns) leaves 6.8 ns of margin. The request fields
+stage, perform, capture, acknowledge). That is at most 6 core cycles (5.0 ns,
+or 5.7 ns) after the request rose, or 2.5 ns (3.2 ns) after the first edge of
+the reset. The acknowledge synchronizer on the fabric side takes its first
+real sample at the first edge after the reset, 2.5 ns after the first reset
+edge for a one-cycle reset and 5 ns for a two-cycle reset. An acknowledge
+that rises at or after that sample would be taken for the next request, so 2
+fabric cycles are needed. The minimum of 4 (10 ns) leaves 7.5 ns of margin
+(6.8 ns). The request fields
 are safe at any length, because the core reads them at most 4 core cycles
 after the request rose, and no new request starts before the third fabric
 edge after the reset.
@@ -775,35 +787,26 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is a rectangle at 1.6:1 whose area gives 53% utilization for the
-synthesized cell area plus the macros. It is fixed at RTL freeze. The CI
-floorplan check computes it from the synthesized netlist. The figures below
-are the plan's estimate. The first placement (run record place-1) measured
-5,611 um2 of standard cells and 2,889 um2 of macros, which gives a die of
-162.864 x 101.790 um (16,578 um2) and a core of 160.704 x 99.630 um.
+The grade keeps the outline of release 1.0, so that it drops into the place
+of the 1.06 GHz block. The die is 162.864 x 101.790 um (16,578 um2) and the
+core 160.704 x 99.630 um. The floorplan does not size the die from the
+netlist. It reads the die, the rows and every pin shape from
+``flow/release_1.0_outline.def``, which ``scripts/outline_def.py`` wrote from
+the routed DEF of release 1.0, whose netlist and SPEF equal the 1.0 release
+list. The file also holds the eight SRAMs at their 1.0 places, for sign-off's
+frozen check. The floorplan frees them and places the bank block by the rule
+under Macros.
 
-The RTL is frozen, and with it the outline. From the freeze on the die is
-162.864 um wide and 101.790 um high (16,578 um2), and an RTL change needs a
-reason from a report, a review or a failing test.
+With the cells of the grade the floorplan starts at 53.45% utilization (run
+g12-place-1). The floorplan check requires 53% within 1 point and an aspect
+ratio of 1.6:1 within 0.01. Sign-off's frozen check holds the ports, pins,
+pin order and outline to the outline file.
 
-.. list-table::
-   :header-rows: 1
-
-   * - quantity
-     - derivation
-     - value
-   * - standard cells
-     - 50,000 cells x 0.1 um2 (estimate)
-     - 5,000 um2
-   * - macros
-     - 8 x 16.72 um x 21.6 um
-     - 2,890 um2
-   * - core area at 53%
-     - 7,890 um2 / 0.53
-     - 14,900 um2
-   * - outline at 1.6:1
-     - width sqrt(1.6 x 14,900), height width / 1.6
-     - about 154 x 96.5 um (estimate)
+The 1.0 outline was set at RTL freeze as a rectangle at 1.6:1 whose area gave
+53% utilization for the synthesized cell area plus the macros. The first
+placement of 1.0 (run place-1) measured 5,611 um2 of standard cells and
+2,889 um2 of macros, which gave this die. The RTL stays frozen, and a change
+to it needs a reason from a report, a review or a failing test.
 
 Macros
 ~~~~~~
@@ -823,7 +826,7 @@ channel cells. The macros block M1 to M4 over their area, and the
 channel also carries the M4 stubs from the pins of both columns.
 
 The bank block is 4 x 16.72 + 2 x 5 = 77 um wide and 2 x 21.6 = 43.2 um tall,
-half the width and less than half the height of the estimated outline.
+less than half the width and less than half the height of the die.
 
 Placement of the units
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -837,13 +840,17 @@ and the registers are placed along the south edge, west of centre. No cell is
 placed on the path from the southwest clock pin to the centre of the array,
 which carries the clock trunk.
 
-At the first placement this arrangement is compared with one alternative,
-half A along the north edge and half B along the south edge of the east half,
-both turned so that their pins face the array between them. The one with the
-shorter transpose wiring and the cleaner congestion map is kept.
+At the first placement of release 1.0 this arrangement was compared with one
+alternative, half A along the north edge and half B along the south edge of
+the east half, both turned so that their pins face the array between them.
+That arrangement gave 39% longer bank nets (run place-1), and the columns
+were kept. The grade keeps them.
 
 Pins
 ~~~~
+
+The pin shapes and the pin order are those of release 1.0, read from the
+outline file.
 
 .. list-table::
    :header-rows: 1
@@ -851,30 +858,22 @@ Pins
    * - edge
      - ports
      - pins
-     - edge length (estimate)
    * - southwest corner
      - ``clk_core``
      - 1
-     -
    * - west
      - ``rst_core_n`` (south end), coefficient stream
      - 69
-     - 96.5 um
    * - east, south of the bank block
      - residual stream
      - 67
-     - 53.3 um
    * - south
      - ``clk_fabric`` and ``rst_fabric_n`` (west of the AHB pins), AHB-Lite,
        ``irq``
      - 96
-     - 154 um
    * - north
      - ``scan_en``, ``scan_in``, ``scan_out``
      - 19
-     - 154 um
-
-The tightest edge, the east one, leaves 0.8 um a pin.
 
 Clock trunk
 ~~~~~~~~~~~
@@ -897,19 +896,44 @@ Signals route on M1 to M7. M8 and M9 carry power only.
    * - layer
      - power grid
    * - M1, M2
-     - standard-cell rails
-   * - M5, M6
-     - straps, with M5 straps across the M4 supply pins of the SRAMs
+     - standard-cell rails, 0.018 um
+   * - M5
+     - straps of 0.12 um at a pitch of 4.8 um, and over each SRAM straps of
+       0.12 um at 2.4 um across its M4 supply pins
+   * - M6
+     - straps of 0.288 um at 5.76 um
    * - M7
-     - sparse straps for via landing
+     - straps of 0.288 um at 9.6 um
    * - M8, M9
-     - straps. The M9 straps are the supply pins of the block.
+     - straps of 1.6 um at 19.2 um. The M9 straps are the supply pins of the
+       block.
 
-Static IR drop must stay at or under 3% on each rail. For the analysis each
-SRAM is taken to draw 2.5 mW.
+The grid is that of release 1.0 except on M7, where release 1.0 has a pitch
+of 19.2 um. Sign-off run g12-1, on the layout of run g12-route-1 with the
+1.0 grid, read a drop of 2.80% on VSS and 2.19% on VDD, worst at the supply
+pins of the SRAMs. Each macro had a single M7 strap above it, and its ground
+current ran along M6 to the next strap. At 9.6 um every SRAM has a VDD and a
+VSS strap above it. Sign-off's IR step, repeated on a layout with that grid,
+read 1.65% on VSS and 1.59% on VDD. That layout has not yet been through a
+whole sign-off run, and the figure of the next one will be entered in the run
+table. Closer M5 and M6 straps over the lanes and the bank channels were
+proposed for the grade instead, but the drop map of g12-1 showed the SRAMs,
+not the lanes, as the worst point.
+
+Static IR drop must stay at or under 3% on each rail. The grade's sign-off
+configuration holds it to 2.48% by a goal, so that the 0.52% that Chenab-ITX
+integration, section Power, gives the parent's grid still stands. For the
+analysis each SRAM is taken to draw 2.83 mW, which is the 2.5 mW of the
+1.06 GHz block scaled by 1200 / 1060. The IR figures rest on the
+typical-only view of the SRAM and are estimates.
 
 Timing budget
 -------------
+
+The port delays of the 1.06 GHz block are kept in picoseconds, 425 ps in and
+380 ps out on the coefficient and residual streams and 1.25 ns each way on
+AHB-Lite. Every core-clock budget inside the block therefore loses the full
+110 ps by which the period shrinks.
 
 .. list-table::
    :header-rows: 1
@@ -919,17 +943,17 @@ Timing budget
      - derivation
      - value
    * - core period less setup uncertainty, at SS
-     - 943 - 28
-     - 915 ps
+     - 833 - 28
+     - 805 ps
    * - accumulator loop, for the AND gate and the adder
-     - (915 - setup - local skew) / 1.05 - clock-to-output
-     - about 750 ps (estimate)
+     - (805 - setup - local skew) / 1.05 - clock-to-output
+     - about 650 ps (estimate)
    * - input port to first flop
-     - 943 - 425 - 28
-     - 490 ps
+     - 833 - 425 - 28
+     - 380 ps
    * - last flop to output port
-     - 943 - 380 - 28
-     - 535 ps
+     - 833 - 380 - 28
+     - 425 ps
    * - AHB-Lite, each way
      - 2,500 - 1,250 - 28
      - 1,222 ps
@@ -944,8 +968,8 @@ The accumulator loop runs from one accumulator bit to another. The two flops
 share the clock path down to the clock gate of the lane and part below it. The
 local skew of the last branch and OCV on the uncommon part therefore apply to
 the loop. The AND gate and the 30-bit adder need about 300 ps (estimate), which
-leaves about 450 ps of the loop budget. The adder that synthesis built is
-deeper than that estimate. On the routed block the loop still closes with a
+leaves about 350 ps of the loop budget. The adder that synthesis built is
+deeper than that estimate. At 943 ps in release 1.0 the loop closed with a
 worst setup slack of 77.8 ps at SS and a worst hold slack of 45.7 ps at FF
 (accumulator-loop report of run route-2). The multiply is split over S3 and S4
 because one 16x8 Booth product and a four-way sum exceed one cycle at SS.
@@ -957,13 +981,84 @@ the pin, loaded from the buffer, with no logic after it.
 
 The SRAM read path starts with the clock-to-output time of the macro. Its
 Liberty view is typical-only, and sign-off adds 10% to it. The path then
-keeps about 675 ps (estimate) for the row select in the channel, the route to
+keeps about 565 ps (estimate) for the row select in the channel, the route to
 the array and the setup of the operand register.
+
+Path classes at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL and the pipeline of the grade are exactly those of release 1.1. No
+stage boundary moves, no flop is added, and the latency is that of release
+1.0. The reason is the trial below, in which every path class meets 833 ps.
+
+Synthesis at 833 ps (run g12-synth-1) missed the clock by 55.9 ps before
+repair, on 101 endpoints, with the latest paths through the coefficient ROM.
+After placement repair on the 1.0 die every class meets, and it still meets
+after routing. The table gives the worst setup slack at SS into each pipeline
+class and from or to each port group, from ``make path-classes``, with the
+port budgets counted from the mean clock arrival. Scan flops, clock gates,
+5% OCV and the 28 ps setup uncertainty are included. The figures come from
+the flow's own timer and extraction, not from sign-off.
+
+.. list-table:: Worst setup slack at SS by class (ps)
+   :header-rows: 1
+
+   * - class
+     - placed, run g12-place-1
+     - routed, run g12-route-1
+   * - S1 SRAM read to operand register (estimate)
+     - +141.1
+     - +162.8
+   * - S2 ROM and Booth recoding
+     - +64.7
+     - +40.9
+   * - S3 Booth products
+     - +36.1
+     - +9.7
+   * - S4 four-product sum
+     - +40.4
+     - +14.9
+   * - S5 accumulator loop
+     - +61.5
+     - +40.4
+   * - clock-gate enables
+     - +391.2
+     - +186.3
+   * - ``resid_ready`` in
+     - +83.4
+     - +19.0
+   * - ``coef_valid`` in
+     - +132.3
+     - +34.7
+   * - ``rst_core_n`` in
+     - +67.2
+     - +58.7
+   * - ``coef_data`` in
+     - +247.0
+     - +131.5
+   * - ``coef_ready`` out
+     - +186.3
+     - +199.9
+   * - ``resid_data`` out
+     - +162.5
+     - +148.5
+   * - AHB-Lite, ``irq``
+     - +842.2
+     - +838.3
+
+The changes proposed for the grade are not made, because no class needs them.
+These were carry-save lanes (four carry-save rows in S3, two rows with the
+rounding offset in S4 and a 3:2 row ahead of the accumulate add in S5), an
+early decode of the ROM row ahead of the per-lane index registers, a
+``resid_ready`` that drives only a load select and ``coef_*`` inputs loaded
+in every cycle. The thinnest classes after routing are the Booth products (S3)
+and the four-product sum (S4). Sign-off run g12-1 on the g12-route-1 layout
+gave a worst setup slack of +18.6 ps at SS and a worst hold slack of +13.4 ps.
 
 Size
 ----
 
-The plan estimated about 45,000 placed cells at 8 lanes against the
+The architecture estimate was about 45,000 placed cells at 8 lanes against the
 requirement's 50,000. The first synthesis gave 79,854 cells, because each lane
 registered the constant bits of its own lane number into the matrix index and
 so kept the whole coefficient table in its ROM slice. With those bits joined
@@ -988,29 +1083,59 @@ place-1 in runs/).
    * - routed, with the clock tree and hold buffers (taps and fill aside)
      - 43,844
      - route-2
+   * - grade, synthesis at 833 ps, standard cells
+     - 41,507
+     - g12-synth-1
+   * - grade, placement on the 1.0 die, with scan flops and repair
+     - 43,368
+     - g12-place-1
+   * - grade, routed, with the clock tree and hold buffers
+     - 44,659
+     - g12-route-1
 
-The placed count lies 14% below 50,000, inside the 20% band, so LANES stays at
-8. The block's planned size is therefore about 44,000 placed cells.
+The placed count of release 1.0 lies 14% below 50,000, inside the 20% band,
+and LANES stays at 8. The grade's placed count lies 13% below.
 
-A lane count outside 8 would have needed more than a parameter change. A lane
+The lane count was set for the 1.06 GHz block, and the grade keeps 8 lanes,
+because its ID register and its function are those of release 1.1. A lane
+count outside 8 would have needed more than a parameter change. A lane
 count that does not divide 16 gains nothing at 16x16 with this mapping, so it
 also needs a sequencer that spreads output groups across vectors, reviewed as
 a change of architecture. At 6 lanes a 32x32 DCT-2 takes 3.0 cycles a sample,
-above the 2.84 available. At 7 lanes a 16x16 block takes 384 cycles against
-2,048 / 7 = 293.
+above the 2.84 available at 1.06 GHz. At 7 lanes a 16x16 block takes 384
+cycles against 2,048 / 7 = 293.
 
-SLVT cells may make up at most 35% of the cells. LVT is unrestricted.
+SLVT cells may make up at most 35% of the cells. LVT is unrestricted. The
+routed grade has 5.0% SLVT cells (g12-route-1).
 
 Sign-off
 --------
 
-The design has one level, ``chenab_itx``, with no hardened partition. 50,000
-cells and eight macros time and sign off flat within the memory of the machine,
-and a lane partition would add a second clock tree to the 80 ps skew budget.
-Sign-off times the flat layout, which makes its timing the flat timing of the
-block. The constraints name the clocks ``clk_core`` and ``clk_fabric`` and the
-modes ``func`` and ``shift``. The configuration includes the specification's
-limits, which are locked.
+The grade is signed off as one level, ``chenab_itx_g12``, whose top module
+is ``chenab_itx``, with no hardened partition. About 45,000 cells and eight
+macros time and sign off flat within the memory of the machine, and a lane
+partition would add a second clock tree to the 80 ps skew budget. Sign-off
+times the flat layout, which makes its timing the flat timing of the block.
+The constraints name the clocks ``clk_core`` and ``clk_fabric`` and the modes
+``func`` and ``shift``.
+
+The configuration is ``signoff/chenab_itx_g12.toml``. It includes the grade's
+limits (``signoff/chenab_itx_g12.limits.toml``), which are locked and are
+those of the 1.06 GHz block with the core clock at 833 ps and 2.83 mW for
+each SRAM. It also includes the settings that every layout of the block
+shares (``signoff/chenab_itx_common.toml``), which are the SRAM model, the
+two modes, the scan ports inserted in the layout, the functional budget of
+the scan ports, the clock crossings and the AHB-Lite inputs that the block
+does not read. The configuration adds these of its own:
+
+* a ``[frozen]`` table whose start is ``flow/release_1.0_outline.def``, and
+  which keeps the ports, pins, pin order and outline of the routed 1.0
+  layout,
+* a goal that holds ``ir_drop_pct`` to at most 2.48%,
+* the nine planted faults of the design review (Chenab-ITX verification,
+  section Design-review faults).
+
+The locked limits also hold the die area between 16,577 and 16,579 um2.
 
 The testbench prints three figures, which the limits check.
 
@@ -1056,36 +1181,39 @@ measure.
    * - accumulator loop
      - the worst loop slack of each lane at SS and FF, with the earliest and
        latest clock arrival over its 30 accumulator flops
+   * - path classes (``make path-classes``)
+     - the worst setup path at SS into each pipeline class and from or to
+       each port group, with port budgets counted from the mean clock arrival
 
-Releases and ECOs
------------------
+Releases
+--------
 
-Release 1.0 is the RTL and layout of ``rtl/`` and the flow in ``flow/``.
-Release 1.1 adds ERR_BLOCK (Chenab-ITX interface, section ERR_BLOCK) as ECO 1
-on the routed 1.0 database, so its floorplan, pins, placement, clock tree and
-power grid are those of 1.0. The release's RTL, testbench, model and flow
-stay as they are, so ``make route`` always rebuilds the 1.0 database.
+Releases 1.0 and 1.1 run at 943 ps and are built from their own commits, not
+from this tree.
 
-An ECO is built in these steps, each one a make target of ``flow/eco.mk``:
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
 
-#. ``eco-start`` rebuilds the 1.0 layout and compares its netlist, SPEF and
-   LEF with the release record.
-#. ``eco-src`` applies ``eco/*.patch`` (RTL, testbench and model) to a copy of
-   the sources in ``build/eco1/src``, and ``eco-synth`` synthesizes the copy
-   with the release's script.
-#. ``eco-difference`` compares the routed 1.0 netlist with the new synthesis
-   by function and writes the patch: the new registers, the new gates of each
-   changed or new cone, and the nets of the routed design that the new cones
-   can reuse, each proved equal by a solver.
-#. ``eco-patch`` applies the patch to the routed database. Changed registers
-   keep their places and get new data cones, gates that then drive nothing are
-   removed, new cells are legalized among the locked release cells, new flops
-   hang on clock leaves of their own unit and join the nearest chain of their
-   own clock, and the touched nets lose their wires.
-#. ``eco-route`` routes the touched nets with the release's detailed-route
-   script, fills the rows, and writes the final netlist, DEF, SPEF and GDS.
+   * - release
+     - commit
+     - content
+   * - 1.0
+     - cf2af95
+     - the block
+   * - 1.1
+     - a831646
+     - release 1.0 with ERR_BLOCK and ID version 2, made as ECO 1 on the
+       routed 1.0 layout
 
-The ECO has its own sign-off configuration, ``signoff/chenab_itx_eco1.toml``
-(name ``chenab_itx-eco1``), with the same locked limits, a ``[frozen]`` table
-that holds the ECO's layout to the 1.0 layout, and the ECO's own targets for
-cells added, removed, moved and resized, nets rerouted and slack.
+To rebuild a release, check out its commit and run ``make signoff`` there,
+which builds the layout with ``make route`` and signs it off. At a831646,
+``make signoff`` also builds and signs off the ECO layout of 1.1, and the
+ECO's own targets, such as ``make eco-route``, exist only in that commit. The
+lock check of an older commit compares the locked files of its own time.
+
+The 1.2 GHz grade is built from this tree. ECO 1 is folded into ``rtl/``,
+``tb/`` and ``model/``, and the ECO's patches, its make file and scripts and
+the sign-off configurations of 1.0 and 1.1 are no longer part of the tree.
+The grade is not an ECO. It is synthesized, placed and routed afresh on the
+1.0 outline and pins.
