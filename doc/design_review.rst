@@ -3,9 +3,13 @@ Chenab-ITX design review
 
 Each row is a fault that was shown on a concrete case worked through the
 design. R1 to R12 were found before design work began, L1 to L4 were found
-later in the schedule and the register bridge, and ECO1 to ECO5 in the plan of
-the ECO that adds ERR_BLOCK for release 1.1. The fixes are part of
-the Chenab-ITX specification. A ``test=`` entry is a run of the testbench.
+later in the schedule and the register bridge, ECO1 to ECO5 in the design of
+the ECO that adds ERR_BLOCK for release 1.1, and G1 to G5 in the design of the
+1.2 GHz grade ``chenab_itx_g12``. The make targets that rows ECO1 to ECO5 name
+exist only at the commit of release 1.1 (a831646). The failing cases of G2 to
+G4 were estimates, which the trial of the grade did not reproduce, and those
+rows give the measured outcome. The fixes are part of the Chenab-ITX
+specification. A ``test=`` entry is a run of the testbench.
 A ``.patch`` entry is the fault put back into the RTL from ``tests/faults/``,
 and the sign-off faults check needs one of the listed runs to fail on it.
 
@@ -220,3 +224,50 @@ and the sign-off faults check needs one of the listed runs to fail on it.
        header's size fields to the unit, which holds the open block's size.
      - ``assert_err_two_errors``, ``assert_err_stray_beat``,
        ``test=errors``, ``test=pipeline`` and its covers
+   * - G1
+     - A storm of twelve 4x4 blocks from an empty pipeline gives exactly 4
+       stall cycles a restart in release 1.0, one before P2(0) and three
+       before the pass 2 of the last block, which the sequencer's retire wait
+       of 7 cycles sets. With one pipeline cycle more the storm gives 6, and
+       ``test=drain`` fails a segment with more than 4 stall cycles a restart.
+     - high
+     - The latency of release 1.0 is kept. The grade adds no pipeline cycle.
+     - ``test=drain``, ``test=alternating``, the stall figure of every
+       sign-off run
+   * - G2
+     - The ROM stage misses 833 ps. Two ROM endpoints already failed
+       synthesis at 943 ps, and a register after the ROM adds a cycle, which
+       G1 forbids.
+     - high
+     - The miss shows in synthesis only, at -55.9 ps before repair
+       (g12-synth-1). After placement repair the ROM class keeps +64.7 ps
+       placed (g12-place-1) and +40.9 ps routed (g12-route-1), and the RTL is
+       not changed.
+     - the grade's trial (runs g12-synth-1, g12-place-1 and g12-route-1),
+       sign-off's slack check
+   * - G3
+     - ``resid_ready`` and ``coef_valid`` were estimated to miss their input
+       budget at 833 ps, by about 55 ps for ``resid_ready``.
+     - high
+     - Not reproduced. After routing ``resid_ready`` keeps +19.0 ps,
+       ``coef_valid`` +34.7 ps and ``rst_core_n`` +58.7 ps (g12-route-1), and
+       neither the ports nor the RTL are changed.
+     - sign-off's port budgets, with slack counted from the mean clock
+       arrival, and the back-pressure of ``test=random``
+   * - G4
+     - An added stage of about 1,600 carry-save flops would push the
+       utilization of the fixed outline out of its band of 53% within 1
+       point.
+     - high
+     - No flop is added. The floorplan starts at 53.45% (g12-place-1).
+     - floorplan check, die-area goal
+   * - G5
+     - About 14% more current in the same place takes the 0.52% of the 3%
+       drop that the parent's grid keeps.
+     - high
+     - The grade's configuration holds ``ir_drop_pct`` to 2.48% by a goal.
+       Sign-off run g12-1 read 2.80% on VSS with the 1.0 grid, and the M7
+       straps are now at 9.6 um, on which sign-off's IR step read 1.65% on
+       VSS (estimates, typical-only SRAM view).
+     - sign-off's IR check and its goal, Chenab-ITX integration, section
+       Power
