@@ -8,6 +8,12 @@ the self-checking testbench ``tb/chenab_itx_tb.sv`` drives them through the
 ports and compares every output beat. The sign-off command runs the testbench
 on the RTL and on the netlists, measures coverage and draws mutants.
 
+The 1.2 GHz grade has the function of release 1.1, and ``tb/`` holds exactly
+the testbench of release 1.1, ERR_BLOCK included, with no patch step. The
+sign-off command runs every testbench run with ``+period_ns=0.833``, the core
+clock of the grade. Without that argument the testbench runs at 0.943 ns, the
+core clock of releases 1.0 and 1.1.
+
 Testbench runs
 --------------
 
@@ -67,21 +73,27 @@ Testbench runs
        or core reset started at every third fabric cycle of a sequence. A
        register model in the testbench checks every response and read value,
        and each transfer away from a reset must end within 10 wait states
-       (8 was the most in seed 8). The run then steps register accesses across stream events,
-       one core cycle at a time, to reach the covers of the register unit.
+       (8 was the most in seed 8 at 0.943 ns). The run then steps register
+       accesses across stream events, one core cycle at a time, to reach the
+       covers of the register unit.
 
 The bank wrapper holds an assertion that no half, and so no macro, is read
-and written in one cycle. A proof in ``tests/formal/`` (``make formal``)
-shows that zero padding of a short block never meets a data write in the
-input buffer.
+and written in one cycle. Three proofs in ``tests/formal/`` run in
+``make formal``. ``pad_write`` shows that zero padding of a short block never
+meets a data write in the input buffer, ``bank_enable`` that a stuck chip
+enable of a transpose SRAM stays unseen, and ``lane_operand`` that no lane's
+accumulator reads the operand outside the cycle after an issue. The jobs
+carry over to the grade unchanged. They read only modules that are the same
+as in release 1.0, and the lane stages did not move.
 
 Coverage and mutants
 --------------------
 
 The runs together reach 100% of the RTL's lines and branches, and the bench
-catches 29 of 30 mutants over all modules and 18 of 20 in control logic
-(sign-off run signoff-5, recorded in ``runs/signoff.csv``). Three mutants
-survive:
+catches 29 of 30 mutants over all modules and 18 of 20 in control logic. These
+are the counts of release 1.1 (run release-1.1) and, for the bench of release
+1.0, of signoff-5. In sign-off run g12-1 of the grade the coverage and mutant
+checks passed, with the three survivors below. Three mutants survive:
 
 .. list-table::
    :header-rows: 1
@@ -103,17 +115,17 @@ survive:
      - ``pad_write``
      - proved: the two never meet
 
-``make formal`` runs the two proofs, and ``make formal-bad`` runs each job on
-a deliberately observable variant, which must end in a counterexample (the
-bank job with the same enable stuck at 0, the bridge job with one read-data
-bit inverted).
+``make formal-bad`` runs the bank, bridge and lane jobs each on a
+deliberately observable variant, which must end in a counterexample. The bank
+job takes the same enable stuck at 0, the bridge job one read-data bit
+inverted, and the lane job an operand that is known in the issue cycle
+instead of the cycle after it.
 
 The bank job is a miter of two copies of both bank halves with the operand
 select, driven by one sequencer and one transpose write unit. It proves by
 k-induction (depth 6, 3 s) that the operand is equal in both copies in every
 cycle in which the lanes take it, the cycle after ``issue_valid``. That the
-lanes use only that operand was read from ``itx_lane.sv`` and is not part of
-the proof. Each SRAM is modelled by its read port. A read returns a value
+lanes use only that operand is the ``lane_operand`` job's proof. Each SRAM is modelled by its read port. A read returns a value
 chosen freely in each cycle, the same for both copies, and a write holds the
 output or takes that value. This is sound with ``scan_en`` low, because both
 copies write the same words at the same times, and the mutant macro's extra
@@ -122,24 +134,31 @@ in one cycle, which the bank's ``read_write_exclusive`` assertion checks in
 simulation only. Shift mode, in which the mutant macro can be written, is not
 covered.
 
+The lane job takes the eight lanes with their ROM slices and clock gates and
+makes the operand unknown in every cycle but the one after an issue. It
+proves by k-induction that no unknown bit reaches an accumulator, and that
+the operand registers, the products and the sums are known while they are
+valid.
+
 The register bank's response register loads only with a request, and
 ``capture`` follows the request by one cycle, so between captures the bridge
 mutant reloads the same value. The two differ only after a core reset that
 meets an issue or a capture. The bridge job builds the mutant from
 ``rtl/itx_reg_bridge.sv`` at run time (``tests/formal/bridge_mutant.py``,
-which fails unless its edit matches exactly once) and compares the AHB
-outputs of the original and the mutant with both clocks and both resets free.
-Its induction ends undecided, so it is not part of ``make formal``. A bounded
-run from reset shows ``ahb_hrdata`` different at step 26. That trace uses core
+which fails unless its edit matches exactly once) and compares the AHB outputs
+of the original and the mutant with both clocks and both resets free. Its
+induction ends undecided, so it is not part of ``make formal``. A bounded run
+from reset shows ``ahb_hrdata`` different at step 26. That trace uses core
 resets of one or two core cycles and starts a transfer while ``ahb_hreadyout``
 is low, which the interface does not allow. A directed sweep at 0.943 ns and
 2.5 ns with every core reset 16 core cycles long, which placed the second
 reset on an issue 46 to 48 times and on a capture 32 to 39 times in each of
 seeds 9 to 12, gave the same responses for the original and the mutant and
-never answered a read OKAY with another transfer's data. The sweep is not in
-the bench, which already has the twelve runs that sign-off allows, and no
-formal job with the minimum reset lengths was run. The mutant therefore
-remains a survivor, unobservable by reasoning and by that sweep.
+never answered a read OKAY with another transfer's data. No such sweep at
+0.833 ns is on record. The sweep is not in the bench, which already has the
+twelve runs that sign-off allows, and no formal job with the minimum reset
+lengths was run. The mutant therefore remains a survivor, unobservable by
+reasoning and by that sweep.
 
 Register unit covers
 --------------------
@@ -150,13 +169,25 @@ property for each meeting of requests in one core cycle. ``assert_event_wins``
 checks that an IRQ_STATUS bit stays set when a write of 1 meets a new event of
 that bit. ``assert_blocks_in_clear`` and its three siblings check that a
 counter reads 0 after every write, and ``assert_blocks_in_read`` and its
-siblings that a counter read returns all 32 bits of the request cycle.
+siblings that a counter read returns all 32 bits of the request cycle. Five
+more assertions cover the ERR_BLOCK meetings of Chenab-ITX interface:
+``assert_err_write_loses``, ``assert_err_two_errors``, ``assert_err_kept``,
+``assert_err_stray_beat`` and ``assert_err_reset``.
 
 ``test=pipeline`` reaches every cover by stepping an access across an event,
 one core cycle at a time. Events at the stream ports are stepped in three
 passes, each at another phase of the fabric clock to the core clock, because
-the core cycle in which an access acts moves with that phase. The counts below
-are how often each cover fired in that run (seed 8), made with ``make covers``.
+the core cycle in which an access acts moves with that phase.
+
+``make covers`` counts all 17 covers at a core clock of 0.833 ns. The counts
+below were made at 0.943 ns in ``test=pipeline`` (seed 8). The first twelve
+come from the testbench of release 1.0, before ERR_BLOCK, and the last five
+from the testbench of release 1.1. In the 1.1 testbench the first twelve
+fired 2 to 9 times each. There ``cover_err_long_clear`` meets an ERR_LONG of
+a long block, because a beat outside any block no longer drives
+``ev_err_long``, and its count of 2 below is that of a dropped beat in the
+1.0 testbench. The counts move with the clock phases, and no count at
+0.833 ns is on record.
 
 .. list-table::
    :header-rows: 1
@@ -176,7 +207,7 @@ are how often each cover fired in that run (seed 8), made with ``make covers``.
      - IRQ_STATUS write of 1 to ERR_SHORT, a short block ended
      - 4
    * - ``cover_err_long_clear``
-     - IRQ_STATUS write of 1 to ERR_LONG, a beat outside any block dropped
+     - IRQ_STATUS write of 1 to ERR_LONG, an ERR_LONG of a long block
      - 2
    * - ``cover_blocks_in_write``
      - BLOCKS_IN write, a header accepted
@@ -202,6 +233,21 @@ are how often each cover fired in that run (seed 8), made with ``make covers``.
    * - ``cover_array_stall_read``
      - ARRAY_STALL_CYCLES read, an array stall
      - 5
+   * - ``cover_err_write_error``
+     - ERR_BLOCK write and an error
+     - 4
+   * - ``cover_err_two_errors``
+     - ERR_HEADER and an end error captured in one cycle
+     - 55
+   * - ``cover_err_while_valid``
+     - an error while VALID is set, no write
+     - 191
+   * - ``cover_err_stray_beat``
+     - a beat outside any block
+     - 54
+   * - ``cover_err_reset``
+     - core reset while VALID is set
+     - 1
 
 ``make covers`` builds the testbench with Verilator's cover counting, runs it
 once (``COVER_RUN``, by default ``+test=pipeline +seed=8``), and reads the
@@ -212,21 +258,18 @@ count is zero, and it writes the counts to ``COVER_DIR/counts.txt``. With
 the target fails with every count at zero. The simulator prints no cover
 counts, so the target uses Verilator.
 
-Release 1.1: ERR_BLOCK
-----------------------
+ERR_BLOCK
+---------
 
-The sections above describe the testbench of release 1.0. Release 1.1 runs
-the same twelve runs from the patched copy in ``build/eco1/src``, where
-``eco/bench.patch`` and ``eco/model.patch`` add ERR_BLOCK. The testbench
-works out the expected ERR_BLOCK itself: one process follows every accepted
-beat at its transfer cycle, with the framing and the BLOCKS_IN count, and
-takes short and long blocks from the data beats counted against the size in
-the expected output header, cross-checked with that header's error flags. The
-model's ``run_stream`` gives the same value for a stream. It assumes that the
-late ERR_SHORT of a header-only block inside an open block has a core cycle
-of its own, which ``coef_ready`` ensures, since it is low in the cycle after
-every header. The testbench counted that meeting in every run and never saw
-it.
+The testbench works out the expected ERR_BLOCK itself. One process follows
+every accepted beat at its transfer cycle, with the framing and the BLOCKS_IN
+count, and takes short and long blocks from the data beats counted against
+the size in the expected output header, cross-checked with that header's
+error flags. The model's ``run_stream`` gives the same value for a stream. It
+assumes that the late ERR_SHORT of a header-only block inside an open block
+has a core cycle of its own, which ``coef_ready`` ensures, since it is low in
+the cycle after every header. The testbench counted that meeting in every run
+and never saw it.
 
 .. list-table::
    :header-rows: 1
@@ -258,60 +301,67 @@ it.
        beats outside any block after a core reset not captured
    * - ``test=pipeline``
      - ERR_BLOCK in the register model, in the back-to-back, refused, burst
-       and reset sequences, and two stepped sweeps: an ERR_BLOCK write across
-       an ERR_HEADER with an ERR_SHORT, which accepts the capture or 0 as the
-       port times allow (the capture stayed 26 times and was cleared 22), and
-       an IRQ_STATUS write across an ERR_LONG of a long block
+       and reset sequences, and two stepped sweeps. One is an ERR_BLOCK write
+       across an ERR_HEADER with an ERR_SHORT, which accepts the capture or
+       0 as the port times allow (at 0.943 ns the capture stayed 26 times and
+       was cleared 22). The other is an IRQ_STATUS write across an ERR_LONG
+       of a long block.
 
-The register unit holds five more assertions, one for each ERR_BLOCK meeting
-of Chenab-ITX interface: ``assert_err_write_loses``,
-``assert_err_two_errors``, ``assert_err_kept``, ``assert_err_stray_beat`` and
-``assert_err_reset``. ``make eco-covers`` counts all 17 covers in
-``test=pipeline`` (seed 8) of the patched copy, with these counts:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 32 52 16
-
-   * - cover
-     - requests in the same core cycle
-     - count
-   * - the twelve covers above
-     - as above, ``cover_err_long_clear`` now with an ERR_LONG of a long
-       block, because a beat outside any block no longer drives
-       ``ev_err_long``
-     - 2 to 9
-   * - ``cover_err_write_error``
-     - ERR_BLOCK write and an error
-     - 4
-   * - ``cover_err_two_errors``
-     - ERR_HEADER and an end error captured in one cycle
-     - 55
-   * - ``cover_err_while_valid``
-     - an error while VALID is set, no write
-     - 191
-   * - ``cover_err_stray_beat``
-     - a beat outside any block
-     - 54
-   * - ``cover_err_reset``
-     - core reset while VALID is set
-     - 1
-
-Sign-off of the patched copy (eco1-signoff) gave 100% of lines and branches,
-29 of 30 mutants and 18 of 20 in control logic, the same three survivors as
-1.0, every mutant in the register unit and the new wiring caught, and 9 of 9
-planted faults. The model's tests (``model/test_model.py`` of the copy) pass
-29 tests, nine of them on ERR_BLOCK.
+The model's tests (``model/test_model.py``) are 29, nine of them on
+ERR_BLOCK. The testbench takes about 9 minutes to build, against about 4 for
+that of release 1.0, which makes every bench, coverage and mutant stage of
+sign-off slower.
 
 Not run for ERR_BLOCK: a wrap of the 16-bit BLOCK field (65,536 headers), a
 BLOCKS_IN write in the cycle of a capturing header with a count above 0, and
 an ERR_BLOCK read in the cycle of a capture. The stepped ERR_BLOCK write
-sweep never placed the error after the write had acted (0 of 48), so that
-outcome rests on the directed cases. ``cover_err_reset`` fires once in seed
-8. The ERR_BLOCK meetings are checked by assertions in RTL runs only. The
-patched testbench takes about 9 minutes to build, against about 4 for 1.0's,
-which makes every bench, coverage and mutant stage of the ECO's sign-off
-slower.
+sweep never placed the error after the write had acted (0 of 48 at
+0.943 ns), so that outcome rests on the directed cases. ``cover_err_reset``
+fired once in seed 8 at 0.943 ns. The ERR_BLOCK meetings are checked by
+assertions in RTL runs only.
+
+Sign-off of the grade
+---------------------
+
+Sign-off run g12-1 was the first whole run of ``chenab_itx_g12``, on the
+layout of run g12-route-1 with the power grid of release 1.0. Twenty-eight
+checks passed and three failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - figure or check
+     - g12-1
+   * - setup slack at SS
+     - +18.6 ps
+   * - hold slack
+     - +13.4 ps
+   * - power
+     - 57.73 mW (estimate, 2.83 mW for each SRAM)
+   * - lanes, 16x16 array time
+     - 8 lanes, 256 cycles
+   * - stalls on the alternating run
+     - 0
+   * - planted design-review faults
+     - 9 of 9 caught
+   * - mutants
+     - passed, with the three survivors under "Coverage and mutants"
+   * - rtl check
+     - 803 of 20,431 compare points rest on random cycles
+   * - frozen
+     - failed, because the outline file then held no cells. The file now
+       holds the eight SRAMs.
+   * - goals
+     - failed on ``ir_drop_pct``, 2.80% against 2.48% (estimate). The M7
+       straps are now at 9.6 um (Chenab-ITX specification, section Routing
+       and power grid).
+   * - record
+     - failed, because the run table had no rows for ``chenab_itx_g12`` yet
+
+The two fixes have not yet been through a whole sign-off run. The next one
+will judge the frozen check and the IR goal on the layout with the new grid,
+and will be entered in the run table.
 
 Known weaknesses
 ----------------
@@ -334,6 +384,10 @@ These rules are tested only in part:
   of one or two cycles made the register handshake stop, which lies outside
   the interface's rules and was not looked into further.
 
+Sign-off's rtl check leaves part of its compare points to random cycles, 803
+of 20,431 in run g12-1. The cover counts and the stepped sweeps given above
+were made at 0.943 ns.
+
 The case in ``test=drain`` in which a block must leave while the next header
 is accepted and none of its data has come has not been run against a design
 that holds the block back, so it has not been seen to fail. Its variant with
@@ -344,14 +398,17 @@ Design-review faults
 
 The high findings of the design review that the testbench must catch, and
 L4, are kept as patches in ``tests/faults/`` that put each fault back into
-the RTL. The
-sign-off faults check applies each patch to a copy of the project and needs
-the listed run to fail. You apply one by hand with ``patch -p1`` from the top
-of the repository. In the faults check run after the patches were added, all
-nine were caught as the table shows, and every run passed without them.
-The whole sign-off run signoff-5 repeated that, 9 of 9. R1 and L3 are caught
-only by the watchdog after 100,000 core cycles. The medium findings R3, R4,
-R7 and R8 are not planted.
+the RTL. The sign-off faults check applies each patch to a copy of the
+project and needs the listed run to fail. You apply one by hand with
+``patch -p1`` from the top of the repository. In the faults check run after
+the patches were added, all nine were caught as the table shows, and every
+run passed without them. The whole sign-off run signoff-5 repeated that,
+9 of 9, and so did run g12-1 of the grade. The patches apply to the grade
+unchanged, because the modules they touch (``itx_sequencer``,
+``itx_type_resolver``, ``itx_reg_bridge`` and ``itx_ahb_slave``) are those
+of release 1.0. R1 and L3 are caught only by the watchdog after 100,000 core
+cycles. The medium findings R3, R4, R7 and R8 are not planted, and neither
+are the grade's findings G1 to G5.
 
 .. list-table::
    :header-rows: 1
