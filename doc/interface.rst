@@ -8,9 +8,12 @@ observe at those ports. The arithmetic is the inverse transform of ITU-T H.266,
 clause 8.7.4 (transformation process for scaled transform coefficients), and
 is described in the specification.
 
-This document describes release 1.1. Release 1.0 has another ID value and no
-ERR_BLOCK register, and is otherwise the same. The text notes each place where
-release 1.0 differs.
+This document describes the function of release 1.1 and of the 1.2 GHz grade
+``chenab_itx_g12``, which are the same. The grade has the ports, pins and
+register map of release 1.1 and runs its core clock at 833 ps, against
+943 ps in releases 1.0 and 1.1. Release 1.0 has another ID value and no
+ERR_BLOCK register, and is otherwise the same as release 1.1. The text notes
+each place where release 1.0 differs.
 
 Ports
 -----
@@ -31,7 +34,7 @@ output and the interrupt are driven straight from a flip-flop.
      - in
      - 
      - southwest corner
-     - core clock, 943 ps
+     - core clock, 833 ps in the grade, 943 ps in releases 1.0 and 1.1
    * - ``rst_core_n``
      - in
      - ``clk_core``
@@ -639,11 +642,13 @@ reset is low. Each reset must stay low for at least its minimum length.
      - minimum length
      - what it clears
    * - ``rst_core_n``
-     - 16 ``clk_core`` cycles (15.1 ns, 6.0 ``clk_fabric`` cycles)
+     - 16 ``clk_core`` cycles, which are 13.3 ns (5.3 ``clk_fabric`` cycles)
+       at 833 ps and 15.1 ns (6.0) at 943 ps
      - every block in flight, the input and output buffers, all registers
        (reset values as above)
    * - ``rst_fabric_n``
-     - 4 ``clk_fabric`` cycles (10 ns, 10.6 ``clk_core`` cycles)
+     - 4 ``clk_fabric`` cycles (10 ns), which are 12.0 ``clk_core`` cycles at
+       833 ps and 10.6 at 943 ps
      - the AHB slave and the fabric half of the bridge
 
 Blocks in flight when ``rst_core_n`` falls are lost, partly transferred
