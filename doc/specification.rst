@@ -1208,9 +1208,9 @@ from this tree.
 
 To rebuild a release, check out its commit and run ``make signoff`` there,
 which builds the layout with ``make route`` and signs it off. At a831646,
-``make signoff`` also builds and signs off the ECO layout of 1.1, and the
-ECO's own targets, such as ``make eco-route``, exist only in that commit. The
-lock check of an older commit compares the locked files of its own time.
+``make signoff`` also builds and signs off the ECO layout of 1.1. The ECO's
+own targets, such as ``make eco-route``, are found in that commit and not in
+this tree. The lock check of an older commit compares the locked files of its own time.
 
 The 1.2 GHz grade is built from this tree. ECO 1 is folded into ``rtl/``,
 ``tb/`` and ``model/``, and the ECO's patches, its make file and scripts and
