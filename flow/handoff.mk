@@ -109,7 +109,7 @@ handoff-check: handoff-views
 	python3 scripts/check_views.py --views $(HANDOFF_DIR) --netlist $(HANDOFF_FROM)/6_final.v \
 		--spef $(HANDOFF_FROM)/6_final.spef --gds $(HANDOFF_FROM)/6_final.gds --def $(HANDOFF_FROM)/6_final.def \
 		--arc-flat $(HANDOFF_ARC_FLAT) --arc-corners $(HANDOFF_ARC_CORNERS) \
-		--top-sdc constraints/views_arc_top.sdc --doc doc/integration.rst
+		--top-sdc constraints/views_arc_top.sdc --doc doc/integration.rst --outline-def flow/release_1.0_outline.def
 
 # Compare each delivered SDC with its source as the timer reads them
 HANDOFF_SDC_DELIVERED ?= $(HANDOFF_DIR)

@@ -95,6 +95,51 @@ def lef_macro(path, top):
     return (float(size.group(1)), float(size.group(2))), pins, obstruction_layers
 
 
+def lef_pin_shapes(path, top):
+    """Return each pin's shapes as (layer, rectangle in nanometres) of a LEF macro."""
+    text = Path(path).read_text()
+    match = re.search(r"^MACRO\s+%s\s*$(.*?)^END\s+%s\s*$" % (re.escape(top), re.escape(top)), text, re.S | re.M)
+    if not match:
+        raise ValueError(f"{path}: no MACRO {top}")
+    shapes = {}
+    for name, pin_body in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", match.group(1), re.S | re.M):
+        found = set()
+        layer = None
+        words = pin_body.replace(";", " ; ").split()
+        for index, word in enumerate(words):
+            if word == "LAYER":
+                layer = words[index + 1]
+            elif word == "RECT":
+                found.add((layer, tuple(round(float(value) * 1000) for value in words[index + 1:index + 5])))
+        shapes[name.replace("\\", "")] = found
+    return shapes
+
+
+def def_pin_shapes(path):
+    """Return each pin's shapes as (layer, rectangle in nanometres) of a DEF's PINS section."""
+    text = Path(path).read_text()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)\s*;", text, re.M)
+    section = re.search(r"^PINS \d+ ;$(.*?)^END PINS$", text, re.S | re.M)
+    if not units or not section:
+        raise ValueError(f"{path}: no UNITS or PINS section")
+    scale = 1000 / int(units.group(1))
+    shapes = {}
+    for entry in section.group(1).split(";"):
+        name = re.search(r"^\s*-\s+(\S+)", entry)
+        if not name:
+            continue
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", entry)
+        if not place or place.group(3) != "N":
+            raise ValueError(f"{path}: pin {name.group(1)} is not placed in orientation N")
+        x, y = int(place.group(1)), int(place.group(2))
+        found = set()
+        for layer, x0, y0, x1, y1 in re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry):
+            box = (x + int(x0), y + int(y0), x + int(x1), y + int(y1))
+            found.add((layer, tuple(round(value * scale) for value in box)))
+        shapes[name.group(1).replace("\\", "")] = found
+    return shapes
+
+
 def die_size(path):
     """Return the die width and height of a DEF in microns."""
     with open(path) as handle:
@@ -299,6 +344,8 @@ def main():
     parser.add_argument("--arc-corners", nargs="+", default=["ss", "ff"], help="corners of the arc comparison")
     parser.add_argument("--top-sdc", required=True, help="constraints of the top that instantiates a view")
     parser.add_argument("--doc", required=True, help="integration guide that states the top's derate setting")
+    parser.add_argument("--outline-def", required=True,
+                        help="outline and pins of the block that this one replaces, which the LEF must keep")
     parser.add_argument("--sta", default="sta", help="OpenSTA command")
     parser.add_argument("--corners", nargs="+", default=["ss", "tt", "ff"], help="corners of the functional views")
     parser.add_argument("--shift-corners", nargs="+", default=["ss", "ff"], help="corners of the shift views")
@@ -347,6 +394,17 @@ def main():
               f"{name} is a {use} pin on {SUPPLY_PIN_LAYER}"
               f"{' with %d shapes' % pin['shapes'] if pin else ''}")
     check({f"M{layer}" for layer in range(1, 10)} <= obstruction_layers, "LEF obstructs M1 to M9")
+
+    # Check that the abstract keeps the outline and pins of the block it replaces
+    kept_die = die_size(args.outline_def)
+    check(abs(size[0] - kept_die[0]) < 1e-3 and abs(size[1] - kept_die[1]) < 1e-3,
+          f"LEF size equals the die of {args.outline_def}, {kept_die[0]} x {kept_die[1]} um")
+    lef_shapes = lef_pin_shapes(views / f"{top}.lef", top)
+    kept_shapes = def_pin_shapes(args.outline_def)
+    moved = sorted(name for name in kept_shapes.keys() | lef_shapes.keys()
+                   if kept_shapes.get(name) != lef_shapes.get(name))
+    check(not moved, f"LEF pin shapes equal the {len(kept_shapes)} pins of {args.outline_def} "
+          f"({len(moved)} differ{': ' + ' '.join(moved[:8]) if moved else ''})")
 
     # Check what every timing view shares
     sta = shutil.which(args.sta)

@@ -55,7 +55,8 @@ run_case() {
   echo "check views bad: $name"
   python3 scripts/check_views.py --views "$case_dir" --netlist "$routed/6_final.v" --spef "$routed/6_final.spef" \
     --gds "$routed/6_final.gds" --def "$routed/6_final.def" --arc-flat $case_arc_flat \
-    --top-sdc "$case_top_sdc" --doc "$case_guide" $extra_options > "$work/$name.log" 2>&1
+    --top-sdc "$case_top_sdc" --doc "$case_guide" --outline-def flow/release_1.0_outline.def $extra_options \
+    > "$work/$name.log" 2>&1
   judge "$name" "$expected" $? "$work/$name.log"
 }
 
@@ -76,6 +77,8 @@ run_case lef_direction "FAIL LEF pin directions" \
   'edit_copy $design.lef "/^  PIN coef_ready$/,/^  END coef_ready$/s/DIRECTION OUTPUT/DIRECTION INPUT/"'
 run_case lef_supply_layer "FAIL VDD is a power pin on M9" \
   'edit_copy $design.lef "/^  PIN VDD$/,/^  END VDD$/s/LAYER M9/LAYER M8/"'
+run_case lef_pin_moved "FAIL LEF pin shapes equal the" \
+  'edit_copy $design.lef "/^  PIN coef_valid$/,/^  END coef_valid$/s/RECT +0 /RECT  0.048 /"'
 
 # Give a view the area of its cells and SRAMs, as the writer does
 run_case cell_area "FAIL ${design}_ss has the area" \
