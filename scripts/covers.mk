@@ -17,6 +17,9 @@ COVER_CELLS = $(firstword $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t
 .PHONY: covers
 
 # Build the testbench with cover counting
+# The bench's main process becomes one C++ function of about 11 MB, which gcc
+# takes some 15 minutes to optimize and under a minute to compile plainly. The
+# one run then takes seconds, so the model is built without optimization.
 $(COVER_BENCH): $(COVER_SOURCES)
 	@test -n "$(COVER_CELLS)" || { echo "FAIL covers: no sequential cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
 	@mkdir -p $(COVER_DIR)
@@ -24,7 +27,7 @@ $(COVER_BENCH): $(COVER_SOURCES)
 	@verilator --binary --timing --coverage-user --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 		-Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -j $(COVER_JOBS) --x-initial unique --x-assign unique \
 		--top-module chenab_itx_tb --Mdir $(COVER_DIR)/obj -o bench -Itb -Irtl -v $(COVER_CELLS) \
-		$(COVER_SOURCES) > $(COVER_DIR)/build.log 2>&1 \
+		$(COVER_SOURCES) -MAKEFLAGS "OPT_FAST=-O0" > $(COVER_DIR)/build.log 2>&1 \
 		|| { tail -20 $(COVER_DIR)/build.log; echo "FAIL covers: the testbench did not build"; exit 1; }
 
 # Run once, then read the count of every cover property in the register unit
