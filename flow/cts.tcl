@@ -5,7 +5,7 @@ source $flow_dir/settings.tcl
 set results $::env(FLOW_RESULTS)
 set reports $results/reports
 file mkdir $reports
-set_thread_count $threads
+set_thread_count $::env(FLOW_THREADS)
 source $flow_dir/corners.tcl
 
 # Load the placement

@@ -6,7 +6,7 @@ if {[info exists ::env(BANK_ARRANGEMENT)] && $::env(BANK_ARRANGEMENT) ne ""} {
   set bank_arrangement $::env(BANK_ARRANGEMENT)
 }
 set results $::env(FLOW_RESULTS)
-set_thread_count $threads
+set_thread_count $::env(FLOW_THREADS)
 source $flow_dir/libraries.tcl
 
 # Read the netlist and the functional constraints

@@ -14,7 +14,7 @@ FLOW_SDC = constraints/func.sdc
 FLOW_SDC_FILES = constraints/func.sdc constraints/clocks.sdc constraints/ports.sdc constraints/scan_ports.sdc
 FLOW_COMMON = flow/settings.tcl flow/libraries.tcl $(FLOW_SDC_FILES)
 FLOW_STAMPS = $(FLOW_RESULTS)/stamps
-FLOW_ENV = FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_RESULTS=$(FLOW_RESULTS) \
+FLOW_ENV = FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_RESULTS=$(FLOW_RESULTS) FLOW_THREADS=$(THREADS) \
 	BANK_ARRANGEMENT=$(BANK_ARRANGEMENT)
 FLOW_PROGRESS = ^(floorplan|scan|stitch|global placement|place|pictures|cts|global route|detail route|final):|ERROR|^Error|GPL-1019
 OPENROAD ?= openroad

@@ -3,7 +3,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 set results $::env(FLOW_RESULTS)
-set_thread_count $threads
+set_thread_count $::env(FLOW_THREADS)
 source $flow_dir/libraries.tcl
 
 # Load the floorplan
