@@ -11,10 +11,37 @@ include scripts/own_checks.mk
 include scripts/covers.mk
 include flow/handoff.mk
 
-.PHONY: test model cases function formal formal-bad signoff
+.PHONY: test test-flow model cases function function-bench function-coverage function-mutants formal formal-bad \
+	signoff
 
 # README test command
-test: model cases formal covers function flow-ci
+# The three function runs and the flow lane go side by side, each on its own
+# share of THREADS. Every part runs to its end, and any failure fails the target.
+test:
+	@echo "test: function runs on $(FUNCTION_BENCH_THREADS), $(FUNCTION_COVERAGE_THREADS) and $(FUNCTION_MUTANT_THREADS) threads, flow lane on $(FLOW_LANE_THREADS)"
+	@$(MAKE) --no-print-directory -j 4 --keep-going function-bench function-coverage function-mutants test-flow || \
+	  { echo "test: FAIL"; exit 1; }
+	@echo "test: PASS"
+
+# Thread shares of make test
+# Each function run first spends seven minutes or more in one C++ compile, so
+# the three start together, and the mutant run, which goes on longest, takes
+# half. A share is counted in eighths of THREADS, and is at least one thread.
+share = $(shell expr $(THREADS) \* $(1) / 8 \| 1)
+FUNCTION_BENCH_THREADS = $(call share,1)
+FUNCTION_COVERAGE_THREADS = $(call share,1)
+FUNCTION_MUTANT_THREADS = $(call share,4)
+FLOW_LANE_THREADS = $(call share,2)
+
+# Run the short checks and the flow one after another
+test-flow:
+	@status=0; \
+	for target in model cases flow-ci formal covers; do \
+	  echo "test: $$target on $(FLOW_LANE_THREADS) threads"; \
+	  $(MAKE) --no-print-directory $$target THREADS=$(FLOW_LANE_THREADS) COVER_JOBS=$(FLOW_LANE_THREADS) || \
+	    { echo "test: $$target failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # Check the reference model
 model:
@@ -25,8 +52,19 @@ cases:
 	python3 model/gen_cases.py --check
 
 # Run the lock, design, bench, coverage and mutant checks
+# Each of bench, coverage and mutants builds a bench of its own, so three runs
+# side by side compile them at once.
 function:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-function
+	@$(MAKE) --no-print-directory -j 3 --keep-going function-bench function-coverage function-mutants
+
+function-bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(FUNCTION_BENCH_THREADS) --only lock,design,bench --out build/signoff-function/bench
+
+function-coverage:
+	signoff run $(SIGNOFF_CONFIG) -j $(FUNCTION_COVERAGE_THREADS) --only coverage --out build/signoff-function/coverage
+
+function-mutants:
+	signoff run $(SIGNOFF_CONFIG) -j $(FUNCTION_MUTANT_THREADS) --only mutants --out build/signoff-function/mutants
 
 # Prove that zero padding never meets a data write in the input buffer, that
 # the stuck chip enable of a transpose SRAM stays unseen, and that no lane's
