@@ -128,13 +128,17 @@ The test command, which CI runs, is:
 make test
 ```
 
-It runs the model's tests, checks the committed vectors against their
-generator, runs the formal jobs, counts the register unit's covers of 1.0
-and of the ECO, runs sign-off's lock, design, bench, coverage and mutant
-checks of both configurations, takes the 1.0 design through synthesis and
-placement, runs the floorplan check, proves the placed netlist equal to the
-RTL and runs sign-off's early check on the placed DEF. It takes about an hour
-on 8 threads. The ECO's difference step also needs the Z3 solver (`z3`).
+It runs sign-off's lock, design and bench checks, its coverage check and its
+mutant check as three runs side by side, and beside them one lane that runs
+the model's tests, checks the committed vectors against their generator,
+takes the design through synthesis and placement, runs the floorplan check,
+proves the placed netlist equal to the RTL, runs sign-off's early check on the
+placed DEF, runs the formal jobs and counts the register unit's covers. The
+parts take 1, 1, 4 and 2 eighths of `THREADS` (8 by default). Every part runs
+to its end, and any failure fails the target. From a clean `build/` it took
+11 minutes on 8 threads, most of it the mutant run, whose bench compile alone
+takes about 7.5 minutes. `make function` runs the three sign-off runs alone.
+The ECO's difference step also needs the Z3 solver (`z3`).
 
 Other targets:
 
