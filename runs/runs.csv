@@ -22,3 +22,6 @@ g12-synth-1,2026-12-23,5e62b7e,synthesis,-55.9,-1579.9,,,,8420.4,41515,"833 ps, 
 g12-trial,2026-12-23,5e62b7e,final,17.7,0.0,10.9,0,,,,"833 ps on a die sized from the netlist (163.728 x 102.330 um, 52.88%); placed +34.9 ps"
 g12-place-1,2026-12-23,d840649,placement,36.2,0.0,,0,,6324.8,43368,"1.0 die and pins from release_1.0_outline.def, 53.45% at the floorplan; every class meets (g12-trial.rst)"
 g12-route-1,2026-12-23,d840649,final,9.7,0.0,13.6,0,,,44659,"1.0 grid; S3 Booth products +9.7 ps, S4 sum +14.9 ps, resid_ready +19.0 ps; SLVT 5.0%"
+g12-1,2026-12-24,3194e2d,sign-off,18.6,0.0,13.4,0,0,6453.1,,"whole run on g12-route-1 (1.0 grid): 28 passed; frozen (start without cells), goals (IR 2.80% on VSS, goal 2.48%) and record (no rows) failed; power 57.73 mW (g12-grid.rst)"
+g12-route-2,2026-12-24,3194e2d,final,16.8,0.0,8.4,0,0,,44365,"M7 straps at 9.6 um; clock report insertion 230.2 ps, skew 31.9 ps at SS; SLVT 7.0%"
+g12-2,2026-12-24,3194e2d,sign-off,21.1,0.0,7.2,0,0,6423.6,44365,"--record on g12-route-2: SIGNOFF PASS, 30 passed; IR 1.66% VSS, 1.60% VDD; power 57.64 mW; 9 of 9 faults; mutants 29 of 30, 18 of 20"

@@ -217,3 +217,80 @@ patched RTL. The two sign-off verdicts were::
 
 Both record checks compared their own rows. The 1.0 run's rtl check rested
 819 of 20,332 compare points on random cycles.
+
+g12-1 and g12-2: the 1.2 GHz grade
+----------------------------------
+
+The grade's configuration ``chenab_itx_g12`` was run whole twice in the
+working tree, on 8 jobs, about 35 and 50 minutes each beside other work.
+
+g12-1 ran on the g12-route-1 layout, which still had the 1.0 grid. Timing,
+layout and function passed, and three checks failed::
+
+    ERROR frozen       0 of 1 items passed
+            error run: .../frozen/start.v holds no cell in chenab_itx
+    FAIL  goals        6 of 7 items passed
+            fail ir_drop_pct: 2.8019 (at most 2.48)
+    ERROR record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for chenab_itx_g12: run once with --record, and commit it
+
+The frozen check reads its start as a netlist, and the outline file then held
+only the die, rows and pins. It now also holds the eight SRAMs at their 1.0
+places, and ``--only frozen`` passed on the same layout (ports, pins, pin
+order, outline). The drop is worked out in ``g12-grid.rst``: the M7 straps are
+now at 9.6 um. g12-2 ran with ``--record`` on the resulting layout,
+g12-route-2, and wrote the 17 rows of ``chenab_itx_g12`` in
+``runs/signoff.csv``::
+
+    SIGNOFF PASS chenab_itx_g12: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - g12-1
+     - g12-2
+   * - setup slack, func, SS / TT / FF (ps)
+     - +18.6 / +128.7 / +185.3
+     - +21.1 / +134.0 / +190.8
+   * - setup slack, shift, SS (ps)
+     - +5,589.6
+     - +5,569.3
+   * - hold slack, func, SS / TT / FF (ps)
+     - +34.5 / +23.0 / +13.4
+     - +14.8 / +12.7 / +8.0
+   * - hold slack, shift, SS / TT / FF (ps)
+     - +33.5 / +22.2 / +13.4
+     - +12.8 / +11.3 / +7.2
+   * - clock latency, skew, clock slew at TT (ps)
+     - 223.7, 27.0, 33.9
+     - 220.7, 23.4, 34.0
+   * - static IR drop, VSS / VDD
+     - 2.80% / 2.19%
+     - 1.66% / 1.60%
+   * - power (mW)
+     - 57.73
+     - 57.64, of which 33.23 in the SRAMs
+   * - placed cells
+     - 44,659
+     - 44,365
+   * - coverage, lines and branches
+     - 100%, 100%
+     - 100%, 100%
+   * - mutants, all and control
+     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+   * - faults caught
+     - 9 of 9
+     - 9 of 9
+
+The worst hold path of g12-2, at FF in both modes, runs from ``scan_in[0]``
+to the first flop of chain 0, whose input has a zero minimum delay, and it
+lost 6 ps against g12-1. The rtl check rested
+803 (g12-1) and 807 (g12-2) of its 20,431 compare points on 20,000 random
+cycles, again mostly the lanes' four-product sums. Power, IR drop and the
+paths into and out of the SRAMs rest on the typical-only view of
+``fakeram7_128x64``, with 2.83 mW for each macro, and are estimates. The
+mutant survivors are those of 1.1: the transpose SRAM chip enable stuck at 1,
+the bridge's response capture stuck at 1 and the input buffer's pad-write
+condition stuck at 1.
