@@ -2,27 +2,34 @@ Chenab-ITX integration
 ======================
 
 ``chenab_itx`` is delivered as one flat hardened ASAP7 block of 162.864 x
-101.790 um, with eight ``fakeram7_128x64`` SRAMs inside it. It runs its core
-on ``clk_core`` at 943 ps and its AHB-Lite register slave on ``clk_fabric``
-at 2.5 ns. The ports, the streams, the registers and the reset behaviour are
-specified in "Chenab-ITX interface", and the design in "Chenab-ITX
-specification".
+101.790 um, with eight ``fakeram7_128x64`` SRAMs inside it. This block is
+the 1.2 GHz speed grade ``chenab_itx_g12``, whose module and LEF macro keep
+the name ``chenab_itx``. It runs its core on ``clk_core``
+at 833 ps and its AHB-Lite register slave on ``clk_fabric`` at 2.5 ns. The
+ports, the streams, the registers and the reset behaviour are specified in
+"Chenab-ITX interface", and the design in "Chenab-ITX specification".
 
-The figures in this document belong to release 1.0 (commit cf2af95), whose
-layout is route-2. The release's sign-off run, hand-off run and the SHA-256
-of every view are recorded in ``runs/release-1.0.rst``. Release 1.1 (commit
-a831646) adds the ERR_BLOCK register as an ECO on that layout and keeps its
-outline, pins, LEF and clock tree. Its views passed the same checks, with
-the top on each of its SS and FF views within 0.26 ps of its flat block, and
-its sign-off and SHA-256 list are in ``runs/release-1.1.rst``. ``make handoff`` writes the 1.1
-views.
+The grade replaces the 1.06 GHz block of releases 1.0 and 1.1 in place. It
+has the die of that block, its pins in the same shapes and order, and the
+function of release 1.1, which added the ERR_BLOCK register to release 1.0.
+Its LEF is textually identical to the 1.0 LEF from the MACRO line to the
+obstructions, with the size and all 254 pins. This was checked against the
+1.0 LEF rebuilt from commit cf2af95, whose SHA-256 equals the one in the 1.0
+release list. Releases 1.0 (commit cf2af95) and 1.1 (commit a831646) can
+still be rebuilt from their commits, and their figures are recorded in
+``runs/release-1.0.rst`` and ``runs/release-1.1.rst``.
+
+The figures in this guide were measured on the grade's layout of run
+g12-route-2. The figures of the views and of the two reports come from the
+hand-off of the g12-route-2 layout (``make handoff`` in the working tree).
+The sign-off figures come from sign-off run g12-2.
 
 What you receive
 ----------------
 
 You build the views from the routed block with ``make route`` followed by
 ``make handoff``. The hand-off target takes the files of the final stage as
-they stand and never starts the layout flow. It writes everything into
+they stand and does not start the layout flow. It writes everything into
 ``build/handoff/``, checks the views against the routed block, lists their
 SHA-256 sums in ``chenab_itx.sha256`` and prints that list at its end.
 
@@ -47,13 +54,13 @@ SHA-256 sums in ``chenab_itx.sha256`` and prints that list at its end.
      - the final netlist, without fill cells
    * - ``chenab_itx.spef``
      - the parasitics of the routed block. The kit has one set of extraction
-       rules, so this one file serves every corner.
+       rules, so this one file serves all corners.
    * - ``chenab_itx_func.sdc``, ``chenab_itx_shift.sdc``
      - the constraints of the functional and the scan shift mode, each in one
        file that sources nothing
    * - ``chenab_itx_acc_loop.rst``
      - the accumulator-loop report: the worst loop slack of each lane at SS
-       and FF and the clock arrival at every accumulator register, run afresh
+       and FF and the clock arrival at each accumulator register, run afresh
        on the routed block
    * - ``chenab_itx_stalls.rst``
      - the array stall count of the alternating run, taken from the bench
@@ -61,7 +68,7 @@ SHA-256 sums in ``chenab_itx.sha256`` and prints that list at its end.
 
 Each of the two reports names the routed files by their SHA-256, the commit
 of the checkout and the run that it came from. They gave the results below on
-the route-2 layout.
+the g12-route-2 layout.
 
 .. list-table::
    :header-rows: 1
@@ -70,31 +77,35 @@ the route-2 layout.
      - result
      - run
    * - accumulator loop, worst setup slack at SS
-     - 77.8 ps (lane 0)
-     - ``make handoff`` in the release-1.0 clone
+     - 64.3 ps (lane 0)
+     - the hand-off of the g12-route-2 layout (``make handoff`` in the
+       working tree)
    * - accumulator loop, worst hold slack at FF
-     - 45.7 ps (lane 0)
-     - ``make handoff`` in the release-1.0 clone
+     - 47.4 ps (lane 1)
+     - the hand-off of the g12-route-2 layout (``make handoff`` in the
+       working tree)
    * - array stall cycles after the alternating run
      - 0
-     - release-1.0 sign-off run
+     - sign-off run g12-2
 
-The stall count is taken from ``build/signoff/chenab_itx/report.json`` by
+The stall count is taken from ``build/signoff/chenab_itx_g12/report.json`` by
 default. The hand-off stops with an error, naming the files, when that run
 read other RTL or testbench files than the checkout or another layout than
 the routed block. In that case, run ``make handoff-bench``, which runs the
 sign-off bench alone into ``build/handoff/bench/``, and give ``make handoff``
-the setting ``HANDOFF_SIGNOFF_REPORT=build/handoff/bench/report.json``.
+the setting ``HANDOFF_SIGNOFF_REPORT=build/handoff/bench/report.json``. The
+hand-off of the g12-route-2 layout was given the report of sign-off run g12-2
+with this setting.
 
 The delivered SDC files can be read without the sign-off command. Its helper
-for the mean clock arrival is resolved for the routed block, so every port
+for the mean clock arrival is resolved for the routed block, so each port
 budget names its clock and the register whose clock arrival it counts from.
 That register was chosen with SS, TT and FF loaded together, as the one
-nearest the mean arrival at every corner. It lies within 0.05 ps of the mean
-for ``clk_core`` and within 0.02 ps for ``clk_fabric`` at each corner. The
-working constraints choose their register anew in every session, so a
-session with one corner loaded can name another register, nearer that
-corner's mean.
+nearest the mean arrival at all three corners. In the hand-off of the
+g12-route-2 layout it lies within 0.08 ps of the mean for ``clk_core`` and
+within 0.04 ps for ``clk_fabric`` at each corner. The working constraints
+choose their register anew in each session, so a session with one corner
+loaded can name another register, nearer that corner's mean.
 
 Connecting the block
 --------------------
@@ -105,7 +116,7 @@ Clocks and resets
 ``clk_core`` enters on M7 at the southwest corner, 1.5 um from the west end of
 the south edge, where the media clock spine is expected. ``clk_fabric`` enters
 on the south edge west of the AHB pins. The two clocks are asynchronous to
-each other, and every crossing between them lies inside the block.
+each other, and all crossings between them lie inside the block.
 
 Both resets are synchronous and active low, and both clocks must run while a
 reset is low. You must hold ``rst_core_n`` low for at least 16 ``clk_core``
@@ -117,7 +128,7 @@ Streams, AHB-Lite and interrupt
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The coefficient stream enters on the west edge and the residual stream leaves
-on the east edge, both on ``clk_core``. Every core clock output is driven
+on the east edge, both on ``clk_core``. Each core clock output is driven
 straight from a flip-flop at the pin. Connect the AHB-Lite slave and ``irq``
 to the fabric on ``clk_fabric`` along the south edge. ``irq`` is a level
 interrupt, active high. The framing of the streams and the register map are
@@ -132,16 +143,17 @@ to 7 are on ``clk_core`` and chain 8 is on ``clk_fabric``. You must hold
 ``scan_en`` low in functional operation. In shift mode both clocks run at
 10 ns, and the scan ports have a budget of 4 ns each way. The shift
 constraints are in ``chenab_itx_shift.sdc``, and the shift views carry the
-arcs of ``scan_en``, ``scan_in`` and ``scan_out``. Every ``scan_out`` is
+arcs of ``scan_en``, ``scan_in`` and ``scan_out``. Each ``scan_out`` is
 gated by ``scan_en`` and reads 0 outside shift.
 
 Port budgets and clocking
 -------------------------
 
-Every port budget counts from the mean clock arrival at the block's own
+Each port budget counts from the mean clock arrival at the block's
 registers, not from the clock pin. The insertion delay of the block therefore
 cancels, and your side must meet the budgets against the same mean arrival.
-The minimum input and output delay of every port is 0.
+The minimum input and output delay of all ports is 0. The budgets are those
+of the 1.06 GHz block in picoseconds, now against the shorter core period.
 
 .. list-table::
    :header-rows: 1
@@ -158,43 +170,48 @@ The minimum input and output delay of every port is 0.
      - ``clk_fabric``
      - 1,250
      - 1,250
-   * - every port, in shift mode
+   * - all ports, in shift mode
      - both, at 10 ns
      - 4,000
      - 4,000
 
-Every output is budgeted for a load of 10 fF. The budgets are derived in
+Each output is budgeted for a load of 10 fF. The budgets are derived in
 "Chenab-ITX specification", section Timing budget.
 
-The clock report of run route-2 measured the latency from each clock pin to
-the register and SRAM clock pins of the routed block.
+The clock report of the g12-route-2 layout (``make clock-report``) measured
+the latency from each clock pin to the register and SRAM clock pins of the
+routed block. The largest ``clk_core`` latency is the insertion delay.
 
-.. list-table:: Clock latency of the routed block (run route-2)
+.. list-table:: Clock latency of the routed block (clock report of run g12-route-2)
    :header-rows: 1
 
    * - corner
+     - ``clk_core`` min (ps)
      - ``clk_core`` mean (ps)
-     - ``clk_core`` insertion (ps)
+     - ``clk_core`` max (ps)
      - ``clk_core`` skew (ps)
      - ``clk_fabric`` mean (ps)
    * - SS
-     - 208.5
-     - 233.4
-     - 33.4
-     - 73.1
+     - 198.3
+     - 214.0
+     - 230.2
+     - 31.9
+     - 70.6
    * - TT
-     - 153.5
-     - 170.5
-     - 23.2
-     - 51.9
+     - 146.9
+     - 157.7
+     - 168.9
+     - 22.0
+     - 50.5
    * - FF
-     - 123.3
-     - 136.0
-     - 19.3
-     - 40.6
+     - 115.2
+     - 127.1
+     - 135.3
+     - 20.1
+     - 39.9
 
 The core clock insertion delay stays below 350 ps and its skew below 80 ps at
-every corner, so you can balance the block against its neighbours with the
+each corner, so you can balance the block against its neighbours with the
 clock tree figures of the timing views.
 
 Timing views
@@ -220,16 +237,14 @@ The functional views carry no arcs for ``scan_en``, which is held low, and
 none for ``scan_out``, which then reads 0. The shift views were written with
 both clocks at 10 ns and the shift budgets, but with ``scan_en`` free instead
 of held high, because a port held by case analysis gets no arc in a timing
-model. They therefore also time the functional paths at 10 ns. In a trial on
-the route-2 layout, an SS view written with ``scan_en`` held high had
-``scan_in`` and ``scan_out`` arcs within 1.6 ps of these.
+model. They therefore also time the functional paths at 10 ns.
 
-The views were checked with the results below, measured on the views that
-``make handoff`` wrote from the route-2 layout. Every figure is taken at the
-smallest clock slew and load of the tables, and a setup or hold figure is the
-larger of rise and fall.
+The views gave the figures below in the hand-off of the g12-route-2 layout
+(``make handoff`` in the working tree). Each figure is taken at the smallest
+clock slew and load of the tables. A delay is that of the rising output, and
+a setup or hold figure is the larger of rise and fall.
 
-.. list-table:: Functional views of the route-2 layout
+.. list-table:: Functional views (hand-off of the g12-route-2 layout)
    :header-rows: 1
 
    * - corner
@@ -237,42 +252,42 @@ larger of rise and fall.
      - ``clk_core`` to ``resid_valid``, early (ps)
      - ``clk_core`` minimum period (ps)
    * - SS
-     - 361.4
-     - 334.8
-     - 925.9
+     - 358.5
+     - 332.2
+     - 816.2
    * - TT
-     - 255.7
-     - 238.2
-     - 653.1
+     - 252.9
+     - 235.9
+     - 583.3
    * - FF
-     - 196.7
-     - 184.2
-     - 510.4
+     - 194.6
+     - 182.5
+     - 463.6
 
-.. list-table:: Shift views of the route-2 layout
+.. list-table:: Shift views (hand-off of the g12-route-2 layout)
    :header-rows: 1
 
    * - figure
      - SS (ps)
      - FF (ps)
    * - ``clk_core`` to ``scan_out[0]``, late
-     - 408.4
-     - 218.9
+     - 369.6
+     - 207.8
    * - ``clk_core`` to ``scan_out[0]``, early
-     - 384.7
-     - 208.6
+     - 350.1
+     - 198.6
    * - ``scan_en`` to ``scan_out[0]``, late
-     - 524.3
-     - 270.2
+     - 362.3
+     - 178.0
    * - ``scan_en`` setup, hold to ``clk_core``
-     - 1,058.7, 233.7
-     - 488.7, 136.1
+     - 1,002.1, 204.4
+     - 491.3, 129.8
    * - ``scan_en`` setup, hold to ``clk_fabric``
-     - 699.9, -192.5
-     - 344.8, -93.7
+     - 512.4, -226.2
+     - 257.4, -108.0
    * - ``scan_in``, worst setup, worst hold
-     - 218.6, 143.0
-     - 93.0, 91.9
+     - 219.4, 167.0
+     - 92.0, 98.0
 
 Derates
 ~~~~~~~
@@ -301,7 +316,7 @@ reason.
 times that top in OpenSTA with clocks propagated and 5% derates on cells,
 wires and checks, and compares it with the flat routed block timed with its
 SPEF at the same corner. This is done at SS with the SS view and at FF with
-the FF view, and every timer session has one corner loaded. The comparison
+the FF view, and each timer session has one corner loaded. The comparison
 takes one input and one output of each interface.
 
 .. list-table:: Ports of the arc comparison
@@ -330,12 +345,12 @@ takes one input and one output of each interface.
 
 Both sides take the input and output delays from the clock edge, with 10 fF
 on each output. At each corner the check compares the setup and hold slack
-of every input and the late and early arrival of every output. It requires
+of each input and the late and early arrival of each output. It requires
 an arrival within 1% or 1 ps of the flat one, whichever is larger, and a
-slack within 1 ps. It also requires every flat arrival to be shorter at FF
+slack within 1 ps. It also requires each flat arrival to be shorter at FF
 than at SS, which a flat session with the slow corner's delays would not be.
 
-.. list-table:: Top against the flat block, route-2 layout (``make handoff-check`` into ``build/handoff-arc``)
+.. list-table:: Top against the flat block (hand-off of the g12-route-2 layout, ``make handoff`` in the working tree)
    :header-rows: 1
 
    * - interface
@@ -346,135 +361,108 @@ than at SS, which a flat session with the slow corner's delays would not be.
      - FF, top (ps)
    * - coefficient stream
      - ``coef_valid`` setup slack
-     - 762.66
-     - 762.66
-     - 845.71
-     - 845.71
+     - 729.67
+     - 729.67
+     - 774.08
+     - 774.08
    * -
      - ``coef_valid`` hold slack
-     - -149.69
-     - -149.69
-     - -92.25
-     - -92.25
+     - -151.51
+     - -151.51
+     - -95.54
+     - -95.54
    * -
      - ``coef_ready`` late arrival
-     - 378.50
-     - 378.62
-     - 204.47
-     - 204.69
+     - 392.26
+     - 392.37
+     - 213.16
+     - 213.37
    * -
      - ``coef_ready`` early arrival
-     - 312.56
-     - 312.30
-     - 173.87
-     - 173.76
+     - 326.61
+     - 326.49
+     - 181.84
+     - 181.74
    * - residual stream
      - ``resid_ready`` setup slack
-     - 699.01
-     - 699.01
-     - 815.19
-     - 815.19
+     - 677.96
+     - 677.96
+     - 751.68
+     - 751.68
    * -
      - ``resid_ready`` hold slack
-     - -121.70
-     - -121.70
-     - -84.00
-     - -84.00
+     - -143.01
+     - -143.01
+     - -94.65
+     - -94.65
    * -
      - ``resid_valid`` late arrival
-     - 396.26
-     - 396.39
-     - 214.96
-     - 215.17
+     - 393.20
+     - 393.33
+     - 212.76
+     - 212.98
    * -
      - ``resid_valid`` early arrival
-     - 327.85
-     - 327.71
-     - 182.22
-     - 182.11
+     - 325.18
+     - 325.05
+     - 180.63
+     - 180.52
    * - AHB-Lite
      - ``ahb_hsel`` setup slack
-     - 2,179.06
-     - 2,179.05
-     - 2,336.36
-     - 2,336.28
+     - 2,151.99
+     - 2,151.96
+     - 2,319.10
+     - 2,319.05
    * -
      - ``ahb_hsel`` hold slack
-     - 20.78
-     - 20.78
-     - 0.51
-     - 0.51
+     - 12.84
+     - 12.84
+     - -0.78
+     - -0.78
    * -
      - ``ahb_hreadyout`` late arrival
-     - 198.82
-     - 198.98
-     - 103.66
-     - 103.75
+     - 196.49
+     - 196.63
+     - 103.07
+     - 103.09
    * -
      - ``ahb_hreadyout`` early arrival
-     - 164.63
-     - 164.63
-     - 89.13
-     - 89.13
+     - 162.72
+     - 162.71
+     - 88.49
+     - 88.50
    * - interrupt
      - ``irq`` late arrival
-     - 205.08
-     - 205.24
-     - 106.40
-     - 106.48
+     - 204.43
+     - 204.57
+     - 106.56
+     - 106.57
    * -
      - ``irq`` early arrival
-     - 170.94
-     - 170.94
-     - 91.62
-     - 91.63
+     - 168.87
+     - 168.87
+     - 91.68
+     - 91.69
 
-The largest differences were 0.26 ps in an arrival and 0.08 ps in a slack.
-The same run, with the top's setting changed, gave the largest differences
-below. A cell delay derate of 1.0 on the block moves every arrival, and
-keeping the check derate on the block moves the input slacks.
+The largest differences were 0.22 ps in an arrival (``resid_valid`` late at
+FF) and 0.05 ps in a slack (``ahb_hsel`` setup at FF). The top's setting is
+required for this result. ``make handoff-check-bad`` runs the comparison
+once without the check exemption and once with a cell delay derate of 1.0 on
+the block, and the check must fail in both cases.
 
-.. list-table:: Largest difference from the flat block, route-2 layout
-   :header-rows: 1
-
-   * - top setting
-     - SS arrival (ps)
-     - SS slack (ps)
-     - FF arrival (ps)
-     - FF slack (ps)
-   * - as given above
-     - 0.26
-     - 0.01
-     - 0.22
-     - 0.08
-   * - without the check exemption
-     - 0.26
-     - 14.66
-     - 0.22
-     - 6.87
-   * - with a cell delay derate of 1.0
-     - 18.75
-     - 0.01
-     - 10.03
-     - 0.08
-
-Without the check exemption, the hold slack of ``ahb_hsel`` at FF moves by
-only 0.43 ps, within the 1 ps, because its hold constraint is close to zero.
-The other inputs at FF move by 3.47 ps or more and fail the check.
-
-The hold slacks of ``coef_valid`` and ``resid_ready`` are negative here only
-because the comparison counts each input from the clock edge at the pin.
-Against its port budget, which counts from the mean clock arrival, every
-input meets hold.
+The hold slacks of ``coef_valid`` and ``resid_ready``, and that of
+``ahb_hsel`` at FF, are negative here only because the comparison counts each
+input from the clock edge at the pin. Against its port budget, which counts
+from the mean clock arrival, each input meets hold. Sign-off run g12-2 timed
+the inputs against these budgets and met hold at SS, TT and FF.
 
 Note the following about the timing views.
 
 * They were written from constraints without the port driving cells, so that
   no driver is counted into their arcs. Give the block's inputs the drivers of
-  your own top.
+  your top.
 * Time your top with propagated clocks. With an ideal clock, OpenSTA leaves
-  the block's internal clock latency out of its arcs (167.3 ps in place of
-  396.4 ps from ``clk_core`` to ``resid_valid`` in the comparison above).
+  the block's internal clock latency out of its arcs.
 * They leave out the bounds on the paths between ``clk_core`` and
   ``clk_fabric``. Those paths start and end inside the block, where sign-off
   checks them.
@@ -486,44 +474,49 @@ Power
 
 The supply pins ``VDD`` and ``VSS`` are the block's M9 straps. They are
 1.6 um wide and run the height of the core, 8 for ``VDD`` and 9 for
-``VSS``. The IR drop below was analysed with an ideal supply on every strap,
-so you must connect every one of them from above.
+``VSS``, in the same shapes as in the 1.0 LEF. Inside the block the grid is
+that of the 1.06 GHz block, except that the M7 straps lie at a pitch of
+9.6 um instead of 19.2 um. The M8 and M9 straps are unchanged. The IR drop
+below was analysed with an ideal supply on each M9 strap, so you must connect
+all of them from above.
 
-.. list-table:: Power and IR drop (run signoff-3, workload test, TT, 943 ps)
+.. list-table:: Power and IR drop (sign-off run g12-2, workload test, TT, 833 ps)
    :header-rows: 1
 
    * - figure
      - value
    * - total power
-     - 50.8 mW
+     - 57.64 mW
    * - SRAMs
-     - 29.5 mW
+     - 33.23 mW
    * - clock network
-     - 4.1 mW
+     - 4.67 mW
    * - leakage
-     - 1.06 mW
+     - 1.08 mW
    * - static IR drop, ``VSS``
-     - 2.48%
+     - 1.66%
    * - static IR drop, ``VDD``
-     - 1.95%
+     - 1.60%
 
 These figures are estimates, because the SRAM's Liberty view is typical-only
-and its power is only what that view states, with the specification's
-2.5 mW for each macro. The drop of your
-top's grid adds to the block's own, and the two together must stay within
-the specification's 3%. With 2.48% in the block, that leaves 0.52% for your
-grid.
+and its power is only what that view states. Each macro was taken at
+2.83 mW, the 2.5 mW of the 1.06 GHz block scaled by 1200 / 1060. The drop of
+your top's grid adds to that of the block, and the two together must stay
+within the specification's 3%. The grade's sign-off configuration holds the
+block's drop to 2.48% by a goal, which leaves a budget of 0.52% for your grid.
+The drop measured in the block lies below the goal and leaves more headroom,
+but plan your grid to this budget.
 
 Floorplan
 ---------
 
-The die is 162.864 x 101.790 um (16,578 um2), fixed at run place-1, and the
-core inside it is 160.704 x 99.630 um. Signals route on M2 to M7 inside the
-block, and M8 and M9 carry power only. Because the abstract obstructs M1 to M9
-over the whole block, your router must reach every pin from outside the edge
-and cannot cross the block.
+The die is 162.864 x 101.790 um (16,578 um2), and the core inside it is
+160.704 x 99.630 um. Both are taken from the 1.0 layout. Signals route on M2
+to M7 inside the block, and M8 and M9 carry power only. Because the abstract
+obstructs M1 to M9 over the whole block, your router must reach each pin from
+outside the edge and cannot cross the block.
 
-.. list-table:: Pins of the route-2 layout
+.. list-table:: Pins of the g12-route-2 layout
    :header-rows: 1
 
    * - edge
@@ -555,19 +548,20 @@ corner of the block.
 Sign-off status
 ---------------
 
-Release 1.0 on the route-2 layout passed a whole sign-off run with the
-release bars (release-1.0, SIGNOFF PASS, 30 checks, the locked limits
-compared and nothing pending) in both modes at SS, TT and FF. The paths into and out of the SRAMs, the power
-and the IR drop in that run rest on the typical-only view of
+The grade on the g12-route-2 layout passed sign-off run g12-2 of the
+configuration ``chenab_itx_g12`` (SIGNOFF PASS, 30 checks passed and nothing
+pending) in both modes at SS, TT and FF. The paths into and out of the SRAMs,
+the power and the IR drop in that run rest on the typical-only view of
 ``fakeram7_128x64`` and are estimates.
 
 Sign-off does not judge the hand-off views against the layout. ``make
 handoff`` checks that the LEF pins equal the top's ports in name and
-direction, that the supply pins lie on M9 and that each Liberty view loads in
-OpenSTA with every port and has the area of the LEF outline. It checks that
-each functional view has arcs from ``clk_core`` to every stream output and
-checks at every stream input, that each shift view has arcs to every
-``scan_out`` from its chain's clock and from ``scan_en``, and checks at every
+direction, that the LEF size and all pin shapes equal those of the 1.0
+outline, that the supply pins lie on M9 and that each Liberty view loads in
+OpenSTA with all ports and has the area of the LEF outline. It checks that
+each functional view has arcs from ``clk_core`` to all stream outputs and
+checks at all stream inputs, that each shift view has arcs to each
+``scan_out`` from its chain's clock and from ``scan_en``, and checks at each
 ``scan_in`` and at ``scan_en``, and that the TT and FF views are faster than
 the SS view. It compares the top against the flat block as above, and
 requires this guide to state the derate setting that the comparison used. It
