@@ -9,16 +9,17 @@ passes the residual block on to reconstruction. The decoder contains two
 instances, which take alternate CTUs.
 
 This tree builds the 1.2 GHz speed grade of the block, sign-off level
-``chenab_itx_g12``, hardened as one flat ASAP7 macro for a core clock of
-833 ps. The grade replaces the 1.06 GHz block of releases 1.0 and 1.1
-(943 ps) in its parent. It keeps that block's die, pin shapes and pin order,
-and it has the function and register map of release 1.1, bit-exact against
-the same reference model. The top module is ``chenab_itx`` with 8 lanes. The
-block contains about 45,000 standard cells and eight ``fakeram7_128x64``
-SRAMs. You feed it through a coefficient stream on the west edge and take
-residuals from a stream on the east edge, both on the core clock. The registers are reached over AHB-Lite on the fabric clock. The ports,
-the beat and header formats, the register map and the outcome where requests
-meet are given in Chenab-ITX interface and are not repeated here.
+``chenab_itx_g12``, hardened as one flat ASAP7 macro for a core clock of 833
+ps. The grade replaces the 1.06 GHz block of releases 1.0 and 1.1 (943 ps) in
+its parent. It keeps that block's die, pin shapes and pin order, and it has
+the function and register map of release 1.1, bit-exact against the same
+reference model. The top module is ``chenab_itx`` with 8 lanes. The block
+contains about 45,000 standard cells and eight ``fakeram7_128x64`` SRAMs. You
+feed it through a coefficient stream on the west edge and take residuals from
+a stream on the east edge, both on the core clock. The registers are reached
+over AHB-Lite on the fabric clock. The ports, the beat and header formats, the
+register map and the outcome where requests meet are given in Chenab-ITX
+interface and are not repeated here.
 
 Function
 --------

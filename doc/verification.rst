@@ -125,14 +125,14 @@ The bank job is a miter of two copies of both bank halves with the operand
 select, driven by one sequencer and one transpose write unit. It proves by
 k-induction (depth 6, 3 s) that the operand is equal in both copies in every
 cycle in which the lanes take it, the cycle after ``issue_valid``. That the
-lanes use only that operand is the ``lane_operand`` job's proof. Each SRAM is modelled by its read port. A read returns a value
-chosen freely in each cycle, the same for both copies, and a write holds the
-output or takes that value. This is sound with ``scan_en`` low, because both
-copies write the same words at the same times, and the mutant macro's extra
-accesses are reads. The proof assumes that a half is never read and written
-in one cycle, which the bank's ``read_write_exclusive`` assertion checks in
-simulation only. Shift mode, in which the mutant macro can be written, is not
-covered.
+lanes use only that operand is the ``lane_operand`` job's proof. Each SRAM is
+modelled by its read port. A read returns a value chosen freely in each cycle,
+the same for both copies, and a write holds the output or takes that value.
+This is sound with ``scan_en`` low, because both copies write the same words
+at the same times, and the mutant macro's extra accesses are reads. The proof
+assumes that a half is never read and written in one cycle, which the bank's
+``read_write_exclusive`` assertion checks in simulation only. Shift mode, in
+which the mutant macro can be written, is not covered.
 
 The lane job takes the eight lanes with their ROM slices and clock gates and
 makes the operand unknown in every cycle but the one after an issue. It
