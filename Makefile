@@ -77,6 +77,7 @@ formal:
 # Check that each proof finds a counterexample for its bad variant
 # A bad task passes only with FAIL (rc=2), so an undecided or broken run fails here.
 formal-bad:
+	@mkdir -p build/formal
 	python3 tests/formal/bridge_mutant.py rtl/itx_reg_bridge.sv build/formal/itx_reg_bridge_mutant.sv
 	@status=0; \
 	for job in bank_enable bridge_capture lane_operand; do \
