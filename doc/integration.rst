@@ -22,6 +22,8 @@ still be rebuilt from their commits, and their figures are recorded in
 The figures in this guide were measured on the grade's layout of run
 g12-route-2. The figures of the views and of the two reports come from the
 hand-off of the g12-route-2 layout (``make handoff`` in the working tree).
+The hand-off of release 2.0 (commit 2ef01d2) wrote the same views, netlist,
+SPEF and GDS byte for byte, and ``runs/release-2.0.rst`` lists their SHA-256.
 The sign-off figures come from sign-off run g12-2.
 
 What you receive
@@ -550,7 +552,10 @@ Sign-off status
 
 The grade on the g12-route-2 layout passed sign-off run g12-2 of the
 configuration ``chenab_itx_g12`` (SIGNOFF PASS, 30 checks passed and nothing
-pending) in both modes at SS, TT and FF. The paths into and out of the SRAMs,
+pending) in both modes at SS, TT and FF. Release 2.0 (commit 2ef01d2) rebuilt
+the same layout byte for byte in a clean checkout and passed the whole run
+again with the release bars (run release-2.0, SIGNOFF PASS, 31 checks with the
+locked limits compared). The paths into and out of the SRAMs,
 the power and the IR drop in that run rest on the typical-only view of
 ``fakeram7_128x64`` and are estimates.
 

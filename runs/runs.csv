@@ -25,3 +25,4 @@ g12-route-1,2026-12-23,d840649,final,9.7,0.0,13.6,0,,,44659,"1.0 grid; S3 Booth 
 g12-1,2026-12-24,3194e2d,sign-off,18.6,0.0,13.4,0,0,6453.1,,"whole run on g12-route-1 (1.0 grid): 28 passed; frozen (start without cells), goals (IR 2.80% on VSS, goal 2.48%) and record (no rows) failed; power 57.73 mW (g12-grid.rst)"
 g12-route-2,2026-12-24,3194e2d,final,16.8,0.0,8.4,0,0,,44365,"M7 straps at 9.6 um; clock report insertion 230.2 ps, skew 31.9 ps at SS; SLVT 7.0%"
 g12-2,2026-12-24,3194e2d,sign-off,21.1,0.0,7.2,0,0,6423.6,44365,"--record on g12-route-2: SIGNOFF PASS, 30 passed; IR 1.66% VSS, 1.60% VDD; power 57.64 mW; 9 of 9 faults; mutants 29 of 30, 18 of 20"
+release-2.0,2026-12-24,2ef01d2,sign-off,21.1,0.0,7.2,0,0,6423.6,44365,"make signoff --release from a clean clone: layout equal to g12-route-2, SIGNOFF PASS 31 passed, lock compared, 9 of 9 faults, record 19 of 19, own checks pass; make handoff passed, LEF equal to 1.0's (release-2.0.rst)"

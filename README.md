@@ -21,7 +21,8 @@ M8 and M9 supply straps.
 ## Targets and results
 
 The grade's figures come from the sign-off run g12-2 of the configuration
-`chenab_itx_g12`, and the own checks from the same layout. Release 1.1's are
+`chenab_itx_g12`, and the own checks from the same layout, which the release
+run release-2.0 rebuilt byte for byte and signed off again. Release 1.1's are
 those of its run eco1-signoff.
 
 | target | specification | grade (g12-2) | 1.1 (eco1-signoff) |
@@ -57,11 +58,16 @@ typical-only view of `fakeram7_128x64` and are estimates.
 
 ## Status
 
-The grade passes sign-off: run g12-2 gave `SIGNOFF PASS` with 30 checks
-passed and nothing pending, and every own check passed on its layout (floorplan
-check, clock report, SLVT share, utilization, accumulator-loop report, scan
-shift through all nine chains, four-state reset of RTL and netlist) and the
-hand-off views' check. Release 2.0 is not made yet. These remain open:
+Release 2.0, the grade, is signed off and rests on commit 2ef01d2. In a clean
+checkout of that commit, `make signoff SIGNOFF_ARGS=--release` (run
+release-2.0) rebuilt the layout byte for byte equal to g12-route-2 and gave
+`SIGNOFF PASS` with the release bars (31 passed, the lock compared, 9 of 9
+faults, record 19 of 19, nothing pending), and every own check passed:
+floorplan check, clock report, SLVT share, utilization, accumulator-loop
+report, scan shift through all nine chains, and four-state reset of RTL and
+netlist. `make handoff` then wrote and checked the views, whose LEF equals the
+1.0 LEF byte for byte, and `make handoff-check-bad` saw all 36 broken inputs
+fail as they must ([release-2.0.rst](runs/release-2.0.rst)). These remain open:
 
 - Estimates. The paths into and out of the SRAMs, power and IR drop rest on
   the typical-only view of `fakeram7_128x64`, with 2.83 mW for each macro.
@@ -84,18 +90,19 @@ hand-off views' check. Release 2.0 is not made yet. These remain open:
 
 ## Releases
 
-| item | 1.1 | 1.0 |
-|---|---|---|
-| commit | a831646 | cf2af95 |
-| content | 1.0 with ERR_BLOCK at 0x024 and ID version 2, as ECO 1 on the routed 1.0 layout | the block at 943 ps |
-| sign-off | release-1.1: `chenab_itx-eco1` with `--release`, `SIGNOFF PASS` | release-1.0: `SIGNOFF PASS` with `--release` |
-| record | eco1-signoff, rows `chenab_itx-eco1` of `runs/signoff.csv` | signoff-5, rows `chenab_itx` |
-| hand-off | [release-1.1.rst](runs/release-1.1.rst) | [release-1.0.rst](runs/release-1.0.rst) |
+| item | 2.0 | 1.1 | 1.0 |
+|---|---|---|---|
+| commit | 2ef01d2 | a831646 | cf2af95 |
+| content | the 1.2 GHz grade `chenab_itx_g12`: 1.1's function at 833 ps on 1.0's die and pins | 1.0 with ERR_BLOCK at 0x024 and ID version 2, as ECO 1 on the routed 1.0 layout | the block at 943 ps |
+| sign-off | release-2.0: `make signoff` with `--release`, `SIGNOFF PASS` | release-1.1: `chenab_itx-eco1` with `--release`, `SIGNOFF PASS` | release-1.0: `SIGNOFF PASS` with `--release` |
+| record | g12-2, rows `chenab_itx_g12` of `runs/signoff.csv` | eco1-signoff, rows `chenab_itx-eco1` | signoff-5, rows `chenab_itx` |
+| hand-off | [release-2.0.rst](runs/release-2.0.rst) | [release-1.1.rst](runs/release-1.1.rst) | [release-1.0.rst](runs/release-1.0.rst) |
 
 Each release is rebuilt from its own commit, in a clean checkout of that
 commit with `build/` as a link under `/var/cache`: `make signoff` there builds
 the layout, signs it off and runs the own checks (at a831646 it builds 1.0,
-then ECO 1 on it), and `make handoff` writes the views. The lock check of an
+then ECO 1 on it), and `make handoff` writes the views. The layout repeats
+byte for byte at a fixed thread count (8 for every recorded run). The lock check of an
 older commit compares the project with the locked files of its own time, so
 it fails against a lock folder that has moved on (the bench of 1.1 is now
 locked); the rest of its run does not depend on it.
