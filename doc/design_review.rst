@@ -267,7 +267,7 @@ and the sign-off faults check needs one of the listed runs to fail on it.
      - high
      - The grade's configuration holds ``ir_drop_pct`` to 2.48% by a goal.
        Sign-off run g12-1 read 2.80% on VSS with the 1.0 grid, and the M7
-       straps are now at 9.6 um, on which sign-off's IR step read 1.65% on
-       VSS (estimates, typical-only SRAM view).
+       straps are now at 9.6 um, on which sign-off run g12-2 read 1.66% on
+       VSS and 1.60% on VDD (estimates, typical-only SRAM view).
      - sign-off's IR check and its goal, Chenab-ITX integration, section
        Power

@@ -914,10 +914,9 @@ of 19.2 um. Sign-off run g12-1, on the layout of run g12-route-1 with the
 1.0 grid, read a drop of 2.80% on VSS and 2.19% on VDD, worst at the supply
 pins of the SRAMs. Each macro had a single M7 strap above it, and its ground
 current ran along M6 to the next strap. At 9.6 um every SRAM has a VDD and a
-VSS strap above it. Sign-off's IR step, repeated on a layout with that grid,
-read 1.65% on VSS and 1.59% on VDD. That layout has not yet been through a
-whole sign-off run, and the figure of the next one will be entered in the run
-table. Closer M5 and M6 straps over the lanes and the bank channels were
+VSS strap above it. Sign-off run g12-2 on that grid (layout g12-route-2, the
+layout of release 2.0) read 1.66% on VSS and 1.60% on VDD, estimates that rest
+on the typical-only SRAM view. Closer M5 and M6 straps over the lanes and the bank channels were
 proposed for the grade instead, but the drop map of g12-1 showed the SRAMs,
 not the lanes, as the worst point.
 
@@ -1053,8 +1052,9 @@ rounding offset in S4 and a 3:2 row ahead of the accumulate add in S5), an
 early decode of the ROM row ahead of the per-lane index registers, a
 ``resid_ready`` that drives only a load select and ``coef_*`` inputs loaded
 in every cycle. The thinnest classes after routing are the Booth products (S3)
-and the four-product sum (S4). Sign-off run g12-1 on the g12-route-1 layout
-gave a worst setup slack of +18.6 ps at SS and a worst hold slack of +13.4 ps.
+and the four-product sum (S4). Sign-off run release-2.0 on the layout of
+release 2.0 (g12-route-2) gave a worst setup slack of +21.1 ps at SS and a
+worst hold slack of +7.2 ps (shift mode, FF).
 
 Size
 ----

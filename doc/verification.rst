@@ -92,8 +92,8 @@ Coverage and mutants
 The runs together reach 100% of the RTL's lines and branches, and the bench
 catches 29 of 30 mutants over all modules and 18 of 20 in control logic. These
 are the counts of release 1.1 (run release-1.1) and, for the bench of release
-1.0, of signoff-5. In sign-off run g12-1 of the grade the coverage and mutant
-checks passed, with the three survivors below. Three mutants survive:
+1.0, of signoff-5. Sign-off runs g12-1, g12-2 and release-2.0 of the grade
+gave the same counts, with the same three survivors:
 
 .. list-table::
    :header-rows: 1
@@ -325,43 +325,65 @@ Sign-off of the grade
 
 Sign-off run g12-1 was the first whole run of ``chenab_itx_g12``, on the
 layout of run g12-route-1 with the power grid of release 1.0. Twenty-eight
-checks passed and three failed.
+checks passed and three failed. Run g12-2, with ``--record``, ran on the
+layout with the M7 straps at 9.6 um (g12-route-2), and run release-2.0 rebuilt
+that layout byte for byte in a clean checkout and ran with the release bars.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 28 24 24 24
 
    * - figure or check
      - g12-1
+     - g12-2
+     - release-2.0
+   * - verdict
+     - FAIL, 28 passed
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 31 passed, lock compared
    * - setup slack at SS
      - +18.6 ps
+     - +21.1 ps
+     - +21.1 ps
    * - hold slack
      - +13.4 ps
-   * - power
-     - 57.73 mW (estimate, 2.83 mW for each SRAM)
-   * - lanes, 16x16 array time
-     - 8 lanes, 256 cycles
-   * - stalls on the alternating run
-     - 0
-   * - planted design-review faults
-     - 9 of 9 caught
-   * - mutants
-     - passed, with the three survivors under "Coverage and mutants"
-   * - rtl check
-     - 803 of 20,431 compare points rest on random cycles
+     - +7.2 ps (shift, FF)
+     - +7.2 ps (shift, FF)
+   * - power (estimate, 2.83 mW for each SRAM)
+     - 57.73 mW
+     - 57.64 mW
+     - 57.64 mW
+   * - lanes, 16x16 array time, stalls on the alternating run
+     - 8, 256 cycles, 0
+     - 8, 256 cycles, 0
+     - 8, 256 cycles, 0
+   * - planted design-review faults caught
+     - 9 of 9
+     - 9 of 9
+     - 9 of 9
+   * - coverage, mutants
+     - 100%, 29 of 30 and 18 of 20
+     - 100%, 29 of 30 and 18 of 20
+     - 100%, 29 of 30 and 18 of 20
+   * - rtl check, points on random cycles
+     - 803 of 20,431
+     - 807 of 20,431
+     - 807 of 20,431
    * - frozen
-     - failed, because the outline file then held no cells. The file now
-       holds the eight SRAMs.
+     - failed, the outline file then held no cells
+     - passed (ports, pins, pin order, outline)
+     - passed
    * - goals
-     - failed on ``ir_drop_pct``, 2.80% against 2.48% (estimate). The M7
-       straps are now at 9.6 um (Chenab-ITX specification, section Routing
-       and power grid).
+     - failed on ``ir_drop_pct``, 2.80% against 2.48%
+     - passed, 1.66%
+     - passed, 1.66%
    * - record
-     - failed, because the run table had no rows for ``chenab_itx_g12`` yet
+     - failed, no rows for ``chenab_itx_g12`` yet
+     - wrote the 17 rows
+     - 19 of 19 within 2%
 
-The two fixes have not yet been through a whole sign-off run. The next one
-will judge the frozen check and the IR goal on the layout with the new grid,
-and will be entered in the run table.
+The outline file now holds the eight SRAMs, and the M7 straps are at 9.6 um
+(Chenab-ITX specification, section Routing and power grid).
 
 Known weaknesses
 ----------------
