@@ -39,37 +39,18 @@ foreach flavour {RVT LVT SLVT} {
 }
 read_liberty $liberty_dir/fakeram7_128x64.lib
 
-# Load the layout
-read_def $def_file
+# Load the layout, constraints and parasitics
+source [file join [file dirname [file normalize [info script]]] timed_layout.tcl]
+set tree_built [load_timed_layout $def_file $sdc_file $spef_file $platform_dir]
 set block [ord::get_db_block]
-
-# Decide whether the clock tree is built
-# Before the tree the core clock port drives registers and clock gates directly, after it only buffers.
-set tree_built 1
-foreach iterm [[[$block findBTerm clk_core] getNet] getITerms] {
-  if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
-    set tree_built 0
-  }
-}
-set ::clock_tree_built $tree_built
-read_sdc $sdc_file
 if {$tree_built} {
-  set_propagated_clock [all_clocks]
   puts "acc loop: clock tree found, clocks propagated"
 } else {
   puts "acc loop: no clock tree yet, clocks ideal"
 }
-
-# Read or estimate the parasitics
 if {$spef_file ne ""} {
-  if {![file exists $spef_file]} {
-    error "acc loop: no $spef_file"
-  }
-  read_spef $spef_file
   puts "acc loop: parasitics from $spef_file"
 } else {
-  source $platform_dir/setRC.tcl
-  estimate_parasitics -placement
   puts "acc loop: parasitics estimated from placement"
 }
 

@@ -13,42 +13,13 @@ foreach input [list $def_file $sdc_file] {
 puts "path classes: SS corner, $def_file"
 
 # Read the kit views at SS
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach flavour {R L SL} {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-read_lef $platform_dir/lef/fakeram7_128x64.lef
-set liberty_dir $platform_dir/lib/NLDM
-foreach flavour {RVT LVT SLVT} {
-  read_liberty $liberty_dir/asap7sc7p5t_AO_${flavour}_SS_nldm_211120.lib.gz
-  read_liberty $liberty_dir/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz
-  read_liberty $liberty_dir/asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz
-  read_liberty $liberty_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
-  read_liberty $liberty_dir/asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz
-}
-read_liberty $liberty_dir/fakeram7_128x64.lib
+set flow_dir [file join [file dirname [file dirname [file normalize [info script]]]] flow]
+source $flow_dir/settings.tcl
+source $flow_dir/libraries.tcl
 
-# Load the layout and decide whether the clock tree is built
-read_def $def_file
-set block [ord::get_db_block]
-set tree_built 1
-foreach iterm [[[$block findBTerm clk_core] getNet] getITerms] {
-  if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
-    set tree_built 0
-  }
-}
-set ::clock_tree_built $tree_built
-read_sdc $sdc_file
-if {$tree_built} {
-  set_propagated_clock [all_clocks]
-}
-if {$spef_file ne ""} {
-  read_spef $spef_file
-} else {
-  source $platform_dir/setRC.tcl
-  estimate_parasitics -placement
-}
+# Load the layout, constraints and parasitics
+source [file join [file dirname [file normalize [info script]]] timed_layout.tcl]
+set tree_built [load_timed_layout $def_file $sdc_file $spef_file $platform_dir]
 puts "path classes: clock tree [expr {$tree_built ? {built, clocks propagated} : {not built, clocks ideal}}]"
 
 # Classes by their endpoints, and ports by name
