@@ -16,7 +16,7 @@ FLOW_COMMON = flow/settings.tcl flow/libraries.tcl $(FLOW_SDC_FILES)
 FLOW_STAMPS = $(FLOW_RESULTS)/stamps
 FLOW_ENV = FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_RESULTS=$(FLOW_RESULTS) FLOW_THREADS=$(THREADS) \
 	BANK_ARRANGEMENT=$(BANK_ARRANGEMENT)
-FLOW_PROGRESS = ^(floorplan|scan|stitch|global placement|place|pictures|cts|global route|detail route|final):|ERROR|^Error|GPL-1019
+FLOW_PROGRESS = ^(floorplan|scan|spare trial|spares|stitch|global placement|place|pictures|cts|global route|detail route|final):|ERROR|^Error|GPL-1019
 OPENROAD ?= openroad
 SIGNOFF_CONFIG ?= signoff/chenab_itx.toml
 SIGNOFF_EARLY = build/signoff-early
@@ -63,9 +63,23 @@ $(FLOW_STAMPS)/scan: $(FLOW_RESULTS)/2_1_floorplan.odb FORCE
 $(FLOW_RESULTS)/2_2_scan.odb: $(FLOW_STAMPS)/scan
 	$(call flow_stage,scan_swap,2_2_scan)
 
+# Trial placement, to find the clock around each spare cluster
+$(FLOW_STAMPS)/spare_trial: $(FLOW_RESULTS)/2_2_scan.odb FORCE
+	@$(STAMP) $@ $< flow/spare_trial.tcl flow/global_place.tcl flow/netlist_trace.tcl $(FLOW_COMMON)
+
+$(FLOW_RESULTS)/spare_trial.txt: $(FLOW_STAMPS)/spare_trial
+	$(call flow_stage,spare_trial,2_3_spare_trial)
+
+# Spare clusters, fixed before global placement
+$(FLOW_STAMPS)/spares: $(FLOW_RESULTS)/2_2_scan.odb $(FLOW_RESULTS)/spare_trial.txt FORCE
+	@$(STAMP) $@ $(FLOW_RESULTS)/2_2_scan.odb $(FLOW_RESULTS)/spare_trial.txt flow/spares.tcl $(FLOW_COMMON)
+
+$(FLOW_RESULTS)/2_3_spares.odb: $(FLOW_STAMPS)/spares
+	$(call flow_stage,spares,2_3_spares)
+
 # Global placement and chain stitching
-$(FLOW_STAMPS)/global_place: $(FLOW_RESULTS)/2_2_scan.odb FORCE
-	@$(STAMP) $@ $< flow/global_place.tcl $(FLOW_COMMON)
+$(FLOW_STAMPS)/global_place: $(FLOW_RESULTS)/2_3_spares.odb FORCE
+	@$(STAMP) $@ $< flow/global_place.tcl flow/netlist_trace.tcl $(FLOW_COMMON)
 
 $(FLOW_RESULTS)/3_1_global_place.odb: $(FLOW_STAMPS)/global_place
 	$(call flow_stage,global_place,3_1_global_place)

@@ -6,8 +6,13 @@ set results $::env(FLOW_RESULTS)
 set_thread_count $::env(FLOW_THREADS)
 source $flow_dir/libraries.tcl
 
-# Load the scan netlist
-read_db $results/2_2_scan.odb
+# Load the scan netlist with its spare clusters
+# The spare trial runs this placement once without them and stops after it.
+if {[info exists spare_trial]} {
+  read_db $results/2_2_scan.odb
+} else {
+  read_db $results/2_3_spares.odb
+}
 read_sdc $::env(FLOW_SDC)
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers
@@ -20,58 +25,7 @@ set die [$block getDieArea]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
-# Find the cell that drives a net
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-# Follow a net back through buffers and inverters to the register that drives it
-proc source_register {net} {
-  while {$net ne "NULL"} {
-    set inst [driver_of $net]
-    if {$inst eq ""} {
-      return ""
-    }
-    set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
-      return $inst
-    }
-    if {![regexp {^(BUF|INV|HB)} $master]} {
-      return ""
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return ""
-}
-
-# Follow a clock net back to its port through buffers and clock gates
-proc clock_root {net} {
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set inst [driver_of $net]
-    if {$inst eq ""} {
-      return ""
-    }
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
+source $flow_dir/netlist_trace.tcl
 
 # Fence cells into a box snapped to the rows, outside which they may not stand and inside which no other cell may
 proc fence {block name box cells} {
@@ -257,6 +211,9 @@ dict for {edge registers} $edge_registers {
 
 # Place globally
 global_placement -timing_driven -density $place_density
+if {[info exists spare_trial]} {
+  return
+}
 
 # Sort the scan flops by clock
 set domain_flops [dict create clk_core {} clk_fabric {}]
