@@ -22,7 +22,7 @@ SIGNOFF_CONFIG ?= signoff/chenab_itx.toml
 SIGNOFF_EARLY = build/signoff-early
 
 .PHONY: floorplan place pictures check-floorplan bank-compare flow-ci cts global-route detail-route final gds route \
-	route-pictures clock-report record-pictures
+	route-pictures clock-report record-pictures spare-picture
 
 floorplan: $(FLOW_RESULTS)/2_1_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
@@ -182,6 +182,13 @@ $(FLOW_RESULTS)/6_final_layout.png: $(FLOW_RESULTS)/6_final.odb flow/route_pictu
 	  grep -E "^pictures:" $(FLOW_RESULTS)/logs/route_pictures_$$picture.log; \
 	done
 
+# Picture of the spare clusters over the routed logic
+spare-picture: $(FLOW_RESULTS)/spares.png
+
+$(FLOW_RESULTS)/spares.png: $(FLOW_RESULTS)/6_final.odb scripts/spare_picture.py
+	QT_QPA_PLATFORM=offscreen $(GDS_PYTHON) scripts/spare_picture.py --def $(FLOW_RESULTS)/6_final.def \
+		--clusters $(FLOW_RESULTS)/spare_clusters.txt --out $@ --width 1000
+
 # Pictures of the placement
 pictures: $(FLOW_RESULTS)/3_place_layout.png
 
@@ -222,8 +229,9 @@ flow-ci: place check-floorplan
 # Small pictures for the run records
 RECORD_PICTURES = runs/pictures
 
-record-pictures: pictures route-pictures
+record-pictures: pictures route-pictures spare-picture
 	@mkdir -p $(RECORD_PICTURES)
+	cp $(FLOW_RESULTS)/spares.png $(RECORD_PICTURES)/chenab_itx_g12_spares.png
 	cp $(FLOW_RESULTS)/6_final_small.png $(RECORD_PICTURES)/chenab_itx_g12_routed.png
 	cp $(FLOW_RESULTS)/3_place_small.png $(RECORD_PICTURES)/chenab_itx_g12_placed.png
 	cp $(FLOW_RESULTS)/3_place_rudy_small.png $(RECORD_PICTURES)/chenab_itx_g12_placed_rudy.png
