@@ -21,6 +21,9 @@ over AHB-Lite on the fabric clock. The ports, the beat and header formats, the
 register map and the outcome where requests meet are given in Chenab-ITX
 interface and are not repeated here.
 
+Release 2.1 of the grade adds clusters of spare cells to the base layers, so
+that a later fix can be made in the metal layers alone (section Spare cells).
+
 Function
 --------
 
@@ -771,7 +774,8 @@ through their SE pin and holds the SRAM chip enables low to avoid SRAM
 accesses while shifting. The RTL contains plain flops. They are replaced
 by scan flops after floorplanning and stitched in placement order after global
 placement. The RTL therefore drives ``scan_out`` low and leaves ``scan_in``
-unread.
+unread. The spare flops of release 2.1 are scan flops from the start and join
+the chains of their clock in the same stitch (section Spare cells).
 
 Clock gating
 ~~~~~~~~~~~~
@@ -799,7 +803,9 @@ frozen check. The floorplan frees them and places the bank block by the rule
 under Macros.
 
 With the cells of the grade the floorplan starts at 53.45% utilization (run
-g12-place-1). The floorplan check requires 53% within 1 point and an aspect
+g12-place-1). The spare clusters of release 2.1 are planned to raise this to
+about 53.8% (section Spare cells). The measured figure of 2.1 is (figure from
+run g21-N). The floorplan check requires 53% within 1 point and an aspect
 ratio of 1.6:1 within 0.01. Sign-off's frozen check holds the ports, pins,
 pin order and outline to the outline file.
 
@@ -923,9 +929,176 @@ not the lanes, as the worst point.
 Static IR drop must stay at or under 3% on each rail. The grade's sign-off
 configuration holds it to 2.48% by a goal, so that the 0.52% that Chenab-ITX
 integration, section Power, gives the parent's grid still stands. For the
-analysis each SRAM is taken to draw 2.83 mW, which is the 2.5 mW of the
-1.06 GHz block scaled by 1200 / 1060. The IR figures rest on the
-typical-only view of the SRAM and are estimates.
+analysis sign-off adds 2.83 mW for each SRAM, which is the 2.5 mW of the
+1.06 GHz block scaled by 1200 / 1060, to the power that the SRAM's Liberty
+view gives, about 1.32 mW a macro in run release-2.0 (Chenab-ITX integration,
+section Power). The IR figures rest on the typical-only view of the SRAM and
+are estimates.
+
+Spare cells
+-----------
+
+From release 2.1 the base layers hold clusters of spare cells. A spare cell
+serves no function until a metal-only change connects it.
+
+Cluster
+~~~~~~~
+
+A cluster is 14 RVT cells, placed fixed in two abutting rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 22 42
+
+   * - cell
+     - count
+     - instances
+     - use
+   * - ``INVx1_ASAP7_75t_R``
+     - 2
+     - ``inv0``, ``inv1``
+     - an inverted signal, or an inverter pair that delays a net
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - ``buf0``
+     - a repeater or a hold buffer on a changed net
+   * - ``NAND2xp5_ASAP7_75t_R``
+     - 2
+     - ``nand0``, ``nand1``
+     - an added term in an enable or a decode
+   * - ``NOR2xp33_ASAP7_75t_R``
+     - 2
+     - ``nor0``, ``nor1``
+     - an added term in an enable or a decode
+   * - ``AOI22xp5_ASAP7_75t_R``
+     - 1
+     - ``aoi0``
+     - a select between two signals, with an inverter
+   * - ``OAI22xp5_ASAP7_75t_R``
+     - 1
+     - ``oai0``
+     - a select between two signals, with an inverter
+   * - ``XOR2xp5_ASAP7_75t_R``
+     - 1
+     - ``xor0``
+     - a parity bit or a change of polarity
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - ``dff0``, ``dff1``
+     - a state bit, or a signal retimed by one cycle
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - ``tielo0``
+     - the low tie of the cluster
+   * - ``TIEHIx1_ASAP7_75t_R``
+     - 1
+     - ``tiehi0``
+     - the high tie of the cluster
+
+The spares are sized for a change of up to ten gates and two flops of one
+clock domain, taken from one or two clusters.
+
+Every gate input and the D pin of both flops are tied to the cluster's
+``TIELOx1``. The ``TIEHIx1`` drives a net that has no load when the cluster is
+made. An input that a change needs high is moved to it, for example the
+second input of a NAND2 used as an inverter, or the unused inputs of an OAI22
+used as an OR-AND of two signals. The gate outputs have no net.
+
+Clocks and scan
+~~~~~~~~~~~~~~~
+
+The spare flops are ``SDFHx1``, the scan flop of the design. Their clock pins
+are on the clock net of their domain from the moment the cluster is made, so
+they are sinks of the clock tree like every other register, and a change that
+uses one changes no clock net. Their SE pins are on ``scan_en``. The stitch
+after global placement takes their SI and QN pins and puts them into the
+chains of their clock with the other flops (chains 0 to 7 on ``clk_core``,
+chain 8 on ``clk_fabric``), and the chain file lists them like any flop. A
+flop that a change takes keeps its place in its chain, and only its D pin
+moves. Note that QN is the only output of the flop and already drives the
+next scan input of its chain, so a change adds its loads to that net and
+takes the inverted value.
+
+Each cluster's flops take the clock of the registers around it. A cluster
+beside the AHB-Lite slave and the fabric half of the bridge (the south edge
+from about x = 54 um to 80 um, below y = 8 um in release 2.0) is on
+``clk_fabric``. Every other cluster is on ``clk_core``. This includes the
+clusters at the register unit (``u_regs``, x = 37 um to 61 um on the south
+edge), which runs on the core clock and where ECO 1 added its registers. A
+spare flop on the other clock than its neighbours would turn the likeliest
+fix into a crossing without a synchronizer.
+
+Placement
+~~~~~~~~~
+
+The clusters are made after the scan swap and fixed before global placement.
+They cannot be made with the floorplan, because the scan swap replaces each
+plain flop by an unplaced scan flop of the same name and would take the spare
+flops out of their places. About 40 clusters (about 560 cells, 1.3% of the
+cells) are placed as follows:
+
+* a grid of about 18 x 20 um over the standard-cell area, outside the SRAM
+  halos, the clock trunk corridor from the southwest corner to the centre of
+  the array, and the pin access bands along the edges,
+* clusters in the two bank channels,
+* the register unit on the south edge, the header parser and input buffer
+  (``u_coef_in``) on the west edge, the sequencer (``u_sequencer``) and the
+  residual port logic (``u_resid_out``) on the east edge, where metal fixes
+  are likeliest.
+
+Every standard cell is then planned to lie within about 15 um of a cluster.
+The floorplan check requires the clusters in their places and names
+``spare_*`` as the only cells that the scan swap did not make.
+
+Names
+~~~~~
+
+A cluster is named ``spare_<column>_<row>``, where column and row are the x
+and y of its lower-left corner in whole micrometres, truncated. Its cells are
+named ``spare_<column>_<row>_<cell><n>`` with the instance names of the table
+above (for example ``spare_62_11_nand1``). Its low and high tie nets are
+``spare_<column>_<row>_lo`` and ``spare_<column>_<row>_hi``. Sign-off's
+reports and the ECO stage find the spares by these patterns.
+
+Cost
+~~~~
+
+The figures below are planned, not measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - quantity
+     - derivation
+     - value
+   * - cell width of one cluster, in rows of 0.27 um
+     - 2 x 0.162 + 0.270 + 4 x 0.216 + 2 x 0.324 + 0.486 + 2 x 1.350
+       + 2 x 0.162
+     - 5.616 um
+   * - cell area of one cluster
+     - 5.616 x 0.27
+     - 1.516 um2
+   * - cell area of about 40 clusters
+     - 40 x 1.516
+     - about 60 um2
+   * - share of the 16,011 um2 core
+     - 60 / 16,011
+     - about 0.4 points
+   * - utilization at the floorplan
+     - 53.45% (g12-place-1) + 0.4 points
+     - about 53.8%
+   * - clock sinks added
+     - 40 x 2 flops
+     - 80
+
+The utilization stays in the floorplan check's band of 53% within 1 point.
+A scan flop is 0.27 um wider than a plain ``DFFHQNx1``, so making the spare
+flops scan flops costs about 6 um2 of the 60 um2.
+
+The 80 spare flops count against the insertion delay of 350 ps and the skew
+of 80 ps like every other sink. The clock network drew 4.67 mW in release
+2.0 (sign-off run g12-2). With the spares it draws (figure from run g21-N).
 
 Timing budget
 -------------
@@ -1093,9 +1266,19 @@ place-1 in runs/).
    * - grade, routed, with the clock tree and hold buffers
      - 44,659
      - g12-route-1
+   * - release 2.0, routed (g12-route-2), counted by sign-off
+     - 44,365
+     - release-2.0
+   * - release 2.1, placement with the spare clusters
+     - (figure from run g21-N)
+     - (run g21-N)
+   * - release 2.1, routed, counted by sign-off
+     - (figure from run g21-N)
+     - (run g21-N)
 
 The placed count of release 1.0 lies 14% below 50,000, inside the 20% band,
-and LANES stays at 8. The grade's placed count lies 13% below.
+and LANES stays at 8. The grade's placed count lies 13% below. Release 2.1
+adds about 560 spare cells (planned), which leaves it about 12% below.
 
 The lane count was set for the 1.06 GHz block, and the grade keeps 8 lanes,
 because its ID register and its function are those of release 1.1. A lane
@@ -1173,7 +1356,7 @@ measure.
      - SLVT share of the cells
    * - floorplan
      - utilization, aspect ratio, pin sides, macro orientation and channels,
-       routing layers, scan chains
+       routing layers, scan chains, spare clusters in their places
    * - scan shift
      - a shift simulation through each chain
    * - reset
@@ -1185,6 +1368,10 @@ measure.
    * - path classes (``make path-classes``)
      - the worst setup path at SS into each pipeline class and from or to
        each port group, with port budgets counted from the mean clock arrival
+   * - spare report (from release 2.1)
+     - the spare count by cell, each cluster's clock beside the clock of its
+       nearest registers, the largest distance from a logic cell to its
+       nearest cluster, and the utilization with and without the spares
 
 Releases
 --------
