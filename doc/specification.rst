@@ -22,7 +22,9 @@ register map and the outcome where requests meet are given in Chenab-ITX
 interface and are not repeated here.
 
 Release 2.1 of the grade adds clusters of spare cells to the base layers, so
-that a later fix can be made in the metal layers alone (section Spare cells).
+that a later fix can be made in the metal layers alone, and a stage that makes
+such a fix on the routed layout (sections Spare cells and Metal-only ECO
+stage).
 
 Function
 --------
@@ -939,7 +941,8 @@ Spare cells
 -----------
 
 From release 2.1 the base layers hold clusters of spare cells. A spare cell
-serves no function until a metal-only change connects it.
+serves no function until a metal-only change connects it (section Metal-only
+ECO stage).
 
 Cluster
 ~~~~~~~
@@ -1373,11 +1376,128 @@ measure.
        nearest registers, the largest distance from a logic cell to its
        nearest cluster, and the utilization with and without the spares
 
+Metal-only ECO stage
+--------------------
+
+Release 2.1 adds a stage (``flow/eco.tcl``) that changes the routed layout in
+the metal layers only, using the spare cells. It reads the routed database of
+release 2.1 and a change list in ``eco/``, makes the connections that the
+list gives, and routes only the nets of the list on M1 to M7, with every other
+net held where it is. It writes the DEF, netlist, SPEF and GDS of the changed
+layout. The other nets are held because the router, left to itself on a
+routed database, also moves neighbouring wires and the clock trunks, and hold
+at FF has only about 7 ps of margin (+7.2 ps in shift and +8.0 ps in func in
+release 2.0, sign-off run release-2.0).
+
+Change list
+~~~~~~~~~~~
+
+A change list is written in spare instances, their pins and the nets of the
+design. It has three operations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - operation
+     - line in the change list
+   * - release a pin from its tie
+     - (syntax from the ECO stage, to be filled)
+   * - connect a pin to a net
+     - (syntax from the ECO stage, to be filled)
+   * - move an unused input to the low or the high tie
+     - (syntax from the ECO stage, to be filled)
+
+What the stage refuses
+~~~~~~~~~~~~~~~~~~~~~~
+
+The stage changes connections and wires, never cells. It refuses a change in
+which any cell is added, removed, moved or resized, and one in which any net
+outside the change list is rerouted. A fix that needs a new cell, or a cell
+in another place, is not a metal-only change and needs new base layers.
+
+Sign-off of a change
+~~~~~~~~~~~~~~~~~~~~
+
+Each change is judged by a sign-off configuration of its own, under a name of
+its own so that its rows in the run record stand beside those of the grade.
+It includes the grade's limits and shared settings, so the change is held to
+every target of the block. It adds:
+
+* a ``[frozen]`` table whose start is the routed layout of release 2.1, with
+  ``keep`` holding ``base_layers``, ``ports``, ``pins``, ``pin_order`` and
+  ``outline``, and also ``logic`` for a change that leaves the function
+  alone, such as the drill,
+* ``layers`` in the frozen table, naming the layers that the stage may
+  change (M1 to M7 and their vias),
+* goals of 0 on ``cells_added``, ``cells_removed``, ``cells_moved`` and
+  ``cells_resized``,
+* a goal on ``nets_rerouted`` of the number of nets in the change list.
+
+A change of function leaves ``logic`` out of ``keep`` and brings the bench of
+its new function.
+
+The drill
+~~~~~~~~~
+
+Release 2.1 tries the stage on a drill that leaves the function unchanged.
+Its change list, ``eco/drill.eco``, inserts an inverter pair from a cluster
+at the register unit into a slow control net and moves one unused spare input
+to the high tie. The configuration ``signoff/chenab_itx_g12_drill.toml``
+judges it with ``logic`` kept. The drill tests the stage and the reach of the
+spares, and it is not released.
+
+.. list-table:: Drill against release 2.1
+   :header-rows: 1
+
+   * - figure
+     - release 2.1
+     - drill
+   * - ``nets_rerouted`` and its goal
+     -
+     - (figure from run g21-N)
+   * - hold slack at FF, func
+     - (figure from run g21-N)
+     - (figure from run g21-N)
+   * - hold slack at FF, shift
+     - (figure from run g21-N)
+     - (figure from run g21-N)
+   * - verdict
+     - (run g21-N)
+     - (run g21-N)
+
+Making a change
+~~~~~~~~~~~~~~~
+
+As the block's ECO engineer, you make a metal-only change in these steps.
+
+1. Pick a cluster on the clock of the registers that you change, as near the
+   change as you can. The spare table in Chenab-ITX integration, section
+   Spare cells, gives each cluster's place, clock and free cells. Do not take
+   a spare flop of the other clock, because it would make a crossing without
+   a synchronizer, which the crossing check fails.
+2. Write the change list in ``eco/``. Release each spare input that the
+   change uses from its tie, connect the pins to their nets, and move each
+   unused input of a used gate to the tie that gives the gate the function
+   you need.
+3. Run the stage on the routed layout of release 2.1 with your change list
+   ((command from the ECO stage, to be filled)).
+4. If the change lies near the thinnest hold path, check hold at FF in both
+   modes before you take it. In release 2.0 that path runs from
+   ``scan_in[0]`` to the first flop of chain 0 (``u_type_resolver.entry[2][5]``),
+   with +7.2 ps of hold slack at FF in shift mode. The slack check of the
+   change's configuration alone (``signoff run`` with ``--only slack``) gives
+   it, and you compare it with the figure of release 2.1.
+5. Run the whole sign-off configuration of the change. It must give
+   SIGNOFF PASS, frozen check and goals included, and the scan shift check
+   must pass on the changed netlist with the chain file of release 2.1.
+
 Releases
 --------
 
-Releases 1.0 and 1.1 run at 943 ps and are built from their own commits, not
-from this tree.
+Releases 1.0 and 1.1 run at 943 ps, and releases 2.0 and 2.1 at 833 ps.
+Releases 1.0, 1.1 and 2.0 are built from their own commits, not from this
+tree.
 
 .. list-table::
    :header-rows: 1
@@ -1393,6 +1513,14 @@ from this tree.
      - a831646
      - release 1.0 with ERR_BLOCK and ID version 2, made as ECO 1 on the
        routed 1.0 layout
+   * - 2.0
+     - 2ef01d2
+     - the 1.2 GHz grade, with the function of release 1.1 on the die and
+       pins of release 1.0
+   * - 2.1
+     - in progress
+     - release 2.0 with spare clusters in its base layers, and the
+       metal-only ECO stage, tried on a drill that is not released
 
 To rebuild a release, check out its commit and run ``make signoff`` there,
 which builds the layout with ``make route`` and signs it off. At a831646,
@@ -1400,8 +1528,9 @@ which builds the layout with ``make route`` and signs it off. At a831646,
 own targets, such as ``make eco-route``, are found in that commit and not in
 this tree. The lock check of an older commit compares the locked files of its own time.
 
-The 1.2 GHz grade is built from this tree. ECO 1 is folded into ``rtl/``,
-``tb/`` and ``model/``, and the ECO's patches, its make file and scripts and
-the sign-off configurations of 1.0 and 1.1 are no longer part of the tree.
-The grade is not an ECO. It is synthesized, placed and routed afresh on the
-1.0 outline and pins.
+Release 2.1 of the 1.2 GHz grade is built from this tree. ECO 1 is folded
+into ``rtl/``, ``tb/`` and ``model/``, and the ECO's patches, its make file
+and scripts and the sign-off configurations of 1.0 and 1.1 are no longer part
+of the tree. The grade is not an ECO. It is synthesized, placed and routed
+afresh on the 1.0 outline and pins, and release 2.1 is laid out afresh with
+its spare clusters, so its layout is not that of release 2.0.
