@@ -4,14 +4,15 @@ Chenab-ITX design review
 Each row is a fault that was shown on a concrete case worked through the
 design. R1 to R12 were found before design work began, L1 to L4 were found
 later in the schedule and the register bridge, ECO1 to ECO5 in the design of
-the ECO that adds ERR_BLOCK for release 1.1, and G1 to G5 in the design of the
-1.2 GHz grade ``chenab_itx_g12``. The make targets that rows ECO1 to ECO5 name
-exist only at the commit of release 1.1 (a831646). The failing cases of G2 to
-G4 were estimates, which the trial of the grade did not reproduce, and those
-rows give the measured outcome. The fixes are part of the Chenab-ITX
-specification. A ``test=`` entry is a run of the testbench.
-A ``.patch`` entry is the fault put back into the RTL from ``tests/faults/``,
-and the sign-off faults check needs one of the listed runs to fail on it.
+the ECO that adds ERR_BLOCK for release 1.1, G1 to G5 in the design of the 1.2
+GHz grade ``chenab_itx_g12``, and S1 to S5 in the design of its spare cells
+and metal-only ECO stage for release 2.1. The make targets that rows ECO1 to
+ECO5 name exist only at the commit of release 1.1 (a831646). The failing cases
+of G2 to G4 were estimates, which the trial of the grade did not reproduce,
+and those rows give the measured outcome. The fixes are part of the Chenab-ITX
+specification. A ``test=`` entry is a run of the testbench. A ``.patch`` entry
+is the fault put back into the RTL from ``tests/faults/``, and the sign-off
+faults check needs one of the listed runs to fail on it.
 
 .. list-table::
    :header-rows: 1
@@ -271,3 +272,63 @@ and the sign-off faults check needs one of the listed runs to fail on it.
        VSS and 1.60% on VDD (estimates, typical-only SRAM view).
      - sign-off's IR check and its goal, Chenab-ITX integration, section
        Power
+   * - S1
+     - The scan swap runs on the floorplan database and replaces every
+       ``DFFHQN`` flop by an unplaced scan flop of the same name. Spare flops
+       made with the floorplan lose their fixed places, and with open clock
+       pins the stitcher stops at flops outside both clock domains. If the
+       swap skipped them instead, the floorplan check would fail on flops
+       without scan.
+     - high
+     - The clusters are made after the scan swap and fixed before global
+       placement, with the clock pins of their flops on their domain's clock
+       net from creation. The floorplan check names ``spare_*`` as the only
+       cells that the swap did not make.
+     - the place stage in CI with the clusters (``make flow-ci``, run
+       g21-N), and the floorplan check on a database with one spare cluster
+       missing or moved, which must fail (run g21-N)
+   * - S2
+     - A later ECO turns a plain spare flop into a sticky status bit. The
+       flop has no scan input and the base layers are frozen, so the bit can
+       never join a chain and the block is no longer full scan.
+     - high
+     - The spare flops are ``SDFHx1``, the scan flop of the design, stitched
+       into the chains of their clock domain with D tied low, so an ECO moves
+       only D. This costs about 6 um2 over 80 flops.
+     - the scan shift simulation through all nine chains with the spare
+       flops in them, and its flop count against the chain file (run g21-N)
+   * - S3
+     - ``itx_regs`` and the core side of the bridge run on ``clk_core``, and
+       ECO 1 added its 33 registers there. With spare flops on ``clk_fabric``
+       beside the register unit, the likeliest fix makes a crossing from the
+       fabric to the core clock without a synchronizer, which the crossing
+       check fails, or falls back to a cluster 20 um away.
+     - high
+     - Each cluster's flops take the clock of the registers around it. Only
+       the clusters beside the AHB-Lite slave and the fabric half of the
+       bridge are on ``clk_fabric``, and those at the register unit are on
+       ``clk_core``.
+     - the spare report, which lists each cluster's clock beside the clock
+       of its nearest registers (run g21-N), and the drill in a cluster at
+       the register unit (run g21-N)
+   * - S4
+     - A detailed route on a routed database also moves neighbouring nets and
+       the clock trunks, which can shift slack by up to about 7 ps. Release
+       2.0 has +7.2 ps of hold slack in shift and +8.0 ps in func at FF. A
+       metal change could then fail hold where nothing was meant to change,
+       and a drill on one slow net would not show it.
+     - high
+     - The ECO stage routes only the nets of its change list and holds every
+       other net where it is. The goal on ``nets_rerouted`` in the change's
+       sign-off configuration is the number of nets in the list.
+     - the drill's sign-off run with the ``nets_rerouted`` goal, and its hold
+       slack at FF against that of release 2.1 (run g21-N)
+   * - S5
+     - A NAND2 used as an inverter, or an OAI22 used as an OR-AND of two
+       inputs, needs its unused inputs high, but every spare input was tied
+       low and the stage could only release a pin from its tie.
+     - medium
+     - Each cluster has a ``TIEHIx1``, and the change list can move an input
+       to it. The drill does so once.
+     - the drill's change list, which moves one input to the high tie, and
+       the frozen and logic checks of its sign-off run (run g21-N)
