@@ -482,32 +482,75 @@ that of the 1.06 GHz block, except that the M7 straps lie at a pitch of
 below was analysed with an ideal supply on each M9 strap, so you must connect
 all of them from above.
 
-.. list-table:: Power and IR drop (sign-off run g12-2, workload test, TT, 833 ps)
+.. list-table:: Power and IR drop (workload test, TT, 833 ps)
    :header-rows: 1
 
    * - figure
-     - value
-   * - total power
-     - 57.64 mW
-   * - SRAMs
-     - 33.23 mW
+     - release 2.0 (sign-off run g12-2)
+     - release 2.1 (run g21-N)
+   * - SRAMs, 2.83 mW stated for each of the eight
+     - 22.64 mW
+     - 22.64 mW
+   * - SRAMs, from their Liberty view
+     - 10.59 mW
+     - (to be filled)
+   * - flip-flops
+     - 11.12 mW
+     - (to be filled)
+   * - combinational cells
+     - 8.62 mW
+     - (to be filled)
    * - clock network
      - 4.67 mW
-   * - leakage
-     - 1.08 mW
+     - (to be filled)
+   * - total power
+     - 57.64 mW
+     - (to be filled)
    * - static IR drop, ``VSS``
      - 1.66%
+     - (to be filled)
    * - static IR drop, ``VDD``
      - 1.60%
+     - (to be filled)
 
-These figures are estimates, because the SRAM's Liberty view is typical-only
-and its power is only what that view states. Each macro was taken at
-2.83 mW, the 2.5 mW of the 1.06 GHz block scaled by 1200 / 1060. The drop of
-your top's grid adds to that of the block, and the two together must stay
-within the specification's 3%. The grade's sign-off configuration holds the
-block's drop to 2.48% by a goal, which leaves a budget of 0.52% for your grid.
-The drop measured in the block lies below the goal and leaves more headroom,
-but plan your grid to this budget.
+The five power rows add up to the total. Sign-off reports the SRAMs as one
+group of 33.23 mW. That is the 22.64 mW which the grade's limits state for the
+eight macros (2.83 mW each, the 2.5 mW of the 1.06 GHz block scaled by
+1200 / 1060), plus the 10.59 mW that the Liberty view of the macro gives on
+top of it. Of the 10.59 mW, 9.46 mW is the internal power of the macros' pin
+arcs (1.18 mW for each macro, the same for all eight), 1.03 mW their leakage
+(128.9 uW a macro in the view) and 0.09 mW the switching power of the nets
+that the macros drive. Each macro is therefore counted at about 4.15 mW, and
+the IR drop is analysed at this power.
+
+By kind, the same run gives 25.14 mW of internal power, 8.78 mW of switching
+power and 1.08 mW of leakage. These 35.00 mW cover every cell and the Liberty
+view of the SRAMs, but not the 22.64 mW stated for the SRAMs, which sign-off
+adds to them. Of the leakage, 1.03 mW is that of the SRAMs and 0.05 mW that of
+the standard cells at TT.
+
+This breakdown was read from the sign-off report of run release-2.0, which
+rebuilt the g12-route-2 layout byte for byte and gave the same total as g12-2.
+The lines read were the power figures ``power_mw``, ``internal_power_mw``,
+``switching_power_mw``, ``leakage_power_mw``, ``clock_power_mw``,
+``sequential_power_mw``, ``combinational_power_mw`` and ``macro_power_mw`` of
+the power check in ``report.json``, the check's notes, and the eight rows
+from ``g_bank[0].u_bank.g_macro[0].u_sram.u_macro`` to
+``g_bank[1].u_bank.g_macro[3].u_sram.u_macro`` in its instance table
+``power/instances.tsv``. The leakage of 128.9 uW is the ``cell_leakage_power``
+of the copy of the kit's Liberty view of ``fakeram7_128x64`` that the power
+check loaded. The log of the power check gives no breakdown.
+
+These figures are estimates, because the SRAM's Liberty view is typical-only,
+and the power of an SRAM is only what that view and the stated 2.83 mW give.
+The workload's activity comes from a simulation without cell delays, so
+glitch power is left out.
+
+The drop of your top's grid adds to that of the block, and the two together
+must stay within the specification's 3%. The grade's sign-off configuration
+holds the block's drop to 2.48% by a goal, which leaves a budget of 0.52% for
+your grid. The drop measured in the block lies below the goal and leaves more
+headroom, but plan your grid to this budget.
 
 Floorplan
 ---------
