@@ -2,29 +2,37 @@ Chenab-ITX integration
 ======================
 
 ``chenab_itx`` is delivered as one flat hardened ASAP7 block of 162.864 x
-101.790 um, with eight ``fakeram7_128x64`` SRAMs inside it. This block is
-the 1.2 GHz speed grade ``chenab_itx_g12``, whose module and LEF macro keep
-the name ``chenab_itx``. It runs its core on ``clk_core``
-at 833 ps and its AHB-Lite register slave on ``clk_fabric`` at 2.5 ns. The
-ports, the streams, the registers and the reset behaviour are specified in
-"Chenab-ITX interface", and the design in "Chenab-ITX specification".
+101.790 um, with eight ``fakeram7_128x64`` SRAMs inside it. This block is the
+1.2 GHz speed grade ``chenab_itx_g12``, whose module and LEF macro keep the
+name ``chenab_itx``. It runs its core on ``clk_core`` at 833 ps and its
+AHB-Lite register slave on ``clk_fabric`` at 2.5 ns. The ports, the streams,
+the registers and the reset behaviour are specified in "Chenab-ITX interface",
+and the design in "Chenab-ITX specification". Release 2.1 is the same grade
+with clusters of spare cells in its base layers, so that a fix inside the
+block can later be made in the metal layers alone. It keeps the die, the pins,
+the function and the port budgets of release 2.0.
 
-The grade replaces the 1.06 GHz block of releases 1.0 and 1.1 in place. It
-has the die of that block, its pins in the same shapes and order, and the
-function of release 1.1, which added the ERR_BLOCK register to release 1.0.
-Its LEF is textually identical to the 1.0 LEF from the MACRO line to the
-obstructions, with the size and all 254 pins. This was checked against the
-1.0 LEF rebuilt from commit cf2af95, whose SHA-256 equals the one in the 1.0
-release list. Releases 1.0 (commit cf2af95) and 1.1 (commit a831646) can
-still be rebuilt from their commits, and their figures are recorded in
-``runs/release-1.0.rst`` and ``runs/release-1.1.rst``.
+The grade replaces the 1.06 GHz block of releases 1.0 and 1.1 in place. It has
+the die of that block, its pins in the same shapes and order, and the function
+of release 1.1, which added the ERR_BLOCK register to release 1.0. The LEF of
+release 2.0 is textually identical to the 1.0 LEF from the MACRO line to the
+obstructions, with the size and all 254 pins. This was checked against the 1.0
+LEF rebuilt from commit cf2af95, whose SHA-256 equals the one in the 1.0
+release list. Releases 1.0 (commit cf2af95), 1.1 (commit a831646) and 2.0
+(commit 2ef01d2) can still be rebuilt from their commits, and their figures
+are recorded in ``runs/release-1.0.rst``, ``runs/release-1.1.rst`` and
+``runs/release-2.0.rst``.
 
 The figures in this guide were measured on the grade's layout of run
 g12-route-2. The figures of the views and of the two reports come from the
 hand-off of the g12-route-2 layout (``make handoff`` in the working tree).
 The hand-off of release 2.0 (commit 2ef01d2) wrote the same views, netlist,
 SPEF and GDS byte for byte, and ``runs/release-2.0.rst`` lists their SHA-256.
-The sign-off figures come from sign-off run g12-2.
+The sign-off figures come from sign-off run g12-2. All these are figures of
+release 2.0. The spare cells of release 2.1 change its power, clock tree, cell
+count and utilization, and this guide gives those figures of 2.1 as
+(to be filled) until its runs are made. Every other figure is that of release
+2.0 and names its run.
 
 What you receive
 ----------------
@@ -215,6 +223,38 @@ routed block. The largest ``clk_core`` latency is the insertion delay.
 The core clock insertion delay stays below 350 ps and its skew below 80 ps at
 each corner, so you can balance the block against its neighbours with the
 clock tree figures of the timing views.
+
+Release 2.1 adds 80 spare flops as sinks of the two clocks, so its latency
+differs from that of release 2.0. Use the figures of the release that you
+integrate.
+
+.. list-table:: Clock latency of release 2.1 (clock report of run g21-N)
+   :header-rows: 1
+
+   * - corner
+     - ``clk_core`` min (ps)
+     - ``clk_core`` mean (ps)
+     - ``clk_core`` max (ps)
+     - ``clk_core`` skew (ps)
+     - ``clk_fabric`` mean (ps)
+   * - SS
+     - (to be filled)
+     - (to be filled)
+     - (to be filled)
+     - (to be filled)
+     - (to be filled)
+   * - TT
+     - (to be filled)
+     - (to be filled)
+     - (to be filled)
+     - (to be filled)
+     - (to be filled)
+   * - FF
+     - (to be filled)
+     - (to be filled)
+     - (to be filled)
+     - (to be filled)
+     - (to be filled)
 
 Timing views
 ------------
@@ -601,6 +641,9 @@ again with the release bars (run release-2.0, SIGNOFF PASS, 31 checks with the
 locked limits compared). The paths into and out of the SRAMs,
 the power and the IR drop in that run rest on the typical-only view of
 ``fakeram7_128x64`` and are estimates.
+
+Release 2.1 is in progress and has not been signed off. Its sign-off run is
+(run g21-N), with the result (to be filled).
 
 Sign-off does not judge the hand-off views against the layout. ``make
 handoff`` checks that the LEF pins equal the top's ports in name and
