@@ -9,8 +9,8 @@ AHB-Lite register slave on ``clk_fabric`` at 2.5 ns. The ports, the streams,
 the registers and the reset behaviour are specified in "Chenab-ITX interface",
 and the design in "Chenab-ITX specification". Release 2.1 is the same grade
 with clusters of spare cells in its base layers, so that a fix inside the
-block can later be made in the metal layers alone. It keeps the die, the pins,
-the function and the port budgets of release 2.0.
+block can later be made in the metal layers alone (section Spare cells). It
+keeps the die, the pins, the function and the port budgets of release 2.0.
 
 The grade replaces the 1.06 GHz block of releases 1.0 and 1.1 in place. It has
 the die of that block, its pins in the same shapes and order, and the function
@@ -629,6 +629,64 @@ outside the edge and cannot cross the block.
 Place the decoder's coefficient source west of the block and its residual
 sink east of it, next to the stream pins. The SRAMs sit in the northeast
 corner of the block.
+
+Spare cells
+-----------
+
+Release 2.1 holds about 40 clusters of 14 spare cells in its base layers.
+Each cluster has two inverters, a buffer, two NAND2, two NOR2, an AOI22, an
+OAI22 and an XOR2 gate, two scan flops, and a low and a high tie
+("Chenab-ITX specification", section Spare cells). A fix inside the block is
+made with them by the block's metal-only ECO stage, on the block's own routed
+layout ("Chenab-ITX specification", section Metal-only ECO stage). The stage changes only M1 to M7 and their vias and keeps every cell
+in its place, and sign-off's frozen check holds the pins and the outline to
+those of release 2.1. You cannot make such a change from your top, because
+the abstract obstructs every layer over the block. After a change you receive
+a new GDS, netlist, SPEF and timing views.
+
+The spare flops of a cluster are on the clock of the registers around it.
+They are on ``clk_fabric`` beside the AHB-Lite slave and the fabric half of
+the register bridge, and on ``clk_core`` everywhere else. They sit in the
+scan chains of their clock like every other flop.
+
+The table below is generated from the spare report of the routed layout of
+release 2.1 (``scripts/spare_report.py``) and is not edited by hand. A
+cluster is named after its lower-left corner in whole micrometres, and the
+cells column gives the cells of the cluster that no change has used yet.
+
+.. list-table:: Spare clusters of release 2.1 (generated, spare report of run g21-N)
+   :header-rows: 1
+   :widths: 22 26 14 38
+
+   * - cluster
+     - lower-left corner (um)
+     - clock
+     - cells
+   * - (rows from the spare report of run g21-N)
+     -
+     -
+     -
+
+A metal change near the thinnest hold path of the block is checked at FF
+before it is taken. In release 2.0 that path runs from ``scan_in[0]`` to the
+first flop of chain 0 (``u_type_resolver.entry[2][5]``), with +7.2 ps of hold slack at FF in shift mode
+(sign-off run release-2.0).
+
+.. list-table:: Cells and utilization
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 2.1 (run g21-N)
+   * - placed cells, counted by sign-off
+     - 44,365 (run release-2.0)
+     - (to be filled)
+   * - spare cells
+     - none
+     - about 560 (planned), (to be filled)
+   * - utilization at the floorplan
+     - 53.45% (run g12-place-1)
+     - about 53.8% (planned), (to be filled)
 
 Sign-off status
 ---------------
