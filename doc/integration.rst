@@ -633,16 +633,17 @@ corner of the block.
 Spare cells
 -----------
 
-Release 2.1 holds about 40 clusters of 14 spare cells in its base layers.
-Each cluster has two inverters, a buffer, two NAND2, two NOR2, an AOI22, an
-OAI22 and an XOR2 gate, two scan flops, and a low and a high tie
-("Chenab-ITX specification", section Spare cells). A fix inside the block is
-made with them by the block's metal-only ECO stage, on the block's own routed
-layout ("Chenab-ITX specification", section Metal-only ECO stage). The stage changes only M1 to M7 and their vias and keeps every cell
-in its place, and sign-off's frozen check holds the pins and the outline to
-those of release 2.1. You cannot make such a change from your top, because
-the abstract obstructs every layer over the block. After a change you receive
-a new GDS, netlist, SPEF and timing views.
+Release 2.1 holds about 40 clusters of 14 spare cells in its base layers. Each
+cluster has two inverters, a buffer, two NAND2, two NOR2, an AOI22, an OAI22
+and an XOR2 gate, two scan flops, and a low and a high tie ("Chenab-ITX
+specification", section Spare cells). A fix inside the block is made with them
+by the block's metal-only ECO stage, on the block's own routed layout
+("Chenab-ITX specification", section Metal-only ECO stage). The stage changes
+only M1 to M7 and their vias and keeps every cell in its place, and sign-off's
+frozen check holds the pins and the outline to those of release 2.1. You
+cannot make such a change from your top, because the abstract obstructs every
+layer over the block. After a change you receive a new GDS, netlist, SPEF and
+timing views.
 
 The spare flops of a cluster are on the clock of the registers around it.
 They are on ``clk_fabric`` beside the AHB-Lite slave and the fabric half of
@@ -669,8 +670,8 @@ cells column gives the cells of the cluster that no change has used yet.
 
 A metal change near the thinnest hold path of the block is checked at FF
 before it is taken. In release 2.0 that path runs from ``scan_in[0]`` to the
-first flop of chain 0 (``u_type_resolver.entry[2][5]``), with +7.2 ps of hold slack at FF in shift mode
-(sign-off run release-2.0).
+first flop of chain 0 (``u_type_resolver.entry[2][5]``), with +7.2 ps of hold
+slack at FF in shift mode (sign-off run release-2.0).
 
 .. list-table:: Cells and utilization
    :header-rows: 1

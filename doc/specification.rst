@@ -1044,10 +1044,10 @@ cells) are placed as follows:
   halos, the clock trunk corridor from the southwest corner to the centre of
   the array, and the pin access bands along the edges,
 * clusters in the two bank channels,
-* the register unit on the south edge, the header parser and input buffer
-  (``u_coef_in``) on the west edge, the sequencer (``u_sequencer``) and the
-  residual port logic (``u_resid_out``) on the east edge, where metal fixes
-  are likeliest.
+* extra clusters where metal fixes are likeliest, at the register unit on
+  the south edge, the header parser and input buffer (``u_coef_in``) on the
+  west edge, the sequencer (``u_sequencer``) and the residual port logic
+  (``u_resid_out``) on the east edge.
 
 Every standard cell is then planned to lie within about 15 um of a cluster.
 The floorplan check requires the clusters in their places and names
@@ -1484,8 +1484,9 @@ As the block's ECO engineer, you make a metal-only change in these steps.
    ((command from the ECO stage, to be filled)).
 4. If the change lies near the thinnest hold path, check hold at FF in both
    modes before you take it. In release 2.0 that path runs from
-   ``scan_in[0]`` to the first flop of chain 0 (``u_type_resolver.entry[2][5]``),
-   with +7.2 ps of hold slack at FF in shift mode. The slack check of the
+   ``scan_in[0]`` to the first flop of chain 0
+   (``u_type_resolver.entry[2][5]``), with +7.2 ps of hold slack at FF in
+   shift mode. The slack check of the
    change's configuration alone (``signoff run`` with ``--only slack``) gives
    it, and you compare it with the figure of release 2.1.
 5. Run the whole sign-off configuration of the change. It must give
