@@ -284,9 +284,9 @@ faults check needs one of the listed runs to fail on it.
        placement, with the clock pins of their flops on their domain's clock
        net from creation. The floorplan check names ``spare_*`` as the only
        cells that the swap did not make.
-     - the place stage in CI with the clusters (``make flow-ci``, run
-       g21-N), and the floorplan check on a database with one spare cluster
-       missing or moved, which must fail (run g21-N)
+     - the place stage in CI with the clusters (``make flow-ci``),
+       (run g21-N), and the floorplan check on a database with one spare
+       cluster missing or moved, which must fail (run g21-N)
    * - S2
      - A later ECO turns a plain spare flop into a sticky status bit. The
        flop has no scan input and the base layers are frozen, so the bit can

@@ -806,9 +806,9 @@ under Macros.
 
 With the cells of the grade the floorplan starts at 53.45% utilization (run
 g12-place-1). The spare clusters of release 2.1 are planned to raise this to
-about 53.8% (section Spare cells). The measured figure of 2.1 is (figure from
-run g21-N). The floorplan check requires 53% within 1 point and an aspect
-ratio of 1.6:1 within 0.01. Sign-off's frozen check holds the ports, pins,
+about 53.8% (section Spare cells). The measured figure of 2.1 is
+(figure from run g21-N). The floorplan check requires 53% within 1 point and
+an aspect ratio of 1.6:1 within 0.01. Sign-off's frozen check holds the ports, pins,
 pin order and outline to the outline file.
 
 The 1.0 outline was set at RTL freeze as a rectangle at 1.6:1 whose area gave
