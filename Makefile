@@ -7,6 +7,7 @@ SIGNOFF_NAME := chenab_itx_g12
 include tools/tools.mk
 include tools/own_checks_tools.mk
 include flow/flow.mk
+include flow/eco.mk
 include scripts/own_checks.mk
 include scripts/covers.mk
 include flow/handoff.mk
