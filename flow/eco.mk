@@ -21,7 +21,7 @@ ECO_SIGNOFF_CONFIG = signoff/chenab_itx_g12_drill.toml
 ECO_SIGNOFF_OUT ?= build/signoff/chenab_itx_g12_drill
 ECO_SIGNOFF_ARGS ?=
 
-.PHONY: eco-drill-start eco-drill eco-drill-compare-bad eco-drill-signoff
+.PHONY: eco-drill-start eco-drill eco-drill-list-bad eco-drill-compare-bad eco-drill-signoff
 
 # Run one step of the ECO script, its log kept beside the results
 define eco_step
@@ -69,26 +69,56 @@ $(ECO_GDS): $(ECO_STAMPS)/gds
 
 eco-drill: $(ECO_GDS)
 
+# Patch with broken copies of the drill's change list, where the stage must stop
+# Each copy gets one fault: a cell change, an input left open, a net with two
+# drivers, a wrong net count and a tie on a cell that is not a spare.
+ECO_BAD = $(ECO_RESULTS)/bad
+
+eco-drill-list-bad: $(ECO_START_DEF)
+	@mkdir -p $(ECO_BAD)
+	@sed -e '$$a resize spare_52_7_inv0 INVx2_ASAP7_75t_R' $(ECO_LIST) > $(ECO_BAD)/resize.eco
+	@sed -e '/^connect _45499_\/A /d' $(ECO_LIST) > $(ECO_BAD)/open_input.eco
+	@sed -e 's/^connect spare_52_7_inv1\/Y .*/connect spare_52_7_inv1\/Y _00126_/' $(ECO_LIST) > $(ECO_BAD)/two_drivers.eco
+	@sed -e 's/^nets 5$$/nets 4/' $(ECO_LIST) > $(ECO_BAD)/net_count.eco
+	@sed -e '$$a tie _44775_/A1 high' $(ECO_LIST) > $(ECO_BAD)/tie_other.eco
+	@status=0; \
+	for bad in resize:"changes a cell" open_input:"is left open" two_drivers:"drivers" net_count:"declares 4" \
+	    tie_other:"is not a spare cell"; do \
+	  name=$${bad%%:*}; message=$${bad#*:}; \
+	  if cmp -s $(ECO_LIST) $(ECO_BAD)/$$name.eco; then echo "FAIL eco-drill-list-bad: $$name planted nothing"; status=1; continue; fi; \
+	  mkdir -p $(ECO_BAD)/$$name; \
+	  if $(ECO_ENV) ECO_LIST=$(ECO_BAD)/$$name.eco ECO_RESULTS=$(ECO_BAD)/$$name ECO_STEP=patch \
+	      $(PNR) flow/eco.tcl > $(ECO_BAD)/$$name.log 2>&1; then \
+	    echo "FAIL eco-drill-list-bad: $$name passed the patch step"; status=1; \
+	  elif grep -q "^Error.*$$message" $(ECO_BAD)/$$name.log; then \
+	    grep -m1 "^Error" $(ECO_BAD)/$$name.log; \
+	    echo "PASS eco-drill-list-bad: $$name stopped the stage"; \
+	  else \
+	    tail -3 $(ECO_BAD)/$$name.log; echo "FAIL eco-drill-list-bad: $$name failed without '$$message'"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 # Plant a moved cell and a changed wire of an unlisted net in copies of the ECO's DEF
 # The comparison must fail on each.
 eco-drill-compare-bad: $(ECO_DEF)
-	@mkdir -p $(ECO_RESULTS)/bad
+	@mkdir -p $(ECO_BAD)
 	@awk '!done && /^    - [^ ]+ [A-Z].* \+ PLACED \( [0-9]+ [0-9]+ \)/ && !/FILLER|TAPCELL/ { \
 	  match($$0, /\( [0-9]+ /); x = substr($$0, RSTART + 2, RLENGTH - 3); \
 	  $$0 = substr($$0, 1, RSTART + 1) (x + 54) substr($$0, RSTART + RLENGTH - 1); done = 1 } { print }' \
-	  $(ECO_DEF) > $(ECO_RESULTS)/bad/moved_cell.def
+	  $(ECO_DEF) > $(ECO_BAD)/moved_cell.def
 	@awk 'FNR == NR { listed["    - " $$0] = 1; next } /^NETS / { nets = 1 } \
 	  nets && /^    - / { split($$0, words, " "); current = "    - " words[2] } \
 	  nets && !done && !(current in listed) && match($$0, /\( [0-9]+ \* \)$$/) { \
 	    x = substr($$0, RSTART + 2, RLENGTH - 6); $$0 = substr($$0, 1, RSTART + 1) (x + 36) " * )"; done = 1 } { print }' \
-	  $(ECO_RESULTS)/eco_nets.txt $(ECO_DEF) > $(ECO_RESULTS)/bad/moved_wire.def
+	  $(ECO_RESULTS)/eco_nets.txt $(ECO_DEF) > $(ECO_BAD)/moved_wire.def
 	@status=0; \
 	for bad in moved_cell moved_wire; do \
-	  if cmp -s $(ECO_DEF) $(ECO_RESULTS)/bad/$$bad.def; then echo "FAIL eco-drill-compare-bad: $$bad planted nothing"; status=1; continue; fi; \
-	  if $(ECO_COMPARE) --final $(ECO_RESULTS)/bad/$$bad.def > $(ECO_RESULTS)/bad/$$bad.log 2>&1; then \
-	    cat $(ECO_RESULTS)/bad/$$bad.log; echo "FAIL eco-drill-compare-bad: $$bad passed"; status=1; \
+	  if cmp -s $(ECO_DEF) $(ECO_BAD)/$$bad.def; then echo "FAIL eco-drill-compare-bad: $$bad planted nothing"; status=1; continue; fi; \
+	  if $(ECO_COMPARE) --final $(ECO_BAD)/$$bad.def > $(ECO_BAD)/$$bad.log 2>&1; then \
+	    cat $(ECO_BAD)/$$bad.log; echo "FAIL eco-drill-compare-bad: $$bad passed"; status=1; \
 	  else \
-	    grep -E "^compare: (component|net) " $(ECO_RESULTS)/bad/$$bad.log; echo "PASS eco-drill-compare-bad: $$bad failed"; \
+	    grep -E "^compare: (component|net) " $(ECO_BAD)/$$bad.log; echo "PASS eco-drill-compare-bad: $$bad failed"; \
 	  fi; \
 	done; \
 	exit $$status
