@@ -232,6 +232,7 @@ if {$step eq "patch"} {
     }
   }
 
+  # Put dont_touch back
   dict for {object flag} $lifted {
     $object setDoNotTouch 1
   }
@@ -312,7 +313,7 @@ if {$step eq "patch"} {
 }
 
 # Route: route the ECO's nets in a scratch session, every other net held
-# The router moves wires that are already there, fixed ones too, to make way. A
+# The router can move wires that are already there, fixed ones too, to make way. A
 # special net with special wires is an obstruction to it, so each held net
 # becomes one here. The scratch session reads the DEF, because the wires are
 # taken back from it by name afterwards.
@@ -492,6 +493,9 @@ if {$step eq "write"} {
   puts "eco: wrote 7_eco.spef"
 
   # Report timing at each corner
+  # The wires are read from a DEF here and from the database in the final stage, and
+  # the extraction splits them into other resistor chains, so these figures were up
+  # to 1.4 ps off that stage's on an unchanged layout. Sign-off reads the DEF.
   set summary [open $reports/eco_timing.txt w]
   foreach corner [dict keys $timing_corners] {
     set line [format "%s setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" $corner \
