@@ -9,6 +9,7 @@ OWN_STAGE ?= 3_place
 OWN_DEF ?= build/flow/$(OWN_STAGE).def
 OWN_NETLIST ?= build/flow/$(OWN_STAGE).v
 OWN_CHAINS ?= build/flow/scan_chains.txt
+OWN_SPARES ?= $(FLOW_RESULTS)/spare_clusters.txt
 OWN_SPEF ?=
 OWN_SDC ?= constraints/func.sdc
 OWN_RTL ?= $(sort $(wildcard rtl/*.sv))
@@ -16,14 +17,15 @@ OWN_DIR ?= build/own
 OWN_TIMEOUT_S ?= 1800
 SLVT_LIMIT_PCT ?= 35
 START_UTILIZATION_PCT = 53
+SPARE_MAX_DISTANCE_UM ?= 16
 
 OWN_CELL_MODELS = $(OWN_DIR)/cells/asap7_cells.v
 OWN_SRAM_STUB = tests/models/sram_stub.sv
 ACC_LOOP_DIR = $(OWN_DIR)/acc_loop
 
-.PHONY: own-checks slvt utilization acc-loop scan-shift reset-sim reset-sim-netlist own-checks-bad
+.PHONY: own-checks slvt utilization spare-report acc-loop scan-shift reset-sim reset-sim-netlist own-checks-bad
 
-own-checks: slvt utilization acc-loop scan-shift reset-sim reset-sim-netlist
+own-checks: slvt utilization spare-report acc-loop scan-shift reset-sim reset-sim-netlist
 
 # SLVT share of the standard cells
 slvt:
@@ -32,6 +34,13 @@ slvt:
 # Utilization, die and core
 utilization:
 	python3 scripts/utilization.py $(OWN_DEF) --lef $(TECH_LEF) $(CELL_LEFS) --start-pct $(START_UTILIZATION_PCT)
+
+# Spare clusters: cells, places, ties, clocks, reach and utilization
+# The plan puts every logic cell within about 15 um of a cluster, and the report fails beyond
+# SPARE_MAX_DISTANCE_UM.
+spare-report:
+	python3 scripts/spare_report.py $(OWN_DEF) --lef $(TECH_LEF) $(CELL_LEFS) --clusters $(OWN_SPARES) \
+		--max-distance-um $(SPARE_MAX_DISTANCE_UM) --out $(OWN_DIR)/spare_report.txt
 
 # Accumulator loop slack and clock arrival, setup at SS and hold at FF
 # Each corner runs in a session of its own, and both run even when the first fails.
