@@ -394,11 +394,24 @@ SECTION_READERS = {"COMPONENTS": read_component, "PINS": read_pin, "BLOCKAGES": 
 
 
 def read_settings(path):
+    """Read 'set name value' lines, a braced value running over several lines."""
     settings = {}
+    pending = None
     with open(path, encoding="utf-8") as handle:
         for number, line in enumerate(handle, 1):
             text = line.strip()
+            if pending is not None:
+                pending[1].append(text)
+                if " ".join(pending[1]).count("{") == " ".join(pending[1]).count("}"):
+                    value = " ".join(pending[1])
+                    settings[pending[0]] = " ".join(value[1:-1].split())
+                    pending = None
+                continue
             if not text or text.startswith("#"):
+                continue
+            start = re.fullmatch(r"set\s+(\w+)\s+(\{.*)", text)
+            if start and start.group(2).count("{") > start.group(2).count("}"):
+                pending = (start.group(1), [start.group(2)])
                 continue
             match = re.fullmatch(r"set\s+(\w+)\s+(\{[^{}]*\}|\"[^\"]*\"|\S+)", text)
             if not match:
@@ -407,6 +420,8 @@ def read_settings(path):
             if value[0] in "{\"":
                 value = value[1:-1]
             settings[match.group(1)] = value
+    if pending is not None:
+        raise ParseError(f"{path}: setting {pending[0]} has no closing brace")
     return settings
 
 
