@@ -194,8 +194,8 @@ $(FLOW_RESULTS)/3_place_layout.png: $(FLOW_RESULTS)/3_place.odb flow/pictures.tc
 # Floorplan and scan check
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
-		--floorplan $(FLOW_RESULTS)/2_1_floorplan.def --placed $(FLOW_RESULTS)/3_place.def \
-		--chains $(FLOW_RESULTS)/scan_chains.txt --lef $(TECH_LEF) $(CELL_LEFS)
+		--floorplan $(FLOW_RESULTS)/2_1_floorplan.def --placed $(or $(CHECK_PLACED_DEF),$(FLOW_RESULTS)/3_place.def) \
+		--chains $(FLOW_RESULTS)/scan_chains.txt --spares $(FLOW_RESULTS)/spare_clusters.txt --lef $(TECH_LEF) $(CELL_LEFS)
 
 # Both bank arrangements side by side
 BANK_FIGURES = bank_hpwl_um bank_nets setup_wns_ps setup_tns_ps route_usage_pct overflow cells slvt_share_pct

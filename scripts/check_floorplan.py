@@ -7,6 +7,9 @@ import re
 import sys
 from collections import defaultdict
 
+import layout_files
+from spare_report import CLUSTER_CELLS, FLAVOUR, SPARE_NAME, read_clusters
+
 FAILURES = []
 
 
@@ -508,7 +511,7 @@ def check_outline(floorplan, library, settings):
     rows = floorplan["rows"]
     if not rows:
         report("utilization", False, "the floorplan has no rows")
-        return
+        return None
     sites = library["sites"]
     core = (min(row[2] for row in rows) / units, min(row[3] for row in rows) / units,
             max(row[2] / units + row[5] * row[7] / units for row in rows),
@@ -528,6 +531,7 @@ def check_outline(floorplan, library, settings):
     report("utilization", abs(utilization - target) <= tolerance,
            f"{area:.1f} um2 of synthesized cells and macros in {core_area:.1f} um2 of core is "
            f"{100 * utilization:.2f}%, target {100 * target:.0f}% +- {100 * tolerance:.0f} points")
+    return area, core_area
 
 
 def check_macros(design, library, settings):
@@ -857,12 +861,94 @@ def check_chains(design, library, settings, chains_path):
                    f"ends on {plain(last)}" + (", a synchronizer first stage" if first_stage else ""))
 
 
+def check_spares(floorplan, design, library, settings, spares_path, outline):
+    """Name spare_* as the only scan flops that the swap did not make, and hold each cluster to its listed place."""
+    units = design["units"]
+    listed = read_clusters(spares_path)
+
+    # Scan flops against the synthesized registers
+    registers = {name for name, component in floorplan["components"].items()
+                 if re.match(r"DFF|SDFH|DHL|DLL", component["master"])}
+    scan = {name for name, component in design["components"].items() if component["master"].startswith("SDFH")}
+    spare_flops = {name for name in scan if name.startswith("spare_")}
+    made = scan - spare_flops
+    foreign = sorted(plain(name) for name in made - registers)
+    lost = sorted(plain(name) for name in registers - scan)
+    report("scan flops from registers", not foreign and not lost and bool(registers),
+           f"{len(scan)} scan flops: {len(made & registers)} from the {len(registers)} synthesized registers, "
+           f"{len(spare_flops)} spare_*, {len(foreign)} from neither" +
+           (f" (such as {foreign[0]})" if foreign else "") +
+           (f", {len(lost)} registers without a scan flop (such as {lost[0]})" if lost else ""))
+    early = sorted(plain(name) for name in floorplan["components"] if name.startswith("spare_"))
+    report("spare cells after the swap", not early,
+           f"{len(early)} spare_* cells in the floorplan" + (f", such as {early[0]}" if early else ""))
+
+    # Every spare cell in a listed cluster, and every listed cluster whole
+    clusters = defaultdict(dict)
+    strays = []
+    for name, component in design["components"].items():
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.match(plain(name))
+        cluster = f"spare_{match.group(1)}_{match.group(2)}" if match else None
+        if cluster not in listed or match.group(3) not in CLUSTER_CELLS or \
+                component["master"] != CLUSTER_CELLS[match.group(3)] + FLAVOUR:
+            strays.append(f"{plain(name)} ({component['master']})")
+            continue
+        clusters[cluster][match.group(3)] = name
+    report("spare cells listed", not strays,
+           f"{sum(len(cells) for cells in clusters.values())} spare cells in {len(clusters)} listed clusters" +
+           (f", {len(strays)} in none or of a wrong cell, such as {strays[0]}" if strays else ""))
+    missing = []
+    for name in listed:
+        absent = sorted(set(CLUSTER_CELLS) - set(clusters.get(name, {})))
+        if absent:
+            missing.append(f"{name} lacks {len(absent)} of {len(CLUSTER_CELLS)} cells" if len(absent) < len(CLUSTER_CELLS)
+                           else f"{name} is missing")
+    report("spare clusters whole", not missing,
+           f"{len(listed) - len(missing)} of {len(listed)} listed clusters have their {len(CLUSTER_CELLS)} cells" +
+           (f": {', '.join(missing[:4])}" if missing else ""))
+
+    # Each cluster fixed on its listed box
+    moved = []
+    for name, cells in sorted(clusters.items()):
+        box = listed[name]["box"]
+        for cell, inst in sorted(cells.items()):
+            component = design["components"][inst]
+            if component["status"] != "FIXED":
+                moved.append(f"{plain(inst)} {component['status']}")
+                break
+            cell_box = box_of(component, library, units)
+            if cell_box[0] < box[0] - 1e-3 or cell_box[1] < box[1] - 1e-3 or \
+                    cell_box[2] > box[2] + 1e-3 or cell_box[3] > box[3] + 1e-3:
+                moved.append(f"{plain(inst)} at {cell_box[0]:.3f} {cell_box[1]:.3f} um, off {name} at "
+                             f"{box[0]:.3f} {box[1]:.3f}")
+                break
+    report("spare clusters in place", not moved,
+           f"{len(clusters) - len(moved)} of {len(clusters)} clusters FIXED on their listed boxes" +
+           (f", {len(moved)} not: {'; '.join(moved[:3])}" if moved else ""))
+
+    # Floorplan utilization with the spare cells
+    if outline is not None:
+        area, core_area = outline
+        spare_area = sum(library["macros"][design["components"][inst]["master"]]["size"][0] *
+                         library["macros"][design["components"][inst]["master"]]["size"][1]
+                         for cells in clusters.values() for inst in cells.values())
+        utilization = (area + spare_area) / core_area
+        target = float(settings["utilization"])
+        tolerance = float(settings["utilization_tolerance"])
+        report("utilization with spares", abs(utilization - target) <= tolerance,
+               f"the floorplan's {100 * area / core_area:.2f}% and {spare_area:.1f} um2 of spare cells give "
+               f"{100 * utilization:.2f}%, target {100 * target:.0f}% +- {100 * tolerance:.0f} points")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the floorplan, pins, keep-outs, layers and scan chains.")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--floorplan", required=True, help="DEF written at the floorplan")
     parser.add_argument("--placed", help="DEF written after placement")
     parser.add_argument("--chains", help="scan chain list written at stitching")
+    parser.add_argument("--spares", help="spare cluster list written by the spares stage")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--after-tree", action="store_true", help="the placed DEF is from after the clock tree")
     arguments = parser.parse_args()
@@ -875,7 +961,7 @@ def main():
             read_lef(path, library)
         print(f"reading {arguments.floorplan}", flush=True)
         floorplan = read_def(arguments.floorplan)
-        check_outline(floorplan, library, settings)
+        outline = check_outline(floorplan, library, settings)
         design = floorplan
         if arguments.placed:
             print(f"reading {arguments.placed}", flush=True)
@@ -891,7 +977,10 @@ def main():
             if not arguments.chains:
                 raise ParseError("a placed design needs its scan chain list")
             check_chains(design, library, settings, arguments.chains)
-    except (OSError, ParseError, KeyError, ValueError, IndexError) as error:
+            if not arguments.spares:
+                raise ParseError("a placed design needs its spare cluster list")
+            check_spares(floorplan, design, library, settings, arguments.spares, outline)
+    except (OSError, ParseError, layout_files.ParseError, KeyError, ValueError, IndexError) as error:
         print(f"FAIL input: {type(error).__name__}: {error}", flush=True)
         return 1
     if FAILURES:
