@@ -72,7 +72,7 @@ $(OWN_CELL_MODELS): scripts/cell_models.py scripts/layout_files.py
 
 # Scan shift through every chain
 scan-shift: $(OWN_CELL_MODELS)
-	python3 scripts/scan_shift.py --chains $(OWN_CHAINS) --netlist $(OWN_NETLIST) \
+	python3 scripts/scan_shift.py --chains $(OWN_CHAINS) --netlist $(OWN_NETLIST) --spares $(OWN_SPARES) \
 		--sources tests/scan/scan_shift_tb.sv $(OWN_CELL_MODELS) $(OWN_SRAM_STUB) \
 		--work $(OWN_DIR)/scan --timeout $(OWN_TIMEOUT_S) --command '$(call OWN_SIM_NETLIST,scan_shift_tb)'
 

@@ -8,9 +8,11 @@ import sys
 
 from layout_files import ParseError, read_netlist
 from sim_runner import run_simulation
+from spare_report import FLOPS, SPARE_NAME, read_clusters
 
 CHAIN_HEADER = re.compile(r"^chain (\d+) (clk_core|clk_fabric) scan_in\[(\d+)\] scan_out\[(\d+)\] (\d+)$")
 CHAIN_CLOCKS = {**{chain: "clk_core" for chain in range(8)}, 8: "clk_fabric"}
+SPARE_LINE = re.compile(r"^scan shift: chain (\d+), (\d+) of (\d+) spare flops hold their bit")
 
 
 def read_chains(path):
@@ -52,6 +54,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--chains", required=True, help="chain file written by global placement")
     parser.add_argument("--netlist", required=True, help="gate-level netlist with the stitched chains")
+    parser.add_argument("--spares", required=True, help="spare cluster list written by the spares stage")
     parser.add_argument("--sources", nargs="+", required=True, help="testbench, cell models and SRAM stub")
     parser.add_argument("--work", required=True, help="folder for the generated files and the log")
     parser.add_argument("--command", required=True, help="simulator command, with {files} for the file list")
@@ -65,11 +68,36 @@ def main():
         chains = read_chains(arguments.chains)
         print(f"scan shift: reading {arguments.netlist}", flush=True)
         cells = read_netlist(arguments.netlist)
+        print(f"scan shift: reading {arguments.spares}", flush=True)
+        clusters = read_clusters(arguments.spares)
     except ParseError as error:
         print(f"FAIL scan shift: {error}")
         return 1
-    for chain, flops in sorted(chains.items()):
-        print(f"scan shift: chain {chain} on {CHAIN_CLOCKS[chain]}, {len(flops)} flops")
+
+    # Count the spare flops of each chain, each on its cluster's clock
+    spares = {chain: [flop for flop in flops if flop.startswith("spare_")] for chain, flops in chains.items()}
+    misplaced = []
+    for chain, flops in sorted(spares.items()):
+        print(f"scan shift: chain {chain} on {CHAIN_CLOCKS[chain]}, {len(chains[chain])} flops, {len(flops)} spare")
+        for flop in flops:
+            match = SPARE_NAME.match(flop)
+            cluster = f"spare_{match.group(1)}_{match.group(2)}" if match else None
+            if cluster not in clusters or match.group(3) not in FLOPS:
+                misplaced.append(f"{flop} in chain {chain} is no flop of a listed cluster")
+            elif clusters[cluster]["clock"] != CHAIN_CLOCKS[chain]:
+                misplaced.append(f"{flop} in chain {chain} on {CHAIN_CLOCKS[chain]}, its cluster on "
+                                 f"{clusters[cluster]['clock']}")
+    chained = sum(len(flops) for flops in spares.values())
+    expected = len(FLOPS) * len(clusters)
+    netlist_spares = sum(1 for master, name in cells
+                         if master.startswith("SDF") and name.lstrip("\\").startswith("spare_"))
+    for problem in misplaced[:5]:
+        print(f"scan shift: {problem}")
+    if misplaced or not chained == expected == netlist_spares:
+        print(f"FAIL scan shift: {chained} spare flops in the chains, {netlist_spares} in the netlist, {expected} in "
+              f"{len(clusters)} clusters, {len(misplaced)} off their cluster's clock")
+        return 1
+    print(f"scan shift: {chained} spare flops in the chains, the {len(clusters)} clusters' {expected} and the netlist's")
 
     # Check that the chains hold every scan flop of the netlist exactly once
     scan_flops = {name.lstrip("\\") for master, name in cells if master.startswith("SDF")}
@@ -95,6 +123,11 @@ def main():
         handle.write(f"localparam int LONGEST = {longest};\n")
         lengths = ", ".join(str(len(chains[chain])) for chain in sorted(chains))
         handle.write(f"localparam int CHAIN_LENGTH [CHAINS] = '{{{lengths}}};\n")
+        masks = []
+        for chain in sorted(chains):
+            mask = sum(1 << position for position, flop in enumerate(chains[chain]) if flop.startswith("spare_"))
+            masks.append(f"{longest}'h{mask:x}")
+        handle.write(f"localparam bit [LONGEST-1:0] SPARE_FLOPS [CHAINS] = '{{{', '.join(masks)}}};\n")
         handle.write("wire [LONGEST-1:0] chain_state [CHAINS];\n")
         for chain in sorted(chains):
             for position, flop in enumerate(chains[chain]):
@@ -108,11 +141,23 @@ def main():
     # Simulate
     failures = run_simulation(arguments.command.format(files=file_list), os.path.join(arguments.work, "sim.log"),
                               "scan shift", arguments.timeout)
+
+    # Check that the bench saw every chain's spare flops hold their bits
+    seen = {}
+    with open(os.path.join(arguments.work, "sim.log"), encoding="utf-8", errors="replace") as log:
+        for line in log:
+            match = SPARE_LINE.match(line)
+            if match:
+                seen[int(match.group(1))] = (int(match.group(2)), int(match.group(3)))
+    short = [f"chain {chain}: {seen.get(chain)} of {len(flops)}" for chain, flops in sorted(spares.items())
+             if seen.get(chain) != (len(flops), len(flops))]
+    if short:
+        failures.append(f"spare flops not seen holding their bits: {', '.join(short[:3])}")
     for failure in failures:
         print(f"FAIL scan shift: {failure}")
     if failures:
         return 1
-    print(f"PASS scan shift: {len(chains)} chains, {len(listed)} flops, every bit out intact")
+    print(f"PASS scan shift: {len(chains)} chains, {len(listed)} flops, {chained} of them spare, every bit out intact")
     return 0
 
 

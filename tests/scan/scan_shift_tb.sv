@@ -95,15 +95,21 @@ module scan_shift_tb;
   // Flop position p (from the scan input) holds the bit shifted in p cycles earlier, inverted p + 1 times.
   task automatic check_flops(input int cycle);
     int wrong;
+    int spares;
+    int spares_wrong;
 
     for (int chain = 0; chain < CHAINS; chain++) begin
       wrong = 0;
+      spares = 0;
+      spares_wrong = 0;
       for (int position = 0; position < CHAIN_LENGTH[chain]; position++) begin
         logic expected;
 
         expected = pattern[chain][cycle - position] ^ ((position % 2) == 0);
+        spares += SPARE_FLOPS[chain][position];
         if (chain_state[chain][position] !== expected) begin
           wrong++;
+          spares_wrong += SPARE_FLOPS[chain][position];
           if (wrong <= 3) begin
             report_mismatch(chain, $sformatf("flop %0d holds %b after cycle %0d, expected %b", position,
               chain_state[chain][position], cycle, expected));
@@ -113,6 +119,12 @@ module scan_shift_tb;
       if (cycle == LOADED_CYCLE || wrong > 0) begin
         $display("scan shift: chain %0d, %0d of %0d flops hold their bit after cycle %0d", chain,
           CHAIN_LENGTH[chain] - wrong, CHAIN_LENGTH[chain], cycle);
+      end
+
+      // Spare flops, counted apart
+      if (cycle == LOADED_CYCLE) begin
+        $display("scan shift: chain %0d, %0d of %0d spare flops hold their bit after cycle %0d", chain,
+          spares - spares_wrong, spares, cycle);
       end
     end
   endtask
