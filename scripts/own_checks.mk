@@ -89,5 +89,5 @@ reset-sim-netlist: $(OWN_CELL_MODELS)
 
 # Each check on bad inputs, where it must fail
 own-checks-bad:
-	OWN_DEF=$(OWN_DEF) OWN_CHAINS=$(OWN_CHAINS) OWN_DIR=$(OWN_DIR) \
+	OWN_DEF=$(OWN_DEF) OWN_CHAINS=$(OWN_CHAINS) OWN_DIR=$(OWN_DIR) OWN_SPARES=$(OWN_SPARES) FLOW_RESULTS=$(FLOW_RESULTS) \
 		bash scripts/own_checks_bad.sh "$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))"

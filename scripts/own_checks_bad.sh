@@ -6,6 +6,8 @@ make_command=${1:?usage: own_checks_bad.sh MAKE_COMMAND}
 bad=${OWN_DIR:-build/own}/bad
 def_file=${OWN_DEF:-build/flow/3_place.def}
 chains=${OWN_CHAINS:-build/flow/scan_chains.txt}
+flow=${FLOW_RESULTS:-build/flow}
+spares=${OWN_SPARES:-$flow/spare_clusters.txt}
 rm -rf "$bad"
 mkdir -p "$bad"
 cases=0
@@ -22,6 +24,23 @@ expect_failure() {
         missed=$((missed + 1))
     else
         grep -E "^FAIL|: FAIL" "$bad/$name.log" | head -3 | sed 's/^/    /'
+    fi
+}
+
+# Run one target on a bad input, which must fail on a line that names the fault
+expect_failure_on() {
+    local name=$1 pattern=$2
+    shift 2
+    cases=$((cases + 1))
+    echo "bad input: $name"
+    if $make_command "$@" > "$bad/$name.log" 2>&1; then
+        echo "bad input: MISSED, $name passed, see $bad/$name.log"
+        missed=$((missed + 1))
+    elif ! grep -qE "^FAIL $pattern" "$bad/$name.log"; then
+        echo "bad input: MISSED, $name failed, but on no line 'FAIL $pattern', see $bad/$name.log"
+        missed=$((missed + 1))
+    else
+        grep -E "^FAIL $pattern" "$bad/$name.log" | head -3 | sed 's/^/    /'
     fi
 }
 
@@ -70,6 +89,111 @@ open(f"{bad}/chains_swapped.txt", "w").write("\n".join(swapped) + "\n")
 EOF
 expect_failure scan_moved scan-shift OWN_CHAINS="$bad/chains_moved.txt" OWN_DIR="$bad/own"
 expect_failure scan_swapped scan-shift OWN_CHAINS="$bad/chains_swapped.txt" OWN_DIR="$bad/own"
+
+# Layouts with one spare cluster missing or moved 5.4 um east, one with a spare flop on the fabric
+# clock, and a chain file with that flop in the fabric chain
+# Each takes the first cluster on clk_core at the register unit, whose registers are all on clk_core.
+python3 - "$def_file" "$flow/3_place.def" "$spares" "$chains" "$bad" <<'EOF' || echo "bad input: the spare inputs were not made"
+import re
+import sys
+
+def_file, placed_def, spares, chains, bad = sys.argv[1:]
+clusters = [line.split() for line in open(spares) if line.startswith("cluster ")]
+cluster = next(words[1] for words in clusters if words[6] == "clk_core" and words[7] == "regs")
+flop = f"{cluster}_dff0"
+
+
+def split(text):
+    head, rest = text.split("\nCOMPONENTS ", 1)
+    components, rest = rest.split("\nEND COMPONENTS\n", 1)
+    middle, rest = rest.split("\nNETS ", 1)
+    nets, tail = rest.split("\nEND NETS\n", 1)
+    return [head, components, middle, nets, tail]
+
+
+def join(parts):
+    head, components, middle, nets, tail = parts
+    return f"{head}\nCOMPONENTS {components}\nEND COMPONENTS\n{middle}\nNETS {nets}\nEND NETS\n{tail}"
+
+
+def recount(section, change):
+    count, rest = section.split(" ", 1)
+    return f"{int(count) + change} {rest}"
+
+
+# Remove the cells, their pins on every net and the tie nets
+def without_cluster(text):
+    parts = split(text)
+    parts[1], cells = re.subn(rf"\n\s*- {cluster}_\w+ [^;\n]*;", "", parts[1])
+    parts[3], ties = re.subn(rf"\n\s*- {cluster}_(lo|hi) [^;]*;", "", parts[3])
+    parts[3], pins = re.subn(rf"\( {cluster}_\w+ \w+ \) ?", "", parts[3])
+    if cells != 14 or ties != 2 or pins < 8:
+        sys.exit(f"bad input: {cluster} lost {cells} cells, {ties} tie nets and {pins} pins")
+    parts[1] = recount(parts[1], -cells)
+    parts[3] = recount(parts[3], -ties)
+    return join(parts)
+
+
+# Shift every cell of the cluster east
+def moved_cluster(text, step):
+    parts = split(text)
+    pattern = rf"(\n\s*- {cluster}_\w+ \S+ \+ FIXED \( )(\d+) "
+    parts[1], cells = re.subn(pattern, lambda match: f"{match.group(1)}{int(match.group(2)) + step} ", parts[1])
+    if cells != 14:
+        sys.exit(f"bad input: moved {cells} cells of {cluster}")
+    return join(parts)
+
+
+# Take one flop's clock pin to the net of the clk_fabric port
+def flop_on_fabric(text):
+    parts = split(text)
+    pin = f"( {flop} CLK )"
+    if parts[3].count(pin) != 1:
+        sys.exit(f"bad input: {pin} is on {parts[3].count(pin)} nets")
+    parts[3] = parts[3].replace(pin, "")
+    port = "( PIN clk_fabric )"
+    if parts[3].count(port) != 1:
+        sys.exit("bad input: no single net on the clk_fabric port")
+    parts[3] = parts[3].replace(port, f"{port} {pin}")
+    return join(parts)
+
+
+routed = open(def_file).read()
+placed = open(placed_def).read()
+open(f"{bad}/spare_missing.def", "w").write(without_cluster(routed))
+open(f"{bad}/spare_wrong_clock.def", "w").write(flop_on_fabric(routed))
+open(f"{bad}/placed_spare_missing.def", "w").write(without_cluster(placed))
+open(f"{bad}/placed_spare_moved.def", "w").write(moved_cluster(placed, 5400))
+
+# Move the flop from its chain to the head of the fabric chain
+chain_list = []
+for line in open(chains).read().splitlines():
+    if line.startswith("chain "):
+        chain_list.append([line.split(), []])
+    elif line and not line.startswith("#"):
+        chain_list[-1][1].append(line)
+for header, members in chain_list:
+    if flop in members:
+        members.remove(flop)
+        header[-1] = str(len(members))
+    if header[2] == "clk_fabric":
+        members.insert(0, flop)
+        header[-1] = str(len(members))
+with open(f"{bad}/chains_spare_fabric.txt", "w") as handle:
+    for header, members in chain_list:
+        handle.write(" ".join(header) + "\n" + "".join(member + "\n" for member in members))
+print(f"bad input: {cluster} removed, moved, and {flop} put on clk_fabric")
+EOF
+expect_failure_on spare_missing "(cluster spare_[0-9_]+:|spare count)" spare-report \
+    OWN_DEF="$bad/spare_missing.def" OWN_SPARES="$spares" OWN_DIR="$bad/own"
+expect_failure_on spare_wrong_clock "cluster spare_[0-9_]+ clock" spare-report \
+    OWN_DEF="$bad/spare_wrong_clock.def" OWN_SPARES="$spares" OWN_DIR="$bad/own"
+expect_failure_on floorplan_spare_missing "spare clusters whole" -o "$flow/3_place.odb" check-floorplan \
+    FLOW_RESULTS="$flow" CHECK_PLACED_DEF="$bad/placed_spare_missing.def"
+expect_failure_on floorplan_spare_moved "spare clusters in place" -o "$flow/3_place.odb" check-floorplan \
+    FLOW_RESULTS="$flow" CHECK_PLACED_DEF="$bad/placed_spare_moved.def"
+expect_failure_on scan_spare_fabric "scan shift: [0-9]+ spare flops" scan-shift \
+    OWN_CHAINS="$bad/chains_spare_fabric.txt" OWN_SPARES="$spares" OWN_DIR="$bad/own"
 
 # RTL copy whose resid_valid register has no reset
 mkdir -p "$bad/rtl"
