@@ -903,8 +903,8 @@ def check_spares(floorplan, design, library, settings, spares_path, outline):
     for name in listed:
         absent = sorted(set(CLUSTER_CELLS) - set(clusters.get(name, {})))
         if absent:
-            missing.append(f"{name} lacks {len(absent)} of {len(CLUSTER_CELLS)} cells" if len(absent) < len(CLUSTER_CELLS)
-                           else f"{name} is missing")
+            whole = len(absent) == len(CLUSTER_CELLS)
+            missing.append(f"{name} is missing" if whole else f"{name} lacks {len(absent)} of {len(CLUSTER_CELLS)} cells")
     report("spare clusters whole", not missing,
            f"{len(listed) - len(missing)} of {len(listed)} listed clusters have their {len(CLUSTER_CELLS)} cells" +
            (f": {', '.join(missing[:4])}" if missing else ""))

@@ -97,7 +97,7 @@ def main():
         print(f"FAIL scan shift: {chained} spare flops in the chains, {netlist_spares} in the netlist, {expected} in "
               f"{len(clusters)} clusters, {len(misplaced)} off their cluster's clock")
         return 1
-    print(f"scan shift: {chained} spare flops in the chains, the {len(clusters)} clusters' {expected} and the netlist's")
+    print(f"scan shift: {chained} spare flops in the chains, as in the netlist and the {len(clusters)} clusters")
 
     # Check that the chains hold every scan flop of the netlist exactly once
     scan_flops = {name.lstrip("\\") for master, name in cells if master.startswith("SDF")}

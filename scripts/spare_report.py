@@ -335,7 +335,7 @@ def check_cells(listed, spares, components):
     return rows, incomplete + strays
 
 
-def check_places(listed, spares, components, library, units, design):
+def check_places(listed, spares, components, library, units):
     """Keep every cluster fixed on its listed box and clear of the SRAMs and their halos."""
     boxes = {}
     for name, cluster in listed.items():
@@ -371,7 +371,8 @@ def check_places(listed, spares, components, library, units, design):
             box = cell_box(component, library, units)
             halo = [value / units for value in component["halo"] or (0, 0, 0, 0)]
             macros.append((component["name"], (box[0] - halo[0], box[1] - halo[1], box[2] + halo[2], box[3] + halo[3])))
-    clashes = [f"{name} on {plain(macro)}" for name, box in boxes.items() for macro, keep in macros if overlap(box, keep)]
+    clashes = [f"{name} on {plain(macro)}" for name, box in boxes.items()
+               for macro, keep in macros if overlap(box, keep)]
     report("clusters clear of the SRAMs", not clashes,
            ", ".join(clashes[:4]) or f"{len(boxes)} clusters outside {len(macros)} SRAMs")
     return boxes
@@ -474,7 +475,8 @@ def check_clocks(listed, spares, components, netlist, boxes, neighbours, library
         results[name] = {"flops": flops, "votes": votes, "reach": nearest[-1][0], "split": split}
         report(f"cluster {name} clock", not problems,
                "; ".join(problems) or f"flops on {cluster['clock']}, {neighbours} nearest registers within "
-               f"{nearest[-1][0]:.1f} um on " + ", ".join(f"{clock} ({count})" for clock, count in sorted(votes.items(), key=str)))
+               f"{nearest[-1][0]:.1f} um on " +
+               ", ".join(f"{clock} ({count})" for clock, count in sorted(votes.items(), key=str)))
     return results
 
 
@@ -599,7 +601,7 @@ def main():
 
         print("spare report: cells and places", flush=True)
         kinds, _ = check_cells(listed, spares, components)
-        boxes = check_places(listed, spares, components, library, units, design)
+        boxes = check_places(listed, spares, components, library, units)
         print("spare report: ties and scan enable", flush=True)
         ties = check_connections(listed, spares, components, netlist)
         print("spare report: clocks", flush=True)
