@@ -72,26 +72,19 @@ set sync_first_stage_pattern {*first_stage*}
 # Each cluster is two abutting rows, flops and the high tie in the first. Their
 # flops take the clock of the nearest registers of a trial placement.
 set spare_flavour R
-set spare_rows {
-  {dff0 SDFHx1 dff1 SDFHx1 tiehi0 TIEHIx1}
-  {tielo0 TIELOx1 inv0 INVx1 inv1 INVx1 buf0 BUFx2 nand0 NAND2xp5 nand1 NAND2xp5 nor0 NOR2xp33 nor1 NOR2xp33
-   aoi0 AOI22xp5 oai0 OAI22xp5 xor0 XOR2xp5}
-}
+set spare_row_flops {dff0 SDFHx1 dff1 SDFHx1 tiehi0 TIEHIx1}
+set spare_row_gates {tielo0 TIELOx1 inv0 INVx1 inv1 INVx1 buf0 BUFx2 nand0 NAND2xp5 nand1 NAND2xp5 nor0 NOR2xp33 nor1 NOR2xp33 aoi0 AOI22xp5 oai0 OAI22xp5 xor0 XOR2xp5}
 set spare_pitch 20.0
 set spare_edge_band 3.0
 set spare_clearance 1.0
 set spare_search 10.0
 set spare_neighbours 8
 set spare_anchor_radius 15.0
-# purpose, module, anchor ports, clusters
-set spare_extras {
-  regs u_regs {} 2
-  regs u_ahb_slave {} 1
-  parser u_type_resolver {} 1
-  parser u_coef_in {coef_valid coef_ready coef_first coef_last} 1
-  sequencer u_sequencer {} 1
-  resid u_resid_out {resid_valid resid_ready resid_last} 1
-}
+# extra clusters by purpose: module, anchor ports, clusters
+set spare_regs {u_regs {} 2 u_ahb_slave {} 1}
+set spare_parser {u_type_resolver {} 1 u_coef_in {coef_valid coef_ready coef_first coef_last} 1}
+set spare_sequencer {u_sequencer {} 1}
+set spare_resid {u_resid_out {resid_valid resid_ready resid_last} 1}
 
 # placement and repair
 set place_density 0.62

@@ -16,6 +16,7 @@ set core [$block getCoreArea]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set um [expr {double($dbu)}]
+set spare_rows [list $spare_row_flops $spare_row_gates]
 
 # Read the trial placement's registers
 set registers {}
@@ -215,41 +216,43 @@ foreach point [lsort [dict keys $channel_points]] {
 }
 
 # Add clusters where metal fixes are likeliest
-foreach {purpose module anchors count} $spare_extras {
-  set members {}
-  foreach register $registers {
-    if {[lindex $register 3] eq $module} {
-      lappend members $register
-    }
-  }
-  if {[llength $anchors] > 0} {
-    set xs {}
-    set ys {}
-    foreach port $anchors {
-      set bterm [$block findBTerm $port]
-      if {$bterm eq "NULL"} {
-        error "spares: no port $port"
+foreach purpose {regs parser sequencer resid} {
+  foreach {module anchors count} [set spare_$purpose] {
+    set members {}
+    foreach register $registers {
+      if {[lindex $register 3] eq $module} {
+        lappend members $register
       }
-      set box [[lindex [$bterm getBPins] 0] getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
     }
-    set anchor_x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
-    set anchor_y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
-    set radius [expr {$spare_anchor_radius * $um}]
-    set members [lmap register $members {
-      expr {hypot([lindex $register 0] - $anchor_x, [lindex $register 1] - $anchor_y) <= $radius ? $register : [continue]}
-    }]
-  }
-  if {[llength $members] < $count} {
-    error "spares: $module has [llength $members] registers for $count $purpose clusters"
-  }
-  set members [lsort -integer -index 0 $members]
-  for {set part 0} {$part < $count} {incr part} {
-    set group [lrange $members [expr {$part * [llength $members] / $count}] [expr {($part + 1) * [llength $members] / $count - 1}]]
-    set x [expr {round(double([tcl::mathop::+ {*}[lmap register $group {lindex $register 0}]]) / [llength $group])}]
-    set y [expr {round(double([tcl::mathop::+ {*}[lmap register $group {lindex $register 1}]]) / [llength $group])}]
-    lappend targets [list $purpose $x $y]
+    if {[llength $anchors] > 0} {
+      set xs {}
+      set ys {}
+      foreach port $anchors {
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL"} {
+          error "spares: no port $port"
+        }
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      set anchor_x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+      set anchor_y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
+      set radius [expr {$spare_anchor_radius * $um}]
+      set members [lmap register $members {
+        expr {hypot([lindex $register 0] - $anchor_x, [lindex $register 1] - $anchor_y) <= $radius ? $register : [continue]}
+      }]
+    }
+    if {[llength $members] < $count} {
+      error "spares: $module has [llength $members] registers for $count $purpose clusters"
+    }
+    set members [lsort -integer -index 0 $members]
+    for {set part 0} {$part < $count} {incr part} {
+      set group [lrange $members [expr {$part * [llength $members] / $count}] [expr {($part + 1) * [llength $members] / $count - 1}]]
+      set x [expr {round(double([tcl::mathop::+ {*}[lmap register $group {lindex $register 0}]]) / [llength $group])}]
+      set y [expr {round(double([tcl::mathop::+ {*}[lmap register $group {lindex $register 1}]]) / [llength $group])}]
+      lappend targets [list $purpose $x $y]
+    }
   }
 }
 

@@ -400,7 +400,7 @@ def read_settings(path):
             text = line.strip()
             if not text or text.startswith("#"):
                 continue
-            match = re.fullmatch(r"set\s+(\w+)\s+(\{[^{}]*\}|\"[^\"]*\"|\S+)", text)
+            match = re.fullmatch(r"set\s+(\w+)\s+(\{(?:[^{}]|\{[^{}]*\})*\}|\"[^\"]*\"|\S+)", text)
             if not match:
                 raise ParseError(f"{path}:{number}: unparsed setting '{text}'")
             value = match.group(2)
