@@ -2,29 +2,37 @@ Chenab-ITX integration
 ======================
 
 ``chenab_itx`` is delivered as one flat hardened ASAP7 block of 162.864 x
-101.790 um, with eight ``fakeram7_128x64`` SRAMs inside it. This block is
-the 1.2 GHz speed grade ``chenab_itx_g12``, whose module and LEF macro keep
-the name ``chenab_itx``. It runs its core on ``clk_core``
-at 833 ps and its AHB-Lite register slave on ``clk_fabric`` at 2.5 ns. The
-ports, the streams, the registers and the reset behaviour are specified in
-"Chenab-ITX interface", and the design in "Chenab-ITX specification".
+101.790 um, with eight ``fakeram7_128x64`` SRAMs inside it. This block is the
+1.2 GHz speed grade ``chenab_itx_g12``, whose module and LEF macro keep the
+name ``chenab_itx``. It runs its core on ``clk_core`` at 833 ps and its
+AHB-Lite register slave on ``clk_fabric`` at 2.5 ns. The ports, the streams,
+the registers and the reset behaviour are specified in "Chenab-ITX interface",
+and the design in "Chenab-ITX specification". Release 2.1 is the same grade
+with clusters of spare cells in its base layers, so that a fix inside the
+block can later be made in the metal layers alone (section Spare cells). It
+keeps the die, the pins, the function and the port budgets of release 2.0.
 
-The grade replaces the 1.06 GHz block of releases 1.0 and 1.1 in place. It
-has the die of that block, its pins in the same shapes and order, and the
-function of release 1.1, which added the ERR_BLOCK register to release 1.0.
-Its LEF is textually identical to the 1.0 LEF from the MACRO line to the
-obstructions, with the size and all 254 pins. This was checked against the
-1.0 LEF rebuilt from commit cf2af95, whose SHA-256 equals the one in the 1.0
-release list. Releases 1.0 (commit cf2af95) and 1.1 (commit a831646) can
-still be rebuilt from their commits, and their figures are recorded in
-``runs/release-1.0.rst`` and ``runs/release-1.1.rst``.
+The grade replaces the 1.06 GHz block of releases 1.0 and 1.1 in place. It has
+the die of that block, its pins in the same shapes and order, and the function
+of release 1.1, which added the ERR_BLOCK register to release 1.0. The LEF of
+release 2.0 is textually identical to the 1.0 LEF from the MACRO line to the
+obstructions, with the size and all 254 pins. This was checked against the 1.0
+LEF rebuilt from commit cf2af95, whose SHA-256 equals the one in the 1.0
+release list. Releases 1.0 (commit cf2af95), 1.1 (commit a831646) and 2.0
+(commit 2ef01d2) can still be rebuilt from their commits, and their figures
+are recorded in ``runs/release-1.0.rst``, ``runs/release-1.1.rst`` and
+``runs/release-2.0.rst``.
 
 The figures in this guide were measured on the grade's layout of run
 g12-route-2. The figures of the views and of the two reports come from the
 hand-off of the g12-route-2 layout (``make handoff`` in the working tree).
 The hand-off of release 2.0 (commit 2ef01d2) wrote the same views, netlist,
 SPEF and GDS byte for byte, and ``runs/release-2.0.rst`` lists their SHA-256.
-The sign-off figures come from sign-off run g12-2.
+The sign-off figures come from sign-off run g12-2. All these are figures of
+release 2.0. The spare cells of release 2.1 change its power, clock tree, cell
+count and utilization, and this guide gives those figures of 2.1 as
+(to be filled) until its runs are made. Every other figure is that of release
+2.0 and names its run.
 
 What you receive
 ----------------
@@ -215,6 +223,38 @@ routed block. The largest ``clk_core`` latency is the insertion delay.
 The core clock insertion delay stays below 350 ps and its skew below 80 ps at
 each corner, so you can balance the block against its neighbours with the
 clock tree figures of the timing views.
+
+Release 2.1 adds 80 spare flops as sinks of the two clocks, so its latency
+differs from that of release 2.0. Use the figures of the release that you
+integrate.
+
+.. list-table:: Clock latency of release 2.1 (clock report of run g21-N)
+   :header-rows: 1
+
+   * - corner
+     - ``clk_core`` min (ps)
+     - ``clk_core`` mean (ps)
+     - ``clk_core`` max (ps)
+     - ``clk_core`` skew (ps)
+     - ``clk_fabric`` mean (ps)
+   * - SS
+     - (to be filled)
+     - (to be filled)
+     - (to be filled)
+     - (to be filled)
+     - (to be filled)
+   * - TT
+     - (to be filled)
+     - (to be filled)
+     - (to be filled)
+     - (to be filled)
+     - (to be filled)
+   * - FF
+     - (to be filled)
+     - (to be filled)
+     - (to be filled)
+     - (to be filled)
+     - (to be filled)
 
 Timing views
 ------------
@@ -482,32 +522,75 @@ that of the 1.06 GHz block, except that the M7 straps lie at a pitch of
 below was analysed with an ideal supply on each M9 strap, so you must connect
 all of them from above.
 
-.. list-table:: Power and IR drop (sign-off run g12-2, workload test, TT, 833 ps)
+.. list-table:: Power and IR drop (workload test, TT, 833 ps)
    :header-rows: 1
 
    * - figure
-     - value
-   * - total power
-     - 57.64 mW
-   * - SRAMs
-     - 33.23 mW
+     - release 2.0 (sign-off run g12-2)
+     - release 2.1 (run g21-N)
+   * - SRAMs, 2.83 mW stated for each of the eight
+     - 22.64 mW
+     - 22.64 mW
+   * - SRAMs, from their Liberty view
+     - 10.59 mW
+     - (to be filled)
+   * - flip-flops
+     - 11.12 mW
+     - (to be filled)
+   * - combinational cells
+     - 8.62 mW
+     - (to be filled)
    * - clock network
      - 4.67 mW
-   * - leakage
-     - 1.08 mW
+     - (to be filled)
+   * - total power
+     - 57.64 mW
+     - (to be filled)
    * - static IR drop, ``VSS``
      - 1.66%
+     - (to be filled)
    * - static IR drop, ``VDD``
      - 1.60%
+     - (to be filled)
 
-These figures are estimates, because the SRAM's Liberty view is typical-only
-and its power is only what that view states. Each macro was taken at
-2.83 mW, the 2.5 mW of the 1.06 GHz block scaled by 1200 / 1060. The drop of
-your top's grid adds to that of the block, and the two together must stay
-within the specification's 3%. The grade's sign-off configuration holds the
-block's drop to 2.48% by a goal, which leaves a budget of 0.52% for your grid.
-The drop measured in the block lies below the goal and leaves more headroom,
-but plan your grid to this budget.
+The five power rows add up to the total. Sign-off reports the SRAMs as one
+group of 33.23 mW. That is the 22.64 mW which the grade's limits state for the
+eight macros (2.83 mW each, the 2.5 mW of the 1.06 GHz block scaled by
+1200 / 1060), plus the 10.59 mW that the Liberty view of the macro gives on
+top of it. Of the 10.59 mW, 9.46 mW is the internal power of the macros' pin
+arcs (1.18 mW for each macro, the same for all eight), 1.03 mW their leakage
+(128.9 uW a macro in the view) and 0.09 mW the switching power of the nets
+that the macros drive. Each macro is therefore counted at about 4.15 mW, and
+the IR drop is analysed at this power.
+
+By kind, the same run gives 25.14 mW of internal power, 8.78 mW of switching
+power and 1.08 mW of leakage. These 35.00 mW cover every cell and the Liberty
+view of the SRAMs, but not the 22.64 mW stated for the SRAMs, which sign-off
+adds to them. Of the leakage, 1.03 mW is that of the SRAMs and 0.05 mW that of
+the standard cells at TT.
+
+This breakdown was read from the sign-off report of run release-2.0, which
+rebuilt the g12-route-2 layout byte for byte and gave the same total as g12-2.
+The lines read were the power figures ``power_mw``, ``internal_power_mw``,
+``switching_power_mw``, ``leakage_power_mw``, ``clock_power_mw``,
+``sequential_power_mw``, ``combinational_power_mw`` and ``macro_power_mw`` of
+the power check in ``report.json``, the check's notes, and the eight rows
+from ``g_bank[0].u_bank.g_macro[0].u_sram.u_macro`` to
+``g_bank[1].u_bank.g_macro[3].u_sram.u_macro`` in its instance table
+``power/instances.tsv``. The leakage of 128.9 uW is the ``cell_leakage_power``
+of the copy of the kit's Liberty view of ``fakeram7_128x64`` that the power
+check loaded. The log of the power check gives no breakdown.
+
+These figures are estimates, because the SRAM's Liberty view is typical-only,
+and the power of an SRAM is only what that view and the stated 2.83 mW give.
+The workload's activity comes from a simulation without cell delays, so
+glitch power is left out.
+
+The drop of your top's grid adds to that of the block, and the two together
+must stay within the specification's 3%. The grade's sign-off configuration
+holds the block's drop to 2.48% by a goal, which leaves a budget of 0.52% for
+your grid. The drop measured in the block lies below the goal and leaves more
+headroom, but plan your grid to this budget.
 
 Floorplan
 ---------
@@ -547,6 +630,65 @@ Place the decoder's coefficient source west of the block and its residual
 sink east of it, next to the stream pins. The SRAMs sit in the northeast
 corner of the block.
 
+Spare cells
+-----------
+
+Release 2.1 holds about 40 clusters of 14 spare cells in its base layers. Each
+cluster has two inverters, a buffer, two NAND2, two NOR2, an AOI22, an OAI22
+and an XOR2 gate, two scan flops, and a low and a high tie ("Chenab-ITX
+specification", section Spare cells). A fix inside the block is made with them
+by the block's metal-only ECO stage, on the block's own routed layout
+("Chenab-ITX specification", section Metal-only ECO stage). The stage changes
+only M1 to M7 and their vias and keeps every cell in its place, and sign-off's
+frozen check holds the pins and the outline to those of release 2.1. You
+cannot make such a change from your top, because the abstract obstructs every
+layer over the block. After a change you receive a new GDS, netlist, SPEF and
+timing views.
+
+The spare flops of a cluster are on the clock of the registers around it.
+They are on ``clk_fabric`` beside the AHB-Lite slave and the fabric half of
+the register bridge, and on ``clk_core`` everywhere else. They sit in the
+scan chains of their clock like every other flop.
+
+The table below is generated from the spare report of the routed layout of
+release 2.1 (``scripts/spare_report.py``) and is not edited by hand. A
+cluster is named after its lower-left corner in whole micrometres, and the
+cells column gives the cells of the cluster that no change has used yet.
+
+.. list-table:: Spare clusters of release 2.1 (generated, spare report of run g21-N)
+   :header-rows: 1
+   :widths: 22 26 14 38
+
+   * - cluster
+     - lower-left corner (um)
+     - clock
+     - cells
+   * - (rows from the spare report of run g21-N)
+     -
+     -
+     -
+
+A metal change near the thinnest hold path of the block is checked at FF
+before it is taken. In release 2.0 that path runs from ``scan_in[0]`` to the
+first flop of chain 0 (``u_type_resolver.entry[2][5]``), with +7.2 ps of hold
+slack at FF in shift mode (sign-off run release-2.0).
+
+.. list-table:: Cells and utilization
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 2.1 (run g21-N)
+   * - placed cells, counted by sign-off
+     - 44,365 (run release-2.0)
+     - (to be filled)
+   * - spare cells
+     - none
+     - about 560 (planned), (to be filled)
+   * - utilization at the floorplan
+     - 53.45% (run g12-place-1)
+     - about 53.8% (planned), (to be filled)
+
 Sign-off status
 ---------------
 
@@ -558,6 +700,9 @@ again with the release bars (run release-2.0, SIGNOFF PASS, 31 checks with the
 locked limits compared). The paths into and out of the SRAMs,
 the power and the IR drop in that run rest on the typical-only view of
 ``fakeram7_128x64`` and are estimates.
+
+Release 2.1 is in progress and has not been signed off. Its sign-off run is
+(run g21-N), with the result (to be filled).
 
 Sign-off does not judge the hand-off views against the layout. ``make
 handoff`` checks that the LEF pins equal the top's ports in name and

@@ -416,7 +416,7 @@ def read_settings(path):
             if start and start.group(2).count("{") > start.group(2).count("}"):
                 pending = (start.group(1), [start.group(2)])
                 continue
-            match = re.fullmatch(r"set\s+(\w+)\s+(\{[^{}]*\}|\"[^\"]*\"|\S+)", text)
+            match = re.fullmatch(r"set\s+(\w+)\s+(\{(?:[^{}]|\{[^{}]*\})*\}|\"[^\"]*\"|\S+)", text)
             if not match:
                 raise ParseError(f"{path}:{number}: unparsed setting '{text}'")
             value = match.group(2)
