@@ -23,9 +23,9 @@ OWN_CELL_MODELS = $(OWN_DIR)/cells/asap7_cells.v
 OWN_SRAM_STUB = tests/models/sram_stub.sv
 ACC_LOOP_DIR = $(OWN_DIR)/acc_loop
 
-.PHONY: own-checks slvt utilization spare-report acc-loop scan-shift reset-sim reset-sim-netlist own-checks-bad
+.PHONY: own-checks slvt utilization spare-report acc-loop hold-paths scan-shift reset-sim reset-sim-netlist own-checks-bad
 
-own-checks: slvt utilization spare-report acc-loop scan-shift reset-sim reset-sim-netlist
+own-checks: slvt utilization spare-report acc-loop hold-paths scan-shift reset-sim reset-sim-netlist
 
 # SLVT share of the standard cells
 slvt:
@@ -64,6 +64,23 @@ acc-loop:
 	fi; \
 	if [ $$status -ne 0 ]; then echo "FAIL acc-loop: see $(ACC_LOOP_DIR)/SS.log and FF.log"; exit 1; fi; \
 	echo "PASS acc-loop: $(ACC_LOOP_DIR)/acc_loop.txt"
+
+# Hold at FF from the scan inputs whose paths were the thinnest, in both modes
+# It needs the routed layout and its parasitics.
+HOLD_FROM ?= scan_in[0]
+HOLD_DIR = $(OWN_DIR)/hold
+
+hold-paths:
+	@mkdir -p $(HOLD_DIR)
+	@status=0; \
+	for mode in func shift; do \
+	  HOLD_DEF=$(OWN_DEF) HOLD_SDC=$(dir $(OWN_SDC))$$mode.sdc HOLD_SPEF=$(OWN_SPEF) HOLD_MODE=$$mode \
+	    HOLD_OUT=$(HOLD_DIR)/hold_$$mode.txt HOLD_FROM='$(HOLD_FROM)' HOLD_THREADS=$(OWN_THREADS) \
+	    bash -o pipefail -c 'timeout $(OWN_TIMEOUT_S) $(OWN_STA) scripts/hold_paths.tcl 2>&1 | \
+	    tee $(HOLD_DIR)/'$$mode'.log | { grep -E --line-buffered "^hold paths|^PASS|^FAIL|^Error|ERROR" || true; }' || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "FAIL hold-paths: see $(HOLD_DIR)"; exit 1; fi; \
+	echo "PASS hold-paths: $(HOLD_DIR)"
 
 # Cell models of every threshold flavour, made at run time from the kit's
 $(OWN_CELL_MODELS): scripts/cell_models.py scripts/layout_files.py

@@ -195,6 +195,11 @@ expect_failure_on floorplan_spare_moved "spare clusters in place" -o "$flow/3_pl
 expect_failure_on scan_spare_fabric "scan shift: [0-9]+ spare flops" scan-shift \
     OWN_CHAINS="$bad/chains_spare_fabric.txt" OWN_SPARES="$spares" OWN_DIR="$bad/own"
 
+# Hold uncertainty of 100 ps, so the scan input paths miss hold
+sed -i '$a set_clock_uncertainty -hold 100 [all_clocks]' "$bad/constraints/shift.sdc" "$bad/constraints/func.sdc"
+expect_failure hold_uncertainty hold-paths OWN_SDC="$bad/constraints/func.sdc" OWN_DIR="$bad/own" \
+    OWN_DEF="${OWN_ROUTED_DEF:-build/flow/6_final.def}" OWN_SPEF="${OWN_ROUTED_SPEF:-build/flow/6_final.spef}"
+
 # RTL copy whose resid_valid register has no reset
 mkdir -p "$bad/rtl"
 cp rtl/*.sv "$bad/rtl/"
