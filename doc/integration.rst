@@ -650,23 +650,13 @@ They are on ``clk_fabric`` beside the AHB-Lite slave and the fabric half of
 the register bridge, and on ``clk_core`` everywhere else. They sit in the
 scan chains of their clock like every other flop.
 
-The table below is generated from the spare report of the routed layout of
-release 2.1 (``scripts/spare_report.py``) and is not edited by hand. A
+The table below is generated from the routed layout of release 2.1 by
+``make spare-table`` (``scripts/spare_table.py``) and is not edited by hand. A
 cluster is named after its lower-left corner in whole micrometres, and the
-cells column gives the cells of the cluster that no change has used yet.
+last column gives the cells of the cluster that no change has used yet. Every
+cluster also holds its low and high tie.
 
-.. list-table:: Spare clusters of release 2.1 (generated, spare report of run g21-N)
-   :header-rows: 1
-   :widths: 22 26 14 38
-
-   * - cluster
-     - lower-left corner (um)
-     - clock
-     - cells
-   * - (rows from the spare report of run g21-N)
-     -
-     -
-     -
+.. include:: spare_clusters.inc
 
 A metal change near the thinnest hold path of the block is checked at FF
 before it is taken. In release 2.0 that path runs from ``scan_in[0]`` to the

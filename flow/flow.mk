@@ -22,7 +22,7 @@ SIGNOFF_CONFIG ?= signoff/chenab_itx.toml
 SIGNOFF_EARLY = build/signoff-early
 
 .PHONY: floorplan place pictures check-floorplan bank-compare flow-ci cts global-route detail-route final gds route \
-	route-pictures clock-report record-pictures spare-picture
+	route-pictures clock-report record-pictures spare-picture spare-table
 
 floorplan: $(FLOW_RESULTS)/2_1_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
@@ -188,6 +188,13 @@ spare-picture: $(FLOW_RESULTS)/spares.png
 $(FLOW_RESULTS)/spares.png: $(FLOW_RESULTS)/6_final.odb scripts/spare_picture.py
 	QT_QPA_PLATFORM=offscreen $(GDS_PYTHON) scripts/spare_picture.py --def $(FLOW_RESULTS)/6_final.def \
 		--clusters $(FLOW_RESULTS)/spare_clusters.txt --out $@ --width 1000
+
+# Spare cluster table of the integration notes, generated from the routed layout
+SPARE_RUN ?= $(error SPARE_RUN names the run that made the layout)
+
+spare-table: $(FLOW_RESULTS)/6_final.odb scripts/spare_table.py
+	python3 scripts/spare_table.py --clusters $(FLOW_RESULTS)/spare_clusters.txt --def $(FLOW_RESULTS)/6_final.def \
+		--run $(SPARE_RUN) --out doc/spare_clusters.inc
 
 # Pictures of the placement
 pictures: $(FLOW_RESULTS)/3_place_layout.png
