@@ -9,6 +9,7 @@ OWN_STAGE ?= 3_place
 OWN_DEF ?= build/flow/$(OWN_STAGE).def
 OWN_NETLIST ?= build/flow/$(OWN_STAGE).v
 OWN_CHAINS ?= build/flow/scan_chains.txt
+OWN_SPARES ?= $(FLOW_RESULTS)/spare_clusters.txt
 OWN_SPEF ?=
 OWN_SDC ?= constraints/func.sdc
 OWN_RTL ?= $(sort $(wildcard rtl/*.sv))
@@ -16,14 +17,15 @@ OWN_DIR ?= build/own
 OWN_TIMEOUT_S ?= 1800
 SLVT_LIMIT_PCT ?= 35
 START_UTILIZATION_PCT = 53
+SPARE_MAX_DISTANCE_UM ?= 16
 
 OWN_CELL_MODELS = $(OWN_DIR)/cells/asap7_cells.v
 OWN_SRAM_STUB = tests/models/sram_stub.sv
 ACC_LOOP_DIR = $(OWN_DIR)/acc_loop
 
-.PHONY: own-checks slvt utilization acc-loop scan-shift reset-sim reset-sim-netlist own-checks-bad
+.PHONY: own-checks slvt utilization spare-report acc-loop hold-paths scan-shift reset-sim reset-sim-netlist own-checks-bad
 
-own-checks: slvt utilization acc-loop scan-shift reset-sim reset-sim-netlist
+own-checks: slvt utilization spare-report acc-loop hold-paths scan-shift reset-sim reset-sim-netlist
 
 # SLVT share of the standard cells
 slvt:
@@ -32,6 +34,13 @@ slvt:
 # Utilization, die and core
 utilization:
 	python3 scripts/utilization.py $(OWN_DEF) --lef $(TECH_LEF) $(CELL_LEFS) --start-pct $(START_UTILIZATION_PCT)
+
+# Spare clusters: cells, places, ties, clocks, reach and utilization
+# The plan puts every logic cell within about 15 um of a cluster, and the report fails beyond
+# SPARE_MAX_DISTANCE_UM.
+spare-report:
+	python3 scripts/spare_report.py $(OWN_DEF) --lef $(TECH_LEF) $(CELL_LEFS) --clusters $(OWN_SPARES) \
+		--max-distance-um $(SPARE_MAX_DISTANCE_UM) --out $(OWN_DIR)/spare_report.txt
 
 # Accumulator loop slack and clock arrival, setup at SS and hold at FF
 # Each corner runs in a session of its own, and both run even when the first fails.
@@ -56,6 +65,23 @@ acc-loop:
 	if [ $$status -ne 0 ]; then echo "FAIL acc-loop: see $(ACC_LOOP_DIR)/SS.log and FF.log"; exit 1; fi; \
 	echo "PASS acc-loop: $(ACC_LOOP_DIR)/acc_loop.txt"
 
+# Hold at FF from the scan inputs whose paths were the thinnest, in both modes
+# It needs the routed layout and its parasitics.
+HOLD_FROM ?= scan_in[0]
+HOLD_DIR = $(OWN_DIR)/hold
+
+hold-paths:
+	@mkdir -p $(HOLD_DIR)
+	@status=0; \
+	for mode in func shift; do \
+	  HOLD_DEF=$(OWN_DEF) HOLD_SDC=$(dir $(OWN_SDC))$$mode.sdc HOLD_SPEF=$(OWN_SPEF) HOLD_MODE=$$mode \
+	    HOLD_OUT=$(HOLD_DIR)/hold_$$mode.txt HOLD_FROM='$(HOLD_FROM)' HOLD_THREADS=$(OWN_THREADS) \
+	    bash -o pipefail -c 'timeout $(OWN_TIMEOUT_S) $(OWN_STA) scripts/hold_paths.tcl 2>&1 | \
+	    tee $(HOLD_DIR)/'$$mode'.log | { grep -E --line-buffered "^hold paths|^PASS|^FAIL|^Error|ERROR" || true; }' || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "FAIL hold-paths: see $(HOLD_DIR)"; exit 1; fi; \
+	echo "PASS hold-paths: $(HOLD_DIR)"
+
 # Cell models of every threshold flavour, made at run time from the kit's
 $(OWN_CELL_MODELS): scripts/cell_models.py scripts/layout_files.py
 	@mkdir -p $(dir $@)
@@ -63,7 +89,7 @@ $(OWN_CELL_MODELS): scripts/cell_models.py scripts/layout_files.py
 
 # Scan shift through every chain
 scan-shift: $(OWN_CELL_MODELS)
-	python3 scripts/scan_shift.py --chains $(OWN_CHAINS) --netlist $(OWN_NETLIST) \
+	python3 scripts/scan_shift.py --chains $(OWN_CHAINS) --netlist $(OWN_NETLIST) --spares $(OWN_SPARES) \
 		--sources tests/scan/scan_shift_tb.sv $(OWN_CELL_MODELS) $(OWN_SRAM_STUB) \
 		--work $(OWN_DIR)/scan --timeout $(OWN_TIMEOUT_S) --command '$(call OWN_SIM_NETLIST,scan_shift_tb)'
 
@@ -80,5 +106,5 @@ reset-sim-netlist: $(OWN_CELL_MODELS)
 
 # Each check on bad inputs, where it must fail
 own-checks-bad:
-	OWN_DEF=$(OWN_DEF) OWN_CHAINS=$(OWN_CHAINS) OWN_DIR=$(OWN_DIR) \
+	OWN_DEF=$(OWN_DEF) OWN_CHAINS=$(OWN_CHAINS) OWN_DIR=$(OWN_DIR) OWN_SPARES=$(OWN_SPARES) FLOW_RESULTS=$(FLOW_RESULTS) \
 		bash scripts/own_checks_bad.sh "$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))"
