@@ -284,9 +284,10 @@ faults check needs one of the listed runs to fail on it.
        placement, with the clock pins of their flops on their domain's clock
        net from creation. The floorplan check names ``spare_*`` as the only
        cells that the swap did not make.
-     - the place stage in CI with the clusters (``make flow-ci``),
-       (run g21-N), and the floorplan check on a database with one spare
-       cluster missing or moved, which must fail (run g21-N)
+     - the place stage in CI with the clusters (``make flow-ci``), the
+       place stage of run g21-route-1, and the floorplan check on a database
+       with one spare cluster missing or moved, which must fail (``make
+       own-checks-bad``)
    * - S2
      - A later ECO turns a plain spare flop into a sticky status bit. The
        flop has no scan input and the base layers are frozen, so the bit can
@@ -294,9 +295,11 @@ faults check needs one of the listed runs to fail on it.
      - high
      - The spare flops are ``SDFHx1``, the scan flop of the design, stitched
        into the chains of their clock domain with D tied low, so an ECO moves
-       only D. This costs about 6 um2 over 80 flops.
+       only D. This was planned at about 6 um2 over 80 flops, and costs
+       about 7 um2 over the 96 spare flops of run g21-route-1.
      - the scan shift simulation through all nine chains with the spare
-       flops in them, and its flop count against the chain file (run g21-N)
+       flops in them, and its flop count against the chain file (layout of
+       run g21-route-1)
    * - S3
      - ``itx_regs`` and the core side of the bridge run on ``clk_core``, and
        ECO 1 added its 33 registers there. With spare flops on ``clk_fabric``
@@ -309,8 +312,8 @@ faults check needs one of the listed runs to fail on it.
        bridge are on ``clk_fabric``, and those at the register unit are on
        ``clk_core``.
      - the spare report, which lists each cluster's clock beside the clock
-       of its nearest registers (run g21-N), and the drill in a cluster at
-       the register unit (run g21-N)
+       of its nearest registers (layout of run g21-route-1), and the drill in
+       cluster ``spare_52_7`` at the register unit (run drill-1)
    * - S4
      - A detailed route on a routed database also moves neighbouring nets and
        the clock trunks, which can shift slack by up to about 7 ps. Release
@@ -322,7 +325,8 @@ faults check needs one of the listed runs to fail on it.
        other net where it is. The goal on ``nets_rerouted`` in the change's
        sign-off configuration is the number of nets in the list.
      - the drill's sign-off run with the ``nets_rerouted`` goal, and its hold
-       slack at FF against that of release 2.1 (run g21-N)
+       slack at FF against that of release 2.1 (run drill-1 against sign-off
+       run g21-1)
    * - S5
      - A NAND2 used as an inverter, or an OAI22 used as an OR-AND of two
        inputs, needs its unused inputs high, but every spare input was tied
@@ -331,4 +335,4 @@ faults check needs one of the listed runs to fail on it.
      - Each cluster has a ``TIEHIx1``, and the change list can move an input
        to it. The drill does so once.
      - the drill's change list, which moves one input to the high tie, and
-       the frozen and logic checks of its sign-off run (run g21-N)
+       the frozen and logic checks of its sign-off run (run drill-1)

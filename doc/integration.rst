@@ -30,9 +30,9 @@ The hand-off of release 2.0 (commit 2ef01d2) wrote the same views, netlist,
 SPEF and GDS byte for byte, and ``runs/release-2.0.rst`` lists their SHA-256.
 The sign-off figures come from sign-off run g12-2. All these are figures of
 release 2.0. The spare cells of release 2.1 change its power, clock tree, cell
-count and utilization, and this guide gives those figures of 2.1 as
-(to be filled) until its runs are made. Every other figure is that of release
-2.0 and names its run.
+count and utilization. This guide gives those figures of 2.1 from its layout,
+that of run g21-route-1, and from the whole sign-off run g21-1 on that
+layout. Every other figure is that of release 2.0 and names its run.
 
 What you receive
 ----------------
@@ -224,11 +224,13 @@ The core clock insertion delay stays below 350 ps and its skew below 80 ps at
 each corner, so you can balance the block against its neighbours with the
 clock tree figures of the timing views.
 
-Release 2.1 adds 80 spare flops as sinks of the two clocks, so its latency
-differs from that of release 2.0. Use the figures of the release that you
-integrate.
+Release 2.1 adds 96 spare flops as sinks of the two clocks, 94 on
+``clk_core`` and 2 on ``clk_fabric``, so its latency differs from that of
+release 2.0. The clock report of run g21-route-1 counts 6,586 sink pins on
+``clk_core``, 8 of them on the SRAMs, and 75 on ``clk_fabric``, against 6,492
+and 73 in release 2.0. Use the figures of the release that you integrate.
 
-.. list-table:: Clock latency of release 2.1 (clock report of run g21-N)
+.. list-table:: Clock latency of release 2.1 (clock report of run g21-route-1)
    :header-rows: 1
 
    * - corner
@@ -238,23 +240,28 @@ integrate.
      - ``clk_core`` skew (ps)
      - ``clk_fabric`` mean (ps)
    * - SS
-     - (to be filled)
-     - (to be filled)
-     - (to be filled)
-     - (to be filled)
-     - (to be filled)
+     - 196.5
+     - 213.6
+     - 231.8
+     - 35.3
+     - 73.8
    * - TT
-     - (to be filled)
-     - (to be filled)
-     - (to be filled)
-     - (to be filled)
-     - (to be filled)
+     - 146.3
+     - 158.0
+     - 170.5
+     - 24.2
+     - 52.8
    * - FF
-     - (to be filled)
-     - (to be filled)
-     - (to be filled)
-     - (to be filled)
-     - (to be filled)
+     - 117.8
+     - 127.9
+     - 137.2
+     - 19.4
+     - 41.7
+
+The spares add 1.6 ps of insertion delay and 3.4 ps of skew at SS, and the
+core clock stays below 350 ps and 80 ps at each corner. Sign-off run g21-1
+gives an insertion delay of 220.4 ps and a skew of 24.3 ps, against 220.7 ps
+and 23.4 ps in sign-off run g12-2.
 
 Timing views
 ------------
@@ -527,47 +534,50 @@ all of them from above.
 
    * - figure
      - release 2.0 (sign-off run g12-2)
-     - release 2.1 (run g21-N)
+     - release 2.1 (sign-off run g21-1)
    * - SRAMs, 2.83 mW stated for each of the eight
      - 22.64 mW
      - 22.64 mW
    * - SRAMs, from their Liberty view
      - 10.59 mW
-     - (to be filled)
+     - 10.59 mW
    * - flip-flops
      - 11.12 mW
-     - (to be filled)
+     - 11.24 mW
    * - combinational cells
      - 8.62 mW
-     - (to be filled)
+     - 8.61 mW
    * - clock network
      - 4.67 mW
-     - (to be filled)
+     - 4.87 mW
    * - total power
      - 57.64 mW
-     - (to be filled)
+     - 57.95 mW
    * - static IR drop, ``VSS``
      - 1.66%
-     - (to be filled)
+     - 1.66%
    * - static IR drop, ``VDD``
      - 1.60%
-     - (to be filled)
+     - 1.61%
 
-The five power rows add up to the total. Sign-off reports the SRAMs as one
-group of 33.23 mW. That is the 22.64 mW which the grade's limits state for the
-eight macros (2.83 mW each, the 2.5 mW of the 1.06 GHz block scaled by
-1200 / 1060), plus the 10.59 mW that the Liberty view of the macro gives on
-top of it. Of the 10.59 mW, 9.46 mW is the internal power of the macros' pin
-arcs (1.18 mW for each macro, the same for all eight), 1.03 mW their leakage
-(128.9 uW a macro in the view) and 0.09 mW the switching power of the nets
-that the macros drive. Each macro is therefore counted at about 4.15 mW, and
-the IR drop is analysed at this power.
+The five power rows add up to the total. In release 2.1 the clock network
+draws 0.20 mW more than in release 2.0, for the 96 spare flops. Sign-off
+reports the SRAMs as one group of 33.23 mW. That is the 22.64 mW which the
+grade's limits state for the eight macros (2.83 mW each, the 2.5 mW of the
+1.06 GHz block scaled by 1200 / 1060), plus the 10.59 mW that the Liberty view
+of the macro gives on top of it. Of the 10.59 mW, 9.46 mW is the internal
+power of the macros' pin arcs (1.18 mW for each macro, the same for all
+eight), 1.03 mW their leakage (128.9 uW a macro in the view) and 0.09 mW the
+switching power of the nets that the macros drive. Each macro is therefore
+counted at about 4.15 mW, and the IR drop is analysed at this power.
 
-By kind, the same run gives 25.14 mW of internal power, 8.78 mW of switching
+By kind, release 2.0 gives 25.14 mW of internal power, 8.78 mW of switching
 power and 1.08 mW of leakage. These 35.00 mW cover every cell and the Liberty
 view of the SRAMs, but not the 22.64 mW stated for the SRAMs, which sign-off
 adds to them. Of the leakage, 1.03 mW is that of the SRAMs and 0.05 mW that of
-the standard cells at TT.
+the standard cells at TT. For release 2.1, sign-off run g21-1 gives
+25.35 mW of internal power, 8.88 mW of switching power and 1.07 mW of
+leakage, and the same 33.23 mW for the SRAM group.
 
 This breakdown was read from the sign-off report of run release-2.0, which
 rebuilt the g12-route-2 layout byte for byte and gave the same total as g12-2.
@@ -633,9 +643,10 @@ corner of the block.
 Spare cells
 -----------
 
-Release 2.1 holds about 40 clusters of 14 spare cells in its base layers. Each
-cluster has two inverters, a buffer, two NAND2, two NOR2, an AOI22, an OAI22
-and an XOR2 gate, two scan flops, and a low and a high tie ("Chenab-ITX
+Release 2.1 holds 48 clusters of 14 spare cells in its base layers, 672
+spare cells in all (run g21-route-1), where about 40 clusters were planned.
+Each cluster has two inverters, a buffer, two NAND2, two NOR2, an AOI22, an
+OAI22 and an XOR2 gate, two scan flops, and a low and a high tie ("Chenab-ITX
 specification", section Spare cells). A fix inside the block is made with them
 by the block's metal-only ECO stage, on the block's own routed layout
 ("Chenab-ITX specification", section Metal-only ECO stage). The stage changes
@@ -648,7 +659,10 @@ timing views.
 The spare flops of a cluster are on the clock of the registers around it.
 They are on ``clk_fabric`` beside the AHB-Lite slave and the fabric half of
 the register bridge, and on ``clk_core`` everywhere else. They sit in the
-scan chains of their clock like every other flop.
+scan chains of their clock like every other flop. In the layout of run
+g21-route-1 the only cluster on ``clk_fabric`` is ``spare_67_4``, beside the
+AHB-Lite slave, so 94 of the 96 spare flops are on ``clk_core`` and 2 on
+``clk_fabric``.
 
 The table below is generated from the routed layout of release 2.1 by
 ``make spare-table`` (``scripts/spare_table.py``) and is not edited by hand. A
@@ -658,26 +672,38 @@ cluster also holds its low and high tie.
 
 .. include:: spare_clusters.inc
 
-A metal change near the thinnest hold path of the block is checked at FF
-before it is taken. In release 2.0 that path runs from ``scan_in[0]`` to the
-first flop of chain 0 (``u_type_resolver.entry[2][5]``), with +7.2 ps of hold
-slack at FF in shift mode (sign-off run release-2.0).
+A metal change near the thinnest hold paths of the block is checked at FF
+before it is taken. In release 2.1 these are the two worst hold paths at FF
+of sign-off run g21-1, from ``ahb_hwdata[1]`` to
+``u_reg_bridge.request_wdata[1]`` in shift mode (+12.3 ps), and from
+``u_transpose_write.queued_word[60]`` to the scan input of
+``g_lane[2].u_lane.operand_reg[33]`` in func mode (+12.9 ps). In release 2.0
+the thinnest path ran from ``scan_in[0]`` to the first flop of chain 0
+(``u_type_resolver.entry[2][5]``), with +7.2 ps of hold slack at FF in shift
+mode (sign-off run release-2.0). The chains of release 2.1 were stitched again
+with the spare flops, and ``scan_in[0]`` now reaches
+``u_type_resolver.entry[0][54]`` first, with +29.4 ps at FF in shift mode
+and +30.2 ps in func mode (``make hold-paths`` on the layout of run
+g21-route-1).
 
 .. list-table:: Cells and utilization
    :header-rows: 1
 
    * - figure
      - release 2.0
-     - release 2.1 (run g21-N)
+     - release 2.1
    * - placed cells, counted by sign-off
      - 44,365 (run release-2.0)
-     - (to be filled)
+     - 45,339 (run g21-1)
    * - spare cells
      - none
-     - about 560 (planned), (to be filled)
+     - about 560 planned, 672 in 48 clusters (run g21-route-1)
+   * - spare flops
+     - none
+     - 80 planned, 96 (run g21-route-1)
    * - utilization at the floorplan
      - 53.45% (run g12-place-1)
-     - about 53.8% (planned), (to be filled)
+     - about 53.8% planned, 53.90% (floorplan check of run g21-route-1)
 
 Sign-off status
 ---------------
@@ -691,8 +717,13 @@ locked limits compared). The paths into and out of the SRAMs,
 the power and the IR drop in that run rest on the typical-only view of
 ``fakeram7_128x64`` and are estimates.
 
-Release 2.1 is in progress and has not been signed off. Its sign-off run is
-(run g21-N), with the result (to be filled).
+Release 2.1 is in progress and has not been signed off as a release. Its
+layout, that of run g21-route-1, passed the whole sign-off run g21-1 of the
+configuration ``chenab_itx_g12`` (SIGNOFF PASS, 31 checks passed). Run g21-2,
+the record run, repeated the whole run on the same layout with ``--record``
+and wrote the rows of ``chenab_itx_g12`` in ``runs/signoff.csv``. The drill
+of the metal-only ECO stage was judged by run drill-1 under the configuration
+``chenab_itx_g12-drill`` and is not released.
 
 Sign-off does not judge the hand-off views against the layout. ``make
 handoff`` checks that the LEF pins equal the top's ports in name and

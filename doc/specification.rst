@@ -805,11 +805,12 @@ frozen check. The floorplan frees them and places the bank block by the rule
 under Macros.
 
 With the cells of the grade the floorplan starts at 53.45% utilization (run
-g12-place-1). The spare clusters of release 2.1 are planned to raise this to
-about 53.8% (section Spare cells). The measured figure of 2.1 is
-(figure from run g21-N). The floorplan check requires 53% within 1 point and
-an aspect ratio of 1.6:1 within 0.01. Sign-off's frozen check holds the ports, pins,
-pin order and outline to the outline file.
+g12-place-1). The spare clusters of release 2.1 were planned to raise this to
+about 53.8% (section Spare cells). The floorplan check of run g21-route-1
+measured 53.90% with the spares and 53.45% without them. The floorplan check
+requires 53% within 1 point and an aspect ratio of 1.6:1 within 0.01.
+Sign-off's frozen check holds the ports, pins, pin order and outline to the
+outline file.
 
 The 1.0 outline was set at RTL freeze as a rectangle at 1.6:1 whose area gave
 53% utilization for the synthesized cell area plus the macros. The first
@@ -1031,6 +1032,12 @@ edge), which runs on the core clock and where ECO 1 added its registers. A
 spare flop on the other clock than its neighbours would turn the likeliest
 fix into a crossing without a synchronizer.
 
+In the layout of run g21-route-1 the only cluster on ``clk_fabric`` is
+``spare_67_4``, beside the AHB-Lite slave, so 94 of the 96 spare flops are on
+``clk_core`` and 2 on ``clk_fabric``. The two clusters at the register unit,
+``spare_42_6`` and ``spare_52_7``, are on ``clk_core``. Chains 0 to 7 hold 8,
+18, 13, 6, 11, 20, 10 and 8 spare flops, and chain 8 holds 2.
+
 Placement
 ~~~~~~~~~
 
@@ -1038,18 +1045,26 @@ The clusters are made after the scan swap and fixed before global placement.
 They cannot be made with the floorplan, because the scan swap replaces each
 plain flop by an unplaced scan flop of the same name and would take the spare
 flops out of their places. About 40 clusters (about 560 cells, 1.3% of the
-cells) are placed as follows:
+cells) were planned. Release 2.1 has 48 clusters with 672 cells, 1.5% of the
+cells (run g21-route-1), placed as follows:
 
-* a grid of about 18 x 20 um over the standard-cell area, outside the SRAM
-  halos, the clock trunk corridor from the southwest corner to the centre of
-  the array, and the pin access bands along the edges,
-* clusters in the two bank channels,
-* extra clusters where metal fixes are likeliest, at the register unit on
-  the south edge, the header parser and input buffer (``u_coef_in``) on the
-  west edge, the sequencer (``u_sequencer``) and the residual port logic
-  (``u_resid_out``) on the east edge.
+* 37 clusters on a grid of 9 by 5 points, about 18 x 20 um apart, over the
+  standard-cell area, outside the SRAM halos, the clock trunk corridor from
+  the southwest corner to the centre of the array, and the pin access bands
+  along the edges,
+* 4 clusters in the two bank channels, one beside each SRAM row in each
+  channel,
+* 7 extra clusters where metal fixes are likeliest, two at the register unit
+  and one at the AHB-Lite slave on the south edge, one at the header decode
+  and one at the control of the input buffer (``u_coef_in``) near its pins on
+  the west edge, one at the sequencer (``u_sequencer``) and one at the
+  residual port logic (``u_resid_out``) near its pins on the east edge.
 
-Every standard cell is then planned to lie within about 15 um of a cluster.
+Every standard cell was planned to lie within about 15 um of a cluster. In
+the layout of run g21-route-1 the farthest logic cell,
+``clkbuf_leaf_123_clock_trunk2859``, lies 12.41 um from ``spare_81_10`` in a
+straight line, and the farthest cell along right angles lies 17.4 um from a
+cluster (spare report of run g21-route-1).
 The floorplan check requires the clusters in their places and names
 ``spare_*`` as the only cells that the scan swap did not make.
 
@@ -1099,9 +1114,45 @@ The utilization stays in the floorplan check's band of 53% within 1 point.
 A scan flop is 0.27 um wider than a plain ``DFFHQNx1``, so making the spare
 flops scan flops costs about 6 um2 of the 60 um2.
 
-The 80 spare flops count against the insertion delay of 350 ps and the skew
+The measured figures of release 2.1 come from the floorplan check and the
+spare report of run g21-route-1. The 96 scan flops cost about 7 um2 of the
+72.8 um2.
+
+.. list-table:: Spares of release 2.1, planned and measured (run g21-route-1)
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - quantity
+     - planned
+     - measured
+   * - clusters
+     - about 40
+     - 48
+   * - spare cells
+     - about 560
+     - 672 (14 a cluster)
+   * - cell area of the clusters
+     - about 60 um2
+     - 72.8 um2
+   * - clock sinks added (spare flops)
+     - 80
+     - 96, 94 on ``clk_core`` and 2 on ``clk_fabric``
+   * - utilization at the floorplan
+     - about 53.8%
+     - 53.90%, and 53.45% without the spares
+   * - utilization of the routed block
+     -
+     - 59.21%, and 58.76% without the spares
+   * - distance of the farthest logic cell from a cluster
+     - about 15 um
+     - 12.41 um in a straight line, 17.4 um along right angles
+
+The 96 spare flops count against the insertion delay of 350 ps and the skew
 of 80 ps like every other sink. The clock network drew 4.67 mW in release
-2.0 (sign-off run g12-2). With the spares it draws (figure from run g21-N).
+2.0 (sign-off run g12-2). With the spares it draws 4.87 mW (sign-off run
+g21-1), 0.20 mW more. The clock report of run g21-route-1 gives an insertion
+delay of 231.8 ps and a skew of 35.3 ps at SS, which is 1.6 ps and 3.4 ps more
+than the clock report of run g12-route-2.
 
 Timing budget
 -------------
@@ -1230,7 +1281,9 @@ early decode of the ROM row ahead of the per-lane index registers, a
 in every cycle. The thinnest classes after routing are the Booth products (S3)
 and the four-product sum (S4). Sign-off run release-2.0 on the layout of
 release 2.0 (g12-route-2) gave a worst setup slack of +21.1 ps at SS and a
-worst hold slack of +7.2 ps (shift mode, FF).
+worst hold slack of +7.2 ps (shift mode, FF). Sign-off run g21-1 on the layout
+of release 2.1 (g21-route-1) gave a worst setup slack of +22.9 ps at SS and a
+worst hold slack of +12.3 ps (shift mode, FF).
 
 Size
 ----
@@ -1273,15 +1326,17 @@ place-1 in runs/).
      - 44,365
      - release-2.0
    * - release 2.1, placement with the spare clusters
-     - (figure from run g21-N)
-     - (run g21-N)
-   * - release 2.1, routed, counted by sign-off
-     - (figure from run g21-N)
-     - (run g21-N)
+     - 44,134
+     - g21-route-1, place stage
+   * - release 2.1, routed (g21-route-1), counted by sign-off
+     - 45,339
+     - g21-1
 
 The placed count of release 1.0 lies 14% below 50,000, inside the 20% band,
 and LANES stays at 8. The grade's placed count lies 13% below. Release 2.1
-adds about 560 spare cells (planned), which leaves it about 12% below.
+adds 672 spare cells, where about 560 were planned. Its placed count lies 12%
+below 50,000 and its routed count, 45,339 in sign-off run g21-1, lies 9%
+below.
 
 The lane count was set for the 1.06 GHz block, and the grade keeps 8 lanes,
 because its ID register and its function are those of release 1.1. A lane
@@ -1293,7 +1348,8 @@ above the 2.84 available at 1.06 GHz. At 7 lanes a 16x16 block takes 384
 cycles against 2,048 / 7 = 293.
 
 SLVT cells may make up at most 35% of the cells. LVT is unrestricted. The
-routed grade has 5.0% SLVT cells (g12-route-1).
+routed grade has 5.0% SLVT cells (g12-route-1), and release 2.1 has 5.5%
+(g21-route-1).
 
 Sign-off
 --------
@@ -1382,18 +1438,54 @@ Metal-only ECO stage
 Release 2.1 adds a stage (``flow/eco.tcl``) that changes the routed layout in
 the metal layers only, using the spare cells. It reads the routed database of
 release 2.1 and a change list in ``eco/``, makes the connections that the
-list gives, and routes only the nets of the list on M1 to M7, with every other
-net held where it is. It writes the DEF, netlist, SPEF and GDS of the changed
-layout. The other nets are held because the router, left to itself on a
-routed database, also moves neighbouring wires and the clock trunks, and hold
-at FF has only about 7 ps of margin (+7.2 ps in shift and +8.0 ps in func in
-release 2.0, sign-off run release-2.0).
+list gives, and routes only the nets of the list on the flow's signal layers
+M2 to M7, with M1 for pin access only and every other net held where it is.
+It writes the DEF, netlist, SPEF and GDS of the changed layout. The other nets
+are held because the router, left to itself on a routed database, also moves
+neighbouring wires and the clock trunks, and hold at FF has little margin.
+Release 2.0 had +7.2 ps in shift and +8.0 ps in func (sign-off run
+release-2.0), and the layout of release 2.1 has +12.3 ps in shift
+and +12.9 ps in func (sign-off run g21-1).
+
+Running the stage
+~~~~~~~~~~~~~~~~~
+
+``make eco-drill-start`` writes the frozen start DEF,
+``build/eco/drill/start.def``, from the routed database ``6_final.odb``.
+``make eco-drill`` then runs the stage on the change list ``ECO_LIST``, by
+default ``eco/drill.eco``, and writes ``7_eco.def``, ``7_eco.v``,
+``7_eco.spef`` and ``7_eco.gds`` into ``build/eco/drill``. The stage has three
+steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - step
+     - what it does
+   * - ``patch``
+     - applies the change list to the routed database. It stops on any cell
+       added, removed, moved or resized, a pin left open, a net with no
+       driver, two drivers or no load, and a net count other than the list's.
+   * - ``route``
+     - routes only the nets of the list, in a scratch session in which every
+       other net is held as fixed special wiring
+   * - ``write``
+     - splices the routed nets into the DEF, runs the router's DRC over the
+       block, and writes the DEF, netlist, SPEF and GDS
+
+After the three steps, ``scripts/eco_def_compare.py`` compares the start DEF
+with the result and fails the stage if any cell or any net outside the list
+has changed. ``make eco-drill-signoff`` then runs ``signoff run
+signoff/chenab_itx_g12_drill.toml`` on the result.
 
 Change list
 ~~~~~~~~~~~
 
 A change list is written in spare instances, their pins and the nets of the
-design. It has three operations.
+design, with the names of the routed database. It has one operation a line,
+and ``#`` starts a comment that runs to the end of the line. The operations
+run in order.
 
 .. list-table::
    :header-rows: 1
@@ -1401,19 +1493,30 @@ design. It has three operations.
 
    * - operation
      - line in the change list
-   * - release a pin from its tie
-     - (syntax from the ECO stage, to be filled)
-   * - connect a pin to a net
-     - (syntax from the ECO stage, to be filled)
-   * - move an unused input to the low or the high tie
-     - (syntax from the ECO stage, to be filled)
+   * - give the number of nets whose connections change, which the stage
+       checks
+     - ``nets COUNT``
+   * - create a net
+     - ``new NET``
+   * - take a pin off its net, such as a spare input off its tie
+     - ``release INSTANCE/PIN``
+   * - put a free pin on an existing or a new net
+     - ``connect INSTANCE/PIN NET``
+   * - move an unused spare input to the cluster's low tie
+       (``spare_<column>_<row>_lo``) or high tie (``spare_<column>_<row>_hi``)
+     - ``tie INSTANCE/PIN low`` or ``tie INSTANCE/PIN high``
+
+The stage refuses any other word, such as ``add``, ``remove``, ``move`` or
+``resize``.
 
 What the stage refuses
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The stage changes connections and wires, never cells. It refuses a change in
 which any cell is added, removed, moved or resized, and one in which any net
-outside the change list is rerouted. A fix that needs a new cell, or a cell
+outside the change list is rerouted. It also refuses a list that leaves a pin
+open, gives a net no driver, two drivers or no load, or changes another number
+of nets than its ``nets`` line gives. A fix that needs a new cell, or a cell
 in another place, is not a metal-only change and needs new base layers.
 
 Sign-off of a change
@@ -1424,12 +1527,15 @@ its own so that its rows in the run record stand beside those of the grade.
 It includes the grade's limits and shared settings, so the change is held to
 every target of the block. It adds:
 
-* a ``[frozen]`` table whose start is the routed layout of release 2.1, with
-  ``keep`` holding ``base_layers``, ``ports``, ``pins``, ``pin_order`` and
-  ``outline``, and also ``logic`` for a change that leaves the function
-  alone, such as the drill,
-* ``layers`` in the frozen table, naming the layers that the stage may
-  change (M1 to M7 and their vias),
+* a ``[frozen]`` table whose start is the routed layout of release 2.1, the
+  DEF that ``make eco-drill-start`` writes, with ``keep`` holding
+  ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline``, and
+  also ``logic`` for a change that leaves the function alone, such as the
+  drill,
+* ``layers`` in the frozen table, naming the layers that must stay as they
+  are in the start, with their wires, vias and fill. The drill's
+  configuration lists V7, M8, V8, M9, V9 and Pad, so M1 to M7 and the vias V1
+  to V6 are free for the stage,
 * goals of 0 on ``cells_added``, ``cells_removed``, ``cells_moved`` and
   ``cells_resized``,
 * a goal on ``nets_rerouted`` of the number of nets in the change list.
@@ -1441,11 +1547,19 @@ The drill
 ~~~~~~~~~
 
 Release 2.1 tries the stage on a drill that leaves the function unchanged.
-Its change list, ``eco/drill.eco``, inserts an inverter pair from a cluster
-at the register unit into a slow control net and moves one unused spare input
-to the high tie. The configuration ``signoff/chenab_itx_g12_drill.toml``
-judges it with ``logic`` kept. The drill tests the stage and the reach of the
+Its change list, ``eco/drill.eco``, puts the inverter pair ``inv0`` and
+``inv1`` of cluster ``spare_52_7``, at the register unit on ``clk_core``,
+between the interrupt enable bit ``u_regs.irq_enable[0]`` (net ``_00126_``)
+and its two functional loads. It also moves input B of
+``spare_52_7_nand0`` to the high tie. It changes 5 nets, ``_00126_``,
+``spare_52_7_lo``, ``spare_52_7_hi`` and two new nets. The configuration
+``signoff/chenab_itx_g12_drill.toml``, named ``chenab_itx_g12-drill``, judges
+it with ``logic`` kept. The drill tests the stage and the reach of the
 spares, and it is not released.
+
+Run drill-1 (``make eco-drill-signoff ECO_SIGNOFF_ARGS=--record``) judged the
+drill. Its hold slack at FF equals that of release 2.1 within 0.001 ps in
+both modes, and its setup slack is unchanged.
 
 .. list-table:: Drill against release 2.1
    :header-rows: 1
@@ -1455,16 +1569,19 @@ spares, and it is not released.
      - drill
    * - ``nets_rerouted`` and its goal
      -
-     - (figure from run g21-N)
+     - 5, goal 5 (run drill-1)
+   * - cells added, removed, moved and resized
+     -
+     - 0, 0, 0 and 0, goals 0 (run drill-1)
    * - hold slack at FF, func
-     - (figure from run g21-N)
-     - (figure from run g21-N)
+     - +12.9 ps (run g21-1)
+     - +12.9 ps (run drill-1)
    * - hold slack at FF, shift
-     - (figure from run g21-N)
-     - (figure from run g21-N)
+     - +12.3 ps (run g21-1)
+     - +12.3 ps (run drill-1)
    * - verdict
-     - (run g21-N)
-     - (run g21-N)
+     - SIGNOFF PASS, 31 checks passed (run g21-1)
+     - run drill-1
 
 Making a change
 ~~~~~~~~~~~~~~~
@@ -1481,15 +1598,29 @@ As the block's ECO engineer, you make a metal-only change in these steps.
    unused input of a used gate to the tie that gives the gate the function
    you need.
 3. Run the stage on the routed layout of release 2.1 with your change list
-   ((command from the ECO stage, to be filled)).
-4. If the change lies near the thinnest hold path, check hold at FF in both
-   modes before you take it. In release 2.0 that path runs from
-   ``scan_in[0]`` to the first flop of chain 0
-   (``u_type_resolver.entry[2][5]``), with +7.2 ps of hold slack at FF in
-   shift mode. The slack check of the
-   change's configuration alone (``signoff run`` with ``--only slack``) gives
-   it, and you compare it with the figure of release 2.1.
-5. Run the whole sign-off configuration of the change. It must give
+   (``make eco-drill ECO_LIST=eco/<change>.eco``). The results are written
+   into ``build/eco/drill``.
+4. If the change lies near the thinnest hold paths, check hold at FF in both
+   modes before you take it. In release 2.1 these are the two worst hold
+   paths at FF of sign-off run g21-1, from ``ahb_hwdata[1]`` to
+   ``u_reg_bridge.request_wdata[1]`` in shift mode (+12.3 ps), and from
+   ``u_transpose_write.queued_word[60]`` to the scan input of
+   ``g_lane[2].u_lane.operand_reg[33]`` in func mode (+12.9 ps). In release
+   2.0 the thinnest path ran from ``scan_in[0]`` to the first flop of chain 0
+   (``u_type_resolver.entry[2][5]``), with +7.2 ps at FF in shift mode
+   (sign-off run release-2.0). The chains of release 2.1 were stitched again
+   with the spare flops, and ``scan_in[0]`` now reaches
+   ``u_type_resolver.entry[0][54]`` first, with +29.4 ps at FF in shift
+   and +30.2 ps in func (``make hold-paths`` on the layout of run
+   g21-route-1).
+   Run ``make hold-paths`` with ``OWN_DEF`` and ``OWN_SPEF`` set to the DEF
+   and SPEF of the changed layout. It reports hold at FF in both modes with
+   the 5% derate of sign-off. You can instead run the slack check of the
+   change's configuration alone (``signoff run`` with ``--only slack``) and
+   compare its hold slack at FF with the +12.9 ps in func and +12.3 ps in
+   shift of release 2.1.
+5. Run the whole sign-off configuration of the change, as
+   ``make eco-drill-signoff`` does for the drill. It must give
    SIGNOFF PASS, frozen check and goals included, and the scan shift check
    must pass on the changed netlist with the chain file of release 2.1.
 
