@@ -294,3 +294,55 @@ paths into and out of the SRAMs rest on the typical-only view of
 mutant survivors are those of 1.1: the transpose SRAM chip enable stuck at 1,
 the bridge's response capture stuck at 1 and the input buffer's pad-write
 condition stuck at 1.
+
+g21-1 and g21-2: the grade with spare clusters
+----------------------------------------------
+
+Both runs judged the layout g21-route-1, which holds 48 spare clusters
+(g21-spares.rst). g21-1 ran the whole configuration ``chenab_itx_g12`` at
+commit 15fdeb3, and g21-2 repeated it with ``--record`` at commit 6ec0d31 on
+a DEF that was byte for byte the same, writing the 17 rows of
+``chenab_itx_g12`` in ``runs/signoff.csv``::
+
+    SIGNOFF PASS chenab_itx_g12: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS chenab_itx_g12: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+.. list-table:: 2.0 against the spare layout
+   :header-rows: 1
+
+   * - figure
+     - g12-2
+     - g21-2
+   * - setup slack, func, SS (ps)
+     - +21.1
+     - +22.9
+   * - hold slack, func, SS / TT / FF (ps)
+     - +14.8 / +12.7 / +8.0
+     - +23.8 / +18.0 / +12.9
+   * - hold slack, shift, SS / TT / FF (ps)
+     - +12.8 / +11.3 / +7.2
+     - +21.9 / +16.6 / +12.3
+   * - clock latency, skew (ps)
+     - 220.7, 23.4
+     - 220.4, 24.3
+   * - static IR drop, VSS / VDD
+     - 1.66% / 1.60%
+     - 1.66% / 1.61%
+   * - power (mW)
+     - 57.64
+     - 57.95, of which 4.87 in the clock network
+   * - placed cells
+     - 44,365
+     - 45,339
+   * - rtl compare points on random cycles
+     - 807 of 20,431
+     - 797 of 20,499
+
+The worst hold paths at FF moved off ``scan_in[0]`` once the chains were
+stitched again with the spare flops: ``ahb_hwdata[1]`` to
+``u_reg_bridge.request_wdata[1]`` in shift and
+``u_transpose_write.queued_word[60]`` to a scan input of ``g_lane[2]`` in
+func. Coverage (100%, 100%), mutants (29 of 30, 18 of 20, the same three
+survivors) and faults (9 of 9) are unchanged. The equivalence, rtl and
+structure checks passed with the spare cells in the netlist, with no entry for
+them in the configuration.
