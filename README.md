@@ -9,70 +9,87 @@ hold the transpose between the passes. Registers are reached over AHB-Lite on
 a separate fabric clock. This tree builds the 1.2 GHz speed grade
 `chenab_itx_g12`: one flat ASAP7 macro for a core clock of 833 ps, with the
 die, pins and function of the 1.06 GHz block of releases 1.0 and 1.1, so that
-it drops into that block's place.
+it drops into that block's place, and with spare cells in its base layers for
+fixes in metal alone.
 
 ![Routed layout](runs/pictures/chenab_itx_g12_routed.png)
 
-The routed layout of the grade (run g12-route-2): banks in the northeast
+The routed layout of the grade (run g21-route-1): banks in the northeast
 corner, the lanes west and southwest of them, coefficients entering on the
 west edge and residuals leaving on the east edge. The vertical bars are the
 M8 and M9 supply straps.
 
 ## Targets and results
 
-The grade's figures come from the sign-off run g12-2 of the configuration
-`chenab_itx_g12`, and the own checks from the same layout, which the release
-run release-2.0 rebuilt byte for byte and signed off again. Release 1.1's are
-those of its run eco1-signoff.
+Release 2.1 is the grade with spare cells in its base layers: 48 clusters of
+14 cells, fixed before global placement, whose flops sit in the scan chains
+of their clock, and a metal-only ECO stage tried on a drill. Its figures come
+from the sign-off run g21-2 of the configuration `chenab_itx_g12` on the
+layout g21-route-1, and the own checks from the same layout. Release 2.0's
+are those of its run g12-2.
 
-| target | specification | grade (g12-2) | 1.1 (eco1-signoff) |
+![Spare clusters](runs/pictures/chenab_itx_g12_spares.png)
+
+The spare clusters of release 2.1 (run g21-route-1, `make spare-picture`)
+over the routed logic: `clk_core` in red, `clk_fabric` in green, the SRAMs in
+blue.
+
+| target | specification | 2.1 (g21-2) | 2.0 (g12-2) |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 833 ps (1.06 GHz block: 943 ps), setup slack >= 0 | +21.1 ps (func), +5,569 ps (shift) | +23.6 ps at 943 ps |
-| hold at SS, TT and FF | slack >= 0 | +8.0 ps (func), +7.2 ps (shift), both at FF | +9.3 ps, +8.5 ps |
+| core clock at SS, 0.63 V, 100 C | 833 ps (1.06 GHz block: 943 ps), setup slack >= 0 | +22.9 ps (func), +5,602 ps (shift) | +21.1 ps, +5,569 ps |
+| hold at SS, TT and FF | slack >= 0 | +12.9 ps (func), +12.3 ps (shift), both at FF | +8.0 ps, +7.2 ps |
 | lanes | 6 to 12, planned 8 | 8 | 8 |
 | 16x16 array time | 2,048 / lanes | 256 cycles | 256 cycles |
 | stalls on alternating 4x4, 32x32 DST-7, 64x64 | 0 | 0 | 0 |
-| pipeline latency | that of 1.0 | unchanged RTL | |
-| core clock insertion delay | at most 350 ps | 230.2 ps at SS (clock report), 220.7 ps (sign-off) | 233.5 ps, 216 ps |
-| core clock skew | at most 80 ps | 31.9 ps at SS (clock report), 23.4 ps (sign-off) | 33.4 ps, 15.5 ps |
-| SLVT share | at most 35% | 7.0% | 4.2% |
-| static IR drop | at most 3% a rail, 2.48% for the grade | 1.66% on VSS, 1.60% on VDD | 2.47%, 1.95% |
-| outline and pins | those of 1.0: 162.864 x 101.790 um | kept (frozen check, and the LEF's pins equal 1.0's) | kept |
-| utilization | 53% +- 1 point at the floorplan | 53.45% | 53.1% |
-| size | about 50,000 placed cells | 44,365 placed cells | 44,111 |
+| pipeline latency | that of 1.0 | unchanged RTL | unchanged RTL |
+| core clock insertion delay | at most 350 ps | 231.8 ps at SS (clock report), 220.4 ps (sign-off) | 230.2 ps, 220.7 ps |
+| core clock skew | at most 80 ps | 35.3 ps at SS (clock report), 24.3 ps (sign-off) | 31.9 ps, 23.4 ps |
+| SLVT share | at most 35% | 5.5% | 7.0% |
+| static IR drop | at most 3% a rail, 2.48% for the grade | 1.66% on VSS, 1.61% on VDD | 1.66%, 1.60% |
+| outline and pins | those of 1.0: 162.864 x 101.790 um | kept (frozen check) | kept, and the LEF's pins equal 1.0's |
+| utilization | 53% +- 1 point at the floorplan | 53.90% with spares, 53.45% without | 53.45% |
+| size | about 50,000 placed cells | 45,339 placed cells | 44,365 |
+| spare clusters | about 40 of 14 cells, every logic cell within about 15 um | 48 (672 cells, 96 scan flops), farthest logic cell 12.4 um (spare report) | none |
+| spare flops | in the chains of their clock, on the clock of their nearest registers | 94 on `clk_core`, 2 on `clk_fabric`, all in chains (scan shift, spare report) | |
+| metal-only ECO drill | frozen base layers, logic, ports, pins, pin order, outline; cells added, removed, moved, resized 0; nets rerouted as listed | drill-1: see Status | |
 | signal routing | M7 and below, M8 and M9 power | M2 to M7, 0 router violations | the same |
 | coverage | 90% of lines and branches | 100% and 100% | 100% and 100% |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
 | design-review faults caught | every planted fault | 9 of 9 | 9 of 9 |
-| accumulator loop | slack >= 0 at SS and FF | +64.3 ps at SS, +47.4 ps hold at FF | +77.8 ps, +45.7 ps |
-| power on the workload at TT | | 57.6 mW (estimate) | 50.8 mW |
+| accumulator loop | slack >= 0 at SS and FF | +90.7 ps at SS, +45.7 ps hold at FF | +64.3 ps, +47.4 ps |
+| power on the workload at TT | | 57.95 mW, clock network 4.87 mW (estimate) | 57.64 mW, 4.67 mW |
 
-Run records and the table of every run are in [runs/](runs/). The grade's
-trial and the reason its RTL is that of 1.1 are in
-[g12-trial.rst](runs/g12-trial.rst), its power grid in
-[g12-grid.rst](runs/g12-grid.rst), and its sign-off runs at the end of
-[signoff.rst](runs/signoff.rst). The records of 1.0 and 1.1 (synth-1,
+Run records and the table of every run are in [runs/](runs/). The spare
+clusters are recorded in [g21-spares.rst](runs/g21-spares.rst), the drill of
+the metal-only ECO stage in [eco-drill.rst](runs/eco-drill.rst), and the
+sign-off runs at the end of [signoff.rst](runs/signoff.rst). The grade's trial
+and the reason its RTL is that of 1.1 are in
+[g12-trial.rst](runs/g12-trial.rst), and its power grid in
+[g12-grid.rst](runs/g12-grid.rst). The records of 1.0 and 1.1 (synth-1,
 place-1, route-1, eco-1, release-1.0, release-1.1) describe those releases.
 Paths into and out of the SRAMs, their power and the IR drop rest on the
 typical-only view of `fakeram7_128x64` and are estimates.
 
 ## Status
 
-Release 2.0, the grade, is signed off and rests on commit 2ef01d2. In a clean
-checkout of that commit, `make signoff SIGNOFF_ARGS=--release` (run
-release-2.0) rebuilt the layout byte for byte equal to g12-route-2 and gave
-`SIGNOFF PASS` with the release bars (31 passed, the lock compared, 9 of 9
-faults, record 19 of 19, nothing pending), and every own check passed:
-floorplan check, clock report, SLVT share, utilization, accumulator-loop
-report, scan shift through all nine chains, and four-state reset of RTL and
-netlist. `make handoff` then wrote and checked the views, whose LEF equals the
-1.0 LEF byte for byte, and `make handoff-check-bad` saw all 36 broken inputs
-fail as they must ([release-2.0.rst](runs/release-2.0.rst)). These remain open:
+Release 2.1 is built from this tree. Its layout g21-route-1 passed the whole
+sign-off runs g21-1 and g21-2 (`SIGNOFF PASS`, 31 and 30 checks passed) and
+every own check: floorplan check with the spare clusters, clock report, SLVT
+share, utilization, spare report, accumulator-loop report, hold at FF from
+`scan_in[0]`, scan shift through all nine chains with the 96 spare flops in
+them, and four-state reset of RTL and netlist. The release run, `make signoff
+SIGNOFF_ARGS=--release` in a clean checkout, and the hand-off follow in
+[release-2.1.rst](runs/release-2.1.rst). The drill of the metal-only ECO stage
+is judged by the configuration `chenab_itx_g12-drill` in run drill-1
+([eco-drill.rst](runs/eco-drill.rst)) and is not released. Release 2.0 is
+signed off and rests on commit 2ef01d2 (run release-2.0).
+
+These remain open:
 
 - Estimates. The paths into and out of the SRAMs, power and IR drop rest on
   the typical-only view of `fakeram7_128x64`, with 2.83 mW for each macro.
 - Proof gaps. Sign-off's rtl check leaves part of the lanes' sum bits to
-  20,000 random cycles (807 of 20,431 points in g12-2). The transpose SRAM
+  20,000 random cycles (797 of 20,499 points in g21-2). The transpose SRAM
   enable proof assumes the bank's read/write exclusion, which is checked in
   simulation only, and holds `scan_en` low. The bridge response mutant is
   unobservable by reasoning and a directed sweep only.
@@ -84,25 +101,40 @@ fail as they must ([release-2.0.rst](runs/release-2.0.rst)). These remain open:
   fail, the medium review findings R3, R4, R7 and R8 are not planted as
   faults, and a few ERR_BLOCK meetings (a BLOCK wrap, a read in the cycle of a
   capture) are not run.
+- Spare checks. The spare report and the floorplan check compare the layout
+  with the cluster list that the spare stage writes, so a cluster that is
+  listed where it was wrongly placed would pass. The largest distance from a
+  logic cell to a cluster is measured in a straight line (12.4 um); along
+  right angles it is 17.4 um. A clock vote of four against four would pass
+  either clock. The spare report judges unused spares, so it fails by design
+  on a layout after a metal change.
+- ECO stage. The drill changed connections only near one cluster, so it does
+  not show how the stage behaves where the held wires leave no room; the
+  stage then stops with an error. Its own SPEF reads wires back from DEF and
+  differs from the final stage's by up to about 1.4 ps; sign-off extracts on
+  its own. The change list names synthesis nets and cells (such as
+  `_00126_`), which hold for the layout of 2.1 only. The stage has run at 4
+  and 8 threads.
 - Hand-off. The shift views are written with `scan_en` free. The top-level arc
   check covers one input and one output of each interface at SS and FF, and
   not TT or the shift views.
 
 ## Releases
 
-| item | 2.0 | 1.1 | 1.0 |
-|---|---|---|---|
-| commit | 2ef01d2 | a831646 | cf2af95 |
-| content | the 1.2 GHz grade `chenab_itx_g12`: 1.1's function at 833 ps on 1.0's die and pins | 1.0 with ERR_BLOCK at 0x024 and ID version 2, as ECO 1 on the routed 1.0 layout | the block at 943 ps |
-| sign-off | release-2.0: `make signoff` with `--release`, `SIGNOFF PASS` | release-1.1: `chenab_itx-eco1` with `--release`, `SIGNOFF PASS` | release-1.0: `SIGNOFF PASS` with `--release` |
-| record | g12-2, rows `chenab_itx_g12` of `runs/signoff.csv` | eco1-signoff, rows `chenab_itx-eco1` | signoff-5, rows `chenab_itx` |
-| hand-off | [release-2.0.rst](runs/release-2.0.rst) | [release-1.1.rst](runs/release-1.1.rst) | [release-1.0.rst](runs/release-1.0.rst) |
+| item | 2.1 | 2.0 | 1.1 | 1.0 |
+|---|---|---|---|---|
+| commit | this tree | 2ef01d2 | a831646 | cf2af95 |
+| content | 2.0 with 48 spare clusters in the base layers and a metal-only ECO stage | the 1.2 GHz grade `chenab_itx_g12`: 1.1's function at 833 ps on 1.0's die and pins | 1.0 with ERR_BLOCK at 0x024 and ID version 2, as ECO 1 on the routed 1.0 layout | the block at 943 ps |
+| sign-off | release-2.1: `make signoff` with `--release` | release-2.0: `make signoff` with `--release`, `SIGNOFF PASS` | release-1.1: `chenab_itx-eco1` with `--release`, `SIGNOFF PASS` | release-1.0: `SIGNOFF PASS` with `--release` |
+| record | g21-2, rows `chenab_itx_g12` of `runs/signoff.csv` | g12-2, the same rows before g21-2 | eco1-signoff, rows `chenab_itx-eco1` | signoff-5, rows `chenab_itx` |
+| hand-off | [release-2.1.rst](runs/release-2.1.rst) | [release-2.0.rst](runs/release-2.0.rst) | [release-1.1.rst](runs/release-1.1.rst) | [release-1.0.rst](runs/release-1.0.rst) |
 
 Each release is rebuilt from its own commit, in a clean checkout of that
 commit with `build/` as a link under `/var/cache`: `make signoff` there builds
 the layout, signs it off and runs the own checks (at a831646 it builds 1.0,
-then ECO 1 on it), and `make handoff` writes the views. The layout repeats
-byte for byte at a fixed thread count (8 for every recorded run). The lock check of an
+then ECO 1 on it), and `make handoff` writes the views. Release 2.0 is rebuilt
+so from commit 2ef01d2, which has no spare cells. The layout repeats byte for
+byte at a fixed thread count (8 for every recorded run). The lock check of an
 older commit compares the project with the locked files of its own time, so
 it fails against a lock folder that has moved on (the bench of 1.1 is now
 locked); the rest of its run does not depend on it.
@@ -137,10 +169,15 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make synth` | synthesis into `build/synth/` |
-| `make place` | floorplan, scan swap, placement and chain stitching into `build/flow/` |
+| `make place` | floorplan, scan swap, spare clusters, placement and chain stitching into `build/flow/` |
 | `make route` | clock tree, routing, fill, final netlist, DEF and GDS |
 | `make clock-report` | insertion delay and skew at SS, TT and FF |
-| `make own-checks OWN_STAGE=6_final OWN_SPEF=build/flow/6_final.spef` | SLVT share, utilization, accumulator-loop report, scan shift and four-state reset simulations |
+| `make own-checks OWN_STAGE=6_final OWN_SPEF=build/flow/6_final.spef` | SLVT share, utilization, spare report, accumulator-loop report, hold at FF from `scan_in[0]`, scan shift and four-state reset simulations |
+| `make own-checks-bad` | each own check on bad inputs, where it must fail |
+| `make spare-picture`, `make spare-table SPARE_RUN=...` | the picture of the spare clusters, and their table in `doc/spare_clusters.inc` |
+| `make eco-drill` | the metal-only ECO stage with the change list `eco/drill.eco` on the routed layout, into `build/eco/drill/` |
+| `make eco-drill-signoff` | the drill's sign-off run of `signoff/chenab_itx_g12_drill.toml` against its start, written by `make eco-drill-start` |
+| `make eco-drill-list-bad`, `make eco-drill-compare-bad` | the ECO stage on broken change lists and the DEF comparison on broken results, which must fail |
 | `make handoff` | the hand-off views (GDS, LEF, functional Liberty at SS, TT and FF, shift Liberty at SS and FF, netlist, SPEF, stand-alone SDC) and the two report documents, checked, in `build/handoff/` |
 | `make formal` | the proofs that padding never meets a data write in the input buffer, that a stuck transpose SRAM enable stays unseen, and that no lane accumulator reads the operand outside the cycle after an issue |
 | `make formal-bad` | each formal job on a deliberately observable variant, which must give a counterexample |
@@ -165,5 +202,6 @@ Keep `build/` as a link to a folder under `/var/cache` on your machine.
 | `flow/` | layout scripts, one per stage, their settings, and the outline and pins of release 1.0 |
 | `scripts/` | own checks and helpers |
 | `tools/` | everything that names the tools: make include, synthesis script, equivalence job |
-| `signoff/` | sign-off configuration of the grade, the settings it shares with the earlier releases, and the locked limits |
+| `signoff/` | sign-off configuration of the grade and of the ECO drill, the settings they share with the earlier releases, and the locked limits |
+| `eco/` | change lists of the metal-only ECO stage |
 | `runs/` | table of runs, run records and pictures |
