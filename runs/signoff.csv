@@ -50,3 +50,20 @@ chenab_itx_g12,setup_slack_ns,0.022928
 chenab_itx_g12,synth_cells,41507
 chenab_itx_g12,timed_endpoints,27765
 chenab_itx_g12,wire_length_um,292756
+chenab_itx_g12-drill,bench_array_cycles_16x16,256
+chenab_itx_g12-drill,bench_array_stall_cycles,0
+chenab_itx_g12-drill,bench_lanes,8
+chenab_itx_g12-drill,cell_area_um2,6517.13
+chenab_itx_g12-drill,core_area_um2,16010.9
+chenab_itx_g12-drill,die_area_um2,16577.9
+chenab_itx_g12-drill,excepted_endpoints,940
+chenab_itx_g12-drill,exceptions,6
+chenab_itx_g12-drill,hold_slack_ns,0.012305
+chenab_itx_g12-drill,lane_cycles_16x16,2048
+chenab_itx_g12-drill,max_delays_ns,13.333
+chenab_itx_g12-drill,period_ns,0.833
+chenab_itx_g12-drill,power_mw,57.9491
+chenab_itx_g12-drill,setup_slack_ns,0.022928
+chenab_itx_g12-drill,synth_cells,41507
+chenab_itx_g12-drill,timed_endpoints,27765
+chenab_itx_g12-drill,wire_length_um,292762
