@@ -287,7 +287,8 @@ faults check needs one of the listed runs to fail on it.
      - the place stage in CI with the clusters (``make flow-ci``), the
        place stage of run g21-route-1, and the floorplan check on a database
        with one spare cluster missing or moved, which must fail (``make
-       own-checks-bad``)
+       own-checks-bad`` on the layout of g21-route-1, 15 of 15 bad inputs
+       failed)
    * - S2
      - A later ECO turns a plain spare flop into a sticky status bit. The
        flop has no scan input and the base layers are frozen, so the bit can

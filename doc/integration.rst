@@ -721,9 +721,10 @@ Release 2.1 is in progress and has not been signed off as a release. Its
 layout, that of run g21-route-1, passed the whole sign-off run g21-1 of the
 configuration ``chenab_itx_g12`` (SIGNOFF PASS, 31 checks passed). Run g21-2,
 the record run, repeated the whole run on the same layout with ``--record``
-and wrote the rows of ``chenab_itx_g12`` in ``runs/signoff.csv``. The drill
-of the metal-only ECO stage was judged by run drill-1 under the configuration
-``chenab_itx_g12-drill`` and is not released.
+(SIGNOFF PASS, 30 checks passed) and wrote the rows of ``chenab_itx_g12`` in
+``runs/signoff.csv``. The drill of the metal-only ECO stage passed run
+drill-1 under the configuration ``chenab_itx_g12-drill`` (SIGNOFF PASS, 29
+checks passed) and is not released.
 
 Sign-off does not judge the hand-off views against the layout. ``make
 handoff`` checks that the LEF pins equal the top's ports in name and

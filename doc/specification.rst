@@ -1581,7 +1581,7 @@ both modes, and its setup slack is unchanged.
      - +12.3 ps (run drill-1)
    * - verdict
      - SIGNOFF PASS, 31 checks passed (run g21-1)
-     - run drill-1
+     - SIGNOFF PASS, 29 checks passed (run drill-1)
 
 Making a change
 ~~~~~~~~~~~~~~~

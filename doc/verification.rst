@@ -385,6 +385,68 @@ that layout byte for byte in a clean checkout and ran with the release bars.
 The outline file now holds the eight SRAMs, and the M7 straps are at 9.6 um
 (Chenab-ITX specification, section Routing and power grid).
 
+Sign-off of release 2.1
+-----------------------
+
+Runs g21-1 and g21-2 (with ``--record``) judged the layout of run
+g21-route-1, which holds the 48 spare clusters, under ``chenab_itx_g12``. Run
+drill-1 judged the metal-only ECO drill on that layout under
+``chenab_itx_g12-drill``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - figure or check
+     - g21-1
+     - g21-2
+     - drill-1
+   * - verdict
+     - SIGNOFF PASS, 31 passed
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 29 passed
+   * - setup slack at SS
+     - +22.9 ps
+     - +22.9 ps
+     - +22.9 ps
+   * - hold slack at FF, func / shift
+     - +12.9 / +12.3 ps
+     - +12.9 / +12.3 ps
+     - +12.9 / +12.3 ps
+   * - planted design-review faults caught
+     - 9 of 9
+     - 9 of 9
+     - not listed for the drill
+   * - coverage, mutants
+     - 100%, 29 of 30 and 18 of 20
+     - 100%, 29 of 30 and 18 of 20
+     - 100%, 29 of 30 and 18 of 20
+   * - rtl check, points on random cycles
+     - 797 of 20,499
+     - 797 of 20,499
+     - 797 of 20,499
+   * - frozen
+     - passed (ports, pins, pin order, outline)
+     - passed
+     - passed, 12 of 12 (base layers, logic, ports, pins, pin order, outline, V7 to Pad)
+   * - goals
+     - passed
+     - passed
+     - passed, cells added, removed, moved and resized 0, nets rerouted 5
+
+The own checks on g21-route-1 count the spare cells and check them. The spare
+report (``make spare-report``) found 48 clusters of 14 cells, each in its
+listed place with every input on its low tie, and the flops of each cluster
+on the clock of most of its eight nearest registers. The floorplan check found
+the 96 spare flops to be the only scan flops that the scan swap did not make,
+and every cluster in its place. The scan shift check shifted through all nine
+chains with the spare flops in them, and counted them against the chain file
+and the cluster list. ``make hold-paths`` read +29.4 ps of hold at FF in shift
+from ``scan_in[0]``. ``make own-checks-bad`` saw all 15 of its bad inputs
+fail, among them a missing cluster, a moved cluster, a spare flop on the
+wrong clock, a spare flop in the other clock's chain and a hold uncertainty
+of 100 ps.
+
 Known weaknesses
 ----------------
 
@@ -401,13 +463,21 @@ These rules are tested only in part:
   transfer to another slave.
 * The scan ports are not driven by the testbench. A shift simulation of the
   final netlist covers the chains (``make scan-shift``).
+* The spare report and the floorplan check compare the layout with the
+  cluster list that the spare stage writes, so a cluster listed where it was
+  wrongly placed would pass. The spare report measures the distance to a
+  cluster in a straight line (12.4 um at most), 17.4 um along right angles,
+  and a clock vote of four against four would pass either clock.
+* The ECO drill changed connections near one cluster only, and a plain route
+  of its five nets would not have moved any other net, so it does not show
+  the held wiring at work where the router would move neighbours.
 * Core resets shorter than the minimum of 16 core cycles are not run. In the
   directed bridge sweep described under "Coverage and mutants", core resets
   of one or two cycles made the register handshake stop, which lies outside
   the interface's rules and was not looked into further.
 
 Sign-off's rtl check leaves part of its compare points to random cycles, 803
-of 20,431 in run g12-1. The cover counts and the stepped sweeps given above
+of 20,431 in run g12-1 and 797 of 20,499 in run g21-2. The cover counts and the stepped sweeps given above
 were made at 0.943 ns.
 
 The case in ``test=drain`` in which a block must leave while the next header
