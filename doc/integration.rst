@@ -717,8 +717,10 @@ locked limits compared). The paths into and out of the SRAMs,
 the power and the IR drop in that run rest on the typical-only view of
 ``fakeram7_128x64`` and are estimates.
 
-Release 2.1 is in progress and has not been signed off as a release. Its
-layout, that of run g21-route-1, passed the whole sign-off run g21-1 of the
+Release 2.1 (commit b9e5643) rebuilt the layout of run g21-route-1 byte for
+byte in a clean checkout and passed the whole run with the release bars (run
+release-2.1, SIGNOFF PASS, 31 checks with the locked limits compared), and
+every own check passed. Before it, the same layout passed the whole sign-off run g21-1 of the
 configuration ``chenab_itx_g12`` (SIGNOFF PASS, 31 checks passed). Run g21-2,
 the record run, repeated the whole run on the same layout with ``--record``
 (SIGNOFF PASS, 30 checks passed) and wrote the rows of ``chenab_itx_g12`` in

@@ -1650,7 +1650,7 @@ tree.
      - the 1.2 GHz grade, with the function of release 1.1 on the die and
        pins of release 1.0
    * - 2.1
-     - in progress
+     - b9e5643
      - release 2.0 with spare clusters in its base layers, and the
        metal-only ECO stage, tried on a drill that is not released
 

@@ -30,3 +30,4 @@ g21-route-1,2026-12-24,15fdeb3,final,15.8,0.0,12.4,0,0,,45339,"48 spare clusters
 g21-1,2026-12-24,15fdeb3,sign-off,22.9,0.0,12.3,0,0,6517.1,45339,"whole run on g21-route-1: SIGNOFF PASS, 31 passed; hold +12.9 ps func, +12.3 ps shift at FF; IR 1.66% VSS, 1.61% VDD; power 57.95 mW, clock 4.87 mW (g21-spares.rst)"
 g21-2,2026-12-24,6ec0d31,sign-off,22.9,0.0,12.3,0,0,6517.1,45339,"--record on g21-route-1: SIGNOFF PASS, 30 passed, 17 rows of chenab_itx_g12 rewritten; rtl 797 of 20,499 points on random cycles (signoff.rst)"
 drill-1,2026-12-24,6ec0d31,sign-off,22.9,0.0,12.3,0,0,6517.1,45339,"metal-only ECO drill on g21-route-1, configuration chenab_itx_g12-drill with --record: SIGNOFF PASS, 29 passed; frozen 12 of 12, cells added/removed/moved/resized 0, nets rerouted 5 (eco-drill.rst)"
+release-2.1,2026-12-24,b9e5643,sign-off,22.9,0.0,12.3,0,0,6517.1,45339,"make signoff --release from a clean clone: layout equal to g21-route-1, SIGNOFF PASS 31 passed, lock compared, 9 of 9 faults, record 19 of 19, own checks pass; make handoff passed, LEF equal to 1.0's, handoff-check-bad 36 of 36 (release-2.1.rst)"

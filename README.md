@@ -25,8 +25,9 @@ Release 2.1 is the grade with spare cells in its base layers: 48 clusters of
 14 cells, fixed before global placement, whose flops sit in the scan chains
 of their clock, and a metal-only ECO stage tried on a drill. Its figures come
 from the sign-off run g21-2 of the configuration `chenab_itx_g12` on the
-layout g21-route-1, and the own checks from the same layout. Release 2.0's
-are those of its run g12-2.
+layout g21-route-1, and the own checks from the same layout, which the release
+run release-2.1 rebuilt byte for byte and signed off again. Release 2.0's are
+those of its run g12-2.
 
 ![Spare clusters](runs/pictures/chenab_itx_g12_spares.png)
 
@@ -51,7 +52,7 @@ blue.
 | size | about 50,000 placed cells | 45,339 placed cells | 44,365 |
 | spare clusters | about 40 of 14 cells, every logic cell within about 15 um | 48 (672 cells, 96 scan flops), farthest logic cell 12.4 um (spare report) | none |
 | spare flops | in the chains of their clock, on the clock of their nearest registers | 94 on `clk_core`, 2 on `clk_fabric`, all in chains (scan shift, spare report) | |
-| metal-only ECO drill | frozen base layers, logic, ports, pins, pin order, outline; cells added, removed, moved, resized 0; nets rerouted as listed | drill-1: see Status | |
+| metal-only ECO drill | frozen base layers, logic, ports, pins, pin order, outline; cells added, removed, moved, resized 0; nets rerouted as listed | drill-1: `SIGNOFF PASS`, frozen 12 of 12, 0 cells added, removed, moved or resized, 5 of 5 nets rerouted, hold at FF unchanged | |
 | signal routing | M7 and below, M8 and M9 power | M2 to M7, 0 router violations | the same |
 | coverage | 90% of lines and branches | 100% and 100% | 100% and 100% |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
@@ -72,14 +73,17 @@ typical-only view of `fakeram7_128x64` and are estimates.
 
 ## Status
 
-Release 2.1 is built from this tree. Its layout g21-route-1 passed the whole
-sign-off runs g21-1 and g21-2 (`SIGNOFF PASS`, 31 and 30 checks passed) and
-every own check: floorplan check with the spare clusters, clock report, SLVT
-share, utilization, spare report, accumulator-loop report, hold at FF from
-`scan_in[0]`, scan shift through all nine chains with the 96 spare flops in
-them, and four-state reset of RTL and netlist. The release run, `make signoff
-SIGNOFF_ARGS=--release` in a clean checkout, and the hand-off follow in
-[release-2.1.rst](runs/release-2.1.rst). The drill of the metal-only ECO stage
+Release 2.1 is signed off and rests on commit b9e5643. In a clean checkout of
+that commit, `make signoff SIGNOFF_ARGS=--release` (run release-2.1) rebuilt
+the layout byte for byte equal to g21-route-1 and gave `SIGNOFF PASS` with the
+release bars (31 passed, the lock compared, 9 of 9 faults, record 19 of 19,
+nothing pending), and every own check passed: floorplan check with the spare
+clusters, clock report, SLVT share, utilization, spare report,
+accumulator-loop report, hold at FF from `scan_in[0]`, scan shift through all
+nine chains with the 96 spare flops in them, and four-state reset of RTL and
+netlist. `make handoff` then wrote and checked the views, whose LEF equals the
+1.0 LEF byte for byte, and `make handoff-check-bad` saw all 36 broken inputs
+fail as they must ([release-2.1.rst](runs/release-2.1.rst)). The drill of the metal-only ECO stage
 is judged by the configuration `chenab_itx_g12-drill` in run drill-1
 ([eco-drill.rst](runs/eco-drill.rst)) and is not released. Release 2.0 is
 signed off and rests on commit 2ef01d2 (run release-2.0).
@@ -123,9 +127,9 @@ These remain open:
 
 | item | 2.1 | 2.0 | 1.1 | 1.0 |
 |---|---|---|---|---|
-| commit | this tree | 2ef01d2 | a831646 | cf2af95 |
+| commit | b9e5643 | 2ef01d2 | a831646 | cf2af95 |
 | content | 2.0 with 48 spare clusters in the base layers and a metal-only ECO stage | the 1.2 GHz grade `chenab_itx_g12`: 1.1's function at 833 ps on 1.0's die and pins | 1.0 with ERR_BLOCK at 0x024 and ID version 2, as ECO 1 on the routed 1.0 layout | the block at 943 ps |
-| sign-off | release-2.1: `make signoff` with `--release` | release-2.0: `make signoff` with `--release`, `SIGNOFF PASS` | release-1.1: `chenab_itx-eco1` with `--release`, `SIGNOFF PASS` | release-1.0: `SIGNOFF PASS` with `--release` |
+| sign-off | release-2.1: `make signoff` with `--release`, `SIGNOFF PASS` | release-2.0: `make signoff` with `--release`, `SIGNOFF PASS` | release-1.1: `chenab_itx-eco1` with `--release`, `SIGNOFF PASS` | release-1.0: `SIGNOFF PASS` with `--release` |
 | record | g21-2, rows `chenab_itx_g12` of `runs/signoff.csv` | g12-2, the same rows before g21-2 | eco1-signoff, rows `chenab_itx-eco1` | signoff-5, rows `chenab_itx` |
 | hand-off | [release-2.1.rst](runs/release-2.1.rst) | [release-2.0.rst](runs/release-2.0.rst) | [release-1.1.rst](runs/release-1.1.rst) | [release-1.0.rst](runs/release-1.0.rst) |
 
