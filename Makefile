@@ -8,6 +8,7 @@ include tools/tools.mk
 include tools/own_checks_tools.mk
 include flow/flow.mk
 include flow/eco.mk
+include flow/eco2.mk
 include scripts/own_checks.mk
 include scripts/covers.mk
 include flow/handoff.mk
