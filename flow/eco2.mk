@@ -31,8 +31,8 @@ $(ECO2_SRC)/applied: $(ECO2_STAMPS)/src
 # Point the design description at the patched copy
 $(ECO2_DESIGN): $(ECO2_SRC)/applied
 	python3 -c 'import json, sys; \
-	design = json.load(open("design.json")); \
 	source = sys.argv[1]; \
+	design = json.load(open(source + "/design.json")); \
 	design["files"] = [source + "/" + name for name in design["files"]]; \
 	bench = design["bench"]; \
 	bench["files"] = [source + "/" + name for name in bench["files"]]; \
