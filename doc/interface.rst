@@ -8,12 +8,15 @@ observe at those ports. The arithmetic is the inverse transform of ITU-T H.266,
 clause 8.7.4 (transformation process for scaled transform coefficients), and
 is described in the specification.
 
-This document describes the function of release 1.1 and of the 1.2 GHz grade
-``chenab_itx_g12``, which are the same. The grade has the ports, pins and
-register map of release 1.1 and runs its core clock at 833 ps, against
-943 ps in releases 1.0 and 1.1. Release 1.0 has another ID value and no
-ERR_BLOCK register, and is otherwise the same as release 1.1. The text notes
-each place where release 1.0 differs.
+This document describes the function of release 2.2 of the 1.2 GHz grade
+``chenab_itx_g12``. The grade has the ports and pins of release 1.1 and runs
+its core clock at 833 ps, against 943 ps in releases 1.0 and 1.1. Release 2.2
+adds one mode bit, DONE_ON_IDLE in CTRL, which raises the BLOCK_DONE
+interrupt once the block has drained instead of once for each block, and
+reads version 3 in ID. Releases 1.1, 2.0 and 2.1 have the function of release
+2.2 without that bit. Release 1.0 has another ID value and no ERR_BLOCK
+register, and is otherwise the same as release 1.1. The text notes each place
+where an earlier release differs.
 
 Ports
 -----
@@ -366,15 +369,19 @@ access inserts wait states (``ahb_hreadyout`` low), at most 10 fabric cycles.
    * - 0x000
      - ID
      - RO
-     - 0x4954_0208
-     - ``[31:16]`` block code 0x4954, ``[15:8]`` version 2, ``[7:0]`` LANES.
-       Release 1.0 reads 0x4954_0108 (version 1) and has no ERR_BLOCK, so an
-       access to 0x024 gets ERROR there.
+     - 0x4954_0308
+     - ``[31:16]`` block code 0x4954, ``[15:8]`` version 3, ``[7:0]`` LANES.
+       Releases 1.1, 2.0 and 2.1 read 0x4954_0208 (version 2). Release 1.0
+       reads 0x4954_0108 (version 1) and has no ERR_BLOCK, so an access to
+       0x024 gets ERROR there.
    * - 0x004
      - CTRL
      - RW
      - 0x0000_0000
-     - ``[0]`` BIT_DEPTH: 0 for 8 bits, 1 for 10 bits
+     - ``[0]`` BIT_DEPTH: 0 for 8 bits, 1 for 10 bits. ``[1]`` DONE_ON_IDLE:
+       0 raises the BLOCK_DONE event for each output block, 1 raises it when
+       the block drains. Bit 1 reads back as written. Releases before 2.2
+       read it as 0 and ignore a write to it.
    * - 0x008
      - STATUS
      - RO
@@ -420,13 +427,64 @@ access inserts wait states (``ahb_hreadyout`` low), at most 10 fabric cycles.
 
 Unused bits read as zero and ignore writes. The counters are 32 bits and wrap.
 IRQ_STATUS bits are sticky. BLOCK_DONE sets when ``resid_last`` is
-transferred. ERR_HEADER sets when a header with a substitute is accepted,
+transferred, or with DONE_ON_IDLE at 1 when the block drains, as described
+below. ERR_HEADER sets when a header with a substitute is accepted,
 ERR_SHORT and ERR_LONG when the block that has them ends (or, for ERR_LONG, when
 a beat outside any block is dropped). ``irq`` is high while any bit is set in
 both IRQ_STATUS and IRQ_ENABLE. It follows the register through a
 synchronizer, so it rises and falls one core cycle plus 2 to 3 fabric cycles
 after the register changes. ``irq`` is low while ``rst_fabric_n`` is low and for up to three fabric
 cycles after it rises, until the synchronizer has refilled.
+
+BLOCK_DONE on drain
+~~~~~~~~~~~~~~~~~~~
+
+With DONE_ON_IDLE at 1 the block raises BLOCK_DONE when it has drained, that
+is when no accepted block is left to output, instead of once for each output
+block. The times below count core cycles from cycle 0, the cycle in which an output
+block is done. That is the core cycle after the one in which its
+``resid_last`` is transferred. BLOCKS_OUT counts the block in cycle 0 and
+reads the new count from cycle +1. An event raised in a cycle sets its
+IRQ_STATUS bit at the end of that cycle, so the bit reads 1 from the next
+cycle.
+
+STATUS.BUSY is high while the count of blocks accepted and not yet done is
+above zero. A header accepted in a cycle is counted from the next cycle, and
+a block done in cycle 0 leaves the count from cycle +1. BUSY therefore falls
+at the end of cycle 0 when the block done there is the only block counted and
+no header is accepted in cycle 0. A block whose header is accepted keeps BUSY
+high until it is done, also while its data beats are still to come.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 16 24
+
+   * - DONE_ON_IDLE in cycle 0
+     - BLOCK_DONE event
+     - raised in cycle
+     - BLOCK_DONE reads 1 from cycle
+   * - 0
+     - for each block done
+     - 0
+     - +1
+   * - 1
+     - for a block done in cycle 0 after which BUSY falls, none for a block
+       after which BUSY stays high
+     - +1, the core cycle after BUSY falls
+     - +2
+
+With DONE_ON_IDLE at 1 one event is therefore raised each time BUSY falls,
+and BLOCKS_OUT gives the number of blocks done. ``irq`` rises one core cycle
+later than it would for the same block with the bit at 0. BLOCKS_OUT, the
+error bits of IRQ_STATUS and ERR_BLOCK take their events in the same cycles
+in both modes.
+
+The event of a block is decided by the value that DONE_ON_IDLE holds in
+cycle 0. A CTRL write that the register unit performs in a cycle changes the
+bit from the next cycle on, so the last CTRL write performed in cycle -1 or
+earlier decides. A write in any cycle around the block's end neither loses
+the event nor raises a second one. The cases are given under "Where requests
+meet".
 
 ERR_BLOCK
 ~~~~~~~~~
@@ -563,6 +621,20 @@ Where requests meet
    * - IRQ_STATUS write of 1 and a new event of the same bit in the same core
        cycle
      - The bit stays set. The new event wins.
+   * - IRQ_STATUS write of 1 to BLOCK_DONE around a block's end, with
+       DONE_ON_IDLE at 1 and BUSY falling at the end of cycle 0
+     - A write in cycle +1 meets the event, and BLOCK_DONE stays set. A
+       write in cycle 0 clears the bit, and the event sets it again in cycle
+       +1, so it reads 1 from cycle +2.
+   * - CTRL write that changes DONE_ON_IDLE in a cycle from -1 to +2 around
+       a block's end
+     - One BLOCK_DONE event for the block, in the mode that DONE_ON_IDLE
+       holds in cycle 0, as the table below gives.
+   * - Header accepted in cycle 0, with DONE_ON_IDLE at 1
+     - The header is counted from cycle +1, so BUSY stays high and the block
+       done in cycle 0 raises no event. A header accepted in cycle +1 comes
+       after BUSY has fallen. The event is then raised in cycle +1, and BUSY
+       reads 1 again from cycle +2.
    * - Counter write and a count in the same core cycle
      - The counter reads 0 afterwards. The write wins and that event is not
        counted.
@@ -611,6 +683,11 @@ Where requests meet
    * - ``rst_core_n`` low while VALID is set
      - ERR_BLOCK reads 0x0000_0000 after the reset, like every register. A
        fabric reset alone leaves ERR_BLOCK unchanged.
+   * - ``rst_core_n`` low with DONE_ON_IDLE at 1 or blocks in flight
+     - DONE_ON_IDLE reads 0 after the reset. The blocks lost in the reset
+       raise no BLOCK_DONE event after it, and the next event is that of the
+       first block done after the reset. A
+       fabric reset alone leaves DONE_ON_IDLE unchanged.
    * - AHB transfer and ``rst_core_n`` low
      - The transfer gets ERROR once the fabric side has seen the core reset.
        Within a window from one core cycle before to one core cycle plus three
@@ -628,6 +705,40 @@ Where requests meet
        core reset status synchronizer refills. A fabric reset alone leaves the
        core processing blocks and the registers unchanged, except that a
        request pending in the bridge may complete in the core.
+
+The table below gives the BLOCK_DONE event of a block done in cycle 0 after
+which BUSY falls, for a CTRL write that changes DONE_ON_IDLE and that the
+register unit performs in each cycle from -1 to +2. A per-block event, that
+of DONE_ON_IDLE at 0, is raised in cycle 0, and a drain event in cycle +1. For a block after which BUSY
+stays high, each drain event of the table is replaced by no event. Two blocks
+are done at least five core cycles apart, because the smallest output block
+has five beats, so no other block is done in these cycles.
+
+.. list-table:: DONE_ON_IDLE written around a block's end
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - write performed in cycle
+     - DONE_ON_IDLE written from 0 to 1
+     - DONE_ON_IDLE written from 1 to 0
+   * - -1
+     - drain event in cycle +1
+     - per-block event in cycle 0
+   * - 0
+     - per-block event in cycle 0, no drain event
+     - no per-block event, drain event in cycle +1
+   * - +1
+     - per-block event in cycle 0
+     - drain event in cycle +1
+   * - +2
+     - per-block event in cycle 0
+     - drain event in cycle +1
+
+Every entry of the table is one event. Note the two writes in cycle 0. After
+a write from 0 to 1 there, an IRQ_STATUS write of 1 to BLOCK_DONE performed
+in cycle +1 clears the bit, and no drain event sets it again. After a write
+from 1 to 0 there, BLOCK_DONE reads 1 from cycle +2. BLOCKS_OUT counts the
+block in cycle 0 in every case.
 
 Resets
 ------
