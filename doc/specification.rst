@@ -11,9 +11,9 @@ instances, which take alternate CTUs.
 This tree builds the 1.2 GHz speed grade of the block, sign-off level
 ``chenab_itx_g12``, hardened as one flat ASAP7 macro for a core clock of 833
 ps. The grade replaces the 1.06 GHz block of releases 1.0 and 1.1 (943 ps) in
-its parent. It keeps that block's die, pin shapes and pin order, and it has
-the function and register map of release 1.1, bit-exact against the same
-reference model. The top module is ``chenab_itx`` with 8 lanes. The block
+its parent. It keeps that block's die, pin shapes and pin order, and up to
+release 2.1 it has the function and register map of release 1.1, bit-exact
+against the same reference model. The top module is ``chenab_itx`` with 8 lanes. The block
 contains about 45,000 standard cells and eight ``fakeram7_128x64`` SRAMs. You
 feed it through a coefficient stream on the west edge and take residuals from
 a stream on the east edge, both on the core clock. The registers are reached
@@ -24,7 +24,9 @@ interface and are not repeated here.
 Release 2.1 of the grade adds clusters of spare cells to the base layers, so
 that a later fix can be made in the metal layers alone, and a stage that makes
 such a fix on the routed layout (sections Spare cells and Metal-only ECO
-stage).
+stage). Release 2.2 adds DONE_ON_IDLE, a mode that raises the BLOCK_DONE
+interrupt when the block drains, as a metal-only change of the routed layout
+of release 2.1 (section Release 2.2).
 
 Function
 --------
@@ -1379,6 +1381,8 @@ does not read. The configuration adds these of its own:
   section Design-review faults).
 
 The locked limits also hold the die area between 16,577 and 16,579 um2.
+Release 2.2 is judged by a configuration of its own, which includes the same
+limits and settings (section Sign-off of release 2.2).
 
 The testbench prints three figures, which the limits check.
 
@@ -1469,7 +1473,9 @@ steps.
        driver, two drivers or no load, and a net count other than the list's.
    * - ``route``
      - routes only the nets of the list, in a scratch session in which every
-       other net is held as fixed special wiring
+       other net is held as fixed special wiring. From release 2.2 a net that
+       gains or loses a pin keeps its wire, and only its new branch is routed
+       (section Long nets).
    * - ``write``
      - splices the routed nets into the DEF, runs the router's DRC over the
        block, and writes the DEF, netlist, SPEF and GDS
@@ -1624,6 +1630,232 @@ As the block's ECO engineer, you make a metal-only change in these steps.
    SIGNOFF PASS, frozen check and goals included, and the scan shift check
    must pass on the changed netlist with the chain file of release 2.1.
 
+Release 2.2
+-----------
+
+Release 2.2 adds DONE_ON_IDLE, a mode bit in CTRL that raises the BLOCK_DONE
+interrupt when the block drains instead of once for each output block. The
+change is made in metal only, with the spare cells, on the routed layout of
+release 2.1. The cells, their places and the layers from V7 up stay those of
+release 2.1, and only the wires of M1 to M7 and the vias V1 to V6 change.
+
+The tree's RTL, testbench, model and scripts stay those of release 2.1, so
+``make`` rebuilds the database of release 2.1 byte for byte. The changes of
+release 2.2 to the RTL and the testbench are the patches ``eco/rtl.patch``
+and ``eco/bench.patch``. ``make eco2-src`` applies them to a copy of the
+sources in ``build/eco2/src``, and ``make eco2-synth`` synthesizes that copy
+with the release's script.
+
+DONE_ON_IDLE
+~~~~~~~~~~~~
+
+CTRL bit 1, DONE_ON_IDLE, resets to 0, and BLOCK_DONE then sets as in release
+2.1. With the bit at 1, the BLOCK_DONE event is raised in the core cycle after
+STATUS.BUSY falls, that is after the ``resid_last`` transfer that leaves no
+block accepted and not yet output. BLOCKS_OUT, the error bits of IRQ_STATUS
+and ERR_BLOCK keep their events, and ID reads version 3. The cycles of the
+mode and the outcome of a CTRL write, a header, a clear of BLOCK_DONE or a
+core reset near a block's end are given in Chenab-ITX interface, sections
+BLOCK_DONE on drain and Where requests meet.
+
+The event marks a drain, not the end of a CTU. A burst whose every header is
+accepted before the previous block's ``resid_last`` transfer gives one event.
+A gap inside the burst that lets the block drain gives one more, and a paced
+stream that drains after each block gives one event for each block, as in
+release 2.1. At the 4K60 load BUSY falls after almost every transform block
+unless the parent sends a CTU's blocks as one burst, because a 16x16 block
+takes far less time than one instance has for it.
+
+.. list-table:: A 16x16 block at the 4K60 load
+   :header-rows: 1
+   :widths: 44 40 16
+
+   * - quantity
+     - derivation
+     - value
+   * - core cycles that one instance has for the block
+     - 3.22 cycles a sample (section Throughput) x 256 samples
+     - about 824
+   * - core cycles from its header to its ``resid_last``
+     - 256 array cycles (section Schedule), the pass-1 retire wait and the
+       pipeline
+     - about 280 (estimate)
+   * - idle core cycles after the block, at an even pace
+     - 824 - 280
+     - about 540
+
+The driver therefore counts blocks with BLOCKS_OUT and takes the event only
+as the sign that no accepted block is left (Chenab-ITX integration, section
+Interrupt on drain).
+
+Logic on the spares
+~~~~~~~~~~~~~~~~~~~
+
+The event at the input of IRQ_STATUS bit 0 is:
+
+::
+
+   idle        = busy_previous & !status_busy
+   block_done  = (done_on_idle_delayed & idle) | (!done_on_idle & ev_block_done)
+
+``ev_block_done`` is high in the cycle after the ``resid_last`` transfer, and
+``idle`` one cycle later, in the first cycle with ``status_busy`` low. The two
+sources of the event are therefore a cycle apart. A select that read
+``done_on_idle`` in both terms would lose the event when CTRL is written from
+1 to 0 in the cycle of ``ev_block_done``, and would raise two when it is
+written from 0 to 1 there. The idle term takes the bit delayed by one core
+cycle instead, so both terms read the value of the cycle of
+``ev_block_done``, and no CTRL write in any cycle around a block's end loses
+or doubles the event. Only IRQ_STATUS bit 0 takes the selected event.
+BLOCKS_OUT keeps ``ev_block_done``.
+
+Three new registers hold the state. Each is a spare flop of the clusters at
+the register unit, ``spare_42_6`` and ``spare_52_7``, which are on
+``clk_core`` (review finding S3 of release 2.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - register
+     - content
+     - reset
+   * - ``done_on_idle``
+     - CTRL bit 1
+     - synchronous core reset to 0, made by the gates at its D pin
+   * - ``done_on_idle_delayed``
+     - ``done_on_idle`` one core cycle later
+     - none. It follows ``done_on_idle``, which is low from the first cycle
+       of the core reset, so it is low from the second.
+   * - ``busy_previous``
+     - ``status_busy`` one core cycle later
+     - none. It follows ``status_busy``, which the core reset clears at its
+       first edge, so it is low from the second cycle of the reset.
+
+The minimum core reset of 16 cycles leaves all three low before the reset
+ends. The four-state reset check of the patched RTL and of the changed
+netlist must show no unknown value on them after the reset.
+
+About fifteen spare gates make the logic around the flops:
+
+* the write of ``done_on_idle`` by a CTRL write, and its reset,
+* the read-back of CTRL bit 1,
+* the idle term and the event above, at the input of IRQ_STATUS bit 0 alone,
+* bit 8 of the ID read value, which turns version 2 into version 3.
+
+The spare flops have only a QN output, so each register reaches its loads
+inverted, and the inverters that this takes count among the gates. QN already
+drives the next scan input of its chain, and the change adds its loads to
+that net. The flops stay in their scan chains and only their D pins move, so
+the block stays full scan. The two clusters hold 20 gates and 4 flops, none of
+them used in the layout of release 2.1. If a kind of gate runs out, the grid
+clusters 5 to 10 um from the register unit stand in.
+
+Finding the change list
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The change list is ``eco/done_on_idle.eco``, in the syntax of section Change
+list. It is found from the patched synthesis by function, as ECO 1 was found
+for release 1.1. Every net of the routed netlist of release 2.1 and of the
+patched synthesis is given a signature of random patterns, with the
+registers, the SRAM outputs and the ports as shared inputs and ``scan_en``
+low. Nets with equal signatures are then proved equal by a solver, and only a
+proved net is reused. Every net that the change list reuses is therefore
+proved to carry the function that the patched synthesis gives it. The names
+in the list are those of the routed database of release 2.1.
+
+Long nets
+~~~~~~~~~
+
+``ev_block_done`` and ``status_busy`` run about 100 um from the residual
+port logic on the east edge to the register unit on the south edge. The
+change adds loads to both, and ``ev_block_done`` also leaves the input of
+IRQ_STATUS bit 0. The stage of release 2.1 takes the wires off every net whose
+connections change and routes it anew. On a net of 100 um a new route
+changes the delay to every load that the net already has, such as the
+BLOCKS_OUT counter. The drill never tried such a net, because its nets lay
+within a few micrometres of one cluster.
+
+From release 2.2 the stage keeps the existing wire of a net that gains or
+loses a pin. It routes only the new branch, from the nearest segment of that
+wire, and trims the branch of a released pin back to where it leaves the rest
+of the net. A new net is routed whole as before. The existing loads of a long
+net then keep their wire, and only the branch of the new load adds to it.
+
+Rehearsal
+~~~~~~~~~
+
+A rehearsal that leaves the function alone comes before the change. Its
+change list, ``eco/rehearsal.eco``, adds one spare gate input at the register
+unit as a load of one of the two long nets. The configuration
+``chenab_itx_g12-rehearsal`` judges it in run rehearsal-1 with ``logic``
+kept, as section Sign-off of a change gives for a change that leaves the
+function alone. The setup slack at SS and the hold slack at FF at each
+existing load of the net are compared with those of run g21-2. The run
+record of release 2.2 makes the same comparison for both long nets.
+
+Sign-off of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 is judged by ``signoff/chenab_itx_g12_eco2.toml``, named
+``chenab_itx_g12-eco2``. It includes the grade's limits and shared settings,
+so every target of release 2.1 holds at 833 ps. It reads the patched design
+description (``build/eco2/design.json``), the patched synthesis, and the
+ECO's DEF, GDS and netlist. It adds:
+
+* a ``[frozen]`` table whose start is the DEF that the ECO stage writes from
+  the routed database of release 2.1, with ``keep`` holding
+  ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline``, and
+  ``layers`` holding V7, M8, V8, M9, V9 and Pad,
+* goals of 0 on ``cells_added``, ``cells_removed``, ``cells_moved`` and
+  ``cells_resized``, a goal on ``nets_rerouted`` of the change list's
+  ``nets`` count, and ``ir_drop_pct`` at most 2.48%,
+* ``[[fault]]`` entries for the new function.
+
+``logic`` is not kept, because the function changes. The equivalence check
+against the patched synthesis and the rtl check against the patched RTL
+prove the metal netlist, and the patched testbench proves the RTL.
+
+Sign-off's mutants are drawn over the whole design and seldom land in fifteen
+gates, so the faults below are planted in the patched RTL. Each entry names
+the testbench run that must fail on it. The bench cases of the mode are in
+``test=regs,seed=7``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - fault
+     - planted as
+   * - select stuck at ``ev_block_done``
+     - IRQ_STATUS bit 0 takes ``ev_block_done`` in both modes, as in release
+       2.1
+   * - idle term a cycle early
+     - the idle term, and with it the drain event, comes in the cycle of
+       ``ev_block_done`` instead of the cycle after it
+   * - BLOCKS_OUT counting the selected event
+     - BLOCKS_OUT counts the event of IRQ_STATUS bit 0 instead of
+       ``ev_block_done``
+   * - no read-back of CTRL bit 1
+     - CTRL bit 1 reads 0
+   * - version left at 2
+     - ID reads 0x4954_0208
+   * - undelayed select
+     - the idle term takes ``done_on_idle`` instead of
+       ``done_on_idle_delayed`` (review finding D2)
+
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tree's RTL and testbench are those of release 2.1, which is signed off.
+The bench, coverage and mutant runs of ``make test`` therefore use
+``chenab_itx_g12-eco2``, and the lock check and the flow lane stay on the
+tree. Both sets of function runs, each with testbenches of its own to
+compile, would take CI past its time of about 20 minutes (review finding
+D5). ``make signoff`` runs both configurations, the grade's on the rebuilt
+layout of release 2.1 and ``chenab_itx_g12-eco2`` on the layout of the
+change.
+
 Releases
 --------
 
@@ -1666,3 +1898,8 @@ and scripts and the sign-off configurations of 1.0 and 1.1 are no longer part
 of the tree. The grade is not an ECO. It is synthesized, placed and routed
 afresh on the 1.0 outline and pins, and release 2.1 is laid out afresh with
 its spare clusters, so its layout is not that of release 2.0.
+
+Release 2.2 is made from this tree as a metal-only change of the routed
+layout of release 2.1. Its RTL and testbench changes stay patches applied to
+a copy of the sources, so the tree still builds release 2.1 (section Release
+2.2).
