@@ -11,6 +11,9 @@ and the design in "Chenab-ITX specification". Release 2.1 is the same grade
 with clusters of spare cells in its base layers, so that a fix inside the
 block can later be made in the metal layers alone (section Spare cells). It
 keeps the die, the pins, the function and the port budgets of release 2.0.
+Release 2.2 adds the DONE_ON_IDLE mode of the BLOCK_DONE interrupt as a
+metal-only change of the routed layout of release 2.1 (section Interrupt on
+drain), and keeps its die, pins and port budgets.
 
 The grade replaces the 1.06 GHz block of releases 1.0 and 1.1 in place. It has
 the die of that block, its pins in the same shapes and order, and the function
@@ -155,6 +158,82 @@ to 7 are on ``clk_core`` and chain 8 is on ``clk_fabric``. You must hold
 constraints are in ``chenab_itx_shift.sdc``, and the shift views carry the
 arcs of ``scan_en``, ``scan_in`` and ``scan_out``. Each ``scan_out`` is
 gated by ``scan_en`` and reads 0 outside shift.
+
+Interrupt on drain
+------------------
+
+From release 2.2 the BLOCK_DONE interrupt can be raised when the block has
+drained, that is when no accepted block is left to output, instead of once
+for each output block. You select this mode with CTRL bit 1, DONE_ON_IDLE.
+The cycles of both modes are given in "Chenab-ITX interface", section
+BLOCK_DONE on drain.
+
+Driver
+~~~~~~
+
+A driver uses the mode in these steps.
+
+1. Read ID. Release 2.2 reads version 3 in bits ``[15:8]``. Release 2.1 and
+   earlier read version 2 or 1, and there CTRL bit 1 reads 0 and ignores
+   writes.
+2. Write CTRL with bit 1 set and bit 0 kept at the BIT_DEPTH you use, 0x2 for
+   8 bits or 0x3 for 10 bits. Every CTRL write sets both bits.
+3. Set IRQ_ENABLE bit 0, together with the error bits that you handle.
+4. On the interrupt, write 1 to IRQ_STATUS bit 0 to clear BLOCK_DONE, and
+   then read BLOCKS_OUT. The blocks done since the previous interrupt are the
+   difference to the value of the previous read, taken modulo 2^32.
+
+Clear BLOCK_DONE before you read BLOCKS_OUT. A drain after the clear then
+sets BLOCK_DONE again, and the count that you read includes every block up to
+the drain that raised the interrupt. It can also include blocks of a later
+burst, which the next interrupt does not count again. If you read first and
+clear afterwards, a drain between the two is cleared with the old event, and
+its blocks wait for a later interrupt. Do not write BLOCKS_OUT to clear it
+while blocks are output, because a write wins over a count in the same cycle
+and that block is then never counted.
+
+The same steps work on release 2.1, where BLOCK_DONE comes for each block. An
+interrupt there can find a difference of 0, when the read at the previous
+interrupt already counted its block. You can change DONE_ON_IDLE while
+blocks are in flight. A CTRL write around a block's end neither loses the
+block's event nor raises a second one.
+
+Bursts, gaps and paced streams
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The event marks a drain, not the end of a CTU. STATUS.BUSY is high while a
+block is accepted and not yet output, and the event is raised when BUSY
+falls. A burst gives one event when BUSY stays high from its first header to
+its last block. This holds when each header of the burst is accepted before
+the ``resid_last`` transfer of the block before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - coefficient stream
+     - BLOCK_DONE events with DONE_ON_IDLE at 1
+   * - a burst whose every header is accepted before the previous block's
+       ``resid_last`` transfer
+     - one, after the last block of the burst
+   * - the same burst with a gap in which the block drains
+     - one more for each such gap
+   * - a paced stream that drains after each block
+     - one for each block, as with DONE_ON_IDLE at 0
+
+Headers are accepted in stream order, after the last data beat of the block
+before. Send the blocks of a CTU back to back, so that each header is
+accepted while the block before it is still in the pipeline. A block whose
+header is accepted keeps BUSY high until it is output, also while its data
+beats are still to come. End the last block of a burst with ``coef_last``.
+A block that has not ended is not output and keeps BUSY high, so the event
+waits until the next header ends it.
+
+At the 4K60 load a 16x16 block takes far less time than one instance has for
+it ("Chenab-ITX specification", section DONE_ON_IDLE). If your parent spreads
+its blocks evenly over time, BUSY falls after almost every block, and the
+mode raises as many interrupts as the per-block mode. It saves interrupts
+only when the parent pushes the blocks of a CTU as one burst.
 
 Port budgets and clocking
 -------------------------
@@ -668,7 +747,9 @@ The table below is generated from the routed layout of release 2.1 by
 ``make spare-table`` (``scripts/spare_table.py``) and is not edited by hand. A
 cluster is named after its lower-left corner in whole micrometres, and the
 last column gives the cells of the cluster that no change has used yet. Every
-cluster also holds its low and high tie.
+cluster also holds its low and high tie. Release 2.2 takes its flops and gates
+from ``spare_42_6`` and ``spare_52_7`` at the register unit, and the table
+still shows the spares of release 2.1.
 
 .. include:: spare_clusters.inc
 
