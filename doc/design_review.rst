@@ -5,14 +5,19 @@ Each row is a fault that was shown on a concrete case worked through the
 design. R1 to R12 were found before design work began, L1 to L4 were found
 later in the schedule and the register bridge, ECO1 to ECO5 in the design of
 the ECO that adds ERR_BLOCK for release 1.1, G1 to G5 in the design of the 1.2
-GHz grade ``chenab_itx_g12``, and S1 to S5 in the design of its spare cells
-and metal-only ECO stage for release 2.1. The make targets that rows ECO1 to
-ECO5 name exist only at the commit of release 1.1 (a831646). The failing cases
+GHz grade ``chenab_itx_g12``, S1 to S5 in the design of its spare cells and
+metal-only ECO stage for release 2.1, and D1 to D5 in the design of
+DONE_ON_IDLE, the metal-only change of release 2.2. The make targets that
+rows ECO1 to ECO5 name exist only at the commit of release 1.1 (a831646).
+The tests and runs that rows D1 to D5 name belong to release 2.2 and have not
+been run yet. The failing cases
 of G2 to G4 were estimates, which the trial of the grade did not reproduce,
 and those rows give the measured outcome. The fixes are part of the Chenab-ITX
 specification. A ``test=`` entry is a run of the testbench. A ``.patch`` entry
 is the fault put back into the RTL from ``tests/faults/``, and the sign-off
-faults check needs one of the listed runs to fail on it.
+faults check needs one of the listed runs to fail on it. The faults of rows
+D2 and D3 are planted in the patched RTL of release 2.2 by the configuration
+``chenab_itx_g12-eco2``.
 
 .. list-table::
    :header-rows: 1
@@ -337,3 +342,81 @@ faults check needs one of the listed runs to fail on it.
        to it. The drill does so once.
      - the drill's change list, which moves one input to the high tie, and
        the frozen and logic checks of its sign-off run (run drill-1)
+   * - D1
+     - Drained is not the end of a CTU. A 16x16 block takes about 280 cycles
+       (estimate) from its header to ``resid_last``, and at the 4K60 pace the
+       next block of the same instance can come hundreds of cycles later.
+       BUSY then falls after each block, so an event taken as the end of a
+       CTU comes for each block, and a driver that counts CTUs by it counts
+       blocks.
+     - high
+     - The mode is an event on drain, not on a CTU. A burst whose every
+       header is accepted before the previous block's ``resid_last``
+       transfer gives one event, a gap inside it one more, and a paced
+       stream one for each block. The specification and the integration
+       notes say so, and the driver counts blocks with BLOCKS_OUT.
+     - bench cases of a back-to-back burst (one event), the same burst with
+       a gap (two events) and a paced stream (one for each block), in
+       ``test=regs,seed=7`` of ``chenab_itx_g12-eco2``
+   * - D2
+     - A CTRL write at a block's end loses or doubles the event. The two
+       sources are a cycle apart, ``ev_block_done`` and then BUSY low. With a
+       select that reads DONE_ON_IDLE in each cycle, a write from 1 to 0
+       performed in the cycle of ``ev_block_done`` leaves both terms false
+       and the block raises no event. A write from 0 to 1 there raises the
+       per-block event and, a cycle later, the drain event.
+     - high
+     - The idle term takes DONE_ON_IDLE delayed by one core cycle, so both
+       terms read the value of the cycle of ``ev_block_done``. The outcome of
+       a write in each cycle from -1 to +2 is given in Chenab-ITX interface,
+       section Where requests meet.
+     - a sweep of CTRL writes in each cycle around a block's end in both
+       directions, in ``test=regs,seed=7`` of ``chenab_itx_g12-eco2``, and
+       its fault with the undelayed select
+   * - D3
+     - Nothing in sign-off would fail if the new function were wrong. With
+       ``logic`` dropped from the frozen check, the equivalence and rtl
+       checks prove the metal netlist against the patched RTL only, so a
+       wrong patch is seen by the bench alone. Sign-off draws its 30 mutants
+       over the whole design, where they seldom land in the fifteen gates of
+       the mode, and the nine planted faults of release 2.1 lie elsewhere.
+     - high
+     - ``chenab_itx_g12-eco2`` holds the base layers, ports, pins, pin order
+       and outline to the routed 2.1 database with V7 to Pad frozen, proves
+       the metal netlist against the patched synthesis and the patched RTL,
+       holds the cell changes to 0 and ``nets_rerouted`` to the change
+       list's count, and plants six faults of the mode: the select stuck at
+       ``ev_block_done``, the idle term a cycle early, BLOCKS_OUT counting
+       the selected event, no read-back of CTRL bit 1, the version left at 2
+       and the undelayed select.
+     - the faults check of the ``chenab_itx_g12-eco2`` sign-off run
+   * - D4
+     - The ECO stage reroutes long nets whole, and the drill never tried one.
+       ``ev_block_done`` and ``status_busy`` run about 100 um from the
+       residual port to the register unit, and both gain a load. The stage
+       of release 2.1 takes the wires off every touched net and routes it
+       anew, which changes the delay to every load that the net already has.
+       The drill's five nets lay within a few micrometres of one cluster.
+     - medium
+     - The stage keeps the existing wire of a net that gains or loses a pin,
+       routes only the new branch from the nearest segment and trims a
+       released branch. A rehearsal that leaves the function alone
+       (``eco/rehearsal.eco``) adds a spare input as a load of one long net
+       before the change is made.
+     - the rehearsal's sign-off (run rehearsal-1 of
+       ``chenab_itx_g12-rehearsal``) with setup at SS and hold at FF of the
+       net's existing loads against run g21-2, and the same comparison in the
+       run record of release 2.2 (eco2)
+   * - D5
+     - A second set of function runs takes CI past its time. The bench,
+       coverage and mutant runs each build a testbench of their own, which
+       takes about 9 minutes. The same three runs for
+       ``chenab_itx_g12-eco2`` beside those of the tree double these builds
+       on the same threads and take ``make test`` past about 20 minutes
+       (estimate).
+     - medium
+     - The tree's RTL and testbench are those of release 2.1, which is
+       signed off, so CI's bench, coverage and mutant runs move to
+       ``chenab_itx_g12-eco2``. The lock check and the flow lane stay on the
+       tree, and ``make signoff`` runs both configurations.
+     - ``make test`` from an empty ``build/``, with its time in the README
