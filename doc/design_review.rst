@@ -394,8 +394,8 @@ D2 and D3 are planted in the patched RTL of release 2.2 by the configuration
      - The ECO stage reroutes long nets whole, and the drill never tried one.
        ``ev_block_done`` and ``status_busy`` run about 100 um from the
        residual port to the register unit, and both gain a load. The stage
-       of release 2.1 takes the wires off every touched net and routes it
-       anew, which changes the delay to every load that the net already has.
+       of release 2.1 takes the wires off each touched net and routes it
+       anew, which changes the delay to the loads that the net already has.
        The drill's five nets lay within a few micrometres of one cluster.
      - medium
      - The stage keeps the existing wire of a net that gains or loses a pin,

@@ -177,20 +177,20 @@ A driver uses the mode in these steps.
    earlier read version 2 or 1, and there CTRL bit 1 reads 0 and ignores
    writes.
 2. Write CTRL with bit 1 set and bit 0 kept at the BIT_DEPTH you use, 0x2 for
-   8 bits or 0x3 for 10 bits. Every CTRL write sets both bits.
+   8 bits or 0x3 for 10 bits. A CTRL write sets both bits.
 3. Set IRQ_ENABLE bit 0, together with the error bits that you handle.
 4. On the interrupt, write 1 to IRQ_STATUS bit 0 to clear BLOCK_DONE, and
    then read BLOCKS_OUT. The blocks done since the previous interrupt are the
    difference to the value of the previous read, taken modulo 2^32.
 
 Clear BLOCK_DONE before you read BLOCKS_OUT. A drain after the clear then
-sets BLOCK_DONE again, and the count that you read includes every block up to
+sets BLOCK_DONE again, and the count that you read includes all blocks up to
 the drain that raised the interrupt. It can also include blocks of a later
 burst, which the next interrupt does not count again. If you read first and
 clear afterwards, a drain between the two is cleared with the old event, and
 its blocks wait for a later interrupt. Do not write BLOCKS_OUT to clear it
 while blocks are output, because a write wins over a count in the same cycle
-and that block is then never counted.
+and that block is then not counted.
 
 The same steps work on release 2.1, where BLOCK_DONE comes for each block. An
 interrupt there can find a difference of 0, when the read at the previous

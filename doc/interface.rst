@@ -441,8 +441,8 @@ BLOCK_DONE on drain
 
 With DONE_ON_IDLE at 1 the block raises BLOCK_DONE when it has drained, that
 is when no accepted block is left to output, instead of once for each output
-block. The times below count core cycles from cycle 0, the cycle in which an output
-block is done. That is the core cycle after the one in which its
+block. The times below count core cycles from cycle 0, the cycle in which an
+output block is done. That is the core cycle after the one in which its
 ``resid_last`` is transferred. BLOCKS_OUT counts the block in cycle 0 and
 reads the new count from cycle +1. An event raised in a cycle sets its
 IRQ_STATUS bit at the end of that cycle, so the bit reads 1 from the next
@@ -709,8 +709,9 @@ Where requests meet
 The table below gives the BLOCK_DONE event of a block done in cycle 0 after
 which BUSY falls, for a CTRL write that changes DONE_ON_IDLE and that the
 register unit performs in each cycle from -1 to +2. A per-block event, that
-of DONE_ON_IDLE at 0, is raised in cycle 0, and a drain event in cycle +1. For a block after which BUSY
-stays high, each drain event of the table is replaced by no event. Two blocks
+of DONE_ON_IDLE at 0, is raised in cycle 0, and a drain event in cycle +1.
+For a block after which BUSY stays high, each drain event of the table is
+replaced by no event. Two blocks
 are done at least five core cycles apart, because the smallest output block
 has five beats, so no other block is done in these cycles.
 
@@ -738,7 +739,7 @@ Every entry of the table is one event. Note the two writes in cycle 0. After
 a write from 0 to 1 there, an IRQ_STATUS write of 1 to BLOCK_DONE performed
 in cycle +1 clears the bit, and no drain event sets it again. After a write
 from 1 to 0 there, BLOCK_DONE reads 1 from cycle +2. BLOCKS_OUT counts the
-block in cycle 0 in every case.
+block in cycle 0 in all cases.
 
 Resets
 ------

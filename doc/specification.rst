@@ -13,11 +13,11 @@ This tree builds the 1.2 GHz speed grade of the block, sign-off level
 ps. The grade replaces the 1.06 GHz block of releases 1.0 and 1.1 (943 ps) in
 its parent. It keeps that block's die, pin shapes and pin order, and up to
 release 2.1 it has the function and register map of release 1.1, bit-exact
-against the same reference model. The top module is ``chenab_itx`` with 8 lanes. The block
-contains about 45,000 standard cells and eight ``fakeram7_128x64`` SRAMs. You
-feed it through a coefficient stream on the west edge and take residuals from
-a stream on the east edge, both on the core clock. The registers are reached
-over AHB-Lite on the fabric clock. The ports, the beat and header formats, the
+against the same reference model. The top module is ``chenab_itx`` with 8
+lanes. The block contains about 45,000 standard cells and eight
+``fakeram7_128x64`` SRAMs. You feed it through a coefficient stream on the
+west edge and take residuals from a stream on the east edge, both on the core
+clock. The registers are reached over AHB-Lite on the fabric clock. The ports, the beat and header formats, the
 register map and the outcome where requests meet are given in Chenab-ITX
 interface and are not repeated here.
 
@@ -1756,11 +1756,11 @@ Finding the change list
 
 The change list is ``eco/done_on_idle.eco``, in the syntax of section Change
 list. It is found from the patched synthesis by function, as ECO 1 was found
-for release 1.1. Every net of the routed netlist of release 2.1 and of the
-patched synthesis is given a signature of random patterns, with the
+for release 1.1. The nets of the routed netlist of release 2.1 and of the
+patched synthesis are given signatures of random patterns, with the
 registers, the SRAM outputs and the ports as shared inputs and ``scan_en``
 low. Nets with equal signatures are then proved equal by a solver, and only a
-proved net is reused. Every net that the change list reuses is therefore
+proved net is reused. A net that the change list reuses is therefore
 proved to carry the function that the patched synthesis gives it. The names
 in the list are those of the routed database of release 2.1.
 
@@ -1770,10 +1770,10 @@ Long nets
 ``ev_block_done`` and ``status_busy`` run about 100 um from the residual
 port logic on the east edge to the register unit on the south edge. The
 change adds loads to both, and ``ev_block_done`` also leaves the input of
-IRQ_STATUS bit 0. The stage of release 2.1 takes the wires off every net whose
+IRQ_STATUS bit 0. The stage of release 2.1 takes the wires off each net whose
 connections change and routes it anew. On a net of 100 um a new route
-changes the delay to every load that the net already has, such as the
-BLOCKS_OUT counter. The drill never tried such a net, because its nets lay
+changes the delay to the loads that the net already has, such as the
+BLOCKS_OUT counter. The drill did not try such a net, because its nets lay
 within a few micrometres of one cluster.
 
 From release 2.2 the stage keeps the existing wire of a net that gains or
