@@ -17,9 +17,9 @@ against the same reference model. The top module is ``chenab_itx`` with 8
 lanes. The block contains about 45,000 standard cells and eight
 ``fakeram7_128x64`` SRAMs. You feed it through a coefficient stream on the
 west edge and take residuals from a stream on the east edge, both on the core
-clock. The registers are reached over AHB-Lite on the fabric clock. The ports, the beat and header formats, the
-register map and the outcome where requests meet are given in Chenab-ITX
-interface and are not repeated here.
+clock. The registers are reached over AHB-Lite on the fabric clock. The
+ports, the beat and header formats, the register map and the outcome where
+requests meet are given in Chenab-ITX interface and are not repeated here.
 
 Release 2.1 of the grade adds clusters of spare cells to the base layers, so
 that a later fix can be made in the metal layers alone, and a stage that makes
