@@ -473,8 +473,8 @@ high until it is done, also while its data beats are still to come.
      - +1, the core cycle after BUSY falls
      - +2
 
-With DONE_ON_IDLE at 1 one event is therefore raised each time BUSY falls,
-and BLOCKS_OUT gives the number of blocks done. ``irq`` rises one core cycle
+With DONE_ON_IDLE at 1 one event is therefore raised each time BUSY falls
+outside a core reset, and BLOCKS_OUT gives the number of blocks done. ``irq`` rises one core cycle
 later than it would for the same block with the bit at 0. BLOCKS_OUT, the
 error bits of IRQ_STATUS and ERR_BLOCK take their events in the same cycles
 in both modes.
