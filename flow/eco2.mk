@@ -46,3 +46,40 @@ eco2-src: $(ECO2_DESIGN)
 # Synthesize the patched copy with the release's script
 eco2-synth: eco2-src
 	@$(MAKE) --no-print-directory synth RTL_FILES="$(ECO2_RTL)" SYNTH_DIR=$(ECO2_SYNTH_DIR)
+
+# Find the functional difference of the routed 2.1 netlist and the patched synthesis
+# Every net is given a random-pattern signature, and a reused net is proved equal by
+# the solver. The scan enable is held low, as in functional mode.
+ECO2_START_NETLIST = $(FLOW_RESULTS)/6_final.v
+ECO2_LIBERTY = $(LIBERTY_SS) $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_SEQ_*VT_SS_nldm_220123.lib)
+ECO2_DIFFERENCE = $(ECO2_DIR)/difference
+
+.PHONY: eco2-difference
+
+# Functions that the change list takes from the routed design
+ECO2_INDEX = reg("u_reg_bridge.request_index[$(1)]")
+ECO2_INDEX_HIGH_ZERO = ~$(call ECO2_INDEX,1) & ~$(call ECO2_INDEX,2) & ~$(call ECO2_INDEX,3) & ~$(call ECO2_INDEX,4) & \
+	~$(call ECO2_INDEX,5) & ~$(call ECO2_INDEX,6) & ~$(call ECO2_INDEX,7) & ~$(call ECO2_INDEX,8) & ~$(call ECO2_INDEX,9)
+ECO2_IN_FLIGHT = reg("u_resid_out.blocks_in_flight[$(1)]")
+ECO2_FIND = \
+	'select_id=~$(call ECO2_INDEX,0) & $(ECO2_INDEX_HIGH_ZERO)' \
+	'select_ctrl=$(call ECO2_INDEX,0) & $(ECO2_INDEX_HIGH_ZERO)' \
+	'write_ctrl=reg("u_reg_bridge.issue") & reg("u_reg_bridge.request_write") & $(call ECO2_INDEX,0) & $(ECO2_INDEX_HIGH_ZERO)' \
+	'write_data_1=reg("u_reg_bridge.request_wdata[1]")' \
+	'block_done=reg("u_resid_out.block_done")' \
+	'busy=$(call ECO2_IN_FLIGHT,0) | $(call ECO2_IN_FLIGHT,1) | $(call ECO2_IN_FLIGHT,2) | $(call ECO2_IN_FLIGHT,3) | $(call ECO2_IN_FLIGHT,4)' \
+	'reset=~port("rst_core_n")'
+
+$(ECO2_STAMPS)/difference: FORCE
+	@$(STAMP) $@ $(ECO2_START_NETLIST) $(ECO2_NETLIST) scripts/eco_difference.py
+
+$(ECO2_DIFFERENCE)/difference.txt: $(ECO2_STAMPS)/difference
+	@mkdir -p $(ECO2_DIFFERENCE)
+	python3 scripts/eco_difference.py --old $(ECO2_START_NETLIST) --new $(ECO2_NETLIST) --hold scan_en=0 \
+		--liberty $(ECO2_LIBERTY) --lef $(CELL_LEFS) --prefix eco2_ --out $(ECO2_DIFFERENCE)/cones.tcl \
+		--report $@.part --complements $(ECO2_DIFFERENCE)/complements.txt \
+		--find $(ECO2_FIND) --found $(ECO2_DIFFERENCE)/found.txt
+	@mv $@.part $@
+
+eco2-difference: eco2-synth
+	@$(MAKE) --no-print-directory $(ECO2_DIFFERENCE)/difference.txt

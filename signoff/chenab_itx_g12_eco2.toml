@@ -39,3 +39,43 @@ max = 0
 [[goal]]
 figure = "ir_drop_pct"
 max = 2.48
+
+# Nets of the change list eco/done_on_idle.eco
+[[goal]]
+figure = "nets_rerouted"
+min = 25
+max = 25
+
+# Faults of the new function, each planted in the release's RTL patch
+# Sign-off's mutants are drawn over the whole design and seldom land in the
+# few new expressions, so each fault of the plan's review is planted here.
+# tests/faults/eco2_faults.py writes the patches.
+[[fault]]
+patch = "tests/faults/eco2_select_stuck.patch"
+build = "make eco2-src"
+fails = "bench:run/test=regs,seed=7"
+
+[[fault]]
+patch = "tests/faults/eco2_idle_early.patch"
+build = "make eco2-src"
+fails = "bench:run/test=regs,seed=7"
+
+[[fault]]
+patch = "tests/faults/eco2_blocks_out_selected.patch"
+build = "make eco2-src"
+fails = "bench:run/test=regs,seed=7"
+
+[[fault]]
+patch = "tests/faults/eco2_no_ctrl_readback.patch"
+build = "make eco2-src"
+fails = "bench:run/test=regs,seed=7"
+
+[[fault]]
+patch = "tests/faults/eco2_version_2.patch"
+build = "make eco2-src"
+fails = "bench:run/test=regs,seed=7"
+
+[[fault]]
+patch = "tests/faults/eco2_undelayed_select.patch"
+build = "make eco2-src"
+fails = "bench:run/test=regs,seed=7"
