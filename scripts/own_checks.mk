@@ -13,6 +13,7 @@ OWN_SPARES ?= $(FLOW_RESULTS)/spare_clusters.txt
 OWN_SPEF ?=
 OWN_SDC ?= constraints/func.sdc
 OWN_RTL ?= $(sort $(wildcard rtl/*.sv))
+OWN_CHANGE_LIST ?=
 OWN_DIR ?= build/own
 OWN_TIMEOUT_S ?= 1800
 SLVT_LIMIT_PCT ?= 35
@@ -37,10 +38,12 @@ utilization:
 
 # Spare clusters: cells, places, ties, clocks, reach and utilization
 # The plan puts every logic cell within about 15 um of a cluster, and the report fails beyond
-# SPARE_MAX_DISTANCE_UM.
+# SPARE_MAX_DISTANCE_UM. After a metal-only ECO, OWN_CHANGE_LIST names its change list, and the
+# spares that the list uses are checked against it.
 spare-report:
 	python3 scripts/spare_report.py $(OWN_DEF) --lef $(TECH_LEF) $(CELL_LEFS) --clusters $(OWN_SPARES) \
-		--max-distance-um $(SPARE_MAX_DISTANCE_UM) --out $(OWN_DIR)/spare_report.txt
+		--max-distance-um $(SPARE_MAX_DISTANCE_UM) --out $(OWN_DIR)/spare_report.txt \
+		$(if $(OWN_CHANGE_LIST),--change-list $(OWN_CHANGE_LIST))
 
 # Accumulator loop slack and clock arrival, setup at SS and hold at FF
 # Each corner runs in a session of its own, and both run even when the first fails.

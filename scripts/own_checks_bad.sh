@@ -195,6 +195,45 @@ expect_failure_on floorplan_spare_moved "spare clusters in place" -o "$flow/3_pl
 expect_failure_on scan_spare_fabric "scan shift: [0-9]+ spare flops" scan-shift \
     OWN_CHAINS="$bad/chains_spare_fabric.txt" OWN_SPARES="$spares" OWN_DIR="$bad/own"
 
+# Drill's change list with the high tie of nand0 dropped, and with the input of inv1 on another net
+# The spare report then judges the drill's ECO DEF against the broken list, and once without a list.
+drill_def=${OWN_DRILL_DEF:-build/eco/drill/7_eco.def}
+drill_list=${OWN_DRILL_LIST:-eco/drill.eco}
+sed '/^tie spare_52_7_nand0\/B high$/d' "$drill_list" > "$bad/drill_dropped.eco"
+sed 's#^connect spare_52_7_inv1/A eco_drill_irq_enable_inverted$#connect spare_52_7_inv1/A _00126_#' \
+    "$drill_list" > "$bad/drill_wrong_net.eco"
+for planted in drill_dropped drill_wrong_net; do
+    if cmp -s "$drill_list" "$bad/$planted.eco"; then
+        echo "bad input: MISSED, $planted.eco planted nothing"
+        cases=$((cases + 1))
+        missed=$((missed + 1))
+    fi
+done
+expect_failure_on spare_list_dropped "cluster spare_52_7 ties: nand0 B on the high tie" spare-report \
+    OWN_DEF="$drill_def" OWN_CHANGE_LIST="$bad/drill_dropped.eco" OWN_SPARES="$spares" OWN_DIR="$bad/own"
+expect_failure_on spare_list_wrong_net "cluster spare_52_7 ties: inv1 A on eco_drill_irq_enable_inverted" spare-report \
+    OWN_DEF="$drill_def" OWN_CHANGE_LIST="$bad/drill_wrong_net.eco" OWN_SPARES="$spares" OWN_DIR="$bad/own"
+expect_failure_on spare_list_none "cluster spare_52_7 ties: inv0 A on _00126_" spare-report \
+    OWN_DEF="$drill_def" OWN_SPARES="$spares" OWN_DIR="$bad/own"
+
+# Drill's ECO DEF with a load of the interrupt gate moved onto the scan net of an unused spare flop
+python3 - "$drill_def" "$bad/drill_flop_load.def" <<'EOF_PY' || echo "bad input: the flop load was not planted"
+import re
+import sys
+
+source, target = sys.argv[1:]
+text = open(source).read()
+chain_net = re.search(r"\n    - (\S+) [^;]*\( spare_42_6_dff0 QN \)", text)
+if not chain_net or text.count("( _44775_ B2 )") != 1:
+    sys.exit("bad input: no single scan net of spare_42_6_dff0 or pin _44775_ B2")
+text = text.replace("( _44775_ B2 )", "", 1)
+text = text.replace("( spare_42_6_dff0 QN )", "( spare_42_6_dff0 QN ) ( _44775_ B2 )", 1)
+open(target, "w").write(text)
+print(f"bad input: _44775_ B2 moved onto {chain_net.group(1)}")
+EOF_PY
+expect_failure_on spare_list_flop_load "cluster spare_42_6 ties: dff0 QN drives" spare-report \
+    OWN_DEF="$bad/drill_flop_load.def" OWN_CHANGE_LIST="$drill_list" OWN_SPARES="$spares" OWN_DIR="$bad/own"
+
 # Hold uncertainty of 100 ps, so the scan input paths miss hold
 sed -i '$a set_clock_uncertainty -hold 100 [all_clocks]' "$bad/constraints/shift.sdc" "$bad/constraints/func.sdc"
 expect_failure hold_uncertainty hold-paths OWN_SDC="$bad/constraints/func.sdc" OWN_DIR="$bad/own" \

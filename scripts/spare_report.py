@@ -31,6 +31,8 @@ CLOCK_PORTS = ("clk_core", "clk_fabric")
 ENABLE_PORT = "scan_en"
 BUFFER = re.compile(r"^(BUF|INV|HB|CKINV)")
 TOLERANCE = 0.0005
+CHANGE_WORDS = {"nets": 2, "new": 2, "release": 2, "connect": 3, "tie": 3}
+CHANGE_PIN = re.compile(r"^(.+)/([^/]+)$")
 
 FAILURES = []
 LINES = []
@@ -77,6 +79,56 @@ def read_clusters(path):
     if not clusters:
         raise ParseError(f"{path}: lists no cluster")
     return clusters
+
+
+# Change list
+
+def read_change_list(path):
+    """Replay the operations of a change list and return {(instance, pin): (net or None, line)}."""
+    try:
+        with open(path, encoding="utf-8") as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise ParseError(f"{path}: {error.strerror}") from error
+    final = {}
+    declared = None
+    operations = 0
+    for number, line in enumerate(lines, 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        verb = words[0]
+        if verb not in CHANGE_WORDS:
+            raise ParseError(f"{path}:{number}: unknown operation '{verb}'")
+        if len(words) != CHANGE_WORDS[verb]:
+            raise ParseError(f"{path}:{number}: '{verb}' takes {CHANGE_WORDS[verb] - 1} words")
+        if verb == "nets":
+            if not words[1].isdigit():
+                raise ParseError(f"{path}:{number}: nets takes a count")
+            declared = int(words[1])
+            continue
+        operations += 1
+        if verb == "new":
+            continue
+        match = CHANGE_PIN.match(words[1])
+        if not match:
+            raise ParseError(f"{path}:{number}: {words[1]} is not INSTANCE/PIN")
+        pin = (match.group(1), match.group(2))
+        if verb == "release":
+            final[pin] = (None, number)
+        elif verb == "connect":
+            final[pin] = (words[2], number)
+        else:
+            spare = SPARE_NAME.match(pin[0])
+            if not spare or words[2] not in ("low", "high"):
+                raise ParseError(f"{path}:{number}: tie takes a spare input and low or high")
+            suffix = "lo" if words[2] == "low" else "hi"
+            final[pin] = (f"spare_{spare.group(1)}_{spare.group(2)}_{suffix}", number)
+    if declared is None:
+        raise ParseError(f"{path}: gives no net count (nets N)")
+    if not final:
+        raise ParseError(f"{path}: names no pin")
+    return {"pins": final, "operations": operations, "path": path}
 
 
 # Kit pins
@@ -378,8 +430,56 @@ def check_places(listed, spares, components, library, units):
     return boxes
 
 
-def check_connections(listed, spares, components, netlist):
-    """Tie every spare input and flop D to the cluster's ties, with outputs open and SE on scan_en."""
+def on_listed_net(netlist, inst, pin, expected):
+    net = netlist.net_of.get((inst, pin))
+    if expected is None:
+        return net is None or netlist.design["nets"][net] == [(inst, pin)]
+    return net is not None and plain(net) == expected
+
+
+def check_change_list(changes, listed, spares, components, netlist):
+    """Find every cell that the change list names, and check the pins outside the spare gates and flops."""
+    names = {plain(name): name for name in components}
+    used = defaultdict(set)
+    checked = 0
+    problems = []
+    for (inst, pin), (expected, line) in sorted(changes["pins"].items(), key=lambda item: item[1][1]):
+        name = names.get(inst)
+        spare = SPARE_NAME.match(inst)
+        if name is None:
+            problems.append(f"line {line} names {inst}, which is not in the layout")
+            continue
+        if pin not in netlist.directions.get(components[name]["master"], {}):
+            problems.append(f"line {line} names {inst}/{pin}, which is no signal pin")
+            continue
+        if spare:
+            cluster = f"spare_{spare.group(1)}_{spare.group(2)}"
+            if cluster not in listed or spares.get(cluster, {}).get(spare.group(3)) != name:
+                problems.append(f"line {line} names {inst}, a spare of no listed cluster")
+                continue
+            if spare.group(3) not in TIES:
+                used[cluster].add(spare.group(3))
+                continue
+        if not on_listed_net(netlist, name, pin, expected):
+            net = netlist.net_of.get((name, pin))
+            problems.append(f"{inst} {pin} on {plain(net) if net else 'no net'}, line {line} leaves it on "
+                            f"{expected or 'no net'}")
+        else:
+            checked += 1
+    cells = sum(len(cell_names) for cell_names in used.values())
+    report("change list", not problems, "; ".join(problems[:3]) +
+           (f" and {len(problems) - 3} more" if len(problems) > 3 else "") or
+           f"{changes['path']}, {changes['operations']} operations, {cells} spare cells used in "
+           f"{', '.join(sorted(used)) or 'no cluster'}, {checked} pins of other cells on their listed nets")
+    return used
+
+
+def check_connections(listed, spares, components, netlist, changes):
+    """Tie every unused spare input and flop D to the cluster's low tie, with outputs open and SE on scan_en.
+
+    A pin that the change list names must be on the net that the list leaves it on."""
+    named = changes["pins"] if changes else {}
+    unnamed = f", not named in {changes['path']}" if changes else " with no change list"
     results = {}
     for name in listed:
         cells = spares.get(name, {})
@@ -396,32 +496,70 @@ def check_connections(listed, spares, components, netlist):
             else:
                 tie_nets[net] = cell
         tied = moved = 0
+        used = []
         for cell, inst in sorted(cells.items()):
             if cell in TIES:
                 continue
             pins = netlist.directions.get(components[inst]["master"], {})
             for pin, direction in sorted(pins.items()):
+                net = netlist.net_of.get((inst, pin))
+
+                # Pins of the change list
+                if (inst, pin) in named:
+                    expected, line = named[(inst, pin)]
+                    if cell not in used:
+                        used.append(cell)
+                    if cell in FLOPS and pin != "D":
+                        problems.append(f"{cell} {pin} named on line {line}, where only D of a spare flop may change")
+                    elif not on_listed_net(netlist, inst, pin, expected):
+                        problems.append(f"{cell} {pin} on {plain(net) if net else 'no net'}, line {line} leaves it "
+                                        f"on {expected or 'no net'}")
+                    elif expected == f"{name}_lo":
+                        tied += 1
+                    elif expected == f"{name}_hi":
+                        moved += 1
+                    continue
+
+                # Pins of the unused state
                 if cell in FLOPS and pin in ("SI", "QN", "CLK", "SE"):
                     continue
-                net = netlist.net_of.get((inst, pin))
                 if direction == "OUTPUT":
                     if net is not None and netlist.design["nets"][net] != [(inst, pin)]:
-                        problems.append(f"{cell} {pin} drives {plain(net)}")
+                        problems.append(f"{cell} {pin} drives {plain(net)}{unnamed}")
                     continue
                 source = netlist.driver(net) if net is not None else None
                 if net is None:
                     problems.append(f"{cell} {pin} open")
                 elif source is None or source[0] != cells.get("tielo0" if source[1] == "L" else "tiehi0"):
-                    problems.append(f"{cell} {pin} on {plain(net)}, not a tie of the cluster")
+                    problems.append(f"{cell} {pin} on {plain(net)}{unnamed}")
                 elif source[1] == "H":
-                    moved += 1
+                    problems.append(f"{cell} {pin} on the high tie{unnamed}")
                 else:
                     tied += 1
 
-        # Keep the tie nets to the cluster's own pins
+        # Give each flop's QN its one scan load and the loads that the list puts on its net
+        for cell in FLOPS:
+            net = netlist.net_of.get((cells[cell], "QN")) if cell in cells else None
+            if net is None:
+                problems.append(f"{cell} QN open")
+                continue
+            loads = [(inst, pin) for inst, pin in netlist.design["nets"][net] if (inst, pin) != (cells[cell], "QN")]
+            others = [(inst, pin) for inst, pin in loads if named.get((plain(inst), pin), (None,))[0] != plain(net)]
+            if len(others) < len(loads) and cell not in used:
+                used.append(cell)
+            scan = [(inst, pin) for inst, pin in others if inst != "PIN" and (
+                (pin == "SI" and components[inst]["master"].startswith("SDFH")) or
+                (pin == "A" and components[inst]["master"].startswith("BUF")))]
+            if len(others) != 1 or len(scan) != 1:
+                problems.append(f"{cell} QN drives {plain(net)} with {len(others)} loads" +
+                                (f" such as {plain(others[0][0])}/{others[0][1]}" if others else "") +
+                                f", one scan load expected{unnamed}")
+
+        # Keep the tie nets to the cluster's own pins and those that the list puts there
         for net in tie_nets:
             foreign = [plain(inst) for inst, pin in netlist.design["nets"][net]
-                       if inst == "PIN" or inst not in cells.values()]
+                       if (inst == "PIN" or inst not in cells.values()) and
+                       named.get((plain(inst), pin), (None,))[0] != plain(net)]
             if foreign:
                 problems.append(f"{plain(net)} also reaches {foreign[0]}")
 
@@ -433,10 +571,11 @@ def check_connections(listed, spares, components, netlist):
                 enables.append(root)
                 if root != ENABLE_PORT:
                     problems.append(f"{cell} SE from {root or 'no port'}, not {ENABLE_PORT}")
-        results[name] = {"tied": tied, "high": moved, "enables": enables}
+        results[name] = {"tied": tied, "high": moved, "enables": enables, "used": used}
+        state = (f"{tied} inputs on the low tie, {moved} on the high tie, flops' SE on {ENABLE_PORT}, " +
+                 (f"unused outputs open, {', '.join(used)} as the change list leaves them" if used else "outputs open"))
         report(f"cluster {name} ties", not problems,
-               "; ".join(problems[:3]) + (f" and {len(problems) - 3} more" if len(problems) > 3 else "") or
-               f"{tied} inputs on the low tie, {moved} on the high tie, flops' SE on {ENABLE_PORT}, outputs open")
+               "; ".join(problems[:3]) + (f" and {len(problems) - 3} more" if len(problems) > 3 else "") or state)
     return results
 
 
@@ -517,7 +656,10 @@ def check_reach(listed, spares, components, boxes, library, units, bound):
 # Table
 
 def write_table(path, arguments, listed, kinds, ties, clocks, reach, usage, neighbours):
-    lines = [f"Spare report of {arguments.def_file}", f"Clusters listed in {arguments.clusters}", ""]
+    lines = [f"Spare report of {arguments.def_file}", f"Clusters listed in {arguments.clusters}"]
+    lines.append(f"Change list {arguments.change_list}" if arguments.change_list else
+                 "No change list, so every spare is unused")
+    lines.append("")
     lines.append(f"{'cell':12} {'a cluster':>10} {'count':>7} {'expected':>9}")
     for kind, each, count, expected in kinds:
         lines.append(f"{kind:12} {each:10d} {count:7d} {expected:9d}")
@@ -525,7 +667,7 @@ def write_table(path, arguments, listed, kinds, ties, clocks, reach, usage, neig
                  f"{sum(row[3] for row in kinds):9d}")
     lines.append("")
     lines.append(f"{'cluster':14} {'purpose':9} {'x um':>8} {'y um':>8} {'listed':10} {'flops':21} "
-                 f"{'nearest ' + str(neighbours) + ' registers':30} {'ties':>9} {'served':>7}")
+                 f"{'nearest ' + str(neighbours) + ' registers':36} {'ties':>9} {'served':>7}  used")
     for name, cluster in sorted(listed.items(), key=lambda item: (item[1]["box"][1], item[1]["box"][0])):
         clock = clocks.get(name)
         tie = ties.get(name)
@@ -533,8 +675,10 @@ def write_table(path, arguments, listed, kinds, ties, clocks, reach, usage, neig
         votes = (", ".join(f"{port} {count}" for port, count in sorted(clock["votes"].items(), key=str)) +
                  f" in {clock['reach']:.1f} um") if clock else "-"
         tie_text = f"{tie['tied']} lo {tie['high']} hi" if tie else "-"
+        used = " ".join(tie["used"]) if tie and tie["used"] else "-"
         lines.append(f"{name:14} {cluster['purpose']:9} {cluster['box'][0]:8.3f} {cluster['box'][1]:8.3f} "
-                     f"{cluster['clock']:10} {flops:21} {votes:30} {tie_text:>9} {reach['served'].get(name, 0):7d}")
+                     f"{cluster['clock']:10} {flops:21} {votes:36} {tie_text:>9} {reach['served'].get(name, 0):7d}  "
+                     f"{used}")
     lines.append("")
     lines.append(f"logic cells        {reach['cells']}")
     lines.append(f"distance to the nearest cluster, um: median {reach['median']:.2f}, 95% {reach['p95']:.2f}, "
@@ -565,6 +709,7 @@ def main():
     parser.add_argument("--max-distance-um", type=float, default=16.0,
                         help="largest distance from a logic cell to its nearest cluster")
     parser.add_argument("--neighbours", type=int, default=8, help="registers that decide a cluster's clock")
+    parser.add_argument("--change-list", help="change list of a metal-only ECO, whose spares are used")
     arguments = parser.parse_args()
 
     # Read the inputs
@@ -576,6 +721,10 @@ def main():
         directions = {}
         for path in arguments.lef:
             read_pin_directions(path, directions)
+        changes = None
+        if arguments.change_list:
+            print(f"spare report: reading {arguments.change_list}", flush=True)
+            changes = read_change_list(arguments.change_list)
         print(f"spare report: reading {arguments.def_file}", flush=True)
         design = read_layout(arguments.def_file)
     except ParseError as error:
@@ -602,8 +751,11 @@ def main():
         print("spare report: cells and places", flush=True)
         kinds, _ = check_cells(listed, spares, components)
         boxes = check_places(listed, spares, components, library, units)
+        if changes:
+            print("spare report: cells of the change list", flush=True)
+            check_change_list(changes, listed, spares, components, netlist)
         print("spare report: ties and scan enable", flush=True)
-        ties = check_connections(listed, spares, components, netlist)
+        ties = check_connections(listed, spares, components, netlist, changes)
         print("spare report: clocks", flush=True)
         clocks = check_clocks(listed, spares, components, netlist, boxes, arguments.neighbours, library, units)
         print("spare report: distance from the logic cells", flush=True)
@@ -622,7 +774,10 @@ def main():
     if FAILURES:
         print(f"FAIL spare report: {len(FAILURES)} checks failed: {', '.join(FAILURES[:6])}")
         return 1
-    print(f"PASS spare report: {len(listed)} clusters, farthest logic cell {reach['farthest'][0][0]:.2f} um")
+    used = sum(len(tie["used"]) for tie in ties.values())
+    print(f"PASS spare report: {len(listed)} clusters, " +
+          (f"{used} spare cells used as {arguments.change_list} leaves them, " if arguments.change_list else "") +
+          f"farthest logic cell {reach['farthest'][0][0]:.2f} um")
     return 0
 
 
