@@ -195,6 +195,51 @@ expect_failure_on floorplan_spare_moved "spare clusters in place" -o "$flow/3_pl
 expect_failure_on scan_spare_fabric "scan shift: [0-9]+ spare flops" scan-shift \
     OWN_CHAINS="$bad/chains_spare_fabric.txt" OWN_SPARES="$spares" OWN_DIR="$bad/own"
 
+# Layout in which four of the eight registers nearest the cluster on clk_fabric are moved to clk_core
+# The vote is then four against four, a tie that goes to clk_core as in the spares stage.
+python3 - "$def_file" "$spares" "$bad/spare_tie_vote.def" <<'EOF_PY' || echo "bad input: the tied vote was not planted"
+import math
+import os
+import sys
+
+sys.path.insert(0, "scripts")
+from layout_files import read_lefs
+from spare_report import Netlist, cell_box, centre, read_clusters, read_layout, read_pin_directions
+
+def_file, spares, target = sys.argv[1:]
+lefs = [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split()
+library = read_lefs(lefs)
+directions = {}
+for path in lefs:
+    read_pin_directions(path, directions)
+design = read_layout(def_file)
+netlist = Netlist(design, directions)
+cluster, listed = next((name, cluster) for name, cluster in read_clusters(spares).items()
+                       if cluster["clock"] == "clk_fabric")
+point = centre(listed["box"])
+registers = [(math.dist(centre(cell_box(component, library, design["units"])), point), component["name"])
+             for component in design["components"]
+             if component["master"].startswith("SDFH") and not component["name"].startswith("spare_")]
+nearest = [name for _, name in sorted(registers)[:8]]
+fabric = [name for name in nearest if netlist.clock_root(name) == "clk_fabric"]
+if len(fabric) < 4:
+    sys.exit(f"bad input: only {len(fabric)} of the registers nearest {cluster} are on clk_fabric")
+text = open(def_file).read()
+port = "( PIN clk_core )"
+if text.count(port) != 1:
+    sys.exit("bad input: no single net on the clk_core port")
+for name in fabric[:len(fabric) - 4]:
+    pin = f"( {name} CLK )"
+    if text.count(pin) != 1:
+        sys.exit(f"bad input: {pin} is on {text.count(pin)} nets")
+    text = text.replace(pin, "").replace(port, f"{port} {pin}")
+open(target, "w").write(text)
+print(f"bad input: {len(fabric) - 4} registers near {cluster} moved to clk_core")
+EOF_PY
+tie_line="cluster spare_[0-9_]+ clock: .*clk_core \(4\), clk_fabric \(4\), a tie that goes to clk_core"
+expect_failure_on spare_tie_vote "$tie_line" spare-report \
+    OWN_DEF="$bad/spare_tie_vote.def" OWN_SPARES="$spares" OWN_DIR="$bad/own"
+
 # Drill's change list with the high tie of nand0 dropped, and with the input of inv1 on another net
 # The spare report then judges the drill's ECO DEF against the broken list, and once without a list.
 drill_def=${OWN_DRILL_DEF:-build/eco/drill/7_eco.def}

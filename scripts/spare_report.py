@@ -579,6 +579,16 @@ def check_connections(listed, spares, components, netlist, changes):
     return results
 
 
+def vote_clock(votes):
+    """Return the clock of most votes and whether it won a tie.
+
+    A tie goes to the clock name that sorts first (clk_core before clk_fabric), because the spares stage
+    breaks it so when it gives each cluster its clock."""
+    top = max(votes.values())
+    leading = sorted(str(clock) for clock, count in votes.items() if count == top)
+    return leading[0], len(leading) > 1
+
+
 def check_clocks(listed, spares, components, netlist, boxes, neighbours, library, units):
     """Give each cluster's flops the clock of the nearest registers."""
     registers = []
@@ -602,20 +612,20 @@ def check_clocks(listed, spares, components, netlist, boxes, neighbours, library
         nearest = sorted((math.hypot(position[0] - point[0], position[1] - point[1]), register)
                          for position, register in registers)[:neighbours]
         votes = Counter(roots[register] for _, register in nearest)
-        top = max(votes.values())
-        leading = sorted(clock for clock, count in votes.items() if count == top)
+        winner, tied = vote_clock(votes)
         flops = [netlist.clock_root(cells[cell]) if cell in cells else None for cell in FLOPS]
         problems = []
         if any(flop != cluster["clock"] for flop in flops):
             problems.append(f"flops on {' and '.join(str(flop) for flop in flops)}, listed {cluster['clock']}")
-        if cluster["clock"] not in leading:
-            problems.append(f"nearest registers mostly on {' and '.join(map(str, leading))}")
+        count_text = ", ".join(f"{clock} ({count})" for clock, count in sorted(votes.items(), key=str))
+        if cluster["clock"] != winner:
+            problems.append(f"{neighbours} nearest registers on {count_text}, " +
+                            (f"a tie that goes to {winner}" if tied else f"mostly {winner}"))
         split = len(votes) > 1
-        results[name] = {"flops": flops, "votes": votes, "reach": nearest[-1][0], "split": split}
+        results[name] = {"flops": flops, "votes": votes, "reach": nearest[-1][0], "split": split, "tied": tied}
         report(f"cluster {name} clock", not problems,
                "; ".join(problems) or f"flops on {cluster['clock']}, {neighbours} nearest registers within "
-               f"{nearest[-1][0]:.1f} um on " +
-               ", ".join(f"{clock} ({count})" for clock, count in sorted(votes.items(), key=str)))
+               f"{nearest[-1][0]:.1f} um on {count_text}" + (f", a tie that goes to {winner}" if tied else ""))
     return results
 
 
@@ -673,7 +683,7 @@ def write_table(path, arguments, listed, kinds, ties, clocks, reach, usage, neig
         tie = ties.get(name)
         flops = " ".join(str(flop) for flop in clock["flops"]) if clock else "missing"
         votes = (", ".join(f"{port} {count}" for port, count in sorted(clock["votes"].items(), key=str)) +
-                 f" in {clock['reach']:.1f} um") if clock else "-"
+                 f" in {clock['reach']:.1f} um" + (", tie" if clock["tied"] else "")) if clock else "-"
         tie_text = f"{tie['tied']} lo {tie['high']} hi" if tie else "-"
         used = " ".join(tie["used"]) if tie and tie["used"] else "-"
         lines.append(f"{name:14} {cluster['purpose']:9} {cluster['box'][0]:8.3f} {cluster['box'][1]:8.3f} "
