@@ -206,10 +206,13 @@ $(FLOW_RESULTS)/3_place_layout.png: $(FLOW_RESULTS)/3_place.odb flow/pictures.tc
 	@grep -E "^pictures:" $(FLOW_RESULTS)/logs/pictures.log
 
 # Floorplan and scan check
+# CHECK_PLACED_DEF checks another DEF, and CHECK_AFTER_TREE=1 one from after the clock tree stage,
+# which releases the channel fences.
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
 		--floorplan $(FLOW_RESULTS)/2_1_floorplan.def --placed $(or $(CHECK_PLACED_DEF),$(FLOW_RESULTS)/3_place.def) \
-		--chains $(FLOW_RESULTS)/scan_chains.txt --spares $(FLOW_RESULTS)/spare_clusters.txt --lef $(TECH_LEF) $(CELL_LEFS)
+		--chains $(FLOW_RESULTS)/scan_chains.txt --spares $(FLOW_RESULTS)/spare_clusters.txt --lef $(TECH_LEF) $(CELL_LEFS) \
+		$(if $(CHECK_AFTER_TREE),--after-tree)
 
 # Both bank arrangements side by side
 BANK_FIGURES = bank_hpwl_um bank_nets setup_wns_ps setup_tns_ps route_usage_pct overflow cells slvt_share_pct
