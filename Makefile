@@ -10,6 +10,7 @@ include flow/flow.mk
 include flow/eco.mk
 include flow/eco2.mk
 include scripts/own_checks.mk
+include scripts/eco_checks.mk
 include scripts/covers.mk
 include flow/handoff.mk
 
