@@ -261,6 +261,23 @@ expect_failure_on spare_list_wrong_net "cluster spare_52_7 ties: inv1 A on eco_d
 expect_failure_on spare_list_none "cluster spare_52_7 ties: inv0 A on _00126_" spare-report \
     OWN_DEF="$drill_def" OWN_SPARES="$spares" OWN_DIR="$bad/own"
 
+# ECO checks on the drill with the list that drops the high tie, the spare report first
+# The target must fail on the spare report alone and still run the utilization after it.
+cases=$((cases + 1))
+echo "bad input: eco_checks_dropped"
+if $make_command eco-own-checks ECO_NAME=drill ECO_RESULTS="$(dirname "$drill_def")" ECO_LIST="$bad/drill_dropped.eco" \
+        ECO_CHECKS="spare-report utilization" ECO_CHECK_DIR="$bad/eco_own" > "$bad/eco_checks_dropped.log" 2>&1; then
+    echo "bad input: MISSED, eco_checks_dropped passed, see $bad/eco_checks_dropped.log"
+    missed=$((missed + 1))
+elif ! grep -qx "FAIL eco-own-checks drill: spare-report" "$bad/eco_checks_dropped.log" ||
+        ! grep -q "^PASS utilization" "$bad/eco_checks_dropped.log"; then
+    echo "bad input: MISSED, eco_checks_dropped did not run on to fail on the spare report alone," \
+        "see $bad/eco_checks_dropped.log"
+    missed=$((missed + 1))
+else
+    grep -E "^FAIL eco-own-checks|^eco-own-checks: passed" "$bad/eco_checks_dropped.log" | sed 's/^/    /'
+fi
+
 # Drill's ECO DEF with a load of the interrupt gate moved onto the scan net of an unused spare flop
 python3 - "$drill_def" "$bad/drill_flop_load.def" <<'EOF_PY' || echo "bad input: the flop load was not planted"
 import re
