@@ -1023,14 +1023,16 @@ moves. Note that QN is the only output of the flop and already drives the
 next scan input of its chain, so a change adds its loads to that net and
 takes the inverted value.
 
-Each cluster's flops take the clock of the registers around it. A cluster
-beside the AHB-Lite slave and the fabric half of the bridge (the south edge
-from about x = 54 um to 80 um, below y = 8 um in release 2.0) is on
-``clk_fabric``. Every other cluster is on ``clk_core``. This includes the
-clusters at the register unit (``u_regs``, x = 37 um to 61 um on the south
-edge), which runs on the core clock and where ECO 1 added its registers. A
-spare flop on the other clock than its neighbours would turn the likeliest
-fix into a crossing without a synchronizer.
+Each cluster's flops take the clock of the registers around it, the clock of
+most of the eight registers nearest its centre in a trial placement. A tie of
+four against four goes to ``clk_core``. A cluster beside the AHB-Lite slave
+and the fabric half of the bridge (the south edge from about x = 54 um to
+80 um, below y = 8 um in release 2.0) is on ``clk_fabric``. Every other
+cluster is on ``clk_core``. This includes the clusters at the register unit
+(``u_regs``, x = 37 um to 61 um on the south edge), which runs on the core
+clock and where ECO 1 added its registers. A spare flop on the other clock
+than its neighbours would turn the likeliest fix into a crossing without a
+synchronizer.
 
 In the layout of run g21-route-1 the only cluster on ``clk_fabric`` is
 ``spare_67_4``, beside the AHB-Lite slave, so 94 of the 96 spare flops are on
@@ -1623,6 +1625,11 @@ As the block's ECO engineer, you make a metal-only change in these steps.
    ``make eco-drill-signoff`` does for the drill. It must give
    SIGNOFF PASS, frozen check and goals included, and the scan shift check
    must pass on the changed netlist with the chain file of release 2.1.
+6. Run ``make eco-own-checks`` with the change's ``ECO_NAME`` and
+   ``ECO_LIST``. It runs the own checks on the outputs of the stage, the
+   spare report against the change list included, and every check must
+   pass. The report fails on a spare that is connected otherwise than unused
+   and that the list does not name.
 
 Releases
 --------

@@ -466,8 +466,11 @@ These rules are tested only in part:
 * The spare report and the floorplan check compare the layout with the
   cluster list that the spare stage writes, so a cluster listed where it was
   wrongly placed would pass. The spare report measures the distance to a
-  cluster in a straight line (12.4 um at most), 17.4 um along right angles,
-  and a clock vote of four against four would pass either clock.
+  cluster in a straight line (12.4 um at most), 17.4 um along right angles.
+  A clock vote of four against four goes to ``clk_core``, the clock name that
+  sorts first, because the spare stage breaks a tie so. The nearest register
+  plays no part in it, and the stage votes on the registers of its trial
+  placement while the report votes on those of the layout.
 * The ECO drill changed connections near one cluster only, and a plain route
   of its five nets would not have moved any other net, so it does not show
   the held wiring at work where the router would move neighbours.

@@ -109,9 +109,12 @@ These remain open:
   with the cluster list that the spare stage writes, so a cluster that is
   listed where it was wrongly placed would pass. The largest distance from a
   logic cell to a cluster is measured in a straight line (12.4 um); along
-  right angles it is 17.4 um. A clock vote of four against four would pass
-  either clock. The spare report judges unused spares, so it fails by design
-  on a layout after a metal change.
+  right angles it is 17.4 um. A clock vote of four against four goes to
+  `clk_core`, as in the spare stage, which breaks it by the clock's name and
+  not by distance. That stage votes on the registers of a trial placement,
+  and the spare report on those of the layout. After a metal change the
+  spare report takes the change list and judges the spares that it names
+  against it.
 - ECO stage. The drill changed connections only near one cluster, so it does
   not show how the stage behaves where the held wires leave no room; the
   stage then stops with an error. Its own SPEF reads wires back from DEF and
@@ -182,6 +185,7 @@ Other targets:
 | `make eco-drill` | the metal-only ECO stage with the change list `eco/drill.eco` on the routed layout, into `build/eco/drill/` |
 | `make eco-drill-signoff` | the drill's sign-off run of `signoff/chenab_itx_g12_drill.toml` against its start, written by `make eco-drill-start` |
 | `make eco-drill-list-bad`, `make eco-drill-compare-bad` | the ECO stage on broken change lists and the DEF comparison on broken results, which must fail |
+| `make eco-own-checks ECO_NAME=drill` | the own checks on the outputs of an ECO in `build/eco/ECO_NAME/`: floorplan check, clock report, SLVT share, utilization, scan shift, four-state reset of the netlist and the RTL, hold at FF, accumulator loop and the spare report against the change list `ECO_LIST` (for release 2.2, `ECO_NAME=eco2 ECO_LIST=eco/done_on_idle.eco`, with the patched RTL) |
 | `make handoff` | the hand-off views (GDS, LEF, functional Liberty at SS, TT and FF, shift Liberty at SS and FF, netlist, SPEF, stand-alone SDC) and the two report documents, checked, in `build/handoff/` |
 | `make formal` | the proofs that padding never meets a data write in the input buffer, that a stuck transpose SRAM enable stays unseen, and that no lane accumulator reads the operand outside the cycle after an issue |
 | `make formal-bad` | each formal job on a deliberately observable variant, which must give a counterexample |
