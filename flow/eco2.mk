@@ -83,3 +83,45 @@ $(ECO2_DIFFERENCE)/difference.txt: $(ECO2_STAMPS)/difference
 
 eco2-difference: eco2-synth
 	@$(MAKE) --no-print-directory $(ECO2_DIFFERENCE)/difference.txt
+
+# Metal-only change on the routed release 2.1 database
+# The ECO stage applies the change list, routes its nets and writes the views in ECO2_RESULTS.
+ECO2_LIST = eco/done_on_idle.eco
+ECO2_RESULTS = build/eco/eco2
+ECO2_ECO = $(MAKE) --no-print-directory ECO_NAME=eco2 ECO_LIST=$(ECO2_LIST)
+ECO2_SIGNOFF_CONFIG = signoff/chenab_itx_g12_eco2.toml
+ECO2_SIGNOFF_NAME = chenab_itx_g12-eco2
+ECO2_FINAL = $(ECO2_DIR)/final
+ECO2_HANDOFF = $(ECO2_DIR)/handoff
+
+.PHONY: eco2 eco2-signoff eco2-final eco2-handoff eco2-function
+
+eco2: route eco2-difference
+	@$(ECO2_ECO) eco-drill
+
+# Sign off the patched block, then run the own checks on its layout
+# Both run even when the first fails, and any failure fails the target.
+eco2-signoff: eco2
+	@status=0; \
+	signoff run $(ECO2_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(ECO2_SIGNOFF_NAME) || status=1; \
+	$(ECO2_ECO) eco-own-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "make eco2-signoff: a check failed"; fi; \
+	exit $$status
+
+# Name the ECO's outputs as the hand-off takes a routed block
+$(ECO2_STAMPS)/final: FORCE
+	@$(STAMP) $@ $(foreach kind,odb def v spef gds,$(ECO2_RESULTS)/7_eco.$(kind))
+
+$(ECO2_FINAL)/done: $(ECO2_STAMPS)/final
+	@rm -rf $(ECO2_FINAL)
+	@mkdir -p $(ECO2_FINAL)
+	@for kind in odb def v spef gds; do cp $(ECO2_RESULTS)/7_eco.$$kind $(ECO2_FINAL)/6_final.$$kind; done
+	@touch $@
+
+eco2-final: eco2
+	@$(MAKE) --no-print-directory $(ECO2_FINAL)/done
+
+# Hand-off views of the patched block
+eco2-handoff: eco2-final
+	@$(MAKE) --no-print-directory handoff HANDOFF_FROM=$(ECO2_FINAL) HANDOFF_DIR=$(ECO2_HANDOFF) \
+		HANDOFF_SIGNOFF_REPORT=build/signoff/$(ECO2_SIGNOFF_NAME)/report.json
