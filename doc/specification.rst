@@ -1450,12 +1450,15 @@ and +12.9 ps in func (sign-off run g21-1).
 Running the stage
 ~~~~~~~~~~~~~~~~~
 
+A change list name selects the run (``ECO_NAME``). For the name ``drill``,
 ``make eco-drill-start`` writes the frozen start DEF,
-``build/eco/drill/start.def``, from the routed database ``6_final.odb``.
-``make eco-drill`` then runs the stage on the change list ``ECO_LIST``, by
-default ``eco/drill.eco``, and writes ``7_eco.def``, ``7_eco.v``,
-``7_eco.spef`` and ``7_eco.gds`` into ``build/eco/drill``. The stage has three
-steps.
+``build/eco/drill/start.def``, from the routed database ``6_final.odb``, and
+``make eco-drill`` runs the stage on ``eco/drill.eco`` and writes
+``7_eco.def``, ``7_eco.v``, ``7_eco.spef`` and ``7_eco.gds`` into
+``build/eco/drill``. The names ``rehearsal`` and ``eco2`` work the same way,
+with the change lists ``eco/rehearsal.eco`` and ``eco/done_on_idle.eco`` and
+the results in ``build/eco/rehearsal`` and ``build/eco/eco2``. The stage has
+five steps.
 
 .. list-table::
    :header-rows: 1
@@ -1467,17 +1470,38 @@ steps.
      - applies the change list to the routed database. It stops on any cell
        added, removed, moved or resized, a pin left open, a net with no
        driver, two drivers or no load, and a net count other than the list's.
+       The touched nets keep their old wires in the patched DEF.
+   * - ``prune``
+     - trims each existing net that lost a pin. Every via or wire that lands
+       on the released pin is removed, and so is the stub that then leads only
+       to it, up to the junction. It then plans the route of each net: a new
+       net is routed whole, and an existing net that gained a pin gets only a
+       branch from its kept segment nearest to that pin.
    * - ``route``
-     - routes only the nets of the list, in a scratch session in which every
-       other net is held as fixed special wiring
+     - routes only the new nets and the branches, in a scratch session in
+       which every other net is held as fixed special wiring. A branch net
+       holds its own kept wire the same way, and keeps only the gained pins
+       and a temporary block pin on the nearest kept segment as the target.
+   * - ``splice``
+     - puts the new nets and the branches into the pruned DEF. A kept net's
+       statement is its old wiring without the pruned pieces, with the
+       branch's paths added after it, and its other paths stay as they were.
    * - ``write``
-     - splices the routed nets into the DEF, runs the router's DRC over the
-       block, and writes the DEF, netlist, SPEF and GDS
+     - runs the router's DRC over the block, and writes the DEF, netlist,
+       SPEF and GDS
 
-After the three steps, ``scripts/eco_def_compare.py`` compares the start DEF
-with the result and fails the stage if any cell or any net outside the list
-has changed. ``make eco-drill-signoff`` then runs ``signoff run
+After these steps, ``scripts/eco_def_compare.py`` compares the start DEF
+with the result. It fails the stage if any cell or any net outside the list
+has changed, if a kept net lost a shape that is no stub of a released pin, if
+a wire still touches a released pin, or if a listed net's pins are not all
+joined by its wiring. For each listed net it reports the shapes kept, removed
+and added. ``make eco-drill-signoff`` then runs ``signoff run
 signoff/chenab_itx_g12_drill.toml`` on the result.
+
+Where a kept wire runs through a released pin's own metal (some full adder
+and scan flop pins have M2 shapes), removing the pieces that touch the pin
+would split the net. The prune step then stops and names the net, and the
+change must release another pin or be planned by hand.
 
 Change list
 ~~~~~~~~~~~

@@ -4,10 +4,16 @@ ifndef PNR
 $(error PNR is not set: include tools/tools.mk ahead of flow/eco.mk)
 endif
 
-# The drill's change list on the routed database in FLOW_RESULTS
+# A change list name selects the run
+# ECO_NAME picks eco/$(ECO_NAME).eco on the routed database in FLOW_RESULTS, the
+# results folder build/eco/$(ECO_NAME) and the sign-off configuration
+# signoff/chenab_itx_g12_$(ECO_NAME).toml: drill, rehearsal (the function-neutral
+# branch on a long net), and eco2 (release 2.2, whose list is eco/done_on_idle.eco).
 # ECO_BASE names another folder that holds a routed 6_final.odb.
+ECO_NAMES = drill rehearsal eco2
 ECO_NAME ?= drill
-ECO_LIST ?= eco/$(ECO_NAME).eco
+ECO_LIST_eco2 = eco/done_on_idle.eco
+ECO_LIST ?= $(or $(ECO_LIST_$(ECO_NAME)),eco/$(ECO_NAME).eco)
 ECO_BASE ?= $(FLOW_RESULTS)
 ECO_RESULTS ?= build/eco/$(ECO_NAME)
 ECO_STAMPS = $(ECO_RESULTS)/stamps
@@ -16,12 +22,32 @@ ECO_DEF = $(ECO_RESULTS)/7_eco.def
 ECO_GDS = $(ECO_RESULTS)/7_eco.gds
 ECO_ENV = ECO_START=$(ECO_BASE)/6_final.odb ECO_LIST=$(ECO_LIST) ECO_RESULTS=$(ECO_RESULTS) FLOW_SDC=$(FLOW_SDC) \
 	FLOW_THREADS=$(THREADS)
-ECO_COMPARE = python3 scripts/eco_def_compare.py --start $(ECO_START_DEF) --nets $(ECO_RESULTS)/eco_nets.txt
-ECO_SIGNOFF_CONFIG = signoff/chenab_itx_g12_drill.toml
-ECO_SIGNOFF_OUT ?= build/signoff/chenab_itx_g12_drill
+# Routing layers of signals, where a branch of a kept net may start
+ECO_SIGNAL_LAYERS := $(shell sed -n 's/^set signal_layers //p' flow/settings.tcl)
+ECO_WIRES = python3 scripts/eco_wires.py
+ECO_LEFS = $(TECH_LEF) $(CELL_LEFS)
+ECO_COMPARE = python3 scripts/eco_def_compare.py --start $(ECO_START_DEF) --nets $(ECO_RESULTS)/eco_nets.txt \
+	--lef $(ECO_LEFS)
+ECO_SIGNOFF_CONFIG ?= signoff/chenab_itx_g12_$(ECO_NAME).toml
+ECO_SIGNOFF_OUT ?= build/signoff/chenab_itx_g12_$(ECO_NAME)
 ECO_SIGNOFF_ARGS ?=
 
-.PHONY: eco-drill-start eco-drill eco-drill-list-bad eco-drill-compare-bad eco-drill-signoff
+.PHONY: eco-start eco eco-list-bad eco-compare-bad eco-signoff
+
+# Each name's targets run the general ones with that name: eco-drill, eco-drill-start,
+# eco-drill-compare-bad, eco-drill-signoff, eco-rehearsal and so on
+define eco_name_targets
+.PHONY: eco-$(1)-start eco-$(1) eco-$(1)-compare-bad eco-$(1)-signoff
+eco-$(1)-start eco-$(1) eco-$(1)-compare-bad eco-$(1)-signoff:
+	@$$(MAKE) --no-print-directory $$(patsubst eco-$(1)%,eco%,$$@) ECO_NAME=$(1)
+endef
+$(foreach name,$(ECO_NAMES),$(eval $(call eco_name_targets,$(name))))
+
+# The broken change lists are copies of the drill's
+.PHONY: eco-drill-list-bad
+eco-drill-list-bad:
+	@$(MAKE) --no-print-directory eco-list-bad ECO_NAME=drill
+
 
 # Run one step of the ECO script, its log kept beside the results
 define eco_step
@@ -39,19 +65,31 @@ $(ECO_START_DEF): $(ECO_STAMPS)/start
 	@rm -f $@
 	$(call eco_step,start)
 
-eco-drill-start: $(ECO_START_DEF)
+eco-start: $(ECO_START_DEF)
 
-# Patch the connections, route the changed nets alone and write the views
-# The DEF comparison fails the stage when anything but the listed nets changed.
+# Patch the connections, prune and route the changed nets alone, splice and write the views
+# A new net is routed whole. An existing net keeps its wire: the stub of each
+# released pin is pruned, and a gained pin gets a branch from the nearest kept
+# segment (scripts/eco_wires.py). The DEF comparison fails the stage when anything
+# but the listed nets changed, or a kept net lost more than its released stubs.
 $(ECO_STAMPS)/eco: $(ECO_START_DEF) FORCE
-	@$(STAMP) $@ $(ECO_BASE)/6_final.odb $(ECO_START_DEF) $(ECO_LIST) flow/eco.tcl scripts/eco_def_compare.py \
-		$(FLOW_CORNERS) $(FLOW_COMMON)
+	@$(STAMP) $@ $(ECO_BASE)/6_final.odb $(ECO_START_DEF) $(ECO_LIST) flow/eco.tcl scripts/eco_wires.py \
+		scripts/eco_def_compare.py $(FLOW_CORNERS) $(FLOW_COMMON)
 
 $(ECO_DEF): $(ECO_STAMPS)/eco
-	@mkdir -p $(ECO_RESULTS)/logs
-	@rm -f $@ $(ECO_RESULTS)/eco_nets.txt
+	@mkdir -p $(ECO_RESULTS)/logs $(ECO_RESULTS)/reports
+	@rm -f $@ $(ECO_RESULTS)/eco_nets.txt $(ECO_RESULTS)/eco_route_plan.txt
 	$(call eco_step,patch)
+	@echo "eco: prune in $(ECO_RESULTS)"
+	@bash -o pipefail -c '$(ECO_WIRES) prune --start $(ECO_START_DEF) --patched $(ECO_RESULTS)/7_eco_patched.def \
+		--nets $(ECO_RESULTS)/eco_nets.txt --lef $(ECO_LEFS) --signal-layers $(ECO_SIGNAL_LAYERS) \
+		--out $(ECO_RESULTS)/7_eco_pruned.def --plan $(ECO_RESULTS)/eco_route_plan.txt \
+		--report $(ECO_RESULTS)/reports/eco_prune.txt 2>&1 | tee $(ECO_RESULTS)/logs/eco_prune.log'
 	$(call eco_step,route)
+	@echo "eco: splice in $(ECO_RESULTS)"
+	@bash -o pipefail -c '$(ECO_WIRES) splice --pruned $(ECO_RESULTS)/7_eco_pruned.def \
+		--routed $(ECO_RESULTS)/7_eco_routed.def --plan $(ECO_RESULTS)/eco_route_plan.txt --lef $(ECO_LEFS) \
+		--out $(ECO_RESULTS)/7_eco_spliced.def 2>&1 | tee $(ECO_RESULTS)/logs/eco_splice.log'
 	$(call eco_step,write)
 	@$(ECO_COMPARE) --final $@ --report $(ECO_RESULTS)/reports/eco_compare.txt || { rm -f $@; exit 1; }
 
@@ -67,14 +105,14 @@ $(ECO_GDS): $(ECO_STAMPS)/gds
 		tee $(ECO_RESULTS)/logs/eco_gds.log | { grep -E --line-buffered "^gds:" || true; }'
 	@mv $@.part $@
 
-eco-drill: $(ECO_GDS)
+eco: $(ECO_GDS)
 
 # Patch with broken copies of the drill's change list, where the stage must stop
 # Each copy gets one fault: a cell change, an input left open, a net with two
 # drivers, a wrong net count and a tie on a cell that is not a spare.
 ECO_BAD = $(ECO_RESULTS)/bad
 
-eco-drill-list-bad: $(ECO_START_DEF)
+eco-list-bad: $(ECO_START_DEF)
 	@mkdir -p $(ECO_BAD)
 	@sed -e '$$a resize spare_52_7_inv0 INVx2_ASAP7_75t_R' $(ECO_LIST) > $(ECO_BAD)/resize.eco
 	@sed -e '/^connect _45499_\/A /d' $(ECO_LIST) > $(ECO_BAD)/open_input.eco
@@ -99,9 +137,14 @@ eco-drill-list-bad: $(ECO_START_DEF)
 	done; \
 	exit $$status
 
-# Plant a moved cell and a changed wire of an unlisted net in copies of the ECO's DEF
-# The comparison must fail on each.
-eco-drill-compare-bad: $(ECO_DEF)
+# Plant faults in copies of the ECO's DEF, where the comparison must fail
+# The faults are a moved cell, a changed wire of an unlisted net, a kept shape of
+# a listed net deleted, a released pin's landing put back, and a branch cut off
+# its gained pin.
+ECO_PLANT = python3 scripts/eco_def_plant.py --start $(ECO_START_DEF) --final $(ECO_DEF) \
+	--nets $(ECO_RESULTS)/eco_nets.txt --lef $(ECO_LEFS)
+
+eco-compare-bad: $(ECO_DEF)
 	@mkdir -p $(ECO_BAD)
 	@awk '!done && /^    - [^ ]+ [A-Z].* \+ PLACED \( [0-9]+ [0-9]+ \)/ && !/FILLER|TAPCELL/ { \
 	  match($$0, /\( [0-9]+ /); x = substr($$0, RSTART + 2, RLENGTH - 3); \
@@ -113,16 +156,25 @@ eco-drill-compare-bad: $(ECO_DEF)
 	    x = substr($$0, RSTART + 2, RLENGTH - 6); $$0 = substr($$0, 1, RSTART + 1) (x + 36) " * )"; done = 1 } { print }' \
 	  $(ECO_RESULTS)/eco_nets.txt $(ECO_DEF) > $(ECO_BAD)/moved_wire.def
 	@status=0; \
-	for bad in moved_cell moved_wire; do \
-	  if cmp -s $(ECO_DEF) $(ECO_BAD)/$$bad.def; then echo "FAIL eco-drill-compare-bad: $$bad planted nothing"; status=1; continue; fi; \
-	  if $(ECO_COMPARE) --final $(ECO_BAD)/$$bad.def > $(ECO_BAD)/$$bad.log 2>&1; then \
-	    cat $(ECO_BAD)/$$bad.log; echo "FAIL eco-drill-compare-bad: $$bad passed"; status=1; \
+	for plant in lost_shape touch_released open_branch; do \
+	  $(ECO_PLANT) --kind $$plant --out $(ECO_BAD)/$$plant.def || { echo "FAIL eco-compare-bad: $$plant planted nothing"; status=1; }; \
+	done; \
+	for bad in moved_cell:"^compare: component " moved_wire:"^compare: net .* is not listed" \
+	    lost_shape:"^compare: net .* lost [0-9]+ shapes that are no stub" \
+	    touch_released:"^compare: net .* still touches released pin" open_branch:"^compare: net .* is open"; do \
+	  name=$${bad%%:*}; message=$${bad#*:}; \
+	  if [ ! -f $(ECO_BAD)/$$name.def ] || cmp -s $(ECO_DEF) $(ECO_BAD)/$$name.def; then \
+	    echo "FAIL eco-compare-bad: $$name planted nothing"; status=1; continue; fi; \
+	  if $(ECO_COMPARE) --final $(ECO_BAD)/$$name.def > $(ECO_BAD)/$$name.log 2>&1; then \
+	    cat $(ECO_BAD)/$$name.log; echo "FAIL eco-compare-bad: $$name passed"; status=1; \
+	  elif grep -Eq "$$message" $(ECO_BAD)/$$name.log; then \
+	    grep -E "$$message" $(ECO_BAD)/$$name.log; echo "PASS eco-compare-bad: $$name failed"; \
 	  else \
-	    grep -E "^compare: (component|net) " $(ECO_BAD)/$$bad.log; echo "PASS eco-drill-compare-bad: $$bad failed"; \
+	    tail -5 $(ECO_BAD)/$$name.log; echo "FAIL eco-compare-bad: $$name failed without '$$message'"; status=1; \
 	  fi; \
 	done; \
 	exit $$status
 
-# Sign off the drill against its start
-eco-drill-signoff: eco-drill
+# Sign off the run against its start
+eco-signoff: eco
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(ECO_SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT)

@@ -9,7 +9,9 @@ set_thread_count $::env(FLOW_THREADS)
 set step $::env(ECO_STEP)
 set patched_def $results/7_eco_patched.def
 set routed_def $results/7_eco_routed.def
+set pruned_def $results/7_eco_pruned.def
 set spliced_def $results/7_eco_spliced.def
+set plan_file $results/eco_route_plan.txt
 set nets_file $results/eco_nets.txt
 
 # Find a database object by its plain name or by the DEF form with escaped brackets
@@ -299,12 +301,11 @@ if {$step eq "patch"} {
   }
   puts "eco: $touched_count nets change their connections, no cell changed"
 
-  # Take the wires off the touched nets and write the patched design
+  # Write the patched design, the touched nets with their old wires
+  # scripts/eco_wires.py prune then trims the wire of each released pin, and
+  # plans which nets are routed whole and which only get a branch.
   set names [open $nets_file w]
   dict for {name net} $touched_nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
     puts $names $name
   }
   close $names
@@ -312,137 +313,218 @@ if {$step eq "patch"} {
   puts "eco: wrote [file tail $patched_def] and [file tail $nets_file]"
 }
 
-# Route: route the ECO's nets in a scratch session, every other net held
+# Route: route the ECO's new nets whole and the branches of kept nets, every other wire held
 # The router can move wires that are already there, fixed ones too, to make way. A
 # special net with special wires is an obstruction to it, so each held net
-# becomes one here. The scratch session reads the DEF, because the wires are
-# taken back from it by name afterwards.
+# becomes one here. The scratch session reads the pruned DEF, because the wires
+# are taken back from it by name afterwards (scripts/eco_wires.py splice).
+#
+# The route plan of scripts/eco_wires.py prune gives each listed net one line:
+#   whole NET                 a new net, or one without kept wire: routed whole
+#   trim NET                  an existing net that only lost pins: held, pruned
+#   branch NET LAYER BOX NEAREST GAINED
+#                             an existing net that gained pins: its pruned wire
+#                             is held as special wire of the net itself, and only
+#                             the gained pins and a target stay on it, so that the
+#                             router draws the new branch alone
+# The target is a temporary block pin on the kept segment nearest to the gained
+# pins (ECO_BRANCH_TARGET=segment, the default), or the nearest remaining pin of
+# the net (ECO_BRANCH_TARGET=pin), whose kept wire then joins the branch there.
 if {$step eq "route"} {
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
   foreach vt {R L SL} {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
   read_lef $platform_dir/lef/$macro_master.lef
-  read_def $patched_def
+  read_def $pruned_def
   set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
   set eco_nets [read_eco_nets $nets_file]
+  set target_kind [expr {[info exists ::env(ECO_BRANCH_TARGET)] ? $::env(ECO_BRANCH_TARGET) : "segment"}]
+  if {$target_kind ni {segment pin}} {
+    error "eco: ECO_BRANCH_TARGET is segment or pin, not $target_kind"
+  }
+  set plan [dict create]
+  set plan_in [open $plan_file r]
+  foreach line [split [string trim [read $plan_in]] \n] {
+    set fields [split $line \t]
+    dict set plan [lindex $fields 1] $fields
+  }
+  close $plan_in
   foreach name $eco_nets {
     if {[$block findNet $name] eq "NULL"} {
-      error "eco: net $name of $nets_file is not in the patched design"
+      error "eco: net $name of $nets_file is not in the pruned design"
+    }
+    if {![dict exists $plan $name]} {
+      error "eco: net $name of $nets_file has no line in [file tail $plan_file]"
+    }
+  }
+  set routed_nets {}
+  dict for {name fields} $plan {
+    if {[lindex $fields 0] in {whole branch}} {
+      lappend routed_nets $name
     }
   }
 
-  # Turn every other net's wires into special wires
-  set held 0
-  set shapes 0
+  # Copy a net's wire into special wire of the same net, and take the wire off
   set shape [odb::dbShape]
   set shape_iterator [odb::dbWireShapeItr]
+  proc hold_wire {net} {
+    upvar shape shape shape_iterator shape_iterator
+    set count 0
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      return 0
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    $shape_iterator begin $wire
+    while {[$shape_iterator next $shape]} {
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        set box [$shape getBox]
+        odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+      }
+      incr count
+    }
+    odb::dbWire_destroy $wire
+    return $count
+  }
+
+  # Turn every other net's wires into special wires, trimmed nets too
+  set held 0
+  set shapes 0
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [lsearch -exact $eco_nets [$net getName]] >= 0} {
+    if {[$net isSpecial] || [lsearch -exact $routed_nets [$net getName]] >= 0} {
       continue
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      set swire [odb::dbSWire_create $net ROUTED]
-      $shape_iterator begin $wire
-      while {[$shape_iterator next $shape]} {
-        if {[$shape isVia]} {
-          lassign [$shape getViaXY] x y
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          odb::dbSBox_create $swire $via $x $y NONE
-        } else {
-          set box [$shape getBox]
-          odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-        }
-        incr shapes
-      }
-      odb::dbWire_destroy $wire
-    }
+    incr shapes [hold_wire $net]
     $net setSpecial
     incr held
   }
-  puts "eco: held $held nets with $shapes shapes, routing [llength $eco_nets]"
+  puts "eco: held $held nets with $shapes shapes, routing [llength $routed_nets]"
 
-  # Route the ECO's nets alone
+  # Leave the gained pins and a target on each branch net, its kept wire held
+  # The held wire still lands on the pins taken off the net here, which the router
+  # then reads as shorts and notches of this session alone (scratch_sources).
+  set targets 0
+  set scratch_sources {}
+  dict for {name fields} $plan {
+    lassign $fields kind - layer_name box nearest gained
+    set net [$block findNet $name]
+    if {$kind eq "whole"} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco: $name is routed whole"
+      continue
+    }
+    if {$kind ne "branch"} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      error "eco: net $name has a port, which a branch route does not take off"
+    }
+    set kept_shapes [hold_wire $net]
+    lappend scratch_sources "net:$name"
+    set keep_pins $gained
+    if {$target_kind eq "pin"} {
+      lappend keep_pins $nearest
+    }
+    set keep_plain {}
+    foreach pin $keep_pins {
+      lappend keep_plain [string map {\\ {}} $pin]
+    }
+    set gained_plain {}
+    foreach pin $gained {
+      lappend gained_plain [string map {\\ {}} $pin]
+    }
+    set inputs 1
+    foreach iterm [$net getITerms] {
+      set pin [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[lsearch -exact $keep_plain $pin] < 0} {
+        lappend scratch_sources "iterm:$pin"
+        $iterm disconnect
+      } elseif {[lsearch -exact $gained_plain $pin] >= 0 && [$iterm isOutputSignal]} {
+        set inputs 0
+      }
+    }
+    set left [llength [$net getITerms]]
+    if {$left != [llength $keep_pins]} {
+      error "eco: branch net $name keeps $left pins for the route, not [llength $keep_pins] ([join $keep_pins {, }])"
+    }
+    if {$target_kind eq "segment"} {
+      set layer [$tech findLayer $layer_name]
+      if {$layer eq "NULL"} {
+        error "eco: no layer $layer_name for the target of $name"
+      }
+      set bterm [odb::dbBTerm_create $net eco_branch_target_$targets]
+      $bterm setSigType SIGNAL
+      $bterm setIoType [expr {$inputs ? "INPUT" : "OUTPUT"}]
+      set bpin [odb::dbBPin_create $bterm]
+      lassign $box x1 y1 x2 y2
+      odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+      $bpin setPlacementStatus PLACED
+      incr targets
+      puts "eco: $name keeps $kept_shapes shapes held, branch from [join $gained {, }] to a target on $layer_name ($box)"
+    } else {
+      puts "eco: $name keeps $kept_shapes shapes held, branch from [join $gained {, }] to its pin $nearest"
+    }
+  }
+
+  # Route the ECO's nets and branches alone
   set_routing_layers -signal $signal_layers -clock [join $trunk_layers -]
   global_route -congestion_report_file $reports/eco_global_route_congestion.rpt
   file delete -force $reports/eco_route_drc.rpt
   detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+  # A violation whose sources are all branch nets and the pins taken off them
+  # exists only in this session: there the held wire meets pins of no net. The
+  # write step checks the whole block again with the real connections.
   set drc_report [open $reports/eco_route_drc.rpt r]
-  set violations [regexp -all -line {^violation type:} [read $drc_report]]
+  set violations 0
+  set scratch_violations 0
+  foreach entry [lrange [split [regsub -all -line {^violation type:} [read $drc_report] "\x01&"] \x01] 1 end] {
+    set sources {}
+    if {[regexp -line {^\s*srcs:\s*(.*)$} $entry -> source_text]} {
+      set sources [regexp -all -inline {\S+} $source_text]
+    }
+    set scratch [expr {[llength $sources] > 0}]
+    foreach source $sources {
+      if {[lsearch -exact $scratch_sources [string map {\\ {}} $source]] < 0} {
+        set scratch 0
+      }
+    }
+    if {$scratch} {
+      incr scratch_violations
+    } else {
+      incr violations
+    }
+  }
   close $drc_report
-  puts "eco: detail route, $violations violations"
+  puts "eco: detail route, $violations violations, and $scratch_violations of this session alone\
+    (held branch wire on pins taken off its net)"
   if {$violations > 0} {
     error "eco: the route leaves $violations violations, see $reports/eco_route_drc.rpt"
   }
-  foreach name $eco_nets {
+  foreach name $routed_nets {
     set net [$block findNet $name]
     if {[$net getWire] eq "NULL"} {
       error "eco: net $name has no wire after the route"
     }
+    puts "eco: $name routed, [format %.2f [expr {[[$net getWire] getLength] / 1000.0}]] um of new wire"
   }
   write_def $routed_def
   puts "eco: wrote [file tail $routed_def]"
 }
 
-# Write: splice the routed nets into the patched design and write the views
+# Write: read the spliced design (scripts/eco_wires.py splice) and write the views
 if {$step eq "write"} {
   set eco_nets [read_eco_nets $nets_file]
-
-  # Split the NETS section of a DEF into its statements, by net name
-  proc def_nets {file_name} {
-    set file [open $file_name r]
-    set text [read $file]
-    close $file
-    if {![regexp -indices -line {^NETS \d+ ;$} $text heading] ||
-        ![regexp -indices -line {^END NETS$} $text ending]} {
-      error "eco: $file_name has no NETS section"
-    }
-    set body [string range $text [expr {[lindex $heading 1] + 2}] [expr {[lindex $ending 0] - 1}]]
-    set statements [dict create]
-    set order {}
-    set name ""
-    foreach line [split [string trimright $body \n] \n] {
-      if {[regexp {^    - (\S+)} $line -> start_name]} {
-        set name $start_name
-        lappend order $name
-        dict set statements $name $line
-      } elseif {$name ne ""} {
-        dict append statements $name "\n$line"
-      } else {
-        error "eco: $file_name: a NETS line outside a net: $line"
-      }
-    }
-    return [list [string range $text 0 [lindex $heading 1]] $order $statements \
-      [string range $text [lindex $ending 0] end]]
-  }
-
-  # Take the ECO's nets from the scratch route, every other net from the patched design
-  lassign [def_nets $patched_def] head order statements tail
-  lassign [def_nets $routed_def] routed_head routed_order routed_statements
-  regexp {\nVIAS \d+ ;.*?\nEND VIAS} $head vias
-  regexp {\nVIAS \d+ ;.*?\nEND VIAS} $routed_head routed_vias
-  if {$vias ne $routed_vias} {
-    error "eco: the route changed the design's via definitions"
-  }
-  foreach name $eco_nets {
-    if {![dict exists $routed_statements $name] || ![dict exists $statements $name]} {
-      error "eco: net $name is missing from a DEF"
-    }
-    dict set statements $name [dict get $routed_statements $name]
-  }
-  set spliced [open $spliced_def w]
-  puts -nonewline $spliced $head
-  puts $spliced ""
-  foreach name $order {
-    puts $spliced [dict get $statements $name]
-  }
-  puts -nonewline $spliced $tail
-  close $spliced
-  puts "eco: spliced [llength $eco_nets] routed nets into [file tail $spliced_def]"
 
   # Load the spliced design with its constraints
   source $flow_dir/corners.tcl

@@ -179,9 +179,9 @@ Other targets:
 | `make own-checks OWN_STAGE=6_final OWN_SPEF=build/flow/6_final.spef` | SLVT share, utilization, spare report, accumulator-loop report, hold at FF from `scan_in[0]`, scan shift and four-state reset simulations |
 | `make own-checks-bad` | each own check on bad inputs, where it must fail |
 | `make spare-picture`, `make spare-table SPARE_RUN=...` | the picture of the spare clusters, and their table in `doc/spare_clusters.inc` |
-| `make eco-drill` | the metal-only ECO stage with the change list `eco/drill.eco` on the routed layout, into `build/eco/drill/` |
-| `make eco-drill-signoff` | the drill's sign-off run of `signoff/chenab_itx_g12_drill.toml` against its start, written by `make eco-drill-start` |
-| `make eco-drill-list-bad`, `make eco-drill-compare-bad` | the ECO stage on broken change lists and the DEF comparison on broken results, which must fail |
+| `make eco-drill`, `make eco-rehearsal`, `make eco-eco2` | the metal-only ECO stage with the change list `eco/drill.eco`, `eco/rehearsal.eco` or `eco/done_on_idle.eco` on the routed layout, into `build/eco/NAME/` |
+| `make eco-drill-signoff` (and `-rehearsal-`, `-eco2-`) | the run's sign-off of `signoff/chenab_itx_g12_NAME.toml` against its start, written by `make eco-NAME-start` |
+| `make eco-drill-list-bad`, `make eco-drill-compare-bad` | the ECO stage on broken change lists and the DEF comparison on broken results (a moved cell, a changed unlisted wire, a lost kept shape, a released pin still touched, a branch cut off), which must fail |
 | `make handoff` | the hand-off views (GDS, LEF, functional Liberty at SS, TT and FF, shift Liberty at SS and FF, netlist, SPEF, stand-alone SDC) and the two report documents, checked, in `build/handoff/` |
 | `make formal` | the proofs that padding never meets a data write in the input buffer, that a stuck transpose SRAM enable stays unseen, and that no lane accumulator reads the operand outside the cycle after an issue |
 | `make formal-bad` | each formal job on a deliberately observable variant, which must give a counterexample |
