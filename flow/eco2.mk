@@ -94,10 +94,10 @@ ECO2_SIGNOFF_NAME = chenab_itx_g12-eco2
 ECO2_FINAL = $(ECO2_DIR)/final
 ECO2_HANDOFF = $(ECO2_DIR)/handoff
 
-.PHONY: eco2 eco2-signoff eco2-final eco2-handoff eco2-function
+.PHONY: eco2 eco2-signoff eco2-equivalence eco2-final eco2-handoff
 
 eco2: route eco2-difference
-	@$(ECO2_ECO) eco-drill
+	@$(ECO2_ECO) eco
 
 # Sign off the patched block, then run the own checks on its layout
 # Both run even when the first fails, and any failure fails the target.
@@ -105,8 +105,14 @@ eco2-signoff: eco2
 	@status=0; \
 	signoff run $(ECO2_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(ECO2_SIGNOFF_NAME) || status=1; \
 	$(ECO2_ECO) eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco2-equivalence || status=1; \
 	if [ $$status -ne 0 ]; then echo "make eco2-signoff: a check failed"; fi; \
 	exit $$status
+
+# Prove the ECO's netlist equal to the patched RTL with the project's own equivalence run
+eco2-equivalence: eco2
+	@$(MAKE) --no-print-directory equivalence NETLIST=$(ECO2_RESULTS)/7_eco.v RTL_FILES="$(ECO2_RTL)" \
+		SYNTH_DIR=$(ECO2_SYNTH_DIR)
 
 # Name the ECO's outputs as the hand-off takes a routed block
 $(ECO2_STAMPS)/final: FORCE
