@@ -20,6 +20,9 @@
 # low for a CTRL read, and that of bit 8 (_07871_) is low for an ID read, so
 # each new term is added with an XOR gate.
 #
+# The write mux is the OAI22 of spare_42_6 rather than its AOI22: a first route to
+# the AOI22 left an end-of-line fault on M2 between the nets of its B pins.
+#
 # The reset is taken from net1758 rather than from net1634, the first inverter
 # after the port buffer: a trial with net1634 left the reset port's hold to
 # dff0 at +6.1 ps at FF, the thinnest path of the block.
@@ -28,7 +31,7 @@
 #   dff0   done_on_idle          D = !reset & (write ? wdata[1] : done_on_idle)
 #   dff1   done_on_idle_delayed  D = done_on_idle
 #   inv0   done_on_idle from dff0's QN
-#   aoi0   inverted next value while not in reset
+#   oai0   inverted next value while not in reset, !((!write | wdata[1]) & (write | done_on_idle))
 #   nor0   reset term, from a late branch of the reset buffers
 #   nor1   CTRL read of bit 1 (select & done_on_idle)
 #   xor0   read value of bit 1
@@ -57,15 +60,15 @@ new eco2_read_value_8
 release spare_42_6_inv0/A
 connect spare_42_6_inv0/A scan_link_1_541
 connect spare_42_6_inv0/Y eco2_done_on_idle
-release spare_42_6_aoi0/A1
-connect spare_42_6_aoi0/A1 _43868_
-release spare_42_6_aoi0/A2
-connect spare_42_6_aoi0/A2 eco2_done_on_idle
-release spare_42_6_aoi0/B1
-connect spare_42_6_aoi0/B1 _43869_
-release spare_42_6_aoi0/B2
-connect spare_42_6_aoi0/B2 _08460_
-connect spare_42_6_aoi0/Y eco2_ctrl_next_inverted
+release spare_42_6_oai0/A1
+connect spare_42_6_oai0/A1 _43868_
+release spare_42_6_oai0/A2
+connect spare_42_6_oai0/A2 _08460_
+release spare_42_6_oai0/B1
+connect spare_42_6_oai0/B1 _43869_
+release spare_42_6_oai0/B2
+connect spare_42_6_oai0/B2 eco2_done_on_idle
+connect spare_42_6_oai0/Y eco2_ctrl_next_inverted
 release spare_42_6_nor0/A
 connect spare_42_6_nor0/A eco2_ctrl_next_inverted
 release spare_42_6_nor0/B

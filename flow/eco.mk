@@ -14,6 +14,11 @@ ECO_NAMES = drill rehearsal eco2
 ECO_NAME ?= drill
 ECO_LIST_eco2 = eco/done_on_idle.eco
 ECO_LIST ?= $(or $(ECO_LIST_$(ECO_NAME)),eco/$(ECO_NAME).eco)
+# Existing nets that are routed whole, where a kept wire and its branch fail the router's check
+ECO_WHOLE ?= $(ECO_WHOLE_$(ECO_NAME))
+# Release 2.2: _07745_ loses both old loads and keeps only the via on its driver, where
+# its branch left a dead end, so this local net of 3 um is routed whole.
+ECO_WHOLE_eco2 = _07745_
 ECO_BASE ?= $(FLOW_RESULTS)
 ECO_RESULTS ?= build/eco/$(ECO_NAME)
 ECO_STAMPS = $(ECO_RESULTS)/stamps
@@ -27,7 +32,7 @@ ECO_SIGNAL_LAYERS := $(shell sed -n 's/^set signal_layers //p' flow/settings.tcl
 ECO_WIRES = python3 scripts/eco_wires.py
 ECO_LEFS = $(TECH_LEF) $(CELL_LEFS)
 ECO_COMPARE = python3 scripts/eco_def_compare.py --start $(ECO_START_DEF) --nets $(ECO_RESULTS)/eco_nets.txt \
-	--lef $(ECO_LEFS)
+	--lef $(ECO_LEFS) --whole $(ECO_WHOLE)
 ECO_SIGNOFF_CONFIG ?= signoff/chenab_itx_g12_$(ECO_NAME).toml
 ECO_SIGNOFF_OUT ?= build/signoff/chenab_itx_g12_$(ECO_NAME)
 ECO_SIGNOFF_ARGS ?=
@@ -73,7 +78,9 @@ eco-start: $(ECO_START_DEF)
 # segment (scripts/eco_wires.py). The DEF comparison fails the stage when anything
 # but the listed nets changed, or a kept net lost more than its released stubs.
 $(ECO_STAMPS)/eco: $(ECO_START_DEF) FORCE
-	@$(STAMP) $@ $(ECO_BASE)/6_final.odb $(ECO_START_DEF) $(ECO_LIST) flow/eco.tcl scripts/eco_wires.py \
+	@mkdir -p $(ECO_STAMPS)
+	@echo "$(ECO_WHOLE)" > $(ECO_STAMPS)/whole.txt
+	@$(STAMP) $@ $(ECO_BASE)/6_final.odb $(ECO_START_DEF) $(ECO_LIST) $(ECO_STAMPS)/whole.txt flow/eco.tcl scripts/eco_wires.py \
 		scripts/eco_def_compare.py $(FLOW_CORNERS) $(FLOW_COMMON)
 
 $(ECO_DEF): $(ECO_STAMPS)/eco
@@ -84,7 +91,7 @@ $(ECO_DEF): $(ECO_STAMPS)/eco
 	@bash -o pipefail -c '$(ECO_WIRES) prune --start $(ECO_START_DEF) --patched $(ECO_RESULTS)/7_eco_patched.def \
 		--nets $(ECO_RESULTS)/eco_nets.txt --lef $(ECO_LEFS) --signal-layers $(ECO_SIGNAL_LAYERS) \
 		--out $(ECO_RESULTS)/7_eco_pruned.def --plan $(ECO_RESULTS)/eco_route_plan.txt \
-		--report $(ECO_RESULTS)/reports/eco_prune.txt 2>&1 | tee $(ECO_RESULTS)/logs/eco_prune.log'
+		--report $(ECO_RESULTS)/reports/eco_prune.txt --whole $(ECO_WHOLE) 2>&1 | tee $(ECO_RESULTS)/logs/eco_prune.log'
 	$(call eco_step,route)
 	@echo "eco: splice in $(ECO_RESULTS)"
 	@bash -o pipefail -c '$(ECO_WIRES) splice --pruned $(ECO_RESULTS)/7_eco_pruned.def \

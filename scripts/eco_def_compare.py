@@ -16,6 +16,7 @@ def parse_arguments():
     parser.add_argument("--nets", required=True, help="the ECO's nets, one a line, as the DEF names them")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cells'")
     parser.add_argument("--report", help="file for the list of differences")
+    parser.add_argument("--whole", nargs="*", default=[], help="existing listed nets that the stage routed whole")
     return parser.parse_args()
 
 
@@ -66,7 +67,9 @@ def compare_listed_wiring(arguments, start_def, final_def, listed):
             lost = removed - stub_keys
             words.append(f"shapes kept {sum(kept.values())}, removed {sum(removed.values())} "
                          f"(stub of released pins {sum((removed & stub_keys).values())}), added {sum(added.values())}")
-            if lost:
+            if name in arguments.whole:
+                words.append("routed whole as asked")
+            elif lost:
                 problems.append(f"net {name} lost {sum(lost.values())} shapes that are no stub of a released pin, "
                                 f"such as {sorted(lost)[0]}")
             if released:

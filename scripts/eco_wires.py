@@ -612,6 +612,9 @@ def prune(arguments):
     tech = read_tech(arguments, patched)
     signal_layers = layer_range(tech, arguments.signal_layers)
     listed = read_list(arguments.nets)
+    for name in arguments.whole:
+        if name not in listed:
+            raise SystemExit(f"wires: net {name} to be routed whole is not a listed net")
     statements = {}
     plan = []
     report = []
@@ -626,6 +629,12 @@ def prune(arguments):
                 statements[name] = net.text([])
             continue
         old = Net(name, start.nets[name])
+        if name in arguments.whole:
+            plan.append(["whole", name])
+            report.append(f"{name}: existing net, {len(old.elements)} shapes, routed whole as the make variable "
+                          f"ECO_WHOLE asks")
+            statements[name] = net.text([])
+            continue
         if old.elements != net.elements:
             raise SystemExit(f"wires: net {name} has other wiring in the patched DEF than in the start")
         released = [pin for pin in old.pins if pin not in net.pins]
@@ -661,6 +670,17 @@ def prune(arguments):
                       element_body(old.elements[index]).split()[0] in signal_layers and
                       "RECT" not in element_body(old.elements[index]) and
                       len(re.findall(r"\(", element_body(old.elements[index]))) == 2]
+        # Take a kept via where no kept segment is left
+        # A net whose every old load was released keeps only the vias on its driver's pin,
+        # and the branch then starts from the top metal of the nearest of them.
+        via_targets = {}
+        if not candidates:
+            for index in kept:
+                metals = [(layer, rect) for layer, rect in wiring.shapes[index]
+                          if tech.is_metal(layer) and layer in signal_layers]
+                if metals:
+                    via_targets[index] = max(metals, key=lambda shape: signal_layers.index(shape[0]))
+            candidates = sorted(via_targets)
         if not candidates:
             plan.append(["whole", name])
             statements[name] = net.text([])
@@ -673,7 +693,20 @@ def prune(arguments):
             raise SystemExit(f"wires: gained pins of {name} have no metal shapes")
         distance = lambda index: min(gap(rect, pin_rect) for _, rect in wiring.shapes[index] for _, pin_rect in gained_shapes)
         nearest = min(candidates, key=lambda index: (distance(index), index))
-        layer, rect = wiring.shapes[nearest][0]
+        layer, rect = via_targets.get(nearest, wiring.shapes[nearest][0])
+
+        # Narrow the target to the part of the segment nearest the gained pins
+        # The router may reach a long target at its far end and lay the branch over
+        # the kept wire, which the check then reads as an overlap of the net.
+        pin_rect = min((pin_rect for _, pin_rect in gained_shapes), key=lambda other: gap(rect, other))
+        x1, y1, x2, y2 = rect
+        half = max(min(x2 - x1, y2 - y1), 100)
+        if x2 - x1 > y2 - y1:
+            centre = min(max((pin_rect[0] + pin_rect[2]) // 2, x1), x2)
+            rect = (max(x1, centre - half), y1, min(x2, centre + half), y2)
+        else:
+            centre = min(max((pin_rect[1] + pin_rect[3]) // 2, y1), y2)
+            rect = (x1, max(y1, centre - half), x2, min(y2, centre + half))
         pin_distance = lambda pin: min(gap(rect_a, rect_b) for _, rect_a in wiring.pins[pin] for _, rect_b in gained_shapes)
         nearest_pin = min(remaining, key=lambda pin: (pin_distance(pin), pin_name(pin))) if remaining else None
         plan.append(["branch", name, layer, " ".join(str(value) for value in rect),
@@ -717,6 +750,55 @@ def contains(outer, inner):
     return outer[0] <= inner[0] and outer[1] <= inner[1] and inner[2] <= outer[2] and inner[3] <= outer[3]
 
 
+SEGMENT = re.compile(r"^(\S+) \( (\d+) (\d+) \) \( (\d+|\*) (\d+|\*) \)$")
+
+
+def plain_segment(line):
+    """(layer, axis, track, low, high) of a two-point wire with default extensions, else None."""
+    found = SEGMENT.match(" ".join(element_body(line).split()))
+    if not found:
+        return None
+    layer, x1, y1, x2, y2 = found.groups()
+    x1, y1 = int(x1), int(y1)
+    x2 = x1 if x2 == "*" else int(x2)
+    y2 = y1 if y2 == "*" else int(y2)
+    if y1 == y2 and x1 != x2:
+        return (layer, "x", y1, min(x1, x2), max(x1, x2))
+    if x1 == x2 and y1 != y2:
+        return (layer, "y", x1, min(y1, y2), max(y1, y2))
+    return None
+
+
+def clip_overlaps(name, kept_lines, branch_lines):
+    """Cut the part of each branch wire that runs along a kept wire of the same track."""
+    kept_segments = [segment for segment in map(plain_segment, kept_lines) if segment]
+    clipped = []
+    for line in branch_lines:
+        segment = plain_segment(line)
+        if segment:
+            layer, axis, track, low, high = segment
+            for kept_layer, kept_axis, kept_track, kept_low, kept_high in kept_segments:
+                if (kept_layer, kept_axis, kept_track) != (layer, axis, track):
+                    continue
+                if max(low, kept_low) >= min(high, kept_high):
+                    continue
+                if kept_low <= low and high > kept_high:
+                    low = kept_high
+                elif low < kept_low and high <= kept_high:
+                    high = kept_low
+            if (low, high) != segment[3:]:
+                indent = re.match(r"^\s*", line)[0]
+                if axis == "x":
+                    new_line = f"{indent}NEW {layer} ( {low} {track} ) ( {high} * )"
+                else:
+                    new_line = f"{indent}NEW {layer} ( {track} {low} ) ( * {high} )"
+                print(f"wires: {name}: cut the branch wire {element_key(line)} to {element_key(new_line)}, "
+                      f"which runs along the kept wire")
+                line = new_line
+        clipped.append(line)
+    return clipped
+
+
 def splice(arguments):
     pruned = Def(arguments.pruned)
     routed = Def(arguments.routed)
@@ -755,6 +837,7 @@ def splice(arguments):
                 print(f"wires: {name}: dropped {len(inside)} branch shapes that lie inside the kept wire: "
                       f"{'; '.join(element_key(line) for line in inside)}")
                 branch.elements = [line for line in branch.elements if line not in inside]
+            branch.elements = clip_overlaps(name, kept.elements, branch.elements)
             common = set(map(element_key, kept.elements)) & set(map(element_key, branch.elements))
             if common:
                 raise SystemExit(f"wires: the branch of {name} repeats {len(common)} kept shapes, "
@@ -783,6 +866,7 @@ def main():
     command.add_argument("--out", required=True, help="pruned DEF")
     command.add_argument("--plan", required=True, help="route plan, one net a line")
     command.add_argument("--report", required=True, help="what was pruned and where each branch starts")
+    command.add_argument("--whole", nargs="*", default=[], help="existing nets to route whole all the same")
     command = commands.add_parser("splice", help="splice routed nets and branches into the pruned DEF")
     command.add_argument("--pruned", required=True)
     command.add_argument("--routed", required=True)
