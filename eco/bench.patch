@@ -32,7 +32,7 @@
      ahb_write(IRQ_ENABLE_OFFSET, 32'hFFFF_FFFF);
      expect_read(IRQ_ENABLE_OFFSET, 32'hF, "IRQ_ENABLE after writing ones");
      ahb_write(IRQ_ENABLE_OFFSET, 32'h5A5A_5A5A);
-@@ -3223,6 +3225,493 @@
+@@ -3223,6 +3225,568 @@
        note($sformatf("BLOCKS_IN is %0d after a clear while counting (%0d to %0d allowed)", value, low, high));
    endtask
  
@@ -457,6 +457,78 @@
 +    end
 +  endtask
 +
++  // Offer the header of a second block some core cycles after the held
++  // output of the first is let go, in DONE_ON_IDLE mode. The distance is the
++  // core edge of the header transfer counted from that of the last output
++  // transfer of the first block.
++  task automatic header_trial(int delay, output longint distance, output bit seen);
++    realtime since;
++    longint header_edge;
++    bit second_seen;
++    string what;
++
++    what = $sformatf("header %0d core cycles after the release", delay);
++    ahb_write(CTRL_OFFSET, CTRL_DONE_ON_IDLE);
++    ahb_write(BLOCKS_OUT_OFFSET, 32'd0);
++    ahb_write(IRQ_STATUS_OFFSET, 32'hF);
++    held_blocks(2, 5);
++    since = $realtime;
++    fork
++      resid_hold = 1'b0;
++      begin
++        repeat (delay) @(posedge clk_core);
++        send_beat(input_words[5]);
++        header_edge = core_cycle - 1;
++      end
++    join
++    wait (received_blocks == 1);
++    distance = header_edge - last_beat_cycle[0];
++    read_block_done(since, what, seen);
++    since = $realtime;
++    for (int i = 6; i < input_count; i++)
++      send_beat(input_words[i]);
++    wait (received_blocks == 2);
++    read_block_done(since, {what, ", second block"}, second_seen);
++    if (!second_seen)
++      fail($sformatf("%s: the second block drained the core without BLOCK_DONE", what));
++    wait_outputs(what);
++    expect_read(BLOCKS_OUT_OFFSET, 32'd2, {what, ", BLOCKS_OUT"});
++  endtask
++
++  // Sweep the next header across the end of a block in DONE_ON_IDLE mode. A
++  // header taken up to the last output transfer keeps BUSY high, so the
++  // block ends with no event, and a later header leaves the drain event.
++  task automatic sweep_header();
++    longint distance;
++    bit seen;
++    longint busy_last;
++    longint drain_first;
++
++    note("next header swept across the end of a block, DONE_ON_IDLE 1");
++    busy_last = -1000;
++    drain_first = 1000;
++    for (int delay = 0; delay <= 12; delay++) begin
++      header_trial(delay, distance, seen);
++      note($sformatf("header %0d core cycles after the release: taken at last transfer %0d, BLOCK_DONE %0d", delay,
++                     distance, seen));
++      if (seen && distance < drain_first)
++        drain_first = distance;
++      if (!seen && distance > busy_last)
++        busy_last = distance;
++      if (!seen && distance == 0)
++        done_hit("header in the cycle of the last transfer, no event");
++      if (seen)
++        done_hit("header after the drain, event");
++    end
++    if (busy_last >= drain_first)
++      fail($sformatf("a header %0d core cycles after the last transfer left no event, one %0d cycles after left one",
++                     busy_last, drain_first));
++    if (busy_last < 0)
++      fail($sformatf("a header in the cycle of the last output transfer left BLOCK_DONE set, latest without %0d",
++                     busy_last));
++    note($sformatf("headers up to %0d core cycles after the last output transfer keep BUSY high", busy_last));
++  endtask
++
 +  task automatic check_done_reset();
 +    note("DONE_ON_IDLE across a core reset");
 +    ahb_write(CTRL_OFFSET, 32'h3);
@@ -491,6 +563,8 @@
 +      for (int held = 1; held >= 0; held--)
 +        for (int landing = -LANDING_REACH; landing <= LANDING_REACH; landing++)
 +          done_case(sweep_case(1'(from), 1'(held), landing));
++    done_case("header in the cycle of the last transfer, no event");
++    done_case("header after the drain, event");
 +    done_case("DONE_ON_IDLE cleared by the core reset");
 +    done_case("burst after the core reset, DONE_ON_IDLE 0");
 +
@@ -510,6 +584,7 @@
 +
 +    sweep_held();
 +    sweep_drains();
++    sweep_header();
 +    ahb_write(CTRL_OFFSET, 32'h0);
 +    check_done_reset();
 +
@@ -526,7 +601,7 @@
    task automatic test_regs();
      watchdog_cycles = 400000;
      power_on_reset(24, 8);
-@@ -3237,6 +3726,7 @@
+@@ -3237,6 +3801,7 @@
      check_interrupts();
      check_error_capture();
      check_counters();
