@@ -67,3 +67,20 @@ chenab_itx_g12-drill,setup_slack_ns,0.022928
 chenab_itx_g12-drill,synth_cells,41507
 chenab_itx_g12-drill,timed_endpoints,27765
 chenab_itx_g12-drill,wire_length_um,292762
+chenab_itx_g12-rehearsal,bench_array_cycles_16x16,256
+chenab_itx_g12-rehearsal,bench_array_stall_cycles,0
+chenab_itx_g12-rehearsal,bench_lanes,8
+chenab_itx_g12-rehearsal,cell_area_um2,6517.13
+chenab_itx_g12-rehearsal,core_area_um2,16010.9
+chenab_itx_g12-rehearsal,die_area_um2,16577.9
+chenab_itx_g12-rehearsal,excepted_endpoints,940
+chenab_itx_g12-rehearsal,exceptions,6
+chenab_itx_g12-rehearsal,hold_slack_ns,0.012305
+chenab_itx_g12-rehearsal,lane_cycles_16x16,2048
+chenab_itx_g12-rehearsal,max_delays_ns,13.333
+chenab_itx_g12-rehearsal,period_ns,0.833
+chenab_itx_g12-rehearsal,power_mw,57.9491
+chenab_itx_g12-rehearsal,setup_slack_ns,0.022928
+chenab_itx_g12-rehearsal,synth_cells,41507
+chenab_itx_g12-rehearsal,timed_endpoints,27765
+chenab_itx_g12-rehearsal,wire_length_um,292762
