@@ -91,6 +91,8 @@ def compare_listed_wiring(arguments, start_def, final_def, listed):
         if loose:
             problems.append(f"net {name} has {len(loose)} shapes that reach no pin, such as "
                             f"{eco_wires.element_key(final_net.elements[sorted(loose)[0][1]])}")
+        length = sum(map(eco_wires.element_length, final_net.elements)) / final_def.dbu
+        words.append(f"{length:.2f} um of wire")
         print(f"compare: listed net {name}: {', '.join(words)}; {len(final_net.pins)} pins joined in "
               f"{groups} group{'s' if groups != 1 else ''}")
     return problems
