@@ -378,7 +378,7 @@ D2 and D3 are planted in the patched RTL of release 2.2 by the configuration
        ``logic`` dropped from the frozen check, the equivalence and rtl
        checks prove the metal netlist against the patched RTL only, so a
        wrong patch is seen by the bench alone. Sign-off draws its 30 mutants
-       over the whole design, where they seldom land in the fifteen gates of
+       over the whole design, where they seldom land in the ten gates of
        the mode, and the nine planted faults of release 2.1 lie elsewhere.
      - high
      - ``chenab_itx_g12-eco2`` holds the base layers, ports, pins, pin order

@@ -1765,51 +1765,127 @@ The minimum core reset of 16 cycles leaves all three low before the reset
 ends. The four-state reset check of the patched RTL and of the changed
 netlist must show no unknown value on them after the reset.
 
-About fifteen spare gates make the logic around the flops:
+Ten spare gates make the logic around the flops. The table gives each spare
+cell that the change list ``eco/done_on_idle.eco`` uses, with the nets of
+release 2.1 that it reads.
 
-* the write of ``done_on_idle`` by a CTRL write, and its reset,
-* the read-back of CTRL bit 1,
-* the idle term and the event above, at the input of IRQ_STATUS bit 0 alone,
-* bit 8 of the ID read value, which turns version 2 into version 3.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
 
-The spare flops have only a QN output, so each register reaches its loads
-inverted, and the inverters that this takes count among the gates. QN already
+   * - spare cell
+     - function
+     - inputs
+   * - ``spare_42_6_dff0``
+     - ``done_on_idle``
+     - D from ``nor0``
+   * - ``spare_42_6_dff1``
+     - ``done_on_idle_delayed``
+     - D from ``inv0``
+   * - ``spare_52_7_dff0``
+     - ``busy_previous``
+     - D from ``spare_52_7_inv0``
+   * - ``spare_42_6_inv0``
+     - ``done_on_idle`` from dff0's QN
+     - ``scan_link_1_541``
+   * - ``spare_42_6_oai0``
+     - inverted next value of ``done_on_idle``
+     - the CTRL write (``_43869_``) and its complement (``_43868_``), write
+       data bit 1 (``_08460_``), ``done_on_idle``
+   * - ``spare_42_6_nor0``
+     - next value, low in reset
+     - ``oai0``, the core reset (``net1758``)
+   * - ``spare_42_6_nor1``
+     - CTRL read of bit 1
+     - the inverted CTRL read select (``_07735_``), dff0's QN
+   * - ``spare_42_6_xor0``
+     - read value of bit 1
+     - the old read value (``_07745_``), ``nor1``
+   * - ``spare_52_7_inv0``
+     - STATUS.BUSY
+     - the inverted BUSY (``_07708_``)
+   * - ``spare_52_7_nor0``
+     - ``done_on_idle_delayed & busy_previous``
+     - the QN of both flops
+   * - ``spare_52_7_aoi0``
+     - inverted event
+     - ``nor0``, the inverted BUSY, dff0's QN of ``spare_42_6``,
+       ``ev_block_done`` (``net3119``)
+   * - ``spare_52_7_inv1``
+     - event, into both ``ev_block_done`` inputs of IRQ_STATUS bit 0's gate
+       ``_45491_``
+     - ``aoi0``
+   * - ``spare_52_7_xor0``
+     - read value of bit 8
+     - the old read value (``_07871_``), the ID read select (``_07766_``)
+
+The old read value of bit 1 is low whenever CTRL is read, and that of bit 8
+whenever ID is read, so an XOR gate adds each new term. The spare flops have
+only a QN output, so each register reaches its loads inverted. QN already
 drives the next scan input of its chain, and the change adds its loads to
 that net. The flops stay in their scan chains and only their D pins move, so
-the block stays full scan. The two clusters hold 20 gates and 4 flops, none of
-them used in the layout of release 2.1. If a kind of gate runs out, the grid
-clusters 5 to 10 um from the register unit stand in.
+the block stays full scan. No grid cluster was needed.
+
+The reset term reads ``net1758``, a late branch of the core reset's buffers.
+A first trial on ``net1634``, the first inverter after the port buffer, left
+hold from ``rst_core_n`` to ``done_on_idle`` at +6.1 ps at FF in the ECO
+stage's own timing, the thinnest path of the block. The CTRL write mux is
+the OAI22 of ``spare_42_6`` rather than its AOI22, because a first route to
+the AOI22 left an end-of-line fault on M2 between the nets of its B pins.
 
 Finding the change list
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The change list is ``eco/done_on_idle.eco``, in the syntax of section Change
 list. It is found from the patched synthesis by function, as ECO 1 was found
-for release 1.1. The nets of the routed netlist of release 2.1 and of the
-patched synthesis are given signatures of random patterns, with the
-registers, the SRAM outputs and the ports as shared inputs and ``scan_en``
-low. Nets with equal signatures are then proved equal by a solver, and only a
-proved net is reused. A net that the change list reuses is therefore
-proved to carry the function that the patched synthesis gives it. The names
-in the list are those of the routed database of release 2.1.
+for release 1.1. ``make eco2-difference`` gives the nets of the routed
+netlist of release 2.1 and of the patched synthesis signatures of random
+patterns, with the registers, the SRAM outputs and the ports as shared inputs
+and ``scan_en`` low. Nets with equal signatures are then proved equal by the
+Z3 solver, and only a proved net is reused. The run also searches the routed
+netlist for named functions of registers and ports (the CTRL write, the read
+selects of CTRL and ID, write data bit 1, ``ev_block_done``, BUSY and the
+core reset) and for their complements, and proves each net it lists.
+
+The difference finds 3 new registers and 3 changed endpoints, the D inputs
+of IRQ_STATUS bit 0 and of bits 1 and 8 of the read response register. Of
+7,275 endpoints, about 6,780 unchanged ones are proved and about 490 rest on
+their signatures, because the solver does not decide them in 300 ms. These
+are the lanes' product and sum registers, as in ECO 1, and the count moves by
+a few from run to run with the solver's time-outs. The 96 spare flops are the
+removed endpoints. The patched synthesis builds the three changed cones anew
+with 25 gates of its own choice, so the change list is written by hand on
+the spare cells, from the proved nets, and sign-off's equiv check proves the
+ECO's netlist equal to the patched synthesis.
 
 Long nets
 ~~~~~~~~~
 
-``ev_block_done`` and ``status_busy`` run about 100 um from the residual
-port logic on the east edge to the register unit on the south edge. The
-change adds loads to both, and ``ev_block_done`` also leaves the input of
-IRQ_STATUS bit 0. The stage of release 2.1 takes the wires off each net whose
-connections change and routes it anew. On a net of 100 um a new route
-changes the delay to the loads that the net already has, such as the
-BLOCKS_OUT counter. The drill did not try such a net, because its nets lay
-within a few micrometres of one cluster.
+``ev_block_done`` and ``status_busy`` come about 100 um from the residual
+port logic on the east edge to the register unit on the south edge. On a
+long net a new route changes the delay to the loads that the net already has,
+such as the BLOCKS_OUT counter, and the stage of release 2.1 took the wires
+off each net whose connections change and routed it anew. The drill did not
+try such a net, because its nets lay within a few micrometres of one cluster.
 
 From release 2.2 the stage keeps the existing wire of a net that gains or
-loses a pin. It routes only the new branch, from the nearest segment of that
-wire, and trims the branch of a released pin back to where it leaves the rest
-of the net. A new net is routed whole as before. The existing loads of a long
-net then keep their wire, and only the branch of the new load adds to it.
+loses a pin. Its prune step trims the branch of a released pin back to where
+it leaves the rest of the net. Its route step routes a new net whole, and
+routes only a branch from a gained pin to the part of the kept wire nearest
+to it, with the kept wire held. The splice step then adds the branch's paths
+to the kept ones. Where an old net keeps no segment, because every old load
+was released, the branch starts from the kept via on the driver's pin. The
+make variable ``ECO_WHOLE`` names existing nets that are routed whole all the
+same, with its reason beside it, and the DEF comparison accepts the loss of
+their old wire only for those.
+
+In the layout the long runs of both signals lie ahead of repair buffers, so
+the nets that the change list touches are the last stretch at the register
+unit: ``net3119`` (14 um of wire after the change) for ``ev_block_done`` and
+the inverted BUSY ``_07708_`` (11 um). The longest touched net is the core
+reset's ``net1758`` (85 um, 19 pins), which gains one load and keeps its 175
+shapes. The rehearsal tried a branch on the long ``ev_block_done`` net
+``net3118`` itself.
 
 Rehearsal
 ~~~~~~~~~
@@ -1820,8 +1896,15 @@ unit as a load of one of the two long nets. The configuration
 ``chenab_itx_g12-rehearsal`` judges it in run rehearsal-1 with ``logic``
 kept, as section Sign-off of a change gives for a change that leaves the
 function alone. The setup slack at SS and the hold slack at FF at each
-existing load of the net are compared with those of run g21-2. The run
-record of release 2.2 makes the same comparison for both long nets.
+existing load of the net are compared with those of run g21-2.
+
+Run rehearsal-1 gave SIGNOFF PASS with 29 checks passed, 0 cells changed and
+2 nets rerouted. The input went on ``net3118``, the 49 um stretch of
+``ev_block_done`` ahead of the register unit. The net kept all 60 of its
+shapes and gained a branch of 5.5 um. Each of its three existing loads lost
+about 7 ps of setup slack at SS, from the added capacitance, and gained about
+3 ps of hold slack at FF (runs/eco-rehearsal.rst). The run record of release
+2.2 gives the same comparison for the nets of its change.
 
 Sign-off of release 2.2
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1845,8 +1928,8 @@ ECO's DEF, GDS and netlist. It adds:
 against the patched synthesis and the rtl check against the patched RTL
 prove the metal netlist, and the patched testbench proves the RTL.
 
-Sign-off's mutants are drawn over the whole design and seldom land in fifteen
-gates, so the faults below are planted in the patched RTL. Each entry names
+Sign-off's mutants are drawn over the whole design and seldom land in ten
+gates, so the faults below are planted in the RTL patch. Each entry names
 the testbench run that must fail on it. The bench cases of the mode are in
 ``test=regs,seed=7``.
 

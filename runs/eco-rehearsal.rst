@@ -178,3 +178,11 @@ Open items
 - The table's figures come from an own timing session, not from sign-off,
   whose reports give no slack per pin.
 - The rehearsal is not released.
+- Release 2.2's change list then changed the stage: a branch now aims at the
+  part of the kept segment nearest to the gained pin rather than at the
+  whole segment, a branch wire that runs partly along a kept wire of its
+  track is cut back, and a net that keeps no segment branches from the kept
+  via on its driver. ``make eco-rehearsal THREADS=4`` on the changed stage
+  gave a branch of 10 shapes and 5.35 um (5.48 um in rehearsal-1), with 0
+  violations in the router's check and the comparison passed. That layout
+  was not signed off again.
