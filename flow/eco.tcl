@@ -534,6 +534,46 @@ if {$step eq "write"} {
   set_propagated_clock [all_clocks]
   set block [ord::get_db_block]
 
+  # Put the supply pins after the signal pins, as in the routed database
+  # The DEF lists VDD and VSS first, so reading it back puts them first among the
+  # block's pins, and the hand-off abstract would list its pins in another order
+  # than that of the released LEF. Each supply pin is made again with its shapes.
+  set supply_pins {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach bpin [$bterm getBPins] {
+      set boxes {}
+      foreach box [$bpin getBoxes] {
+        lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      lappend pins [list [$bpin getPlacementStatus] $boxes]
+    }
+    lappend supply_pins [list [$bterm getName] [$bterm getNet] [$bterm getSigType] [$bterm getIoType] \
+      [$bterm isSpecial] $pins]
+    odb::dbBTerm_destroy $bterm
+  }
+  foreach supply $supply_pins {
+    lassign $supply name net sig_type io_type special pins
+    set bterm [odb::dbBTerm_create $net $name]
+    $bterm setSigType $sig_type
+    $bterm setIoType $io_type
+    if {$special} {
+      $bterm setSpecial
+    }
+    foreach pin $pins {
+      lassign $pin status boxes
+      set bpin [odb::dbBPin_create $bterm]
+      foreach box $boxes {
+        odb::dbBox_create $bpin {*}$box
+      }
+      $bpin setPlacementStatus $status
+    }
+  }
+  puts "eco: supply pins [join [lmap supply $supply_pins {lindex $supply 0}] {, }] put after the signal pins"
+
   # Mark the objects that were dont_touch in the routed database again
   set marked [open $results/eco_dont_touch.txt r]
   foreach line [split [string trim [read $marked]] \n] {
