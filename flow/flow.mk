@@ -192,8 +192,11 @@ $(FLOW_RESULTS)/spares.png: $(FLOW_RESULTS)/6_final.odb scripts/spare_picture.py
 # Spare cluster table of the integration notes, generated from the routed layout
 SPARE_RUN ?= $(error SPARE_RUN names the run that made the layout)
 
+# SPARE_TABLE_DEF names the layout of a metal-only change instead, whose used spares drop out
+SPARE_TABLE_DEF ?= $(FLOW_RESULTS)/6_final.def
+
 spare-table: $(FLOW_RESULTS)/6_final.odb scripts/spare_table.py
-	python3 scripts/spare_table.py --clusters $(FLOW_RESULTS)/spare_clusters.txt --def $(FLOW_RESULTS)/6_final.def \
+	python3 scripts/spare_table.py --clusters $(FLOW_RESULTS)/spare_clusters.txt --def $(SPARE_TABLE_DEF) \
 		--run $(SPARE_RUN) --out doc/spare_clusters.inc
 
 # Pictures of the placement
