@@ -133,3 +133,41 @@ eco2-final: eco2
 eco2-handoff: eco2-final
 	@$(MAKE) --no-print-directory handoff HANDOFF_FROM=$(ECO2_FINAL) HANDOFF_DIR=$(ECO2_HANDOFF) \
 		HANDOFF_SIGNOFF_REPORT=build/signoff/$(ECO2_SIGNOFF_NAME)/report.json
+
+# Slack at the loads of the change list's existing nets, before and after the change
+# Setup is taken at SS and hold at FF, each corner in a session of its own, on the
+# layouts and sign-off parasitics of the grade's run and of the ECO's run.
+ECO2_LOAD_NETS = net3119 _07708_ net1758 _07766_ _07735_ _43868_ _43869_ _08460_ _07745_ _07871_ \
+	scan_link_1_541 scan_link_1_542 scan_link_1_388
+ECO2_NEW_NETS = $(shell sed -n 's/^new //p' $(ECO2_LIST))
+ECO2_BEFORE_SIGNOFF ?= build/signoff/$(SIGNOFF_NAME)
+ECO2_AFTER_SIGNOFF ?= build/signoff/$(ECO2_SIGNOFF_NAME)
+ECO2_LOADS = $(ECO2_DIR)/loads
+
+.PHONY: eco2-load-slack
+
+eco2-load-slack:
+	@mkdir -p $(ECO2_LOADS)
+	@for corner in SS FF; do \
+	  for side in before after; do \
+	    if [ $$side = before ]; then def=$(FLOW_RESULTS)/6_final.def; spef=$(ECO2_BEFORE_SIGNOFF)/parasitics/$$corner.spef; \
+	    else def=$(ECO2_RESULTS)/7_eco.def; spef=$(ECO2_AFTER_SIGNOFF)/parasitics/$$corner.spef; fi; \
+	    echo "eco2-load-slack: $$side, $$corner"; \
+	    LOAD_DEF=$$def LOAD_SDC=constraints/func.sdc LOAD_SPEF=$$spef LOAD_CORNER=$$corner \
+	      LOAD_OUT=$(ECO2_LOADS)/$${side}_$$corner.txt LOAD_NETS='$(ECO2_LOAD_NETS)' LOAD_THREADS=$(OWN_THREADS) \
+	      bash -o pipefail -c '$(OWN_STA) scripts/load_slack.tcl > $(ECO2_LOADS)/'$${side}_$$corner'.log 2>&1' || \
+	      { tail -5 $(ECO2_LOADS)/$${side}_$$corner.log; echo "FAIL eco2-load-slack: $$side at $$corner"; exit 1; }; \
+	  done; \
+	done
+	@for corner in SS FF; do \
+	  echo "eco2-load-slack: new nets, $$corner"; \
+	  LOAD_DEF=$(ECO2_RESULTS)/7_eco.def LOAD_SDC=constraints/func.sdc LOAD_SPEF=$(ECO2_AFTER_SIGNOFF)/parasitics/$$corner.spef \
+	    LOAD_CORNER=$$corner LOAD_OUT=$(ECO2_LOADS)/new_$$corner.txt LOAD_NETS='$(ECO2_NEW_NETS)' \
+	    LOAD_THREADS=$(OWN_THREADS) bash -o pipefail -c '$(OWN_STA) scripts/load_slack.tcl > $(ECO2_LOADS)/new_'$$corner'.log 2>&1' || \
+	    { tail -5 $(ECO2_LOADS)/new_$$corner.log; echo "FAIL eco2-load-slack: new nets at $$corner"; exit 1; }; \
+	done
+	@for corner in SS FF; do \
+	  awk 'FNR == 1 { next } FNR == NR { before[$$2 " " $$3] = $$4; next } \
+	    ($$2 " " $$3) in before { printf "%-4s %-18s %-34s %10s %10s\n", $$1, $$2, $$3, before[$$2 " " $$3], $$4 }' \
+	    $(ECO2_LOADS)/before_$$corner.txt $(ECO2_LOADS)/after_$$corner.txt; \
+	done | tee $(ECO2_LOADS)/compare.txt
