@@ -743,13 +743,14 @@ g21-route-1 the only cluster on ``clk_fabric`` is ``spare_67_4``, beside the
 AHB-Lite slave, so 94 of the 96 spare flops are on ``clk_core`` and 2 on
 ``clk_fabric``.
 
-The table below is generated from the routed layout of release 2.1 by
-``make spare-table`` (``scripts/spare_table.py``) and is not edited by hand. A
-cluster is named after its lower-left corner in whole micrometres, and the
-last column gives the cells of the cluster that no change has used yet. Every
-cluster also holds its low and high tie. Release 2.2 takes its flops and gates
-from ``spare_42_6`` and ``spare_52_7`` at the register unit, and the table
-still shows the spares of release 2.1.
+The table below is generated from the layout of release 2.2 by ``make
+spare-table SPARE_TABLE_DEF=build/eco/eco2/7_eco.def`` (``scripts/spare_table.py``)
+and is not edited by hand. A cluster is named after its lower-left corner in
+whole micrometres, and the last column gives the cells of the cluster that no
+change has used yet. Every cluster also holds its low and high tie. Release
+2.2 took three flops and ten gates from ``spare_42_6`` and ``spare_52_7`` at
+the register unit, so those two clusters have 5 and 6 cells left, and 659 of
+the 672 spare cells remain.
 
 .. include:: spare_clusters.inc
 

@@ -447,6 +447,87 @@ fail, among them a missing cluster, a moved cluster, a spare flop on the
 wrong clock, a spare flop in the other clock's chain and a hold uncertainty
 of 100 ps.
 
+Release 2.2
+-----------
+
+The testbench of release 2.2 is the locked testbench with ``eco/bench.patch``
+applied, written from the specification apart from the RTL patch, and it
+runs on the patched copy in ``build/eco2/src``. The patch changes three
+expectations of release 2.1: ID reads 0x4954_0308, a CTRL write of all ones
+reads back 0x3 and one of all ones but bit 0 reads 0x2 (followed by a write of
+0xFFFF_FFFC so that the later checks run in mode 0), and the pipelined
+register model keeps CTRL bits 1 and 0. The new cases run in
+``test=regs,seed=7``:
+
+* read-back of both CTRL bits and of ID, and DONE_ON_IDLE set before a core
+  reset and read as 0 after it, with a burst that must then give one event
+  for each block,
+* a back-to-back burst, the same burst with a gap and a paced stream, each in
+  both modes. Each block end is checked on its own: the output is held until
+  the next header is accepted or a drain follows, then IRQ_STATUS is read, the
+  rises of ``irq`` are counted with IRQ_ENABLE at 1, and BLOCK_DONE is
+  cleared. BLOCKS_OUT is read after each sequence,
+* CTRL written from 0 to 1 and from 1 to 0 so that the write lands in each
+  core cycle from 5 before to 5 after the last output transfer, once with the
+  next block in flight, where the first block's BLOCK_DONE shows which mode
+  held at its end, and once with the block draining, where each trial must
+  give exactly one event,
+* a clear of BLOCK_DONE swept across the event in both modes, and the next
+  header swept across a block's end in mode 1, where a header taken in the
+  cycle of the last output transfer must leave no event.
+
+65 named cover counters count these cases, and a case never reached fails the
+run. The regs run grew from 90,043 to 125,454 core cycles, and the 12 runs
+together from 2.6 to 3.5 s of simulation. Coverage stays at 100% of lines
+and branches, and the mutants catch 29 of 30 and 18 of 20, the survivors
+being those of release 2.1. None of the 50 mutants of the default draw lands
+in the new logic, which is why the plan's faults are planted in the RTL
+patch (``tests/faults/eco2_*.patch``, written by
+``tests/faults/eco2_faults.py``). In run eco2-1 each of the six failed
+``test=regs,seed=7`` with its first error as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - fault
+     - first error
+   * - select stuck at ``ev_block_done``
+     - burst in mode 1: block 0 ended with 4 headers accepted and set
+       BLOCK_DONE
+   * - idle term a cycle early
+     - the same
+   * - BLOCKS_OUT counting the selected event
+     - burst: BLOCKS_OUT read 1, 4 expected
+   * - no read-back of CTRL bit 1
+     - CTRL after writing ones read 0x1, 0x3 expected
+   * - version left at 2
+     - ID read 0x4954_0208
+   * - undelayed select
+     - CTRL from 1 to 0 while the block drains: no BLOCK_DONE for a block
+       that drained
+
+The unpatched testbench of release 2.1 fails on the patched RTL in all 12
+runs, and only where release 2.2 changes the answer. Ten runs stop at the ID
+read of their start. The regs run has 7 errors: three ID reads and four CTRL
+reads that see bit 1 (0x3 and 0x2 where 0x1 and 0x0 were expected, the last
+two because bit 1 stays set from a write of 0xFFFF_FFFE). The pipeline run
+has 49: one ID read at its start, 47 pipelined ID reads and one CTRL read
+of 3 after a random write set bit 1.
+
+Weaknesses of these cases:
+
+* A per-block event and a drain event in adjacent core cycles set
+  IRQ_STATUS once and raise ``irq`` once, so a doubled event is seen only
+  when its second half comes after the clear.
+* In the sweep with the block draining, the landing cycle of each trial is
+  derived from the bridge latency that the in-flight sweep measures (12 core
+  edges from the anchoring fabric edge), not observed trial by trial.
+* The header sweep requires only that no event comes for a header in the
+  cycle of the last transfer, and prints the boundary that it observes (0).
+* The control words of the bit-depth cases write CTRL with bit 1 low, so no
+  case set runs with the mode on.
+
 Known weaknesses
 ----------------
 
