@@ -171,3 +171,16 @@ eco2-load-slack:
 	    ($$2 " " $$3) in before { printf "%-4s %-18s %-34s %10s %10s\n", $$1, $$2, $$3, before[$$2 " " $$3], $$4 }' \
 	    $(ECO2_LOADS)/before_$$corner.txt $(ECO2_LOADS)/after_$$corner.txt; \
 	done | tee $(ECO2_LOADS)/compare.txt
+
+# Picture of the change: used spares in green, kept wires in blue, added wires in red
+ECO2_USED = $(sort $(shell grep -oE 'spare_[0-9]+_[0-9]+_[a-z]+[0-9]' $(ECO2_LIST)))
+ECO2_PICTURE = $(ECO2_DIR)/eco2_wires.png
+
+.PHONY: eco2-picture
+
+eco2-picture: eco2
+	QT_QPA_PLATFORM=offscreen $(GDS_PYTHON) scripts/eco_picture.py --start $(ECO2_RESULTS)/start.def \
+		--final $(ECO2_RESULTS)/7_eco.def --nets $(ECO2_RESULTS)/eco_nets.txt --lef $(TECH_LEF) $(CELL_LEFS) \
+		--used $(ECO2_USED) --out $(ECO2_PICTURE)
+	@mkdir -p $(RECORD_PICTURES)
+	cp $(ECO2_PICTURE) $(RECORD_PICTURES)/chenab_itx_eco2_wires.png
