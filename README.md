@@ -21,13 +21,22 @@ M8 and M9 supply straps.
 
 ## Targets and results
 
-Release 2.1 is the grade with spare cells in its base layers: 48 clusters of
-14 cells, fixed before global placement, whose flops sit in the scan chains
-of their clock, and a metal-only ECO stage tried on a drill. Its figures come
-from the sign-off run g21-2 of the configuration `chenab_itx_g12` on the
-layout g21-route-1, and the own checks from the same layout, which the release
-run release-2.1 rebuilt byte for byte and signed off again. Release 2.0's are
-those of its run g12-2.
+Release 2.2 adds DONE_ON_IDLE, a mode bit in CTRL that raises the BLOCK_DONE
+interrupt when the block drains instead of after every block, and ID version
+3. It is made in metal only on the routed layout of release 2.1 with 13 spare
+cells of the register unit, so every cell, its place and the layers from V7
+up stay those of 2.1. The tree's RTL, testbench and model stay those of 2.1,
+and the changes are the patches `eco/rtl.patch` and `eco/bench.patch` and
+the change list `eco/done_on_idle.eco`. Release 2.2's figures come from the
+sign-off runs eco2-1 and eco2-2 of the configuration `chenab_itx_g12-eco2`
+and the own checks on the ECO's layout, release 2.1's from its run g21-2 of
+`chenab_itx_g12` on the layout g21-route-1, which the release run
+release-2.1 rebuilt byte for byte and signed off again.
+
+![DONE_ON_IDLE at the register unit](runs/pictures/chenab_itx_eco2_wires.png)
+
+The change of release 2.2 at the register unit (`make eco2-picture`): used
+spare cells in green, kept wires in blue, added wires in red.
 
 ![Spare clusters](runs/pictures/chenab_itx_g12_spares.png)
 
@@ -35,32 +44,35 @@ The spare clusters of release 2.1 (run g21-route-1, `make spare-picture`)
 over the routed logic: `clk_core` in red, `clk_fabric` in green, the SRAMs in
 blue.
 
-| target | specification | 2.1 (g21-2) | 2.0 (g12-2) |
+| target | specification | 2.2 (eco2-1) | 2.1 (g21-2) |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 833 ps (1.06 GHz block: 943 ps), setup slack >= 0 | +22.9 ps (func), +5,602 ps (shift) | +21.1 ps, +5,569 ps |
-| hold at SS, TT and FF | slack >= 0 | +12.9 ps (func), +12.3 ps (shift), both at FF | +8.0 ps, +7.2 ps |
+| core clock at SS, 0.63 V, 100 C | 833 ps (1.06 GHz block: 943 ps), setup slack >= 0 | +22.9 ps (func), +5,602 ps (shift) | +22.9 ps, +5,602 ps |
+| hold at SS, TT and FF | slack >= 0 | +12.9 ps (func), +12.3 ps (shift), both at FF | the same |
+| function | 2.1's, with CTRL.DONE_ON_IDLE and ID version 3 in 2.2 | bench 12 of 12 runs on the patched design, DONE_ON_IDLE cases with 65 covers | 2.1's bench |
+| metal-only change | base layers, ports, pins, pin order, outline and V7 to Pad of 2.1; cells added, removed, moved, resized 0; nets rerouted as listed | frozen 11 of 11, 0 cells changed, 25 of 25 nets, 14 of 15 existing nets keep their wire | |
+| equivalence | metal netlist against the patched synthesis and RTL | equiv 6 of 6, rtl 7 of 7 (807 of 20,506 points on random cycles) | equiv and rtl against 2.1 |
+| faults of DONE_ON_IDLE | each planted fault fails the bench | 6 of 6 | |
 | lanes | 6 to 12, planned 8 | 8 | 8 |
 | 16x16 array time | 2,048 / lanes | 256 cycles | 256 cycles |
 | stalls on alternating 4x4, 32x32 DST-7, 64x64 | 0 | 0 | 0 |
-| pipeline latency | that of 1.0 | unchanged RTL | unchanged RTL |
-| core clock insertion delay | at most 350 ps | 231.8 ps at SS (clock report), 220.4 ps (sign-off) | 230.2 ps, 220.7 ps |
-| core clock skew | at most 80 ps | 35.3 ps at SS (clock report), 24.3 ps (sign-off) | 31.9 ps, 23.4 ps |
-| SLVT share | at most 35% | 5.5% | 7.0% |
-| static IR drop | at most 3% a rail, 2.48% for the grade | 1.66% on VSS, 1.61% on VDD | 1.66%, 1.60% |
-| outline and pins | those of 1.0: 162.864 x 101.790 um | kept (frozen check) | kept, and the LEF's pins equal 1.0's |
-| utilization | 53% +- 1 point at the floorplan | 53.90% with spares, 53.45% without | 53.45% |
-| size | about 50,000 placed cells | 45,339 placed cells | 44,365 |
-| spare clusters | about 40 of 14 cells, every logic cell within about 15 um | 48 (672 cells, 96 scan flops), farthest logic cell 12.4 um (spare report) | none |
-| spare flops | in the chains of their clock, on the clock of their nearest registers | 94 on `clk_core`, 2 on `clk_fabric`, all in chains (scan shift, spare report) | |
-| metal-only ECO drill | frozen base layers, logic, ports, pins, pin order, outline; cells added, removed, moved, resized 0; nets rerouted as listed | drill-1: `SIGNOFF PASS`, frozen 12 of 12, 0 cells added, removed, moved or resized, 5 of 5 nets rerouted, hold at FF unchanged | |
-| signal routing | M7 and below, M8 and M9 power | M2 to M7, 0 router violations | the same |
+| core clock insertion delay | at most 350 ps | 220.5 ps at SS (sign-off), 236.7 ps (clock report on the ECO's SPEF) | 220.4 ps, 231.8 ps |
+| core clock skew | at most 80 ps | 24.3 ps at SS (sign-off), 36.0 ps (clock report) | 24.3 ps, 35.3 ps |
+| SLVT share | at most 35% | 5.5% | 5.5% |
+| static IR drop | at most 3% a rail, 2.48% for the grade | 1.66% | 1.66% on VSS, 1.61% on VDD |
+| outline and pins | those of 1.0: 162.864 x 101.790 um | kept (frozen check) | kept |
+| utilization | 53% +- 1 point at the floorplan | 53.90% with spares | 53.90%, 53.45% without |
+| size | about 50,000 placed cells | 45,339 placed cells | 45,339 |
+| spare clusters | about 40 of 14 cells, every logic cell within about 15 um | 659 of 672 spare cells left, farthest logic cell 12.4 um | 48 clusters, 672 cells, 12.4 um |
+| spare flops | in the chains of their clock | 3 used and 93 free, all 96 in chains (scan shift) | 94 on `clk_core`, 2 on `clk_fabric` |
+| signal routing | M7 and below, M8 and M9 power | M1 to M7 changed, 0 router violations | M2 to M7, 0 violations |
 | coverage | 90% of lines and branches | 100% and 100% | 100% and 100% |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
-| design-review faults caught | every planted fault | 9 of 9 | 9 of 9 |
-| accumulator loop | slack >= 0 at SS and FF | +90.7 ps at SS, +45.7 ps hold at FF | +64.3 ps, +47.4 ps |
-| power on the workload at TT | | 57.95 mW, clock network 4.87 mW (estimate) | 57.64 mW, 4.67 mW |
+| accumulator loop | slack >= 0 at SS and FF | +89.4 ps at SS, +44.6 ps hold at FF (ECO's SPEF) | +90.7 ps, +45.7 ps |
+| power on the workload at TT | | 57.95 mW, clock network 4.87 mW (estimate) | 57.95 mW, 4.87 mW |
 
-Run records and the table of every run are in [runs/](runs/). The spare
+Run records and the table of every run are in [runs/](runs/). Release 2.2
+is recorded in [eco2.rst](runs/eco2.rst) and its rehearsal on a long net in
+[eco-rehearsal.rst](runs/eco-rehearsal.rst). The spare
 clusters are recorded in [g21-spares.rst](runs/g21-spares.rst), the drill of
 the metal-only ECO stage in [eco-drill.rst](runs/eco-drill.rst), and the
 sign-off runs at the end of [signoff.rst](runs/signoff.rst). The grade's trial
@@ -115,13 +127,24 @@ These remain open:
   and the spare report on those of the layout. After a metal change the
   spare report takes the change list and judges the spares that it names
   against it.
-- ECO stage. The drill changed connections only near one cluster, so it does
-  not show how the stage behaves where the held wires leave no room; the
-  stage then stops with an error. Its own SPEF reads wires back from DEF and
-  differs from the final stage's by up to about 1.4 ps; sign-off extracts on
-  its own. The change list names synthesis nets and cells (such as
-  `_00126_`), which hold for the layout of 2.1 only. The stage has run at 4
-  and 8 threads.
+- ECO stage. The route session sets aside every fault that involves a
+  branch net, because the held wire still lands on pins that it takes off the
+  net, so real faults of a branch show only in the whole-block check that
+  follows. Release 2.2's first route left one there, which a change to the
+  OAI22 removed. `_07745_` is routed whole by name (`ECO_WHOLE_eco2` in
+  `flow/eco.mk`). A released pin whose own metal carries the kept wire stops
+  the prune step, several gained pins of one net share one branch target, and
+  a net with a port takes no branch. The stage's own SPEF reads wires back
+  from DEF and gives up to 5 ps more clock insertion than the final stage's;
+  sign-off extracts on its own. The change lists name synthesis nets and
+  cells (such as `_07745_`), which hold for the layout of 2.1 only.
+- Equivalence of release 2.2. The project's own equivalence run on the ECO
+  netlist (`make eco2-equivalence`) ends undecided, because the checker pairs
+  no register of the patched RTL with the three spare flops. Sign-off's equiv
+  and rtl checks prove that netlist. In the testbench, a per-block event and
+  a drain event in adjacent cycles would set BLOCK_DONE once, so such a double
+  event is seen only when it falls after the clear, and the landing cycles of
+  the draining CTRL sweep are derived from the measured bridge latency.
 - Hand-off. The shift views are written with `scan_en` free. The top-level arc
   check covers one input and one output of each interface at SS and FF, and
   not TT or the shift views.
