@@ -9,15 +9,15 @@ GHz grade ``chenab_itx_g12``, S1 to S5 in the design of its spare cells and
 metal-only ECO stage for release 2.1, and D1 to D5 in the design of
 DONE_ON_IDLE, the metal-only change of release 2.2. The make targets that
 rows ECO1 to ECO5 name exist only at the commit of release 1.1 (a831646).
-The tests and runs that rows D1 to D5 name belong to release 2.2 and have not
-been run yet. The failing cases
+The tests and runs that rows D1 to D5 name belong to release 2.2 (runs
+rehearsal-1, eco2-1 and eco2-2). The failing cases
 of G2 to G4 were estimates, which the trial of the grade did not reproduce,
 and those rows give the measured outcome. The fixes are part of the Chenab-ITX
 specification. A ``test=`` entry is a run of the testbench. A ``.patch`` entry
 is the fault put back into the RTL from ``tests/faults/``, and the sign-off
 faults check needs one of the listed runs to fail on it. The faults of rows
-D2 and D3 are planted in the patched RTL of release 2.2 by the configuration
-``chenab_itx_g12-eco2``.
+D2 and D3 are planted in the RTL patch of release 2.2 by the configuration
+``chenab_itx_g12-eco2``, and each failed ``test=regs,seed=7`` in run eco2-1.
 
 .. list-table::
    :header-rows: 1
@@ -357,7 +357,9 @@ D2 and D3 are planted in the patched RTL of release 2.2 by the configuration
        notes say so, and the driver counts blocks with BLOCKS_OUT.
      - bench cases of a back-to-back burst (one event), the same burst with
        a gap (two events) and a paced stream (one for each block), in
-       ``test=regs,seed=7`` of ``chenab_itx_g12-eco2``
+       ``test=regs,seed=7`` of ``chenab_itx_g12-eco2``, which passed in run
+       eco2-1, and the select stuck at ``ev_block_done`` and the idle term a
+       cycle early, which failed the burst there
    * - D2
      - A CTRL write at a block's end loses or doubles the event. The two
        sources are a cycle apart, ``ev_block_done`` and then BUSY low. With a
@@ -370,9 +372,10 @@ D2 and D3 are planted in the patched RTL of release 2.2 by the configuration
        terms read the value of the cycle of ``ev_block_done``. The outcome of
        a write in each cycle from -1 to +2 is given in Chenab-ITX interface,
        section Where requests meet.
-     - a sweep of CTRL writes in each cycle around a block's end in both
-       directions, in ``test=regs,seed=7`` of ``chenab_itx_g12-eco2``, and
-       its fault with the undelayed select
+     - a sweep of CTRL writes landing in each cycle from 5 before to 5 after
+       a block's end in both directions, in ``test=regs,seed=7`` of
+       ``chenab_itx_g12-eco2``, and its fault with the undelayed select,
+       which lost the event of a draining block in run eco2-1
    * - D3
      - Nothing in sign-off would fail if the new function were wrong. With
        ``logic`` dropped from the frozen check, the equivalence and rtl
@@ -389,7 +392,8 @@ D2 and D3 are planted in the patched RTL of release 2.2 by the configuration
        ``ev_block_done``, the idle term a cycle early, BLOCKS_OUT counting
        the selected event, no read-back of CTRL bit 1, the version left at 2
        and the undelayed select.
-     - the faults check of the ``chenab_itx_g12-eco2`` sign-off run
+     - the faults check of the ``chenab_itx_g12-eco2`` sign-off, 6 of 6 in
+       run eco2-1
    * - D4
      - The ECO stage reroutes long nets whole, and the drill never tried one.
        ``ev_block_done`` and ``status_busy`` run about 100 um from the
@@ -404,9 +408,11 @@ D2 and D3 are planted in the patched RTL of release 2.2 by the configuration
        (``eco/rehearsal.eco``) adds a spare input as a load of one long net
        before the change is made.
      - the rehearsal's sign-off (run rehearsal-1 of
-       ``chenab_itx_g12-rehearsal``) with setup at SS and hold at FF of the
-       net's existing loads against run g21-2, and the same comparison in the
-       run record of release 2.2 (eco2)
+       ``chenab_itx_g12-rehearsal``, SIGNOFF PASS), where the three loads of
+       ``net3118`` lost about 7 ps of setup at SS and gained about 3 ps of
+       hold at FF against run g21-2, and the same comparison in
+       ``runs/eco2.rst``, where 14 of the 15 existing nets kept their wire
+       and the long nets' loads lost 2 to 4 ps of setup
    * - D5
      - A second set of function runs takes CI past its time. The bench,
        coverage and mutant runs each build a testbench of their own, which
@@ -419,4 +425,5 @@ D2 and D3 are planted in the patched RTL of release 2.2 by the configuration
        signed off, so CI's bench, coverage and mutant runs move to
        ``chenab_itx_g12-eco2``. The lock check and the flow lane stay on the
        tree, and ``make signoff`` runs both configurations.
-     - ``make test`` from an empty ``build/``, with its time in the README
+     - ``make test`` from an empty ``build/`` in a clean clone: 15 min 45 s
+       with a sign-off run beside it on the same machine
