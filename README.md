@@ -183,16 +183,19 @@ The test command, which CI runs, is:
 make test
 ```
 
-It runs sign-off's lock, design and bench checks, its coverage check and its
-mutant check as three runs side by side, and beside them one lane that runs
-the model's tests, checks the committed vectors against their generator,
-takes the design through synthesis and placement, runs the floorplan check,
-proves the placed netlist equal to the RTL, runs sign-off's early check on the
-placed DEF, runs the formal jobs and counts the register unit's covers. The
-parts take 1, 1, 4 and 2 eighths of `THREADS` (8 by default). Every part runs
-to its end, and any failure fails the target. From a clean `build/` it took
-11 minutes on 8 threads, most of it the mutant run, whose bench compile alone
-takes about 7.5 minutes. `make function` runs the three sign-off runs alone.
+It runs sign-off's lock check on the tree and, on the patched copy of release
+2.2 that `make eco2-src` writes, its design and bench checks, its coverage
+check and its mutant check, as three runs side by side. The tree's RTL and
+testbench are those of release 2.1, which is signed off, so the function runs
+take release 2.2's. Beside them one lane runs the model's tests, checks the
+committed vectors against their generator, takes the tree through synthesis
+and placement, runs the floorplan check, proves the placed netlist equal to
+the RTL, runs sign-off's early check on the placed DEF, runs the formal jobs
+and counts the register unit's covers. The parts take 1, 1, 4 and 2 eighths
+of `THREADS` (8 by default). Every part runs to its end, and any failure fails
+the target. From a clean clone with an empty home folder it took 15 minutes
+45 seconds on 8 threads, with a sign-off run on the same machine, most of it
+the mutant run. `make function` runs the three sign-off runs alone.
 
 Other targets:
 
@@ -209,12 +212,18 @@ Other targets:
 | `make eco-drill-signoff` (and `-rehearsal-`, `-eco2-`) | the run's sign-off of `signoff/chenab_itx_g12_NAME.toml` against its start, written by `make eco-NAME-start` |
 | `make eco-drill-list-bad`, `make eco-drill-compare-bad` | the ECO stage on broken change lists and the DEF comparison on broken results (a moved cell, a changed unlisted wire, a lost kept shape, a released pin still touched, a branch cut off), which must fail |
 | `make eco-own-checks ECO_NAME=drill` | the own checks on the outputs of an ECO in `build/eco/ECO_NAME/`: floorplan check, clock report, SLVT share, utilization, scan shift, four-state reset of the netlist and the RTL, hold at FF, accumulator loop and the spare report against the change list `ECO_LIST` (for release 2.2, `ECO_NAME=eco2 ECO_LIST=eco/done_on_idle.eco`, with the patched RTL) |
+| `make eco2-src`, `make eco2-synth` | the patched copy of release 2.2 in `build/eco2/src` and its synthesis |
+| `make eco2-difference` | the functional difference of the routed 2.1 netlist and the patched synthesis, and the proved nets the change list reads |
+| `make eco2` | release 2.2's change list on the routed 2.1 database, into `build/eco/eco2/` |
+| `make eco2-signoff` | the sign-off run of `chenab_itx_g12-eco2` and the own checks on the ECO's layout |
+| `make eco2-handoff` | the hand-off views of release 2.2 in `build/eco2/handoff/` |
+| `make eco2-load-slack`, `make eco2-picture` | slack at the loads of the change list's nets before and after, and the picture of the change |
 | `make handoff` | the hand-off views (GDS, LEF, functional Liberty at SS, TT and FF, shift Liberty at SS and FF, netlist, SPEF, stand-alone SDC) and the two report documents, checked, in `build/handoff/` |
 | `make formal` | the proofs that padding never meets a data write in the input buffer, that a stuck transpose SRAM enable stays unseen, and that no lane accumulator reads the operand outside the cycle after an issue |
 | `make formal-bad` | each formal job on a deliberately observable variant, which must give a counterexample |
 | `make covers` | the cover counts of the register unit in `test=pipeline` |
 | `make path-classes` | the worst setup path of each pipeline class and port group at SS (`CLASS_STAGE=place` for the placement) |
-| `make signoff` | the layout from a clean checkout to GDS, then the whole sign-off run and the own checks |
+| `make signoff` | the layout of release 2.1 from a clean checkout to GDS and release 2.2's ECO on it, then both sign-off runs side by side and the own checks on both layouts |
 
 Every stage reruns when the content of its inputs changes, not their dates.
 Keep `build/` as a link to a folder under `/var/cache` on your machine.
