@@ -215,6 +215,14 @@ layout as the signed-off commit) passed every check but the record, because
             error run: runs/signoff.csv has no row for chenab_itx_g12-eco2: run once with --record, and commit it
     SIGNOFF FAIL chenab_itx_g12-eco2 (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, levels
 
+Run eco2-2 repeated the whole run on the same layout with ``--record``
+(``signoff run signoff/chenab_itx_g12_eco2.toml -j 6 --record``, commit
+678bae5, whose layout is byte for byte that of eco2-1) and wrote the 17 rows
+of ``chenab_itx_g12-eco2`` in ``runs/signoff.csv``::
+
+    PASS  faults       6 of 6 items passed, 1335 s
+    SIGNOFF PASS chenab_itx_g12-eco2: 30 passed; not applicable: antenna, rebuilt, levels, record
+
 Each of the six planted faults failed ``test=regs,seed=7`` (Chenab-ITX
 verification, section Release 2.2). The rtl check left 807 of 20,506 compare
 points to random cycles, the lanes' sum bits as in release 2.1. The own checks

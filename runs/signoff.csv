@@ -67,6 +67,23 @@ chenab_itx_g12-drill,setup_slack_ns,0.022928
 chenab_itx_g12-drill,synth_cells,41507
 chenab_itx_g12-drill,timed_endpoints,27765
 chenab_itx_g12-drill,wire_length_um,292762
+chenab_itx_g12-eco2,bench_array_cycles_16x16,256
+chenab_itx_g12-eco2,bench_array_stall_cycles,0
+chenab_itx_g12-eco2,bench_lanes,8
+chenab_itx_g12-eco2,cell_area_um2,6517.13
+chenab_itx_g12-eco2,core_area_um2,16010.9
+chenab_itx_g12-eco2,die_area_um2,16577.9
+chenab_itx_g12-eco2,excepted_endpoints,944
+chenab_itx_g12-eco2,exceptions,6
+chenab_itx_g12-eco2,hold_slack_ns,0.012292
+chenab_itx_g12-eco2,lane_cycles_16x16,2048
+chenab_itx_g12-eco2,max_delays_ns,13.333
+chenab_itx_g12-eco2,period_ns,0.833
+chenab_itx_g12-eco2,power_mw,57.9492
+chenab_itx_g12-eco2,setup_slack_ns,0.022929
+chenab_itx_g12-eco2,synth_cells,41594
+chenab_itx_g12-eco2,timed_endpoints,27771
+chenab_itx_g12-eco2,wire_length_um,292847
 chenab_itx_g12-rehearsal,bench_array_cycles_16x16,256
 chenab_itx_g12-rehearsal,bench_array_stall_cycles,0
 chenab_itx_g12-rehearsal,bench_lanes,8

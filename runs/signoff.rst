@@ -346,3 +346,15 @@ func. Coverage (100%, 100%), mutants (29 of 30, 18 of 20, the same three
 survivors) and faults (9 of 9) are unchanged. The equivalence, rtl and
 structure checks passed with the spare cells in the netlist, with no entry for
 them in the configuration.
+
+Release 2.2: eco2-1 and eco2-2
+------------------------------
+
+Runs eco2-1 and eco2-2 judged the ECO of release 2.2 (``make eco2``) on the
+layout of g21-route-1 under ``chenab_itx_g12-eco2``. eco2-1 passed 30 checks
+and failed only the record, because the configuration had no rows yet.
+eco2-2, with ``--record``, gave SIGNOFF PASS with 30 checks and wrote the rows.
+Timing, clock, IR drop and power equal those of g21-2 to the tenth of a
+picosecond or microwatt shown there. Frozen 11 of 11, 0 cells added, removed,
+moved or resized, 25 nets rerouted against a goal of 25, and the six planted
+faults of DONE_ON_IDLE all caught. The run record is ``eco2.rst``.
