@@ -1956,6 +1956,12 @@ the testbench run that must fail on it. The bench cases of the mode are in
      - the idle term takes ``done_on_idle`` instead of
        ``done_on_idle_delayed`` (review finding D2)
 
+Run eco2-1 passed every check of ``chenab_itx_g12-eco2`` but the record,
+which had no rows yet, and run eco2-2 (``--record``) gave SIGNOFF PASS with
+30 checks. Both caught all six faults, counted 0 cells added, removed, moved
+or resized and 25 nets rerouted, and read the same setup, hold, clock, IR and
+power figures as run g21-2 of release 2.1 (runs/eco2.rst).
+
 Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~
 
