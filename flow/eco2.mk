@@ -132,7 +132,7 @@ eco2-final: eco2
 # Hand-off views of the patched block
 eco2-handoff: eco2-final
 	@$(MAKE) --no-print-directory handoff HANDOFF_FROM=$(ECO2_FINAL) HANDOFF_DIR=$(ECO2_HANDOFF) \
-		HANDOFF_SIGNOFF_REPORT=build/signoff/$(ECO2_SIGNOFF_NAME)/report.json
+		HANDOFF_SIGNOFF_REPORT=build/signoff/$(ECO2_SIGNOFF_NAME)/report.json HANDOFF_SOURCES=$(ECO2_SRC)
 
 # Slack at the loads of the change list's existing nets, before and after the change
 # Setup is taken at SS and hold at FF, each corner in a session of its own, on the
