@@ -175,11 +175,21 @@ targets = list(re.finditer(r'values\((.*?)\);', fast[start:end], re.S))
 def shape(value):
     return [len(row.split(",")) for row in re.findall(r'"([^"]*)"', value)]
 
+# Take the copied group whole, with the replaced group's condition, where the
+# two groups' tables have other indexes
 if [shape(value) for value in values] != [shape(target.group(1)) for target in targets]:
-    raise SystemExit(f"{pin} {copied} and {replaced} tables differ in shape")
-body = fast[start:end]
-for value, target in reversed(list(zip(values, targets))):
-    body = body[:target.start(1)] + value + body[target.end(1):]
+    source_start, source_end = group(source, copied)
+    body = source[source_start:source_end]
+    condition = re.search(r"\n\s*sdf_cond : [^;]*;", fast[start:end])
+    body = re.sub(r"\n\s*sdf_cond : [^;]*;", "", body)
+    if condition:
+        type_line = re.search(r"timing_type : \w+;", body)
+        body = body[:type_line.end()] + condition.group(0) + body[type_line.end():]
+    print(f"{pin} {copied} and {replaced} tables differ in shape, so the {copied} group is copied whole")
+else:
+    body = fast[start:end]
+    for value, target in reversed(list(zip(values, targets))):
+        body = body[:target.start(1)] + value + body[target.end(1):]
 open(out_file, "w").write(fast[:start] + body + fast[end:])
 EOF_PYTHON
 }
