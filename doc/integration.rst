@@ -810,6 +810,17 @@ the record run, repeated the whole run on the same layout with ``--record``
 drill-1 under the configuration ``chenab_itx_g12-drill`` (SIGNOFF PASS, 29
 checks passed) and is not released.
 
+Release 2.2 (commit c44df4b) is release 2.1's layout with DONE_ON_IDLE made
+in metal only. In a clean checkout, ``make signoff SIGNOFF_ARGS=--release``
+(run release-2.2) rebuilt both layouts byte for byte and passed both
+configurations with the release bars: ``chenab_itx_g12`` (SIGNOFF PASS, 31
+checks) and ``chenab_itx_g12-eco2`` (SIGNOFF PASS, 31 checks, frozen base
+layers, 0 cells changed, 25 nets rerouted, 6 of 6 faults). Its views come
+from ``make eco2-handoff``. The LEF equals that of release 1.0 byte for byte,
+and the netlist, SPEF, GDS and Liberty views are the ECO's. The SPEF is the
+ECO stage's own extraction, which reads up to 5 ps more clock insertion than
+the final stage's on the same layout.
+
 Sign-off does not judge the hand-off views against the layout. ``make
 handoff`` checks that the LEF pins equal the top's ports in name and
 direction, that the LEF size and all pin shapes equal those of the 1.0

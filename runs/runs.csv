@@ -34,3 +34,4 @@ release-2.1,2026-12-24,b9e5643,sign-off,22.9,0.0,12.3,0,0,6517.1,45339,"make sig
 rehearsal-1,2026-12-24,797a524,sign-off,22.9,0.0,12.3,0,0,6517.1,45339,"function-neutral branch on the long net net3118 (spare_52_7_nand0/A), configuration chenab_itx_g12-rehearsal with --record: SIGNOFF PASS, 29 passed; frozen 12 of 12, cells 0, nets rerouted 2; branch 5.48 um, old wire kept; load setup at SS -7.2 ps, hold at FF +2.6 to +3.2 ps (eco-rehearsal.rst)"
 eco2-1,2026-12-24,207bca8,sign-off,22.9,0.0,12.3,0,0,6517.1,45339,"release 2.2 (DONE_ON_IDLE) as a metal-only ECO on g21-route-1, configuration chenab_itx_g12-eco2: 30 passed, record failed for want of rows; frozen 11 of 11, cells 0, nets rerouted 25, faults 6 of 6, own checks pass (eco2.rst)"
 eco2-2,2026-12-24,678bae5,sign-off,22.9,0.0,12.3,0,0,6517.1,45339,"the same layout as eco2-1 with --record: SIGNOFF PASS, 30 passed; rows of chenab_itx_g12-eco2 written; faults 6 of 6 (eco2.rst)"
+release-2.2,2026-12-24,c44df4b,sign-off,22.9,0.0,12.3,0,0,6517.1,45339,"make signoff --release from a clean clone: both layouts byte for byte those recorded, SIGNOFF PASS chenab_itx_g12 31 passed and chenab_itx_g12-eco2 31 passed, faults 9 of 9 and 6 of 6, record 19 of 19 each, own checks pass; make eco2-handoff passed, LEF equal to 1.0's, handoff-check-bad 35 of 36 at the release commit and 36 of 36 at 4564683 (release-2.2.rst)"

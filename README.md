@@ -85,6 +85,21 @@ typical-only view of `fakeram7_128x64` and are estimates.
 
 ## Status
 
+Release 2.2 is signed off and rests on commit c44df4b. In a clean checkout of
+that commit, `make signoff SIGNOFF_ARGS=--release` (run release-2.2) rebuilt
+the layout of release 2.1 and the ECO of release 2.2 byte for byte equal to
+those recorded, and signed off both configurations with the release bars:
+`chenab_itx_g12` gave `SIGNOFF PASS` with 31 passed (9 of 9 faults, record 19
+of 19) and `chenab_itx_g12-eco2` gave `SIGNOFF PASS` with 31 passed (frozen 11
+of 11, 0 cells changed, 25 of 25 nets, 6 of 6 faults, record 19 of 19). The
+own checks of both layouts passed. `make eco2-handoff` wrote and checked the
+ECO's views, whose LEF equals the 1.0 LEF byte for byte, and `make
+handoff-check-bad` saw 35 of 36 broken inputs fail at the release commit and
+all 36 with the planting script of commit 4564683
+([release-2.2.rst](runs/release-2.2.rst)). The rehearsal on a long net,
+rehearsal-1, gave `SIGNOFF PASS` under `chenab_itx_g12-rehearsal` and is not
+released.
+
 Release 2.1 is signed off and rests on commit b9e5643. In a clean checkout of
 that commit, `make signoff SIGNOFF_ARGS=--release` (run release-2.1) rebuilt
 the layout byte for byte equal to g21-route-1 and gave `SIGNOFF PASS` with the
@@ -151,15 +166,17 @@ These remain open:
 
 ## Releases
 
-| item | 2.1 | 2.0 | 1.1 | 1.0 |
-|---|---|---|---|---|
-| commit | b9e5643 | 2ef01d2 | a831646 | cf2af95 |
-| content | 2.0 with 48 spare clusters in the base layers and a metal-only ECO stage | the 1.2 GHz grade `chenab_itx_g12`: 1.1's function at 833 ps on 1.0's die and pins | 1.0 with ERR_BLOCK at 0x024 and ID version 2, as ECO 1 on the routed 1.0 layout | the block at 943 ps |
-| sign-off | release-2.1: `make signoff` with `--release`, `SIGNOFF PASS` | release-2.0: `make signoff` with `--release`, `SIGNOFF PASS` | release-1.1: `chenab_itx-eco1` with `--release`, `SIGNOFF PASS` | release-1.0: `SIGNOFF PASS` with `--release` |
-| record | g21-2, rows `chenab_itx_g12` of `runs/signoff.csv` | g12-2, the same rows before g21-2 | eco1-signoff, rows `chenab_itx-eco1` | signoff-5, rows `chenab_itx` |
-| hand-off | [release-2.1.rst](runs/release-2.1.rst) | [release-2.0.rst](runs/release-2.0.rst) | [release-1.1.rst](runs/release-1.1.rst) | [release-1.0.rst](runs/release-1.0.rst) |
+| item | 2.2 | 2.1 | 2.0 | 1.1 | 1.0 |
+|---|---|---|---|---|---|
+| commit | c44df4b | b9e5643 | 2ef01d2 | a831646 | cf2af95 |
+| content | 2.1 with DONE_ON_IDLE and ID version 3, as a metal-only ECO on the routed 2.1 layout with 13 spare cells | 2.0 with 48 spare clusters in the base layers and a metal-only ECO stage | the 1.2 GHz grade `chenab_itx_g12`: 1.1's function at 833 ps on 1.0's die and pins | 1.0 with ERR_BLOCK at 0x024 and ID version 2, as ECO 1 on the routed 1.0 layout | the block at 943 ps |
+| sign-off | release-2.2: `make signoff` with `--release`, both configurations `SIGNOFF PASS` | release-2.1: `make signoff` with `--release`, `SIGNOFF PASS` | release-2.0: `make signoff` with `--release`, `SIGNOFF PASS` | release-1.1: `chenab_itx-eco1` with `--release`, `SIGNOFF PASS` | release-1.0: `SIGNOFF PASS` with `--release` |
+| record | eco2-2, rows `chenab_itx_g12-eco2` | g21-2, rows `chenab_itx_g12` of `runs/signoff.csv` | g12-2, the same rows before g21-2 | eco1-signoff, rows `chenab_itx-eco1` | signoff-5, rows `chenab_itx` |
+| hand-off | [release-2.2.rst](runs/release-2.2.rst) | [release-2.1.rst](runs/release-2.1.rst) | [release-2.0.rst](runs/release-2.0.rst) | [release-1.1.rst](runs/release-1.1.rst) | [release-1.0.rst](runs/release-1.0.rst) |
 
-Each release is rebuilt from its own commit, in a clean checkout of that
+Release 2.1 is rebuilt by `make signoff` at commit b9e5643 or at any later
+commit, since the tree's RTL, testbench and layout scripts stay those of 2.1,
+and release 2.2 is that layout with `make eco2` applied. Each release is rebuilt from its own commit, in a clean checkout of that
 commit with `build/` as a link under `/var/cache`: `make signoff` there builds
 the layout, signs it off and runs the own checks (at a831646 it builds 1.0,
 then ECO 1 on it), and `make handoff` writes the views. Release 2.0 is rebuilt
