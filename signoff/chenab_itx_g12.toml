@@ -54,3 +54,31 @@ fails = "bench:run/test=drain"
 [[fault]]
 patch = "tests/faults/l4_header_before_end.patch"
 fails = "bench:run/test=errors,seed=5"
+
+# Faults of release 2.2's DONE_ON_IDLE logic, planted in the register unit
+# Sign-off's mutants are drawn over the whole design and seldom land in the few
+# expressions of the mode, so each fault of its review is planted here.
+# tests/faults/eco2_faults.py writes the patches.
+[[fault]]
+patch = "tests/faults/eco2_select_stuck.patch"
+fails = "bench:run/test=regs,seed=7"
+
+[[fault]]
+patch = "tests/faults/eco2_idle_early.patch"
+fails = "bench:run/test=regs,seed=7"
+
+[[fault]]
+patch = "tests/faults/eco2_blocks_out_selected.patch"
+fails = "bench:run/test=regs,seed=7"
+
+[[fault]]
+patch = "tests/faults/eco2_no_ctrl_readback.patch"
+fails = "bench:run/test=regs,seed=7"
+
+[[fault]]
+patch = "tests/faults/eco2_version_2.patch"
+fails = "bench:run/test=regs,seed=7"
+
+[[fault]]
+patch = "tests/faults/eco2_undelayed_select.patch"
+fails = "bench:run/test=regs,seed=7"
