@@ -8,7 +8,6 @@ include tools/tools.mk
 include tools/own_checks_tools.mk
 include flow/flow.mk
 include flow/eco.mk
-include flow/eco2.mk
 include scripts/own_checks.mk
 include scripts/eco_checks.mk
 include scripts/covers.mk
@@ -60,20 +59,14 @@ cases:
 function:
 	@$(MAKE) --no-print-directory -j 3 --keep-going function-bench function-coverage function-mutants
 
-# The tree holds the signed-off RTL and bench of release 2.1, so the bench, coverage and
-# mutant runs take the patched copy of release 2.2, and the lock check stays on the tree.
-function-bench: eco2-src
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(FUNCTION_BENCH_THREADS) --only lock --out build/signoff-function/lock || status=1; \
-	signoff run $(ECO2_SIGNOFF_CONFIG) -j $(FUNCTION_BENCH_THREADS) --only design,bench \
-		--out build/signoff-function/bench || status=1; \
-	exit $$status
+function-bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(FUNCTION_BENCH_THREADS) --only lock,design,bench --out build/signoff-function/bench
 
-function-coverage: eco2-src
-	signoff run $(ECO2_SIGNOFF_CONFIG) -j $(FUNCTION_COVERAGE_THREADS) --only coverage --out build/signoff-function/coverage
+function-coverage:
+	signoff run $(SIGNOFF_CONFIG) -j $(FUNCTION_COVERAGE_THREADS) --only coverage --out build/signoff-function/coverage
 
-function-mutants: eco2-src
-	signoff run $(ECO2_SIGNOFF_CONFIG) -j $(FUNCTION_MUTANT_THREADS) --only mutants --out build/signoff-function/mutants
+function-mutants:
+	signoff run $(SIGNOFF_CONFIG) -j $(FUNCTION_MUTANT_THREADS) --only mutants --out build/signoff-function/mutants
 
 # Prove that zero padding never meets a data write in the input buffer, that
 # the stuck chip enable of a transpose SRAM stays unseen, and that no lane's
@@ -105,11 +98,8 @@ formal-bad:
 # SIGNOFF_ARGS passes --record or --release to the sign-off run.
 SIGNOFF_ARGS ?=
 
-# Release 2.1's layout and release 2.2's ECO on it are signed off side by side.
 .PHONY: signoff-grade
-signoff: route
-	@$(MAKE) --no-print-directory -j 2 --keep-going signoff-grade eco2-signoff || \
-	  { echo "make signoff: a check failed"; exit 1; }
+signoff: signoff-grade
 
 signoff-grade: route
 	@status=0; \

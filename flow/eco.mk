@@ -7,18 +7,16 @@ endif
 # A change list name selects the run
 # ECO_NAME picks eco/$(ECO_NAME).eco on the routed database in FLOW_RESULTS, the
 # results folder build/eco/$(ECO_NAME) and the sign-off configuration
-# signoff/chenab_itx_g12_$(ECO_NAME).toml: drill, rehearsal (the function-neutral
-# branch on a long net), and eco2 (release 2.2, whose list is eco/done_on_idle.eco).
+# signoff/chenab_itx_g12_$(ECO_NAME).toml. The change lists of releases 2.1 and
+# 2.2 named nets of the routed 2.1 netlist, so they stay at that release's commit
+# and the tree holds none: a metal-only change of the current layout adds its
+# list and configuration under a name of its own.
 # ECO_BASE names another folder that holds a routed 6_final.odb.
-ECO_NAMES = drill rehearsal eco2
-ECO_NAME ?= drill
-ECO_LIST_eco2 = eco/done_on_idle.eco
-ECO_LIST ?= $(or $(ECO_LIST_$(ECO_NAME)),eco/$(ECO_NAME).eco)
+ECO_NAMES =
+ECO_NAME ?=
+ECO_LIST ?= eco/$(ECO_NAME).eco
 # Existing nets that are routed whole, where a kept wire and its branch fail the router's check
-ECO_WHOLE ?= $(ECO_WHOLE_$(ECO_NAME))
-# Release 2.2: _07745_ loses both old loads and keeps only the via on its driver, where
-# its branch left a dead end, so this local net of 3 um is routed whole.
-ECO_WHOLE_eco2 = _07745_
+ECO_WHOLE ?=
 ECO_BASE ?= $(FLOW_RESULTS)
 ECO_RESULTS ?= build/eco/$(ECO_NAME)
 ECO_STAMPS = $(ECO_RESULTS)/stamps
@@ -37,22 +35,16 @@ ECO_SIGNOFF_CONFIG ?= signoff/chenab_itx_g12_$(ECO_NAME).toml
 ECO_SIGNOFF_OUT ?= build/signoff/chenab_itx_g12_$(ECO_NAME)
 ECO_SIGNOFF_ARGS ?=
 
-.PHONY: eco-start eco eco-list-bad eco-compare-bad eco-signoff
+.PHONY: eco-start eco eco-compare-bad eco-signoff
 
-# Each name's targets run the general ones with that name: eco-drill, eco-drill-start,
-# eco-drill-compare-bad, eco-drill-signoff, eco-rehearsal and so on
+# Each name's targets run the general ones with that name: eco-NAME, eco-NAME-start,
+# eco-NAME-compare-bad and eco-NAME-signoff
 define eco_name_targets
 .PHONY: eco-$(1)-start eco-$(1) eco-$(1)-compare-bad eco-$(1)-signoff
 eco-$(1)-start eco-$(1) eco-$(1)-compare-bad eco-$(1)-signoff:
 	@$$(MAKE) --no-print-directory $$(patsubst eco-$(1)%,eco%,$$@) ECO_NAME=$(1)
 endef
 $(foreach name,$(ECO_NAMES),$(eval $(call eco_name_targets,$(name))))
-
-# The broken change lists are copies of the drill's
-.PHONY: eco-drill-list-bad
-eco-drill-list-bad:
-	@$(MAKE) --no-print-directory eco-list-bad ECO_NAME=drill
-
 
 # Run one step of the ECO script, its log kept beside the results
 define eco_step
@@ -114,35 +106,7 @@ $(ECO_GDS): $(ECO_STAMPS)/gds
 
 eco: $(ECO_GDS)
 
-# Patch with broken copies of the drill's change list, where the stage must stop
-# Each copy gets one fault: a cell change, an input left open, a net with two
-# drivers, a wrong net count and a tie on a cell that is not a spare.
 ECO_BAD = $(ECO_RESULTS)/bad
-
-eco-list-bad: $(ECO_START_DEF)
-	@mkdir -p $(ECO_BAD)
-	@sed -e '$$a resize spare_52_7_inv0 INVx2_ASAP7_75t_R' $(ECO_LIST) > $(ECO_BAD)/resize.eco
-	@sed -e '/^connect _45499_\/A /d' $(ECO_LIST) > $(ECO_BAD)/open_input.eco
-	@sed -e 's/^connect spare_52_7_inv1\/Y .*/connect spare_52_7_inv1\/Y _00126_/' $(ECO_LIST) > $(ECO_BAD)/two_drivers.eco
-	@sed -e 's/^nets 5$$/nets 4/' $(ECO_LIST) > $(ECO_BAD)/net_count.eco
-	@sed -e '$$a tie _44775_/A1 high' $(ECO_LIST) > $(ECO_BAD)/tie_other.eco
-	@status=0; \
-	for bad in resize:"changes a cell" open_input:"is left open" two_drivers:"drivers" net_count:"declares 4" \
-	    tie_other:"is not a spare cell"; do \
-	  name=$${bad%%:*}; message=$${bad#*:}; \
-	  if cmp -s $(ECO_LIST) $(ECO_BAD)/$$name.eco; then echo "FAIL eco-drill-list-bad: $$name planted nothing"; status=1; continue; fi; \
-	  mkdir -p $(ECO_BAD)/$$name; \
-	  if $(ECO_ENV) ECO_LIST=$(ECO_BAD)/$$name.eco ECO_RESULTS=$(ECO_BAD)/$$name ECO_STEP=patch \
-	      $(PNR) flow/eco.tcl > $(ECO_BAD)/$$name.log 2>&1; then \
-	    echo "FAIL eco-drill-list-bad: $$name passed the patch step"; status=1; \
-	  elif grep -q "^Error.*$$message" $(ECO_BAD)/$$name.log; then \
-	    grep -m1 "^Error" $(ECO_BAD)/$$name.log; \
-	    echo "PASS eco-drill-list-bad: $$name stopped the stage"; \
-	  else \
-	    tail -3 $(ECO_BAD)/$$name.log; echo "FAIL eco-drill-list-bad: $$name failed without '$$message'"; status=1; \
-	  fi; \
-	done; \
-	exit $$status
 
 # Plant faults in copies of the ECO's DEF, where the comparison must fail
 # The faults are a moved cell, a changed wire of an unlisted net, a kept shape of

@@ -13,15 +13,10 @@ ECO_CHECKS ?= check-floorplan clock-report slvt utilization scan-shift reset-sim
 	acc-loop spare-report
 
 # RTL of the changed function
-# Release 2.2 (ECO_NAME=eco2) runs the patched copy that make eco2-src writes. A change that leaves the
-# function alone, such as the drill, runs the release RTL.
-ifeq ($(ECO_NAME),eco2)
-ECO_CHECK_RTL ?= $(ECO2_RTL)
-ECO_RTL_SOURCE = $(MAKE) --no-print-directory eco2-src &&
-else
+# A change that alters the function gives its RTL in ECO_CHECK_RTL; one that leaves it
+# alone runs the release RTL.
 ECO_CHECK_RTL ?= $(OWN_RTL)
 ECO_RTL_SOURCE =
-endif
 
 ECO_OWN = $(MAKE) --no-print-directory OWN_DEF=$(ECO_DEF) OWN_NETLIST=$(ECO_NETLIST) OWN_SPEF=$(ECO_SPEF) \
 	OWN_CHAINS=$(ECO_BASE)/scan_chains.txt OWN_SPARES=$(ECO_BASE)/spare_clusters.txt OWN_DIR=$(ECO_CHECK_DIR)

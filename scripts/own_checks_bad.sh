@@ -240,61 +240,10 @@ tie_line="cluster spare_[0-9_]+ clock: .*clk_core \(4\), clk_fabric \(4\), a tie
 expect_failure_on spare_tie_vote "$tie_line" spare-report \
     OWN_DEF="$bad/spare_tie_vote.def" OWN_SPARES="$spares" OWN_DIR="$bad/own"
 
-# Drill's change list with the high tie of nand0 dropped, and with the input of inv1 on another net
-# The spare report then judges the drill's ECO DEF against the broken list, and once without a list.
-drill_def=${OWN_DRILL_DEF:-build/eco/drill/7_eco.def}
-drill_list=${OWN_DRILL_LIST:-eco/drill.eco}
-sed '/^tie spare_52_7_nand0\/B high$/d' "$drill_list" > "$bad/drill_dropped.eco"
-sed 's#^connect spare_52_7_inv1/A eco_drill_irq_enable_inverted$#connect spare_52_7_inv1/A _00126_#' \
-    "$drill_list" > "$bad/drill_wrong_net.eco"
-for planted in drill_dropped drill_wrong_net; do
-    if cmp -s "$drill_list" "$bad/$planted.eco"; then
-        echo "bad input: MISSED, $planted.eco planted nothing"
-        cases=$((cases + 1))
-        missed=$((missed + 1))
-    fi
-done
-expect_failure_on spare_list_dropped "cluster spare_52_7 ties: nand0 B on the high tie" spare-report \
-    OWN_DEF="$drill_def" OWN_CHANGE_LIST="$bad/drill_dropped.eco" OWN_SPARES="$spares" OWN_DIR="$bad/own"
-expect_failure_on spare_list_wrong_net "cluster spare_52_7 ties: inv1 A on eco_drill_irq_enable_inverted" spare-report \
-    OWN_DEF="$drill_def" OWN_CHANGE_LIST="$bad/drill_wrong_net.eco" OWN_SPARES="$spares" OWN_DIR="$bad/own"
-expect_failure_on spare_list_none "cluster spare_52_7 ties: inv0 A on _00126_" spare-report \
-    OWN_DEF="$drill_def" OWN_SPARES="$spares" OWN_DIR="$bad/own"
-
-# ECO checks on the drill with the list that drops the high tie, the spare report first
-# The target must fail on the spare report alone and still run the utilization after it.
-cases=$((cases + 1))
-echo "bad input: eco_checks_dropped"
-if $make_command eco-own-checks ECO_NAME=drill ECO_RESULTS="$(dirname "$drill_def")" ECO_LIST="$bad/drill_dropped.eco" \
-        ECO_CHECKS="spare-report utilization" ECO_CHECK_DIR="$bad/eco_own" > "$bad/eco_checks_dropped.log" 2>&1; then
-    echo "bad input: MISSED, eco_checks_dropped passed, see $bad/eco_checks_dropped.log"
-    missed=$((missed + 1))
-elif ! grep -qx "FAIL eco-own-checks drill: spare-report" "$bad/eco_checks_dropped.log" ||
-        ! grep -q "^PASS utilization" "$bad/eco_checks_dropped.log"; then
-    echo "bad input: MISSED, eco_checks_dropped did not run on to fail on the spare report alone," \
-        "see $bad/eco_checks_dropped.log"
-    missed=$((missed + 1))
-else
-    grep -E "^FAIL eco-own-checks|^eco-own-checks: passed" "$bad/eco_checks_dropped.log" | sed 's/^/    /'
-fi
-
-# Drill's ECO DEF with a load of the interrupt gate moved onto the scan net of an unused spare flop
-python3 - "$drill_def" "$bad/drill_flop_load.def" <<'EOF_PY' || echo "bad input: the flop load was not planted"
-import re
-import sys
-
-source, target = sys.argv[1:]
-text = open(source).read()
-chain_net = re.search(r"\n    - (\S+) [^;]*\( spare_42_6_dff0 QN \)", text)
-if not chain_net or text.count("( _44775_ B2 )") != 1:
-    sys.exit("bad input: no single scan net of spare_42_6_dff0 or pin _44775_ B2")
-text = text.replace("( _44775_ B2 )", "", 1)
-text = text.replace("( spare_42_6_dff0 QN )", "( spare_42_6_dff0 QN ) ( _44775_ B2 )", 1)
-open(target, "w").write(text)
-print(f"bad input: _44775_ B2 moved onto {chain_net.group(1)}")
-EOF_PY
-expect_failure_on spare_list_flop_load "cluster spare_42_6 ties: dff0 QN drives" spare-report \
-    OWN_DEF="$bad/drill_flop_load.def" OWN_CHANGE_LIST="$drill_list" OWN_SPARES="$spares" OWN_DIR="$bad/own"
+# The spare report's change-list cases (a dropped tie, an input on another net, no list,
+# the ECO checks run on to the end, a flop load on a scan net) judged the drill's ECO of
+# the routed 2.1 layout. That change list named nets of the 2.1 netlist and stays at
+# release 2.2's commit, so those five cases are not run on the tree.
 
 # Hold uncertainty of 100 ps, so the scan input paths miss hold
 sed -i '$a set_clock_uncertainty -hold 100 [all_clocks]' "$bad/constraints/shift.sdc" "$bad/constraints/func.sdc"
