@@ -1965,14 +1965,14 @@ power figures as run g21-2 of release 2.1 (runs/eco2.rst).
 Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The tree's RTL and testbench are those of release 2.1, which is signed off.
-The bench, coverage and mutant runs of ``make test`` therefore use
-``chenab_itx_g12-eco2``, and the lock check and the flow lane stay on the
+At commit c44df4b the tree's RTL and testbench were those of release 2.1.
+The bench, coverage and mutant runs of ``make test`` there used
+``chenab_itx_g12-eco2``, and the lock check and the flow lane stayed on the
 tree. Both sets of function runs, each with testbenches of its own to
-compile, would take CI past its time of about 20 minutes (review finding
-D5). ``make signoff`` runs both configurations, the grade's on the rebuilt
-layout of release 2.1 and ``chenab_itx_g12-eco2`` on the layout of the
-change.
+compile, would have taken CI past its time of about 20 minutes (review
+finding D5). ``make signoff`` at that commit runs both configurations, the
+grade's on the rebuilt layout of release 2.1 and ``chenab_itx_g12-eco2`` on
+the layout of the change.
 
 Releases
 --------
@@ -2003,6 +2003,10 @@ tree.
      - b9e5643
      - release 2.0 with spare clusters in its base layers, and the
        metal-only ECO stage, tried on a drill that is not released
+   * - 2.2
+     - c44df4b
+     - release 2.1 with DONE_ON_IDLE and ID version 3, made in metal only
+       on the routed 2.1 layout
 
 To rebuild a release, check out its commit and run ``make signoff`` there,
 which builds the layout with ``make route`` and signs it off. At a831646,
@@ -2010,14 +2014,16 @@ which builds the layout with ``make route`` and signs it off. At a831646,
 own targets, such as ``make eco-route``, are found in that commit and not in
 this tree. The lock check of an older commit compares the locked files of its own time.
 
-Release 2.1 of the 1.2 GHz grade is built from this tree. ECO 1 is folded
-into ``rtl/``, ``tb/`` and ``model/``, and the ECO's patches, its make file
-and scripts and the sign-off configurations of 1.0 and 1.1 are no longer part
-of the tree. The grade is not an ECO. It is synthesized, placed and routed
-afresh on the 1.0 outline and pins, and release 2.1 is laid out afresh with
-its spare clusters, so its layout is not that of release 2.0.
+Releases 2.1 and 2.2 are both built from commit c44df4b, where ``make
+signoff`` lays out release 2.1, applies the change list of release 2.2 to
+its routed database and signs off both.
 
-Release 2.2 is made from this tree as a metal-only change of the routed
-layout of release 2.1. Its RTL and testbench changes stay patches applied to
-a copy of the sources, so the tree still builds release 2.1 (section Release
-2.2).
+Release 3.0 of the 1.2 GHz grade is built from this tree. Release 2.2 is
+folded into it: ``eco/rtl.patch`` is applied to ``rtl/itx_regs.sv`` and
+``eco/bench.patch`` to the testbench, and DONE_ON_IDLE is synthesized like
+any other logic. The six faults of release 2.2 are patches of
+``rtl/itx_regs.sv`` in the grade's configuration. The change lists, the
+sign-off configurations of the drill, the rehearsal and release 2.2 and the
+make file of the patched copy named cells and nets of the routed 2.1 netlist,
+so they are no longer part of the tree. The ID stays 0x4954_0308, since
+release 3.0 changes no register or port.

@@ -450,9 +450,12 @@ of 100 ps.
 Release 2.2
 -----------
 
-The testbench of release 2.2 is the locked testbench with ``eco/bench.patch``
-applied, written from the specification apart from the RTL patch, and it
-runs on the patched copy in ``build/eco2/src``. The patch changes three
+The testbench of release 2.2 is the testbench of release 2.1 with
+``eco/bench.patch`` applied, written from the specification apart from the
+RTL patch. At commit c44df4b it runs on the patched copy in
+``build/eco2/src``. From release 3.0 the patch is folded into the tree's
+testbench, which is the locked one, and the six faults below are patches of
+``rtl/itx_regs.sv`` in the grade's configuration. The patch changes three
 expectations of release 2.1: ID reads 0x4954_0308, a CTRL write of all ones
 reads back 0x3 and one of all ones but bit 0 reads 0x2 (followed by a write of
 0xFFFF_FFFC so that the later checks run in mode 0), and the pipelined

@@ -21,21 +21,26 @@ M8 and M9 supply straps.
 
 ## Targets and results
 
-Release 2.2 adds DONE_ON_IDLE, a mode bit in CTRL that raises the BLOCK_DONE
+Release 3.0, which is being built, is a new layout of the grade with at
+least 10% less standard-cell power on the workload at TT (at most 22.2 mW
+against 24.72 mW, and at most 55.5 mW for the whole block against 57.95 mW),
+the function of release 2.2 cycle for cycle, and the outline and pins of 1.0.
+Its first step folded release 2.2 into the tree: `rtl/itx_regs.sv` now holds
+DONE_ON_IDLE and ID version 3 as ordinary logic, the testbench is that of 2.2,
+and the six faults of 2.2 are planted in the grade's own configuration.
+
+Release 2.2 added DONE_ON_IDLE, a mode bit in CTRL that raises the BLOCK_DONE
 interrupt when the block drains instead of after every block, and ID version
-3. It is made in metal only on the routed layout of release 2.1 with 13 spare
-cells of the register unit, so every cell, its place and the layers from V7
-up stay those of 2.1. The tree's RTL, testbench and model stay those of 2.1,
-and the changes are the patches `eco/rtl.patch` and `eco/bench.patch` and
-the change list `eco/done_on_idle.eco`. Release 2.2's figures come from the
-sign-off runs eco2-1 and eco2-2 of the configuration `chenab_itx_g12-eco2`
-and the own checks on the ECO's layout, release 2.1's from its run g21-2 of
+3. It was made in metal only on the routed layout of release 2.1 with 13 spare
+cells of the register unit. Its figures below come from the sign-off runs
+eco2-1 and eco2-2 of the configuration `chenab_itx_g12-eco2` and the own
+checks on the ECO's layout, release 2.1's from its run g21-2 of
 `chenab_itx_g12` on the layout g21-route-1, which the release run
 release-2.1 rebuilt byte for byte and signed off again.
 
 ![DONE_ON_IDLE at the register unit](runs/pictures/chenab_itx_eco2_wires.png)
 
-The change of release 2.2 at the register unit (`make eco2-picture`): used
+The change of release 2.2 at the register unit (`make eco2-picture` at commit c44df4b): used
 spare cells in green, kept wires in blue, added wires in red.
 
 ![Spare clusters](runs/pictures/chenab_itx_g12_spares.png)
@@ -84,6 +89,10 @@ Paths into and out of the SRAMs, their power and the IR drop rest on the
 typical-only view of `fakeram7_128x64` and are estimates.
 
 ## Status
+
+Release 3.0 is open. The tree holds the folded function of release 2.2,
+whose layout through the unchanged 2.1 flow is the power baseline of 3.0 (run
+g30-base); the measures of 3.0 follow.
 
 Release 2.2 is signed off and rests on commit c44df4b. In a clean checkout of
 that commit, `make signoff SIGNOFF_ARGS=--release` (run release-2.2) rebuilt
@@ -146,15 +155,18 @@ These remain open:
   branch net, because the held wire still lands on pins that it takes off the
   net, so real faults of a branch show only in the whole-block check that
   follows. Release 2.2's first route left one there, which a change to the
-  OAI22 removed. `_07745_` is routed whole by name (`ECO_WHOLE_eco2` in
-  `flow/eco.mk`). A released pin whose own metal carries the kept wire stops
+  OAI22 removed. `_07745_` was routed whole by name (`ECO_WHOLE_eco2` in
+  `flow/eco.mk` at commit c44df4b). A released pin whose own metal carries the kept wire stops
   the prune step, several gained pins of one net share one branch target, and
   a net with a port takes no branch. The stage's own SPEF reads wires back
   from DEF and gives up to 5 ps more clock insertion than the final stage's;
   sign-off extracts on its own. The change lists name synthesis nets and
   cells (such as `_07745_`), which hold for the layout of 2.1 only.
+  The spare report's change-list cases (a dropped tie, an input on another
+  net, no list, a flop load on a scan net) judged the drill's ECO of 2.1 and
+  are not run on the tree, which holds no change list of its own layout.
 - Equivalence of release 2.2. The project's own equivalence run on the ECO
-  netlist (`make eco2-equivalence`) ends undecided, because the checker pairs
+  netlist (`make eco2-equivalence` at commit c44df4b) ends undecided, because the checker pairs
   no register of the patched RTL with the three spare flops. Sign-off's equiv
   and rtl checks prove that netlist. In the testbench, a per-block event and
   a drain event in adjacent cycles would set BLOCK_DONE once, so such a double
@@ -174,9 +186,11 @@ These remain open:
 | record | eco2-2, rows `chenab_itx_g12-eco2` | g21-2, rows `chenab_itx_g12` of `runs/signoff.csv` | g12-2, the same rows before g21-2 | eco1-signoff, rows `chenab_itx-eco1` | signoff-5, rows `chenab_itx` |
 | hand-off | [release-2.2.rst](runs/release-2.2.rst) | [release-2.1.rst](runs/release-2.1.rst) | [release-2.0.rst](runs/release-2.0.rst) | [release-1.1.rst](runs/release-1.1.rst) | [release-1.0.rst](runs/release-1.0.rst) |
 
-Release 2.1 is rebuilt by `make signoff` at commit b9e5643 or at any later
-commit, since the tree's RTL, testbench and layout scripts stay those of 2.1,
-and release 2.2 is that layout with `make eco2` applied. Each release is rebuilt from its own commit, in a clean checkout of that
+Releases 2.1 and 2.2 are both rebuilt from commit c44df4b: `make signoff`
+there builds the layout of 2.1, applies the ECO of 2.2 to it (`make eco2`),
+and signs off both configurations side by side, and `make handoff` and `make
+eco2-handoff` write their views. Later commits hold the folded RTL of 2.2 and
+no longer have the change lists or configurations of 2.1's database. Each release is rebuilt from its own commit, in a clean checkout of that
 commit with `build/` as a link under `/var/cache`: `make signoff` there builds
 the layout, signs it off and runs the own checks (at a831646 it builds 1.0,
 then ECO 1 on it), and `make handoff` writes the views. Release 2.0 is rebuilt
@@ -200,11 +214,8 @@ The test command, which CI runs, is:
 make test
 ```
 
-It runs sign-off's lock check on the tree and, on the patched copy of release
-2.2 that `make eco2-src` writes, its design and bench checks, its coverage
-check and its mutant check, as three runs side by side. The tree's RTL and
-testbench are those of release 2.1, which is signed off, so the function runs
-take release 2.2's. Beside them one lane runs the model's tests, checks the
+It runs sign-off's lock, design and bench checks, its coverage check and
+its mutant check on the tree, as three runs side by side. Beside them one lane runs the model's tests, checks the
 committed vectors against their generator, takes the tree through synthesis
 and placement, runs the floorplan check, proves the placed netlist equal to
 the RTL, runs sign-off's early check on the placed DEF, runs the formal jobs
@@ -225,22 +236,15 @@ Other targets:
 | `make own-checks OWN_STAGE=6_final OWN_SPEF=build/flow/6_final.spef` | SLVT share, utilization, spare report, accumulator-loop report, hold at FF from `scan_in[0]`, scan shift and four-state reset simulations |
 | `make own-checks-bad` | each own check on bad inputs, where it must fail |
 | `make spare-picture`, `make spare-table SPARE_RUN=...` | the picture of the spare clusters, and their table in `doc/spare_clusters.inc` |
-| `make eco-drill`, `make eco-rehearsal`, `make eco-eco2` | the metal-only ECO stage with the change list `eco/drill.eco`, `eco/rehearsal.eco` or `eco/done_on_idle.eco` on the routed layout, into `build/eco/NAME/` |
-| `make eco-drill-signoff` (and `-rehearsal-`, `-eco2-`) | the run's sign-off of `signoff/chenab_itx_g12_NAME.toml` against its start, written by `make eco-NAME-start` |
-| `make eco-drill-list-bad`, `make eco-drill-compare-bad` | the ECO stage on broken change lists and the DEF comparison on broken results (a moved cell, a changed unlisted wire, a lost kept shape, a released pin still touched, a branch cut off), which must fail |
-| `make eco-own-checks ECO_NAME=drill` | the own checks on the outputs of an ECO in `build/eco/ECO_NAME/`: floorplan check, clock report, SLVT share, utilization, scan shift, four-state reset of the netlist and the RTL, hold at FF, accumulator loop and the spare report against the change list `ECO_LIST` (for release 2.2, `ECO_NAME=eco2 ECO_LIST=eco/done_on_idle.eco`, with the patched RTL) |
-| `make eco2-src`, `make eco2-synth` | the patched copy of release 2.2 in `build/eco2/src` and its synthesis |
-| `make eco2-difference` | the functional difference of the routed 2.1 netlist and the patched synthesis, and the proved nets the change list reads |
-| `make eco2` | release 2.2's change list on the routed 2.1 database, into `build/eco/eco2/` |
-| `make eco2-signoff` | the sign-off run of `chenab_itx_g12-eco2` and the own checks on the ECO's layout |
-| `make eco2-handoff` | the hand-off views of release 2.2 in `build/eco2/handoff/` |
-| `make eco2-load-slack`, `make eco2-picture` | slack at the loads of the change list's nets before and after, and the picture of the change |
+| `make eco ECO_NAME=NAME` | the metal-only ECO stage with the change list `eco/NAME.eco` on the routed layout, into `build/eco/NAME/` (the tree holds no change list of the current layout) |
+| `make eco-signoff ECO_NAME=NAME`, `make eco-compare-bad ECO_NAME=NAME` | the change's sign-off of `signoff/chenab_itx_g12_NAME.toml` against its start, and the DEF comparison on broken results (a moved cell, a changed unlisted wire, a lost kept shape, a released pin still touched, a branch cut off), which must fail |
+| `make eco-own-checks ECO_NAME=NAME` | the own checks on the outputs of an ECO in `build/eco/NAME/`, with the spare report against its change list |
 | `make handoff` | the hand-off views (GDS, LEF, functional Liberty at SS, TT and FF, shift Liberty at SS and FF, netlist, SPEF, stand-alone SDC) and the two report documents, checked, in `build/handoff/` |
 | `make formal` | the proofs that padding never meets a data write in the input buffer, that a stuck transpose SRAM enable stays unseen, and that no lane accumulator reads the operand outside the cycle after an issue |
 | `make formal-bad` | each formal job on a deliberately observable variant, which must give a counterexample |
 | `make covers` | the cover counts of the register unit in `test=pipeline` |
 | `make path-classes` | the worst setup path of each pipeline class and port group at SS (`CLASS_STAGE=place` for the placement) |
-| `make signoff` | the layout of release 2.1 from a clean checkout to GDS and release 2.2's ECO on it, then both sign-off runs side by side and the own checks on both layouts |
+| `make signoff` | the layout from a clean checkout to GDS, its sign-off run and the own checks |
 
 Every stage reruns when the content of its inputs changes, not their dates.
 Keep `build/` as a link to a folder under `/var/cache` on your machine.
@@ -259,6 +263,5 @@ Keep `build/` as a link to a folder under `/var/cache` on your machine.
 | `flow/` | layout scripts, one per stage, their settings, and the outline and pins of release 1.0 |
 | `scripts/` | own checks and helpers |
 | `tools/` | everything that names the tools: make include, synthesis script, equivalence job |
-| `signoff/` | sign-off configuration of the grade and of the ECO drill, the settings they share with the earlier releases, and the locked limits |
-| `eco/` | change lists of the metal-only ECO stage |
+| `signoff/` | sign-off configuration of the grade, the settings it shares with the earlier releases, and the locked limits |
 | `runs/` | table of runs, run records and pictures |
