@@ -6,12 +6,14 @@ SIGNOFF_NAME := chenab_itx_g12
 
 include tools/tools.mk
 include tools/own_checks_tools.mk
+include tools/lockstep_tools.mk
 include flow/flow.mk
 include flow/eco.mk
 include scripts/own_checks.mk
 include scripts/eco_checks.mk
 include scripts/covers.mk
 include flow/handoff.mk
+include tests/lockstep/lockstep.mk
 
 .PHONY: test test-flow model cases function function-bench function-coverage function-mutants formal formal-bad \
 	signoff
