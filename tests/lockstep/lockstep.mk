@@ -9,6 +9,7 @@ LOCKSTEP_REFERENCE = tests/lockstep/release_2.2
 LOCKSTEP_DIR ?= build/lockstep
 LOCKSTEP_JOBS ?= $(THREADS)
 LOCKSTEP_TIMEOUT_S ?= 300
+LOCKSTEP_PLANTS = resid_valid_delay resid_data_flip
 
 # The RTL instantiates the kit's clock gate, so its model comes from the kit
 LOCKSTEP_CELLS = $(firstword $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_*.v))
@@ -17,7 +18,7 @@ LOCKSTEP_RUN = python3 tests/lockstep/lockstep_run.py --command '$(LOCKSTEP_SIM)
 	--reference $(LOCKSTEP_REFERENCE) --models $(LOCKSTEP_MODELS) --jobs $(LOCKSTEP_JOBS) \
 	--timeout $(LOCKSTEP_TIMEOUT_S)
 
-.PHONY: lockstep lockstep-src lockstep-src-check
+.PHONY: lockstep lockstep-bad lockstep-src lockstep-src-check
 
 # Write the prefixed release 2.2 RTL from git
 lockstep-src:
@@ -32,3 +33,13 @@ lockstep-src-check:
 lockstep:
 	@test -n "$(LOCKSTEP_CELLS)" || { echo "FAIL lockstep: no sequential cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
 	@$(LOCKSTEP_RUN) --work $(LOCKSTEP_DIR)/runs
+
+# Plant each fault in a copy of the current RTL, where every run must fail on its port
+lockstep-bad:
+	@test -n "$(LOCKSTEP_CELLS)" || { echo "FAIL lockstep-bad: no sequential cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	@status=0; \
+	for plant in $(LOCKSTEP_PLANTS); do \
+	  $(LOCKSTEP_RUN) --work $(LOCKSTEP_DIR)/$$plant --plant $$plant || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "FAIL lockstep-bad: a planted fault was not caught"; exit 1; fi; \
+	echo "PASS lockstep-bad: every planted fault caught on its port"

@@ -10,22 +10,65 @@ import shutil
 import signal
 import subprocess
 import sys
+import threading
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 WRAPPER = "tests/lockstep/chenab_itx_lockstep.sv"
 CURRENT_PREFIX = "current_"
 
+# Planted faults, each an exact edit of the current top and the port it must show on
+PORT_LIST_END = "\n);\n"
+PLANTS = {
+    "resid_valid_delay": {
+        "port": "resid_valid",
+        "edits": [
+            (".resid_valid(resid_valid),", ".resid_valid(planted_resid_valid),"),
+            (PORT_LIST_END, PORT_LIST_END + "\n  logic planted_resid_valid;\n\n"
+                            "  always_ff @(posedge clk_core) begin\n"
+                            "    if (!rst_core_n) begin\n"
+                            "      resid_valid <= 1'b0;\n"
+                            "    end else begin\n"
+                            "      resid_valid <= planted_resid_valid;\n"
+                            "    end\n"
+                            "  end\n"),
+        ],
+    },
+    "resid_data_flip": {
+        "port": "resid_data",
+        "edits": [
+            (".resid_data(resid_data),", ".resid_data(planted_resid_data),"),
+            (PORT_LIST_END, PORT_LIST_END + "\n  logic [63:0] planted_resid_data;\n\n"
+                            "  assign resid_data = planted_resid_data ^ {63'd0, resid_valid};\n"),
+        ],
+    },
+}
+
 DIFFERENCE = re.compile(r"lockstep difference at ([0-9.]+) ns on (\w+):")
 COMPARED = re.compile(r"lockstep: compared cycles: (.*)$")
+
+
+PRINT_LOCK = threading.Lock()
+
+
+def report(line):
+    with PRINT_LOCK:
+        print(line, flush=True)
 
 
 def fail(message):
     sys.exit(f"FAIL lockstep: {message}")
 
 
-def prepare_current(design, work):
-    """Copy the current RTL and rename its top"""
+def edit_once(text, old, new, where):
+    count = text.count(old)
+    if count != 1:
+        fail(f"the plant's edit {old.strip()!r} matches {count} times in {where}, not once")
+    return text.replace(old, new)
+
+
+def prepare_current(design, work, plant):
+    """Copy the current RTL, rename its top and plant a fault if asked"""
     folder = os.path.join(work, "current")
     os.makedirs(folder)
     paths = []
@@ -37,6 +80,9 @@ def prepare_current(design, work):
                                   text, flags=re.M)
             if count != 1:
                 fail(f"{path} defines {design['top']} {count} times")
+            if plant:
+                for old, new in PLANTS[plant]["edits"]:
+                    text = edit_once(text, old, new, path)
         copy = os.path.join(folder, os.path.basename(path))
         with open(copy, "w", encoding="utf-8") as handle:
             handle.write(text)
@@ -77,16 +123,20 @@ def simulate(command, log_path, timeout_s):
             return None
 
 
-def judge(log_path, code, timeout_s):
-    """Return (passed, text) for a run"""
+def read_log(log_path):
     with open(log_path, encoding="utf-8", errors="replace") as handle:
         lines = [line.rstrip("\n") for line in handle]
     differences = [match.groups() for match in map(DIFFERENCE.search, lines) if match]
     compared = [match.group(1) for match in map(COMPARED.search, lines) if match]
     verdicts = [line for line in lines if line in ("LOCKSTEP PASS", "LOCKSTEP FAIL")]
+    return lines, differences, compared, verdicts
 
+
+def judge(log_path, code, timeout_s):
+    """Return (passed, text) for a run"""
     if code is None:
         return False, f"no result within {timeout_s} s"
+    lines, differences, compared, verdicts = read_log(log_path)
     if not compared or len(verdicts) != 1:
         return False, f"no lockstep summary (simulator exit {code}), see {log_path}"
     problems = []
@@ -104,6 +154,19 @@ def judge(log_path, code, timeout_s):
     return True, f"compared {compared[0]}"
 
 
+def judge_plant(log_path, code, timeout_s, port):
+    """Return (caught, text) for a planted run, which must end with a first difference on its port"""
+    if code is None:
+        return False, f"no result within {timeout_s} s"
+    _, differences, compared, verdicts = read_log(log_path)
+    if not compared or verdicts != ["LOCKSTEP FAIL"] or not differences or code == 0:
+        return False, f"no lockstep difference (simulator exit {code}), see {log_path}"
+    first_time, first_port = differences[0]
+    if first_port != port:
+        return False, f"first difference at {first_time} ns on {first_port}, not {port}"
+    return True, f"first difference at {first_time} ns on {first_port}"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--command", required=True,
@@ -113,8 +176,10 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the copies, the file list and the logs")
     parser.add_argument("--jobs", type=int, default=4, help="runs side by side")
     parser.add_argument("--timeout", type=int, default=300, help="seconds for each run")
+    parser.add_argument("--plant", choices=sorted(PLANTS), help="fault to plant in the current RTL")
     arguments = parser.parse_args()
-    label = "lockstep"
+    label = f"lockstep-bad {arguments.plant}" if arguments.plant else "lockstep"
+    expected_port = PLANTS[arguments.plant]["port"] if arguments.plant else None
 
     # Read the design and its testbench
     with open(os.path.join(ROOT, "design.json"), encoding="utf-8") as handle:
@@ -130,7 +195,7 @@ def main():
     if os.path.isdir(work):
         shutil.rmtree(work)
     os.makedirs(work)
-    current = prepare_current(design, work)
+    current = prepare_current(design, work, arguments.plant)
     reference = reference_files(os.path.join(ROOT, arguments.reference))
     sources = ([os.path.abspath(model) for model in arguments.models] + current + reference +
                [os.path.join(ROOT, WRAPPER)] + [os.path.join(ROOT, path) for path in bench["files"]])
@@ -147,12 +212,16 @@ def main():
         command = arguments.command.format(timescale=bench.get("timescale", "1ns/1ps"), top=bench["top"],
                                            files=file_list, plusargs=f"{plusargs} +period_ns={period_ns}")
         log_path = os.path.join(work, name.replace("=", "_").replace(",", "_") + ".log")
-        print(f"{label}: {name} started", flush=True)
+        report(f"{label}: {name} started")
         start = time.monotonic()
         code = simulate(command, log_path, arguments.timeout)
-        passed, text = judge(log_path, code, arguments.timeout)
-        verdict = "PASS" if passed else "FAIL"
-        print(f"{label}: {name} {verdict} in {time.monotonic() - start:.1f} s, {text}", flush=True)
+        if arguments.plant:
+            passed, text = judge_plant(log_path, code, arguments.timeout, expected_port)
+            verdict = "caught" if passed else "MISSED"
+        else:
+            passed, text = judge(log_path, code, arguments.timeout)
+            verdict = "PASS" if passed else "FAIL"
+        report(f"{label}: {name} {verdict} in {time.monotonic() - start:.1f} s, {text}")
         return name, passed
 
     start = time.monotonic()
@@ -162,9 +231,14 @@ def main():
 
     # Verdict
     failed = [name for name, passed in results if not passed]
-    if failed:
-        sys.exit(f"FAIL {label}: {len(failed)} of {len(results)} runs failed: {', '.join(failed)}")
-    print(f"PASS {label}: {len(results)} of {len(results)} runs in lockstep with release 2.2, {elapsed:.1f} s")
+    if arguments.plant:
+        if failed:
+            sys.exit(f"FAIL {label}: not caught on {expected_port} in {', '.join(failed)}")
+        print(f"PASS {label}: caught on {expected_port} in {len(results)} of {len(results)} runs, {elapsed:.1f} s")
+    else:
+        if failed:
+            sys.exit(f"FAIL {label}: {len(failed)} of {len(results)} runs failed: {', '.join(failed)}")
+        print(f"PASS {label}: {len(results)} of {len(results)} runs in lockstep with release 2.2, {elapsed:.1f} s")
 
 
 if __name__ == "__main__":
