@@ -528,6 +528,188 @@ Weaknesses of these cases:
 * The control words of the bit-depth cases write CTRL with bit 1 low, so no
   case set runs with the mode on.
 
+Lockstep run against release 2.2
+--------------------------------
+
+Release 3.0 must keep the function of release 2.2 cycle for cycle at every
+port while its registers move behind clock gates. ``make lockstep`` shows this
+by simulating the current RTL and the RTL of release 2.2 side by side on every
+stimulus of the testbench.
+
+The RTL of release 2.2 is that of commit c44df4b with its ``eco/rtl.patch``
+applied. Both releases define the same sixteen modules, so
+``tests/lockstep/release_2_2.py`` writes a copy of release 2.2 with every
+module name prefixed ``r22_`` into ``tests/lockstep/release_2.2/``. The copy is
+committed, because a clone with a shallow history may lack that commit. You
+write it again with ``make lockstep-src``. ``make lockstep-src-check`` writes
+it under ``build/lockstep/`` and fails when it differs from the committed copy,
+or when the commit is missing from the clone.
+
+The testbench instantiates ``chenab_itx``, and in the lockstep run that name
+belongs to ``tests/lockstep/chenab_itx_lockstep.sv``. It holds the current top,
+copied into ``build/lockstep/`` and renamed ``current_chenab_itx``, and
+``r22_chenab_itx``. Both take the testbench's inputs, and the testbench sees
+the outputs of the current design, so it checks that design as usual and both
+designs get the same drivers. Each output is sampled as it stands at the rising
+edge of its clock and compared in four states, so an unknown value in one
+design alone is a difference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - ports
+     - clock
+     - compared in
+   * - ``coef_ready``, ``resid_valid``
+     - ``clk_core``
+     - every cycle
+   * - ``resid_last``, ``resid_data``
+     - ``clk_core``
+     - every cycle in which ``resid_valid`` of release 2.2 is high
+   * - ``scan_out``
+     - ``clk_core``
+     - every cycle
+   * - ``irq``
+     - ``clk_fabric``
+     - every cycle
+   * - ``ahb_hreadyout``, ``ahb_hresp``
+     - ``clk_fabric``
+     - every cycle
+   * - ``ahb_hrdata``
+     - ``clk_fabric``
+     - the last cycle of the data phase of a read with an OKAY response
+
+A transfer is taken at an edge with ``ahb_hsel``, ``ahb_htrans[1]`` and
+``ahb_hready`` high, and its data phase ends at the first later edge with
+``ahb_hreadyout`` high. AHB-Lite defines the read data only there, and not
+with an ERROR response. The testbench holds ``scan_en`` and ``scan_in`` at 0,
+and both releases drive ``scan_out`` low in the RTL, so the comparison of
+``scan_out`` shows only that it is still driven low. The chains exist in the
+layout alone, where the scan shift simulation of the netlist checks them.
+
+A difference is reported with ``$error``, which gives the time, the port and
+both values. The first 20 of each port are printed and the rest are counted.
+When the testbench finishes, the top prints the compared cycles of each class
+and the differences of each port. It fails the run on any difference, and
+when a class compared no cycle. ``tests/lockstep/lockstep_run.py`` runs the 12
+runs of ``design.json`` with ``+period_ns=0.833``, ``THREADS`` of them at a
+time (``LOCKSTEP_JOBS``). A run passes only when the simulator exits 0 within
+``LOCKSTEP_TIMEOUT_S`` (300 s), the testbench ends with BENCH PASS and the top
+prints LOCKSTEP PASS.
+
+The current RTL equals release 2.2 today. In run lockstep-1 (``make lockstep
+THREADS=4`` at commit 54cb309) all 12 runs passed in 6.0 s of wall time, with
+these counts of compared cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - run
+     - core cycles
+     - fabric cycles
+     - residual data
+     - read data
+   * - ``test=workload``
+     - 12,588
+     - 4,194
+     - 3,120
+     - 7
+   * - ``test=alternating``
+     - 28,005
+     - 9,331
+     - 5,148
+     - 8
+   * - ``test=sizes``
+     - 43,041
+     - 14,341
+     - 8,295
+     - 7
+   * - ``test=random,set=random1,seed=1``
+     - 21,829
+     - 7,273
+     - 12,955
+     - 7
+   * - ``test=random,set=random2,seed=2``
+     - 27,166
+     - 9,051
+     - 6,234
+     - 7
+   * - ``test=random,set=random3,seed=3``
+     - 23,569
+     - 7,853
+     - 10,619
+     - 7
+   * - ``test=lfnst,seed=4``
+     - 13,152
+     - 4,382
+     - 5,401
+     - 7
+   * - ``test=errors,seed=5``
+     - 9,930
+     - 3,308
+     - 7,492
+     - 8
+   * - ``test=drain``
+     - 13,131
+     - 4,375
+     - 2,193
+     - 17
+   * - ``test=resets,seed=6``
+     - 67,548
+     - 22,507
+     - 11,029
+     - 254
+   * - ``test=regs,seed=7``
+     - 125,454
+     - 41,801
+     - 18,886
+     - 3,614
+   * - ``test=pipeline,seed=8``
+     - 126,536
+     - 42,161
+     - 12,028
+     - 1,893
+
+The core cycles are those of the handshake and ``scan_out``, and the fabric
+cycles those of ``irq`` and the AHB-Lite response.
+
+``make lockstep-bad`` plants two faults in the copy of the current top. One
+passes ``resid_valid`` through one more flop, reset to 0, and the other
+inverts bit 0 of ``resid_data`` while ``resid_valid`` is high. For each fault
+every one of the 12 runs must end with LOCKSTEP FAIL and its first difference
+on that port. A time-out, a crash, or a testbench failure without a lockstep
+difference fails the target. In run lockstep-bad-1 (same commit, 7.2 s) both
+faults were caught in 12 of 12 runs, first at the first output beat of each
+run (301.130 ns in ``test=workload``). Two probes, not kept in the tree, showed
+the checks failing. With the ``resid_data`` comparison taken out of the top,
+the data fault was missed in all 12 runs, although the testbench failed each
+of them. With ``LOCKSTEP_TIMEOUT_S=1``, 10 of the 12 runs of ``make lockstep``
+failed on time. ``make lockstep-src-check`` failed on a committed copy with the
+ID of release 2.1 in ``itx_regs.sv``, and in a clone of depth 1 it failed on
+the missing commit while ``make lockstep`` passed there.
+
+Limits of the lockstep run:
+
+* Only the testbench's stimuli are compared, and the testbench reacts to the
+  outputs of the current design. After a first difference the two designs may
+  see a stimulus that release 2.2 alone would not have received, so only the
+  first difference of a run is meaningful.
+* Outputs are compared at the rising edges of their clocks. The RTL
+  simulation has no delays, so a glitch of a gated clock between edges is not
+  seen here.
+* Data held while its valid is low, and ``ahb_hrdata`` outside the last cycle
+  of an OKAY read, are not compared, as the interface leaves them free.
+* The run uses the simulator's four-state mode. The lockstep top has not been
+  built with Verilator, which sign-off uses for the testbench.
+* The faults are planted by exact edits of the top (the connections
+  ``.resid_valid(resid_valid)`` and ``.resid_data(resid_data)`` and the line
+  that closes the port list). If the top of release 3.0 changes these lines,
+  ``make lockstep-bad`` fails with the edit that no longer matches, and the
+  faults must be placed again.
+* ``make lockstep`` is not part of ``make test``.
+
 Known weaknesses
 ----------------
 

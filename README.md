@@ -239,6 +239,7 @@ Other targets:
 | `make formal` | the proofs that padding never meets a data write in the input buffer, that a stuck transpose SRAM enable stays unseen, and that no lane accumulator reads the operand outside the cycle after an issue |
 | `make formal-bad` | each formal job on a deliberately observable variant, which must give a counterexample |
 | `make covers` | the cover counts of the register unit in `test=pipeline` |
+| `make lockstep`, `make lockstep-bad` | the current RTL and release 2.2 side by side on every testbench run, compared at every port, and the same with a planted fault that must be found. `make lockstep-src-check` compares the committed copy of release 2.2 with its commit |
 | `make path-classes` | the worst setup path of each pipeline class and port group at SS (`CLASS_STAGE=place` for the placement) |
 | `make signoff` | the layout of release 2.1 from a clean checkout to GDS and release 2.2's ECO on it, then both sign-off runs side by side and the own checks on both layouts |
 
