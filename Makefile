@@ -40,7 +40,7 @@ FLOW_LANE_THREADS = $(call share,2)
 # Run the short checks and the flow one after another
 test-flow:
 	@status=0; \
-	for target in model cases flow-ci formal covers; do \
+	for target in model cases lockstep flow-ci formal covers; do \
 	  echo "test: $$target on $(FLOW_LANE_THREADS) threads"; \
 	  $(MAKE) --no-print-directory $$target THREADS=$(FLOW_LANE_THREADS) COVER_JOBS=$(FLOW_LANE_THREADS) || \
 	    { echo "test: $$target failed"; status=1; }; \

@@ -216,7 +216,8 @@ make test
 
 It runs sign-off's lock, design and bench checks, its coverage check and
 its mutant check on the tree, as three runs side by side. Beside them one lane runs the model's tests, checks the
-committed vectors against their generator, takes the tree through synthesis
+committed vectors against their generator, runs the lockstep comparison with
+release 2.2 on every testbench run, takes the tree through synthesis
 and placement, runs the floorplan check, proves the placed netlist equal to
 the RTL, runs sign-off's early check on the placed DEF, runs the formal jobs
 and counts the register unit's covers. The parts take 1, 1, 4 and 2 eighths
