@@ -1974,6 +1974,134 @@ finding D5). ``make signoff`` at that commit runs both configurations, the
 grade's on the rebuilt layout of release 2.1 and ``chenab_itx_g12-eco2`` on
 the layout of the change.
 
+Register clock gating (release 3.0)
+-----------------------------------
+
+Release 3.0 takes power out of the standard cells by stopping the clock of
+registers while they hold. A register group, which is one RTL register or one
+entry of a buffer, is clocked through its own ``itx_clock_gate`` when it loads
+in few cycles of the workload. The gate's enable is the group's load
+condition, and the recirculating hold select in front of the flops is
+removed. The flops then load their next value on every edge that the gate
+passes. The ports behave exactly as in release 2.2 in every cycle. The lanes
+and the bank halves keep the gates of earlier releases (section Clock
+gating), and the SRAM clocks and chip enables are unchanged.
+
+These rules hold for every gate of the release:
+
+* The enable is computed from flops of the block and never from a port. The
+  gate needs about 57 ps of enable setup at SS, against 25 to 36 ps at the D
+  pin of a scan flop, and its gated clock arrives ahead of the clock of
+  ungated flops. A path into an enable therefore loses 80 to 110 ps against
+  the same path into a flop. The paths from ``resid_ready``, ``coef_valid``
+  and ``rst_core_n`` keep only 19.0 to 58.7 ps (section Path classes at
+  833 ps), so they would fail (review finding P2 of release 3.0).
+* Where a load condition contains a port, the port term stays in the
+  register's load select and the gate takes only the part that flops drive.
+  Such a register keeps its hold select.
+* A register with a synchronous reset stays on the ungated clock, or its
+  gate's enable and its load both take a registered copy of ``rst_core_n``.
+  The register then leaves reset one cycle after the port, which the minimum
+  core reset covers (section Minimum reset lengths).
+* ``scan_en`` drives the SE pin of every gate, so every gate is open in
+  shift mode and the chains shift through gated flops like any others.
+
+Break-even width
+~~~~~~~~~~~~~~~~
+
+A gate pays when the clock energy that its closed cycles save in the flops
+behind it exceeds the energy of the gate and its enable. The figures below
+are read from the kit's typical Liberty views (TT, 0.7 V, 25 C) for one cycle
+of 833 ps, with a slew of 20 ps on the clock and the enable. Both supply pins
+are summed, as OpenSTA sums them. Between slews of 10 and 80 ps the closed
+gate's figures rise by up to 15%, the flop's change by under 2%, and no
+break-even width below moves by more than one flop. The flops are ``SDFHx1_ASAP7_75t_R``, into which the
+scan swap turns the ``DFFHQNx1`` of synthesis. In the synthesized netlist of
+this release before gating, 6,515 of the 6,560 flops are ``DFFHQNx1`` and
+5,924 of them RVT. The hold select of one bit is the inverter after QN and the
+AND-OR cell in front of D, ``INVx1`` and ``AO32x1`` in that netlist. The
+enable decode is taken as one ``AND2x2`` into the gate's enable pin.
+``python3 scripts/gate_break_even.py`` prints these figures.
+
+.. list-table:: Energy per cycle at TT (fJ)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - energy
+   * - ``SDFHx1`` clock pin, data held, shift off
+     - 1.210
+   * - ``SDFHx1`` clock pin capacitance (0.477 fF) charged
+     - 0.234
+   * - hold select of one bit, leakage
+     - 0.0001
+   * - ``ICGx1`` clock pin, gate open
+     - 0.827
+   * - ``ICGx1`` clock pin, gate closed
+     - 0.337
+   * - ``ICGx1`` clock pin capacitance (2.19 fF) charged
+     - 1.074
+   * - ``ICGx1`` gated clock output, gate open, 64 flops
+     - 0.554
+   * - enable decode, one rise and one fall
+     - 1.259
+
+A held flop costs 1.444 fJ a cycle, and a closed gate 1.411 fJ. For a group
+of N flops that loads in a share a of the cycles, gating saves N x (1 - a) x
+1.444 fJ a cycle. It costs 1.074 + a x (0.827 + 0.554) + (1 - a) x 0.337 fJ
+for the gate and min(a, 1 - a) x 1.259 fJ for the enable, the second term
+being the most enable bursts that a share a allows. The smallest group that
+gains is then:
+
+.. list-table:: Break-even width by load share
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - load share a
+     - gate (fJ)
+     - saved per flop (fJ)
+     - break-even (flops)
+   * - 0
+     - 1.41
+     - 1.444
+     - 1
+   * - 0.10
+     - 1.64
+     - 1.299
+     - 2
+   * - 0.25
+     - 1.98
+     - 1.083
+     - 2
+   * - 0.50
+     - 2.56
+     - 0.722
+     - 4
+   * - 0.75
+     - 2.50
+     - 0.361
+     - 7
+   * - 0.90
+     - 2.47
+     - 0.145
+     - 18
+
+A group therefore pays from 2 flops if it loads in at most a quarter of the
+cycles, from 4 at half and from 18 at 90%. A register is gated only where its
+width is above the break-even width at the load share that the ranking table
+of release 3.0 measures on the workload. The hold select saves area but
+almost no power, because its output does not switch while the register
+holds, and its data input is replaced by a flop D pin of about the same
+capacitance.
+
+The figures leave out the clock wire of each flop and the share of the clock
+tree that a closed gate stops, which both add to the saving, and the wire of
+the enable, which adds to the cost. The enable decode is counted in full,
+although the hold select of release 2.2 already decodes the same load
+condition. The estimates in the sections below are these figures at the
+group's load share. The measured savings come from the ranking table and the
+sign-off power check.
+
 Releases
 --------
 
