@@ -790,6 +790,10 @@ gate of the kit. Each lane has one, which is off while the lane is idle
 has one, which is off with the chip enables while the half is neither read
 nor written.
 
+From release 3.0, register groups that hold in most cycles have gates of
+their own, whose enables are their load conditions (section Register clock
+gating (release 3.0)).
+
 Floorplan
 ---------
 
@@ -2101,6 +2105,90 @@ although the hold select of release 2.2 already decodes the same load
 condition. The estimates in the sections below are these figures at the
 group's load share. The measured savings come from the ranking table and the
 sign-off power check.
+
+Input buffer
+~~~~~~~~~~~~
+
+Each of the 24 entries of the input buffer in ``itx_coef_in`` has its own
+gate. An entry is written once for every 24 beats that the buffer takes, so on
+the workload (16x16 blocks of 64 data beats every 256 cycles) each entry loads
+in about 1% of the cycles.
+
+.. list-table:: Input buffer gates
+   :header-rows: 1
+   :widths: 22 78
+
+   * - item
+     - value
+   * - registers
+     - ``buffer[0]`` to ``buffer[23]``, 64 flops each, 1,536 flops in all,
+       24 gates
+   * - enable of entry k
+     - a write (``data_write`` or ``pad_write``) while ``write_pointer``
+       equals k
+   * - load
+     - ``in_data`` on a data write and zero on a padding write, on every
+       gated edge, with no hold select
+   * - reset
+     - none, as in release 2.2
+   * - scan
+     - ``scan_en`` opens all 24 gates
+   * - expected saving
+     - about 2.6 mW (estimate at a load share of 1%)
+   * - reason
+     - review finding P1 of release 3.0, which names the two buffers as
+       the largest groups that hold
+
+The enable is driven by flops alone. ``data_write`` is decoded from the port
+register (``in_valid``, ``in_first``) and the framing counters
+(``block_open``, ``received``, ``expected``), and ``pad_write`` from
+``pad_remaining`` and ``buffer_count``. The port register stands between
+``coef_valid`` and the buffer, so no port reaches the gate.
+
+Neither the entries nor their enable have a reset term, as the write
+condition of release 2.2 had none. In the first cycle of a reset an entry can
+therefore still load from the framing flops' old state, as it could in
+release 2.2. ``buffer_count`` is zero after the reset, so no entry is read
+before it has been written again.
+
+Output buffer
+~~~~~~~~~~~~~
+
+Each of the 16 entries of the output buffer in ``itx_resid_out`` has its own
+gate. The buffer takes up to two items a cycle from the assembly register, so
+an entry can be loaded through either write port. On the workload (65 output
+beats every 256 cycles) each entry loads in about 1.6% of the cycles.
+
+.. list-table:: Output buffer gates
+   :header-rows: 1
+   :widths: 22 78
+
+   * - item
+     - value
+   * - registers
+     - ``entry[0]`` to ``entry[15]``, 65 flops each (the last flag and the
+       beat), 1,040 flops in all, 16 gates
+   * - enable of entry k
+     - ``item_count`` is not zero and ``write_pointer`` equals k, or
+       ``item_count`` is 2 and ``write_pointer + 1`` equals k
+   * - load
+     - ``item[0]`` when ``write_pointer`` equals k, else ``item[1]``, on every
+       gated edge, with no hold select
+   * - reset
+     - none, as in release 2.2
+   * - scan
+     - ``scan_en`` opens all 16 gates
+   * - expected saving
+     - about 1.7 mW (estimate at a load share of 1.6%)
+   * - reason
+     - review finding P1 of release 3.0, which names the two buffers as
+       the largest groups that hold
+
+``item_count`` and ``write_pointer`` are flops, and ``resid_ready`` takes no
+part in a write, so no port reaches the gate. ``resid_ready`` stays in the
+load select of the port register ``resid_data``, which is not gated. As with
+the input buffer, an entry can load in the first cycle of a reset from the
+old ``item_count``, and ``count`` is zero after the reset.
 
 Releases
 --------
