@@ -202,6 +202,7 @@ module chenab_itx #(
   itx_coef_in u_coef_in (
     .clk(clk_core),
     .rst_n(rst_core_n),
+    .scan_en(scan_en),
     .coef_valid(coef_valid),
     .coef_first(coef_first),
     .coef_last(coef_last),

@@ -3,6 +3,7 @@
 module itx_coef_in (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        coef_valid,
   input  logic        coef_first,
@@ -166,17 +167,30 @@ module itx_coef_in (
 
   // Data buffer
   logic [63:0] buffer [DEPTH];
+  logic [63:0] write_word;
   logic [4:0]  write_pointer;
   logic [4:0]  count_next;
   logic [4:0]  head_sum;
 
   assign pad_write = pad_remaining != 10'd0 && !data_write && buffer_count < 5'(DEPTH);
+  assign write_word = data_write ? in_data : 64'd0;
 
-  always_ff @(posedge clk) begin
-    if (data_write) begin
-      buffer[write_pointer] <= in_data;
-    end else if (pad_write) begin
-      buffer[write_pointer] <= 64'd0;
+  // Clock each entry only when it is written
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic entry_write;
+    logic entry_clk;
+
+    assign entry_write = (data_write || pad_write) && write_pointer == 5'(k);
+
+    itx_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(entry_write),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      buffer[k] <= write_word;
     end
   end
 

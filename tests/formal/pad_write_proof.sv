@@ -1,7 +1,24 @@
 // Padding never meets a data write in the input buffer
 
+// Integrated clock gate of the kit, left open
+// The entries' contents reach no asserted signal, so an entry that loads in
+// every cycle changes nothing here, and the proof runs on the one clock.
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE
+);
+
+  logic unused_enable;
+
+  assign GCLK = CLK;
+  assign unused_enable = ENA ^ SE;
+
+endmodule
+
 module pad_write_proof (
-  input logic clk, input logic rst_n,
+  input logic clk, input logic rst_n, input logic scan_en,
   input logic coef_valid, input logic coef_first, input logic coef_last, input logic [63:0] coef_data,
   input logic [3:0] header_beats_log2, input logic context_ready,
   input logic read_enable, input logic [4:0] read_slot,
