@@ -443,6 +443,7 @@ module chenab_itx #(
   ) u_resid_out (
     .clk(clk_core),
     .rst_n(rst_core_n),
+    .scan_en(scan_en),
     .header_push(header_push),
     .header_word(header_word),
     .result(result),

@@ -5,6 +5,7 @@ module itx_resid_out #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        header_push,
   input  logic [63:0] header_word,
@@ -111,13 +112,24 @@ module itx_resid_out #(
   logic [4:0]  count;
   logic        pop;
 
-  always_ff @(posedge clk) begin
-    if (item_count != 2'd0) begin
-      entry[write_pointer] <= item[0];
-    end
+  // Clock each entry only when one of the two ports writes it
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic first_slot;
+    logic entry_write;
+    logic entry_clk;
 
-    if (item_count == 2'd2) begin
-      entry[write_pointer + 4'd1] <= item[1];
+    assign first_slot = write_pointer == 4'(k);
+    assign entry_write = (item_count != 2'd0 && first_slot) || (item_count == 2'd2 && write_pointer + 4'd1 == 4'(k));
+
+    itx_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(entry_write),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[k] <= first_slot ? item[0] : item[1];
     end
   end
 
