@@ -82,3 +82,17 @@ fails = "bench:run/test=regs,seed=7"
 [[fault]]
 patch = "tests/faults/eco2_undelayed_select.patch"
 fails = "bench:run/test=regs,seed=7"
+
+# Hazards of release 3.0's register clock gates, planted in the input buffer
+# The second leaves function unchanged with scan_en low, so only a shift
+# through the placed chains can see it: its build places the patched RTL.
+[[fault]]
+patch = "tests/faults/gate_entry_late.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "gate_scan_closed"
+patch = "tests/faults/gate_scan_closed.patch"
+build = "make place THREADS=4"
+command = "make scan-shift"
+says = "FAIL scan shift"
