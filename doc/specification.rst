@@ -2093,7 +2093,9 @@ gains is then:
 A group therefore pays from 2 flops if it loads in at most a quarter of the
 cycles, from 4 at half and from 18 at 90%. A register is gated only where its
 width is above the break-even width at the load share that the ranking table
-of release 3.0 measures on the workload. The hold select saves area but
+measures on the workload. That table is in the run record Power breakdown of
+the 3.0 baseline (section Results), and its rows are cited below as G1, G2
+and so on. The hold select saves area but
 almost no power, because its output does not switch while the register
 holds, and its data input is replaced by a flop D pin of about the same
 capacitance.
@@ -2136,8 +2138,9 @@ in about 1% of the cycles.
    * - expected saving
      - about 2.6 mW (estimate at a load share of 1%)
    * - reason
-     - review finding P1 of release 3.0, which names the two buffers as
-       the largest groups that hold
+     - row G1 of the ranking table (2,600 uW), and review finding P1 of
+       release 3.0, which names the two buffers as the largest groups that
+       hold
 
 The enable is driven by flops alone. ``data_write`` is decoded from the port
 register (``in_valid``, ``in_first``) and the framing counters
@@ -2181,14 +2184,108 @@ beats every 256 cycles) each entry loads in about 1.6% of the cycles.
    * - expected saving
      - about 1.7 mW (estimate at a load share of 1.6%)
    * - reason
-     - review finding P1 of release 3.0, which names the two buffers as
-       the largest groups that hold
+     - row G2 of the ranking table (1,759 uW), and review finding P1 of
+       release 3.0, which names the two buffers as the largest groups that
+       hold
 
 ``item_count`` and ``write_pointer`` are flops, and ``resid_ready`` takes no
 part in a write, so no port reaches the gate. ``resid_ready`` stays in the
 load select of the port register ``resid_data``, which is not gated. As with
 the input buffer, an entry can load in the first cycle of a reset from the
 old ``item_count``, and ``count`` is zero after the reset.
+
+Header, context, transpose and assembly registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The smaller groups below load once a block, or in about one cycle in eight on
+the workload, and every one is far above the break-even width at its load
+share. Each group has one gate, whose enable is the group's load condition of
+release 2.2. None of these registers has a reset, and none of the enables
+contains a reset term, so each group loads in a reset cycle exactly when it
+did in release 2.2. ``scan_en`` opens every gate. The saving is the net
+saving of the group's row in the ranking table (rows G3 to G15), an upper
+bound measured on release 2.2.
+
+.. list-table:: Gates of the smaller groups
+   :header-rows: 1
+   :widths: 22 30 30 8 10
+
+   * - gate
+     - registers (flops)
+     - enable
+     - row
+     - saving (uW)
+   * - input port register
+     - ``in_first``, ``in_last``, ``in_data`` of ``itx_coef_in`` (66)
+     - ``coef_ready``
+     - G12
+     - 85
+   * - context queue, one gate per entry (4)
+     - ``entry[i]`` of ``itx_type_resolver`` (4 x 56)
+     - a header written to entry i, or a pop while i is below 3
+     - G3
+     - 381
+   * - context of the block in pass 1
+     - ``first_context`` of ``itx_sequencer`` (56)
+     - ``context_pop``
+     - G11
+     - 95
+   * - context of the block in pass 2
+     - ``second_context`` of ``itx_sequencer`` (56, of which synthesis keeps
+       43)
+     - ``move``
+     - G15
+     - 73
+   * - output header word
+     - ``header_word`` of ``itx_sequencer`` (64)
+     - ``end_pop``
+     - G7
+     - 109
+   * - transpose write, primary slot
+     - ``primary_second``, ``primary_half``, ``primary_macro``,
+       ``primary_address``, ``primary_first``, ``primary_second_word`` of
+       ``itx_transpose_write`` (139)
+     - ``result_write``
+     - G9, G10
+     - 198
+   * - transpose write, queued slot
+     - ``queued_half``, ``queued_macro``, ``queued_address``,
+       ``queued_word`` of ``itx_transpose_write`` (74)
+     - ``primary_valid`` and ``primary_second``
+     - G8
+     - 103
+   * - assembly register
+     - ``item[0]``, ``item[1]`` of ``itx_resid_out`` (130)
+     - ``item_count_next`` not zero
+     - G6
+     - 199
+   * - pending output headers, one gate per entry (2)
+     - ``header_entry[k]`` of ``itx_resid_out`` (2 x 64)
+     - ``header_push`` while ``header_write_pointer`` equals k
+     - G4
+     - 218
+
+The input port register is the one group whose load condition contains a
+port. It loads on ``coef_valid`` and ``coef_ready``, so its gate takes only
+the flop ``coef_ready``, and ``coef_valid`` stays in its load select together
+with ``coef_ready``. The register keeps its hold select, and its clock runs in
+every cycle in which ``coef_ready`` is high, whether a beat is offered or not.
+On the workload, where the source always offers a beat, these are the cycles
+in which a beat is taken. ``in_valid`` keeps its reset and the ungated clock.
+
+The other enables come from flops only. ``result_write``, ``item_count_next``
+and ``header_push`` are decoded from the result tags and the header flop, a
+gate or two after their flops. ``context_pop``, ``move`` and ``end_pop`` come
+from the sequencer's issue decision, the latest of these enables. At the
+placement of the gated buffers (ideal clocks) the paths from the issue logic
+into these registers' D pins kept 168 ps or more at SS, which covers the 80
+to 110 ps that a gate's enable loses. The path class of clock-gate enables
+(section Path classes at 833 ps) follows them.
+
+The transpose-write slots keep ``primary_valid`` and ``queued_valid``, which
+have a reset, on the ungated clock. The context queue loads the word behind
+it on a pop and the new context on a header, through one select per entry,
+and its last entry takes only the new context.
 
 Releases
 --------
