@@ -50,7 +50,18 @@ module itx_coef_in (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the port register only while ready is high. coef_valid stays in
+  // the load select, because a port may not drive a gate's enable.
+  logic port_clk;
+
+  itx_clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(coef_ready),
+    .scan_en(scan_en),
+    .gated_clk(port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
     if (accepted) begin
       in_first <= coef_first;
       in_last <= coef_last;

@@ -1,8 +1,9 @@
 // Padding never meets a data write in the input buffer
 
 // Integrated clock gate of the kit, left open
-// The entries' contents reach no asserted signal, so an entry that loads in
-// every cycle changes nothing here, and the proof runs on the one clock.
+// The entries' contents reach no asserted signal, and the port register keeps
+// its whole load condition in its select, so an open gate changes nothing
+// here, and the proof runs on the one clock.
 module ICGx1_ASAP7_75t_R (
   output logic GCLK,
   input  logic CLK,
