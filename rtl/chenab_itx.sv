@@ -229,6 +229,7 @@ module chenab_itx #(
   itx_type_resolver u_type_resolver (
     .clk(clk_core),
     .rst_n(rst_core_n),
+    .scan_en(scan_en),
     .header_valid(header_valid),
     .header_data(header_data),
     .bit_depth_10(ctrl_bit_depth),

@@ -3,6 +3,7 @@
 module itx_type_resolver (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        header_valid,
   input  logic [63:0] header_data,
@@ -278,18 +279,34 @@ module itx_type_resolver (
                       first_column_last, second_wide, second_beat_last, second_group_last,
                       second_row_last};
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (context_pop) begin
-        if (header_valid && 3'(i + 1) == count) begin
-          entry[i] <= new_entry;
-        end else if (i < DEPTH - 1) begin
-          entry[i] <= entry[i + 1];
-        end
-      end else if (header_valid && 3'(i) == count) begin
+  // Clock each entry only when it takes a new context or the one behind it
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic push_here;
+    logic entry_load;
+    logic entry_clk;
+
+    assign push_here = header_valid && count == (context_pop ? 3'(i + 1) : 3'(i));
+
+    if (i < DEPTH - 1) begin : g_shift
+      assign entry_load = push_here || context_pop;
+
+      always_ff @(posedge entry_clk) begin
+        entry[i] <= push_here ? new_entry : entry[i + 1];
+      end
+    end else begin : g_last
+      assign entry_load = push_here;
+
+      always_ff @(posedge entry_clk) begin
         entry[i] <= new_entry;
       end
     end
+
+    itx_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(entry_load),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
   end
 
   always_ff @(posedge clk) begin
