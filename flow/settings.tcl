@@ -74,7 +74,13 @@ set sync_first_stage_pattern {*first_stage*}
 set spare_flavour R
 set spare_row_flops {dff0 SDFHx1 dff1 SDFHx1 tiehi0 TIEHIx1}
 set spare_row_gates {tielo0 TIELOx1 inv0 INVx1 inv1 INVx1 buf0 BUFx2 nand0 NAND2xp5 nand1 NAND2xp5 nor0 NOR2xp33 nor1 NOR2xp33 aoi0 AOI22xp5 oai0 OAI22xp5 xor0 XOR2xp5}
-set spare_pitch 20.0
+# A grid of 10 by 7 (16.1 by 14.2 um) puts every free point within 13.5 um of a
+# cluster along x plus y when each lands on its grid point. Taps every 20 um and
+# the trunk corridor push some aside, and the stage adds a cluster (purpose reach)
+# wherever a free point is still beyond spare_reach.
+set spare_grid_columns 10
+set spare_grid_rows 7
+set spare_reach 15.0
 set spare_edge_band 3.0
 set spare_clearance 1.0
 set spare_search 10.0

@@ -96,8 +96,8 @@ proc inside {point box} {
   return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
 }
 
-# Find the free cluster place nearest a target centre
-proc legal_place {target_x target_y} {
+# Find the free cluster place nearest a target centre, where given one on which the clock wins the vote
+proc legal_place {target_x target_y {clock ""}} {
   global core site_width row_height cluster_width cluster_height obstacles inner spare_search um
   set reach [expr {round($spare_search * $um)}]
   set nearby {}
@@ -136,7 +136,8 @@ proc legal_place {target_x target_y} {
         break
       }
     }
-    if {$free} {
+    if {$free && ($clock eq "" ||
+        [nearest_clock [expr {$x + $cluster_width / 2}] [expr {$y + $cluster_height / 2}]] eq $clock)} {
       return [list $x $y]
     }
   }
@@ -170,8 +171,8 @@ proc nearest_clock {x y} {
 set targets {}
 set core_width [$core dx]
 set core_height [$core dy]
-set columns [expr {int(ceil($core_width / ($spare_pitch * $um)))}]
-set grid_rows [expr {int(ceil($core_height / ($spare_pitch * $um)))}]
+set columns $spare_grid_columns
+set grid_rows $spare_grid_rows
 set pitch_x [expr {double($core_width) / $columns}]
 set pitch_y [expr {double($core_height) / $grid_rows}]
 set bank_box [lindex $macro_boxes 0]
@@ -198,7 +199,8 @@ for {set row 0} {$row < $grid_rows} {incr row} {
     lappend targets [list grid $x $y]
   }
 }
-puts "spares: grid of $columns by $grid_rows, [llength $targets] points outside the SRAM block"
+puts [format "spares: grid of %d by %d at %.2f by %.2f um, %d points outside the SRAM block" $columns $grid_rows \
+  [expr {$pitch_x / $um}] [expr {$pitch_y / $um}] [llength $targets]]
 
 # Add one cluster in each bank channel beside each SRAM row
 set channel_points [dict create]
@@ -246,26 +248,36 @@ foreach purpose {regs parser sequencer resid} {
     if {[llength $members] < $count} {
       error "spares: $module has [llength $members] registers for $count $purpose clusters"
     }
+    # Keep the cluster among registers of the module's own clock
+    # Where two domains meet (the AHB-Lite slave beside the bridge's core half), the
+    # nearest free place can fall to the other clock, and a fix there would cross domains.
+    set by_clock [dict create]
+    foreach register $members {
+      dict incr by_clock [lindex $register 2]
+    }
+    set module_clock [lindex [lsort -integer -decreasing -stride 2 -index 1 $by_clock] 0]
     set members [lsort -integer -index 0 $members]
     for {set part 0} {$part < $count} {incr part} {
       set group [lrange $members [expr {$part * [llength $members] / $count}] [expr {($part + 1) * [llength $members] / $count - 1}]]
       set x [expr {round(double([tcl::mathop::+ {*}[lmap register $group {lindex $register 0}]]) / [llength $group])}]
       set y [expr {round(double([tcl::mathop::+ {*}[lmap register $group {lindex $register 1}]]) / [llength $group])}]
-      lappend targets [list $purpose $x $y]
+      lappend targets [list $purpose $x $y $module_clock]
     }
   }
 }
 
-# Make and fix each cluster
+# Make and fix one cluster at the free place nearest a target
 set enable_net [[$block findBTerm $scan_enable_port] getNet]
 set clusters {}
 set spare_area 0.0
-foreach target $targets {
-  lassign $target purpose target_x target_y
-  set place [legal_place $target_x $target_y]
+
+proc make_cluster {purpose target_x target_y {module_clock ""}} {
+  global block db um site_width row_height cluster_width cluster_height spare_rows spare_flavour spare_search \
+    clearance enable_net obstacles clusters spare_area
+  set place [legal_place $target_x $target_y $module_clock]
   if {$place eq ""} {
-    error [format "spares: no free place within %.1f um of %.2f %.2f (%s)" $spare_search \
-      [expr {$target_x / $um}] [expr {$target_y / $um}] $purpose]
+    error [format "spares: no free place within %.1f um of %.2f %.2f (%s%s)" $spare_search \
+      [expr {$target_x / $um}] [expr {$target_y / $um}] $purpose [expr {$module_clock eq "" ? "" : " on $module_clock"}]]
   }
   lassign $place x y
   set name [format "spare_%d_%d" [expr {int($x / $um)}] [expr {int($y / $um)}]]
@@ -335,6 +347,81 @@ foreach target $targets {
     [expr {$x + $cluster_width + $clearance}] [expr {$y + $cluster_height + $clearance}]]
   lappend clusters [list $name $x $y $clock $purpose]
   puts [format "spares: %s at %.3f %.3f on %s (%s)" $name [expr {$x / $um}] [expr {$y / $um}] $clock $purpose]
+}
+
+foreach target $targets {
+  make_cluster {*}$target
+}
+
+# Find the free row point farthest from every cluster, along x plus y
+# Points are taken at each row's middle, every half micron, outside the SRAMs and their halos.
+proc farthest_point {} {
+  global block core macro_boxes clusters cluster_width cluster_height row_height um
+  set step [expr {round(0.5 * $um)}]
+  set boxes [lmap cluster $clusters {
+    lassign $cluster name x y
+    list $x $y [expr {$x + $cluster_width}] [expr {$y + $cluster_height}]
+  }]
+  set worst -1
+  set worst_x 0
+  set worst_y 0
+  for {set y [expr {[$core yMin] + $row_height / 2}]} {$y < [$core yMax]} {incr y $row_height} {
+    # Rank the clusters by their distance across the rows, so the search stops early
+    set ranked [lsort -integer -index 0 [lmap box $boxes {
+      lassign $box x0 y0 x1 y1
+      list [expr {max($y0 - $y, 0, $y - $y1)}] $x0 $x1
+    }]]
+    set blocked [lmap box $macro_boxes {
+      lassign $box x0 y0 x1 y1
+      expr {$y > $y0 && $y < $y1 ? [list $x0 $x1] : [continue]}
+    }]
+    for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step} {
+      set free 1
+      foreach span $blocked {
+        if {$x > [lindex $span 0] && $x < [lindex $span 1]} {
+          set free 0
+          break
+        }
+      }
+      if {!$free} {
+        continue
+      }
+      set nearest inf
+      foreach item $ranked {
+        lassign $item dy x0 x1
+        if {$dy >= $nearest} {
+          break
+        }
+        set distance [expr {$dy + max($x0 - $x, 0, $x - $x1)}]
+        if {$distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      if {$nearest > $worst} {
+        set worst $nearest
+        set worst_x $x
+        set worst_y $y
+      }
+    }
+  }
+  return [list [expr {double($worst) / $um}] $worst_x $worst_y]
+}
+
+# Add clusters where a free row point is still beyond reach
+# The sampling step can hide up to a quarter micron, so the stage aims that much inside the bound.
+set reach_limit [expr {$spare_reach - 0.25}]
+lassign [farthest_point] distance worst_x worst_y
+puts [format "spares: farthest free point %.2f %.2f um is %.2f um from a cluster" \
+  [expr {$worst_x / $um}] [expr {$worst_y / $um}] $distance]
+set added 0
+while {$distance > $reach_limit} {
+  if {[incr added] > 20} {
+    error "spares: twenty clusters added and a free point still lies $distance um from a cluster"
+  }
+  make_cluster reach $worst_x $worst_y
+  lassign [farthest_point] distance worst_x worst_y
+  puts [format "spares: farthest free point %.2f %.2f um is %.2f um from a cluster" \
+    [expr {$worst_x / $um}] [expr {$worst_y / $um}] $distance]
 }
 global_connect
 
