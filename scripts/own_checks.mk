@@ -18,7 +18,7 @@ OWN_DIR ?= build/own
 OWN_TIMEOUT_S ?= 1800
 SLVT_LIMIT_PCT ?= 35
 START_UTILIZATION_PCT = 53
-SPARE_MAX_DISTANCE_UM ?= 16
+SPARE_MAX_DISTANCE_UM ?= 15
 
 OWN_CELL_MODELS = $(OWN_DIR)/cells/asap7_cells.v
 OWN_SRAM_STUB = tests/models/sram_stub.sv
@@ -37,8 +37,8 @@ utilization:
 	python3 scripts/utilization.py $(OWN_DEF) --lef $(TECH_LEF) $(CELL_LEFS) --start-pct $(START_UTILIZATION_PCT)
 
 # Spare clusters: cells, places, ties, clocks, reach and utilization
-# The plan puts every logic cell within about 15 um of a cluster, and the report fails beyond
-# SPARE_MAX_DISTANCE_UM. After a metal-only ECO, OWN_CHANGE_LIST names its change list, and the
+# The report fails where a logic cell lies more than SPARE_MAX_DISTANCE_UM from its nearest
+# cluster along x plus y. After a metal-only ECO, OWN_CHANGE_LIST names its change list, and the
 # spares that the list uses are checked against it.
 spare-report:
 	python3 scripts/spare_report.py $(OWN_DEF) --lef $(TECH_LEF) $(CELL_LEFS) --clusters $(OWN_SPARES) \

@@ -26,7 +26,7 @@ FLOPS = ("dff0", "dff1")
 TIES = {"tielo0": "L", "tiehi0": "H"}
 SPARE_NAME = re.compile(r"^spare_(\d+)_(\d+)_([a-z]+\d+)$")
 CLUSTER_LINE = re.compile(r"^cluster (spare_(\d+)_(\d+)) (\S+) (\S+) (\S+) (\S+) (clk_core|clk_fabric) "
-                          r"(grid|channel|regs|parser|sequencer|resid)$")
+                          r"(grid|channel|regs|parser|sequencer|resid|reach)$")
 CLOCK_PORTS = ("clk_core", "clk_fabric")
 ENABLE_PORT = "scan_en"
 BUFFER = re.compile(r"^(BUF|INV|HB|CKINV)")
@@ -331,9 +331,10 @@ def centre(box):
 
 
 def distance_to_box(point, box):
+    """Distance from a point to a box along x plus y, as a wire of the router runs."""
     dx = max(box[0] - point[0], 0.0, point[0] - box[2])
     dy = max(box[1] - point[1], 0.0, point[1] - box[3])
-    return math.hypot(dx, dy)
+    return dx + dy
 
 
 def inside(box, outer):
@@ -547,9 +548,12 @@ def check_connections(listed, spares, components, netlist, changes):
             others = [(inst, pin) for inst, pin in loads if named.get((plain(inst), pin), (None,))[0] != plain(net)]
             if len(others) < len(loads) and cell not in used:
                 used.append(cell)
+            # A flop at a chain's end drives the gate that holds scan_out low outside shift
             scan = [(inst, pin) for inst, pin in others if inst != "PIN" and (
                 (pin == "SI" and components[inst]["master"].startswith("SDFH")) or
-                (pin == "A" and components[inst]["master"].startswith("BUF")))]
+                (pin == "A" and components[inst]["master"].startswith("BUF")) or
+                (pin == "A" and components[inst]["master"].startswith("AND2") and
+                 netlist.root(inst, "B", False) == (ENABLE_PORT, 0)))]
             if len(others) != 1 or len(scan) != 1:
                 problems.append(f"{cell} QN drives {plain(net)} with {len(others)} loads" +
                                 (f" such as {plain(others[0][0])}/{others[0][1]}" if others else "") +
@@ -655,7 +659,7 @@ def check_reach(listed, spares, components, boxes, library, units, bound):
     over = [item for item in reach if item[0] > bound]
     report("distance to the nearest cluster", not over,
            f"{len(logic)} logic cells, farthest {plain(farthest[1])} at {farthest[2][0]:.2f} {farthest[2][1]:.2f} um "
-           f"is {farthest[0]:.2f} um from {farthest[3]}, bound {bound:g} um" +
+           f"is {farthest[0]:.2f} um from {farthest[3]} along x plus y, bound {bound:g} um" +
            (f", {len(over)} cells beyond it" if over else ""))
     summary = {"cells": len(logic), "farthest": reach[:5], "median": statistics.median(distances),
                "p95": distances[int(0.95 * (len(distances) - 1))], "p99": distances[int(0.99 * (len(distances) - 1))],
@@ -675,6 +679,8 @@ def write_table(path, arguments, listed, kinds, ties, clocks, reach, usage, neig
         lines.append(f"{kind:12} {each:10d} {count:7d} {expected:9d}")
     lines.append(f"{'total':12} {sum(row[1] for row in kinds):10d} {sum(row[2] for row in kinds):7d} "
                  f"{sum(row[3] for row in kinds):9d}")
+    purposes = Counter(cluster["purpose"] for cluster in listed.values())
+    lines.append("clusters by purpose: " + ", ".join(f"{purpose} {count}" for purpose, count in sorted(purposes.items())))
     lines.append("")
     lines.append(f"{'cluster':14} {'purpose':9} {'x um':>8} {'y um':>8} {'listed':10} {'flops':21} "
                  f"{'nearest ' + str(neighbours) + ' registers':36} {'ties':>9} {'served':>7}  used")
@@ -691,7 +697,7 @@ def write_table(path, arguments, listed, kinds, ties, clocks, reach, usage, neig
                      f"{used}")
     lines.append("")
     lines.append(f"logic cells        {reach['cells']}")
-    lines.append(f"distance to the nearest cluster, um: median {reach['median']:.2f}, 95% {reach['p95']:.2f}, "
+    lines.append(f"distance along x plus y to the nearest cluster, um: median {reach['median']:.2f}, 95% {reach['p95']:.2f}, "
                  f"99% {reach['p99']:.2f}, largest {reach['farthest'][0][0]:.2f}, bound {arguments.max_distance_um:g}")
     for distance, name, point, cluster in reach["farthest"]:
         lines.append(f"  {distance:6.2f} um  {plain(name)} at {point[0]:.2f} {point[1]:.2f} um, nearest {cluster}")
@@ -716,8 +722,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
     parser.add_argument("--clusters", required=True, help="cluster list written by the spares stage")
     parser.add_argument("--out", required=True, help="report table")
-    parser.add_argument("--max-distance-um", type=float, default=16.0,
-                        help="largest distance from a logic cell to its nearest cluster")
+    parser.add_argument("--max-distance-um", type=float, default=15.0,
+                        help="largest distance along x plus y from a logic cell to its nearest cluster")
     parser.add_argument("--neighbours", type=int, default=8, help="registers that decide a cluster's clock")
     parser.add_argument("--change-list", help="change list of a metal-only ECO, whose spares are used")
     arguments = parser.parse_args()
