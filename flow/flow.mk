@@ -209,11 +209,17 @@ $(FLOW_RESULTS)/3_place_layout.png: $(FLOW_RESULTS)/3_place.odb flow/pictures.tc
 	@grep -E "^pictures:" $(FLOW_RESULTS)/logs/pictures.log
 
 # Floorplan and scan check
-# CHECK_PLACED_DEF checks another DEF, and CHECK_AFTER_TREE=1 one from after the clock tree stage,
-# which releases the channel fences.
+# The outline is held to the frozen one, and utilization is printed beside release 2.2's at the
+# floorplan, without spares (sign-off run g21-2). CHECK_PLACED_DEF checks another DEF, and
+# CHECK_AFTER_TREE=1 one from after the clock tree stage, which releases the channel fences.
+# CHECK_FLOORPLAN_DEF takes another floorplan.
+PREVIOUS_UTILIZATION_PCT = 53.45
+
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
-	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
-		--floorplan $(FLOW_RESULTS)/2_1_floorplan.def --placed $(or $(CHECK_PLACED_DEF),$(FLOW_RESULTS)/3_place.def) \
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl --outline flow/release_1.0_outline.def \
+		--previous-utilization-pct $(PREVIOUS_UTILIZATION_PCT) \
+		--floorplan $(or $(CHECK_FLOORPLAN_DEF),$(FLOW_RESULTS)/2_1_floorplan.def) \
+		--placed $(or $(CHECK_PLACED_DEF),$(FLOW_RESULTS)/3_place.def) \
 		--chains $(FLOW_RESULTS)/scan_chains.txt --spares $(FLOW_RESULTS)/spare_clusters.txt --lef $(TECH_LEF) $(CELL_LEFS) \
 		$(if $(CHECK_AFTER_TREE),--after-tree)
 

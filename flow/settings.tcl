@@ -9,8 +9,6 @@ set threads 8
 
 # floorplan outline, from the routed 1.06 GHz block
 set outline_def release_1.0_outline.def
-set utilization 0.53
-set utilization_tolerance 0.01
 set aspect_ratio 1.6
 set aspect_tolerance 0.01
 

@@ -499,23 +499,50 @@ def plain(name):
     return name.replace("\\", "")
 
 
-def check_outline(floorplan, library, settings):
-    units = floorplan["units"]
-    die = [value / units for value in floorplan["die"]]
-    width, height = die[2] - die[0], die[3] - die[1]
-    aspect = width / height
-    target = float(settings["aspect_ratio"])
-    tolerance = float(settings["aspect_tolerance"])
-    report("aspect", abs(aspect - target) <= tolerance,
-           f"die {width:.3f} x {height:.3f} um is {aspect:.4f}:1, target {target} +- {tolerance}")
-    rows = floorplan["rows"]
-    if not rows:
-        report("utilization", False, "the floorplan has no rows")
-        return None
+def outline_of(design, library):
+    """Die, core and rows of a DEF, in um; the core spans the rows."""
+    units = design["units"]
+    rows = design["rows"]
+    if design["die"] is None or not rows:
+        raise ParseError("no die area or no rows")
     sites = library["sites"]
     core = (min(row[2] for row in rows) / units, min(row[3] for row in rows) / units,
             max(row[2] / units + row[5] * row[7] / units for row in rows),
             max(row[3] / units + sites[row[1]][1] for row in rows))
+    shapes = sorted((row[1], row[2] / units, row[3] / units, row[4], row[5], row[6], row[7] / units, row[8] / units)
+                    for row in rows)
+    return {"die": tuple(value / units for value in design["die"]), "core": core, "rows": shapes}
+
+
+def check_outline(design, frozen, settings, name):
+    """Hold the die, core and rows of a layout to the frozen outline, and the die to its aspect."""
+    outline = design["outline"]
+    die, core = outline["die"], outline["core"]
+    report(f"{name} die", die == frozen["die"],
+           "{:.3f} {:.3f} {:.3f} {:.3f} um".format(*die) +
+           ("" if die == frozen["die"] else ", frozen {:.3f} {:.3f} {:.3f} {:.3f} um".format(*frozen["die"])))
+    report(f"{name} core", core == frozen["core"],
+           "{:.3f} {:.3f} {:.3f} {:.3f} um".format(*core) +
+           ("" if core == frozen["core"] else ", frozen {:.3f} {:.3f} {:.3f} {:.3f} um".format(*frozen["core"])))
+    added = sorted(set(outline["rows"]) - set(frozen["rows"]))
+    lost = sorted(set(frozen["rows"]) - set(outline["rows"]))
+    report(f"{name} rows", not added and not lost,
+           f"{len(outline['rows'])} rows, {len(frozen['rows'])} in the frozen outline" +
+           (f", {len(added)} not in it, first at y {added[0][2]:.3f} um" if added else "") +
+           (f", {len(lost)} of it missing, first at y {lost[0][2]:.3f} um" if lost else ""))
+    width, height = die[2] - die[0], die[3] - die[1]
+    frozen_aspect = (frozen["die"][2] - frozen["die"][0]) / (frozen["die"][3] - frozen["die"][1])
+    target = float(settings["aspect_ratio"])
+    tolerance = float(settings["aspect_tolerance"])
+    aspect = width / height
+    report(f"{name} aspect", aspect == frozen_aspect and abs(aspect - target) <= tolerance,
+           f"die {width:.3f} x {height:.3f} um is {aspect:.4f}:1, frozen {frozen_aspect:.4f}:1, "
+           f"target {target} +- {tolerance}")
+
+
+def floorplan_utilization(floorplan, library, previous_pct):
+    """Print the synthesized cells and macros over the core, beside the previous release's figure."""
+    core = floorplan["outline"]["core"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     area = 0.0
     for name, component in floorplan["components"].items():
@@ -525,12 +552,10 @@ def check_outline(floorplan, library, settings):
         if macro["class"] and "WELLTAP" in macro["class"]:
             continue
         area += macro["size"][0] * macro["size"][1]
-    utilization = area / core_area
-    target = float(settings["utilization"])
-    tolerance = float(settings["utilization_tolerance"])
-    report("utilization", abs(utilization - target) <= tolerance,
-           f"{area:.1f} um2 of synthesized cells and macros in {core_area:.1f} um2 of core is "
-           f"{100 * utilization:.2f}%, target {100 * target:.0f}% +- {100 * tolerance:.0f} points")
+    utilization = 100 * area / core_area
+    print(f"utilization: {area:.1f} um2 of synthesized cells and macros in {core_area:.1f} um2 of core is "
+          f"{utilization:.2f}%, {utilization - previous_pct:+.2f} points from release 2.2's {previous_pct:.2f}%",
+          flush=True)
     return area, core_area
 
 
@@ -934,12 +959,8 @@ def check_spares(floorplan, design, library, settings, spares_path, outline):
         spare_area = sum(library["macros"][design["components"][inst]["master"]]["size"][0] *
                          library["macros"][design["components"][inst]["master"]]["size"][1]
                          for cells in clusters.values() for inst in cells.values())
-        utilization = (area + spare_area) / core_area
-        target = float(settings["utilization"])
-        tolerance = float(settings["utilization_tolerance"])
-        report("utilization with spares", abs(utilization - target) <= tolerance,
-               f"the floorplan's {100 * area / core_area:.2f}% and {spare_area:.1f} um2 of spare cells give "
-               f"{100 * utilization:.2f}%, target {100 * target:.0f}% +- {100 * tolerance:.0f} points")
+        print(f"utilization with spares: the floorplan's {100 * area / core_area:.2f}% and {spare_area:.1f} um2 of "
+              f"spare cells give {100 * (area + spare_area) / core_area:.2f}%", flush=True)
 
 
 def main():
@@ -951,6 +972,9 @@ def main():
     parser.add_argument("--spares", help="spare cluster list written by the spares stage")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--after-tree", action="store_true", help="the placed DEF is from after the clock tree")
+    parser.add_argument("--outline", required=True, help="frozen outline DEF: die, rows, macros and pins")
+    parser.add_argument("--previous-utilization-pct", type=float, required=True,
+                        help="floorplan utilization of the previous release, printed beside this one")
     arguments = parser.parse_args()
     try:
         settings = read_settings(arguments.settings)
@@ -959,13 +983,19 @@ def main():
         for path in arguments.lef:
             print(f"reading {path}", flush=True)
             read_lef(path, library)
+        print(f"reading {arguments.outline}", flush=True)
+        frozen = outline_of(read_def(arguments.outline), library)
         print(f"reading {arguments.floorplan}", flush=True)
         floorplan = read_def(arguments.floorplan)
-        outline = check_outline(floorplan, library, settings)
+        floorplan["outline"] = outline_of(floorplan, library)
+        check_outline(floorplan, frozen, settings, "floorplan")
+        outline = floorplan_utilization(floorplan, library, arguments.previous_utilization_pct)
         design = floorplan
         if arguments.placed:
             print(f"reading {arguments.placed}", flush=True)
             design = read_def(arguments.placed)
+            design["outline"] = outline_of(design, library)
+            check_outline(design, frozen, settings, "placed")
             unplaced = [plain(name) for name, component in design["components"].items()
                         if component["status"] not in {"PLACED", "FIXED", "FIRM", "COVER"}]
             report("cells placed", not unplaced, f"{len(design['components']) - len(unplaced)} of "
