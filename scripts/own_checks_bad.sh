@@ -195,6 +195,63 @@ expect_failure_on floorplan_spare_moved "spare clusters in place" -o "$flow/3_pl
 expect_failure_on scan_spare_fabric "scan shift: [0-9]+ spare flops" scan-shift \
     OWN_CHAINS="$bad/chains_spare_fabric.txt" OWN_SPARES="$spares" OWN_DIR="$bad/own"
 
+# Layout and cluster list without the grid cluster at the northwest corner, so that the logic
+# cells in that corner lie beyond reach. A cluster inside the grid has others on four sides,
+# which still reach its place within 15 um.
+python3 - "$def_file" "$spares" "$bad" <<'EOF' || echo "bad input: the reach case was not made"
+import re
+import sys
+
+def_file, spares, bad = sys.argv[1:]
+lines = open(spares).read().splitlines()
+grid = [line.split() for line in lines if line.startswith("cluster ") and line.split()[7] == "grid"]
+west = min(float(words[2]) for words in grid)
+north = max(float(words[3]) for words in grid)
+cluster = min(grid, key=lambda words: float(words[2]) - west + north - float(words[3]))[1]
+
+# Remove the cells, their pins on every net and the tie nets
+head, rest = open(def_file).read().split("\nCOMPONENTS ", 1)
+components, rest = rest.split("\nEND COMPONENTS\n", 1)
+middle, rest = rest.split("\nNETS ", 1)
+nets, tail = rest.split("\nEND NETS\n", 1)
+components, cells = re.subn(rf"\n\s*- {cluster}_\w+ [^;\n]*;", "", components)
+nets, ties = re.subn(rf"\n\s*- {cluster}_(lo|hi) [^;]*;", "", nets)
+nets, pins = re.subn(rf"\( {cluster}_\w+ \w+ \) ?", "", nets)
+if cells != 14 or ties != 2:
+    sys.exit(f"bad input: {cluster} lost {cells} cells and {ties} tie nets")
+count, body = components.split(" ", 1)
+components = f"{int(count) - cells} {body}"
+count, body = nets.split(" ", 1)
+nets = f"{int(count) - ties} {body}"
+with open(f"{bad}/spare_gone.def", "w") as handle:
+    handle.write(f"{head}\nCOMPONENTS {components}\nEND COMPONENTS\n{middle}\nNETS {nets}\nEND NETS\n{tail}")
+with open(f"{bad}/spare_gone_clusters.txt", "w") as handle:
+    handle.write("".join(line + "\n" for line in lines if not line.startswith(f"cluster {cluster} ")))
+print(f"bad input: {cluster} removed from the layout and the cluster list")
+EOF
+expect_failure_on spare_reach "distance to the nearest cluster" spare-report \
+    OWN_DEF="$bad/spare_gone.def" OWN_SPARES="$bad/spare_gone_clusters.txt" OWN_DIR="$bad/own"
+
+# Floorplan whose rows all sit one row higher, so that the core leaves the frozen outline
+python3 - "$flow/2_1_floorplan.def" "$bad/floorplan_row_up.def" <<'EOF' || echo "bad input: the moved rows were not made"
+import re
+import sys
+
+source, target = sys.argv[1:]
+text = open(source).read()
+rows = re.findall(r"^ROW \S+ \S+ \d+ (\d+) ", text, flags=re.M)
+levels = sorted({int(y) for y in rows})
+if len(levels) < 2:
+    sys.exit(f"bad input: {len(levels)} row levels in {source}")
+step = levels[1] - levels[0]
+text = re.sub(r"^(ROW \S+ \S+ \d+ )(\d+)", lambda match: f"{match.group(1)}{int(match.group(2)) + step}", text,
+              flags=re.M)
+open(target, "w").write(text)
+print(f"bad input: {len(rows)} rows moved up by {step} database units")
+EOF
+expect_failure_on floorplan_row_up "floorplan (core|rows)" -o "$flow/3_place.odb" check-floorplan \
+    FLOW_RESULTS="$flow" CHECK_FLOORPLAN_DEF="$bad/floorplan_row_up.def"
+
 # Layout in which four of the eight registers nearest the cluster on clk_fabric are moved to clk_core
 # The vote is then four against four, a tie that goes to clk_core as in the spares stage.
 python3 - "$def_file" "$spares" "$bad/spare_tie_vote.def" <<'EOF_PY' || echo "bad input: the tied vote was not planted"
