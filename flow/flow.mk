@@ -265,13 +265,17 @@ else
 CLASS_DEF = $(FLOW_RESULTS)/6_final.def
 CLASS_SPEF = $(FLOW_RESULTS)/6_final.spef
 endif
-CLASS_REPORT = $(FLOW_RESULTS)/reports/path_classes_$(CLASS_STAGE).txt
+# CLASS_DEF_FILE and CLASS_REPORT take another layout and report, such as a bad input.
+# The target fails where a clock-gate enable has a port in its fan-in.
+CLASS_DEF_FILE ?= $(CLASS_DEF)
+CLASS_REPORT ?= $(FLOW_RESULTS)/reports/path_classes_$(CLASS_STAGE).txt
+CLASS_LOG = $(basename $(CLASS_REPORT)).log
 
 .PHONY: path-classes
 
 path-classes: $(CLASS_DEF)
-	@mkdir -p $(FLOW_RESULTS)/reports $(FLOW_RESULTS)/logs
-	@CLASS_DEF=$(CLASS_DEF) CLASS_SPEF=$(CLASS_SPEF) CLASS_SDC=$(FLOW_SDC) CLASS_OUT=$(CLASS_REPORT) \
-		CLASS_THREADS=$(THREADS) $(PNR) scripts/path_classes.tcl > $(FLOW_RESULTS)/logs/path_classes_$(CLASS_STAGE).log 2>&1 || \
-		{ tail -5 $(FLOW_RESULTS)/logs/path_classes_$(CLASS_STAGE).log; exit 1; }
+	@mkdir -p $(dir $(CLASS_REPORT))
+	@CLASS_DEF=$(CLASS_DEF_FILE) CLASS_SPEF=$(CLASS_SPEF) CLASS_SDC=$(FLOW_SDC) CLASS_OUT=$(CLASS_REPORT) \
+		CLASS_THREADS=$(THREADS) $(PNR) scripts/path_classes.tcl > $(CLASS_LOG) 2>&1 || \
+		{ grep -E "^FAIL" $(CLASS_LOG) | head -3; grep -vE "^FAIL" $(CLASS_LOG) | tail -3; exit 1; }
 	@sed -n '1,/^Startpoint/p' $(CLASS_REPORT) | grep -v '^Startpoint'

@@ -252,6 +252,27 @@ EOF
 expect_failure_on floorplan_row_up "floorplan (core|rows)" -o "$flow/3_place.odb" check-floorplan \
     FLOW_RESULTS="$flow" CHECK_FLOORPLAN_DEF="$bad/floorplan_row_up.def"
 
+# Placement in which the first clock gate's enable is taken from the coef_valid port
+python3 - "$flow/3_place.def" "$bad/gate_from_port.def" <<'EOF' || echo "bad input: the port-driven enable was not planted"
+import re
+import sys
+
+source, target = sys.argv[1:]
+text = open(source).read()
+gate = re.search(r"^\s*- (\S+) ICG\w+ ", text, flags=re.M)
+if gate is None:
+    sys.exit(f"bad input: no clock gate in {source}")
+pin = f"( {gate.group(1)} ENA )"
+port = "( PIN coef_valid )"
+if text.count(pin) != 1 or text.count(port) != 1:
+    sys.exit(f"bad input: {pin} on {text.count(pin)} nets, {port} on {text.count(port)}")
+text = text.replace(pin, "").replace(port, f"{port} {pin}")
+open(target, "w").write(text)
+print(f"bad input: {gate.group(1)}/ENA taken to coef_valid")
+EOF
+expect_failure_on gate_enable_port "clock-gate enable from a port" path-classes CLASS_STAGE=place \
+    CLASS_DEF_FILE="$bad/gate_from_port.def" CLASS_REPORT="$bad/path_classes_place.txt"
+
 # Layout in which four of the eight registers nearest the cluster on clk_fabric are moved to clk_core
 # The vote is then four against four, a tie that goes to clk_core as in the spares stage.
 python3 - "$def_file" "$spares" "$bad/spare_tie_vote.def" <<'EOF_PY' || echo "bad input: the tied vote was not planted"

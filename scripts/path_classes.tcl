@@ -34,13 +34,19 @@ proc register_pins {pattern pin} {
   return $pins
 }
 set sram_outputs [get_pins *u_macro/rd_out*]
+set gate_cells [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+set enable_pins [get_pins -of_objects $gate_cells -filter "name == ENA"]
+if {[llength $enable_pins] == 0} {
+  error "path classes: no clock gate with an ENA pin"
+}
+puts "path classes: [llength $enable_pins] clock-gate enables"
 set classes [list \
   [list "S1 SRAM read" $sram_outputs [all_registers -data_pins]] \
   [list "S2 ROM and recoding" {} [register_pins *coefficient_reg* D]] \
   [list "S3 Booth products" {} [register_pins *u_lane.product* D]] \
   [list "S4 four-product sum" {} [register_pins *u_lane.sum_* D]] \
   [list "S5 accumulator loop" {} [register_pins *u_lane.accumulator* D]] \
-  [list "clock-gate enables" {} [get_pins *u_clock_gate.u_cell/ENA]] \
+  [list "clock-gate enables" {} $enable_pins] \
 ]
 foreach port [lsort [lmap object [all_inputs -no_clocks] {get_full_name $object}]] {
   regsub {\[[0-9]+\]$} $port {[*]} group
@@ -84,9 +90,37 @@ foreach class $classes {
   puts $table [format "%-28s %10.1f  %s" $name $slack $endpoint]
   lappend details $name $arguments
 }
+
+# Find every port in the fan-in of a clock-gate enable
+# A gate's setup and its early gated clock take 80 to 110 ps from a port's path,
+# so an enable must come from flops alone, and a port term stays in the load select.
+foreach port [all_inputs] {
+  set input_port([get_full_name $port]) 1
+}
+set port_enables {}
+foreach pin $enable_pins {
+  foreach start [get_fanin -to $pin -startpoints_only -flat] {
+    if {[info exists input_port([get_full_name $start])]} {
+      lappend port_enables "[get_full_name $start] to [get_full_name $pin]"
+    }
+  }
+}
+if {[llength $port_enables] > 0} {
+  puts $table [format "%-28s %10s  %s" "clock-gate enables" FAIL \
+    "[llength $port_enables] from ports, first [lindex $port_enables 0]"]
+} else {
+  puts $table [format "%-28s %10s  %s" "clock-gate enables" "-" \
+    "none of [llength $enable_pins] from a port"]
+}
 close $table
 foreach {name arguments} $details {
   puts "path classes: worst path of $name"
   report_checks {*}$arguments -fields {fanout cap slew} -digits 1 >> $out_file
 }
 puts "path classes: wrote $out_file"
+if {[llength $port_enables] > 0} {
+  foreach item $port_enables {
+    puts "FAIL clock-gate enable from a port: $item"
+  }
+  error "path classes: [llength $port_enables] clock-gate enables start at a port"
+}
