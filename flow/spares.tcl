@@ -96,7 +96,7 @@ proc inside {point box} {
   return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
 }
 
-# Find the free cluster place nearest a target centre, where given one on which the clock wins the vote
+# Find the free cluster place nearest a target centre, where given one whose nearest registers are all on the clock
 proc legal_place {target_x target_y {clock ""}} {
   global core site_width row_height cluster_width cluster_height obstacles inner spare_search um
   set reach [expr {round($spare_search * $um)}]
@@ -137,15 +137,15 @@ proc legal_place {target_x target_y {clock ""}} {
       }
     }
     if {$free && ($clock eq "" ||
-        [nearest_clock [expr {$x + $cluster_width / 2}] [expr {$y + $cluster_height / 2}]] eq $clock)} {
+        [dict keys [clock_votes [expr {$x + $cluster_width / 2}] [expr {$y + $cluster_height / 2}]]] eq $clock)} {
       return [list $x $y]
     }
   }
   return ""
 }
 
-# Give a place the clock of its nearest trial registers
-proc nearest_clock {x y} {
+# Count the clocks of the trial registers nearest a place
+proc clock_votes {x y} {
   global registers spare_neighbours
   set ranked {}
   foreach register $registers {
@@ -156,6 +156,12 @@ proc nearest_clock {x y} {
   foreach item [lrange [lsort -real -index 0 $ranked] 0 [expr {$spare_neighbours - 1}]] {
     dict incr votes [lindex $item 1]
   }
+  return $votes
+}
+
+# Give a place the clock of its nearest trial registers
+proc nearest_clock {x y} {
+  set votes [clock_votes $x $y]
   set best clk_core
   set best_votes -1
   foreach clock [lsort [dict keys $votes]] {
@@ -249,8 +255,9 @@ foreach purpose {regs parser sequencer resid} {
       error "spares: $module has [llength $members] registers for $count $purpose clusters"
     }
     # Keep the cluster among registers of the module's own clock
-    # Where two domains meet (the AHB-Lite slave beside the bridge's core half), the
-    # nearest free place can fall to the other clock, and a fix there would cross domains.
+    # Where two domains meet (the AHB-Lite slave beside the bridge's core half), the nearest
+    # free place can fall to the other clock, or tip over to it once the block is placed with
+    # the clusters. The cluster goes where all its nearest trial registers are on the module's clock.
     set by_clock [dict create]
     foreach register $members {
       dict incr by_clock [lindex $register 2]
