@@ -809,10 +809,18 @@ under Macros.
 With the cells of the grade the floorplan starts at 53.45% utilization (run
 g12-place-1). The spare clusters of release 2.1 were planned to raise this to
 about 53.8% (section Spare cells). The floorplan check of run g21-route-1
-measured 53.90% with the spares and 53.45% without them. The floorplan check
-requires 53% within 1 point and an aspect ratio of 1.6:1 within 0.01.
-Sign-off's frozen check holds the ports, pins, pin order and outline to the
-outline file.
+measured 53.90% with the spares and 53.45% without them.
+
+From release 3.0 the floorplan check (``make check-floorplan``) holds the die,
+the core, every row and the 1.6:1 aspect ratio (within 0.01) of the floorplan
+and of the placed or routed layout to the outline file, and fails on any
+difference. It prints the utilization at the floorplan beside release 2.2's
+53.45% (without spares, sign-off run g21-2) but judges it against no band.
+Register-level clock gating removes hold multiplexers and takes utilization to
+about 51.5% inside the frozen outline, which is no miss, and no cell is added
+to raise it. In run g30-spares-2, before the gating lands, the floorplan
+measured 53.48% without the spares and 54.11% with them. Sign-off's frozen
+check holds the ports, pins, pin order and outline to the outline file.
 
 The 1.0 outline was set at RTL freeze as a rectangle at 1.6:1 whose area gave
 53% utilization for the synthesized cell area plus the macros. The first
@@ -1072,6 +1080,63 @@ cluster (spare report of run g21-route-1).
 The floorplan check requires the clusters in their places and names
 ``spare_*`` as the only cells that the scan swap did not make.
 
+Grid of release 3.0
+~~~~~~~~~~~~~~~~~~~
+
+From release 3.0 every logic cell must lie within 15 um of a cluster along x
+plus y, the way a wire of an ECO runs. The spare report measures this from the
+centre of every logic cell to the box of its nearest cluster and fails above
+15 um, naming the farthest cell. A cell at the corner of a grid cell lies
+(pitch_x - 2.862) / 2 + (pitch_y - 0.54) / 2 from the clusters around it,
+where 2.862 x 0.54 um is the cluster's box.
+
+.. list-table:: Reach at a grid cell's corner, with every cluster on its grid point
+   :header-rows: 1
+
+   * - grid
+     - pitches
+     - reach
+   * - 9 by 5 (release 2.1)
+     - 17.9 x 19.9 um
+     - 17.2 um
+   * - 10 by 6
+     - 16.1 x 16.6 um
+     - 14.6 um
+   * - 10 by 7 (release 3.0)
+     - 16.1 x 14.2 um
+     - 13.5 um
+
+Taps stand in every row at a pitch of 19.98 um, and a grid point on a tap
+column moves its cluster by up to about 1.5 um. The 10 by 6 grid left free
+points up to 15.3 um from a cluster for this reason, so the grid is 10 by 7
+(``spare_grid_columns`` and ``spare_grid_rows`` in ``flow/settings.tcl``).
+The spares stage then samples every row every 0.5 um outside the SRAM halos
+and adds a cluster (purpose ``reach``) at the farthest free point while that
+point lies beyond 14.75 um, a quarter micron inside ``spare_reach`` for the
+sampling step. The clock trunk corridor pushes the grid point at the
+southwest corner aside, and one such cluster is added there.
+
+A cluster for a module (purposes ``regs``, ``parser``, ``sequencer`` and
+``resid``) is placed at the nearest free place whose eight nearest registers
+of the trial placement are all on the module's clock. Without this rule the
+AHB-Lite slave's cluster landed among the bridge's core registers and its vote
+changed from the trial placement to the routed layout.
+
+.. list-table:: Spares of release 3.0 (run g30-spares-2)
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - clusters
+     - 67 (55 grid, 4 channel, 3 register unit and AHB-Lite slave, 2 header
+       and input, 1 sequencer, 1 residual port, 1 reach)
+   * - spare cells
+     - 938, 101.6 um2
+   * - spare flops
+     - 134, 132 on ``clk_core`` and 2 on ``clk_fabric``
+   * - farthest logic cell along x plus y, placed and routed
+     - 14.17 um
+
 Names
 ~~~~~
 
@@ -1114,8 +1179,8 @@ The figures below are planned, not measured.
      - 40 x 2 flops
      - 80
 
-The utilization stays in the floorplan check's band of 53% within 1 point.
-A scan flop is 0.27 um wider than a plain ``DFFHQNx1``, so making the spare
+The utilization of release 2.1 stayed in the floorplan check's band of 53%
+within 1 point, which release 3.0 no longer judges (section Outline). A scan flop is 0.27 um wider than a plain ``DFFHQNx1``, so making the spare
 flops scan flops costs about 6 um2 of the 60 um2.
 
 The measured figures of release 2.1 come from the floorplan check and the
@@ -1289,6 +1354,15 @@ worst hold slack of +7.2 ps (shift mode, FF). Sign-off run g21-1 on the layout
 of release 2.1 (g21-route-1) gave a worst setup slack of +22.9 ps at SS and a
 worst hold slack of +12.3 ps (shift mode, FF).
 
+From release 3.0 the class of clock-gate enables ends at the ``ENA`` pin of
+every ICG cell, so that the enables of the gates that register-level clock
+gating adds are followed from placement on. No enable may come from an input
+port, because the gate's enable setup and its early gated clock take 80 to
+110 ps from such a path. ``make path-classes`` lists the input ports in the
+fan-in of each enable and fails if it finds one. At the placement of run
+g30-spares-2 the ten gates (eight lanes, two bank halves) have +399.5 ps, and
+no enable has a port in its fan-in.
+
 Size
 ----
 
@@ -1431,12 +1505,15 @@ measure.
      - the worst loop slack of each lane at SS and FF, with the earliest and
        latest clock arrival over its 30 accumulator flops
    * - path classes (``make path-classes``)
-     - the worst setup path at SS into each pipeline class and from or to
-       each port group, with port budgets counted from the mean clock arrival
+     - the worst setup path at SS into each pipeline class, into the enable
+       of every clock gate, and from or to each port group, with port budgets
+       counted from the mean clock arrival. From release 3.0 it fails where
+       an input port is in the fan-in of a clock gate's enable.
    * - spare report (from release 2.1)
      - the spare count by cell, each cluster's clock beside the clock of its
-       nearest registers, the largest distance from a logic cell to its
-       nearest cluster, and the utilization with and without the spares
+       nearest registers, the largest distance along x plus y from a logic
+       cell to its nearest cluster (at most 15 um from release 3.0), and the
+       utilization with and without the spares
 
 Metal-only ECO stage
 --------------------
