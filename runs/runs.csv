@@ -35,3 +35,7 @@ rehearsal-1,2026-12-24,797a524,sign-off,22.9,0.0,12.3,0,0,6517.1,45339,"function
 eco2-1,2026-12-24,207bca8,sign-off,22.9,0.0,12.3,0,0,6517.1,45339,"release 2.2 (DONE_ON_IDLE) as a metal-only ECO on g21-route-1, configuration chenab_itx_g12-eco2: 30 passed, record failed for want of rows; frozen 11 of 11, cells 0, nets rerouted 25, faults 6 of 6, own checks pass (eco2.rst)"
 eco2-2,2026-12-24,678bae5,sign-off,22.9,0.0,12.3,0,0,6517.1,45339,"the same layout as eco2-1 with --record: SIGNOFF PASS, 30 passed; rows of chenab_itx_g12-eco2 written; faults 6 of 6 (eco2.rst)"
 release-2.2,2026-12-24,c44df4b,sign-off,22.9,0.0,12.3,0,0,6517.1,45339,"make signoff --release from a clean clone: both layouts byte for byte those recorded, SIGNOFF PASS chenab_itx_g12 31 passed and chenab_itx_g12-eco2 31 passed, faults 9 of 9 and 6 of 6, record 19 of 19 each, own checks pass; make eco2-handoff passed, LEF equal to 1.0's, handoff-check-bad 35 of 36 at the release commit and 36 of 36 at 4564683 (release-2.2.rst)"
+g30-spares-1,2026-12-24,67132c2,global route,8.6,0.0,14.6,0,,,,"FF hold; 10 by 7 spare grid and one reach cluster, 67 clusters; placed +23.9 ps; routed DRC 0, final SS +12.6 ps, FF hold +10.4 ps; spare report failed on the clock vote of spare_72_5 (4 to 4) after routing (g30-spares.rst)"
+g30-spares-2,2026-12-24,6bd176a,placement,36.4,0.0,,0,,6420.6,44468,"67 clusters (938 cells, 101.6 um2), module clusters among registers of their own clock; farthest logic cell 14.17 um along x plus y; clock-gate enables +399.5 ps, none from a port; utilization 53.48% without spares, 54.11% with (g30-spares.rst)"
+g30-spares-2,2026-12-24,6bd176a,global route,14.6,0.0,12.9,0,,,,"FF hold; usage 17.89%, 740 hold buffers"
+g30-spares-2,2026-12-24,6bd176a,final,18.7,0.0,10.2,0,0,,,"flow's timer, FF hold; spare report and floorplan check pass on the routed DEF, farthest logic cell 14.17 um (g30-spares.rst)"
