@@ -1180,8 +1180,9 @@ The figures below are planned, not measured.
      - 80
 
 The utilization of release 2.1 stayed in the floorplan check's band of 53%
-within 1 point, which release 3.0 no longer judges (section Outline). A scan flop is 0.27 um wider than a plain ``DFFHQNx1``, so making the spare
-flops scan flops costs about 6 um2 of the 60 um2.
+within 1 point, which release 3.0 no longer judges (section Outline). A scan
+flop is 0.27 um wider than a plain ``DFFHQNx1``, so making the spare flops
+scan flops costs about 6 um2 of the 60 um2.
 
 The measured figures of release 2.1 come from the floorplan check and the
 spare report of run g21-route-1. The 96 scan flops cost about 7 um2 of the

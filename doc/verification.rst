@@ -546,12 +546,16 @@ These rules are tested only in part:
   final netlist covers the chains (``make scan-shift``).
 * The spare report and the floorplan check compare the layout with the
   cluster list that the spare stage writes, so a cluster listed where it was
-  wrongly placed would pass. The spare report measures the distance to a
-  cluster in a straight line (12.4 um at most), 17.4 um along right angles.
+  wrongly placed would pass. From release 3.0 the spare report measures the
+  distance to a cluster along x plus y and fails above 15 um (14.17 um at
+  most in run g30-spares-2, 17.39 um on the layout of g21-route-1).
   A clock vote of four against four goes to ``clk_core``, the clock name that
   sorts first, because the spare stage breaks a tie so. The nearest register
   plays no part in it, and the stage votes on the registers of its trial
-  placement while the report votes on those of the layout.
+  placement while the report votes on those of the layout. A cluster for a
+  module is placed where all eight nearest trial registers are on the
+  module's clock, but a grid cluster where two domains meet can still change
+  its vote between the two placements.
 * The ECO drill changed connections near one cluster only, and a plain route
   of its five nets would not have moved any other net, so it does not show
   the held wiring at work where the router would move neighbours.
