@@ -8,7 +8,7 @@ from collections import Counter, defaultdict
 
 GATE_OUTPUTS = {"Y"}
 PURPOSES = {"grid": "grid", "channel": "bank channel", "regs": "register unit", "parser": "header and input",
-            "sequencer": "sequencer", "resid": "residual port"}
+            "sequencer": "sequencer", "resid": "residual port", "reach": "added for reach"}
 KINDS = [("inv", "INVx1"), ("buf", "BUFx2"), ("nand", "NAND2xp5"), ("nor", "NOR2xp33"), ("aoi", "AOI22xp5"),
          ("oai", "OAI22xp5"), ("xor", "XOR2xp5"), ("dff", "SDFHx1"), ("tielo", "TIELOx1"), ("tiehi", "TIEHIx1")]
 
