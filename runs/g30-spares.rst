@@ -139,6 +139,22 @@ and g21-1), the 38 flops would draw about 0.08 mW, where the plan counted
     clock-gate enables                399.5  g_lane[4].u_lane.u_clock_gate.u_cell/ENA
     clock-gate enables                    -  none of 10 from a port
 
+A partial sign-off run, spares-try (``signoff run signoff/chenab_itx_g12.toml
+--only slack,electrical -j 4``), on the routed layout of g30-spares-2 gave::
+
+    PASS  electrical   13 of 13 items passed, 232 s
+    PASS  slack        36 of 36 items passed, 232 s
+    figures: period_ns=0.833 setup_slack_ns=0.023986 hold_slack_ns=0.010324
+
+Setup at SS has +24.0 ps and hold +10.3 ps, against +22.9 ps and +12.3 ps in
+sign-off run g21-1 on the layout of release 2.1.
+
+The clock report of g30-spares-2 (``make clock-report``) gives 6,627 sinks of
+``clk_core`` with an insertion delay of 229.9 ps and a skew of 33.0 ps at SS,
+against 231.8 ps and 35.3 ps for g21-route-1. ``make own-checks OWN_STAGE=6_final
+OWN_SPEF=build/flow/6_final.spef`` passed every check, and the scan shift
+check shifted through all nine chains with the 134 spare flops in them.
+
 The floorplan check passed on the floorplan and on the routed DEF
 (``CHECK_PLACED_DEF=build/flow/6_final.def CHECK_AFTER_TREE=1``), with die,
 core and 701 rows equal to the frozen outline::
@@ -149,8 +165,8 @@ core and 701 rows equal to the frozen outline::
 Bad inputs
 ----------
 
-Each new case of ``scripts/own_checks_bad.sh`` was run alone on the placement
-of run g30-spares-2 and failed as it must:
+``make own-checks-bad`` on the layout of run g30-spares-2 saw all 19 of its
+bad inputs fail. The three new cases failed as they must:
 
 * the placed layout and cluster list without ``spare_7_93``, the grid cluster
   at the northwest corner, ``FAIL distance to the nearest cluster``, with
@@ -167,9 +183,9 @@ of run g30-spares-2 and failed as it must:
 Unchecked
 ---------
 
-The whole of ``make own-checks-bad`` was not run, only the three new cases.
-No sign-off power run was made, so the clock power of the added clusters is
-an estimate. The gated RTL was not in the tree, so the utilization of about
+Sign-off ran only its slack and electrical checks, so the clock power of
+the added clusters is an estimate, and the clock tree limits were not judged
+by sign-off. The gated RTL was not in the tree, so the utilization of about
 51.5% and the enables of the new gates were not seen. The integration notes'
 spare table and cluster list still describe release 2.1's 48 clusters and
 are written again from the final layout of release 3.0.

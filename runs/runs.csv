@@ -39,3 +39,4 @@ g30-spares-1,2026-12-24,67132c2,global route,8.6,0.0,14.6,0,,,,"FF hold; 10 by 7
 g30-spares-2,2026-12-24,6bd176a,placement,36.4,0.0,,0,,6420.6,44468,"67 clusters (938 cells, 101.6 um2), module clusters among registers of their own clock; farthest logic cell 14.17 um along x plus y; clock-gate enables +399.5 ps, none from a port; utilization 53.48% without spares, 54.11% with (g30-spares.rst)"
 g30-spares-2,2026-12-24,6bd176a,global route,14.6,0.0,12.9,0,,,,"FF hold; usage 17.89%, 740 hold buffers"
 g30-spares-2,2026-12-24,6bd176a,final,18.7,0.0,10.2,0,0,,,"flow's timer, FF hold; spare report and floorplan check pass on the routed DEF, farthest logic cell 14.17 um (g30-spares.rst)"
+spares-try,2026-12-24,6bd176a,sign-off,24.0,0.0,10.3,0,0,,,"--only slack,electrical on the routed layout of g30-spares-2: slack 36 of 36, electrical 13 of 13; no other sign-off check run; own checks pass, own-checks-bad 19 of 19 (g30-spares.rst)"
