@@ -239,7 +239,8 @@ Other targets:
 | `make formal` | the proofs that padding never meets a data write in the input buffer, that a stuck transpose SRAM enable stays unseen, and that no lane accumulator reads the operand outside the cycle after an issue |
 | `make formal-bad` | each formal job on a deliberately observable variant, which must give a counterexample |
 | `make covers` | the cover counts of the register unit in `test=pipeline` |
-| `make path-classes` | the worst setup path of each pipeline class and port group at SS (`CLASS_STAGE=place` for the placement) |
+| `make path-classes` | the worst setup path of each pipeline class, clock-gate enables and port group at SS (`CLASS_STAGE=place` for the placement), failing where an input port reaches a clock gate's enable |
+| `make check-floorplan` | the floorplan and placement against the frozen outline, with pins, macros, scan chains and spare clusters, and the utilization beside release 2.2's |
 | `make signoff` | the layout of release 2.1 from a clean checkout to GDS and release 2.2's ECO on it, then both sign-off runs side by side and the own checks on both layouts |
 
 Every stage reruns when the content of its inputs changes, not their dates.
