@@ -17,8 +17,9 @@ run g30-spares-2 on commit 6bd176a.
 Cause
 -----
 
-The spare report of release 2.1 measured a straight line. Along x plus y the
-routed layout of run g21-route-1 has 807 logic cells beyond 15 um::
+The spare report of release 2.1 measured a straight line. The report of
+release 3.0, run on the routed layout of g21-route-1 and its cluster list,
+finds 807 logic cells beyond 15 um along x plus y::
 
     FAIL distance to the nearest cluster: 44667 logic cells, farthest _61024_ at 73.36 40.91 um
     is 17.39 um from spare_81_30 along x plus y, bound 15 um, 807 cells beyond it
