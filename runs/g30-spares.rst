@@ -155,6 +155,9 @@ The clock report of g30-spares-2 (``make clock-report``) gives 6,627 sinks of
 against 231.8 ps and 35.3 ps for g21-route-1. ``make own-checks OWN_STAGE=6_final
 OWN_SPEF=build/flow/6_final.spef`` passed every check, and the scan shift
 check shifted through all nine chains with the 134 spare flops in them.
+``make equivalence NETLIST=build/flow/3_place.v`` proved the placed netlist
+of g30-spares-2 equal to the RTL. The early sign-off run of ``make flow-ci``
+was not run.
 
 The floorplan check passed on the floorplan and on the routed DEF
 (``CHECK_PLACED_DEF=build/flow/6_final.def CHECK_AFTER_TREE=1``), with die,
