@@ -109,5 +109,8 @@ signoff-grade: route
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) own-checks OWN_STAGE=6_final OWN_SPEF=build/flow/6_final.spef || status=1; \
+	$(MAKE) path-classes || status=1; \
+	$(MAKE) lockstep-src-check || status=1; \
+	$(MAKE) lockstep || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff-grade: a check failed"; fi; \
 	exit $$status
