@@ -209,11 +209,17 @@ $(FLOW_RESULTS)/3_place_layout.png: $(FLOW_RESULTS)/3_place.odb flow/pictures.tc
 	@grep -E "^pictures:" $(FLOW_RESULTS)/logs/pictures.log
 
 # Floorplan and scan check
-# CHECK_PLACED_DEF checks another DEF, and CHECK_AFTER_TREE=1 one from after the clock tree stage,
-# which releases the channel fences.
+# The outline is held to the frozen one, and utilization is printed beside release 2.2's at the
+# floorplan, without spares (sign-off run g21-2). CHECK_PLACED_DEF checks another DEF, and
+# CHECK_AFTER_TREE=1 one from after the clock tree stage, which releases the channel fences.
+# CHECK_FLOORPLAN_DEF takes another floorplan.
+PREVIOUS_UTILIZATION_PCT = 53.45
+
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
-	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
-		--floorplan $(FLOW_RESULTS)/2_1_floorplan.def --placed $(or $(CHECK_PLACED_DEF),$(FLOW_RESULTS)/3_place.def) \
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl --outline flow/release_1.0_outline.def \
+		--previous-utilization-pct $(PREVIOUS_UTILIZATION_PCT) \
+		--floorplan $(or $(CHECK_FLOORPLAN_DEF),$(FLOW_RESULTS)/2_1_floorplan.def) \
+		--placed $(or $(CHECK_PLACED_DEF),$(FLOW_RESULTS)/3_place.def) \
 		--chains $(FLOW_RESULTS)/scan_chains.txt --spares $(FLOW_RESULTS)/spare_clusters.txt --lef $(TECH_LEF) $(CELL_LEFS) \
 		$(if $(CHECK_AFTER_TREE),--after-tree)
 
@@ -259,13 +265,17 @@ else
 CLASS_DEF = $(FLOW_RESULTS)/6_final.def
 CLASS_SPEF = $(FLOW_RESULTS)/6_final.spef
 endif
-CLASS_REPORT = $(FLOW_RESULTS)/reports/path_classes_$(CLASS_STAGE).txt
+# CLASS_DEF_FILE and CLASS_REPORT take another layout and report, such as a bad input.
+# The target fails where a clock-gate enable has a port in its fan-in.
+CLASS_DEF_FILE ?= $(CLASS_DEF)
+CLASS_REPORT ?= $(FLOW_RESULTS)/reports/path_classes_$(CLASS_STAGE).txt
+CLASS_LOG = $(basename $(CLASS_REPORT)).log
 
 .PHONY: path-classes
 
 path-classes: $(CLASS_DEF)
-	@mkdir -p $(FLOW_RESULTS)/reports $(FLOW_RESULTS)/logs
-	@CLASS_DEF=$(CLASS_DEF) CLASS_SPEF=$(CLASS_SPEF) CLASS_SDC=$(FLOW_SDC) CLASS_OUT=$(CLASS_REPORT) \
-		CLASS_THREADS=$(THREADS) $(PNR) scripts/path_classes.tcl > $(FLOW_RESULTS)/logs/path_classes_$(CLASS_STAGE).log 2>&1 || \
-		{ tail -5 $(FLOW_RESULTS)/logs/path_classes_$(CLASS_STAGE).log; exit 1; }
+	@mkdir -p $(dir $(CLASS_REPORT))
+	@CLASS_DEF=$(CLASS_DEF_FILE) CLASS_SPEF=$(CLASS_SPEF) CLASS_SDC=$(FLOW_SDC) CLASS_OUT=$(CLASS_REPORT) \
+		CLASS_THREADS=$(THREADS) $(PNR) scripts/path_classes.tcl > $(CLASS_LOG) 2>&1 || \
+		{ grep -E "^FAIL" $(CLASS_LOG) | head -3; grep -vE "^FAIL" $(CLASS_LOG) | tail -3; exit 1; }
 	@sed -n '1,/^Startpoint/p' $(CLASS_REPORT) | grep -v '^Startpoint'

@@ -245,7 +245,8 @@ Other targets:
 | `make formal-bad` | each formal job on a deliberately observable variant, which must give a counterexample |
 | `make covers` | the cover counts of the register unit in `test=pipeline` |
 | `make lockstep`, `make lockstep-bad` | the current RTL and release 2.2 side by side on every testbench run, compared at every port, and the same with a planted fault that must be found. `make lockstep-src-check` compares the committed copy of release 2.2 with its commit |
-| `make path-classes` | the worst setup path of each pipeline class and port group at SS (`CLASS_STAGE=place` for the placement) |
+| `make path-classes` | the worst setup path of each pipeline class, clock-gate enables and port group at SS (`CLASS_STAGE=place` for the placement), failing where an input port reaches a clock gate's enable |
+| `make check-floorplan` | the floorplan and placement against the frozen outline, with pins, macros, scan chains and spare clusters, and the utilization beside release 2.2's |
 | `make signoff` | the layout from a clean checkout to GDS, its sign-off run and the own checks |
 
 Every stage reruns when the content of its inputs changes, not their dates.
