@@ -299,6 +299,7 @@ module chenab_itx #(
   itx_sequencer u_sequencer (
     .clk(clk_core),
     .rst_n(rst_core_n),
+    .scan_en(scan_en),
     .context_valid(context_valid),
     .context_pop(context_pop),
     .context_tag(context_tag),

@@ -3,6 +3,7 @@
 module itx_sequencer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        context_valid,
   output logic        context_pop,
@@ -356,14 +357,30 @@ module itx_sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (context_pop) begin
-      first_context <= queue_context;
-    end
+  // Clock each block context only when it loads
+  logic first_context_clk;
+  logic second_context_clk;
 
-    if (move) begin
-      second_context <= first_context;
-    end
+  itx_clock_gate u_first_clock_gate (
+    .clk(clk),
+    .enable(context_pop),
+    .scan_en(scan_en),
+    .gated_clk(first_context_clk)
+  );
+
+  itx_clock_gate u_second_clock_gate (
+    .clk(clk),
+    .enable(move),
+    .scan_en(scan_en),
+    .gated_clk(second_context_clk)
+  );
+
+  always_ff @(posedge first_context_clk) begin
+    first_context <= queue_context;
+  end
+
+  always_ff @(posedge second_context_clk) begin
+    second_context <= first_context;
   end
 
   // Write retirement per half. The last word of a pass-1 operation issued in
@@ -473,15 +490,22 @@ module itx_sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (end_pop) begin
-      header_word <= {28'd0, end_head[1], end_head[0], second_context.error,
-                      second_context.error || end_head[1] || end_head[0], 2'd0,
-                      second_context.bit_depth_10, second_context.lfnst,
-                      second_context.type_ver, second_context.type_hor,
-                      1'b0, second_context.log2_height, 1'b0, second_context.log2_width,
-                      second_context.tag};
-    end
+  logic header_clk;
+
+  itx_clock_gate u_header_clock_gate (
+    .clk(clk),
+    .enable(end_pop),
+    .scan_en(scan_en),
+    .gated_clk(header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header_word <= {28'd0, end_head[1], end_head[0], second_context.error,
+                    second_context.error || end_head[1] || end_head[0], 2'd0,
+                    second_context.bit_depth_10, second_context.lfnst,
+                    second_context.type_ver, second_context.type_hor,
+                    1'b0, second_context.log2_height, 1'b0, second_context.log2_width,
+                    second_context.tag};
   end
 
   // Issue register

@@ -36,7 +36,10 @@ endmodule
 // With scan_en low every register of a half loads only while the half is busy,
 // so the gate changes nothing but the mutant macro. The ungated mutant can
 // still hold in any cycle through the free read value, so it covers the gated
-// one, and the proof runs on the one clock.
+// one, and the proof runs on the one clock. The gated contexts and header
+// word of the sequencer load in every cycle here. That changes only the
+// controls that both copies share, and the proof holds the copies equal for
+// any controls that keep the read and write of a half apart.
 module ICGx1_ASAP7_75t_R (
   output logic GCLK,
   input  logic CLK,
