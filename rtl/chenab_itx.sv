@@ -426,6 +426,7 @@ module chenab_itx #(
   ) u_transpose_write (
     .clk(clk_core),
     .rst_n(rst_core_n),
+    .scan_en(scan_en),
     .result(result),
     .result_write(result_write),
     .result_half(result_half),

@@ -5,6 +5,7 @@ module itx_transpose_write #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [15:0] result [LANES],
   input  logic        result_write,
@@ -60,33 +61,51 @@ module itx_transpose_write #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (result_write) begin
-      primary_second <= result_wide;
-      primary_half <= result_half;
-      primary_macro <= result_column[1:0];
-      primary_address <= {result_column[4:2], result_quad};
-      primary_first <= first_word;
-      primary_second_word <= second_word;
-    end
+  logic primary_clk;
+
+  itx_clock_gate u_primary_clock_gate (
+    .clk(clk),
+    .enable(result_write),
+    .scan_en(scan_en),
+    .gated_clk(primary_clk)
+  );
+
+  always_ff @(posedge primary_clk) begin
+    primary_second <= result_wide;
+    primary_half <= result_half;
+    primary_macro <= result_column[1:0];
+    primary_address <= {result_column[4:2], result_quad};
+    primary_first <= first_word;
+    primary_second_word <= second_word;
   end
 
   // Queue the second word of a wide group for the next cycle
+  logic queue_load;
+
+  assign queue_load = primary_valid && primary_second;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queued_valid <= 1'b0;
     end else begin
-      queued_valid <= primary_valid && primary_second;
+      queued_valid <= queue_load;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (primary_valid && primary_second) begin
-      queued_half <= primary_half;
-      queued_macro <= primary_macro;
-      queued_address <= primary_address + 7'd1;
-      queued_word <= primary_second_word;
-    end
+  logic queued_clk;
+
+  itx_clock_gate u_queued_clock_gate (
+    .clk(clk),
+    .enable(queue_load),
+    .scan_en(scan_en),
+    .gated_clk(queued_clk)
+  );
+
+  always_ff @(posedge queued_clk) begin
+    queued_half <= primary_half;
+    queued_macro <= primary_macro;
+    queued_address <= primary_address + 7'd1;
+    queued_word <= primary_second_word;
   end
 
   // Two words for one half in one cycle would lose one

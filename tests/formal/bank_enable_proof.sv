@@ -36,10 +36,10 @@ endmodule
 // With scan_en low every register of a half loads only while the half is busy,
 // so the gate changes nothing but the mutant macro. The ungated mutant can
 // still hold in any cycle through the free read value, so it covers the gated
-// one, and the proof runs on the one clock. The gated contexts and header
-// word of the sequencer load in every cycle here. That changes only the
-// controls that both copies share, and the proof holds the copies equal for
-// any controls that keep the read and write of a half apart.
+// one, and the proof runs on the one clock. The gated registers of the
+// sequencer and the transpose write load in every cycle here. That changes
+// only the controls that both copies share, and the proof holds the copies
+// equal for any controls that keep the read and write of a half apart.
 module ICGx1_ASAP7_75t_R (
   output logic GCLK,
   input  logic CLK,
@@ -183,6 +183,7 @@ module bank_enable_proof (
   itx_sequencer u_sequencer (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .context_valid(context_valid),
     .context_pop(context_pop),
     .context_tag(context_tag),
@@ -256,6 +257,7 @@ module bank_enable_proof (
   ) u_transpose_write (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .result(lane_result),
     .result_write(result_write),
     .result_half(result_half),
