@@ -35,9 +35,22 @@ module itx_resid_out #(
   logic        header_write_pointer;
   logic        header_read_pointer;
 
-  always_ff @(posedge clk) begin
-    if (header_push) begin
-      header_entry[header_write_pointer] <= header_word;
+  // Clock each pending header only when it is written
+  for (genvar k = 0; k < 2; k++) begin : g_header
+    logic header_write;
+    logic header_clk;
+
+    assign header_write = header_push && header_write_pointer == 1'(k);
+
+    itx_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(header_write),
+      .scan_en(scan_en),
+      .gated_clk(header_clk)
+    );
+
+    always_ff @(posedge header_clk) begin
+      header_entry[k] <= header_word;
     end
   end
 
@@ -98,11 +111,21 @@ module itx_resid_out #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (item_count_next != 2'd0) begin
-      item[0] <= item_next[0];
-      item[1] <= item_next[1];
-    end
+  logic item_load;
+  logic item_clk;
+
+  assign item_load = item_count_next != 2'd0;
+
+  itx_clock_gate u_item_clock_gate (
+    .clk(clk),
+    .enable(item_load),
+    .scan_en(scan_en),
+    .gated_clk(item_clk)
+  );
+
+  always_ff @(posedge item_clk) begin
+    item[0] <= item_next[0];
+    item[1] <= item_next[1];
   end
 
   // Output buffer with two write ports
