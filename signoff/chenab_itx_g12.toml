@@ -93,6 +93,6 @@ fails = "bench:run/test=workload"
 [[fault]]
 name = "gate_scan_closed"
 patch = "tests/faults/gate_scan_closed.patch"
-build = "make place THREADS=4"
+build = "make place THREADS=1"
 command = "make scan-shift"
 says = "FAIL scan shift"
