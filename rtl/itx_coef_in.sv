@@ -177,7 +177,7 @@ module itx_coef_in (
   end
 
   // Data buffer
-  logic [63:0] buffer [DEPTH];
+  logic [DEPTH-1:0][63:0] buffer;
   logic [63:0] write_word;
   logic [4:0]  write_pointer;
   logic [4:0]  count_next;
@@ -188,8 +188,9 @@ module itx_coef_in (
 
   // Clock each entry only when it is written
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
-    logic entry_write;
-    logic entry_clk;
+    logic        entry_write;
+    logic        entry_clk;
+    logic [63:0] word;
 
     assign entry_write = (data_write || pad_write) && write_pointer == 5'(k);
 
@@ -201,8 +202,10 @@ module itx_coef_in (
     );
 
     always_ff @(posedge entry_clk) begin
-      buffer[k] <= write_word;
+      word <= write_word;
     end
+
+    assign buffer[k] = word;
   end
 
   assign count_next = buffer_count + 5'(data_write || pad_write) - (buffer_pop ? 5'(buffer_pop_count) : 5'd0);

@@ -31,14 +31,15 @@ module itx_resid_out #(
   localparam int DEPTH = 16;
 
   // Pending output headers
-  logic [63:0] header_entry [2];
+  logic [1:0][63:0] header_entry;
   logic        header_write_pointer;
   logic        header_read_pointer;
 
   // Clock each pending header only when it is written
   for (genvar k = 0; k < 2; k++) begin : g_header
-    logic header_write;
-    logic header_clk;
+    logic        header_write;
+    logic        header_clk;
+    logic [63:0] word;
 
     assign header_write = header_push && header_write_pointer == 1'(k);
 
@@ -50,8 +51,10 @@ module itx_resid_out #(
     );
 
     always_ff @(posedge header_clk) begin
-      header_entry[k] <= header_word;
+      word <= header_word;
     end
+
+    assign header_entry[k] = word;
   end
 
   always_ff @(posedge clk) begin
@@ -129,7 +132,7 @@ module itx_resid_out #(
   end
 
   // Output buffer with two write ports
-  logic [64:0] entry [DEPTH];
+  logic [DEPTH-1:0][64:0] entry;
   logic [3:0]  write_pointer;
   logic [3:0]  read_pointer;
   logic [4:0]  count;
@@ -137,9 +140,10 @@ module itx_resid_out #(
 
   // Clock each entry only when one of the two ports writes it
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
-    logic first_slot;
-    logic entry_write;
-    logic entry_clk;
+    logic        first_slot;
+    logic        entry_write;
+    logic        entry_clk;
+    logic [64:0] word;
 
     assign first_slot = write_pointer == 4'(k);
     assign entry_write = (item_count != 2'd0 && first_slot) || (item_count == 2'd2 && write_pointer + 4'd1 == 4'(k));
@@ -152,8 +156,10 @@ module itx_resid_out #(
     );
 
     always_ff @(posedge entry_clk) begin
-      entry[k] <= first_slot ? item[0] : item[1];
+      word <= first_slot ? item[0] : item[1];
     end
+
+    assign entry[k] = word;
   end
 
   // The ready input arrives late, so it only selects between counts and

@@ -270,7 +270,7 @@ module itx_type_resolver (
 
   // Context queue. Entries move down on a pop, so the head comes straight
   // from a register.
-  logic [WIDTH-1:0] entry [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] entry;
   logic [WIDTH-1:0] new_entry;
   logic [2:0] count;
 
@@ -281,9 +281,10 @@ module itx_type_resolver (
 
   // Clock each entry only when it takes a new context or the one behind it
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic push_here;
-    logic entry_load;
-    logic entry_clk;
+    logic             push_here;
+    logic             entry_load;
+    logic             entry_clk;
+    logic [WIDTH-1:0] word;
 
     assign push_here = header_valid && count == (context_pop ? 3'(i + 1) : 3'(i));
 
@@ -291,13 +292,13 @@ module itx_type_resolver (
       assign entry_load = push_here || context_pop;
 
       always_ff @(posedge entry_clk) begin
-        entry[i] <= push_here ? new_entry : entry[i + 1];
+        word <= push_here ? new_entry : entry[i + 1];
       end
     end else begin : g_last
       assign entry_load = push_here;
 
       always_ff @(posedge entry_clk) begin
-        entry[i] <= new_entry;
+        word <= new_entry;
       end
     end
 
@@ -307,6 +308,8 @@ module itx_type_resolver (
       .scan_en(scan_en),
       .gated_clk(entry_clk)
     );
+
+    assign entry[i] = word;
   end
 
   always_ff @(posedge clk) begin
