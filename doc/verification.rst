@@ -249,13 +249,16 @@ a long block, because a beat outside any block no longer drives
      - core reset while VALID is set
      - 1
 
-``make covers`` builds the testbench with Verilator's cover counting, runs it
-once (``COVER_RUN``, by default ``+test=pipeline +seed=8``), and reads the
-count of every cover of the register unit from the coverage file. It fails
-when the run does not pass, when a count is missing from the file or when a
-count is zero, and it writes the counts to ``COVER_DIR/counts.txt``. With
-``COVER_RUN="+test=pipeline +seed=8 +steps=0"`` the run takes no step, and
-the target fails with every count at zero. The simulator prints no cover
+``make covers`` builds the testbench with Verilator's cover counting, runs
+``+test=pipeline +seed=8`` and ``+test=regs +seed=7`` (``COVER_RUNS``), and
+adds up the count of every cover of the register unit from the two coverage
+files. The four DONE_ON_IDLE covers (``cover_idle_event``,
+``cover_mode_set_at_end``, ``cover_mode_clear_at_end`` and
+``cover_busy_after_end``) are reached only in the register run, so from
+release 3.0, whose RTL holds them, the target runs both. It fails when a run
+does not pass, when a count is missing or when a count is zero, and it
+writes the sums to ``COVER_DIR/counts.txt``. With ``+steps=0`` added to both
+runs they take no step, and the target fails. The simulator prints no cover
 counts, so the target uses Verilator.
 
 ERR_BLOCK

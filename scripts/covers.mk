@@ -1,13 +1,15 @@
 # Cover counts of the register unit
 
 COVER_DIR ?= build/covers
-COVER_RUN ?= +test=pipeline +seed=8
+# The register meetings come from the pipeline run, the DONE_ON_IDLE cases from the register run
+COVER_RUNS ?= pipeline:+test=pipeline,+seed=8 regs:+test=regs,+seed=7
 COVER_PERIOD_NS = 0.833
 COVER_JOBS ?= 4
 COVER_NAMES = block_done_clear err_header_clear err_short_clear err_long_clear \
 	blocks_in_write blocks_out_write array_busy_write array_stall_write \
 	blocks_in_read blocks_out_read array_busy_read array_stall_read \
-	err_write_error err_two_errors err_while_valid err_stray_beat err_reset
+	err_write_error err_two_errors err_while_valid err_stray_beat err_reset \
+	idle_event mode_set_at_end mode_clear_at_end busy_after_end
 COVER_SOURCES = tb/models/fakeram7_128x64.sv $(sort $(wildcard rtl/*.sv)) tb/chenab_itx_tb.sv
 COVER_BENCH = $(COVER_DIR)/obj/bench
 
@@ -30,22 +32,28 @@ $(COVER_BENCH): $(COVER_SOURCES)
 		$(COVER_SOURCES) -MAKEFLAGS "OPT_FAST=-O0" > $(COVER_DIR)/build.log 2>&1 \
 		|| { tail -20 $(COVER_DIR)/build.log; echo "FAIL covers: the testbench did not build"; exit 1; }
 
-# Run once, then read the count of every cover property in the register unit
+# Run each, then add up the count of every cover property in the register unit
 # A count that is missing from the file fails like a count of zero.
 covers: $(COVER_BENCH)
-	@rm -f $(COVER_DIR)/coverage.dat $(COVER_DIR)/counts.txt
-	@echo "covers: running $(COVER_RUN), log in $(COVER_DIR)/run.log"
-	@$(COVER_BENCH) $(COVER_RUN) +period_ns=$(COVER_PERIOD_NS) \
-		+verilator+coverage+file+$(COVER_DIR)/coverage.dat > $(COVER_DIR)/run.log 2>&1; \
-	status=$$?; \
-	verdict=$$(grep -v '^- ' $(COVER_DIR)/run.log | tail -n 1); \
-	if [ $$status -ne 0 ] || [ "$$verdict" != "BENCH PASS" ] || grep -q '^%Error' $(COVER_DIR)/run.log; then \
-	  tail -5 $(COVER_DIR)/run.log; echo "FAIL covers: the run did not pass (exit $$status)"; exit 1; \
-	fi
-	@test -s $(COVER_DIR)/coverage.dat || { echo "FAIL covers: the run wrote no coverage file"; exit 1; }
-	@tr '\001\002' '|=' < $(COVER_DIR)/coverage.dat \
-		| sed -n "s/^C '.*|o=cover_\([a-z_]*\)|h=chenab_itx_tb\.dut\.u_regs\.[^']*' \([0-9][0-9]*\)$$/\1 \2/p" \
-		> $(COVER_DIR)/counts.txt
+	@rm -f $(COVER_DIR)/*.dat $(COVER_DIR)/counts*.txt
+	@for entry in $(COVER_RUNS); do \
+	  name=$${entry%%:*}; arguments=$$(echo $${entry#*:} | tr ',' ' '); \
+	  echo "covers: running $$arguments, log in $(COVER_DIR)/run_$$name.log"; \
+	  $(COVER_BENCH) $$arguments +period_ns=$(COVER_PERIOD_NS) \
+	    +verilator+coverage+file+$(COVER_DIR)/coverage_$$name.dat > $(COVER_DIR)/run_$$name.log 2>&1; \
+	  status=$$?; \
+	  verdict=$$(grep -v '^- ' $(COVER_DIR)/run_$$name.log | tail -n 1); \
+	  if [ $$status -ne 0 ] || [ "$$verdict" != "BENCH PASS" ] || grep -q '^%Error' $(COVER_DIR)/run_$$name.log; then \
+	    tail -5 $(COVER_DIR)/run_$$name.log; echo "FAIL covers: the $$name run did not pass (exit $$status)"; exit 1; \
+	  fi; \
+	  test -s $(COVER_DIR)/coverage_$$name.dat || { echo "FAIL covers: the $$name run wrote no coverage file"; exit 1; }; \
+	  tr '\001\002' '|=' < $(COVER_DIR)/coverage_$$name.dat \
+	    | sed -n "s/^C '.*|o=cover_\([a-z_]*\)|h=chenab_itx_tb\.dut\.u_regs\.[^']*' \([0-9][0-9]*\)$$/\1 \2/p" \
+	    > $(COVER_DIR)/counts_$$name.txt; \
+	done
+	@awk '{ total[$$1] += $$2; if (!($$1 in seen)) { seen[$$1] = 1; order[++count] = $$1 } } \
+	  END { for (index_ = 1; index_ <= count; index_++) print order[index_], total[order[index_]] }' \
+	  $(COVER_DIR)/counts_*.txt > $(COVER_DIR)/counts.txt
 	@failed=0; \
 	for name in $(COVER_NAMES); do \
 	  count=$$(awk -v name=$$name '$$1 == name { print $$2 }' $(COVER_DIR)/counts.txt); \
