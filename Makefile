@@ -11,6 +11,7 @@ include flow/eco.mk
 include scripts/own_checks.mk
 include scripts/eco_checks.mk
 include scripts/covers.mk
+include scripts/power.mk
 include flow/handoff.mk
 
 .PHONY: test test-flow model cases function function-bench function-coverage function-mutants formal formal-bad \

@@ -224,6 +224,8 @@ Other targets:
 | `make clock-report` | insertion delay and skew at SS, TT and FF |
 | `make own-checks OWN_STAGE=6_final OWN_SPEF=build/flow/6_final.spef` | SLVT share, utilization, spare report, accumulator-loop report, hold at FF from `scan_in[0]`, scan shift and four-state reset simulations |
 | `make own-checks-bad` | each own check on bad inputs, where it must fail |
+| `make power-breakdown POWER_RUN=build/signoff/NAME` | power of a sign-off run by unit and class, checked against its `report.json`, the register groups' loads on the workload in the simulator, the clock-gating efficiency and the ranking of register groups for gating, in `build/power/NAME/breakdown.inc` (`POWER_OUT` moves it) |
+| `make power-breakdown-bad POWER_RUN=...` | the power breakdown on a missing activity file, a cut-off instance table, an unparsed line and a report whose sum differs, where it must fail |
 | `make spare-picture`, `make spare-table SPARE_RUN=...` | the picture of the spare clusters, and their table in `doc/spare_clusters.inc` |
 | `make eco-drill`, `make eco-rehearsal`, `make eco-eco2` | the metal-only ECO stage with the change list `eco/drill.eco`, `eco/rehearsal.eco` or `eco/done_on_idle.eco` on the routed layout, into `build/eco/NAME/` |
 | `make eco-drill-signoff` (and `-rehearsal-`, `-eco2-`) | the run's sign-off of `signoff/chenab_itx_g12_NAME.toml` against its start, written by `make eco-NAME-start` |
