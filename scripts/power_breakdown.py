@@ -471,6 +471,7 @@ def write_harness(path, entries, groups):
         lines.append(f"  // Count on {clock}\n")
         lines.append(f"  always @(posedge bench.dut.{clock}) begin\n")
         lines.append(f"    bit changed [{len(groups)}];\n")
+        lines.append("    foreach (changed[group]) changed[group] = 1'b0;\n")
         lines.append(f"    cycles[{domain}]++;\n")
         for index, entry, group in members:
             reference = f"bench.dut.{entry}"
