@@ -906,12 +906,21 @@ def write_report(context):
                          "area change (um2)"],
                         ranking, [4, 22, 5, 7, 6, 6, 6, 6, 6, 6, 6, 6, 7, 7])
 
+    paying = [row for row in rows if row["net_uw"] > 0]
+    lines += [f"The {len(paying)} groups with a positive net saving add up to "
+              f"{sum(row['net_uw'] for row in paying) / 1000:.3f} mW with {sum(row['entries'] for row in paying)} gates "
+              f"and an area change of {sum(row['area'] for row in paying):+.1f} um2, of which rows "
+              f"{rows[0]['id']} and {rows[1]['id']} give {sum(row['net_uw'] for row in rows[:2]) / 1000:.3f} mW "
+              f"and {sum(row['area'] for row in rows[:2]):+.1f} um2.", ""]
+
     summary = [f"classes: flops {classes['flops']:.3f}, clock network "
                f"{classes['clock gates'] + classes['clock buffers']:.3f}, combinational {classes['combinational']:.3f}, "
                f"SRAM macros {classes['SRAM macros']:.3f}, whole {sums['power_mw']:.3f} mW (report.json "
                f"{figures['sequential_power_mw']:.3f}, {figures['clock_power_mw']:.3f}, "
                f"{figures['combinational_power_mw']:.3f}, {figures['macro_power_mw']:.3f}, {figures['power_mw']:.3f})",
                f"gating efficiency: {context['idle_share'] * 100:.1f}% of flop clock edges reach a flop that holds",
+               f"groups that pay: {len(paying)}, {sum(row['net_uw'] for row in paying) / 1000:.3f} mW, "
+               f"{sum(row['area'] for row in paying):+.1f} um2",
                "break-even width: " + ", ".join(f"{width} flops at load share {share:.2f}"
                                                  for share, width in context["break_even"].items())]
     for row in rows[:15]:
