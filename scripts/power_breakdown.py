@@ -769,8 +769,14 @@ def breakdown(arguments):
     for number, row in enumerate(rows, start=1):
         row["id"] = f"G{number}"
 
-    # Break-even width
+    # Sign-off's own figure for flops whose pins never toggle, against Liberty
     reference_flop = max(flop_cells, key=lambda cell: sum(cells[flop][0] == cell for flop in flops))
+    still = [flop for flop in flops if cells[flop][0] == reference_flop
+             and all(activity.get(f"{flop}.{pin}", (1.0, 0.0))[0] == 0 for pin in ("D", "SI", "QN"))]
+    still_energy = (sum(instances[flop][1] / (activity[f"{flop}.CLK"][0] / 2) for flop in still) / len(still) * 1e15
+                    if still else None)
+
+    # Break-even width
     per_flop = flop_energy[reference_flop]
     break_even = {}
     per_flop += pin_energy_flop[reference_flop]
@@ -788,7 +794,8 @@ def breakdown(arguments):
                    rows=rows, idle_share=idle_share, clock_edges=clock_edges, changes=changes, cycles=cycles,
                    flop_energy=flop_energy, gate_disabled=gate_disabled, gate_enabled=gate_enabled,
                    enable_energy=enable_energy, gate_area=gate_area, break_even=break_even, per_flop=per_flop,
-                   slew=slew, voltage=voltage, reference_flop=reference_flop, gate_pin=gate_pin,
+                   slew=slew, voltage=voltage, reference_flop=reference_flop, gate_pin=gate_pin, still=still,
+                   still_energy=still_energy,
                    pin_energy_flop=pin_energy_flop, arguments=arguments, macro_count=macro_count, added=added,
                    flop_capacitance=flop_capacitance, gate_output=gate_output, areas=areas, seconds=seconds,
                    flops=flops, sinks=sinks, instances=instances, cells=cells, workload_cycles=workload_cycles)
@@ -866,6 +873,15 @@ def write_report(context):
                           f"{context['flop_capacitance'][cell]:.4f}", f"{context['pin_energy_flop'][cell]:.4f}"]
                          for cell, energy in sorted(energies.items())],
                         [30, 18, 20, 16, 16])
+
+    if context["still"]:
+        lines += [f"Check: the {len(context['still'])} ``{context['reference_flop']}`` flops whose data, scan and "
+                  f"output pins never toggle on the workload draw {context['still_energy']:.4f} fJ of internal "
+                  f"energy per clock cycle in sign-off's instance table, against "
+                  f"{energies[context['reference_flop']]:.4f} fJ from Liberty above.", ""]
+    else:
+        lines += ["Check: no flop of the most common cell keeps all its pins still on the workload, so the "
+                  "Liberty figure was not compared with sign-off's table.", ""]
 
     gate = context["arguments"].gate
     enable = context["arguments"].enable_cell
