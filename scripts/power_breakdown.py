@@ -3,6 +3,7 @@
 
 import argparse
 import gzip
+import hashlib
 import json
 import math
 import os
@@ -704,6 +705,14 @@ def breakdown(arguments):
     files = [f"+incdir+{path}" for path in design["bench"]["inc"]] + files
     if not arguments.command:
         raise Failure("no simulator command")
+
+    # Simulate exactly the sources that the run signed off
+    signed = report.get("inputs", {})
+    for path in design["files"] + design["bench"]["files"]:
+        if path not in signed:
+            raise Failure(f"report.json gives no hash of {path}")
+        if hashlib.sha256(open(path, "rb").read()).hexdigest() != signed[path]:
+            raise Failure(f"{path} is not the file that run {name} signed off")
     say(f"simulating the workload ({' '.join(plusargs)}) with {len(entry_list)} counted entries")
     cycles, counts = simulate(arguments.command, files, plusargs, arguments.work, arguments.timeout,
                               entry_list, group_list)
