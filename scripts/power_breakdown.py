@@ -494,7 +494,7 @@ def write_harness(path, entries, groups):
         harness.writelines(lines)
 
 
-def simulate(command, files, plusargs, work, timeout_s, entries, groups):
+def simulate(command, files, plusargs, work, timeout_s, entries, groups, tree):
     sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
     from sim_runner import run_simulation
 
@@ -502,7 +502,14 @@ def simulate(command, files, plusargs, work, timeout_s, entries, groups):
     with open(file_list, "w") as listing:
         listing.write("\n".join(files) + "\n")
     log = os.path.join(work, "sim.log")
-    failures = run_simulation(f"{command.format(files=file_list)} {' '.join(plusargs)}", log, "power count", timeout_s)
+    # The testbench reads its cases from the tree's root
+    here = os.getcwd()
+    os.chdir(tree)
+    try:
+        failures = run_simulation(f"{command.format(files=file_list)} {' '.join(plusargs)}", log, "power count",
+                                  timeout_s)
+    finally:
+        os.chdir(here)
     failures = [failure for failure in failures if "did not report a pass" not in failure]
     text = open(log, errors="replace").read() if os.path.exists(log) else ""
     if "BENCH PASS" not in text.splitlines() or "BENCH FAIL" in text:
@@ -527,6 +534,7 @@ def main():
     parser.add_argument("--run", required=True, help="sign-off run folder")
     parser.add_argument("--config", required=True, help="sign-off configuration, for the power added to macros")
     parser.add_argument("--design", default="design.json")
+    parser.add_argument("--tree", default=".", help="project tree whose RTL and testbench are simulated")
     parser.add_argument("--command", help="simulator command, with {files} for the file list")
     parser.add_argument("--sources", nargs="*", default=[], help="models that the simulation needs besides the RTL")
     parser.add_argument("--work", required=True)
@@ -695,14 +703,16 @@ def breakdown(arguments):
     # Register loads in the simulator
     harness = os.path.join(arguments.work, "power_count_tb.sv")
     write_harness(harness, entry_list, group_list)
-    design = json.load(open(need(arguments.design)))
+    tree = os.path.abspath(arguments.tree)
+    design = json.load(open(need(os.path.join(tree, arguments.design))))
     plusargs = next((entry.split() for entry in design["bench"]["plusargs"] if "workload" in entry), None)
     if not plusargs:
         raise Failure(f"{arguments.design} has no workload run")
     plusargs.append(f"+period_ns={design['clocks'][0]['period_ns']}")
-    files = ([need(path) for path in arguments.sources] + [need(path) for path in design["files"]]
-             + [need(path) for path in design["bench"]["files"]] + [harness])
-    files = [f"+incdir+{path}" for path in design["bench"]["inc"]] + files
+    files = ([os.path.abspath(need(path)) for path in arguments.sources]
+             + [need(os.path.join(tree, path)) for path in design["files"] + design["bench"]["files"]]
+             + [os.path.abspath(harness)])
+    files = [f"+incdir+{os.path.join(tree, path)}" for path in design["bench"]["inc"]] + files
     if not arguments.command:
         raise Failure("no simulator command")
 
@@ -711,11 +721,11 @@ def breakdown(arguments):
     for path in design["files"] + design["bench"]["files"]:
         if path not in signed:
             raise Failure(f"report.json gives no hash of {path}")
-        if hashlib.sha256(open(path, "rb").read()).hexdigest() != signed[path]:
+        if hashlib.sha256(open(os.path.join(tree, path), "rb").read()).hexdigest() != signed[path]:
             raise Failure(f"{path} is not the file that run {name} signed off")
     say(f"simulating the workload ({' '.join(plusargs)}) with {len(entry_list)} counted entries")
-    cycles, counts = simulate(arguments.command, files, plusargs, arguments.work, arguments.timeout,
-                              entry_list, group_list)
+    cycles, counts = simulate(arguments.command, files, plusargs, os.path.abspath(arguments.work), arguments.timeout,
+                              entry_list, group_list, tree)
     for clock, (_, signed) in workload_cycles.items():
         if abs(cycles[clock] - signed) > 2:
             raise Failure(f"the simulation ran {cycles[clock]} cycles of {clock}, the sign-off workload {signed}")
