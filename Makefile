@@ -12,6 +12,7 @@ include flow/eco.mk
 include scripts/own_checks.mk
 include scripts/eco_checks.mk
 include scripts/covers.mk
+include scripts/power.mk
 include flow/handoff.mk
 include tests/lockstep/lockstep.mk
 
