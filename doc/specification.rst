@@ -1459,7 +1459,9 @@ does not read. The configuration adds these of its own:
   layout,
 * a goal that holds ``ir_drop_pct`` to at most 2.48%,
 * the nine planted faults of the design review (Chenab-ITX verification,
-  section Design-review faults).
+  section Design-review faults),
+* two planted faults of the register clock gates of release 3.0 (Chenab-ITX
+  verification, section Clock-gating faults).
 
 The locked limits also hold the die area between 16,577 and 16,579 um2.
 Release 2.2 is judged by a configuration of its own, which includes the same
@@ -2171,9 +2173,13 @@ gains is then:
 A group therefore pays from 2 flops if it loads in at most a quarter of the
 cycles, from 4 at half and from 18 at 90%. A register is gated only where its
 width is above the break-even width at the load share that the ranking table
-measures on the workload. That table is in the run record Power breakdown of
-the 3.0 baseline (section Results), and its rows are cited below as G1, G2
-and so on. The hold select saves area but
+measures on the workload. That table is in the run record Power breakdown
+of release 2.1's layout (section Results), made from sign-off run g21-2,
+whose standard-cell power is that of release 2.2. Its rows are cited below
+as G1, G2 and so on. That record charges the enable on every load rather
+than on every burst of loads, so its break-even widths are higher at high
+load shares (31 flops at 90%), and none of the groups below comes near
+either figure. The hold select saves area but
 almost no power, because its output does not switch while the register
 holds, and its data input is replaced by a flop D pin of about the same
 capacitance.
@@ -2278,11 +2284,12 @@ Header, context, transpose and assembly registers
 The smaller groups below load once a block, or in about one cycle in eight on
 the workload, and every one is far above the break-even width at its load
 share. Each group has one gate, whose enable is the group's load condition of
-release 2.2. None of these registers has a reset, and none of the enables
-contains a reset term, so each group loads in a reset cycle exactly when it
-did in release 2.2. ``scan_en`` opens every gate. The saving is the net
-saving of the group's row in the ranking table (rows G3 to G15), an upper
-bound measured on release 2.2.
+release 2.2, except for the input port register below. None of these
+registers has a reset, and none of the enables contains a reset term, so
+each group loads in a reset cycle exactly when it did in release 2.2.
+``scan_en`` opens every gate. The saving is the net saving of the group's row
+in the ranking table (rows G3 to G15), an upper bound measured on run g21-2,
+less the hold select where it stays.
 
 .. list-table:: Gates of the smaller groups
    :header-rows: 1
@@ -2354,11 +2361,12 @@ in which a beat is taken. ``in_valid`` keeps its reset and the ungated clock.
 The other enables come from flops only. ``result_write``, ``item_count_next``
 and ``header_push`` are decoded from the result tags and the header flop, a
 gate or two after their flops. ``context_pop``, ``move`` and ``end_pop`` come
-from the sequencer's issue decision, the latest of these enables. At the
-placement of the gated buffers (ideal clocks) the paths from the issue logic
-into these registers' D pins kept 168 ps or more at SS, which covers the 80
-to 110 ps that a gate's enable loses. The path class of clock-gate enables
-(section Path classes at 833 ps) follows them.
+from the sequencer's issue decision, the latest of these enables. In the
+placement of every gate (run g30-gating-place-3, ideal clocks) the worst of
+the 63 enables kept +265.4 ps at SS, which leaves room for the 80 to 110 ps
+that an enable loses to a built clock tree, and none of them starts at a
+port. The path class of clock-gate enables follows every gate (section Path
+classes at 833 ps).
 
 The transpose-write slots keep ``primary_valid`` and ``queued_valid``, which
 have a reset, on the ungated clock. The context queue loads the word behind
