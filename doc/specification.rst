@@ -692,7 +692,9 @@ A synchronous reset reaches a register only while its clock runs. A register
 with a reset must therefore sit on an ungated clock or behind a clock gate
 that is enabled while its reset is low. The control flags of the lanes and the
 bank halves run on the ungated clock with a reset, and the data registers
-behind the gates have none.
+behind the gates have none. The gated registers of the register unit that
+have a reset take a registered copy of it in their gate's enable (section
+Register unit, bridge and slave).
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -734,6 +736,14 @@ core cycles of margin (5). The request withdrawn last has then been low for
 about 3.3 ns when the core leaves reset (5 ns). That is more than the three
 core cycles (2.5 ns) in which the core synchronizer refills with a settled
 low.
+
+Gated registers. The counters, the error capture and the open block size of
+the register unit clear from a registered copy of the core reset (section
+Register unit, bridge and slave). They clear at r0 + 1 instead of r0 and
+leave reset one core cycle after the port, so they need a reset of 2 core
+cycles. The 13 cycles of the fabric path cover that, and the minimum of 16
+is unchanged. In the first cycle after the reset no input can load them, so
+they count every event that release 2.2 counts.
 
 Fabric reset. A request raised at the last fabric edge before the reset can
 still be taken by the core. The core catches it within one core cycle, or two
@@ -789,6 +799,193 @@ gate of the kit. Each lane has one, which is off while the lane is idle
 (outside the group or beyond the output count of the vector). Each bank half
 has one, which is off with the chip enables while the half is neither read
 nor written.
+
+Register clock gating (release 3.0)
+-----------------------------------
+
+Register unit, bridge and slave
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register path has 318 flops in the synthesis of release 2.2 (207 in
+``itx_regs``, 60 in ``itx_reg_bridge`` and 51 in ``itx_ahb_slave``). On the
+workload most of them hold their value in almost every cycle. The activity of
+sign-off run release-2.2 shows BLOCKS_IN and BLOCKS_OUT counting in 0.4% of
+the core cycles and ARRAY_BUSY_CYCLES in 97.6%, while ARRAY_STALL_CYCLES and
+the error capture never load. The response and request registers load only on
+a register access, and the workload selects the slave in 0.2% of the fabric
+cycles. Release 3.0 therefore moves eight groups of the path behind gates of
+their own.
+
+A gate pays when the clock power of the flops it stops is larger than its own.
+In the TT Liberty of the kit (0.7 V, 25 C, 20 ps clock slew), a held RVT
+``SDFHx1`` flop draws 1.5 uW of internal clock power at 1.2 GHz, and its
+0.48 fF clock pin adds 0.28 uW on the clock net, 1.8 uW in all. A closed
+``ICGx1`` draws 0.45 to 0.8 uW of internal power, depending on how its state
+conditions are weighted, and its 2.19 fF clock pin adds 1.3 uW, at most 2.1
+uW in all. Both scale with the clock frequency, so a gate pays from about two
+flops that hold on most cycles, on either clock. A gate also removes the hold
+select of each flop whose enable equals its load condition. The path gates a
+group only where the estimate below gives 5 uW or more, because each gate
+adds a clock net to the tree and an enable path to time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 9 24 6 22 22
+
+   * - gate
+     - clock
+     - registers
+     - flops
+     - enable
+     - reset
+   * - ``u_regs.u_blocks_in_gate``
+     - core
+     - ``blocks_in``
+     - 32
+     - ``reset_delayed``, ``core_req_valid``, ``ev_header``
+     - registered copy
+   * - ``u_regs.u_blocks_out_gate``
+     - core
+     - ``blocks_out``
+     - 32
+     - ``reset_delayed``, ``core_req_valid``, ``ev_block_done``
+     - registered copy
+   * - ``u_regs.u_array_stall_gate``
+     - core
+     - ``array_stall_cycles``
+     - 32
+     - ``reset_delayed``, ``core_req_valid``, ``ev_array_stall``
+     - registered copy
+   * - ``u_regs.u_capture_gate``
+     - core
+     - ``err_valid``, ``err_kinds``, ``err_log2_width``, ``err_log2_height``,
+       ``err_number``, ``open_log2_width``, ``open_log2_height``
+     - 32
+     - ``reset_delayed``, ``core_req_valid``, ``ev_header``, the three error
+       events
+     - registered copy
+   * - ``u_regs.u_response_gate``
+     - core
+     - ``core_rsp_error``, ``core_rsp_rdata``
+     - 33
+     - ``core_req_valid``
+     - none
+   * - ``u_reg_bridge.u_response_gate``
+     - core
+     - ``response_error``, ``response_rdata``
+     - 33
+     - ``capture``
+     - none
+   * - ``u_reg_bridge.u_request_gate``
+     - fabric
+     - ``request_write``, ``request_index``, ``request_wdata``
+     - 15
+     - ``start``
+     - none
+   * - ``u_ahb_slave.u_read_data_gate``
+     - fabric
+     - ``ahb_hrdata``
+     - 32
+     - ``finish``
+     - none
+
+The flop counts are those that synthesis keeps. ``request_wdata`` keeps only
+its 4 low bits, because no register has a writable bit above bit 3.
+
+Each enable is an OR of flop outputs of the gate's own clock, or of gates fed
+only by such flops, and no port reaches it (review finding P2 of release 3.0).
+The AHB-Lite inputs, ``rst_core_n`` and ``rst_fabric_n`` arrive late in the
+cycle, and the gate's enable setup together with the early gated clock would
+take 80 to 110 ps from such a path. A port term therefore stays in the
+register's load select. ``ahb_hrdata`` keeps ``rst_fabric_n`` and the
+response's error flag in its load select, and its gate takes only ``finish``.
+The write decode of the register unit reads ``core_req_index`` and
+``core_req_write``, which are held registers of the fabric clock. It stays in
+the load selects of the counters and the error capture, and their gates open
+on ``core_req_valid`` for every access instead. The gates of the bridge's
+request fields and of ``ahb_hrdata`` are on the fabric clock and take fabric
+flops only.
+
+The counters, the error capture and the open block size have a synchronous
+reset. They clear from ``reset_delayed``, a flop that copies ``!rst_core_n``
+in every core cycle, and the copy appears in both the gate's enable and the
+load select. Such a register clears at the second core edge that samples the
+reset low and takes its first new value at the second edge after the reset
+rises. The copy is still high in the first cycle after the reset, and every
+input that could load these registers then is low, because the core reset
+clears all their sources (``issue`` of the bridge, the coefficient input,
+the sequencer and the residual output) at the same edge. An assertion in the
+register unit (``assert_quiet_after_reset``) checks this in every run of the
+testbench. Copying the reset into the enable alone would not do, because the
+gate would then open in the first cycle after the reset with a load select
+that no longer clears, and a counter would count there.
+
+``scan_en`` drives the SE pin of every gate, so all gated flops shift in
+scan mode as before. The gated registers of the fabric clock stay on chain 8
+and those of the core clock on chains 0 to 7.
+
+The estimated saving of each gate at TT on the workload is the number of
+flops, times 1.8 uW at the core clock or 0.6 uW at the fabric clock, times the
+share of cycles in which the gate is closed, less 2.1 or 0.7 uW for the gate.
+The open shares come from the flop activity of run release-2.2, where a
+register access issues in 0.07% of the core cycles. ``reset_delayed`` costs
+one flop (1.8 uW).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - gate
+     - gate open on the workload
+     - saving at TT
+   * - ``u_blocks_in_gate``, ``u_blocks_out_gate``
+     - 0.4% of core cycles
+     - 0.055 mW each
+   * - ``u_array_stall_gate``
+     - 0.07% of core cycles
+     - 0.055 mW
+   * - ``u_capture_gate``
+     - 0.5% of core cycles
+     - 0.055 mW
+   * - both ``u_response_gate``
+     - 0.07% of core cycles
+     - 0.057 mW each
+   * - ``u_request_gate``
+     - 0.2% of fabric cycles
+     - 0.008 mW
+   * - ``u_read_data_gate``
+     - 0.2% of fabric cycles
+     - 0.018 mW
+   * - all eight, less ``reset_delayed``
+     -
+     - 0.36 mW
+
+These groups stay on the ungated clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - registers
+     - reason
+   * - ``array_busy_cycles`` (32)
+     - counts in 97.6% of the core cycles
+   * - ``access_write``, ``access_index``, ``access_bad`` of the slave (12)
+     - load on the AHB address phase, whose terms are all ports
+   * - ``irq_enable`` (4), ``ctrl_bit_depth`` and ``done_on_idle``
+     - a gate would save under 5 uW
+   * - ``irq_status``, ``irq_core``, ``header_in_block``, ``busy_previous``,
+       ``done_on_idle_delayed``, the bridge's handshake flops and the
+       synchronizers
+     - take a new value in every cycle, or hold one or two bits
+
+The gated registers keep the meaning of the faults planted in them. The faults
+``r5_request_data_reset`` and ``r5_response_reset`` open the gate during the
+reset and clear ``request_wdata`` with the fabric reset or the response with
+the core reset, as they did on the ungated form. The fault
+``p2_gate_reset_missing`` leaves ``reset_delayed`` out of the enable of
+``u_blocks_in_gate``, so BLOCKS_IN keeps its count through a core reset, and
+``test=resets,seed=6`` must fail on it.
 
 Floorplan
 ---------
