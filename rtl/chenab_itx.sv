@@ -101,7 +101,8 @@ module chenab_itx #(
     .fab_rsp_error(fab_rsp_error),
     .fab_rsp_rdata(fab_rsp_rdata),
     .fab_core_in_reset(fab_core_in_reset),
-    .fab_bridge_ready(fab_bridge_ready)
+    .fab_bridge_ready(fab_bridge_ready),
+    .scan_en(scan_en)
   );
 
   itx_reg_bridge u_reg_bridge (
@@ -109,6 +110,7 @@ module chenab_itx #(
     .rst_fabric_n(rst_fabric_n),
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
+    .scan_en(scan_en),
     .fab_req_valid(fab_req_valid),
     .fab_req_write(fab_req_write),
     .fab_req_index(fab_req_index),
@@ -131,6 +133,7 @@ module chenab_itx #(
   ) u_regs (
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
+    .scan_en(scan_en),
     .core_req_valid(core_req_valid),
     .core_req_write(core_req_write),
     .core_req_index(core_req_index),

@@ -25,7 +25,9 @@ module itx_ahb_slave (
   input  logic        fab_rsp_error,
   input  logic [31:0] fab_rsp_rdata,
   input  logic        fab_core_in_reset,
-  input  logic        fab_bridge_ready
+  input  logic        fab_bridge_ready,
+
+  input  logic        scan_en
 );
 
   // Decode the address phase
@@ -128,8 +130,19 @@ module itx_ahb_slave (
   end
 
   // Capture the read data
-  always_ff @(posedge clk_fabric) begin
-    if (rst_fabric_n && finish && !fab_rsp_error) begin
+  // The gate takes only finish. The fabric reset is a port and the error flag
+  // is held on the core clock, so both stay in the load select.
+  logic read_data_clk;
+
+  itx_clock_gate u_read_data_gate (
+    .clk(clk_fabric),
+    .enable(finish),
+    .scan_en(scan_en),
+    .gated_clk(read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    if (rst_fabric_n && !fab_rsp_error) begin
       ahb_hrdata <= fab_rsp_rdata;
     end
   end

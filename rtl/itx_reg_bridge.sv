@@ -5,6 +5,7 @@ module itx_reg_bridge (
   input  logic        rst_fabric_n,
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        scan_en,
 
   input  logic        fab_req_valid,
   input  logic        fab_req_write,
@@ -79,12 +80,19 @@ module itx_reg_bridge (
   // Hold the request fields
   // No reset, and loaded only while the request and the acknowledge are both
   // low, so a fabric reset never changes a field the core may be using.
-  always_ff @(posedge clk_fabric) begin
-    if (start) begin
-      request_write <= fab_req_write;
-      request_index <= fab_req_index;
-      request_wdata <= fab_req_wdata;
-    end
+  logic request_clk;
+
+  itx_clock_gate u_request_gate (
+    .clk(clk_fabric),
+    .enable(start),
+    .scan_en(scan_en),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_write <= fab_req_write;
+    request_index <= fab_req_index;
+    request_wdata <= fab_req_wdata;
   end
 
   // Answer the slave
@@ -141,11 +149,18 @@ module itx_reg_bridge (
 
   // Hold the response
   // No reset, so a core reset cannot change data the fabric has been told to take.
-  always_ff @(posedge clk_core) begin
-    if (capture) begin
-      response_error <= core_rsp_error;
-      response_rdata <= core_rsp_rdata;
-    end
+  logic response_clk;
+
+  itx_clock_gate u_response_gate (
+    .clk(clk_core),
+    .enable(capture),
+    .scan_en(scan_en),
+    .gated_clk(response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    response_error <= core_rsp_error;
+    response_rdata <= core_rsp_rdata;
   end
 
   // Drive the registers

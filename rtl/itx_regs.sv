@@ -5,6 +5,7 @@ module itx_regs #(
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        scan_en,
 
   input  logic        core_req_valid,
   input  logic        core_req_write,
@@ -111,33 +112,82 @@ module itx_regs #(
     busy_previous <= status_busy;
   end
 
+  // Copy the core reset for the gated registers
+  // A gate's enable must not come from a port, so the gated registers clear
+  // from this copy, in their enables and their loads. They leave reset a
+  // cycle after the port, in which the same reset still holds every source
+  // of their loads low.
+  logic reset_delayed;
+
+  always_ff @(posedge clk_core) begin
+    reset_delayed <= !rst_core_n;
+  end
+
+  // Gate the counters
+  // The write decode reads the request fields, held on the fabric clock, so
+  // it stays in the load select and the gates open on every access.
+  logic blocks_in_enable;
+  logic blocks_out_enable;
+  logic array_stall_enable;
+  logic blocks_in_clk;
+  logic blocks_out_clk;
+  logic array_stall_clk;
+
+  assign blocks_in_enable = reset_delayed || core_req_valid || ev_header;
+  assign blocks_out_enable = reset_delayed || core_req_valid || ev_block_done;
+  assign array_stall_enable = reset_delayed || core_req_valid || ev_array_stall;
+
+  itx_clock_gate u_blocks_in_gate (
+    .clk(clk_core),
+    .enable(blocks_in_enable),
+    .scan_en(scan_en),
+    .gated_clk(blocks_in_clk)
+  );
+
+  itx_clock_gate u_blocks_out_gate (
+    .clk(clk_core),
+    .enable(blocks_out_enable),
+    .scan_en(scan_en),
+    .gated_clk(blocks_out_clk)
+  );
+
+  itx_clock_gate u_array_stall_gate (
+    .clk(clk_core),
+    .enable(array_stall_enable),
+    .scan_en(scan_en),
+    .gated_clk(array_stall_clk)
+  );
+
   // Count events
   // A write clears a counter and wins over a count in the same cycle.
-  always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge blocks_in_clk) begin
+    if (reset_delayed) begin
       blocks_in <= 32'd0;
-      blocks_out <= 32'd0;
-      array_busy_cycles <= 32'd0;
-      array_stall_cycles <= 32'd0;
     end else begin
       if (write && core_req_index == INDEX_BLOCKS_IN) begin
         blocks_in <= 32'd0;
       end else if (ev_header) begin
         blocks_in <= blocks_in + 32'd1;
       end
+    end
+  end
 
+  always_ff @(posedge blocks_out_clk) begin
+    if (reset_delayed) begin
+      blocks_out <= 32'd0;
+    end else begin
       if (write && core_req_index == INDEX_BLOCKS_OUT) begin
         blocks_out <= 32'd0;
       end else if (ev_block_done) begin
         blocks_out <= blocks_out + 32'd1;
       end
+    end
+  end
 
-      if (write && core_req_index == INDEX_ARRAY_BUSY) begin
-        array_busy_cycles <= 32'd0;
-      end else if (ev_array_busy) begin
-        array_busy_cycles <= array_busy_cycles + 32'd1;
-      end
-
+  always_ff @(posedge array_stall_clk) begin
+    if (reset_delayed) begin
+      array_stall_cycles <= 32'd0;
+    end else begin
       if (write && core_req_index == INDEX_ARRAY_STALL) begin
         array_stall_cycles <= 32'd0;
       end else if (ev_array_stall) begin
@@ -146,23 +196,53 @@ module itx_regs #(
     end
   end
 
-  // Hold the size of the open block
-  // The header of the next block can arrive in the cycle that ends this one.
+  // The array is busy in most cycles, so this counter stays ungated.
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      array_busy_cycles <= 32'd0;
+    end else begin
+      if (write && core_req_index == INDEX_ARRAY_BUSY) begin
+        array_busy_cycles <= 32'd0;
+      end else if (ev_array_busy) begin
+        array_busy_cycles <= array_busy_cycles + 32'd1;
+      end
+    end
+  end
+
+  // Gate the error capture and the open block size
   logic [2:0] open_log2_width;
   logic [2:0] open_log2_height;
   logic       header_in_block;
+  logic       error_raised;
+  logic       capture_enable;
+  logic       capture_clk;
+
+  assign error_raised = ev_err_header || ev_err_short || ev_err_long;
+  assign capture_enable = reset_delayed || core_req_valid || ev_header || error_raised;
+
+  itx_clock_gate u_capture_gate (
+    .clk(clk_core),
+    .enable(capture_enable),
+    .scan_en(scan_en),
+    .gated_clk(capture_clk)
+  );
+
+  // Hold the size of the open block
+  // The header of the next block can arrive in the cycle that ends this one.
+  always_ff @(posedge capture_clk) begin
+    if (reset_delayed) begin
+      open_log2_width <= 3'd0;
+      open_log2_height <= 3'd0;
+    end else if (ev_header) begin
+      open_log2_width <= header_log2_width;
+      open_log2_height <= header_log2_height;
+    end
+  end
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
-      open_log2_width <= 3'd0;
-      open_log2_height <= 3'd0;
       header_in_block <= 1'b0;
     end else begin
-      if (ev_header) begin
-        open_log2_width <= header_log2_width;
-        open_log2_height <= header_log2_height;
-      end
-
       header_in_block <= ev_header && status_open;
     end
   end
@@ -173,14 +253,12 @@ module itx_regs #(
   // no open block, and its end error belongs to the held block. An end error
   // in the cycle of a header belongs to the header's own block only when no
   // earlier block ends then.
-  logic error_raised;
   logic end_error;
   logic end_pending;
   logic header_block;
   logic err_clear;
   logic err_capture;
 
-  assign error_raised = ev_err_header || ev_err_short || ev_err_long;
   assign end_error = ev_err_short || ev_err_long;
   assign end_pending = header_in_block && !status_open;
   assign header_block = ev_header && !(end_error && (status_open || end_pending));
@@ -189,8 +267,8 @@ module itx_regs #(
 
   // Capture the first error
   // A new error wins over a clear in the same cycle.
-  always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge capture_clk) begin
+    if (reset_delayed) begin
       err_valid <= 1'b0;
       err_kinds <= 3'd0;
       err_log2_width <= 3'd0;
@@ -232,11 +310,18 @@ module itx_regs #(
 
   // Register the response
   // The response is only read in the cycle after a request, so it needs no reset.
-  always_ff @(posedge clk_core) begin
-    if (core_req_valid) begin
-      core_rsp_error <= !index_valid;
-      core_rsp_rdata <= read_value;
-    end
+  logic response_clk;
+
+  itx_clock_gate u_response_gate (
+    .clk(clk_core),
+    .enable(core_req_valid),
+    .scan_en(scan_en),
+    .gated_clk(response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    core_rsp_error <= !index_valid;
+    core_rsp_rdata <= read_value;
   end
 
   // Ignore upper write bits
@@ -290,7 +375,14 @@ module itx_regs #(
     {err_valid, err_kinds, err_log2_width, err_log2_height, err_number} ==
     $past({err_valid, err_kinds, err_log2_width, err_log2_height, err_number}));
   assert_err_reset: assert property (@(posedge clk_core)
-    !rst_core_n |=> !err_valid && {err_kinds, err_log2_width, err_log2_height, err_number} == 25'd0);
+    !rst_core_n && reset_delayed |=>
+    !err_valid && {err_kinds, err_log2_width, err_log2_height, err_number} == 25'd0);
+
+  // Check that nothing loads a gated register in the cycle after a reset
+  // These registers leave reset a cycle after the port, so an access or an
+  // event in that cycle would be lost.
+  assert_quiet_after_reset: assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    reset_delayed |-> !(core_req_valid || ev_header || ev_block_done || ev_array_stall || error_raised));
 
   // Cover each meeting
   cover_block_done_clear: cover property (@(posedge clk_core) disable iff (!rst_core_n)

@@ -69,6 +69,7 @@ module bridge_capture_proof (
     .rst_fabric_n(rst_fabric_n),
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
+    .scan_en(1'b0),
     .fab_req_valid(original_req_valid),
     .fab_req_write(original_req_write),
     .fab_req_index(original_req_index),
@@ -91,6 +92,7 @@ module bridge_capture_proof (
     .rst_fabric_n(rst_fabric_n),
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
+    .scan_en(1'b0),
     .fab_req_valid(mutant_req_valid),
     .fab_req_write(mutant_req_write),
     .fab_req_index(mutant_req_index),
@@ -138,7 +140,8 @@ module bridge_capture_proof (
     .fab_rsp_error(original_rsp_error),
     .fab_rsp_rdata(original_slave_rdata),
     .fab_core_in_reset(original_core_in_reset),
-    .fab_bridge_ready(original_bridge_ready)
+    .fab_bridge_ready(original_bridge_ready),
+    .scan_en(1'b0)
   );
 
   itx_ahb_slave mutant_slave (
@@ -164,7 +167,8 @@ module bridge_capture_proof (
     .fab_rsp_error(mutant_rsp_error),
     .fab_rsp_rdata(mutant_slave_rdata),
     .fab_core_in_reset(mutant_core_in_reset),
-    .fab_bridge_ready(mutant_bridge_ready)
+    .fab_bridge_ready(mutant_bridge_ready),
+    .scan_en(1'b0)
   );
 
   // Power up in the same state, then reset both domains
@@ -227,6 +231,12 @@ module bridge_capture_proof (
       assume (original_bridge.request_sync.first_stage == mutant_bridge.request_sync.first_stage);
       assume (original_bridge.request_sync.q == mutant_bridge.request_sync.q);
       assume (original_bridge.response_rdata == mutant_bridge.response_rdata);
+      assume (original_bridge.u_request_gate.u_cell.enable_latched ==
+              mutant_bridge.u_request_gate.u_cell.enable_latched);
+      assume (original_bridge.u_response_gate.u_cell.enable_latched ==
+              mutant_bridge.u_response_gate.u_cell.enable_latched);
+      assume (original_slave.u_read_data_gate.u_cell.enable_latched ==
+              mutant_slave.u_read_data_gate.u_cell.enable_latched);
       assume (original_slave.pending == mutant_slave.pending);
       assume (original_slave.waiting == mutant_slave.waiting);
       assume (original_slave.refill == mutant_slave.refill);
@@ -302,5 +312,26 @@ module bridge_capture_proof (
     end
   end
 `endif
+
+endmodule
+
+// Integrated clock gate of the kit
+// The enable is latched while the clock is low, as in the cell.
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA || SE;
+    end
+  end
+
+  assign GCLK = CLK && enable_latched;
 
 endmodule

@@ -9,14 +9,17 @@ text = open(source_path).read()
 # Apply each change exactly once, so the copy follows the RTL
 changes = [
     ("module itx_reg_bridge (", "module itx_reg_bridge_mutant ("),
-    ("    if (capture) begin\n"
-     "      response_error <= core_rsp_error;\n"
-     "      response_rdata <= core_rsp_rdata;\n"
-     "    end\n",
-     "    if (capture) begin\n"
-     "      response_error <= core_rsp_error;\n"
-     "    end\n"
-     "    response_rdata <= core_rsp_rdata;\n"),
+    ("  always_ff @(posedge response_clk) begin\n"
+     "    response_error <= core_rsp_error;\n"
+     "    response_rdata <= core_rsp_rdata;\n"
+     "  end\n",
+     "  always_ff @(posedge response_clk) begin\n"
+     "    response_error <= core_rsp_error;\n"
+     "  end\n"
+     "\n"
+     "  always_ff @(posedge clk_core) begin\n"
+     "    response_rdata <= core_rsp_rdata;\n"
+     "  end\n"),
 ]
 
 for old, new in changes:
