@@ -82,3 +82,9 @@ fails = "bench:run/test=regs,seed=7"
 [[fault]]
 patch = "tests/faults/eco2_undelayed_select.patch"
 fails = "bench:run/test=regs,seed=7"
+
+# A gated register of the register unit whose gate misses the registered copy
+# of the core reset keeps its value through a core reset.
+[[fault]]
+patch = "tests/faults/p2_gate_reset_missing.patch"
+fails = "bench:run/test=resets,seed=6"
