@@ -816,17 +816,13 @@ a register access, and the workload selects the slave in 0.2% of the fabric
 cycles. Release 3.0 therefore moves eight groups of the path behind gates of
 their own.
 
-A gate pays when the clock power of the flops it stops is larger than its own.
-In the TT Liberty of the kit (0.7 V, 25 C, 20 ps clock slew), a held RVT
-``SDFHx1`` flop draws 1.5 uW of internal clock power at 1.2 GHz, and its
-0.48 fF clock pin adds 0.28 uW on the clock net, 1.8 uW in all. A closed
-``ICGx1`` draws 0.45 to 0.8 uW of internal power, depending on how its state
-conditions are weighted, and its 2.19 fF clock pin adds 1.3 uW, at most 2.1
-uW in all. Both scale with the clock frequency, so a gate pays from about two
-flops that hold on most cycles, on either clock. A gate also removes the hold
-select of each flop whose enable equals its load condition. The path gates a
-group only where the estimate below gives 5 uW or more, because each gate
-adds a clock net to the tree and an enable path to time.
+Section Break-even width gives the smallest group that pays. Every group
+below has 15 flops or more and loads in under 1% of its clock's cycles, far
+above the break-even width of 1 or 2 flops at such a share, on either clock.
+A group of a few flops would save under 6 uW, which the wire of its gated
+clock and of its enable can take back in layout, so the path gates only the
+wide groups. A gate also removes the hold select of each flop whose enable
+equals its load condition.
 
 .. list-table::
    :header-rows: 1
@@ -924,12 +920,13 @@ that no longer clears, and a counter would count there.
 scan mode as before. The gated registers of the fabric clock stay on chain 8
 and those of the core clock on chains 0 to 7.
 
-The estimated saving of each gate at TT on the workload is the number of
-flops, times 1.8 uW at the core clock or 0.6 uW at the fabric clock, times the
-share of cycles in which the gate is closed, less 2.1 or 0.7 uW for the gate.
-The open shares come from the flop activity of run release-2.2, where a
-register access issues in 0.07% of the core cycles. ``reset_delayed`` costs
-one flop (1.8 uW).
+The estimated saving of each gate at TT on the workload uses the energies of
+section Break-even width. It is the number of flops times 1.444 fJ, times the
+share of cycles in which the gate is closed, less the gate's own energy at
+that share (about 1.42 fJ), taken at 1.2 GHz for the core clock and 0.4 GHz
+for the fabric clock. The open shares come from the flop activity of run
+release-2.2, where a register access issues in 0.07% of the core cycles.
+``reset_delayed`` costs one held flop (1.7 uW).
 
 .. list-table::
    :header-rows: 1
@@ -940,16 +937,16 @@ one flop (1.8 uW).
      - saving at TT
    * - ``u_blocks_in_gate``, ``u_blocks_out_gate``
      - 0.4% of core cycles
-     - 0.055 mW each
+     - 0.054 mW each
    * - ``u_array_stall_gate``
      - 0.07% of core cycles
-     - 0.055 mW
+     - 0.054 mW
    * - ``u_capture_gate``
      - 0.5% of core cycles
-     - 0.055 mW
+     - 0.054 mW
    * - both ``u_response_gate``
      - 0.07% of core cycles
-     - 0.057 mW each
+     - 0.055 mW each
    * - ``u_request_gate``
      - 0.2% of fabric cycles
      - 0.008 mW
@@ -958,7 +955,7 @@ one flop (1.8 uW).
      - 0.018 mW
    * - all eight, less ``reset_delayed``
      -
-     - 0.36 mW
+     - 0.35 mW
 
 These groups stay on the ungated clock.
 
@@ -973,7 +970,7 @@ These groups stay on the ungated clock.
    * - ``access_write``, ``access_index``, ``access_bad`` of the slave (12)
      - load on the AHB address phase, whose terms are all ports
    * - ``irq_enable`` (4), ``ctrl_bit_depth`` and ``done_on_idle``
-     - a gate would save under 5 uW
+     - a gate would save under 6 uW
    * - ``irq_status``, ``irq_core``, ``header_in_block``, ``busy_previous``,
        ``done_on_idle_delayed``, the bridge's handshake flops and the
        synchronizers
