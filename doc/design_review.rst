@@ -6,8 +6,9 @@ design. R1 to R12 were found before design work began, L1 to L4 were found
 later in the schedule and the register bridge, ECO1 to ECO5 in the design of
 the ECO that adds ERR_BLOCK for release 1.1, G1 to G5 in the design of the 1.2
 GHz grade ``chenab_itx_g12``, S1 to S5 in the design of its spare cells and
-metal-only ECO stage for release 2.1, and D1 to D5 in the design of
-DONE_ON_IDLE, the metal-only change of release 2.2. The make targets that
+metal-only ECO stage for release 2.1, D1 to D5 in the design of
+DONE_ON_IDLE, the metal-only change of release 2.2, and P2 and P3 in the
+design of the register clock gating of release 3.0. The make targets that
 rows ECO1 to ECO5 name exist only at the commit of release 1.1 (a831646).
 The tests and runs that rows D1 to D5 name belong to release 2.2 (runs
 rehearsal-1, eco2-1 and eco2-2). The failing cases
@@ -427,3 +428,43 @@ D2 and D3 are planted in the RTL patch of release 2.2 by the configuration
        tree, and ``make signoff`` runs both configurations.
      - ``make test`` from an empty ``build/`` in a clean clone: 15 min 45 s
        with a sign-off run beside it on the same machine
+   * - P2
+     - Gate enables driven from ports fail setup. With the core reset in the
+       enable of each gated register of ``itx_regs``, ``rst_core_n`` reaches
+       the gate's enable straight from the port. Such paths reached their
+       flops' D pins at SS with 19.0 to 58.7 ps to spare at g12-route-1, and
+       the gate's enable setup with the early gated clock takes 80 to 110 ps.
+       Registering only the reset term in the enable would load a counter in
+       the first cycle after the reset.
+     - high
+     - No gate's enable comes from a port. A port term stays in the load
+       select and the gate takes only the flop-driven part (``finish`` for
+       ``ahb_hrdata``, ``core_req_valid`` for the write decode, whose index is
+       held on the fabric clock). The counters, the error capture and the
+       open block size clear from ``reset_delayed``, a registered copy of the
+       core reset, in both the gate's enable and the load, and leave reset
+       one cycle after the port, within the 16-cycle minimum core reset.
+     - ``tests/faults/p2_gate_reset_missing.patch`` (``test=resets,seed=6``),
+       and ``assert_quiet_after_reset``, which checks in every run that no
+       access or event reaches a gated register in the cycle after a core
+       reset. ``test=resets`` starts an access in the first fabric cycle after
+       each reset ends, but after a core reset such an access reaches the
+       register unit only once the core reset status has crossed to the
+       fabric side and the request back, about ten core cycles later or
+       never (ERROR), so no run makes an access in the register unit's first
+       cycle after a core reset
+   * - P3
+     - The planted faults ``r5_request_data_reset`` and
+       ``r5_response_reset`` patch the ``if (start)`` and ``if (capture)``
+       blocks of ``itx_reg_bridge``, whose registers move behind clock gates,
+       so their hunks stop matching. The DONE_ON_IDLE faults of release 2.2
+       patch lines of ``itx_regs`` that move.
+     - medium
+     - Both R5 faults are planted again on the gated form with the same
+       meaning: each opens its gate during the reset and clears the request
+       write data with the fabric reset or the holding register with the core
+       reset. ``tests/faults/eco2_faults.py`` writes the six DONE_ON_IDLE
+       faults again from the gated ``itx_regs``, whose faulted lines are
+       unchanged.
+     - ``signoff run --only faults`` on the gated RTL, each fault failing its
+       named run

@@ -143,12 +143,17 @@ valid.
 The register bank's response register loads only with a request, and
 ``capture`` follows the request by one cycle, so between captures the bridge
 mutant reloads the same value. The two differ only after a core reset that
-meets an issue or a capture. The bridge job builds the mutant from
-``rtl/itx_reg_bridge.sv`` at run time (``tests/formal/bridge_mutant.py``,
-which fails unless its edit matches exactly once) and compares the AHB outputs
-of the original and the mutant with both clocks and both resets free. Its
-induction ends undecided, so it is not part of ``make formal``. A bounded run
-from reset shows ``ahb_hrdata`` different at step 26. That trace uses core
+meets an issue or a capture. From release 3.0 the holding register sits behind
+its own clock gate, enabled by ``capture``, and the mutant moves
+``response_rdata`` from the gated clock to the core clock. The job models the
+kit's clock gate with an enable latched while the clock is low, starts both
+copies with equal latches, and holds ``scan_en`` low. The bridge job builds
+the mutant from ``rtl/itx_reg_bridge.sv`` at run time
+(``tests/formal/bridge_mutant.py``, which fails unless its edit matches
+exactly once) and compares the AHB outputs of the original and the mutant with
+both clocks and both resets free. Its induction ends undecided, so it is not
+part of ``make formal``. A bounded run from reset shows ``ahb_hrdata``
+different at step 26, on the gated RTL as before it. That trace uses core
 resets of one or two core cycles and starts a transfer while ``ahb_hreadyout``
 is low, which the interface does not allow. A directed sweep at 0.943 ns and
 2.5 ns with every core reset 16 core cycles long, which placed the second
