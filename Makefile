@@ -6,12 +6,14 @@ SIGNOFF_NAME := chenab_itx_g12
 
 include tools/tools.mk
 include tools/own_checks_tools.mk
+include tools/lockstep_tools.mk
 include flow/flow.mk
 include flow/eco.mk
 include scripts/own_checks.mk
 include scripts/eco_checks.mk
 include scripts/covers.mk
 include flow/handoff.mk
+include tests/lockstep/lockstep.mk
 
 .PHONY: test test-flow model cases function function-bench function-coverage function-mutants formal formal-bad \
 	signoff
@@ -38,7 +40,7 @@ FLOW_LANE_THREADS = $(call share,2)
 # Run the short checks and the flow one after another
 test-flow:
 	@status=0; \
-	for target in model cases flow-ci formal covers; do \
+	for target in model cases lockstep flow-ci formal covers; do \
 	  echo "test: $$target on $(FLOW_LANE_THREADS) threads"; \
 	  $(MAKE) --no-print-directory $$target THREADS=$(FLOW_LANE_THREADS) COVER_JOBS=$(FLOW_LANE_THREADS) || \
 	    { echo "test: $$target failed"; status=1; }; \
