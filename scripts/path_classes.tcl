@@ -41,6 +41,8 @@ set classes [list \
   [list "S4 four-product sum" {} [register_pins *u_lane.sum_* D]] \
   [list "S5 accumulator loop" {} [register_pins *u_lane.accumulator* D]] \
   [list "clock-gate enables" {} [get_pins *u_clock_gate.u_cell/ENA]] \
+  [list "register-path gate enables" {} \
+    [get_pins {u_regs.u_*_gate.u_cell/ENA u_reg_bridge.u_*_gate.u_cell/ENA u_ahb_slave.u_*_gate.u_cell/ENA}]] \
 ]
 foreach port [lsort [lmap object [all_inputs -no_clocks] {get_full_name $object}]] {
   regsub {\[[0-9]+\]$} $port {[*]} group
