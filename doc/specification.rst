@@ -919,9 +919,10 @@ that no longer clears, and a counter would count there.
 The class ``register-path gate enables`` of ``make path-classes`` follows
 these enables. In a placement of this RTL (``make place``, clocks still
 ideal), its worst setup slack at SS is +234.8 ps, on the enable of
-``u_capture_gate`` from the block framing of ``itx_coef_in``, which leaves
-room for the 80 to 110 ps that the gate's setup and its early clock take
-once the tree is built. The tree was not built for this figure.
+``u_capture_gate`` from the block framing of ``itx_coef_in``. The gate's
+setup of 58.8 ps is inside that figure. The gate's clock pin will arrive
+ahead of the flops' once the tree is built, and the slack leaves room for
+that, but the tree was not built for this figure.
 
 ``scan_en`` drives the SE pin of every gate, so all gated flops shift in
 scan mode as before. The gated registers of the fabric clock stay on chain 8
