@@ -165,6 +165,22 @@ twelve runs that sign-off allows, and no formal job with the minimum reset
 lengths was run. The mutant therefore remains a survivor, unobservable by
 reasoning and by that sweep.
 
+On the gated register path of release 3.0, run regs-mutants (``--only
+mutants``, default seed) drew a new sample. The bench caught 28 of 30 mutants
+over all modules and 19 of 20 in control logic, above both bars. The three
+survivors are the bank's stuck chip enable (``bank_enable``), zero padding
+ignoring a data write (``pad_write``), and a new one, ``scan_en`` stuck at 1
+at the SE pin of ``u_ahb_slave.u_read_data_gate``. That gate then never
+closes, and ``ahb_hrdata`` loads the holding register in every fabric cycle
+in which the synchronized acknowledge is high with no error. Outside a fabric
+reset that reloads the value it already holds. After a fabric reset the
+acknowledge synchronizer restarts at 1, so ``ahb_hrdata`` can take a response
+that the core captured while the fabric side was in reset, outside any read
+data phase, where the bench does not judge it. The interface leaves
+``ahb_hrdata`` free there, but sign-off counts every cycle of an output. The
+testbench is locked, and no extra bench that reads ``ahb_hrdata`` outside a
+data phase has been written, so this survivor is a listed miss.
+
 Register unit covers
 --------------------
 
@@ -749,6 +765,13 @@ These rules are tested only in part:
   directed bridge sweep described under "Coverage and mutants", core resets
   of one or two cycles made the register handshake stop, which lies outside
   the interface's rules and was not looked into further.
+* The gated registers of the register unit leave reset a cycle after
+  ``rst_core_n``. That is exact only while nothing can load them in the
+  first core cycle after a core reset. ``assert_quiet_after_reset`` checks
+  this in the twelve runs, and no proof covers other stimuli. ``test=resets``
+  starts an access in the first fabric cycle after each reset, but an access
+  reaches the register unit only after the core reset status and the request
+  have crossed the clocks, so no run makes an access in that core cycle.
 
 Sign-off's rtl check leaves part of its compare points to random cycles, 803
 of 20,431 in run g12-1 and 797 of 20,499 in run g21-2. The cover counts and the stepped sweeps given above
@@ -828,6 +851,12 @@ are the grade's findings G1 to G5.
      - ``l4_header_before_end.patch``
      - ``test=errors``
      - The header of the block with the late surplus beat lacks ERR_LONG.
+   * - P2
+     - ``p2_gate_reset_missing.patch``
+     - ``test=resets``
+     - BLOCKS_IN reads 0x1A where 0x06 is expected after the short set that
+       follows the core reset in mid-traffic, because the counter kept its
+       count through the reset. ``test=pipeline`` fails too.
 
 R5 on the request side is planted as the write data alone cleared by the
 fabric reset. Clearing the write flag or the index as well turns the request
