@@ -96,3 +96,9 @@ patch = "tests/faults/gate_scan_closed.patch"
 build = "make place THREADS=1"
 command = "make scan-shift"
 says = "FAIL scan shift"
+
+# A gated register of the register unit whose gate misses the registered copy
+# of the core reset keeps its value through a core reset.
+[[fault]]
+patch = "tests/faults/p2_gate_reset_missing.patch"
+fails = "bench:run/test=resets,seed=6"
