@@ -791,7 +791,8 @@ def breakdown(arguments):
     # Sign-off's own figure for flops whose pins never toggle, against Liberty
     reference_flop = max(flop_cells, key=lambda cell: sum(cells[flop][0] == cell for flop in flops))
     still = [flop for flop in flops if cells[flop][0] == reference_flop
-             and all(activity.get(f"{flop}.{pin}", (1.0, 0.0))[0] == 0 for pin in ("D", "SI", "QN"))]
+             and all(activity.get(f"{flop}.{pin}", (1.0, 0.0))[0] == 0 for pin in ("D", "SI", "QN"))
+             and activity.get(f"{flop}.CLK", (0.0, 0.0))[0] > 0]
     still_energy = (sum(instances[flop][1] / (activity[f"{flop}.CLK"][0] / 2) for flop in still) / len(still) * 1e15
                     if still else None)
 
