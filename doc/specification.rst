@@ -2075,9 +2075,10 @@ These rules hold for every gate of the release:
 
 * The enable is computed from flops of the block and never from a port. The
   gate needs about 57 ps of enable setup at SS, against 25 to 36 ps at the D
-  pin of a scan flop, and its gated clock arrives ahead of the clock of
-  ungated flops. A path into an enable therefore loses 80 to 110 ps against
-  the same path into a flop. The paths from ``resid_ready``, ``coef_valid``
+  pin of a scan flop, and it sits above its flops in the clock tree, so its
+  clock pin sees each edge earlier than they do by the gate and the buffers
+  below it. A path into an enable therefore loses 80 to 110 ps against the
+  same path into a flop. The paths from ``resid_ready``, ``coef_valid``
   and ``rst_core_n`` keep only 19.0 to 58.7 ps (section Path classes at
   833 ps), so they would fail (review finding P2 of release 3.0).
 * Where a load condition contains a port, the port term stays in the
@@ -2099,8 +2100,9 @@ are read from the kit's typical Liberty views (TT, 0.7 V, 25 C) for one cycle
 of 833 ps, with a slew of 20 ps on the clock and the enable. Both supply pins
 are summed, as OpenSTA sums them. Between slews of 10 and 80 ps the closed
 gate's figures rise by up to 15%, the flop's change by under 2%, and no
-break-even width below moves by more than one flop. The flops are ``SDFHx1_ASAP7_75t_R``, into which the
-scan swap turns the ``DFFHQNx1`` of synthesis. In the synthesized netlist of
+break-even width below moves by more than one flop. The flops are
+``SDFHx1_ASAP7_75t_R``, into which the scan swap turns the ``DFFHQNx1`` of
+synthesis. In the synthesized netlist of
 this release before gating, 6,515 of the 6,560 flops are ``DFFHQNx1`` and
 5,924 of them RVT. The hold select of one bit is the inverter after QN and the
 AND-OR cell in front of D, ``INVx1`` and ``AO32x1`` in that netlist. The
