@@ -2375,6 +2375,17 @@ have a reset, on the ungated clock. The context queue loads the word behind
 it on a pop and the new context on a header, through one select per entry,
 and its last entry takes only the new context.
 
+Measured power
+~~~~~~~~~~~~~~
+
+With every gate of this section, and before the register unit's own gates,
+the routed layout of run g30-gating-route-1 draws 18.74 mW in its standard
+cells on the workload at TT (6.81 mW in flops, 8.56 mW combinational and
+3.38 mW in the clock network), against 24.72 mW in run g21-2, and 51.97 mW
+in all. These figures come from the power check alone (run gating-power).
+The layout's 3,458 hold buffers, most of them in front of the scan inputs of
+gated entries, are counted in them.
+
 Releases
 --------
 
