@@ -258,15 +258,44 @@ set span [expr {max([$core dx], [$core dy])}]
 set order 10
 set side [expr {1 << $order}]
 set chains {}
+proc curve_index {x y} {
+  global side span core order
+  set grid_x [expr {min($side - 1, max(0, int($side * double($x - [$core xMin]) / $span)))}]
+  set grid_y [expr {min($side - 1, max(0, int($side * double($y - [$core yMin]) / $span)))}]
+  return [hilbert_index $order $grid_x $grid_y]
+}
 foreach domain {clk_core clk_fabric} {
-  set keyed {}
+  # Keep the flops of one gated clock together
+  # A link between two gated clocks meets the skew of their gates at hold, so the
+  # flops of each clock net follow each other, and the nets follow the curve by
+  # their centroids.
+  set net_flops [dict create]
+  set net_sums [dict create]
   foreach inst [dict get $domain_flops $domain] {
     lassign [$inst getLocation] x y
-    set grid_x [expr {min($side - 1, max(0, int($side * double($x - [$core xMin]) / $span)))}]
-    set grid_y [expr {min($side - 1, max(0, int($side * double($y - [$core yMin]) / $span)))}]
-    lappend keyed [list [hilbert_index $order $grid_x $grid_y] $inst]
+    set net [[$inst findITerm CLK] getNet]
+    set key [$net getName]
+    dict lappend net_flops $key [list [curve_index $x $y] $inst]
+    if {[dict exists $net_sums $key]} {
+      lassign [dict get $net_sums $key] sum_x sum_y
+      dict set net_sums $key [list [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
+    } else {
+      dict set net_sums $key [list $x $y]
+    }
   }
-  set ordered [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+  set net_keys {}
+  dict for {key flops} $net_flops {
+    lassign [dict get $net_sums $key] sum_x sum_y
+    set size [llength $flops]
+    lappend net_keys [list [curve_index [expr {$sum_x / $size}] [expr {$sum_y / $size}]] $key]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 $net_keys] {
+    foreach flop [lsort -integer -index 0 [dict get $net_flops [lindex $item 1]]] {
+      lappend ordered [lindex $flop 1]
+    }
+  }
+  puts "stitch: $domain flops on [dict size $net_flops] clock nets"
   set count [expr {$domain eq "clk_core" ? $scan_chains_core : $scan_chains_fabric}]
   set total [llength $ordered]
   for {set part 0} {$part < $count} {incr part} {
