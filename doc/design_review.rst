@@ -7,8 +7,8 @@ later in the schedule and the register bridge, ECO1 to ECO5 in the design of
 the ECO that adds ERR_BLOCK for release 1.1, G1 to G5 in the design of the 1.2
 GHz grade ``chenab_itx_g12``, S1 to S5 in the design of its spare cells and
 metal-only ECO stage for release 2.1, D1 to D5 in the design of
-DONE_ON_IDLE, the metal-only change of release 2.2, and P2 and P3 in the
-design of the register clock gating of release 3.0. The make targets that
+DONE_ON_IDLE, the metal-only change of release 2.2, and P1 to P5 in the
+design of the power recovery of release 3.0. The make targets that
 rows ECO1 to ECO5 name exist only at the commit of release 1.1 (a831646).
 The tests and runs that rows D1 to D5 name belong to release 2.2 (runs
 rehearsal-1, eco2-1 and eco2-2). The failing cases
@@ -428,6 +428,25 @@ D2 and D3 are planted in the RTL patch of release 2.2 by the configuration
        tree, and ``make signoff`` runs both configurations.
      - ``make test`` from an empty ``build/`` in a clean clone: 15 min 45 s
        with a sign-off run beside it on the same machine
+   * - P1
+     - Gating the buffers takes utilization below the floorplan check's
+       band. The hold selects of the 24 x 64 input-buffer entries, the 16 x 65
+       output-buffer entries and about 900 more flops go, which takes 300 to
+       350 um2 from the 16,011 um2 core, so the check's utilization falls
+       from 53.45% to about 51.5%, under its floor of 52%, and CI fails on
+       every landing.
+     - high
+     - The ranking table of the power breakdown gives each group's area
+       change beside its saving. The outline was sized at 1.0's RTL freeze
+       for a starting utilization of 53%, and the requirements fix it from
+       then on, so a lower utilization inside it is no miss. From 3.0 the
+       floorplan check holds die, core, rows and the 1.6:1 ratio to the
+       frozen outline file and prints the utilization beside 2.2's. No cell
+       is added to raise it.
+     - ``make check-floorplan`` on the 3.0 placement (run g30-1), and the
+       same check failing on a floorplan moved up one row
+       (``make own-checks-bad``, ``FAIL floorplan core`` and ``FAIL
+       floorplan rows``)
    * - P2
      - Gate enables driven from ports fail setup. With the core reset in the
        enable of each gated register of ``itx_regs``, ``rst_core_n`` reaches
@@ -468,3 +487,37 @@ D2 and D3 are planted in the RTL patch of release 2.2 by the configuration
        unchanged.
      - ``signoff run --only faults`` on the gated RTL, each fault failing its
        named run
+   * - P4
+     - The lockstep run cannot be built as written. The 2.2 and 3.0 RTL
+       define the same sixteen modules, so one simulation of both stops at
+       elaboration. After the fold the 2.2 RTL exists only in history, and
+       the locked testbench holds one design whose drivers react to its
+       outputs. A strict comparison of every port in every cycle would also
+       flag data held while its valid is low, which the interface leaves
+       free.
+     - low
+     - The 2.2 RTL is taken from release 2.2's commit with its module names
+       prefixed (``tests/lockstep/release_2.2``, written by its generator and
+       checked against the commit by ``make lockstep-src-check``). A wrapper
+       named ``chenab_itx`` drives both designs from the testbench's inputs
+       and gives the testbench the current design's outputs. Handshake,
+       interrupt and AHB-Lite response outputs are compared in every cycle,
+       data outputs where their valid or data phase defines them.
+     - ``make lockstep`` on all 12 testbench runs (CI and ``make
+       signoff``), and ``make lockstep-bad``, where a one-cycle delay of
+       ``resid_valid`` and a data bit flipped under valid each fail all 12
+       runs on their port
+   * - P5
+     - The 2.1 spare grid cannot reach 15 um. Its clusters sit about 18 by
+       20 um apart and are about 2.8 by 0.54 um, so a cell in the middle of a
+       grid cell lies about 17.3 um from a cluster along right angles, as the
+       17.4 um measured on g21-route-1.
+     - low
+     - A denser grid of 10 by 7 points (pitches 16.07 and 14.23 um), with a
+       cluster added wherever a free point is still beyond 15 um: 67 clusters
+       in all, 19 more than in 2.1, a 10 by 6 grid having left points at 15.2
+       to 15.3 um beside the tap columns. The spare report measures along
+       right angles and fails above 15 um.
+     - The spare report on the 3.0 layout (run g30-1), and its failure on a
+       layout with the northwest cluster removed (``make own-checks-bad``,
+       a cell 27.3 um from a cluster)
