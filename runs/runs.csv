@@ -40,3 +40,7 @@ g30-spares-2,2026-12-24,6bd176a,placement,36.4,0.0,,0,,6420.6,44468,"67 clusters
 g30-spares-2,2026-12-24,6bd176a,global route,14.6,0.0,12.9,0,,,,"FF hold; usage 17.89%, 740 hold buffers"
 g30-spares-2,2026-12-24,6bd176a,final,18.7,0.0,10.2,0,0,,,"flow's timer, FF hold; spare report and floorplan check pass on the routed DEF, farthest logic cell 14.17 um (g30-spares.rst)"
 spares-try,2026-12-24,6bd176a,sign-off,24.0,0.0,10.3,0,0,,,"--only slack,electrical on the routed layout of g30-spares-2: slack 36 of 36, electrical 13 of 13; no other sign-off check run; own checks pass, own-checks-bad 19 of 19 (g30-spares.rst)"
+g30-base,2026-12-24,a0e8b64,sign-off,11.1,0.0,10.3,0,0,,,"the folded tree of release 2.2 through the unchanged 2.1 flow; flow timer figures; every check that ran passed but the goals: cell_power_mw 24.743 (at most 22.2), power_mw 57.968 (at most 55.5); stopped after goals for want of memory, faults and record not run (g30-base.rst)"
+g30-base-power,2026-12-24,a0e8b64,sign-off,,,,,,,,"--only power on the layout of g30-base: 57.968 mW, standard cells 24.743 mW (flops 11.284, combinational 8.645, clock 4.813); breakdown and ranking in g30-power.rst"
+int-power,2026-12-24,06af281,sign-off,14.0,0.0,10.2,0,0,,,"--only power on the first routed layout with every clock gate (flow timer figures, FF hold): 51.437 mW, standard cells 18.208 mW (flops 6.452, combinational 8.489, clock 3.268); 3,397 hold buffers, most on scan links between gated clocks"
+int-power-stitch,2026-12-24,a60d186,sign-off,15.1,0.0,13.0,0,0,,,"--only power with the flops of each gated clock stitched together: 51.410 mW, standard cells 18.180 mW (flops 6.488, combinational 8.441, clock 3.251); 502 hold buffers"
