@@ -108,21 +108,25 @@ dict for {net_name macros} $sram_clock_pins {
 }
 detailed_placement
 
-# List the gated nets below the tap
+# List the gated nets below the tap and below the fabric clock port
+set fabric_net [get_name [get_nets -of_objects [get_ports clk_fabric]]]
 set gated_nets {}
-foreach pin [get_pins -of_objects [get_nets $tap_net] -filter "direction == input"] {
-  set cell [get_cells -of_objects $pin]
-  if {[string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]} {
-    lappend gated_nets [get_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+foreach root [list $tap_net $fabric_net] {
+  foreach pin [get_pins -of_objects [get_nets $root] -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]} {
+      lappend gated_nets [get_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+    }
   }
 }
-set fabric_net [get_name [get_nets -of_objects [get_ports clk_fabric]]]
-puts "cts: [llength $gated_nets] gated nets below the tap, fabric clock on $fabric_net"
+puts "cts: [llength $gated_nets] gated nets below the tap and the fabric clock, fabric clock on $fabric_net"
 
-# Build the gated branches and the fabric tree
+# Build the gated branches
+# A gated fabric net left to the port's tree got no buffer, so its 32 flops saw 174 ps of
+# clock slew. Every gated net is built first, and each root is balanced against its branches.
 set clock_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -max_slew $clock_max_slew]
-clock_tree_synthesis -clk_nets [concat $gated_nets [list $fabric_net]] {*}$clock_options
+clock_tree_synthesis -clk_nets $gated_nets {*}$clock_options
 report_cts -out_file $reports/cts_gated.rpt
 
 # Hang the SRAM clock pins on their gated branches
@@ -142,9 +146,9 @@ dict for {net_name macros} $sram_clock_pins {
   }
 }
 
-# Build the tree from the tap down to the gates and the free registers
+# Build the trees from the tap and the fabric port down to the gates and the free registers
 # The gated branches stand by now, so the tree above their gates is balanced against them.
-clock_tree_synthesis -clk_nets [list $tap_net] {*}$clock_options
+clock_tree_synthesis -clk_nets [list $tap_net $fabric_net] {*}$clock_options
 report_cts -out_file $reports/cts.rpt
 detailed_placement
 
