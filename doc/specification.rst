@@ -2357,7 +2357,7 @@ port. It loads on ``coef_valid`` and ``coef_ready``, so its gate takes only
 the flop ``coef_ready``, and ``coef_valid`` stays in its load select together
 with ``coef_ready``. The register keeps its hold select, and its clock runs in
 every cycle in which ``coef_ready`` is high, whether a beat is offered or not.
-On the workload, where the source always offers a beat, these are the cycles
+Its saving is therefore at most that of row G12, which counts only the cycles
 in which a beat is taken. ``in_valid`` keeps its reset and the ungated clock.
 
 The other enables come from flops only. ``result_write``, ``item_count_next``
