@@ -115,6 +115,18 @@ gave the same counts, with the same three survivors:
      - ``pad_write``
      - proved: the two never meet
 
+With the register clock gates of release 3.0, run gating-mutants (commit
+594a1dd) caught 28 of 30 mutants over all modules and 18 of 20 in control
+logic. Besides these three it left one new survivor, the clock input of the
+gate of output-buffer entry 10 inverted (``itx_clock_gate.sv`` line 10).
+That gate then opens in the high phase of the clock, and the entry loads the
+same word half a cycle early. The early word could only be seen by a pop of
+the same entry at the next edge, and a pop never meets a write of its own
+entry, because a slot's credit returns to the sequencer only in the cycle
+after its pop and a result reaches the buffer at least six cycles after its
+issue. The mutant is therefore unobservable at the ports by this reasoning.
+It is not proved, and the locked testbench has no run that could show it.
+
 ``make formal-bad`` runs the bank, bridge and lane jobs each on a
 deliberately observable variant, which must end in a counterexample. The bank
 job takes the same enable stuck at 0, the bridge job one read-data bit
@@ -836,3 +848,52 @@ fabric reset. Clearing the write flag or the index as well turns the request
 into a read of ID, which changes nothing that the ports show. R9 is not
 planted, because its fault lies in the floorplan and only a new synthesis
 and placement in the copy would show it to the floorplan check.
+
+Clock-gating faults
+-------------------
+
+Run gating-faults (``signoff run signoff/chenab_itx_g12.toml --only
+faults -j 4``, commit 60e0139, 4,346 s) caught all 17 faults of the
+configuration, the nine of the design review, the six of release 2.2 and the
+two below, and the testbench passed without them.
+
+Two hazards of the register clock gates of release 3.0 are planted as
+patches of the input buffer in ``tests/faults/``, in the same way as the
+design-review faults. The testbench holds ``scan_en`` low, so a gate that
+never sees it changes nothing that a testbench run can show. That fault is
+therefore judged by the scan shift simulation instead. Its entry in the
+configuration synthesizes and places the patched RTL in the copy
+(``make place THREADS=1``) and needs ``make scan-shift`` to print
+``FAIL scan shift``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - patch
+     - check
+     - how it fails
+   * - ``gate_entry_late.patch``
+     - ``test=workload``
+     - Each entry's gate takes its write condition through a flop, so the
+       entry loads the write word of the cycle after its write. In run
+       gating-faults the workload failed at its first output block:
+       ``expected last=0 data=fffe00000003fffa, got last=0
+       data=00030003fffcfff5``.
+   * - ``gate_scan_closed.patch``
+     - ``make scan-shift``
+     - The 24 entry gates are tied closed in shift, so an entry holds while
+       the chains shift. In run
+       gating-faults the build placed the patched RTL and the shift failed:
+       ``spare flops not seen holding their bits: chain 0: (0, 19) of 19``.
+
+Before the patch was written, the same fault was tried by hand on the placed
+netlist of run g30-gating-place-1, with the SE pin of one entry gate tied
+low, and the shift failed on the spare flops of three chains that hold their
+bits::
+
+    FAIL scan shift: the simulator exited with 1, see build/own/trial/scan/sim.log
+    FAIL scan shift: spare flops not seen holding their bits: chain 0: (0, 10) of 10, chain 1: (3, 14) of 14, chain 5: (9, 12) of 12
+
+A gate whose enable follows a port, which review finding P2 of release 3.0
+rules out, is not planted as a fault.

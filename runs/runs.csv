@@ -40,3 +40,9 @@ g30-spares-2,2026-12-24,6bd176a,placement,36.4,0.0,,0,,6420.6,44468,"67 clusters
 g30-spares-2,2026-12-24,6bd176a,global route,14.6,0.0,12.9,0,,,,"FF hold; usage 17.89%, 740 hold buffers"
 g30-spares-2,2026-12-24,6bd176a,final,18.7,0.0,10.2,0,0,,,"flow's timer, FF hold; spare report and floorplan check pass on the routed DEF, farthest logic cell 14.17 um (g30-spares.rst)"
 spares-try,2026-12-24,6bd176a,sign-off,24.0,0.0,10.3,0,0,,,"--only slack,electrical on the routed layout of g30-spares-2: slack 36 of 36, electrical 13 of 13; no other sign-off check run; own checks pass, own-checks-bad 19 of 19 (g30-spares.rst)"
+g30-gating-synth-0,2026-12-24,a0e8b64,synthesis,-38.3,-1097.0,,,,8425.3,41594,"SS ideal clocks before repair; before register clock gating; 6560 flops, 10 clock gates (g30-gating.rst)"
+g30-gating-synth-3,2026-12-24,594a1dd,synthesis,-46.8,-860.8,,,,7970.9,36692,"SS ideal clocks before repair; 53 register clock gates added, hold selects removed; 6560 flops, 63 clock gates (g30-gating.rst)"
+g30-gating-place-1,2026-12-24,0000a3e,placement,28.1,0.0,,0,,6027.0,40074,"input and output buffer gated; clock-gate enables +271.7 ps (g30-gating.rst)"
+g30-gating-place-3,2026-12-24,594a1dd,placement,25.4,0.0,,0,,5961.4,39446,"every datapath gate; clock-gate enables +265.4 ps, none of 63 from a port; utilization 50.64%; scan shift passes (g30-gating.rst)"
+g30-gating-route-1,2026-12-24,08e6846,final,16.0,0.0,10.6,0,0,,,"flow's timer, FF hold; every datapath gate; 3458 hold buffers after global route (740 in g30-spares-2), mostly at scan inputs of gated entries; clock report passes, skew 35.8 ps at SS (g30-gating.rst)"
+gating-power,2026-12-24,08e6846,sign-off,,,,,,,,"--only power on the routed layout of g30-gating-route-1: power 4 of 4; standard cells 18.74 mW (24.72 mW in g21-2), power_mw 51.97; no other sign-off check run (g30-gating.rst)"
