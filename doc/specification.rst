@@ -2186,15 +2186,15 @@ A group therefore pays from 2 flops if it loads in at most a quarter of the
 cycles, from 4 at half and from 18 at 90%. A register is gated only where its
 width is above the break-even width at the load share that the ranking table
 measures on the workload. That table is in the run record Power breakdown
-of release 2.1's layout (section Results), made from sign-off run g21-2,
-whose standard-cell power is that of release 2.2. Its rows are cited below
-as G1, G2 and so on. That record charges the enable on every load rather
-than on every burst of loads, so its break-even widths are higher at high
-load shares (31 flops at 90%), and none of the groups below comes near
-either figure. The hold select saves area but
-almost no power, because its output does not switch while the register
-holds, and its data input is replaced by a flop D pin of about the same
-capacitance.
+of the 3.0 baseline (section Results), made from run g30-base-power on the
+layout of the folded tree before gating. Its rows are cited below as G1, G2
+and so on, and rows G1 to G15 name the same groups as the earlier ranking of
+run g21-2. That record charges the enable on every load rather than on every
+burst of loads, so its break-even widths are higher at high load shares (31
+flops at 90%), and none of the groups below comes near either figure. The
+hold select saves area but almost no power, because its output does not
+switch while the register holds, and its data input is replaced by a flop D
+pin of about the same capacitance.
 
 The figures leave out the clock wire of each flop and the share of the clock
 tree that a closed gate stops, which both add to the saving, and the wire of
@@ -2300,7 +2300,8 @@ release 2.2, except for the input port register below. None of these
 registers has a reset, and none of the enables contains a reset term, so
 each group loads in a reset cycle exactly when it did in release 2.2.
 ``scan_en`` opens every gate. The saving is the net saving of the group's row
-in the ranking table (rows G3 to G15), an upper bound measured on run g21-2,
+in the ranking table (rows G3 to G15), an upper bound measured on run
+g30-base-power,
 less the hold select where it stays.
 
 .. list-table:: Gates of the smaller groups
@@ -2344,13 +2345,13 @@ less the hold select where it stays.
        ``itx_transpose_write`` (139)
      - ``result_write``
      - G9, G10
-     - 198
+     - 199
    * - transpose write, queued slot
      - ``queued_half``, ``queued_macro``, ``queued_address``,
        ``queued_word`` of ``itx_transpose_write`` (74)
      - ``primary_valid`` and ``primary_second``
      - G8
-     - 103
+     - 102
    * - assembly register
      - ``item[0]``, ``item[1]`` of ``itx_resid_out`` (130)
      - ``item_count_next`` not zero
@@ -2384,6 +2385,18 @@ The transpose-write slots keep ``primary_valid`` and ``queued_valid``, which
 have a reset, on the ungated clock. The context queue loads the word behind
 it on a pop and the new context on a header, through one select per entry,
 and its last entry takes only the new context.
+
+Measured power of the datapath gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With every gate of the sections above, and before the register unit's own
+gates, the routed layout of run g30-gating-route-1 draws 18.74 mW in its
+standard cells on the workload at TT (6.81 mW in flops, 8.56 mW
+combinational and 3.38 mW in the clock network), against 24.74 mW in run
+g30-base-power, and 51.97 mW in all. These figures come from the power check
+alone (run gating-power). The layout's 3,458 hold buffers, most of them in
+front of the scan inputs of gated entries, are counted in them. That layout
+was stitched before the chains kept the flops of each gated clock together.
 
 Register unit, bridge and slave
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -237,7 +237,9 @@ g30-gating-route-1 ran the workload on the final netlist and gave::
      - 51.97
      - -5.98
 
-The standard cells draw 18.74 mW against the goal of at most 22.2 mW, and
+Run g30-base-power, on the layout of the folded tree before gating, gave
+24.74 mW of standard cells, within 0.1% of g21-2. The standard cells draw
+18.74 mW against the goal of at most 22.2 mW, and
 the whole block 51.97 mW against at most 55.5 mW. The SRAM figure is the
 configuration's estimate, as before. The 3,458 hold buffers are in the
 combinational figure, which is why it hardly falls although the hold selects
