@@ -722,35 +722,39 @@ corner of the block.
 Spare cells
 -----------
 
-Release 2.1 holds 48 clusters of 14 spare cells in its base layers, 672
-spare cells in all (run g21-route-1), where about 40 clusters were planned.
-Each cluster has two inverters, a buffer, two NAND2, two NOR2, an AOI22, an
-OAI22 and an XOR2 gate, two scan flops, and a low and a high tie ("Chenab-ITX
-specification", section Spare cells). A fix inside the block is made with them
-by the block's metal-only ECO stage, on the block's own routed layout
-("Chenab-ITX specification", section Metal-only ECO stage). The stage changes
-only M1 to M7 and their vias and keeps every cell in its place, and sign-off's
-frozen check holds the pins and the outline to those of release 2.1. You
-cannot make such a change from your top, because the abstract obstructs every
-layer over the block. After a change you receive a new GDS, netlist, SPEF and
-timing views.
+Release 3.0 holds 67 clusters of 14 spare cells in its base layers, 938
+spare cells in all (run g30-1). Release 2.1 held 48 clusters, which left
+logic cells up to 17.4 um from a cluster along x plus y. Release 3.0 places
+them on a grid of 10 by 7 points and adds a cluster wherever a point is
+still beyond reach, so that every logic cell lies within 15 um of a cluster
+along x plus y. Each cluster has two inverters, a buffer, two NAND2, two
+NOR2, an AOI22, an OAI22 and an XOR2 gate, two scan flops, and a low and a
+high tie ("Chenab-ITX specification", section Spare cells). A fix inside the
+block is made with them by the block's metal-only ECO stage, on the block's
+own routed layout ("Chenab-ITX specification", section Metal-only ECO
+stage). The stage changes only M1 to M7 and their vias and keeps every cell
+in its place, and sign-off's frozen check holds the pins and the outline to
+those of the release. You cannot make such a change from your top, because
+the abstract obstructs every layer over the block. After a change you
+receive a new GDS, netlist, SPEF and timing views.
 
 The spare flops of a cluster are on the clock of the registers around it.
 They are on ``clk_fabric`` beside the AHB-Lite slave and the fabric half of
 the register bridge, and on ``clk_core`` everywhere else. They sit in the
-scan chains of their clock like every other flop. In the layout of run
-g21-route-1 the only cluster on ``clk_fabric`` is ``spare_67_4``, beside the
-AHB-Lite slave, so 94 of the 96 spare flops are on ``clk_core`` and 2 on
-``clk_fabric``.
+scan chains of their clock like every other flop. In the layout of release
+3.0 the clusters on ``clk_fabric`` are ``spare_67_4``, beside the AHB-Lite
+slave, and the grid cluster ``spare_71_7`` next to it, so 130 of the 134
+spare flops are on ``clk_core`` and 4 on ``clk_fabric``. The clusters at the
+register unit are ``spare_43_6`` and ``spare_54_6``. The spare flops are clocked from the ungated tree, so they
+do not follow the register clock gates of release 3.0.
 
-The table below is generated from the layout of release 2.2 by ``make
-spare-table SPARE_TABLE_DEF=build/eco/eco2/7_eco.def`` (``scripts/spare_table.py``)
-and is not edited by hand. A cluster is named after its lower-left corner in
-whole micrometres, and the last column gives the cells of the cluster that no
-change has used yet. Every cluster also holds its low and high tie. Release
-2.2 took three flops and ten gates from ``spare_42_6`` and ``spare_52_7`` at
-the register unit, so those two clusters have 5 and 6 cells left, and 659 of
-the 672 spare cells remain.
+The table below is generated from the layout of run g30-1 by ``make
+spare-table SPARE_RUN=g30-1`` (``scripts/spare_table.py``) and is not edited
+by hand. A cluster is named after its lower-left corner in whole
+micrometres, and the last column gives the cells of the cluster that no
+change has used yet. Every cluster also holds its low and high tie. The
+spare cells used by release 2.2 belong to the layout of release 2.1, so none
+of the 938 is used in release 3.0.
 
 .. include:: spare_clusters.inc
 

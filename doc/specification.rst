@@ -791,6 +791,13 @@ placement. The RTL therefore drives ``scan_out`` low and leaves ``scan_in``
 unread. The spare flops of release 2.1 are scan flops from the start and join
 the chains of their clock in the same stitch (section Spare cells).
 
+From release 3.0 the flops of each gated clock net follow each other in a
+chain, and the nets follow the placement curve by their centroids. A link
+between the flops of two gated clocks meets the skew between their gates at
+hold. In the first routed layout with the register gates, whose chains
+followed the curve alone, such links took 3,397 hold buffers, against 502
+with the nets kept together (runs int-power and int-power-stitch).
+
 Clock gating
 ~~~~~~~~~~~~
 
@@ -803,6 +810,13 @@ nor written.
 From release 3.0, register groups that hold in most cycles have gates of
 their own, whose enables are their load conditions (section Register clock
 gating (release 3.0)).
+
+The clock tree is built first below every gate, of the core clock and of
+the fabric clock, and then from each root down to the gates and the
+ungated registers, so that each root is balanced against its gated
+branches. A gated fabric net left to the fabric root's tree got no buffer in
+a first layout, and its 32 flops saw 174 ps of clock slew against the limit
+of 60 ps.
 
 Floorplan
 ---------
