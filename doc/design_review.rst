@@ -443,7 +443,8 @@ D2 and D3 are planted in the RTL patch of release 2.2 by the configuration
        floorplan check holds die, core, rows and the 1.6:1 ratio to the
        frozen outline file and prints the utilization beside 2.2's. No cell
        is added to raise it.
-     - ``make check-floorplan`` on the 3.0 placement (run g30-1), and the
+     - ``make check-floorplan`` on the 3.0 placement (run g30-1, 50.68%
+       against 53.45%, passed), and the
        same check failing on a floorplan moved up one row
        (``make own-checks-bad``, ``FAIL floorplan core`` and ``FAIL
        floorplan rows``)
@@ -518,6 +519,8 @@ D2 and D3 are planted in the RTL patch of release 2.2 by the configuration
        in all, 19 more than in 2.1, a 10 by 6 grid having left points at 15.2
        to 15.3 um beside the tap columns. The spare report measures along
        right angles and fails above 15 um.
-     - The spare report on the 3.0 layout (run g30-1), and its failure on a
+     - The spare report on the 3.0 layout (run g30-1: every logic cell
+       within 14.15 um; the report fails there on the clock vote of
+       ``spare_67_4``, listed as open), and its failure on a
        layout with the northwest cluster removed (``make own-checks-bad``,
        a cell 27.3 um from a cluster)

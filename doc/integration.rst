@@ -794,6 +794,14 @@ g21-route-1).
 Sign-off status
 ---------------
 
+Release 3.0 is not signed off yet. Its gated layout passed every check of
+sign-off run g30-1 that had reported when these notes were written, among
+them slack, clocks, power, IR drop, DRC and the two power goals. On the
+workload at TT the standard cells draw 18.16 mW and the whole block
+51.39 mW, against 24.72 mW and 57.95 mW in release 2.2. The faults and record
+checks of g30-1, the release run and the hand-off views of 3.0 are still to
+come, and the views you hold are those of release 2.2.
+
 The grade on the g12-route-2 layout passed sign-off run g12-2 of the
 configuration ``chenab_itx_g12`` (SIGNOFF PASS, 30 checks passed and nothing
 pending) in both modes at SS, TT and FF. Release 2.0 (commit 2ef01d2) rebuilt

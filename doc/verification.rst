@@ -749,6 +749,20 @@ Limits of the lockstep run:
   faults must be placed again.
 * ``make lockstep`` is not part of ``make test``.
 
+Sign-off of release 3.0
+-----------------------
+
+Run g30-1 (``make signoff SIGNOFF_ARGS=--record`` on commit aeb61b2) ran
+the bench, coverage and mutant checks on the gated RTL and the gate-level
+runs on its routed netlist, and all passed: bench 16 of 16, coverage 3 of 3
+with 100% of lines and branches, mutants 2 of 2, gatesim 24 of 24, equiv 6 of
+6 and rtl 7 of 7. Its faults check, with the nine faults of the design
+review, the six of release 2.2 and the three of the clock gates, had not
+finished when this was written. Run gating-faults caught the 17 faults that
+existed before ``p2_gate_reset_missing`` was added, and run regs-faults the
+16 of the register unit's branch, on RTL equal to that of g30-1 in the gated
+parts that each branch changed.
+
 Known weaknesses
 ----------------
 

@@ -50,3 +50,5 @@ g30-base,2026-12-24,a0e8b64,sign-off,11.1,0.0,10.3,0,0,,,"the folded tree of rel
 g30-base-power,2026-12-24,a0e8b64,sign-off,,,,,,,,"--only power on the layout of g30-base: 57.968 mW, standard cells 24.743 mW (flops 11.284, combinational 8.645, clock 4.813); breakdown and ranking in g30-power.rst"
 int-power,2026-12-24,06af281,sign-off,14.0,0.0,10.2,0,0,,,"--only power on the first routed layout with every clock gate (flow timer figures, FF hold): 51.437 mW, standard cells 18.208 mW (flops 6.452, combinational 8.489, clock 3.268); 3,397 hold buffers, most on scan links between gated clocks"
 int-power-stitch,2026-12-24,a60d186,sign-off,15.1,0.0,13.0,0,0,,,"--only power with the flops of each gated clock stitched together: 51.410 mW, standard cells 18.180 mW (flops 6.488, combinational 8.441, clock 3.251); 502 hold buffers"
+int-clocks,2026-12-24,aeb61b2,sign-off,15.9,0.0,14.4,0,0,,,"--only clocks,slack on the layout with the fabric clock's gated nets built first: clocks 16 of 16 (first g30-1 start: 174 ps of clock slew at 47 fabric pins), slack 36 of 36; flow timer figures (g30-1.rst)"
+g30-1,2026-12-24,aeb61b2,sign-off,15.9,0.0,14.4,0,0,,,"release 3.0's gated layout with --record, flow timer figures; every reported check passed, goals 9 of 9: standard cells 18.16 mW, whole 51.39 mW (sums of the instance table); faults and record not finished when recorded; spare report fails on the clock vote of spare_67_4, reach 14.15 um; utilization 50.68% (g30-1.rst)"

@@ -21,13 +21,18 @@ M8 and M9 supply straps.
 
 ## Targets and results
 
-Release 3.0, which is being built, is a new layout of the grade with at
-least 10% less standard-cell power on the workload at TT (at most 22.2 mW
-against 24.72 mW, and at most 55.5 mW for the whole block against 57.95 mW),
-the function of release 2.2 cycle for cycle, and the outline and pins of 1.0.
-Its first step folded release 2.2 into the tree: `rtl/itx_regs.sv` now holds
-DONE_ON_IDLE and ID version 3 as ordinary logic, the testbench is that of 2.2,
-and the six faults of 2.2 are planted in the grade's own configuration.
+Release 3.0 is a new layout of the grade with register clock gating. On the
+workload at TT its standard cells draw 18.16 mW against 24.74 mW in the folded
+baseline g30-base (26.6% less, goal at most 22.2 mW), and the whole block
+51.39 mW against 57.97 mW (goal at most 55.5 mW), with the function of release
+2.2 cycle for cycle and the outline and pins of 1.0. Release 2.2 is folded
+into the tree: `rtl/itx_regs.sv` holds DONE_ON_IDLE and ID version 3 as
+ordinary logic, and the testbench equals the locked one. 71 clock gates now
+stop the clock of register groups that hold, chosen from the ranking of the
+record [g30-power.rst](runs/g30-power.rst), the spare grid is denser (67
+clusters), and the scan chains keep each gated clock's flops together. The
+3.0 figures below come from sign-off run g30-1 (`make signoff
+SIGNOFF_ARGS=--record`) on the routed layout of commit aeb61b2.
 
 Release 2.2 added DONE_ON_IDLE, a mode bit in CTRL that raises the BLOCK_DONE
 interrupt when the block drains instead of after every block, and ID version
@@ -49,31 +54,25 @@ The spare clusters of release 2.1 (run g21-route-1, `make spare-picture`)
 over the routed logic: `clk_core` in red, `clk_fabric` in green, the SRAMs in
 blue.
 
-| target | specification | 2.2 (eco2-1) | 2.1 (g21-2) |
+| target | specification | 3.0 (g30-1) | 2.2 (eco2-1, g21-2) |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 833 ps (1.06 GHz block: 943 ps), setup slack >= 0 | +22.9 ps (func), +5,602 ps (shift) | +22.9 ps, +5,602 ps |
-| hold at SS, TT and FF | slack >= 0 | +12.9 ps (func), +12.3 ps (shift), both at FF | the same |
-| function | 2.1's, with CTRL.DONE_ON_IDLE and ID version 3 in 2.2 | bench 12 of 12 runs on the patched design, DONE_ON_IDLE cases with 65 covers | 2.1's bench |
-| metal-only change | base layers, ports, pins, pin order, outline and V7 to Pad of 2.1; cells added, removed, moved, resized 0; nets rerouted as listed | frozen 11 of 11, 0 cells changed, 25 of 25 nets, 14 of 15 existing nets keep their wire | |
-| equivalence | metal netlist against the patched synthesis and RTL | equiv 6 of 6, rtl 7 of 7 (807 of 20,506 points on random cycles) | equiv and rtl against 2.1 |
-| faults of DONE_ON_IDLE | each planted fault fails the bench | 6 of 6 | |
+| standard-cell power on the workload at TT | at most 22.2 mW from 3.0 (goal) | 18.16 mW | 24.72 mW (g30-base: 24.74 mW) |
+| power of the whole block on the workload at TT | at most 55.5 mW from 3.0 (goal) | 51.39 mW (estimate, typical-only SRAM view) | 57.95 mW |
+| core clock at SS, 0.63 V, 100 C | 833 ps (1.06 GHz block: 943 ps), setup slack >= 0 | met, +15.9 ps (flow's timer), sign-off slack 36 of 36 | +22.9 ps (func), +5,602 ps (shift) |
+| hold at SS, TT and FF | slack >= 0 | met, +14.4 ps at FF (flow's timer) | +12.9 ps (func), +12.3 ps (shift), both at FF |
+| function | 2.2's cycle for cycle | bench 16 of 16, lockstep with 2.2 on 12 of 12 runs | bench 12 of 12 runs |
+| equivalence | netlist against the RTL | equiv 6 of 6, rtl 7 of 7 | equiv 6 of 6, rtl 7 of 7 |
 | lanes | 6 to 12, planned 8 | 8 | 8 |
 | 16x16 array time | 2,048 / lanes | 256 cycles | 256 cycles |
 | stalls on alternating 4x4, 32x32 DST-7, 64x64 | 0 | 0 | 0 |
-| core clock insertion delay | at most 350 ps | 220.5 ps at SS (sign-off), 236.7 ps (clock report on the ECO's SPEF) | 220.4 ps, 231.8 ps |
-| core clock skew | at most 80 ps | 24.3 ps at SS (sign-off), 36.0 ps (clock report) | 24.3 ps, 35.3 ps |
-| SLVT share | at most 35% | 5.5% | 5.5% |
-| static IR drop | at most 3% a rail, 2.48% for the grade | 1.66% | 1.66% on VSS, 1.61% on VDD |
-| outline and pins | those of 1.0: 162.864 x 101.790 um | kept (frozen check) | kept |
-| utilization | 53% +- 1 point at the floorplan | 53.90% with spares | 53.90%, 53.45% without |
-| size | about 50,000 placed cells | 45,339 placed cells | 45,339 |
-| spare clusters | about 40 of 14 cells, every logic cell within about 15 um | 659 of 672 spare cells left, farthest logic cell 12.4 um | 48 clusters, 672 cells, 12.4 um |
-| spare flops | in the chains of their clock | 3 used and 93 free, all 96 in chains (scan shift) | 94 on `clk_core`, 2 on `clk_fabric` |
-| signal routing | M7 and below, M8 and M9 power | M1 to M7 changed, 0 router violations | M2 to M7, 0 violations |
+| clock check (insertion, skew, slew) | at most 350 ps and 80 ps | clocks 16 of 16 | 220.5 ps, 24.3 ps at SS (sign-off) |
+| static IR drop | at most 3% a rail, 2.48% for the grade | ir 2 of 2, goal met | 1.66% |
+| outline and pins | those of 1.0: 162.864 x 101.790 um | kept (frozen check 4 of 4) | kept |
+| utilization in the frozen outline | reported beside 2.2's | 50.6% without spares at the floorplan (floorplan check) | 53.45% without spares |
+| spare clusters | every logic cell within 15 um along x plus y from 3.0 | 67 clusters, 938 cells | 48 clusters, 672 cells, 17.4 um along x plus y |
+| signal routing | M7 and below, M8 and M9 power | routing 6 of 6, DRC 3 of 3 | M2 to M7, 0 violations |
 | coverage | 90% of lines and branches | 100% and 100% | 100% and 100% |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
-| accumulator loop | slack >= 0 at SS and FF | +89.4 ps at SS, +44.6 ps hold at FF (ECO's SPEF) | +90.7 ps, +45.7 ps |
-| power on the workload at TT | | 57.95 mW, clock network 4.87 mW (estimate) | 57.95 mW, 4.87 mW |
+| mutants | 26 of 30, 14 of 20 in control | passed (mutants 2 of 2) | 29 of 30, 18 of 20 |
 
 Run records and the table of every run are in [runs/](runs/). Release 2.2
 is recorded in [eco2.rst](runs/eco2.rst) and its rehearsal on a long net in
@@ -90,9 +89,23 @@ typical-only view of `fakeram7_128x64` and are estimates.
 
 ## Status
 
-Release 3.0 is open. The tree holds the folded function of release 2.2,
-whose layout through the unchanged 2.1 flow is the power baseline of 3.0 (run
-g30-base); the measures of 3.0 follow.
+Release 3.0 is open and not signed off. The folded tree through the
+unchanged 2.1 flow gave the baseline g30-base (24.74 mW of standard cells,
+[g30-base.rst](runs/g30-base.rst)). The gated layout of commit aeb61b2 passed
+every check of sign-off run g30-1 that had reported when this was written,
+the two power goals included: lock, design, bench, coverage, mutants, size,
+structure, frozen, grid, placement, macros, equiv, rtl, crossings, slack,
+corners, parasitics, electrical, clocks, sdc, constrained, exceptions,
+routing, power, ir, drc, gatesim and goals. Its faults and record checks had
+not finished, so the run has no verdict here. Of the own checks, the floorplan
+check passes (utilization 50.68% against 2.2's 53.45%) and the spare report
+fails on one cluster's clock vote, listed in `signoff/pending`: the fabric
+cluster `spare_67_4` beside the AHB-Lite slave has 7 of its 8 nearest
+registers on `clk_core` in the layout, where the trial placement had all 8 on
+`clk_fabric`. The farthest logic cell lies 14.15 um from a cluster along x
+plus y (bound 15 um). CI (`.ci/run` from a clean clone with an empty home
+folder) passed at commit f0d44c0 in 15 min 4 s. The release run, the hand-off
+views of 3.0 and `make handoff-check-bad` are still to be run.
 
 Release 2.2 is signed off and rests on commit c44df4b. In a clean checkout of
 that commit, `make signoff SIGNOFF_ARGS=--release` (run release-2.2) rebuilt
@@ -126,6 +139,23 @@ signed off and rests on commit 2ef01d2 (run release-2.0).
 
 These remain open:
 
+- Release 3.0. Sign-off run g30-1 had not reported its faults and record
+  checks. The spare report's clock vote of `spare_67_4` fails on its layout.
+  `make handoff` wrote the views of the first gated layout but its reports
+  step needs the run's `report.json`, and on the layout before the fabric
+  clock fix the delivered SDC could find no `clk_fabric` register within
+  1 ps of the mean arrival at every corner (4.43 ps). The release run in a
+  clean clone is not done.
+- Release 3.0's spare grid has 67 clusters where the plan expected about
+  58, because a 10 by 6 grid left cells 15.2 to 15.3 um away beside the tap
+  columns.
+- Release 3.0's gating, tested in part: the register unit's gates leave
+  reset a cycle after `rst_core_n`, which is exact only while nothing loads
+  them in the first core cycle after a reset (an assertion in the twelve
+  runs, no proof, and no run makes such an access). The bank-enable proof
+  leaves the new gates open. Two new mutants survive by reasoning (see
+  [verification](doc/verification.rst)), and the gate-left-closed-in-shift
+  fault needs a placement to be judged.
 - Estimates. The paths into and out of the SRAMs, power and IR drop rest on
   the typical-only view of `fakeram7_128x64`, with 2.83 mW for each macro.
 - Proof gaps. Sign-off's rtl check leaves part of the lanes' sum bits to
