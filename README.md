@@ -14,7 +14,7 @@ fixes in metal alone.
 
 ![Routed layout](runs/pictures/chenab_itx_g12_routed.png)
 
-The routed layout of the grade (run g21-route-1): banks in the northeast
+The routed layout of release 3.0 (run g30-1): banks in the northeast
 corner, the lanes west and southwest of them, coefficients entering on the
 west edge and residuals leaving on the east edge. The vertical bars are the
 M8 and M9 supply straps.
@@ -50,7 +50,7 @@ spare cells in green, kept wires in blue, added wires in red.
 
 ![Spare clusters](runs/pictures/chenab_itx_g12_spares.png)
 
-The spare clusters of release 2.1 (run g21-route-1, `make spare-picture`)
+The 67 spare clusters of release 3.0 (run g30-1, `make spare-picture`)
 over the routed logic: `clk_core` in red, `clk_fabric` in green, the SRAMs in
 blue.
 
