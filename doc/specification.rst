@@ -1063,7 +1063,13 @@ takes the inverted value.
 
 Each cluster's flops take the clock of the registers around it, the clock of
 most of the eight registers nearest its centre in a trial placement. A tie of
-four against four goes to ``clk_core``. A cluster beside the AHB-Lite slave
+four against four goes to ``clk_core``. From release 3.0 global placement
+takes the vote again on its placed registers, before the stitch and the clock
+tree. A cluster with fewer than seven of the eight on one clock
+(``spare_vote_least``) moves to the nearest free place within 4 um
+(``spare_shift``) where all eight are on one clock, and takes the name of its
+new corner. Each cluster's flops then go on the clock of its new vote, and
+global placement writes the final cluster list. A cluster beside the AHB-Lite slave
 and the fabric half of the bridge (the south edge from about x = 54 um to
 80 um, below y = 8 um in release 2.0) is on ``clk_fabric``. Every other
 cluster is on ``clk_core``. This includes the clusters at the register unit
@@ -1148,7 +1154,14 @@ A cluster for a module (purposes ``regs``, ``parser``, ``sequencer`` and
 ``resid``) is placed at the nearest free place whose eight nearest registers
 of the trial placement are all on the module's clock. Without this rule the
 AHB-Lite slave's cluster landed among the bridge's core registers and its vote
-changed from the trial placement to the routed layout.
+changed from the trial placement to the routed layout. The rule did not
+suffice in release 3.0. In run g30-1 the AHB-Lite slave's cluster
+``spare_67_4`` had all eight trial registers on ``clk_fabric`` but 7 of 8 on
+``clk_core`` in the routed layout, because the fabric registers settled about
+4 um away. With a second vote on the global placement alone, the grid cluster
+beside it went from five against three at global placement to a tie after
+detailed placement. The second vote therefore also moves a cluster whose vote
+is close (run spares-revote).
 
 .. list-table:: Spares of release 3.0 (run g30-spares-2)
    :header-rows: 1

@@ -786,11 +786,11 @@ These rules are tested only in part:
   most in run g30-spares-2, 17.39 um on the layout of g21-route-1).
   A clock vote of four against four goes to ``clk_core``, the clock name that
   sorts first, because the spare stage breaks a tie so. The nearest register
-  plays no part in it, and the stage votes on the registers of its trial
-  placement while the report votes on those of the layout. A cluster for a
-  module is placed where all eight nearest trial registers are on the
-  module's clock, but a grid cluster where two domains meet can still change
-  its vote between the two placements.
+  plays no part in it. Global placement votes again on its placed registers
+  and moves a cluster with fewer than seven of eight on one clock to where all
+  eight agree, but detailed placement, the clock tree and timing repair still
+  move registers after that vote, and only the spare report on the routed
+  layout checks the result.
 * The ECO drill changed connections near one cluster only, and a plain route
   of its five nets would not have moved any other net, so it does not show
   the held wiring at work where the router would move neighbours.

@@ -79,7 +79,7 @@ $(FLOW_RESULTS)/2_3_spares.odb: $(FLOW_STAMPS)/spares
 
 # Global placement and chain stitching
 $(FLOW_STAMPS)/global_place: $(FLOW_RESULTS)/2_3_spares.odb FORCE
-	@$(STAMP) $@ $< flow/global_place.tcl flow/netlist_trace.tcl $(FLOW_COMMON)
+	@$(STAMP) $@ $< $(FLOW_RESULTS)/spare_sites.txt flow/global_place.tcl flow/netlist_trace.tcl $(FLOW_COMMON)
 
 $(FLOW_RESULTS)/3_1_global_place.odb: $(FLOW_STAMPS)/global_place
 	$(call flow_stage,global_place,3_1_global_place)

@@ -215,6 +215,256 @@ if {[info exists spare_trial]} {
   return
 }
 
+# Give each spare cluster the clock of its nearest placed registers
+# The spares stage voted on a trial placement without the clusters. Where two
+# domains meet, the placement with them can put other registers around a cluster
+# (the AHB-Lite slave's cluster in the first layout of release 3.0 had 7 of 8 on
+# clk_core), and legalization alone can turn five against three into a tie, so the
+# vote is taken again here, before the stitch puts the flops in their clock's chains
+# and before the clock tree. A cluster with fewer than spare_vote_least of its
+# nearest registers on one clock moves to the nearest free place, within
+# spare_shift, where all of them are on one clock, and takes its new corner's name.
+# A tie goes to the clock name that sorts first (clk_core), as in the spares stage.
+set placed_registers {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend placed_registers [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}] \
+    [clock_root [[$inst findITerm CLK] getNet]]]
+}
+if {[llength $placed_registers] < $spare_neighbours} {
+  error "spares: [llength $placed_registers] placed registers, fewer than $spare_neighbours"
+}
+
+# Count the clocks of the placed registers nearest a point, and name the winner
+proc placed_votes {x y} {
+  global placed_registers spare_neighbours
+  set ranked [lmap register $placed_registers {
+    lassign $register rx ry root
+    list [expr {hypot($rx - $x, $ry - $y)}] $root
+  }]
+  set votes [dict create]
+  foreach item [lrange [lsort -real -index 0 $ranked] 0 [expr {$spare_neighbours - 1}]] {
+    dict incr votes [lindex $item 1]
+  }
+  set winner ""
+  set best -1
+  foreach root [lsort [dict keys $votes]] {
+    if {[dict get $votes $root] > $best} {
+      set winner $root
+      set best [dict get $votes $root]
+    }
+  }
+  return [list $winner $best [join [lmap root [lsort [dict keys $votes]] {set _ "$root [dict get $votes $root]"}] ", "]]
+}
+
+# Read the spares stage's list
+set sites [open $results/spare_sites.txt r]
+set site_lines [split [read $sites] "\n"]
+close $sites
+set spare_list {}
+foreach line $site_lines {
+  if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  if {[llength $line] != 8 || [lindex $line 0] ne "cluster"} {
+    error "spares: unreadable cluster line: $line"
+  }
+  lassign $line - name x y width height clock purpose
+  lappend spare_list [list $name [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] \
+    [expr {round($width * $dbu)}] [expr {round($height * $dbu)}] $clock $purpose]
+}
+if {[llength $spare_list] == 0} {
+  error "spares: the spares stage listed no clusters"
+}
+
+# Collect what a moved cluster must avoid: macros with their halos, taps, and
+# blockages and the other clusters with a clearance, as the spares stage does
+set clearance [expr {round($spare_clearance * $dbu)}]
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {PLACED NONE UNPLACED} || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[[$inst getMaster] isBlock]} {
+    set inst_halo [$inst getHalo]
+    if {$inst_halo ne "NULL"} {
+      lassign $box x0 y0 x1 y1
+      set box [list [expr {$x0 - [$inst_halo xMin]}] [expr {$y0 - [$inst_halo yMin]}] \
+        [expr {$x1 + [$inst_halo xMax]}] [expr {$y1 + [$inst_halo yMax]}]]
+    }
+  }
+  lappend fixed_boxes $box
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend fixed_boxes [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+    [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+}
+set band [expr {round($spare_edge_band * $dbu)}]
+
+# Find the nearest free place within spare_shift whose nearest registers are all on one clock
+proc decided_place {index} {
+  global spare_list fixed_boxes clearance band core site_width row_height spare_shift spare_neighbours dbu
+  lassign [lindex $spare_list $index] name x0 y0 width height
+  set obstacles $fixed_boxes
+  set other 0
+  foreach cluster $spare_list {
+    if {$other != $index} {
+      lassign $cluster - cx cy cw ch
+      lappend obstacles [list [expr {$cx - $clearance}] [expr {$cy - $clearance}] \
+        [expr {$cx + $cw + $clearance}] [expr {$cy + $ch + $clearance}]]
+    }
+    incr other
+  }
+  set reach [expr {round($spare_shift * $dbu)}]
+  set candidates {}
+  for {set dy [expr {-($reach / $row_height)}]} {$dy <= $reach / $row_height} {incr dy} {
+    for {set dx [expr {-($reach / $site_width / 2) * 2}]} {$dx <= $reach / $site_width} {incr dx 2} {
+      set x [expr {$x0 + $dx * $site_width}]
+      set y [expr {$y0 + $dy * $row_height}]
+      set distance [expr {hypot($x - $x0, $y - $y0)}]
+      if {$distance <= $reach && ($dx != 0 || $dy != 0)} {
+        lappend candidates [list $distance $x $y]
+      }
+    }
+  }
+  foreach candidate [lsort -real -index 0 $candidates] {
+    lassign $candidate distance x y
+    if {$x < [$core xMin] + $band || $y < [$core yMin] + $band ||
+        $x + $width > [$core xMax] - $band || $y + $height > [$core yMax] - $band} {
+      continue
+    }
+    set free 1
+    foreach box $obstacles {
+      lassign $box bx0 by0 bx1 by1
+      if {$x < $bx1 && $bx0 < $x + $width && $y < $by1 && $by0 < $y + $height} {
+        set free 0
+        break
+      }
+    }
+    if {!$free} {
+      continue
+    }
+    lassign [placed_votes [expr {$x + $width / 2.0}] [expr {$y + $height / 2.0}]] winner count
+    if {$count == $spare_neighbours} {
+      return [list $x $y]
+    }
+  }
+  return ""
+}
+
+# Move a cluster's cells by a whole number of sites and rows, and rename it after its new corner
+proc move_cluster {index x y} {
+  global block spare_list dbu
+  lassign [lindex $spare_list $index] name x0 y0 width height clock purpose
+  set new_name [format "spare_%d_%d" [expr {int($x / $dbu)}] [expr {int($y / $dbu)}]]
+  if {[$block findNet ${new_name}_lo] ne "NULL"} {
+    error "spares: moving $name would make two clusters named $new_name"
+  }
+  set cells 0
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    if {![string match ${name}_* $inst_name]} {
+      continue
+    }
+    lassign [$inst getLocation] cx cy
+    set cy [expr {$cy + $y - $y0}]
+    set orientation ""
+    foreach row [$block getRows] {
+      if {[[$row getBBox] yMin] == $cy} {
+        set orientation [$row getOrient]
+      }
+    }
+    if {$orientation eq ""} {
+      error "spares: no row under $inst_name at [expr {$cy / double($dbu)}] um"
+    }
+    $inst setPlacementStatus PLACED
+    $inst setOrient $orientation
+    $inst setLocation [expr {$cx + $x - $x0}] $cy
+    $inst setPlacementStatus FIRM
+    $inst rename ${new_name}[string range $inst_name [string length $name] end]
+    incr cells
+  }
+  if {$cells == 0} {
+    error "spares: cluster $name has no cells"
+  }
+  foreach tie {lo hi} {
+    set net [$block findNet ${name}_$tie]
+    if {$net eq "NULL"} {
+      error "spares: cluster $name has no net ${name}_$tie"
+    }
+    $net rename ${new_name}_$tie
+  }
+  lset spare_list $index [list $new_name $x $y $width $height $clock $purpose]
+  return $new_name
+}
+
+# Vote, move where the vote is close, and give the flops the winning clock
+set moved 0
+set revoted 0
+for {set index 0} {$index < [llength $spare_list]} {incr index} {
+  lassign [lindex $spare_list $index] name x y width height clock purpose
+  lassign [placed_votes [expr {$x + $width / 2.0}] [expr {$y + $height / 2.0}]] winner count vote_text
+  if {$count < $spare_vote_least} {
+    set place [decided_place $index]
+    if {$place eq ""} {
+      error "spares: $name has $vote_text among its nearest placed registers, and no free place within\
+        $spare_shift um has all of them on one clock"
+    }
+    set old_name $name
+    set old_text $vote_text
+    set shift [expr {hypot([lindex $place 0] - $x, [lindex $place 1] - $y) / double($dbu)}]
+    set name [move_cluster $index {*}$place]
+    lassign $place x y
+    lassign [placed_votes [expr {$x + $width / 2.0}] [expr {$y + $height / 2.0}]] winner count vote_text
+    puts [format "spares: %s (nearest placed registers on %s) moves %.2f um to %.3f %.3f um as %s (%s)" \
+      $old_name $old_text $shift [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+      $name $vote_text]
+    incr moved
+  }
+  if {$winner ne $clock} {
+    set clock_net [[$block findBTerm $winner] getNet]
+    if {$clock_net eq "NULL"} {
+      error "spares: no net on clock port $winner"
+    }
+    set flops 0
+    foreach inst [$block getInsts] {
+      if {[string match ${name}_* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+        set pin [$inst findITerm CLK]
+        $pin disconnect
+        $pin connect $clock_net
+        incr flops
+      }
+    }
+    if {$flops == 0} {
+      error "spares: cluster $name has no flops"
+    }
+    puts "spares: $name moves from $clock to $winner, its nearest placed registers on $vote_text"
+    lset spare_list $index 5 $winner
+    incr revoted
+  } elseif {[string match "*,*" $vote_text]} {
+    puts "spares: $name stays on $clock, its nearest placed registers on $vote_text"
+  }
+}
+
+# Write the final list
+set listing [open $results/spare_clusters.txt w]
+puts $listing "# Spare clusters, written by flow/global_place.tcl from the list of flow/spares.tcl,"
+puts $listing "# each clock voted by the nearest registers of the global placement"
+puts $listing "# cluster name x_um y_um width_um height_um clock purpose"
+foreach cluster $spare_list {
+  lassign $cluster name x y width height clock purpose
+  puts $listing [format "cluster %s %.3f %.3f %.3f %.3f %s %s" $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+    [expr {$width / double($dbu)}] [expr {$height / double($dbu)}] $clock $purpose]
+}
+close $listing
+puts "spares: [llength $spare_list] clusters voted on the global placement, $moved moved, $revoted on the other clock"
+
 # Sort the scan flops by clock
 set domain_flops [dict create clk_core {} clk_fabric {}]
 set flop_domain [dict create]

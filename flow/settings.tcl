@@ -68,7 +68,8 @@ set sync_first_stage_pattern {*first_stage*}
 
 # spare clusters
 # Each cluster is two abutting rows, flops and the high tie in the first. Their
-# flops take the clock of the nearest registers of a trial placement.
+# flops take the clock of the nearest registers of a trial placement, voted again
+# on the global placement.
 set spare_flavour R
 set spare_row_flops {dff0 SDFHx1 dff1 SDFHx1 tiehi0 TIEHIx1}
 set spare_row_gates {tielo0 TIELOx1 inv0 INVx1 inv1 INVx1 buf0 BUFx2 nand0 NAND2xp5 nand1 NAND2xp5 nor0 NOR2xp33 nor1 NOR2xp33 aoi0 AOI22xp5 oai0 OAI22xp5 xor0 XOR2xp5}
@@ -83,6 +84,11 @@ set spare_edge_band 3.0
 set spare_clearance 1.0
 set spare_search 10.0
 set spare_neighbours 8
+# Global placement votes each cluster's clock again on its placed registers. A
+# cluster with fewer than spare_vote_least of the eight on one clock lies where
+# legalization can tip the vote, and moves up to spare_shift to where all eight agree.
+set spare_vote_least 7
+set spare_shift 4.0
 set spare_anchor_radius 15.0
 # extra clusters by purpose: module, anchor ports, clusters
 set spare_regs {u_regs {} 2 u_ahb_slave {} 1}

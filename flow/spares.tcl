@@ -433,8 +433,9 @@ while {$distance > $reach_limit} {
 global_connect
 
 # Write the cluster list
-set listing [open $results/spare_clusters.txt w]
-puts $listing "# Spare clusters, written by flow/spares.tcl"
+# Global placement votes each cluster's clock again and writes the final list, spare_clusters.txt.
+set listing [open $results/spare_sites.txt w]
+puts $listing "# Spare clusters with the clocks of the trial placement, written by flow/spares.tcl"
 puts $listing "# cluster name x_um y_um width_um height_um clock purpose"
 foreach cluster $clusters {
   lassign $cluster name x y clock purpose
