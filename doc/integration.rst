@@ -742,14 +742,17 @@ The spare flops of a cluster are on the clock of the registers around it.
 They are on ``clk_fabric`` beside the AHB-Lite slave and the fabric half of
 the register bridge, and on ``clk_core`` everywhere else. They sit in the
 scan chains of their clock like every other flop. In the layout of release
-3.0 the clusters on ``clk_fabric`` are ``spare_67_4``, beside the AHB-Lite
-slave, and the grid cluster ``spare_71_7`` next to it, so 130 of the 134
-spare flops are on ``clk_core`` and 4 on ``clk_fabric``. The clusters at the
-register unit are ``spare_43_6`` and ``spare_54_6``. The spare flops are clocked from the ungated tree, so they
-do not follow the register clock gates of release 3.0.
+3.0 (run release-3.0) the only cluster on ``clk_fabric`` is ``spare_72_6``,
+among the AHB-Lite slave's registers, so 132 of the 134 spare flops are on
+``clk_core`` and 2 on ``clk_fabric``. The cluster planned for the slave,
+``spare_67_4``, is on ``clk_core``, because the placement put the bridge's
+core registers around it (7 of its 8 nearest). The clusters at the register
+unit are ``spare_43_6`` and ``spare_54_6``. The spare flops are clocked from
+the ungated tree, so they do not follow the register clock gates of release
+3.0.
 
-The table below is generated from the layout of run g30-1 by ``make
-spare-table SPARE_RUN=g30-1`` (``scripts/spare_table.py``) and is not edited
+The table below is generated from the layout of run release-3.0 by ``make
+spare-table SPARE_RUN=release-3.0`` (``scripts/spare_table.py``) and is not edited
 by hand. A cluster is named after its lower-left corner in whole
 micrometres, and the last column gives the cells of the cluster that no
 change has used yet. Every cluster also holds its low and high tie. The

@@ -36,20 +36,21 @@ chenab_itx-eco1,wire_length_um,290752
 chenab_itx_g12,bench_array_cycles_16x16,256
 chenab_itx_g12,bench_array_stall_cycles,0
 chenab_itx_g12,bench_lanes,8
-chenab_itx_g12,cell_area_um2,6517.13
+chenab_itx_g12,cell_area_um2,6168.83
+chenab_itx_g12,cell_power_mw,18.2547
 chenab_itx_g12,core_area_um2,16010.9
 chenab_itx_g12,die_area_um2,16577.9
-chenab_itx_g12,excepted_endpoints,940
+chenab_itx_g12,excepted_endpoints,944
 chenab_itx_g12,exceptions,6
-chenab_itx_g12,hold_slack_ns,0.012305
+chenab_itx_g12,hold_slack_ns,0.013466
 chenab_itx_g12,lane_cycles_16x16,2048
 chenab_itx_g12,max_delays_ns,13.333
 chenab_itx_g12,period_ns,0.833
-chenab_itx_g12,power_mw,57.9491
-chenab_itx_g12,setup_slack_ns,0.022928
-chenab_itx_g12,synth_cells,41507
-chenab_itx_g12,timed_endpoints,27765
-chenab_itx_g12,wire_length_um,292756
+chenab_itx_g12,power_mw,51.4839
+chenab_itx_g12,setup_slack_ns,0.025692
+chenab_itx_g12,synth_cells,36865
+chenab_itx_g12,timed_endpoints,27899
+chenab_itx_g12,wire_length_um,291286
 chenab_itx_g12-drill,bench_array_cycles_16x16,256
 chenab_itx_g12-drill,bench_array_stall_cycles,0
 chenab_itx_g12-drill,bench_lanes,8
