@@ -443,7 +443,7 @@ D2 and D3 are planted in the RTL patch of release 2.2 by the configuration
        floorplan check holds die, core, rows and the 1.6:1 ratio to the
        frozen outline file and prints the utilization beside 2.2's. No cell
        is added to raise it.
-     - ``make check-floorplan`` on the 3.0 placement (run g30-1, 50.68%
+     - ``make check-floorplan`` on the 3.0 placement (run release-3.0, 50.68%
        against 53.45%, passed), and the
        same check failing on a floorplan moved up one row
        (``make own-checks-bad``, ``FAIL floorplan core`` and ``FAIL
@@ -486,8 +486,8 @@ D2 and D3 are planted in the RTL patch of release 2.2 by the configuration
        reset. ``tests/faults/eco2_faults.py`` writes the six DONE_ON_IDLE
        faults again from the gated ``itx_regs``, whose faulted lines are
        unchanged.
-     - ``signoff run --only faults`` on the gated RTL, each fault failing its
-       named run
+     - sign-off's faults check on the gated RTL, each fault failing its
+       named run (18 of 18 in run release-3.0)
    * - P4
      - The lockstep run cannot be built as written. The 2.2 and 3.0 RTL
        define the same sixteen modules, so one simulation of both stops at
@@ -519,8 +519,9 @@ D2 and D3 are planted in the RTL patch of release 2.2 by the configuration
        in all, 19 more than in 2.1, a 10 by 6 grid having left points at 15.2
        to 15.3 um beside the tap columns. The spare report measures along
        right angles and fails above 15 um.
-     - The spare report on the 3.0 layout (run g30-1: every logic cell
-       within 14.15 um; the report fails there on the clock vote of
-       ``spare_67_4``, listed as open), and its failure on a
+     - The spare report on the 3.0 layout (run release-3.0: every logic
+       cell within 13.82 um and every cluster's clock vote passed, after the
+       vote on the global placement; run g30-1 had failed on the vote of
+       ``spare_67_4``), and its failure on a
        layout with the northwest cluster removed (``make own-checks-bad``,
        a cell 27.3 um from a cluster)

@@ -13,7 +13,11 @@ block can later be made in the metal layers alone (section Spare cells). It
 keeps the die, the pins, the function and the port budgets of release 2.0.
 Release 2.2 adds the DONE_ON_IDLE mode of the BLOCK_DONE interrupt as a
 metal-only change of the routed layout of release 2.1 (section Interrupt on
-drain), and keeps its die, pins and port budgets.
+drain), and keeps its die, pins and port budgets. Release 3.0 is a new layout
+of the grade with the function of release 2.2 cycle for cycle, the die and
+pins of release 1.0, and 71 register clock gates, which take the standard
+cells' power on the workload from 24.74 mW to 18.26 mW (section Power). Its
+spare grid is denser (section Spare cells), and its timing views are new.
 
 The grade replaces the 1.06 GHz block of releases 1.0 and 1.1 in place. It has
 the die of that block, its pins in the same shapes and order, and the function
@@ -35,7 +39,11 @@ The sign-off figures come from sign-off run g12-2. All these are figures of
 release 2.0. The spare cells of release 2.1 change its power, clock tree, cell
 count and utilization. This guide gives those figures of 2.1 from its layout,
 that of run g21-route-1, and from the whole sign-off run g21-1 on that
-layout. Every other figure is that of release 2.0 and names its run.
+layout. The sections Power, Spare cells and Sign-off status give the figures
+of release 3.0 from its release run, release-3.0, and its power breakdown from
+run record-30 on the same layout. Every other figure is that of release 2.0
+and names its run; for release 3.0 the hand-off writes its own timing views,
+whose figures ``runs/release-3.0.rst`` gives.
 
 What you receive
 ----------------
@@ -614,30 +622,49 @@ all of them from above.
    * - figure
      - release 2.0 (sign-off run g12-2)
      - release 2.1 (sign-off run g21-1)
+     - release 3.0 (sign-off run release-3.0)
    * - SRAMs, 2.83 mW stated for each of the eight
+     - 22.64 mW
      - 22.64 mW
      - 22.64 mW
    * - SRAMs, from their Liberty view
      - 10.59 mW
      - 10.59 mW
+     - 10.59 mW
    * - flip-flops
      - 11.12 mW
      - 11.24 mW
+     - 6.48 mW
    * - combinational cells
      - 8.62 mW
      - 8.61 mW
+     - 8.47 mW
    * - clock network
      - 4.67 mW
      - 4.87 mW
+     - 3.31 mW
    * - total power
      - 57.64 mW
      - 57.95 mW
+     - 51.48 mW
    * - static IR drop, ``VSS``
      - 1.66%
      - 1.66%
+     - 1.62%
    * - static IR drop, ``VDD``
      - 1.60%
      - 1.61%
+     - 1.58%
+
+In release 3.0 the SRAM group is 33.23 mW as before, and the standard cells
+draw 18.26 mW in all. By unit (run record-30, ``runs/release-3.0-power.inc``)
+the eight lanes draw 12.86 mW, the clock buffers 3.25 mW, the residual output
+0.61 mW, the coefficient input 0.45 mW, the sequencer and type resolver
+0.38 mW, the bank logic 0.20 mW, the spare cells 0.20 mW, the transpose write
+0.17 mW, and the register unit, bridge, AHB-Lite slave and the rest 0.14 mW.
+The 71 clock gates draw 0.06 mW of it. Sign-off gives 20.22 mW of internal
+power, 7.52 mW of switching power and 1.10 mW of leakage, with the 22.64 mW
+stated for the SRAMs added on top.
 
 The five power rows add up to the total. In release 2.1 the clock network
 draws 0.20 mW more than in release 2.0, for the 96 spare flops. Sign-off
@@ -797,13 +824,13 @@ g21-route-1).
 Sign-off status
 ---------------
 
-Release 3.0 is not signed off yet. Its gated layout passed every check of
-sign-off run g30-1 that had reported when these notes were written, among
-them slack, clocks, power, IR drop, DRC and the two power goals. On the
-workload at TT the standard cells draw 18.16 mW and the whole block
-51.39 mW, against 24.72 mW and 57.95 mW in release 2.2. The faults and record
-checks of g30-1, the release run and the hand-off views of 3.0 are still to
-come, and the views you hold are those of release 2.2.
+Release 3.0 (commit 5ec9fbb) passed the whole sign-off run with the release
+bars in a clean checkout (run release-3.0, SIGNOFF PASS, 31 checks with the
+locked limits compared, the two power goals among them), and every own check
+passed. On the workload at TT its standard cells draw 18.26 mW and the whole
+block 51.48 mW, against 24.72 mW and 57.95 mW in release 2.2. Its timing
+views, netlist, SPEF and GDS are new, and its LEF equals that of release 1.0
+byte for byte, so it drops into the same place (``runs/release-3.0.rst``).
 
 The grade on the g12-route-2 layout passed sign-off run g12-2 of the
 configuration ``chenab_itx_g12`` (SIGNOFF PASS, 30 checks passed and nothing

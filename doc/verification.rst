@@ -752,16 +752,20 @@ Limits of the lockstep run:
 Sign-off of release 3.0
 -----------------------
 
-Run g30-1 (``make signoff SIGNOFF_ARGS=--record`` on commit aeb61b2) ran
-the bench, coverage and mutant checks on the gated RTL and the gate-level
-runs on its routed netlist, and all passed: bench 16 of 16, coverage 3 of 3
-with 100% of lines and branches, mutants 2 of 2, gatesim 24 of 24, equiv 6 of
-6 and rtl 7 of 7. Its faults check, with the nine faults of the design
-review, the six of release 2.2 and the three of the clock gates, had not
-finished when this was written. Run gating-faults caught the 17 faults that
-existed before ``p2_gate_reset_missing`` was added, and run regs-faults the
-16 of the register unit's branch, on RTL equal to that of g30-1 in the gated
-parts that each branch changed.
+The release run release-3.0 (``make signoff SIGNOFF_ARGS=--release`` in a
+clean clone of commit 5ec9fbb) ran the bench, coverage and mutant checks on
+the gated RTL and the gate-level runs on its routed netlist, and all passed:
+bench 16 of 16 items (the 12 runs, the design's instance, both clocks and the
+reset), coverage 3 of 3 with 100% of 2,082 lines and 1,608 branches, mutants
+28 of 30 and 19 of 20 in control, gatesim 24 of 24, equiv 6 of 6 and rtl 7
+of 7. Its faults check caught all 18 faults: the nine of the design review,
+the six of release 2.2 and the three of the clock gates
+(``gate_entry_late`` in ``test=workload``, ``p2_gate_reset_missing`` in
+``test=resets,seed=6`` and ``gate_scan_closed`` in ``make scan-shift``). The
+two surviving mutants were an inverted clock at one output-buffer gate and
+``!data_write`` stuck at 1 in the input buffer's padding write. The first
+gated layout's run g30-1 (commit aeb61b2) had passed the same function
+checks, and its faults check had not finished when it was stopped.
 
 Known weaknesses
 ----------------

@@ -84,3 +84,9 @@ from among core registers. The miss is listed in ``signoff/pending``. The
 other own checks of ``make signoff`` (clock report, SLVT share, scan shift,
 four-state reset, hold paths, accumulator loop, path classes and the lockstep
 run) had not run when this was written.
+
+The clock vote was later taken again on the global placement, with a cluster
+whose vote is close moved to where all eight registers agree (run
+spares-revote, commit 9b94dae), and the pending row was removed. Run g30-1
+itself was stopped before its faults and record checks reported; release
+3.0 was signed off by run release-3.0 (``runs/release-3.0.rst``).

@@ -55,3 +55,4 @@ g30-1,2026-12-24,aeb61b2,sign-off,15.9,0.0,14.4,0,0,,,"release 3.0's gated layou
 spares-revote,2026-12-24,9b94dae,route,18.3,0.0,14.2,0,,,,"make route THREADS=8 with the spare clusters' clock voted again on the global placement: spare_67_4 on clk_core (7 of 8 core registers), spare_71_7 moved 1.1 um to spare_72_6 (8 of 8 fabric at global placement, 7 of 8 routed); spare report passes, reach 13.99 um; 237 hold buffers; clock report SS clk_core insertion 259.4 ps max, skew 32.5 ps; flow timer figures, FF hold; layout byte-equal to release-3.0's"
 release-3.0-trial,2026-12-24,9b94dae,sign-off,25.7,0.0,13.5,0,0,6168.8,40766,"make signoff SIGNOFF_ARGS=--release in a clean clone: layout byte-equal to spares-revote; 30 checks passed (faults 18 of 18, goals 9 of 9, standard cells 18.255 mW, whole 51.484 mW), record failed against release 2.1's rows of runs/signoff.csv (cell area, power, synthesized cells, excepted endpoints; cell_power_mw not recorded); every own check passed; make handoff passed with the LEF equal to 1.0's, make handoff-check-bad 36 of 36"
 record-30,2026-12-24,9b94dae,sign-off,25.7,0.0,13.5,0,0,6168.8,40766,"--only bench,size,placement,routing,power,slack,constrained,exceptions,goals --record on the layout of spares-revote: wrote the 18 recorded figures of chenab_itx_g12 to runs/signoff.csv; goals ended in an error only for the IR figure that --only left out; power breakdown runs/release-3.0-power.inc"
+release-3.0,2026-12-24,5ec9fbb,sign-off,25.7,0.0,13.5,0,0,6168.8,40766,"make signoff SIGNOFF_ARGS=--release in a clean clone, 8 threads, 1 h 30 min: SIGNOFF PASS, 31 passed, goals 9 of 9 (standard cells 18.255 mW, whole 51.484 mW, IR 1.62%), faults 18 of 18, record 20 of 20; layout byte-equal to spares-revote; every own check passed; make handoff passed with the LEF equal to 1.0's, make handoff-check-bad 36 of 36 (release-3.0.rst)"

@@ -14,7 +14,7 @@ fixes in metal alone.
 
 ![Routed layout](runs/pictures/chenab_itx_g12_routed.png)
 
-The routed layout of release 3.0 (run g30-1): banks in the northeast
+The routed layout of release 3.0 (run release-3.0): banks in the northeast
 corner, the lanes west and southwest of them, coefficients entering on the
 west edge and residuals leaving on the east edge. The vertical bars are the
 M8 and M9 supply straps.
@@ -22,17 +22,18 @@ M8 and M9 supply straps.
 ## Targets and results
 
 Release 3.0 is a new layout of the grade with register clock gating. On the
-workload at TT its standard cells draw 18.16 mW against 24.74 mW in the folded
-baseline g30-base (26.6% less, goal at most 22.2 mW), and the whole block
-51.39 mW against 57.97 mW (goal at most 55.5 mW), with the function of release
+workload at TT its standard cells draw 18.26 mW against 24.74 mW in the folded
+baseline g30-base (26.2% less, goal at most 22.2 mW), and the whole block
+51.48 mW against 57.97 mW (goal at most 55.5 mW), with the function of release
 2.2 cycle for cycle and the outline and pins of 1.0. Release 2.2 is folded
 into the tree: `rtl/itx_regs.sv` holds DONE_ON_IDLE and ID version 3 as
 ordinary logic, and the testbench equals the locked one. 71 clock gates now
 stop the clock of register groups that hold, chosen from the ranking of the
 record [g30-power.rst](runs/g30-power.rst), the spare grid is denser (67
-clusters), and the scan chains keep each gated clock's flops together. The
-3.0 figures below come from sign-off run g30-1 (`make signoff
-SIGNOFF_ARGS=--record`) on the routed layout of commit aeb61b2.
+clusters, their clocks voted again on the global placement), and the scan
+chains keep each gated clock's flops together. The 3.0 figures below come
+from the release run release-3.0 (`make signoff SIGNOFF_ARGS=--release` in a
+clean clone of commit 5ec9fbb, [release-3.0.rst](runs/release-3.0.rst)).
 
 Release 2.2 added DONE_ON_IDLE, a mode bit in CTRL that raises the BLOCK_DONE
 interrupt when the block drains instead of after every block, and ID version
@@ -50,31 +51,38 @@ spare cells in green, kept wires in blue, added wires in red.
 
 ![Spare clusters](runs/pictures/chenab_itx_g12_spares.png)
 
-The 67 spare clusters of release 3.0 (run g30-1, `make spare-picture`)
+The 67 spare clusters of release 3.0 (run spares-revote, whose layout the release run rebuilt byte for byte; `make spare-picture`)
 over the routed logic: `clk_core` in red, `clk_fabric` in green, the SRAMs in
 blue.
 
-| target | specification | 3.0 (g30-1) | 2.2 (eco2-1, g21-2) |
+| target | specification | 3.0 (release-3.0) | 2.2 (eco2-1, g21-2) |
 |---|---|---|---|
-| standard-cell power on the workload at TT | at most 22.2 mW from 3.0 (goal) | 18.16 mW | 24.72 mW (g30-base: 24.74 mW) |
-| power of the whole block on the workload at TT | at most 55.5 mW from 3.0 (goal) | 51.39 mW (estimate, typical-only SRAM view) | 57.95 mW |
-| core clock at SS, 0.63 V, 100 C | 833 ps (1.06 GHz block: 943 ps), setup slack >= 0 | met, +15.9 ps (flow's timer), sign-off slack 36 of 36 | +22.9 ps (func), +5,602 ps (shift) |
-| hold at SS, TT and FF | slack >= 0 | met, +14.4 ps at FF (flow's timer) | +12.9 ps (func), +12.3 ps (shift), both at FF |
+| standard-cell power on the workload at TT | at most 22.2 mW from 3.0 (goal) | 18.26 mW | 24.72 mW (g30-base: 24.74 mW) |
+| power of the whole block on the workload at TT | at most 55.5 mW from 3.0 (goal) | 51.48 mW (estimate, typical-only SRAM view) | 57.95 mW |
+| core clock at SS, 0.63 V, 100 C | 833 ps (1.06 GHz block: 943 ps), setup slack >= 0 | +25.7 ps (func), +5,615.8 ps (shift) | +22.9 ps (func), +5,602 ps (shift) |
+| hold at SS, TT and FF | slack >= 0 | +13.8 ps (func), +13.5 ps (shift), both at FF | +12.9 ps (func), +12.3 ps (shift), both at FF |
 | function | 2.2's cycle for cycle | bench 16 of 16, lockstep with 2.2 on 12 of 12 runs | bench 12 of 12 runs |
 | equivalence | netlist against the RTL | equiv 6 of 6, rtl 7 of 7 | equiv 6 of 6, rtl 7 of 7 |
 | lanes | 6 to 12, planned 8 | 8 | 8 |
 | 16x16 array time | 2,048 / lanes | 256 cycles | 256 cycles |
 | stalls on alternating 4x4, 32x32 DST-7, 64x64 | 0 | 0 | 0 |
-| clock check (insertion, skew, slew) | at most 350 ps and 80 ps | clocks 16 of 16 | 220.5 ps, 24.3 ps at SS (sign-off) |
-| static IR drop | at most 3% a rail, 2.48% for the grade | ir 2 of 2, goal met | 1.66% |
+| clock check (insertion, skew, slew) | at most 350 ps and 80 ps | 250.1 ps, 30.4 ps (sign-off); own report at SS 259.4 ps, 32.5 ps | 220.5 ps, 24.3 ps at SS (sign-off) |
+| static IR drop | at most 3% a rail, 2.48% for the grade | 1.62% | 1.66% |
 | outline and pins | those of 1.0: 162.864 x 101.790 um | kept (frozen check 4 of 4) | kept |
-| utilization in the frozen outline | reported beside 2.2's | 50.6% without spares at the floorplan (floorplan check) | 53.45% without spares |
-| spare clusters | every logic cell within 15 um along x plus y from 3.0 | 67 clusters, 938 cells | 48 clusters, 672 cells, 17.4 um along x plus y |
+| utilization in the frozen outline | reported beside 2.2's | 50.68% without spares at the floorplan (floorplan check) | 53.45% without spares |
+| spare clusters | every logic cell within 15 um along x plus y from 3.0 | 67 clusters, 938 cells, 13.82 um along x plus y | 48 clusters, 672 cells, 17.4 um along x plus y |
 | signal routing | M7 and below, M8 and M9 power | routing 6 of 6, DRC 3 of 3 | M2 to M7, 0 violations |
 | coverage | 90% of lines and branches | 100% and 100% | 100% and 100% |
-| mutants | 26 of 30, 14 of 20 in control | passed (mutants 2 of 2) | 29 of 30, 18 of 20 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 29 of 30, 18 of 20 |
+| planted faults | every one caught | 18 of 18 | 9 of 9, 6 of 6 |
 
-Run records and the table of every run are in [runs/](runs/). Release 2.2
+Run records and the table of every run are in [runs/](runs/). Release 3.0
+is recorded in [release-3.0.rst](runs/release-3.0.rst), its baseline in
+[g30-base.rst](runs/g30-base.rst), the power breakdown that chose its gates
+in [g30-power.rst](runs/g30-power.rst), the gates in
+[g30-gating.rst](runs/g30-gating.rst), the spares in
+[g30-spares.rst](runs/g30-spares.rst) and its first layout in
+[g30-1.rst](runs/g30-1.rst). Release 2.2
 is recorded in [eco2.rst](runs/eco2.rst) and its rehearsal on a long net in
 [eco-rehearsal.rst](runs/eco-rehearsal.rst). The spare
 clusters are recorded in [g21-spares.rst](runs/g21-spares.rst), the drill of
@@ -89,23 +97,22 @@ typical-only view of `fakeram7_128x64` and are estimates.
 
 ## Status
 
-Release 3.0 is open and not signed off. The folded tree through the
+Release 3.0 is signed off and rests on commit 5ec9fbb. In a clean clone of
+that commit, `make signoff SIGNOFF_ARGS=--release` (run release-3.0) gave
+`SIGNOFF PASS` with the release bars: 31 checks passed, the lock compared,
+goals 9 of 9 (standard cells 18.255 mW, whole block 51.484 mW, IR drop
+1.62%), faults 18 of 18, record 20 of 20 against the figures of run
+record-30, nothing pending. Every own check passed, the lockstep run against
+release 2.2 on 12 of 12 testbench runs among them. `make handoff` wrote and
+checked the views, whose LEF equals the 1.0 LEF byte for byte, and `make
+handoff-check-bad` saw all 36 broken inputs fail
+([release-3.0.rst](runs/release-3.0.rst)). The folded tree through the
 unchanged 2.1 flow gave the baseline g30-base (24.74 mW of standard cells,
-[g30-base.rst](runs/g30-base.rst)). The gated layout of commit aeb61b2 passed
-every check of sign-off run g30-1 that had reported when this was written,
-the two power goals included: lock, design, bench, coverage, mutants, size,
-structure, frozen, grid, placement, macros, equiv, rtl, crossings, slack,
-corners, parasitics, electrical, clocks, sdc, constrained, exceptions,
-routing, power, ir, drc, gatesim and goals. Its faults and record checks had
-not finished, so the run has no verdict here. Of the own checks, the floorplan
-check passes (utilization 50.68% against 2.2's 53.45%) and the spare report
-fails on one cluster's clock vote, listed in `signoff/pending`: the fabric
-cluster `spare_67_4` beside the AHB-Lite slave has 7 of its 8 nearest
-registers on `clk_core` in the layout, where the trial placement had all 8 on
-`clk_fabric`. The farthest logic cell lies 14.15 um from a cluster along x
-plus y (bound 15 um). CI (`.ci/run` from a clean clone with an empty home
-folder) passed at commit f0d44c0 in 15 min 4 s. The release run, the hand-off
-views of 3.0 and `make handoff-check-bad` are still to be run.
+[g30-base.rst](runs/g30-base.rst)), and the first gated layout, run g30-1,
+failed the spare report on one cluster's clock vote
+([g30-1.rst](runs/g30-1.rst)), which the second vote on the global placement
+removed. CI (`.ci/run` from a clean clone with an empty home folder) passed
+at commit 9b94dae in 15 min 52 s.
 
 Release 2.2 is signed off and rests on commit c44df4b. In a clean checkout of
 that commit, `make signoff SIGNOFF_ARGS=--release` (run release-2.2) rebuilt
@@ -139,13 +146,6 @@ signed off and rests on commit 2ef01d2 (run release-2.0).
 
 These remain open:
 
-- Release 3.0. Sign-off run g30-1 had not reported its faults and record
-  checks. The spare report's clock vote of `spare_67_4` fails on its layout.
-  `make handoff` wrote the views of the first gated layout but its reports
-  step needs the run's `report.json`, and on the layout before the fabric
-  clock fix the delivered SDC could find no `clk_fabric` register within
-  1 ps of the mean arrival at every corner (4.43 ps). The release run in a
-  clean clone is not done.
 - Release 3.0's spare grid has 67 clusters where the plan expected about
   58, because a 10 by 6 grid left cells 15.2 to 15.3 um away beside the tap
   columns.
@@ -174,11 +174,13 @@ These remain open:
 - Spare checks. The spare report and the floorplan check compare the layout
   with the cluster list that the spare stage writes, so a cluster that is
   listed where it was wrongly placed would pass. The largest distance from a
-  logic cell to a cluster is measured in a straight line (12.4 um); along
-  right angles it is 17.4 um. A clock vote of four against four goes to
+  logic cell to a cluster in release 2.1 is measured in a straight line
+  (12.4 um); along right angles it is 17.4 um, and 13.82 um in release 3.0. A clock vote of four against four goes to
   `clk_core`, as in the spare stage, which breaks it by the clock's name and
-  not by distance. That stage votes on the registers of a trial placement,
-  and the spare report on those of the layout. After a metal change the
+  not by distance. Global placement votes again and moves a cluster with a
+  close vote, but detailed placement, the clock tree and repair move
+  registers after that vote, and only the spare report on the routed layout
+  checks the result. After a metal change the
   spare report takes the change list and judges the spares that it names
   against it.
 - ECO stage. The route session sets aside every fault that involves a
@@ -208,19 +210,20 @@ These remain open:
 
 ## Releases
 
-| item | 2.2 | 2.1 | 2.0 | 1.1 | 1.0 |
-|---|---|---|---|---|---|
-| commit | c44df4b | b9e5643 | 2ef01d2 | a831646 | cf2af95 |
-| content | 2.1 with DONE_ON_IDLE and ID version 3, as a metal-only ECO on the routed 2.1 layout with 13 spare cells | 2.0 with 48 spare clusters in the base layers and a metal-only ECO stage | the 1.2 GHz grade `chenab_itx_g12`: 1.1's function at 833 ps on 1.0's die and pins | 1.0 with ERR_BLOCK at 0x024 and ID version 2, as ECO 1 on the routed 1.0 layout | the block at 943 ps |
-| sign-off | release-2.2: `make signoff` with `--release`, both configurations `SIGNOFF PASS` | release-2.1: `make signoff` with `--release`, `SIGNOFF PASS` | release-2.0: `make signoff` with `--release`, `SIGNOFF PASS` | release-1.1: `chenab_itx-eco1` with `--release`, `SIGNOFF PASS` | release-1.0: `SIGNOFF PASS` with `--release` |
-| record | eco2-2, rows `chenab_itx_g12-eco2` | g21-2, rows `chenab_itx_g12` of `runs/signoff.csv` | g12-2, the same rows before g21-2 | eco1-signoff, rows `chenab_itx-eco1` | signoff-5, rows `chenab_itx` |
-| hand-off | [release-2.2.rst](runs/release-2.2.rst) | [release-2.1.rst](runs/release-2.1.rst) | [release-2.0.rst](runs/release-2.0.rst) | [release-1.1.rst](runs/release-1.1.rst) | [release-1.0.rst](runs/release-1.0.rst) |
+| item | 3.0 | 2.2 | 2.1 | 2.0 | 1.1 | 1.0 |
+|---|---|---|---|---|---|---|
+| commit | 5ec9fbb | c44df4b | b9e5643 | 2ef01d2 | a831646 | cf2af95 |
+| content | a new layout of the grade with 2.2's function, 71 register clock gates (standard cells 18.26 mW against 24.74 mW) and 67 spare clusters | 2.1 with DONE_ON_IDLE and ID version 3, as a metal-only ECO on the routed 2.1 layout with 13 spare cells | 2.0 with 48 spare clusters in the base layers and a metal-only ECO stage | the 1.2 GHz grade `chenab_itx_g12`: 1.1's function at 833 ps on 1.0's die and pins | 1.0 with ERR_BLOCK at 0x024 and ID version 2, as ECO 1 on the routed 1.0 layout | the block at 943 ps |
+| sign-off | release-3.0: `make signoff` with `--release`, `SIGNOFF PASS` | release-2.2: `make signoff` with `--release`, both configurations `SIGNOFF PASS` | release-2.1: `make signoff` with `--release`, `SIGNOFF PASS` | release-2.0: `make signoff` with `--release`, `SIGNOFF PASS` | release-1.1: `chenab_itx-eco1` with `--release`, `SIGNOFF PASS` | release-1.0: `SIGNOFF PASS` with `--release` |
+| record | record-30, rows `chenab_itx_g12` of `runs/signoff.csv` | eco2-2, rows `chenab_itx_g12-eco2` | g21-2, rows `chenab_itx_g12` of `runs/signoff.csv` at commit b9e5643 | g12-2, the same rows before g21-2 | eco1-signoff, rows `chenab_itx-eco1` | signoff-5, rows `chenab_itx` |
+| hand-off | [release-3.0.rst](runs/release-3.0.rst) | [release-2.2.rst](runs/release-2.2.rst) | [release-2.1.rst](runs/release-2.1.rst) | [release-2.0.rst](runs/release-2.0.rst) | [release-1.1.rst](runs/release-1.1.rst) | [release-1.0.rst](runs/release-1.0.rst) |
 
 Releases 2.1 and 2.2 are both rebuilt from commit c44df4b: `make signoff`
 there builds the layout of 2.1, applies the ECO of 2.2 to it (`make eco2`),
 and signs off both configurations side by side, and `make handoff` and `make
 eco2-handoff` write their views. Later commits hold the folded RTL of 2.2 and
-no longer have the change lists or configurations of 2.1's database. Each release is rebuilt from its own commit, in a clean checkout of that
+no longer have the change lists or configurations of 2.1's database. Release
+3.0 is rebuilt from commit 5ec9fbb. Each release is rebuilt from its own commit, in a clean checkout of that
 commit with `build/` as a link under `/var/cache`: `make signoff` there builds
 the layout, signs it off and runs the own checks (at a831646 it builds 1.0,
 then ECO 1 on it), and `make handoff` writes the views. Release 2.0 is rebuilt
@@ -253,8 +256,8 @@ the RTL, runs sign-off's early check on the placed DEF, runs the formal jobs
 and counts the register unit's covers. The parts take 1, 1, 4 and 2 eighths
 of `THREADS` (8 by default). Every part runs to its end, and any failure fails
 the target. From a clean clone with an empty home folder it took 15 minutes
-45 seconds on 8 threads, with a sign-off run on the same machine, most of it
-the mutant run. `make function` runs the three sign-off runs alone.
+52 seconds on 8 threads at commit 9b94dae, with a sign-off run on the same
+machine, most of it the mutant run. `make function` runs the three sign-off runs alone.
 
 Other targets:
 
