@@ -14,7 +14,7 @@ fixes in metal alone.
 
 ![Routed layout](runs/pictures/chenab_itx_g12_routed.png)
 
-The routed layout of release 3.0 (run release-3.0): banks in the northeast
+The routed layout of release 3.0 (run spares-revote, which the release run release-3.0 rebuilt byte for byte): banks in the northeast
 corner, the lanes west and southwest of them, coefficients entering on the
 west edge and residuals leaving on the east edge. The vertical bars are the
 M8 and M9 supply straps.
@@ -149,6 +149,9 @@ These remain open:
 - Release 3.0's spare grid has 67 clusters where the plan expected about
   58, because a 10 by 6 grid left cells 15.2 to 15.3 um away beside the tap
   columns.
+- Release 3.0's power. Sizing for power after routing, the plan's last
+  measure, was not tried, and the ranking of run record-30 still finds 115
+  register groups whose gating would pay, 0.754 mW together.
 - Release 3.0's gating, tested in part: the register unit's gates leave
   reset a cycle after `rst_core_n`, which is exact only while nothing loads
   them in the first core cycle after a reset (an assertion in the twelve
