@@ -285,4 +285,5 @@ The SHA-256 of the delivered files, as ``make handoff`` printed them::
 
 The continuous-integration command (``.ci/run``, ``make test THREADS=8``)
 passed in a clean clone of commit 9b94dae, which has the same design files,
-with an empty home folder in 15 min 52 s.
+with an empty home folder in 15 min 52 s, and again at commit 8497917, which
+adds this record, in 16 min 50 s.

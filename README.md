@@ -112,7 +112,7 @@ unchanged 2.1 flow gave the baseline g30-base (24.74 mW of standard cells,
 failed the spare report on one cluster's clock vote
 ([g30-1.rst](runs/g30-1.rst)), which the second vote on the global placement
 removed. CI (`.ci/run` from a clean clone with an empty home folder) passed
-at commit 9b94dae in 15 min 52 s.
+at commit 9b94dae in 15 min 52 s and at commit 8497917 in 16 min 50 s.
 
 Release 2.2 is signed off and rests on commit c44df4b. In a clean checkout of
 that commit, `make signoff SIGNOFF_ARGS=--release` (run release-2.2) rebuilt
