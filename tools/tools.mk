@@ -44,8 +44,8 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
 	@cat $(SYNTH_DIR)/reports/kinds.txt
 
 # Equivalence of a netlist with the RTL
-NETLIST ?= build/flow/3_place.v
-EQCHECK_DIR = build/eqcheck/$(basename $(notdir $(NETLIST)))
+NETLIST ?= $(FLOW_RESULTS)/3_place.v
+EQCHECK_DIR = $(PRODUCT_BUILD)/eqcheck/$(basename $(notdir $(NETLIST)))
 EQCHECK_BUDGET_S = 1800
 
 equivalence: $(EQCHECK_DIR)/equivalent
