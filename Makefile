@@ -1,8 +1,35 @@
 # Chenab-ITX build
 THREADS ?= 8
 export TMPDIR := /tmp
-SIGNOFF_CONFIG := signoff/chenab_itx_g12.toml
-SIGNOFF_NAME := chenab_itx_g12
+
+# Product: the drop-in grade in release 1.0's outline, or the compact derivative
+# Both are laid out from one synthesized netlist. The derivative's settings are
+# read after the shared ones, and its results go to a folder of their own.
+PRODUCTS = chenab_itx_g12 chenab_itx_g12_compact
+PRODUCT ?= chenab_itx_g12
+ifeq ($(filter $(PRODUCT),$(PRODUCTS)),)
+$(error PRODUCT=$(PRODUCT) is none of $(PRODUCTS))
+endif
+SIGNOFF_CONFIG := signoff/$(PRODUCT).toml
+SIGNOFF_NAME := $(PRODUCT)
+ifeq ($(PRODUCT),chenab_itx_g12)
+PRODUCT_BUILD = build
+PRODUCT_SETTINGS =
+PRODUCT_OUTLINE = flow/release_1.0_outline.def
+PRODUCT_VIEWS = chenab_itx
+PRODUCT_UTILIZATION_PCT = 53.45
+PRODUCT_UTILIZATION_SOURCE = release 2.2's
+PRODUCT_START_UTILIZATION_PCT = 53
+else
+PRODUCT_BUILD = build/compact
+PRODUCT_SETTINGS = flow/settings_compact.tcl
+PRODUCT_OUTLINE = flow/compact_outline.def
+PRODUCT_VIEWS = chenab_itx_compact
+PRODUCT_UTILIZATION_PCT = 57.0
+PRODUCT_UTILIZATION_SOURCE = the specification's
+PRODUCT_START_UTILIZATION_PCT = 57.0
+endif
+export FLOW_PRODUCT_SETTINGS := $(PRODUCT_SETTINGS)
 
 include tools/tools.mk
 include tools/own_checks_tools.mk
@@ -96,22 +123,41 @@ formal-bad:
 	done; \
 	exit $$status
 
-# Build the layout to GDS, then run the whole sign-off and the own checks
+# Build both products to GDS, then run the whole sign-off and the own checks of each
+# The two sign-off runs go one after the other, since two at once do not fit in memory.
 # Every check runs even when an earlier one fails, and any failure fails the target.
-# SIGNOFF_ARGS passes --record or --release to the sign-off run.
+# SIGNOFF_ARGS passes --record or --release to the sign-off runs.
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff-grade
-signoff: signoff-grade
-
-signoff-grade: route
+.PHONY: signoff-layouts signoff-product
+signoff: signoff-layouts
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(SIGNOFF_NAME) || status=1; \
+	for product in $(PRODUCTS); do \
+	  $(MAKE) --no-print-directory signoff-product PRODUCT=$$product || status=1; \
+	done; \
+	for product in $(PRODUCTS); do cat build/signoff/$$product.measured 2>/dev/null; done; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; \
+	exit $$status
+
+signoff-layouts:
+	$(MAKE) --no-print-directory route PRODUCT=chenab_itx_g12
+	$(MAKE) --no-print-directory route PRODUCT=chenab_itx_g12_compact
+
+# Sign off one product
+# The drop-in is compared with release 3.0's layout. The lockstep runs judge the RTL,
+# which both products share, so they run with the drop-in.
+signoff-product: route
+	@status=0; \
+	scripts/run_measured.sh "signoff run $(SIGNOFF_NAME)" build/signoff/$(SIGNOFF_NAME).measured \
+	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(SIGNOFF_NAME) || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) clock-report || status=1; \
-	$(MAKE) own-checks OWN_STAGE=6_final OWN_SPEF=build/flow/6_final.spef || status=1; \
+	$(MAKE) own-checks OWN_STAGE=6_final OWN_SPEF=$(FLOW_RESULTS)/6_final.spef || status=1; \
 	$(MAKE) path-classes || status=1; \
-	$(MAKE) lockstep-src-check || status=1; \
-	$(MAKE) lockstep || status=1; \
-	if [ $$status -ne 0 ]; then echo "make signoff-grade: a check failed"; fi; \
+	if [ "$(PRODUCT)" = chenab_itx_g12 ]; then \
+	  $(MAKE) dropin-compare || status=1; \
+	  $(MAKE) lockstep-src-check || status=1; \
+	  $(MAKE) lockstep || status=1; \
+	fi; \
+	if [ $$status -ne 0 ]; then echo "make signoff-product: a check of $(PRODUCT) failed"; fi; \
 	exit $$status

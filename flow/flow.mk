@@ -6,20 +6,20 @@ endif
 
 BANK_ARRANGEMENT ?=
 ifeq ($(BANK_ARRANGEMENT),)
-FLOW_RESULTS ?= build/flow
+FLOW_RESULTS ?= $(PRODUCT_BUILD)/flow
 else
-FLOW_RESULTS ?= build/flow/bank_$(BANK_ARRANGEMENT)
+FLOW_RESULTS ?= $(PRODUCT_BUILD)/flow/bank_$(BANK_ARRANGEMENT)
 endif
 FLOW_SDC = constraints/func.sdc
 FLOW_SDC_FILES = constraints/func.sdc constraints/clocks.sdc constraints/ports.sdc constraints/scan_ports.sdc
-FLOW_COMMON = flow/settings.tcl flow/libraries.tcl $(FLOW_SDC_FILES)
+FLOW_COMMON = flow/settings.tcl $(PRODUCT_SETTINGS) flow/libraries.tcl $(FLOW_SDC_FILES)
 FLOW_STAMPS = $(FLOW_RESULTS)/stamps
 FLOW_ENV = FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_RESULTS=$(FLOW_RESULTS) FLOW_THREADS=$(THREADS) \
 	BANK_ARRANGEMENT=$(BANK_ARRANGEMENT)
 FLOW_PROGRESS = ^(floorplan|scan|spare trial|spares|stitch|global placement|place|pictures|cts|global route|detail route|final):|ERROR|^Error|GPL-1019
 OPENROAD ?= openroad
 SIGNOFF_CONFIG ?= signoff/chenab_itx.toml
-SIGNOFF_EARLY = build/signoff-early
+SIGNOFF_EARLY = $(PRODUCT_BUILD)/signoff-early
 
 .PHONY: floorplan place pictures check-floorplan bank-compare flow-ci cts global-route detail-route final gds route \
 	route-pictures clock-report record-pictures spare-picture spare-table
@@ -51,7 +51,7 @@ endef
 
 # Floorplan, pins and power grid
 $(FLOW_STAMPS)/floorplan: $(SYNTH_NETLIST) FORCE
-	@$(STAMP) $@ $(SYNTH_NETLIST) flow/floorplan.tcl flow/release_1.0_outline.def $(FLOW_COMMON)
+	@$(STAMP) $@ $(SYNTH_NETLIST) flow/floorplan.tcl $(PRODUCT_OUTLINE) $(FLOW_COMMON)
 
 $(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_STAMPS)/floorplan
 	$(call flow_stage,floorplan,2_1_floorplan)
@@ -209,15 +209,17 @@ $(FLOW_RESULTS)/3_place_layout.png: $(FLOW_RESULTS)/3_place.odb flow/pictures.tc
 	@grep -E "^pictures:" $(FLOW_RESULTS)/logs/pictures.log
 
 # Floorplan and scan check
-# The outline is held to the frozen one, and utilization is printed beside release 2.2's at the
-# floorplan, without spares (sign-off run g21-2). CHECK_PLACED_DEF checks another DEF, and
-# CHECK_AFTER_TREE=1 one from after the clock tree stage, which releases the channel fences.
-# CHECK_FLOORPLAN_DEF takes another floorplan.
-PREVIOUS_UTILIZATION_PCT = 53.45
+# Die, core and rows are held to the product's outline, and every signal pin to its edge and
+# order in release 1.0's. Utilization at the floorplan, without spares, is printed beside the
+# product's reference figure (for the drop-in release 2.2's, from sign-off run g21-2).
+# CHECK_PLACED_DEF checks another DEF, and CHECK_AFTER_TREE=1 one from after the clock tree stage,
+# which releases the channel fences. CHECK_FLOORPLAN_DEF takes another floorplan.
+CHECK_PIN_REFERENCE = flow/release_1.0_outline.def
 
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
-	python3 scripts/check_floorplan.py --settings flow/settings.tcl --outline flow/release_1.0_outline.def \
-		--previous-utilization-pct $(PREVIOUS_UTILIZATION_PCT) \
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl $(PRODUCT_SETTINGS) --outline $(PRODUCT_OUTLINE) \
+		--pin-reference $(CHECK_PIN_REFERENCE) --reference-utilization-pct $(PRODUCT_UTILIZATION_PCT) \
+		--reference-utilization-source "$(PRODUCT_UTILIZATION_SOURCE)" \
 		--floorplan $(or $(CHECK_FLOORPLAN_DEF),$(FLOW_RESULTS)/2_1_floorplan.def) \
 		--placed $(or $(CHECK_PLACED_DEF),$(FLOW_RESULTS)/3_place.def) \
 		--chains $(FLOW_RESULTS)/scan_chains.txt --spares $(FLOW_RESULTS)/spare_clusters.txt --lef $(TECH_LEF) $(CELL_LEFS) \
@@ -240,7 +242,15 @@ bank-compare: place
 	} | tee build/flow/bank_comparison.txt
 
 # Synthesis through placement, checked
-flow-ci: place check-floorplan
+# The drop-in's floorplan is compared with release 3.0's, and the derivative, whose
+# floorplan is new, is placed and checked.
+.PHONY: flow-ci-placed
+flow-ci:
+	$(MAKE) --no-print-directory floorplan PRODUCT=chenab_itx_g12
+	$(MAKE) --no-print-directory dropin-compare PRODUCT=chenab_itx_g12 DROPIN_FILES=2_1_floorplan.def
+	$(MAKE) --no-print-directory flow-ci-placed PRODUCT=chenab_itx_g12_compact
+
+flow-ci-placed: place check-floorplan
 	$(MAKE) equivalence NETLIST=$(FLOW_RESULTS)/3_place.v
 	@echo "flow: early sign-off of $(FLOW_RESULTS)/3_place.def"
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_RESULTS)/3_place.def --out $(SIGNOFF_EARLY)
@@ -279,3 +289,28 @@ path-classes: $(CLASS_DEF)
 		CLASS_THREADS=$(THREADS) $(PNR) scripts/path_classes.tcl > $(CLASS_LOG) 2>&1 || \
 		{ grep -E "^FAIL" $(CLASS_LOG) | head -3; grep -vE "^FAIL" $(CLASS_LOG) | tail -3; exit 1; }
 	@sed -n '1,/^Startpoint/p' $(CLASS_REPORT) | grep -v '^Startpoint'
+
+# Outline and pins of the compact derivative, from release 1.0's pins and the derivative's settings
+.PHONY: compact-outline
+compact-outline:
+	python3 scripts/compact_outline.py --reference flow/release_1.0_outline.def \
+		--settings flow/settings.tcl flow/settings_compact.tcl \
+		--macro-lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef --out flow/compact_outline.def
+
+# Drop-in grade against release 3.0
+# The drop-in's layout must stay byte for byte that of release 3.0. DROPIN_FILES=2_1_floorplan.def
+# compares the floorplan alone, which needs no placement. dropin-reference wrote the list from
+# release 3.0's layout folder (DROPIN_REFERENCE_FROM).
+DROPIN_REFERENCE = flow/release_3.0_layout.sha256
+DROPIN_FILES ?= 6_final.def 6_final.v 6_final.gds
+
+.PHONY: dropin-compare dropin-reference
+dropin-compare:
+	@if [ "$(PRODUCT)" != chenab_itx_g12 ]; then echo "FAIL dropin compare: PRODUCT=$(PRODUCT) is not the drop-in"; exit 1; fi
+	python3 scripts/dropin_compare.py --reference $(DROPIN_REFERENCE) --results $(FLOW_RESULTS) $(DROPIN_FILES)
+
+dropin-reference:
+	@test -n "$(DROPIN_REFERENCE_FROM)" || { echo "dropin-reference: DROPIN_REFERENCE_FROM names release 3.0's layout folder"; exit 1; }
+	{ echo "# Generated by make dropin-reference from the layout folder of release 3.0 (run release-3.0, commit 5ec9fbb)."; \
+	  echo "# SHA-256 of the files that the drop-in grade must reproduce. Do not edit."; \
+	  cd $(DROPIN_REFERENCE_FROM) && sha256sum 2_1_floorplan.def 6_final.def 6_final.v 6_final.gds; } > $(DROPIN_REFERENCE)

@@ -126,3 +126,8 @@ set hold_margin 15
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# product settings, which the build names for the compact derivative only
+if {[info exists ::env(FLOW_PRODUCT_SETTINGS)] && $::env(FLOW_PRODUCT_SETTINGS) ne ""} {
+  source $::env(FLOW_PRODUCT_SETTINGS)
+}

@@ -396,13 +396,26 @@ SECTION_READERS = {"COMPONENTS": read_component, "PINS": read_pin, "BLOCKAGES": 
                    "GROUPS": read_group}
 
 
-def read_settings(path):
+def read_settings(path, settings):
     """Read 'set name value' lines, a braced value running over several lines."""
-    settings = {}
     pending = None
+    sourced = None
     with open(path, encoding="utf-8") as handle:
         for number, line in enumerate(handle, 1):
             text = line.strip()
+
+            # The flow sources the product's settings here, and the check reads them as the next file
+            if sourced is not None:
+                if text == "}":
+                    sourced = None
+                elif text != f"source $::env({sourced})":
+                    raise ParseError(f"{path}:{number}: unparsed line '{text}' in the block on {sourced}")
+                continue
+            block = re.fullmatch(r"if \{\[info exists ::env\((\w+)\)\].*\} \{", text)
+            if block and pending is None:
+                sourced = block.group(1)
+                continue
+
             if pending is not None:
                 pending[1].append(text)
                 if " ".join(pending[1]).count("{") == " ".join(pending[1]).count("}"):
@@ -425,6 +438,8 @@ def read_settings(path):
             settings[match.group(1)] = value
     if pending is not None:
         raise ParseError(f"{path}: setting {pending[0]} has no closing brace")
+    if sourced is not None:
+        raise ParseError(f"{path}: the block on {sourced} has no closing brace")
     return settings
 
 
@@ -514,6 +529,41 @@ def outline_of(design, library):
     return {"die": tuple(value / units for value in design["die"]), "core": core, "rows": shapes}
 
 
+def frozen_outline(outline, design, library, settings):
+    """Die, core and rows that a layout must keep."""
+    # An outline without macros leaves their gaps to the floorplan. Its rows are cut at the
+    # layout's macros and halos, site by site, as the tap insertion cuts them.
+    if outline["components"]:
+        frozen = outline_of(outline, library)
+        frozen["cut"] = ""
+        return frozen
+    units = outline["units"]
+    halo = round(float(settings["macro_halo"]) * units)
+    boxes = [[round(value * units) for value in box_of(component, library, units)]
+             for component in design["components"].values()
+             if component["location"] is not None and
+             (library["macros"][component["master"]]["class"] or "").startswith("BLOCK")]
+    rows = []
+    for name, site, x, y, orient, count, height_count, step, _ in outline["rows"]:
+        if height_count != 1:
+            raise ParseError(f"outline row {name} is {height_count} rows high")
+        width, height = (round(value * units) for value in library["sites"][site])
+        blocked = [(box[0] - halo, box[2] + halo) for box in boxes
+                   if box[1] - halo < y + height and box[3] + halo > y]
+        free = [not any(x + index * step < high and x + index * step + width > low for low, high in blocked)
+                for index in range(count)] + [False]
+        start = None
+        for index, open_site in enumerate(free):
+            if open_site and start is None:
+                start = index
+            elif not open_site and start is not None:
+                rows.append((name, site, x + start * step, y, orient, index - start, 1, step, 0.0))
+                start = None
+    frozen = outline_of({**outline, "rows": rows}, library)
+    frozen["cut"] = f" cut at the layout's {len(boxes)} macros"
+    return frozen
+
+
 def check_outline(design, frozen, settings, name):
     """Hold the die, core and rows of a layout to the frozen outline, and the die to its aspect."""
     outline = design["outline"]
@@ -527,7 +577,7 @@ def check_outline(design, frozen, settings, name):
     added = sorted(set(outline["rows"]) - set(frozen["rows"]))
     lost = sorted(set(frozen["rows"]) - set(outline["rows"]))
     report(f"{name} rows", not added and not lost,
-           f"{len(outline['rows'])} rows, {len(frozen['rows'])} in the frozen outline" +
+           f"{len(outline['rows'])} rows, {len(frozen['rows'])} in the frozen outline{frozen['cut']}" +
            (f", {len(added)} not in it, first at y {added[0][2]:.3f} um" if added else "") +
            (f", {len(lost)} of it missing, first at y {lost[0][2]:.3f} um" if lost else ""))
     width, height = die[2] - die[0], die[3] - die[1]
@@ -540,8 +590,8 @@ def check_outline(design, frozen, settings, name):
            f"target {target} +- {tolerance}")
 
 
-def floorplan_utilization(floorplan, library, previous_pct):
-    """Print the synthesized cells and macros over the core, beside the previous release's figure."""
+def floorplan_utilization(floorplan, library, reference_pct, reference_source):
+    """Print the synthesized cells and macros over the core, beside the product's reference figure."""
     core = floorplan["outline"]["core"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     area = 0.0
@@ -554,7 +604,7 @@ def floorplan_utilization(floorplan, library, previous_pct):
         area += macro["size"][0] * macro["size"][1]
     utilization = 100 * area / core_area
     print(f"utilization: {area:.1f} um2 of synthesized cells and macros in {core_area:.1f} um2 of core is "
-          f"{utilization:.2f}%, {utilization - previous_pct:+.2f} points from release 2.2's {previous_pct:.2f}%",
+          f"{utilization:.2f}%, {utilization - reference_pct:+.2f} points from {reference_source} {reference_pct:.2f}%",
           flush=True)
     return area, core_area
 
@@ -749,6 +799,48 @@ def check_pins(design, library, settings):
             bad.append(f"{name} on {layer} ({edges[name]})")
     report("pin layers", not bad, ", ".join(bad[:6]) or
            f"west and east on {'/'.join(horizontal)}, north and south on {'/'.join(vertical)}")
+
+
+def signal_pins_by_edge(design):
+    """The edge of each signal pin, and the pins of each edge from its south or west end."""
+    units = design["units"]
+    die = [value / units for value in design["die"]]
+    edges = {}
+    places = defaultdict(list)
+    for name, pin in design["pins"].items():
+        if pin["use"] in {"POWER", "GROUND"}:
+            continue
+        edges[name] = pin_edge(pin, die, units)
+        if edges[name] in SIDE_VECTORS:
+            rect = pin_rect(pin, units)
+            along = (rect[1] + rect[3]) / 2 if edges[name] in {"west", "east"} else (rect[0] + rect[2]) / 2
+            places[edges[name]].append((round(along, 4), name))
+    return edges, {edge: sorted(members) for edge, members in places.items()}
+
+
+def check_pin_order(design, reference, name):
+    """Hold every signal pin to the edge of release 1.0's outline and to its order along that edge."""
+    edges, places = signal_pins_by_edge(design)
+    reference_edges, reference_places = signal_pins_by_edge(reference)
+    faults = [f"{pin} missing" for pin in sorted(set(reference_edges) - set(edges))]
+    faults += [f"{pin} not in release 1.0" for pin in sorted(set(edges) - set(reference_edges))]
+    faults += [f"{pin} {'unplaced' if edges[pin] is None else 'on the ' + edges[pin] + ' edge'}, "
+               f"release 1.0's on the {reference_edges[pin]}" for pin in sorted(set(edges) & set(reference_edges)) if edges[pin] != reference_edges[pin]]
+    for edge in ("west", "south", "east", "north"):
+        ours = [(along, pin) for along, pin in places.get(edge, []) if reference_edges.get(pin) == edge]
+        theirs = [pin for _, pin in reference_places.get(edge, []) if edges.get(pin) == edge]
+        shared = [f"{first} and {second} at the same place on the {edge} edge"
+                  for (along, first), (next_along, second) in zip(ours, ours[1:]) if along == next_along]
+        faults += shared
+        order = [pin for _, pin in ours]
+        if shared or order == theirs:
+            continue
+        position = next(index for index, (pin, expected) in enumerate(zip(order, theirs)) if pin != expected)
+        faults.append(f"{order[position]} is pin {position + 1} from the {'south' if edge in {'west', 'east'} else 'west'} "
+                      f"end of the {edge} edge, where release 1.0 has {theirs[position]}")
+    report(f"{name} pin order", not faults and bool(edges),
+           f"{len(edges)} signal pins on release 1.0's edges in its order" if not faults else
+           f"{len(edges)} signal pins, {len(faults)} off release 1.0's edges or order: {'; '.join(faults[:3])}")
 
 
 def check_layers(design, library, settings):
@@ -965,37 +1057,48 @@ def check_spares(floorplan, design, library, settings, spares_path, outline):
 
 def main():
     parser = argparse.ArgumentParser(description="Check the floorplan, pins, keep-outs, layers and scan chains.")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True, help="settings files, a later one overriding")
     parser.add_argument("--floorplan", required=True, help="DEF written at the floorplan")
     parser.add_argument("--placed", help="DEF written after placement")
     parser.add_argument("--chains", help="scan chain list written at stitching")
     parser.add_argument("--spares", help="spare cluster list written by the spares stage")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--after-tree", action="store_true", help="the placed DEF is from after the clock tree")
-    parser.add_argument("--outline", required=True, help="frozen outline DEF: die, rows, macros and pins")
-    parser.add_argument("--previous-utilization-pct", type=float, required=True,
-                        help="floorplan utilization of the previous release, printed beside this one")
+    parser.add_argument("--outline", required=True, help="the product's outline DEF: die, rows and pins, with the macros in release 1.0's")
+    parser.add_argument("--pin-reference", required=True,
+                        help="release 1.0's outline DEF, whose edge and order along it every signal pin keeps")
+    parser.add_argument("--reference-utilization-pct", type=float, required=True,
+                        help="floorplan utilization printed beside this one")
+    parser.add_argument("--reference-utilization-source", required=True,
+                        help="whose figure it is, such as \"release 2.2's\"")
     arguments = parser.parse_args()
     try:
-        settings = read_settings(arguments.settings)
+        settings = {}
+        for path in arguments.settings:
+            read_settings(path, settings)
         settings["after_tree"] = arguments.after_tree
         library = {"layers": [], "macros": {}, "sites": {}}
         for path in arguments.lef:
             print(f"reading {path}", flush=True)
             read_lef(path, library)
         print(f"reading {arguments.outline}", flush=True)
-        frozen = outline_of(read_def(arguments.outline), library)
+        outline_def = read_def(arguments.outline)
+        print(f"reading {arguments.pin_reference}", flush=True)
+        pin_reference = read_def(arguments.pin_reference)
         print(f"reading {arguments.floorplan}", flush=True)
         floorplan = read_def(arguments.floorplan)
         floorplan["outline"] = outline_of(floorplan, library)
-        check_outline(floorplan, frozen, settings, "floorplan")
-        outline = floorplan_utilization(floorplan, library, arguments.previous_utilization_pct)
+        check_outline(floorplan, frozen_outline(outline_def, floorplan, library, settings), settings, "floorplan")
+        check_pin_order(floorplan, pin_reference, "floorplan")
+        outline = floorplan_utilization(floorplan, library, arguments.reference_utilization_pct,
+                                        arguments.reference_utilization_source)
         design = floorplan
         if arguments.placed:
             print(f"reading {arguments.placed}", flush=True)
             design = read_def(arguments.placed)
             design["outline"] = outline_of(design, library)
-            check_outline(design, frozen, settings, "placed")
+            check_outline(design, frozen_outline(outline_def, design, library, settings), settings, "placed")
+            check_pin_order(design, pin_reference, "placed")
             unplaced = [plain(name) for name, component in design["components"].items()
                         if component["status"] not in {"PLACED", "FIXED", "FIRM", "COVER"}]
             report("cells placed", not unplaced, f"{len(design['components']) - len(unplaced)} of "

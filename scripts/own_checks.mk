@@ -6,18 +6,18 @@ endif
 
 # Inputs, by default the placement (OWN_STAGE=6_final for the routed block)
 OWN_STAGE ?= 3_place
-OWN_DEF ?= build/flow/$(OWN_STAGE).def
-OWN_NETLIST ?= build/flow/$(OWN_STAGE).v
-OWN_CHAINS ?= build/flow/scan_chains.txt
+OWN_DEF ?= $(FLOW_RESULTS)/$(OWN_STAGE).def
+OWN_NETLIST ?= $(FLOW_RESULTS)/$(OWN_STAGE).v
+OWN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
 OWN_SPARES ?= $(FLOW_RESULTS)/spare_clusters.txt
 OWN_SPEF ?=
 OWN_SDC ?= constraints/func.sdc
 OWN_RTL ?= $(sort $(wildcard rtl/*.sv))
 OWN_CHANGE_LIST ?=
-OWN_DIR ?= build/own
+OWN_DIR ?= $(PRODUCT_BUILD)/own
 OWN_TIMEOUT_S ?= 1800
 SLVT_LIMIT_PCT ?= 35
-START_UTILIZATION_PCT = 53
+START_UTILIZATION_PCT = $(PRODUCT_START_UTILIZATION_PCT)
 SPARE_MAX_DISTANCE_UM ?= 15
 
 OWN_CELL_MODELS = $(OWN_DIR)/cells/asap7_cells.v
@@ -108,6 +108,8 @@ reset-sim-netlist: $(OWN_CELL_MODELS)
 		--work $(OWN_DIR)/reset_netlist --timeout $(OWN_TIMEOUT_S) --command '$(call OWN_SIM_NETLIST,reset_sim_tb)'
 
 # Each check on bad inputs, where it must fail
+# For the drop-in this builds two floorplans under OWN_DIR on THREADS threads, to compare with release 3.0's.
 own-checks-bad:
-	OWN_DEF=$(OWN_DEF) OWN_CHAINS=$(OWN_CHAINS) OWN_DIR=$(OWN_DIR) OWN_SPARES=$(OWN_SPARES) FLOW_RESULTS=$(FLOW_RESULTS) \
+	PRODUCT=$(PRODUCT) FLOW_RESULTS=$(FLOW_RESULTS) THREADS=$(THREADS) OWN_DEF=$(OWN_DEF) OWN_CHAINS=$(OWN_CHAINS) \
+		OWN_DIR=$(OWN_DIR) OWN_SPARES=$(OWN_SPARES) \
 		bash scripts/own_checks_bad.sh "$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))"

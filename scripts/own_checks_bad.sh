@@ -3,15 +3,38 @@
 
 set -uo pipefail
 make_command=${1:?usage: own_checks_bad.sh MAKE_COMMAND}
-bad=${OWN_DIR:-build/own}/bad
-def_file=${OWN_DEF:-build/flow/3_place.def}
-chains=${OWN_CHAINS:-build/flow/scan_chains.txt}
-flow=${FLOW_RESULTS:-build/flow}
+product=${PRODUCT:?PRODUCT names the product whose layout is checked}
+flow=${FLOW_RESULTS:?FLOW_RESULTS names the layout folder of the product}
+bad=${OWN_DIR:?OWN_DIR names the own check folder of the product}/bad
+def_file=${OWN_DEF:-$flow/3_place.def}
+chains=${OWN_CHAINS:-$flow/scan_chains.txt}
 spares=${OWN_SPARES:-$flow/spare_clusters.txt}
+threads=${THREADS:-4}
+dropin=chenab_itx_g12
+compact=chenab_itx_g12_compact
 rm -rf "$bad"
 mkdir -p "$bad"
 cases=0
 missed=0
+unmade=0
+echo "bad input: $product, layout in $flow"
+
+# Run make on the product's layout
+# A PRODUCT or FLOW_RESULTS among the arguments overrides these, because the last one given wins.
+run_make() {
+    $make_command PRODUCT="$product" FLOW_RESULTS="$flow" "$@"
+}
+
+# Count an input that could not be made, which fails the script
+not_made() {
+    echo "bad input: MISSED, $1"
+    unmade=$((unmade + 1))
+}
+
+# Check that the layout files the cases start from are there
+for input in "$def_file" "$chains" "$spares" "$flow/2_1_floorplan.def" "$flow/3_place.def"; do
+    [ -f "$input" ] || not_made "$input is missing"
+done
 
 # Run one target on a bad input, which must fail
 expect_failure() {
@@ -19,7 +42,7 @@ expect_failure() {
     shift
     cases=$((cases + 1))
     echo "bad input: $name"
-    if $make_command "$@" > "$bad/$name.log" 2>&1; then
+    if run_make "$@" > "$bad/$name.log" 2>&1; then
         echo "bad input: MISSED, $name passed, see $bad/$name.log"
         missed=$((missed + 1))
     else
@@ -33,7 +56,7 @@ expect_failure_on() {
     shift 2
     cases=$((cases + 1))
     echo "bad input: $name"
-    if $make_command "$@" > "$bad/$name.log" 2>&1; then
+    if run_make "$@" > "$bad/$name.log" 2>&1; then
         echo "bad input: MISSED, $name passed, see $bad/$name.log"
         missed=$((missed + 1))
     elif ! grep -qE "^FAIL $pattern" "$bad/$name.log"; then
@@ -60,16 +83,17 @@ expect_failure utilization_unknown_cell utilization OWN_DEF="$bad/unknown_cell.d
 mkdir -p "$bad/constraints"
 cp constraints/*.sdc "$bad/constraints/"
 sed -i 's/^set core_period 833$/set core_period 500/' "$bad/constraints/func.sdc"
-grep -q "core_period 500" "$bad/constraints/func.sdc" || echo "bad input: the core period was not changed"
+grep -q "core_period 500" "$bad/constraints/func.sdc" || not_made "the core period was not changed"
 expect_failure acc_loop_period acc-loop OWN_SDC="$bad/constraints/func.sdc" OWN_DIR="$bad/own"
 
 # One accumulator flop of lane 3 renamed, so the lane has 29
 sed 's/g_lane\\\[3\\\]\.u_lane\.accumulator\\\[7\\\]/g_lane\\[3\\].u_lane.spare\\[7\\]/g' "$def_file" \
     > "$bad/renamed_flop.def"
+cmp -s "$def_file" "$bad/renamed_flop.def" && not_made "no accumulator flop of lane 3 was renamed"
 expect_failure acc_loop_renamed acc-loop OWN_DEF="$bad/renamed_flop.def" OWN_DIR="$bad/own"
 
 # Chain files with the last flop of chain 3 moved to chain 4, and with two neighbours swapped
-python3 - "$chains" "$bad" <<'EOF'
+python3 - "$chains" "$bad" <<'EOF' || not_made "the chain files were not written"
 import sys
 source, bad = sys.argv[1], sys.argv[2]
 lines = open(source).read().splitlines()
@@ -93,7 +117,7 @@ expect_failure scan_swapped scan-shift OWN_CHAINS="$bad/chains_swapped.txt" OWN_
 # Layouts with one spare cluster missing or moved 5.4 um east, one with a spare flop on the fabric
 # clock, and a chain file with that flop in the fabric chain
 # Each takes the first cluster on clk_core at the register unit, whose registers are all on clk_core.
-python3 - "$def_file" "$flow/3_place.def" "$spares" "$chains" "$bad" <<'EOF' || echo "bad input: the spare inputs were not made"
+python3 - "$def_file" "$flow/3_place.def" "$spares" "$chains" "$bad" <<'EOF' || not_made "the spare inputs were not made"
 import re
 import sys
 
@@ -198,7 +222,7 @@ expect_failure_on scan_spare_fabric "scan shift: [0-9]+ spare flops" scan-shift 
 # Layout and cluster list without the grid cluster at the northwest corner, so that the logic
 # cells in that corner lie beyond reach. A cluster inside the grid has others on four sides,
 # which still reach its place within 15 um.
-python3 - "$def_file" "$spares" "$bad" <<'EOF' || echo "bad input: the reach case was not made"
+python3 - "$def_file" "$spares" "$bad" <<'EOF' || not_made "the reach case was not made"
 import re
 import sys
 
@@ -233,7 +257,7 @@ expect_failure_on spare_reach "distance to the nearest cluster" spare-report \
     OWN_DEF="$bad/spare_gone.def" OWN_SPARES="$bad/spare_gone_clusters.txt" OWN_DIR="$bad/own"
 
 # Floorplan whose rows all sit one row higher, so that the core leaves the frozen outline
-python3 - "$flow/2_1_floorplan.def" "$bad/floorplan_row_up.def" <<'EOF' || echo "bad input: the moved rows were not made"
+python3 - "$flow/2_1_floorplan.def" "$bad/floorplan_row_up.def" <<'EOF' || not_made "the moved rows were not made"
 import re
 import sys
 
@@ -252,8 +276,142 @@ EOF
 expect_failure_on floorplan_row_up "floorplan (core|rows)" -o "$flow/3_place.odb" check-floorplan \
     FLOW_RESULTS="$flow" CHECK_FLOORPLAN_DEF="$bad/floorplan_row_up.def"
 
+# Floorplan with two neighbouring pins in the middle of the west edge swapped along it
+# Only the coordinate along the edge is swapped, so that each pin keeps its own layer and reach.
+python3 - "$flow/2_1_floorplan.def" "$bad/floorplan_pins_swapped.def" "$bad/floorplan_pins_swapped.pattern" \
+    <<'EOF' || not_made "the swapped pins were not made"
+import re
+import sys
+
+sys.path.insert(0, "scripts")
+from check_floorplan import read_def, signal_pins_by_edge
+
+source, target, pattern_file = sys.argv[1:]
+_, places = signal_pins_by_edge(read_def(source))
+order = [name for _, name in places["west"]]
+position = len(order) // 2
+first, second = order[position], order[position + 1]
+text = open(source).read()
+spots = {}
+for name in (first, second):
+    found = re.findall(rf"\n\s*- {re.escape(name)} \+ NET [^;]*?\+ PLACED \( (-?\d+) (-?\d+) \)", text)
+    if len(found) != 1:
+        sys.exit(f"bad input: {len(found)} placed statements for pin {name}")
+    spots[name] = found[0]
+
+
+def moved(match):
+    name = match.group(2)
+    other = second if name == first else first
+    return f"{match.group(1)}{match.group(3)} {spots[other][1]} )"
+
+
+text, count = re.subn(rf"(\n\s*- ({re.escape(first)}|{re.escape(second)}) \+ NET [^;]*?\+ PLACED \( )(-?\d+) (-?\d+) \)",
+                      moved, text)
+if count != 2:
+    sys.exit(f"bad input: {count} pins swapped")
+open(target, "w").write(text)
+open(pattern_file, "w").write(f"floorplan pin order: .*{re.escape(second)} is pin {position + 1} from the south end "
+                              f"of the west edge, where release 1.0 has {re.escape(first)}")
+print(f"bad input: {first} and {second}, pins {position + 1} and {position + 2} of the west edge, swapped")
+EOF
+pins_pattern=$(cat "$bad/floorplan_pins_swapped.pattern" 2>/dev/null) || pins_pattern="pin order of the swapped pins"
+expect_failure_on floorplan_pins_swapped "$pins_pattern" -o "$flow/3_place.odb" check-floorplan \
+    CHECK_FLOORPLAN_DEF="$bad/floorplan_pins_swapped.def"
+
+# The derivative's checks on the drop-in's placement, whose die is release 1.0's
+if [ "$product" = "$compact" ]; then
+    dropin_build=$($make_command -s --eval 'product-build: ; @echo $(PRODUCT_BUILD)' product-build PRODUCT=$dropin)
+    dropin_placed=$dropin_build/flow/3_place.def
+    [ -f "$dropin_placed" ] || not_made "no placement of the drop-in at $dropin_placed"
+    expect_failure_on mixed_product "placed die" -o "$flow/3_place.odb" check-floorplan \
+        CHECK_PLACED_DEF="$dropin_placed"
+else
+    echo "bad input: the mixed-product case runs on $compact"
+fi
+
+# Compare copies with release 3.0's layout, which must fail on each file named
+expect_dropin_failure() {
+    local name=$1 folder=$2 file
+    shift 2
+    cases=$((cases + 1))
+    echo "bad input: $name"
+    if run_make dropin-compare FLOW_RESULTS="$folder" DROPIN_FILES="$*" > "$bad/$name.log" 2>&1; then
+        echo "bad input: MISSED, $name passed, see $bad/$name.log"
+        missed=$((missed + 1))
+        return
+    fi
+    for file in "$@"; do
+        if ! grep -qF "dropin compare: $file differs from release 3.0's" "$bad/$name.log"; then
+            echo "bad input: MISSED, $name failed, but $file was not found to differ, see $bad/$name.log"
+            missed=$((missed + 1))
+            return
+        fi
+    done
+    grep -E "^dropin compare|^FAIL" "$bad/$name.log" | sed 's/^/    /'
+}
+
+if [ "$product" = "$dropin" ]; then
+    # Floorplans with the array centre as set and moved east by 0.01 of the core
+    # The unchanged one must equal release 3.0's, or the moved one proves nothing.
+    centre_x=$(awk '$1 == "set" && $2 == "array_centre_x" {print $3 + 0.01}' flow/settings.tcl)
+    [ -n "$centre_x" ] || not_made "no array_centre_x in flow/settings.tcl"
+    mkdir -p "$bad/dropin_centre"
+    printf '# Drop-in settings with the array centre moved\nset array_centre_x %s\n' "$centre_x" \
+        > "$bad/dropin_centre/settings.tcl"
+    for variant in same centre; do
+        folder=$bad/dropin_$variant/flow
+        if [ "$variant" = same ]; then
+            extra=()
+        else
+            extra=(PRODUCT_SETTINGS="$bad/dropin_centre/settings.tcl")
+        fi
+        echo "bad input: floorplan of the drop-in in $folder"
+        run_make floorplan "${extra[@]}" FLOW_RESULTS="$folder" THREADS="$threads" > "$bad/dropin_$variant.log" 2>&1 ||
+            not_made "the floorplan in $folder was not built, see $bad/dropin_$variant.log"
+    done
+    if run_make dropin-compare FLOW_RESULTS="$bad/dropin_same/flow" DROPIN_FILES=2_1_floorplan.def \
+        > "$bad/dropin_same_compare.log" 2>&1; then
+        grep "^PASS" "$bad/dropin_same_compare.log" | sed 's/^/    unchanged settings: /'
+    else
+        not_made "the floorplan with the settings as they are differs from release 3.0's, see $bad/dropin_same_compare.log"
+    fi
+    corridors=$(grep -h "^floorplan: trunk corridor" "$bad"/dropin_{same,centre}/flow/logs/2_1_floorplan.log 2>/dev/null |
+        sort -u | wc -l)
+    [ "$corridors" -eq 2 ] || not_made "the moved centre did not change the trunk corridor of the floorplan"
+    expect_dropin_failure dropin_centre_moved "$bad/dropin_centre/flow" 2_1_floorplan.def
+
+    # Copies of the final DEF, netlist and GDS with one byte changed in each
+    # The drop-in's own files must equal release 3.0's first.
+    final_files=(6_final.def 6_final.v 6_final.gds)
+    if run_make dropin-compare DROPIN_FILES="${final_files[*]}" > "$bad/dropin_same_final.log" 2>&1; then
+        grep "^PASS" "$bad/dropin_same_final.log" | sed 's/^/    unchanged files: /'
+    else
+        not_made "the drop-in's final files differ from release 3.0's, see $bad/dropin_same_final.log"
+    fi
+    mkdir -p "$bad/dropin_byte"
+    python3 - "$flow" "$bad/dropin_byte" "${final_files[@]}" <<'EOF' || not_made "the changed copies were not made"
+import shutil
+import sys
+
+source, target, *names = sys.argv[1:]
+for name in names:
+    shutil.copyfile(f"{source}/{name}", f"{target}/{name}")
+    with open(f"{target}/{name}", "r+b") as handle:
+        middle = handle.seek(0, 2) // 2
+        handle.seek(middle)
+        byte = handle.read(1)[0]
+        handle.seek(middle)
+        handle.write(bytes([byte ^ 1]))
+    print(f"bad input: byte {middle} of {name} changed from {byte:#04x} to {byte ^ 1:#04x}")
+EOF
+    expect_dropin_failure dropin_byte_changed "$bad/dropin_byte" "${final_files[@]}"
+else
+    echo "bad input: the comparison with release 3.0 runs on $dropin only"
+fi
+
 # Placement in which the first clock gate's enable is taken from the coef_valid port
-python3 - "$flow/3_place.def" "$bad/gate_from_port.def" <<'EOF' || echo "bad input: the port-driven enable was not planted"
+python3 - "$flow/3_place.def" "$bad/gate_from_port.def" <<'EOF' || not_made "the port-driven enable was not planted"
 import re
 import sys
 
@@ -275,7 +433,7 @@ expect_failure_on gate_enable_port "clock-gate enable from a port" path-classes 
 
 # Layout in which four of the eight registers nearest the cluster on clk_fabric are moved to clk_core
 # The vote is then four against four, a tie that goes to clk_core as in the spares stage.
-python3 - "$def_file" "$spares" "$bad/spare_tie_vote.def" <<'EOF_PY' || echo "bad input: the tied vote was not planted"
+python3 - "$def_file" "$spares" "$bad/spare_tie_vote.def" <<'EOF_PY' || not_made "the tied vote was not planted"
 import math
 import os
 import sys
@@ -325,13 +483,16 @@ expect_failure_on spare_tie_vote "$tie_line" spare-report \
 
 # Hold uncertainty of 100 ps, so the scan input paths miss hold
 sed -i '$a set_clock_uncertainty -hold 100 [all_clocks]' "$bad/constraints/shift.sdc" "$bad/constraints/func.sdc"
+routed_def=${OWN_ROUTED_DEF:-$flow/6_final.def}
+routed_spef=${OWN_ROUTED_SPEF:-$flow/6_final.spef}
+[ -f "$routed_def" ] && [ -f "$routed_spef" ] || not_made "no routed DEF and parasitics for the hold case"
 expect_failure hold_uncertainty hold-paths OWN_SDC="$bad/constraints/func.sdc" OWN_DIR="$bad/own" \
-    OWN_DEF="${OWN_ROUTED_DEF:-build/flow/6_final.def}" OWN_SPEF="${OWN_ROUTED_SPEF:-build/flow/6_final.spef}"
+    OWN_DEF="$routed_def" OWN_SPEF="$routed_spef"
 
 # RTL copy whose resid_valid register has no reset
 mkdir -p "$bad/rtl"
 cp rtl/*.sv "$bad/rtl/"
-python3 - "$bad/rtl/itx_resid_out.sv" <<'EOF'
+python3 - "$bad/rtl/itx_resid_out.sv" <<'EOF' || not_made "the resid_valid reset was not removed"
 import sys
 path = sys.argv[1]
 text = open(path).read()
@@ -342,5 +503,5 @@ open(path, "w").write(text.replace(old, "    if (!rst_n) begin\n"))
 EOF
 expect_failure reset_removed reset-sim OWN_RTL="$(ls "$bad"/rtl/*.sv | tr '\n' ' ')" OWN_DIR="$bad/own"
 
-echo "bad input: $cases cases, $missed passed"
-[ "$missed" -eq 0 ]
+echo "bad input: $cases cases on $product, $missed missed, $unmade inputs not made"
+[ "$missed" -eq 0 ] && [ "$unmade" -eq 0 ]
