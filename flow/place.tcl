@@ -26,9 +26,28 @@ estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
 
+# Keep setup repair off the spare flops' scan links
+# A metal-only ECO takes a spare flop's output from its one scan load, a flop or a
+# hold buffer. A channel cluster's next chain flop can lie over 35 um away, and setup
+# repair put two inverters on such a link in the compact derivative.
+set spare_links {}
+foreach inst [$block getInsts] {
+  if {[string match spare_*_dff* [$inst getName]]} {
+    set net [[$inst findITerm QN] getNet]
+    if {$net ne "NULL" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend spare_links $net
+    }
+  }
+}
+puts "place: [llength $spare_links] spare flop scan links kept from setup repair"
+
 # Repair setup at the slow corner
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+foreach net $spare_links {
+  $net setDoNotTouch 0
+}
 detailed_placement
 check_placement -verbose
 check_power_grid -net VDD
