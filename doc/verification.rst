@@ -78,13 +78,15 @@ Testbench runs
        covers of the register unit.
 
 The bank wrapper holds an assertion that no half, and so no macro, is read
-and written in one cycle. Three proofs in ``tests/formal/`` run in
+and written in one cycle. Four proofs in ``tests/formal/`` run in
 ``make formal``. ``pad_write`` shows that zero padding of a short block never
 meets a data write in the input buffer, ``bank_enable`` that a stuck chip
 enable of a transpose SRAM stays unseen, and ``lane_operand`` that no lane's
-accumulator reads the operand outside the cycle after an issue. The jobs
+accumulator reads the operand outside the cycle after an issue. These three
 carry over to the grade unchanged. They read only modules that are the same
-as in release 1.0, and the lane stages did not move.
+as in release 1.0, and the lane stages did not move. ``resid_entry_write``,
+from release 4.0, shows that no output-buffer entry is written in a cycle
+that pops it (below).
 
 Coverage and mutants
 --------------------
@@ -124,14 +126,30 @@ same word half a cycle early. The early word could only be seen by a pop of
 the same entry at the next edge, and a pop never meets a write of its own
 entry, because a slot's credit returns to the sequencer only in the cycle
 after its pop and a result reaches the buffer at least six cycles after its
-issue. The mutant is therefore unobservable at the ports by this reasoning.
-It is not proved, and the locked testbench has no run that could show it.
+issue. The locked testbench has no run that could show it.
 
-``make formal-bad`` runs the bank, bridge and lane jobs each on a
-deliberately observable variant, which must end in a counterexample. The bank
-job takes the same enable stuck at 0, the bridge job one read-data bit
-inverted, and the lane job an operand that is known in the issue cycle
-instead of the cycle after it.
+From release 4.0 the ``resid_entry_write`` job proves the property that
+makes this mutant unobservable. It takes the sequencer and the output buffer
+as they are connected in the block, and proves by k-induction (depth 4,
+about 1 s) that no entry's clock gate is enabled in a cycle that pops the
+same entry, for all 16 entries and in reset cycles too. The proof holds three
+invariants, which are asserted and so proved as well. The credits held by
+the sequencer, the tag stages, the assembly register, the buffer and the
+pending release never exceed 16. The assembly register holds at most two
+items. The write pointer runs ahead of the read pointer by the buffer count.
+The job assumes only a reset in the first cycle and ``scan_en`` low, and
+leaves ``resid_ready`` and the block contexts free, so it covers functional
+mode only. Returning a credit in the cycle of its pop would still be safe,
+because a result reaches the buffer seven cycles after its issue. The job's
+``bad`` task gives the sequencer one spare credit after reset and leaves the
+invariants out, so that the buffer can take a write into the entry that is
+being popped. It must end in a counterexample, and does after 26 cycles.
+
+``make formal-bad`` runs the bank, bridge, lane and output-buffer jobs each
+on a deliberately observable variant, which must end in a counterexample. The
+bank job takes the same enable stuck at 0, the bridge job one read-data bit
+inverted, the lane job an operand that is known in the issue cycle instead of
+the cycle after it, and the output-buffer job a spare credit.
 
 The bank job is a miter of two copies of both bank halves with the operand
 select, driven by one sequencer and one transpose write unit. It proves by
