@@ -821,6 +821,73 @@ g21-route-1).
      - 53.45% (run g12-place-1)
      - about 53.8% planned, 53.90% (floorplan check of run g21-route-1)
 
+Compact derivative
+------------------
+
+The compact derivative ``chenab_itx_g12_compact`` (release 4.0) is the grade
+of release 3.0 in a smaller outline, for a top that places the block anew
+rather than in the 1.06 GHz block's place. It has the same RTL, function,
+clocks, port budgets and timing limits, and the same 252 signal pins on the
+same edges in the same order along each edge, at new places. Its views are
+named ``chenab_itx_compact``, so that one top can hold both products.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - drop-in grade ``chenab_itx``
+     - compact derivative ``chenab_itx_compact``
+   * - die
+     - 162.864 x 101.790 um, 16,578 um2
+     - 153.792 x 96.120 um, 14,782 um2
+   * - core
+     - 160.704 x 99.630 um
+     - 151.632 x 93.960 um
+   * - SRAM block
+     - northeast corner
+     - northeast corner, x = 73.278 to 152.692 um, y = 51.312 to 95.040 um
+   * - ``clk_core`` pin
+     - M7, centre at x = 1.488 um on the south edge
+     - M7, centre at x = 1.488 um on the south edge
+   * - power grid
+     - M1 to M9, M9 straps of 1.6 um at 19.2 um are the supply pins
+     - the same layers, widths, pitches and offsets; the east edge's last
+       M9 straps lie 3.9 um (VDD) and 13.5 um (VSS) inside the die
+
+The pins of the derivative stand in the table below, which
+``scripts/pin_table.py`` writes from the derivative's outline file. Each
+pin's shape is that of release 1.0 on its layer.
+
+.. include:: compact_pins.inc
+
+You build the derivative with ``make route handoff
+PRODUCT=chenab_itx_g12_compact``, which writes its views into
+``build/compact/handoff/`` and lists their SHA-256 sums in
+``chenab_itx_compact.sha256``. The files are those of the table in What you
+receive, with ``chenab_itx_compact`` in place of ``chenab_itx`` in each name.
+The new name is that of the LEF macro, the GDS top cell, the Liberty cell and
+its libraries (``chenab_itx_compact_ss`` and so on), the top module of the
+netlist and the design of the SPEF. The RTL module is still ``chenab_itx``.
+The delivered SDC files name no design, so they read the same for both
+products.
+
+``make handoff`` checks every renamed copy against the routed files. The
+netlist must equal the routed one once its module is renamed back, the SPEF
+must differ in its ``*DESIGN`` line alone, and the GDS must have the one top
+cell ``chenab_itx_compact`` and equal the routed GDS in cells, shapes and
+instances once that cell is renamed back. No view may still name
+``chenab_itx``. The LEF must have the die of the derivative's outline and the
+shapes of all 252 signal pins in it. The outline does not place the supply
+pins, which are checked to lie on M9.
+
+Exempt the derivative from the check derates of your top with these two
+lines, beside or in place of those for ``chenab_itx``:
+
+.. code-block:: tcl
+
+   set_timing_derate -early -cell_check 1.0 [get_lib_cells */chenab_itx_compact]
+   set_timing_derate -late -cell_check 1.0 [get_lib_cells */chenab_itx_compact]
+
 Sign-off status
 ---------------
 

@@ -290,12 +290,15 @@ path-classes: $(CLASS_DEF)
 		{ grep -E "^FAIL" $(CLASS_LOG) | head -3; grep -vE "^FAIL" $(CLASS_LOG) | tail -3; exit 1; }
 	@sed -n '1,/^Startpoint/p' $(CLASS_REPORT) | grep -v '^Startpoint'
 
-# Outline and pins of the compact derivative, from release 1.0's pins and the derivative's settings
+# Outline and pins of the compact derivative, from release 1.0's pins and the derivative's settings,
+# and the pin table of the integration notes
 .PHONY: compact-outline
 compact-outline:
 	python3 scripts/compact_outline.py --reference flow/release_1.0_outline.def \
 		--settings flow/settings.tcl flow/settings_compact.tcl \
 		--macro-lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef --out flow/compact_outline.def
+	python3 scripts/pin_table.py --def flow/compact_outline.def --out doc/compact_pins.inc \
+		--title "Signal pins of the compact derivative, from west to north, each edge in its order"
 
 # Drop-in grade against release 3.0
 # The drop-in's layout must stay byte for byte that of release 3.0. DROPIN_FILES=2_1_floorplan.def

@@ -4,12 +4,25 @@ ifndef PNR
 $(error PNR is not set: include tools/tools.mk ahead of flow/handoff.mk)
 endif
 
-HANDOFF_DIR ?= build/handoff
-HANDOFF_FROM ?= build/flow
+HANDOFF_DIR ?= $(PRODUCT_BUILD)/handoff
+HANDOFF_FROM ?= $(FLOW_RESULTS)
 HANDOFF_THREADS ?= 4
 HANDOFF_SIGNOFF_REPORT ?= build/signoff/$(SIGNOFF_NAME)/report.json
 HANDOFF_SOURCES ?=
-HANDOFF_DESIGN = chenab_itx
+HANDOFF_OUTLINE ?= $(PRODUCT_OUTLINE)
+HANDOFF_GUIDE ?= doc/integration.rst
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# Names of the views and of the block in the routed files
+# The routed files keep the RTL top's name. Views of another name get it in each
+# file, and the check compares them with the routed files renamed back.
+HANDOFF_DESIGN = $(PRODUCT_VIEWS)
+HANDOFF_ROUTED_DESIGN = chenab_itx
+
+# The drop-in grade delivers release 1.0's LEF unchanged
+RELEASE_1.0_LEF_SHA256 = a074d51dc5eda91f4d467fd93940b8d53ccd880eb75c0e42246420376af455c7
+HANDOFF_LEF_SHA256 = $(if $(filter chenab_itx_g12,$(PRODUCT)),$(RELEASE_1.0_LEF_SHA256))
+
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_ROUTED = $(foreach kind,odb def v spef gds,$(HANDOFF_FROM)/6_final.$(kind))
 HANDOFF_SDC_FILES = constraints/views.sdc constraints/views_shift.sdc constraints/views_arc_block.sdc \
@@ -33,22 +46,32 @@ HANDOFF_VIEWS = func:SS:constraints/views.sdc func:TT:constraints/views.sdc func
 # Hold every timer session of the hand-off to its own thread budget
 $(HANDOFF_DIR)/views.done handoff-check handoff-sdc-check handoff-sdc-check-bad: THREADS = $(HANDOFF_THREADS)
 
-.PHONY: handoff handoff-views handoff-reports handoff-bench handoff-check handoff-check-bad handoff-sdc-check \
-	handoff-sdc-check-bad
+.PHONY: handoff handoff-product handoff-views handoff-reports handoff-bench handoff-check handoff-check-bad \
+	handoff-check-bad-product handoff-sdc-check handoff-sdc-check-bad
 
-# Views, reports and their check
+# Hand off every product, each into its own folder
+handoff:
+	@for product in $(PRODUCTS); do \
+	  $(MAKE) --no-print-directory handoff-product PRODUCT=$$product || exit 1; \
+	done
+
+# Views, reports and their check of one product
 # They run one after another, since the views and the loop report each take the thread budget.
-.NOTPARALLEL: handoff
-handoff: handoff-views handoff-reports handoff-check handoff-sdc-check
+.NOTPARALLEL: handoff-product
+handoff-product: handoff-views handoff-reports handoff-check handoff-sdc-check
 	@sha256sum $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) > $(HANDOFF_DIR)/$(HANDOFF_DESIGN).sha256
 	@echo "PASS handoff: $(HANDOFF_DIR), sha256 of every file in $(HANDOFF_DIR)/$(HANDOFF_DESIGN).sha256:"
 	@cat $(HANDOFF_DIR)/$(HANDOFF_DESIGN).sha256
 
-# Stamp the routed block and the scripts
+# Stamp the routed block, the views' name and the scripts
 # The routed files are taken as they stand, so a hand-off never starts the layout flow.
 $(HANDOFF_DIR)/stamps/views: FORCE
-	@$(STAMP) $@ $(HANDOFF_ROUTED) flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_arc.tcl flow/settings.tcl \
-		flow/corners.tcl $(HANDOFF_SDC_FILES)
+	@mkdir -p $(HANDOFF_DIR)/stamps
+	@echo "$(HANDOFF_DESIGN) from $(HANDOFF_ROUTED_DESIGN)" | cmp -s - $(HANDOFF_DIR)/stamps/name || \
+		echo "$(HANDOFF_DESIGN) from $(HANDOFF_ROUTED_DESIGN)" > $(HANDOFF_DIR)/stamps/name
+	@$(STAMP) $@ $(HANDOFF_DIR)/stamps/name $(HANDOFF_ROUTED) flow/handoff.tcl flow/handoff_sdc.tcl \
+		flow/handoff_arc.tcl scripts/handoff_rename.py flow/settings.tcl $(PRODUCT_SETTINGS) flow/corners.tcl \
+		$(HANDOFF_SDC_FILES)
 
 # Write the views, one corner and mode a session
 $(HANDOFF_DIR)/views.done: $(HANDOFF_DIR)/stamps/views
@@ -57,15 +80,23 @@ $(HANDOFF_DIR)/views.done: $(HANDOFF_DIR)/stamps/views
 	@for view in $(HANDOFF_VIEWS); do \
 	  mode=$${view%%:*}; rest=$${view#*:}; corner=$${rest%%:*}; sdc=$${rest#*:}; \
 	  echo "handoff: $$mode $$corner view from $(HANDOFF_FROM)/6_final.odb with $(HANDOFF_THREADS) threads"; \
-	  FLOW_RESULTS=$(HANDOFF_FROM) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
-	    HANDOFF_SDC=$$sdc HANDOFF_THREADS=$(HANDOFF_THREADS) \
+	  FLOW_RESULTS=$(HANDOFF_FROM) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DESIGN=$(HANDOFF_DESIGN) \
+	    HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_SDC=$$sdc HANDOFF_THREADS=$(HANDOFF_THREADS) \
 	    bash -o pipefail -c '$(PNR) flow/handoff.tcl 2>&1 | tee $(HANDOFF_LOGS)/'$$mode'_'$$corner'.log | \
 	    { grep -E --line-buffered "^handoff:|ERROR|^Error" || true; }' || exit 1; \
 	done
+ifeq ($(HANDOFF_DESIGN),$(HANDOFF_ROUTED_DESIGN))
 	@echo "handoff: copying the netlist, parasitics and GDS"
 	cp $(HANDOFF_FROM)/6_final.v $(HANDOFF_DIR)/$(HANDOFF_DESIGN).v
 	cp $(HANDOFF_FROM)/6_final.spef $(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef
 	cp $(HANDOFF_FROM)/6_final.gds $(HANDOFF_DIR)/$(HANDOFF_DESIGN).gds
+else
+	@echo "handoff: copying the netlist, parasitics and GDS as $(HANDOFF_DESIGN)"
+	$(HANDOFF_PYTHON) scripts/handoff_rename.py --old $(HANDOFF_ROUTED_DESIGN) --new $(HANDOFF_DESIGN) \
+		--netlist $(HANDOFF_FROM)/6_final.v $(HANDOFF_DIR)/$(HANDOFF_DESIGN).v \
+		--spef $(HANDOFF_FROM)/6_final.spef $(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef \
+		--gds $(HANDOFF_FROM)/6_final.gds $(HANDOFF_DIR)/$(HANDOFF_DESIGN).gds
+endif
 	@for mode in func shift; do \
 	  echo "handoff: resolving constraints/$$mode.sdc for the routed block"; \
 	  FLOW_RESULTS=$(HANDOFF_FROM) HANDOFF_SDC=constraints/$$mode.sdc \
@@ -104,12 +135,21 @@ handoff-reports:
 handoff-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(HANDOFF_THREADS) --only bench --out $(HANDOFF_DIR)/bench
 
+# Constraints of the top in the view check, with the block's cell under the views' name
+HANDOFF_TOP_SDC = $(HANDOFF_DIR)/arc/top.sdc
+
+$(HANDOFF_TOP_SDC): constraints/views_arc_top.sdc $(HANDOFF_DIR)/stamps/views
+	@mkdir -p $(@D)
+	sed -e 's|\*/$(HANDOFF_ROUTED_DESIGN)\]|*/$(HANDOFF_DESIGN)]|' $< > $@
+
 # Check the views against the routed block and a top built on each arc corner's view
-handoff-check: handoff-views
-	python3 scripts/check_views.py --views $(HANDOFF_DIR) --netlist $(HANDOFF_FROM)/6_final.v \
+handoff-check: handoff-views $(HANDOFF_TOP_SDC)
+	python3 scripts/check_views.py --views $(HANDOFF_DIR) --top $(HANDOFF_DESIGN) \
+		--routed-top $(HANDOFF_ROUTED_DESIGN) --netlist $(HANDOFF_FROM)/6_final.v \
 		--spef $(HANDOFF_FROM)/6_final.spef --gds $(HANDOFF_FROM)/6_final.gds --def $(HANDOFF_FROM)/6_final.def \
 		--arc-flat $(HANDOFF_ARC_FLAT) --arc-corners $(HANDOFF_ARC_CORNERS) \
-		--top-sdc constraints/views_arc_top.sdc --doc doc/integration.rst --outline-def flow/release_1.0_outline.def
+		--top-sdc $(HANDOFF_TOP_SDC) --doc $(HANDOFF_GUIDE) --outline-def $(HANDOFF_OUTLINE) \
+		$(if $(HANDOFF_LEF_SHA256),--lef-sha256 $(HANDOFF_LEF_SHA256))
 
 # Compare each delivered SDC with its source as the timer reads them
 HANDOFF_SDC_DELIVERED ?= $(HANDOFF_DIR)
@@ -166,6 +206,19 @@ handoff-sdc-check-bad: handoff-views
 	echo "PASS handoff-sdc-check-bad: the changed budget and the helper's source line were both found"
 
 # Run the view check and the two report documents on broken inputs, where they must fail
-handoff-check-bad: handoff-views handoff-sdc-check-bad
-	bash scripts/check_views_bad.sh $(HANDOFF_DIR) $(HANDOFF_FROM) $(HANDOFF_SIGNOFF_REPORT) \
-		constraints/views_arc_top.sdc doc/integration.rst "$(HANDOFF_SOURCES)"
+# The other outline gives a LEF of the wrong die, the drop-in's for the derivative and the other way round.
+HANDOFF_OUTLINES = flow/release_1.0_outline.def flow/compact_outline.def
+HANDOFF_OTHER_OUTLINE = $(firstword $(filter-out $(HANDOFF_OUTLINE),$(HANDOFF_OUTLINES)))
+
+handoff-check-bad:
+	@status=0; \
+	for product in $(PRODUCTS); do \
+	  $(MAKE) --no-print-directory handoff-check-bad-product PRODUCT=$$product || status=1; \
+	done; \
+	exit $$status
+
+handoff-check-bad-product: handoff-views handoff-sdc-check-bad $(HANDOFF_TOP_SDC)
+	bash scripts/check_views_bad.sh --views $(HANDOFF_DIR) --routed $(HANDOFF_FROM) \
+		--report $(HANDOFF_SIGNOFF_REPORT) --top-sdc $(HANDOFF_TOP_SDC) --guide $(HANDOFF_GUIDE) \
+		--design $(HANDOFF_DESIGN) --routed-design $(HANDOFF_ROUTED_DESIGN) --outline $(HANDOFF_OUTLINE) \
+		--other-outline $(HANDOFF_OTHER_OUTLINE) --lef-sha256 "$(HANDOFF_LEF_SHA256)" --sources "$(HANDOFF_SOURCES)"

@@ -6,6 +6,7 @@ set results [file normalize $::env(FLOW_RESULTS)]
 set handoff [file normalize $::env(HANDOFF_DIR)]
 set view_corner $::env(HANDOFF_CORNER)
 set view_mode $::env(HANDOFF_MODE)
+set view_design $::env(HANDOFF_DESIGN)
 file mkdir $handoff
 set_thread_count $::env(HANDOFF_THREADS)
 
@@ -29,11 +30,12 @@ puts "handoff: read 6_final.odb, $::env(HANDOFF_SDC) and 6_final.spef"
 
 # Write the timing view
 switch $view_mode {
-  func {set library ${design}_$view_corner_name}
-  shift {set library ${design}_shift_$view_corner_name}
+  func {set library ${view_design}_$view_corner_name}
+  shift {set library ${view_design}_shift_$view_corner_name}
   default {error "handoff: mode $view_mode is neither func nor shift"}
 }
-write_timing_model -corner $view_corner_name -library_name $library -cell_name $design $handoff/$library.lib.part
+write_timing_model -corner $view_corner_name -library_name $library -cell_name $view_design \
+  $handoff/$library.lib.part
 
 # Give the view the die's area
 # The writer gives the area of the cells and SRAMs, but the top must reserve the whole outline.
@@ -55,7 +57,22 @@ file delete $handoff/$library.lib.part
 puts "handoff: wrote $library.lib with the die area [format %.4f $die_area] um2"
 
 # Write the abstract once, with the typical corner
+# The writer names the macro after the block, which cannot be renamed in the database,
+# so the view's name is put into the MACRO, FOREIGN and END lines of its text.
 if {$view_corner eq "TT" && $view_mode eq "func"} {
-  write_abstract_lef -bloat_occupied_layers $handoff/$design.lef
-  puts "handoff: wrote $design.lef"
+  set block_name [$block getName]
+  write_abstract_lef -bloat_occupied_layers $handoff/$view_design.lef.part
+  set input [open $handoff/$view_design.lef.part r]
+  set text [read $input]
+  close $input
+  set pattern [format {^(MACRO|  FOREIGN|END) %s\M} $block_name]
+  set found [regsub -all -line $pattern $text "\\1 $view_design" text]
+  if {$found != 3} {
+    error "handoff: $view_design.lef.part names $block_name in $found MACRO, FOREIGN or END lines, not 3"
+  }
+  set output [open $handoff/$view_design.lef w]
+  puts -nonewline $output $text
+  close $output
+  file delete $handoff/$view_design.lef.part
+  puts "handoff: wrote $view_design.lef, macro $view_design from block $block_name"
 }

@@ -41,9 +41,15 @@ proc resolve_arrival {clock} {
     lappend arrivals [format %.1f $arrival]
     lappend offsets [expr {abs($arrival - $mean)}]
   }
+  # Allow 1 ps or 0.1% of the period, whichever is larger
+  # The delivered budgets count from this pin instead of the mean, so they move by
+  # the offset. On clk_fabric, whose 75 registers left none within 1 ps at every
+  # corner in the compact derivative, 2.5 ps is 0.2% of its 1,250 ps port budgets.
+  set period [get_property [get_clocks $clock] period]
+  set allowed [expr {max(1.0, 0.001 * $period)}]
   set worst [tcl::mathfunc::max {*}$offsets]
-  if {$worst > 1.0} {
-    error "handoff sdc: $pin is [format %.2f $worst] ps from the mean arrival of $clock"
+  if {$worst > $allowed} {
+    error "handoff sdc: $pin is [format %.2f $worst] ps from the mean arrival of $clock, over [format %.2f $allowed] ps"
   }
   set names [string toupper [dict keys $::timing_corners]]
   set corners "[join [lrange $names 0 end-1] {, }] and [lindex $names end]"

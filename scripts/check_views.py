@@ -3,6 +3,7 @@
 
 import argparse
 import hashlib
+import itertools
 import re
 import shutil
 import subprocess
@@ -269,6 +270,60 @@ def sha256(path):
     return digest.hexdigest()
 
 
+def netlist_renamed_back(path, top, routed_top):
+    """Return the netlist with its top module given the routed block's name again, and the module lines renamed."""
+    data = Path(path).read_bytes()
+    return re.subn(rb"^module " + re.escape(top.encode()) + rb"(?=[\s(])", b"module " + routed_top.encode(),
+                   data, flags=re.M)
+
+
+def spef_differences(path, source):
+    """Return (line number, view line, routed line) of the first lines in which two SPEF files differ."""
+    differ = []
+    with open(path, "rb") as view, open(source, "rb") as routed:
+        for number, (view_line, routed_line) in enumerate(itertools.zip_longest(view, routed), 1):
+            if view_line != routed_line:
+                differ.append((number, view_line, routed_line))
+                if len(differ) > 10:
+                    break
+    return differ
+
+
+def gds_renamed(path, source, top, routed_top):
+    """Return the GDS's top cells, whether it holds a cell of the routed name and whether it equals the routed GDS."""
+    import klayout.db as db
+
+    view = db.Layout()
+    view.read(str(path))
+    tops = [cell.name for cell in view.top_cells()]
+    old_cell = view.has_cell(routed_top)
+    if tops != [top] or old_cell:
+        return tops, old_cell, False
+
+    # Compare layouts, not bytes, because the renamed copy is written anew and its cells come in another order.
+    view.cell(top).name = routed_top
+    routed = db.Layout()
+    routed.read(str(source))
+    return tops, old_cell, db.LayoutDiff().compare(routed, view, db.LayoutDiff.Silent)
+
+
+def old_name_lines(path, name, top):
+    """Return the first few lines of a text view that name the routed block, alone or as the head of a name.
+
+    The view's own name is not counted where it begins with the routed block's."""
+    suffix = top[len(name):] if top.startswith(name) else ""
+    pattern = re.compile(rb"(?<![\w$])" + re.escape(name.encode())
+                         + (rb"(?!" + re.escape(suffix.encode()) + rb")" if suffix else b""))
+    found = []
+    with open(path, "rb") as handle:
+        for number, line in enumerate(handle, 1):
+            if pattern.search(line):
+                found.append(f"line {number}: {line.decode(errors='replace').strip()[:60]}")
+                if len(found) == 3:
+                    break
+    return found
+
+
 def arcs_of(pins, port, clock, kinds):
     """Return the timing types of the port's arcs related to the clock or pin, among the given kinds."""
     if port not in pins:
@@ -334,7 +389,8 @@ def top_timing(sta, library_file, top_sdc, top, corner, work):
 def main():
     parser = argparse.ArgumentParser(description="Check the hand-off views against the routed block")
     parser.add_argument("--views", required=True, help="folder of the views")
-    parser.add_argument("--top", default="chenab_itx")
+    parser.add_argument("--top", default="chenab_itx", help="name of the views")
+    parser.add_argument("--routed-top", default="chenab_itx", help="name of the block in the routed files")
     parser.add_argument("--netlist", required=True, help="final netlist of the routed block")
     parser.add_argument("--spef", required=True, help="parasitics of the routed block")
     parser.add_argument("--gds", required=True, help="GDS of the routed block")
@@ -344,8 +400,8 @@ def main():
     parser.add_argument("--arc-corners", nargs="+", default=["ss", "ff"], help="corners of the arc comparison")
     parser.add_argument("--top-sdc", required=True, help="constraints of the top that instantiates a view")
     parser.add_argument("--doc", required=True, help="integration guide that states the top's derate setting")
-    parser.add_argument("--outline-def", required=True,
-                        help="outline and pins of the block that this one replaces, which the LEF must keep")
+    parser.add_argument("--outline-def", required=True, help="outline and pins that the LEF must have")
+    parser.add_argument("--lef-sha256", help="SHA-256 of the LEF that this one must equal byte for byte")
     parser.add_argument("--sta", default="sta", help="OpenSTA command")
     parser.add_argument("--corners", nargs="+", default=["ss", "tt", "ff"], help="corners of the functional views")
     parser.add_argument("--shift-corners", nargs="+", default=["ss", "ff"], help="corners of the shift views")
@@ -353,6 +409,7 @@ def main():
 
     views = Path(args.views)
     top = args.top
+    routed_top = args.routed_top
     failures = []
 
     def check(condition, message):
@@ -365,13 +422,44 @@ def main():
     print(f"check views: {len(ports)} port bits in {views / f'{top}.v'}", flush=True)
 
     # Compare the copies with the routed block
-    for name, source in ((f"{top}.v", args.netlist), (f"{top}.spef", args.spef), (f"{top}.gds", args.gds)):
-        copy = views / name
-        check(copy.is_file() and sha256(copy) == sha256(source), f"{name} equals {source}")
+    if top == routed_top:
+        for name, source in ((f"{top}.v", args.netlist), (f"{top}.spef", args.spef), (f"{top}.gds", args.gds)):
+            copy = views / name
+            check(copy.is_file() and sha256(copy) == sha256(source), f"{name} equals {source}")
+    else:
+        print(f"check views: views named {top}, routed block {routed_top}", flush=True)
+        netlist, renamed = netlist_renamed_back(views / f"{top}.v", top, routed_top)
+        check(renamed == 1 and netlist == Path(args.netlist).read_bytes(),
+              f"{top}.v equals {args.netlist} with its module renamed back ({renamed} module lines renamed)")
+        differ = spef_differences(views / f"{top}.spef", args.spef)
+        design_only = (len(differ) == 1 and differ[0][1] == f'*DESIGN "{top}"\n'.encode()
+                       and differ[0][2] == f'*DESIGN "{routed_top}"\n'.encode())
+        check(design_only, f"{top}.spef equals {args.spef} but for its *DESIGN line ({len(differ)} lines differ"
+              f"{', first at line %d' % differ[0][0] if differ else ''})")
+        tops, old_cell, same = gds_renamed(views / f"{top}.gds", args.gds, top, routed_top)
+        check(tops == [top] and not old_cell, f"{top}.gds has the one top cell {top} and no cell {routed_top} "
+              f"(top cells: {' '.join(tops) or 'none'})")
+        check(same, f"{top}.gds equals {args.gds} in cells, shapes and instances with its top cell renamed back")
+
+        # Find the routed block's name left in a view
+        texts = [f"{top}.lef", f"{top}.v", f"{top}.spef", f"{top}_func.sdc", f"{top}_shift.sdc"]
+        texts += [f"{top}_{corner}.lib" for corner in args.corners]
+        texts += [f"{top}_shift_{corner}.lib" for corner in args.shift_corners]
+        for name in texts:
+            found = old_name_lines(views / name, routed_top, top)
+            check(not found, f"{name} names {routed_top} nowhere{' (' + '; '.join(found) + ')' if found else ''}")
     spef_head = (views / f"{top}.spef").read_text(errors="replace")[:2000]
     check(re.search(r'^\*DESIGN\s+"%s"' % top, spef_head, re.M) is not None, f"{top}.spef names design {top}")
 
     # Check the abstract
+    lef_text = (views / f"{top}.lef").read_text()
+    macros = re.findall(r"^MACRO\s+(\S+)", lef_text, re.M)
+    foreign = re.findall(r"^\s*FOREIGN\s+(\S+)", lef_text, re.M)
+    check(macros == [top] and foreign == [top], f"LEF holds the one macro {top}, FOREIGN {top} "
+          f"(MACRO {' '.join(macros) or 'none'}, FOREIGN {' '.join(foreign) or 'none'})")
+    if args.lef_sha256:
+        check(sha256(views / f"{top}.lef") == args.lef_sha256,
+              f"{top}.lef equals byte for byte the LEF of SHA-256 {args.lef_sha256}")
     size, pins, obstruction_layers = lef_macro(views / f"{top}.lef", top)
     die = die_size(args.def_file)
     outline = size[0] * size[1]
@@ -395,16 +483,29 @@ def main():
               f"{' with %d shapes' % pin['shapes'] if pin else ''}")
     check({f"M{layer}" for layer in range(1, 10)} <= obstruction_layers, "LEF obstructs M1 to M9")
 
-    # Check that the abstract keeps the outline and pins of the block it replaces
+    # Check that the abstract has the outline and pins of its outline file
     kept_die = die_size(args.outline_def)
     check(abs(size[0] - kept_die[0]) < 1e-3 and abs(size[1] - kept_die[1]) < 1e-3,
           f"LEF size equals the die of {args.outline_def}, {kept_die[0]} x {kept_die[1]} um")
     lef_shapes = lef_pin_shapes(views / f"{top}.lef", top)
     kept_shapes = def_pin_shapes(args.outline_def)
-    moved = sorted(name for name in kept_shapes.keys() | lef_shapes.keys()
+
+    # Leave out supply pins that the outline does not place, as the power grid makes them in the flow.
+    # They are held to their layer above.
+    unplaced = sorted(name for name, pin in pins.items()
+                      if pin["use"] in ("power", "ground") and name not in kept_shapes)
+    moved = sorted(name for name in (kept_shapes.keys() | lef_shapes.keys()) - set(unplaced)
                    if kept_shapes.get(name) != lef_shapes.get(name))
     check(not moved, f"LEF pin shapes equal the {len(kept_shapes)} pins of {args.outline_def} "
-          f"({len(moved)} differ{': ' + ' '.join(moved[:8]) if moved else ''})")
+          f"({len(moved)} differ{': ' + ' '.join(moved[:8]) if moved else ''}"
+          f"{'; ' + ' and '.join(unplaced) + ' not in the outline' if unplaced else ''})")
+
+    # Check the design that the constraints name
+    for mode in ("func", "shift"):
+        designs = re.findall(r"^\s*current_design\s+(\S+)", (views / f"{top}_{mode}.sdc").read_text(), re.M)
+        others = [design for design in designs if design.strip("{}\"") != top]
+        check(not others, f"{top}_{mode}.sdc names no design other than {top}"
+              f"{' (current_design ' + ' '.join(others) + ')' if others else ''}")
 
     # Check what every timing view shares
     sta = shutil.which(args.sta)
@@ -545,6 +646,6 @@ def main():
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except (OSError, ValueError, subprocess.SubprocessError) as error:
+    except (OSError, ValueError, ImportError, subprocess.SubprocessError) as error:
         print(f"FAIL check views: {error}", flush=True)
         sys.exit(1)

@@ -3,18 +3,35 @@
 
 set -uo pipefail
 
-if [ $# -ne 5 ] && [ $# -ne 6 ]; then
-  echo "usage: $0 VIEWS ROUTED SIGNOFF_REPORT TOP_SDC GUIDE [SOURCES]" >&2
-  exit 2
-fi
-sources=${6:-}
+usage="usage: $0 --views DIR --routed DIR --report SIGNOFF_REPORT --top-sdc SDC --guide RST --design NAME
+  --routed-design NAME --outline DEF --other-outline DEF [--lef-sha256 HASH] [--sources DIR]"
+sources=
+lef_sha256=
+views= routed= report= top_sdc= guide= design= routed_design= outline= other_outline=
+while [ $# -gt 0 ]; do
+  if [ $# -lt 2 ]; then echo "$usage" >&2; exit 2; fi
+  case $1 in
+    --views) views=$(realpath "$2") ;;
+    --routed) routed=$2 ;;
+    --report) report=$2 ;;
+    --top-sdc) top_sdc=$(realpath "$2") ;;
+    --guide) guide=$(realpath "$2") ;;
+    --design) design=$2 ;;
+    --routed-design) routed_design=$2 ;;
+    --outline) outline=$2 ;;
+    --other-outline) other_outline=$2 ;;
+    --lef-sha256) lef_sha256=$2 ;;
+    --sources) sources=$2 ;;
+    *) echo "$usage" >&2; exit 2 ;;
+  esac
+  shift 2
+done
+for value in "$views" "$routed" "$report" "$top_sdc" "$guide" "$design" "$routed_design" "$outline" "$other_outline"; do
+  if [ -z "$value" ]; then echo "$usage" >&2; exit 2; fi
+done
 prefix=${sources:+${sources%/}/}
-views=$(realpath "$1")
-routed=$2
-report=$3
-top_sdc=$(realpath "$4")
-guide=$(realpath "$5")
-design=chenab_itx
+renamed=$([ "$design" != "$routed_design" ] && echo yes || echo no)
+echo "check views bad: views $design of the routed $routed_design in $views, outline $outline"
 routed_files="$routed/6_final.odb $routed/6_final.def $routed/6_final.v $routed/6_final.spef $routed/6_final.gds"
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
@@ -53,10 +70,10 @@ run_case() {
   extra_options=
   eval "$breaker"
   echo "check views bad: $name"
-  python3 scripts/check_views.py --views "$case_dir" --netlist "$routed/6_final.v" --spef "$routed/6_final.spef" \
-    --gds "$routed/6_final.gds" --def "$routed/6_final.def" --arc-flat $case_arc_flat \
-    --top-sdc "$case_top_sdc" --doc "$case_guide" --outline-def flow/release_1.0_outline.def $extra_options \
-    > "$work/$name.log" 2>&1
+  python3 scripts/check_views.py --views "$case_dir" --top "$design" --routed-top "$routed_design" \
+    --netlist "$routed/6_final.v" --spef "$routed/6_final.spef" --gds "$routed/6_final.gds" \
+    --def "$routed/6_final.def" --arc-flat $case_arc_flat --top-sdc "$case_top_sdc" --doc "$case_guide" --outline-def "$outline" \
+    ${lef_sha256:+--lef-sha256 $lef_sha256} $extra_options > "$work/$name.log" 2>&1
   judge "$name" "$expected" $? "$work/$name.log"
 }
 
@@ -79,6 +96,18 @@ run_case lef_supply_layer "FAIL VDD is a power pin on M9" \
   'edit_copy $design.lef "/^  PIN VDD$/,/^  END VDD$/s/LAYER M9/LAYER M8/"'
 run_case lef_pin_moved "FAIL LEF pin shapes equal the" \
   'edit_copy $design.lef "/^  PIN coef_valid$/,/^  END coef_valid$/s/RECT +0 /RECT  0.048 /"'
+
+# Give the abstract the die of the other product
+other_size=$(python3 -c "import sys; sys.path.insert(0, 'scripts'); from check_views import die_size; \
+print('%g BY %g' % die_size(sys.argv[1]))" "$other_outline") ||
+  { echo "check views bad: FAIL no die in $other_outline"; exit 1; }
+run_case lef_other_die "FAIL LEF size equals the die of $outline" \
+  'edit_copy $design.lef "s/^  SIZE .* ;$/  SIZE $other_size ;/"'
+
+# Change the abstract by a comment alone, which only the byte comparison sees
+if [ -n "$lef_sha256" ]; then
+  run_case lef_bytes "FAIL $design.lef equals byte for byte" 'edit_copy $design.lef "\$a # edited"'
+fi
 
 # Give a view the area of its cells and SRAMs, as the writer does
 run_case cell_area "FAIL ${design}_ss has the area" \
@@ -207,6 +236,66 @@ run_case timer_missing "FAIL OpenSTA" 'extra_options="--sta no-such-timer"'
 # Change the netlist copy
 run_case netlist_changed "FAIL $design.v equals" \
   'rm $case_dir/$design.v; sed -e "1s/^/\/\/ changed\n/" $views/$design.v > $case_dir/$design.v'
+
+# Name another design in the constraints
+other_design=$([ $renamed = yes ] && echo "$routed_design" || echo "${design}_other")
+run_case sdc_other_design "FAIL ${design}_func.sdc names no design other than $design" \
+  'edit_copy ${design}_func.sdc "1a current_design $other_design"'
+
+# Leave the routed block's name in one view of the renamed copy, or change a renamed file
+if [ $renamed = yes ]; then
+  run_case netlist_old_module "FAIL check views: .*no module $design" \
+    'rm $case_dir/$design.v; cp $routed/6_final.v $case_dir/$design.v'
+  run_case spef_old_design "FAIL $design.spef equals $routed/6_final.spef but for its \*DESIGN line" \
+    'rm $case_dir/$design.spef; cp $routed/6_final.spef $case_dir/$design.spef'
+  run_case spef_changed "FAIL $design.spef equals $routed/6_final.spef but for its \*DESIGN line" \
+    'edit_copy $design.spef "s/^\*DATE \"\"$/*DATE \"edited\"/"'
+  run_case gds_old_top "FAIL $design.gds has the one top cell $design" \
+    'rm $case_dir/$design.gds; cp $routed/6_final.gds $case_dir/$design.gds'
+  drop_shape() {
+    rm "$case_dir/$design.gds"
+    ${PYTHON_EXE:-python3} - "$views/$design.gds" "$case_dir/$design.gds" <<'EOF_PYTHON'
+import sys
+import klayout.db as db
+layout = db.Layout()
+layout.read(sys.argv[1])
+top = layout.top_cells()[0]
+layer = next(index for index in layout.layer_indexes() if not top.shapes(index).is_empty())
+shapes = top.shapes(layer)
+shapes.erase(next(iter(shapes.each())))
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(sys.argv[2], options)
+print(f"dropped one shape of {top.name} on layer {layout.get_info(layer)}")
+EOF_PYTHON
+  }
+  run_case gds_shape_dropped "FAIL $design.gds equals $routed/6_final.gds in cells, shapes and instances" drop_shape
+  run_case lef_old_foreign "FAIL LEF holds the one macro $design, FOREIGN $design" \
+    'edit_copy $design.lef "s/^  FOREIGN $design /  FOREIGN $routed_design /"'
+  run_case liberty_old_cell "FAIL ${design}_tt.lib names $routed_design nowhere" \
+    'edit_copy ${design}_tt.lib "s/^  cell \(\"$design\"\) \{/  cell (\"$routed_design\") {/"'
+  run_case liberty_old_library "FAIL ${design}_shift_ss.lib names $routed_design nowhere" \
+    'edit_copy ${design}_shift_ss.lib "s/^library \(${design}_shift_ss\)/library (${routed_design}_shift_ss)/"'
+fi
+
+# Rename routed files that are already renamed, which the copy step must refuse
+# $1 case name, $2 message it must print, $3 netlist, $4 parasitics, $5 GDS
+run_rename_case() {
+  local name=$1 expected=$2
+  echo "check views bad: $name"
+  ${PYTHON_EXE:-python3} scripts/handoff_rename.py --old "$routed_design" --new "$design" \
+    --netlist "$3" "$work/$name.v" --spef "$4" "$work/$name.spef" --gds "$5" "$work/$name.gds" > "$work/$name.log" 2>&1
+  judge "$name" "$expected" $? "$work/$name.log"
+  rm -f "$work/$name.v" "$work/$name.spef" "$work/$name.gds"
+}
+if [ $renamed = yes ]; then
+  run_rename_case rename_netlist_twice "FAIL handoff rename: .* has 0 module lines of $routed_design" \
+    "$views/$design.v" "$routed/6_final.spef" "$routed/6_final.gds"
+  run_rename_case rename_spef_twice "FAIL handoff rename: .* has 0 \*DESIGN lines of $routed_design" \
+    "$routed/6_final.v" "$views/$design.spef" "$routed/6_final.gds"
+  run_rename_case rename_gds_twice "FAIL handoff rename: .* not $routed_design alone" \
+    "$routed/6_final.v" "$routed/6_final.spef" "$views/$design.gds"
+fi
 
 # Write the stall document from an edited sign-off report
 # The report's source hashes are first set to the checkout, so that only the edit can fail it.
