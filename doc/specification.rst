@@ -2614,6 +2614,148 @@ the core reset, as they did on the ungated form. The fault
 ``u_blocks_in_gate``, so BLOCKS_IN keeps its count through a core reset, and
 ``test=resets,seed=6`` must fail on it.
 
+Compact derivative (release 4.0)
+--------------------------------
+
+The compact derivative ``chenab_itx_g12_compact`` is the grade of release
+3.0 in an outline at least 10% smaller, for a parent that places the block
+anew. It has the RTL, bench, clocks, modes, port budgets and every other
+limit of the grade, and the same 252 signal pins on the same edges in the
+same order along each edge. Its die area must stay at or under 14,900 um2,
+against the 16,578 um2 of release 1.0's outline. Both products are laid out
+from one synthesized netlist by the same stage scripts.
+
+Two products in one tree
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The make variable ``PRODUCT`` names the product, and every layout target,
+own check, sign-off run and hand-off takes its files from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - ``chenab_itx_g12`` (drop-in, default)
+     - ``chenab_itx_g12_compact``
+   * - settings
+     - ``flow/settings.tcl``
+     - ``flow/settings.tcl``, then ``flow/settings_compact.tcl``
+   * - outline file
+     - ``flow/release_1.0_outline.def``
+     - ``flow/compact_outline.def``
+   * - layout and own checks
+     - ``build/flow``, ``build/own``
+     - ``build/compact/flow``, ``build/compact/own``
+   * - sign-off configuration
+     - ``signoff/chenab_itx_g12.toml``
+     - ``signoff/chenab_itx_g12_compact.toml``
+   * - hand-off views
+     - ``chenab_itx`` in ``build/handoff``
+     - ``chenab_itx_compact`` in ``build/compact/handoff``
+
+The derivative's settings file is read only for the derivative, so no input
+of the drop-in's stages depends on it. The drop-in's layout must stay byte
+for byte that of release 3.0. ``make dropin-compare`` compares its final DEF,
+netlist and GDS with the SHA-256 of release 3.0's files in
+``flow/release_3.0_layout.sha256``, and CI compares its floorplan DEF the
+same way.
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At the floorplan the synthesized netlist of release 3.0 has 36,865 cells of
+5,225.7 um2 and eight macros of 2,889.2 um2, 8,114.9 um2 in all. The outline
+is a rectangle at 1.6:1 with release 1.0's core inset of 1.08 um on every
+side, and the core must hold whole sites (0.054 um) and rows (0.27 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - die
+     - 153.792 x 96.120 um, 14,782 um2 (10.8% below 16,578 um2)
+   * - core
+     - 151.632 x 93.960 um (2,808 sites by 348 rows), 14,247 um2
+   * - utilization at the floorplan
+     - 8,114.9 / 14,247.3 = 56.96%
+   * - bank block with its halos
+     - 80.5 x 44.8 um, 3,608 um2
+   * - free core area for the cells
+     - about 10,640 um2
+   * - cell density after routing, at release 3.0's 6,169 um2 of logic cells
+     - about 58%, against about 49% in the grade
+
+One row more at 1.6:1 (154.440 x 96.390 um, 14,887 um2) is the largest
+outline under the goal, so the first outline leaves one step and no more.
+Inside the outline, the bank channels can narrow from 6.0 um to their
+minimum of 5.0 um, which gives about 87 um2 back to the cells, and placement
+padding and density settle the rest. The step up was to be taken only if
+the first global route overflowed after those measures. In run c40-1 the
+first global route had no overflow at 21.25% usage (18.27% in the grade), so
+the first outline stands and the channels keep 6.0 um.
+
+The requirements' starting utilization of 53% sized the 1.06 GHz block. The
+derivative's outline is set by its area goal instead, and the floorplan
+check prints its utilization beside this section's 57.0%.
+
+``scripts/compact_outline.py`` writes the outline file (``make
+compact-outline``) from ``outline_die`` in ``flow/settings_compact.tcl`` and
+release 1.0's outline file. The floorplan check holds the derivative's die,
+core, rows and aspect ratio to it.
+
+Pins
+~~~~
+
+The pin script keeps each signal pin's edge, its layer and its order along
+the edge from release 1.0's outline file, and places the pins on the new
+edges by the rules of release 1.0's pin placement. No coordinate of 1.0 is
+copied.
+
+* ``clk_core`` lies on M7 at 1.5 um from the southwest corner, ``rst_core_n``
+  on M4 at 3.5 um up the west edge, and ``clk_fabric`` and ``rst_fabric_n``
+  on M5 at 4.5 and 5.5 um along the south edge, each on the nearest track.
+* The other pins stand in the regions of release 1.0. The coefficient stream
+  takes the west edge from 5.5 um to 1 um below the top, AHB-Lite and
+  ``irq`` the south edge from 7.5 um to the middle, the residual stream the
+  east edge from 1 um to the bank block's halo, and scan the north edge from
+  1 um to the bank block's halo.
+* A gap of more than 2 um between neighbours on an edge of release 1.0 ends
+  a group. 1.0's pin placer put each group beside the logic that it feeds, so
+  each group keeps its centre at the same share of its region, and the data
+  flow of the floorplan keeps those shares.
+* Inside a group, pins sit on the tracks of their layers at a spacing of two
+  tracks on each layer (M4 and M5 at 48 nm, M6 and M7 at 64 nm). Groups that
+  would overlap are pushed apart in order.
+
+The floorplan check compares each pin's edge and order with release 1.0's,
+and sign-off holds the ports and the pin order to release 1.0 with
+``[frozen]``.
+
+Floorplan
+~~~~~~~~~
+
+The data flow is that of the grade, in the smaller core. The bank block keeps
+its size and stands in the northeast corner, from x = 73.278 to 152.692 um
+and y = 51.312 to 95.040 um. It takes 52% of the core's width and 47% of its
+height, against 49% and 44% in the grade. The array centre, where the
+operand registers sit and the clock trunk ends, stays at the grade's share of
+the free region west and south of the bank block (72% of its west edge and
+83% of its south edge). That is 0.34 and 0.44 of the core, at (52.6, 42.4)
+um. The trunk corridor runs from the southwest pin to that point.
+
+The power grid keeps its layers, widths, pitches and offsets. M7 straps of
+each net lie 9.6 um apart, so every SRAM (16.72 um wide) has a VDD and a VSS
+strap above it. At the east edge the last M9 straps lie 3.9 um (VDD) and
+13.5 um (VSS) inside the die, against 13.0 um (VDD) and 3.4 um (VSS) in the
+grade. The worst static drop sits at the SRAM supply pins, whose current does
+not change, so the drop must stay within the grade's share of 2.48%.
+
+The spare grid stays 10 by 7. In the smaller core its pitches are 15.2 x
+13.4 um, and a cell at the corner of a grid cell lies 12.6 um from the
+clusters around it.
+
 Releases
 --------
 
