@@ -7,8 +7,9 @@ later in the schedule and the register bridge, ECO1 to ECO5 in the design of
 the ECO that adds ERR_BLOCK for release 1.1, G1 to G5 in the design of the 1.2
 GHz grade ``chenab_itx_g12``, S1 to S5 in the design of its spare cells and
 metal-only ECO stage for release 2.1, D1 to D5 in the design of
-DONE_ON_IDLE, the metal-only change of release 2.2, and P1 to P5 in the
-design of the power recovery of release 3.0. The make targets that
+DONE_ON_IDLE, the metal-only change of release 2.2, P1 to P5 in the
+design of the power recovery of release 3.0, and C1 to C5 in the design of
+the compact derivative of release 4.0. The make targets that
 rows ECO1 to ECO5 name exist only at the commit of release 1.1 (a831646).
 The tests and runs that rows D1 to D5 name belong to release 2.2 (runs
 rehearsal-1, eco2-1 and eco2-2). The failing cases
@@ -525,3 +526,86 @@ D2 and D3 are planted in the RTL patch of release 2.2 by the configuration
        ``spare_67_4``), and its failure on a
        layout with the northwest cluster removed (``make own-checks-bad``,
        a cell 27.3 um from a cluster)
+   * - C1
+     - Nothing holds the drop-in's layout to release 3.0. Both products read
+       ``flow/settings.tcl``, so a derivative's array centre of 0.35 of the
+       core written there moves the drop-in's corridor end from (58.93,
+       46.91) to (57.33, 46.91) um and changes its placement, tree, netlist
+       and GDS, while the floorplan check, the frozen check, the record's
+       band and the LEF comparison all still pass, and CI places only the
+       derivative.
+     - high
+     - The derivative's values stand in ``flow/settings_compact.tcl``, read
+       after the shared settings only for the derivative. ``make
+       dropin-compare`` holds the drop-in's final DEF, netlist and GDS to the
+       SHA-256 of release 3.0's files in ``make signoff``, and CI holds its
+       floorplan DEF the same way. A change to the shared stage scripts for
+       the derivative's sake is tried on the drop-in first.
+     - the comparison on the drop-in rebuilt after the derivative's changes
+       (run dropin-try, 4 of 4 files equal, after a first try that set
+       ``dont_touch`` on the spare links from global placement on changed 6
+       hold buffers and failed it), and its failure in ``make
+       own-checks-bad`` on the floorplan built with ``array_centre_x`` moved
+       by 0.01 and on final files with one byte changed
+   * - C2
+     - The first outline sits at the area cap. The planned die of 154.44 x
+       96.39 um is 14,887 um2, 13 um2 under the goal, and one row more at
+       1.6:1 is 14,949 um2, so a larger outline after an overflowing first
+       route breaks a locked target.
+     - medium
+     - The first outline is one row smaller, 153.792 x 96.12 um (14,782 um2,
+       core 14,247 um2, 56.96% at the floorplan), which leaves one step up.
+       Inside it the bank channels can narrow from 6.0 to 5.0 um, and
+       padding and density settle the rest. The step is taken only if the
+       first global route overflows after those measures.
+     - the first global route of run c40-1 (no overflow, 21.25% usage,
+       setup +13.6 ps at SS after repair), so the first outline stands with
+       6.0 um channels, and the floorplan check holding the die to
+       ``flow/compact_outline.def`` and failing on an outline moved one row
+       and on two pins swapped (``make own-checks-bad
+       PRODUCT=chenab_itx_g12_compact``)
+   * - C3
+     - Two whole sign-off runs do not fit side by side. One release run took
+       1 h 30 min on 8 threads, and one sign-off with a second set of bench
+       builds beside it ran out of 48 GiB in g30-base. Run one after the
+       other they take about 2 h 55 min, and 17 of the derivative's 18
+       faults patch the RTL that the same bench judges.
+     - medium
+     - ``make signoff`` builds both layouts and then runs the two sign-off
+       runs one after the other, each timed with its peak memory in use
+       (``scripts/run_measured.sh``). The RTL faults are judged once, in the
+       drop-in's configuration, and the derivative plants only the gate left
+       closed in shift, which needs its own placement.
+     - the clean-clone release run, timed and with the peak memory of each
+       sign-off run
+   * - C4
+     - The derivative's own checks read the drop-in's files. The own checks
+       fix their DEF, netlist and chain files to ``build/flow``, the SPEF
+       path is ``build/flow/6_final.spef``, and the floorplan check takes
+       release 1.0's outline file and 2.2's utilization, so the derivative's
+       checks judge the drop-in, and its scan shift fails on the drop-in's
+       chains with the derivative's cluster list.
+     - medium
+     - Every own check, the SPEF, the hand-off source, the floorplan check's
+       outline file and reference utilization, the early sign-off and the
+       equivalence folder take their files from ``PRODUCT``. The placed fault
+       names the product in its build and its command.
+     - the derivative's own checks on ``build/compact`` (run c40-2: die
+       153.792 x 96.120 um, 67 clusters within 12.58 um, 9 chains shifted,
+       SLVT 6.05%), and ``make own-checks-bad`` with a mixed product, the
+       derivative's check given the drop-in's placement (``FAIL placed
+       die``)
+   * - C5
+     - Both products hand off a cell named ``chenab_itx``, so the second
+       overwrites the first's views, the view check holds the LEF to 1.0's
+       outline, and a library that holds both binds one footprint to the
+       other's layout.
+     - medium
+     - The derivative's views are named ``chenab_itx_compact`` (LEF macro,
+       GDS top cell, Liberty cell and libraries, netlist module, SPEF design)
+       in ``build/compact/handoff``, checked against its own outline and
+       against the routed files with the name changed back. The RTL module
+       stays ``chenab_itx``, and the drop-in's views keep their name.
+     - ``make handoff`` for both products in one clone, with different
+       macro names and each LEF of its own die, and ``make
+       handoff-check-bad`` on the broken inputs of both

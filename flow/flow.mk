@@ -260,10 +260,10 @@ RECORD_PICTURES = runs/pictures
 
 record-pictures: pictures route-pictures spare-picture
 	@mkdir -p $(RECORD_PICTURES)
-	cp $(FLOW_RESULTS)/spares.png $(RECORD_PICTURES)/chenab_itx_g12_spares.png
-	cp $(FLOW_RESULTS)/6_final_small.png $(RECORD_PICTURES)/chenab_itx_g12_routed.png
-	cp $(FLOW_RESULTS)/3_place_small.png $(RECORD_PICTURES)/chenab_itx_g12_placed.png
-	cp $(FLOW_RESULTS)/3_place_rudy_small.png $(RECORD_PICTURES)/chenab_itx_g12_placed_rudy.png
+	cp $(FLOW_RESULTS)/spares.png $(RECORD_PICTURES)/$(PRODUCT)_spares.png
+	cp $(FLOW_RESULTS)/6_final_small.png $(RECORD_PICTURES)/$(PRODUCT)_routed.png
+	cp $(FLOW_RESULTS)/3_place_small.png $(RECORD_PICTURES)/$(PRODUCT)_placed.png
+	cp $(FLOW_RESULTS)/3_place_rudy_small.png $(RECORD_PICTURES)/$(PRODUCT)_placed_rudy.png
 
 # Worst setup path of each class and port at SS
 # CLASS_STAGE=place reads the placement with estimated wires, the default the final DEF with its SPEF.
