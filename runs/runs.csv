@@ -56,3 +56,8 @@ spares-revote,2026-12-24,9b94dae,route,18.3,0.0,14.2,0,,,,"make route THREADS=8 
 release-3.0-trial,2026-12-24,9b94dae,sign-off,25.7,0.0,13.5,0,0,6168.8,40766,"make signoff SIGNOFF_ARGS=--release in a clean clone: layout byte-equal to spares-revote; 30 checks passed (faults 18 of 18, goals 9 of 9, standard cells 18.255 mW, whole 51.484 mW), record failed against release 2.1's rows of runs/signoff.csv (cell area, power, synthesized cells, excepted endpoints; cell_power_mw not recorded); every own check passed; make handoff passed with the LEF equal to 1.0's, make handoff-check-bad 36 of 36"
 record-30,2026-12-24,9b94dae,sign-off,25.7,0.0,13.5,0,0,6168.8,40766,"--only bench,size,placement,routing,power,slack,constrained,exceptions,goals --record on the layout of spares-revote: wrote the 18 recorded figures of chenab_itx_g12 to runs/signoff.csv; goals ended in an error only for the IR figure that --only left out; power breakdown runs/release-3.0-power.inc"
 release-3.0,2026-12-24,5ec9fbb,sign-off,25.7,0.0,13.5,0,0,6168.8,40766,"make signoff SIGNOFF_ARGS=--release in a clean clone, 8 threads, 1 h 30 min: SIGNOFF PASS, 31 passed, goals 9 of 9 (standard cells 18.255 mW, whole 51.484 mW, IR 1.62%), faults 18 of 18, record 20 of 20; layout byte-equal to spares-revote; every own check passed; make handoff passed with the LEF equal to 1.0's, make handoff-check-bad 36 of 36 (release-3.0.rst)"
+c40-1,2026-12-25,uncommitted,route,18.4,0.0,14.3,0,0,,,"compact derivative, first outline 153.792 x 96.12 um (56.96% at the floorplan), 6.0 um channels, array centre 0.34 0.44: placed setup +31.6 ps, global route usage 21.25% with no overflow, so the outline stands; routed clean, flow timer figures; spare report failed on two inverters that setup repair put on the scan link of spare_131_83 (c40.rst)"
+dropin-try,2026-12-25,caf365b,route,,,,,,,,"the drop-in rebuilt into a scratch folder after the product split and the spare-link mark around setup repair: floorplan DEF, final DEF, netlist and GDS equal to release 3.0's (dropin-compare 4 of 4); a first try with the mark from global placement on had changed 6 hold buffers and failed it"
+c40-2,2026-12-25,caf365b,sign-off,16.9,0.0,11.5,0,0,6172.0,40857,"compact derivative with the spare-link mark, --record, 42 min, peak 15.3 GiB in use: 29 passed, goals 8 of 8 (die 14,782 um2, standard cells 18.274 mW, whole 51.503 mW, IR 2.12%), faults could not run (the clean copy lacked 3_place.v in a project over 3 GB), 18 figures recorded; every own check passed (spare reach 12.58 um, clock report SS 269.5 ps and 32.4 ps) (c40.rst)"
+c40-faults,2026-12-25,99c0938,sign-off,,,,,,,,"--only faults on c40-2's layout with needs = [build/compact/flow/3_place.v]: gate_scan_closed caught, 1 of 1"
+ci-40,2026-12-25,99c0938,CI,,,,,,,,".ci/run in a clean clone with an empty home folder, 8 threads: passed in 14 min 0 s; the drop-in's floorplan DEF equal to release 3.0's, the derivative placed and checked"

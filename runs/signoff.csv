@@ -102,3 +102,21 @@ chenab_itx_g12-rehearsal,setup_slack_ns,0.022928
 chenab_itx_g12-rehearsal,synth_cells,41507
 chenab_itx_g12-rehearsal,timed_endpoints,27765
 chenab_itx_g12-rehearsal,wire_length_um,292762
+chenab_itx_g12_compact,bench_array_cycles_16x16,256
+chenab_itx_g12_compact,bench_array_stall_cycles,0
+chenab_itx_g12_compact,bench_lanes,8
+chenab_itx_g12_compact,cell_area_um2,6171.98
+chenab_itx_g12_compact,cell_power_mw,18.2735
+chenab_itx_g12_compact,core_area_um2,14247.3
+chenab_itx_g12_compact,die_area_um2,14782.5
+chenab_itx_g12_compact,excepted_endpoints,944
+chenab_itx_g12_compact,exceptions,6
+chenab_itx_g12_compact,hold_slack_ns,0.011504
+chenab_itx_g12_compact,lane_cycles_16x16,2048
+chenab_itx_g12_compact,max_delays_ns,13.333
+chenab_itx_g12_compact,period_ns,0.833
+chenab_itx_g12_compact,power_mw,51.5029
+chenab_itx_g12_compact,setup_slack_ns,0.016877
+chenab_itx_g12_compact,synth_cells,36865
+chenab_itx_g12_compact,timed_endpoints,27899
+chenab_itx_g12_compact,wire_length_um,298243

@@ -96,6 +96,9 @@ patch = "tests/faults/gate_scan_closed.patch"
 build = "make place THREADS=1"
 command = "make scan-shift"
 says = "FAIL scan shift"
+# The clean copy shifts through the placed netlist, which a copy of a project over
+# 3 GB leaves out unless named
+needs = ["build/flow/3_place.v"]
 
 # A gated register of the register unit whose gate misses the registered copy
 # of the core reset keeps its value through a core reset.

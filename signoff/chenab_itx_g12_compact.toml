@@ -29,3 +29,6 @@ patch = "tests/faults/gate_scan_closed.patch"
 build = "make place PRODUCT=chenab_itx_g12_compact THREADS=1"
 command = "make scan-shift PRODUCT=chenab_itx_g12_compact"
 says = "FAIL scan shift"
+# The clean copy shifts through the placed netlist, which a copy of a project over
+# 3 GB leaves out unless named
+needs = ["build/compact/flow/3_place.v"]
