@@ -854,6 +854,16 @@ named ``chenab_itx_compact``, so that one top can hold both products.
      - the same layers, widths, pitches and offsets; the east edge's last
        M9 straps lie 3.9 um (VDD) and 13.5 um (VSS) inside the die
 
+On the workload at TT the derivative's standard cells draw 18.27 mW and the
+whole block 51.50 mW with 2.83 mW for each SRAM, against 18.26 mW and 51.48
+mW for the drop-in (sign-off run c40-2 on the layout of run c40-2). Its
+static drop is 2.12% on VDD and 1.74% on VSS, worst at the supply pins of an
+SRAM of half B, within the 2.48% that leaves your grid 0.52%. The drop-in
+reads 1.62%. Power and drop rest on the typical-only SRAM view and are
+estimates. Its clock ``clk_core`` reaches the registers 260 ps after the pin
+at SS with 28 ps of skew (sign-off), against 250 ps and 30 ps in the drop-in,
+so balance the two products' trees separately.
+
 The pins of the derivative stand in the table below, which
 ``scripts/pin_table.py`` writes from the derivative's outline file. Each
 pin's shape is that of release 1.0 on its layer.

@@ -6,235 +6,202 @@ valid/ready stream, applies the two-pass inverse DCT-2, DST-7 or DCT-8 of
 ITU-T H.266 (clause 8.7.4) bit for bit, and sends residual blocks on a second
 stream. Eight MAC lanes do the arithmetic, and eight `fakeram7_128x64` SRAMs
 hold the transpose between the passes. Registers are reached over AHB-Lite on
-a separate fabric clock. This tree builds the 1.2 GHz speed grade
-`chenab_itx_g12`: one flat ASAP7 macro for a core clock of 833 ps, with the
-die, pins and function of the 1.06 GHz block of releases 1.0 and 1.1, so that
-it drops into that block's place, and with spare cells in its base layers for
-fixes in metal alone.
+a separate fabric clock.
 
-![Routed layout](runs/pictures/chenab_itx_g12_routed.png)
+This tree builds two products of the 1.2 GHz speed grade from the same RTL.
+Each is one flat ASAP7 macro for a core clock of 833 ps, with spare cells in
+its base layers for fixes in metal alone.
 
-The routed layout of release 3.0 (run spares-revote, which the release run release-3.0 rebuilt byte for byte): banks in the northeast
-corner, the lanes west and southwest of them, coefficients entering on the
-west edge and residuals leaving on the east edge. The vertical bars are the
-M8 and M9 supply straps.
+| product | views | die | use |
+|---|---|---|---|
+| `chenab_itx_g12` (drop-in) | `chenab_itx` | 162.864 x 101.790 um, 16,578 um2 | drops into the place of the 1.06 GHz block of releases 1.0 and 1.1, with its die, pins and function. Its layout is byte for byte that of release 3.0. |
+| `chenab_itx_g12_compact` (compact) | `chenab_itx_compact` | 153.792 x 96.120 um, 14,782 um2 | for a parent that places the block anew. It has the same function and the same 252 signal pins on the same edges, in the same order along each edge. |
+
+![Routed layout of the compact derivative](runs/pictures/chenab_itx_g12_compact_routed.png)
+
+The routed layout of the compact derivative in run c40-2, with the banks in
+the northeast corner, the lanes west and southwest of them, coefficients
+entering on the west edge and residuals leaving on the east edge.
 
 ## Targets and results
 
-Release 3.0 is a new layout of the grade with register clock gating. On the
-workload at TT its standard cells draw 18.26 mW against 24.74 mW in the folded
-baseline g30-base (26.2% less, goal at most 22.2 mW), and the whole block
-51.48 mW against 57.97 mW (goal at most 55.5 mW), with the function of release
-2.2 cycle for cycle and the outline and pins of 1.0. Release 2.2 is folded
-into the tree: `rtl/itx_regs.sv` holds DONE_ON_IDLE and ID version 3 as
-ordinary logic, and the testbench equals the locked one. 71 clock gates now
-stop the clock of register groups that hold, chosen from the ranking of the
-record [g30-power.rst](runs/g30-power.rst), the spare grid is denser (67
-clusters, their clocks voted again on the global placement), and the scan
-chains keep each gated clock's flops together. The 3.0 figures below come
-from the release run release-3.0 (`make signoff SIGNOFF_ARGS=--release` in a
-clean clone of commit 5ec9fbb, [release-3.0.rst](runs/release-3.0.rst)).
+The drop-in's layout is byte for byte that of release 3.0, so its column
+holds the figures of release 3.0's release run, release-3.0, until the
+release 4.0 run replaces them. The compact column holds the figures of run
+c40-2 on the derivative's first layout, which is not yet signed off (see
+Status). Each figure names its run. Paths into and out of the SRAMs, their
+power and the IR drop rest on the typical-only view of `fakeram7_128x64` and
+are estimates.
 
-Release 2.2 added DONE_ON_IDLE, a mode bit in CTRL that raises the BLOCK_DONE
-interrupt when the block drains instead of after every block, and ID version
-3. It was made in metal only on the routed layout of release 2.1 with 13 spare
-cells of the register unit. Its figures below come from the sign-off runs
-eco2-1 and eco2-2 of the configuration `chenab_itx_g12-eco2` and the own
-checks on the ECO's layout, release 2.1's from its run g21-2 of
-`chenab_itx_g12` on the layout g21-route-1, which the release run
-release-2.1 rebuilt byte for byte and signed off again.
-
-![DONE_ON_IDLE at the register unit](runs/pictures/chenab_itx_eco2_wires.png)
-
-The change of release 2.2 at the register unit (`make eco2-picture` at commit c44df4b): used
-spare cells in green, kept wires in blue, added wires in red.
-
-![Spare clusters](runs/pictures/chenab_itx_g12_spares.png)
-
-The 67 spare clusters of release 3.0 (run spares-revote, whose layout the release run rebuilt byte for byte; `make spare-picture`)
-over the routed logic: `clk_core` in red, `clk_fabric` in green, the SRAMs in
-blue.
-
-| target | specification | 3.0 (release-3.0) | 2.2 (eco2-1, g21-2) |
+| target | specification | drop-in, release 4.0 | compact, release 4.0 |
 |---|---|---|---|
-| standard-cell power on the workload at TT | at most 22.2 mW from 3.0 (goal) | 18.26 mW | 24.72 mW (g30-base: 24.74 mW) |
-| power of the whole block on the workload at TT | at most 55.5 mW from 3.0 (goal) | 51.48 mW (estimate, typical-only SRAM view) | 57.95 mW |
-| core clock at SS, 0.63 V, 100 C | 833 ps (1.06 GHz block: 943 ps), setup slack >= 0 | +25.7 ps (func), +5,615.8 ps (shift) | +22.9 ps (func), +5,602 ps (shift) |
-| hold at SS, TT and FF | slack >= 0 | +13.8 ps (func), +13.5 ps (shift), both at FF | +12.9 ps (func), +12.3 ps (shift), both at FF |
-| function | 2.2's cycle for cycle | bench 16 of 16, lockstep with 2.2 on 12 of 12 runs | bench 12 of 12 runs |
-| equivalence | netlist against the RTL | equiv 6 of 6, rtl 7 of 7 | equiv 6 of 6, rtl 7 of 7 |
-| lanes | 6 to 12, planned 8 | 8 | 8 |
-| 16x16 array time | 2,048 / lanes | 256 cycles | 256 cycles |
-| stalls on alternating 4x4, 32x32 DST-7, 64x64 | 0 | 0 | 0 |
-| clock check (insertion, skew, slew) | at most 350 ps and 80 ps | 250.1 ps, 30.4 ps (sign-off); own report at SS 259.4 ps, 32.5 ps | 220.5 ps, 24.3 ps at SS (sign-off) |
-| static IR drop | at most 3% a rail, 2.48% for the grade | 1.62% | 1.66% |
-| outline and pins | those of 1.0: 162.864 x 101.790 um | kept (frozen check 4 of 4) | kept |
-| utilization in the frozen outline | reported beside 2.2's | 50.68% without spares at the floorplan (floorplan check) | 53.45% without spares |
-| spare clusters | every logic cell within 15 um along x plus y from 3.0 | 67 clusters, 938 cells, 13.82 um along x plus y | 48 clusters, 672 cells, 17.4 um along x plus y |
-| signal routing | M7 and below, M8 and M9 power | routing 6 of 6, DRC 3 of 3 | M2 to M7, 0 violations |
-| coverage | 90% of lines and branches | 100% and 100% | 100% and 100% |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 29 of 30, 18 of 20 |
-| planted faults | every one caught | 18 of 18 | 9 of 9, 6 of 6 |
-
-Run records and the table of every run are in [runs/](runs/). Release 3.0
-is recorded in [release-3.0.rst](runs/release-3.0.rst), its baseline in
-[g30-base.rst](runs/g30-base.rst), the power breakdown that chose its gates
-in [g30-power.rst](runs/g30-power.rst), the gates in
-[g30-gating.rst](runs/g30-gating.rst), the spares in
-[g30-spares.rst](runs/g30-spares.rst) and its first layout in
-[g30-1.rst](runs/g30-1.rst). Release 2.2
-is recorded in [eco2.rst](runs/eco2.rst) and its rehearsal on a long net in
-[eco-rehearsal.rst](runs/eco-rehearsal.rst). The spare
-clusters are recorded in [g21-spares.rst](runs/g21-spares.rst), the drill of
-the metal-only ECO stage in [eco-drill.rst](runs/eco-drill.rst), and the
-sign-off runs at the end of [signoff.rst](runs/signoff.rst). The grade's trial
-and the reason its RTL is that of 1.1 are in
-[g12-trial.rst](runs/g12-trial.rst), and its power grid in
-[g12-grid.rst](runs/g12-grid.rst). The records of 1.0 and 1.1 (synth-1,
-place-1, route-1, eco-1, release-1.0, release-1.1) describe those releases.
-Paths into and out of the SRAMs, their power and the IR drop rest on the
-typical-only view of `fakeram7_128x64` and are estimates.
+| die area, outline | drop-in: release 1.0's, 162.864 x 101.790 um; compact: at most 14,900 um2 | 162.864 x 101.790 um, 16,578 um2, LEF equal to 1.0's (release-3.0) | 153.792 x 96.120 um, 14,782 um2 (c40-2) |
+| utilization at the floorplan, without spares | printed beside 2.2's 53.45% (drop-in) or the specification's 57.0% (compact) | 50.68% (release-3.0) | 56.96% (c40-2) |
+| standard-cell power on the workload at TT | goal at most 22.2 mW (drop-in), 18.6 mW (compact) | 18.255 mW (release-3.0) | 18.274 mW (c40-2) |
+| whole-block power on the workload at TT | goal at most 55.5 mW (drop-in), 51.9 mW (compact) | 51.484 mW (release-3.0) | 51.503 mW (c40-2) |
+| setup at SS, 0.63 V, 100 C (func, shift) | 833 ps, slack >= 0 | +25.7 ps, +5,615.8 ps (release-3.0) | +16.9 ps, +5,607 ps (c40-2) |
+| hold at SS, TT and FF (func, shift) | slack >= 0 | +13.8 ps, +13.5 ps, both at FF (release-3.0) | +12.3 ps, +11.5 ps, both at FF (c40-2) |
+| function (bench, lockstep) | release 2.2's cycle for cycle | 16 of 16, 12 of 12 runs against 2.2 (release-3.0) | 16 of 16 (c40-2), 12 of 12 runs against 2.2 (ci-40) |
+| equivalence | netlist against the RTL | equiv 6 of 6, rtl 7 of 7 (release-3.0) | equiv 6 of 6, rtl 7 of 7 (c40-2) |
+| lanes | 6 to 12, planned 8 | 8 (release-3.0) | 8 (c40-2) |
+| 16x16 array time | 2,048 / lanes | 256 cycles (release-3.0) | 256 cycles (c40-2) |
+| stalls on alternating 4x4, 32x32 DST-7, 64x64 | 0 | 0 (release-3.0) | 0 (c40-2) |
+| clock (insertion, skew) | at most 350 ps and 80 ps | sign-off 250.1 ps and 30.4 ps, clock report at SS 259.4 ps and 32.5 ps (release-3.0) | sign-off 260.0 ps and 28.1 ps, clock report at SS 269.5 ps and 32.4 ps (c40-2) |
+| static IR drop | at most 3% a rail, goal 2.48% | 1.62% (release-3.0) | 2.12% (c40-2) |
+| pins, edges and order frozen to 1.0 | release 1.0's 252 signal pins, each on its edge in its order | release 1.0's pins, frozen 4 of 4 (release-3.0) | release 1.0's edges and order, frozen 2 of 2 (c40-2) |
+| spare clusters (reach) | every logic cell within 15 um along x plus y | 67 clusters, 938 cells, 13.82 um (release-3.0) | 67 clusters, 938 cells, 12.58 um (c40-2) |
+| signal routing | M7 and below, M8 and M9 power | M2 to M7, routing 6 of 6, DRC 3 of 3 (release-3.0) | M7 and below, routing 6 of 6, DRC 3 of 3 (c40-2) |
+| coverage | 90% of lines and branches | 100% of 2,082 lines and 1,608 branches (release-3.0) | 100% of lines and branches (c40-2) |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (release-3.0) | 28 of 30, 19 of 20 (c40-2) |
+| planted faults | every one caught | 18 of 18 (release-3.0) | 1 of 1, its own fault `gate_scan_closed` (c40-faults). The 17 RTL faults are judged with the drop-in |
+| SLVT share | at most 35% | 6.80% of 40,766 cells (release-3.0) | 6.05% (c40-2) |
 
 ## Status
 
-Release 3.0 is signed off and rests on commit 5ec9fbb. In a clean clone of
-that commit, `make signoff SIGNOFF_ARGS=--release` (run release-3.0) gave
-`SIGNOFF PASS` with the release bars: 31 checks passed, the lock compared,
-goals 9 of 9 (standard cells 18.255 mW, whole block 51.484 mW, IR drop
-1.62%), faults 18 of 18, record 20 of 20 against the figures of run
-record-30, nothing pending. Every own check passed, the lockstep run against
-release 2.2 on 12 of 12 testbench runs among them. `make handoff` wrote and
-checked the views, whose LEF equals the 1.0 LEF byte for byte, and `make
-handoff-check-bad` saw all 36 broken inputs fail
-([release-3.0.rst](runs/release-3.0.rst)). The folded tree through the
-unchanged 2.1 flow gave the baseline g30-base (24.74 mW of standard cells,
-[g30-base.rst](runs/g30-base.rst)), and the first gated layout, run g30-1,
-failed the spare report on one cluster's clock vote
-([g30-1.rst](runs/g30-1.rst)), which the second vote on the global placement
-removed. CI (`.ci/run` from a clean clone with an empty home folder) passed
-at commit 9b94dae in 15 min 52 s and at commit 8497917 in 16 min 50 s.
+Release 4.0 is not signed off. Its release run, release-4.0 (`make signoff
+SIGNOFF_ARGS=--release` in a clean clone, which signs off both products one
+after the other), is pending.
 
-Release 2.2 is signed off and rests on commit c44df4b. In a clean checkout of
-that commit, `make signoff SIGNOFF_ARGS=--release` (run release-2.2) rebuilt
-the layout of release 2.1 and the ECO of release 2.2 byte for byte equal to
-those recorded, and signed off both configurations with the release bars:
-`chenab_itx_g12` gave `SIGNOFF PASS` with 31 passed (9 of 9 faults, record 19
-of 19) and `chenab_itx_g12-eco2` gave `SIGNOFF PASS` with 31 passed (frozen 11
-of 11, 0 cells changed, 25 of 25 nets, 6 of 6 faults, record 19 of 19). The
-own checks of both layouts passed. `make eco2-handoff` wrote and checked the
-ECO's views, whose LEF equals the 1.0 LEF byte for byte, and `make
-handoff-check-bad` saw 35 of 36 broken inputs fail at the release commit and
-all 36 with the planting script of commit 4564683
-([release-2.2.rst](runs/release-2.2.rst)). The rehearsal on a long net,
-rehearsal-1, gave `SIGNOFF PASS` under `chenab_itx_g12-rehearsal` and is not
-released.
+| product | figures | commit | state |
+|---|---|---|---|
+| drop-in `chenab_itx_g12` | run release-3.0 | 5ec9fbb | signed off as release 3.0. The tree rebuilds that layout byte for byte (run dropin-try, `make dropin-compare` 4 of 4 files, and the floorplan comparison of CI run ci-40) |
+| compact `chenab_itx_g12_compact` | run c40-2, faults from run c40-faults, lockstep from CI run ci-40 | c40-2 at caf365b, c40-faults and ci-40 at 99c0938 | not signed off. No whole sign-off run has passed yet |
 
-Release 2.1 is signed off and rests on commit b9e5643. In a clean checkout of
-that commit, `make signoff SIGNOFF_ARGS=--release` (run release-2.1) rebuilt
-the layout byte for byte equal to g21-route-1 and gave `SIGNOFF PASS` with the
-release bars (31 passed, the lock compared, 9 of 9 faults, record 19 of 19,
-nothing pending), and every own check passed: floorplan check with the spare
-clusters, clock report, SLVT share, utilization, spare report,
-accumulator-loop report, hold at FF from `scan_in[0]`, scan shift through all
-nine chains with the 96 spare flops in them, and four-state reset of RTL and
-netlist. `make handoff` then wrote and checked the views, whose LEF equals the
-1.0 LEF byte for byte, and `make handoff-check-bad` saw all 36 broken inputs
-fail as they must ([release-2.1.rst](runs/release-2.1.rst)). The drill of the metal-only ECO stage
-is judged by the configuration `chenab_itx_g12-drill` in run drill-1
-([eco-drill.rst](runs/eco-drill.rst)) and is not released. Release 2.0 is
-signed off and rests on commit 2ef01d2 (run release-2.0).
+The derivative's sign-off run c40-2 (`signoff run
+signoff/chenab_itx_g12_compact.toml -j 8 --record`, 42 min, at most 15.3 GiB
+in use) passed 29 checks, recorded its 18 figures in `runs/signoff.csv`, and
+ended in `SIGNOFF FAIL` on its faults check alone. That check could not run,
+because the clean copy that it takes of a project over 3 GB left out
+`build/compact/flow/3_place.v`. Each configuration now names its placed
+netlist under `needs`, and the faults check run again alone on the same layout
+(run c40-faults) caught `gate_scan_closed`, 1 of 1. Every own check of c40-2
+passed: floorplan check, clock report, path classes (S3 Booth products the
+worst class at +10.9 ps at SS, none of 71 gate enables from a port), SLVT
+share, utilization, spare report, accumulator-loop report, hold paths, scan
+shift through 9 chains with 6,695 flops (134 of them spare) and four-state
+reset of the RTL and the netlist. The first layout of the same outline, run
+c40-1, had no overflow at 21.25% usage in its first global route and +13.6 ps
+of setup at SS after repair, so the outline was kept with 6.0 um bank channels
+([c40: first layouts of the compact derivative](runs/c40.rst)). A hand-off of
+the derivative into a scratch folder passed its checks, with the views named
+`chenab_itx_compact` and a LEF die of 153.792 x 96.12 um. The hand-off of both
+products from the release run is pending.
+
+The formal job `resid_entry_write` now proves that no output-buffer entry's
+clock gate opens in a cycle that pops the same entry, so the mutant with the
+inverted clock at entry 10's gate, a survivor since release 3.0, is
+unobservable in functional mode. CI (`.ci/run` from a clean clone with an
+empty home folder) passed at commit 99c0938 in 14 min 0 s (run ci-40).
+Releases 1.0 to 3.0, their sign-off runs and figures are described in
+[Release history](runs/history.rst).
 
 These remain open:
 
-- Release 3.0's spare grid has 67 clusters where the plan expected about
-  58, because a 10 by 6 grid left cells 15.2 to 15.3 um away beside the tap
-  columns.
-- Release 3.0's power. Sizing for power after routing, the plan's last
-  measure, was not tried, and the ranking of run record-30 still finds 115
-  register groups whose gating would pay, 0.754 mW together.
-- Release 3.0's gating, tested in part: the register unit's gates leave
-  reset a cycle after `rst_core_n`, which is exact only while nothing loads
-  them in the first core cycle after a reset (an assertion in the twelve
-  runs, no proof, and no run makes such an access). The bank-enable proof
-  leaves the new gates open. Two new mutants survive by reasoning (see
-  [verification](doc/verification.rst)), and the gate-left-closed-in-shift
-  fault needs a placement to be judged.
+- Release 4.0's release run, release-4.0, and the hand-off of both products
+  from it. Until then the compact derivative has passed its sign-off checks
+  only in two parts (c40-2 and c40-faults), and the drop-in's figures are
+  those of release-3.0.
+- The derivative's setup margin is +16.9 ps (c40-2, from `coef_valid` to
+  `u_coef_in.in_data[42]`) against the drop-in's +25.7 ps (release-3.0).
+- The derivative's static IR drop is 2.12% on VDD and 1.74% on VSS (c40-2),
+  worst at the SRAM `g_bank[1].g_macro[1]`, against 1.62% in the drop-in
+  (release-3.0). It meets the goal of 2.48%, but the SRAM current is
+  unchanged, so a drop near the grade's was expected. The cause has not been
+  analysed.
+- The floorplan check compares the derivative's rows with its outline file
+  after cutting them at the layout's own macros, so a moved macro is caught
+  only by the macro checks.
+- The spare grid has 67 clusters where the plan expected about 58, because a
+  10 by 6 grid left cells 15.2 to 15.3 um away beside the tap columns.
+- Power. Sizing for power after routing was not tried in either product (the
+  derivative did not need it for its goals), and the ranking of run record-30
+  still finds 115 register groups whose gating would pay, 0.754 mW together.
+- Clock gating, tested in part. The register unit's gates leave reset a cycle
+  after `rst_core_n`, which is exact only while nothing loads them in the
+  first core cycle after a reset (an assertion in the twelve runs, no proof,
+  and no run makes such an access). The bank-enable proof leaves the gates
+  open. Of the two mutants that the gates brought, the inverted clock at
+  output-buffer entry 10's gate is now proved unobservable by the formal job
+  `resid_entry_write`, in functional mode only (`scan_en` low). The other,
+  `scan_en` stuck at 1 at the AHB-Lite slave's read-data gate, is a listed
+  miss, because no bench reads `ahb_hrdata` outside a data phase. The
+  gate-left-closed-in-shift fault needs a placement to be judged.
 - Estimates. The paths into and out of the SRAMs, power and IR drop rest on
   the typical-only view of `fakeram7_128x64`, with 2.83 mW for each macro.
 - Proof gaps. Sign-off's rtl check leaves part of the lanes' sum bits to
-  20,000 random cycles (797 of 20,499 points in g21-2). The transpose SRAM
-  enable proof assumes the bank's read/write exclusion, which is checked in
-  simulation only, and holds `scan_en` low. The bridge response mutant is
-  unobservable by reasoning and a directed sweep only.
-- Known weaknesses ([verification](doc/verification.rst), section Known
-  weaknesses). The register meetings are lined up by assertions in the RTL
-  only, the pipelined master and second slave are the testbench's own
-  models, the scan ports are not driven by the testbench, core resets
-  shorter than the minimum are not run, one drain case has not been seen to
-  fail, the medium review findings R3, R4, R7 and R8 are not planted as
-  faults, and a few ERR_BLOCK meetings (a BLOCK wrap, a read in the cycle of a
-  capture) are not run.
+  random cycles. In g21-2 that was 797 of 20,499 points, and release-3.0
+  proved 5,861 of 6,667 register next states and left the rest to 64 random
+  runs of 20,000 cycles.
+  The transpose SRAM enable proof assumes the bank's read/write exclusion,
+  which is checked in simulation only, and holds `scan_en` low. The bridge
+  response mutant is unobservable by reasoning and a directed sweep only.
+- Known weaknesses (Chenab-ITX verification, section Known weaknesses). The
+  register meetings are lined up by assertions in the RTL only, the pipelined
+  master and second slave are the testbench's own models, the scan ports are
+  not driven by the testbench, core resets shorter than the minimum are not
+  run, one drain case has not been seen to fail, the medium review findings
+  R3, R4, R7 and R8 are not planted as faults, and a few ERR_BLOCK meetings
+  (a BLOCK wrap, a read in the cycle of a capture) are not run.
 - Spare checks. The spare report and the floorplan check compare the layout
   with the cluster list that the spare stage writes, so a cluster that is
   listed where it was wrongly placed would pass. The largest distance from a
   logic cell to a cluster in release 2.1 is measured in a straight line
-  (12.4 um); along right angles it is 17.4 um, and 13.82 um in release 3.0. A clock vote of four against four goes to
-  `clk_core`, as in the spare stage, which breaks it by the clock's name and
-  not by distance. Global placement votes again and moves a cluster with a
-  close vote, but detailed placement, the clock tree and repair move
-  registers after that vote, and only the spare report on the routed layout
-  checks the result. After a metal change the
-  spare report takes the change list and judges the spares that it names
-  against it.
-- ECO stage. The route session sets aside every fault that involves a
-  branch net, because the held wire still lands on pins that it takes off the
-  net, so real faults of a branch show only in the whole-block check that
-  follows. Release 2.2's first route left one there, which a change to the
-  OAI22 removed. `_07745_` was routed whole by name (`ECO_WHOLE_eco2` in
-  `flow/eco.mk` at commit c44df4b). A released pin whose own metal carries the kept wire stops
-  the prune step, several gained pins of one net share one branch target, and
-  a net with a port takes no branch. The stage's own SPEF reads wires back
-  from DEF and gives up to 5 ps more clock insertion than the final stage's;
-  sign-off extracts on its own. The change lists name synthesis nets and
-  cells (such as `_07745_`), which hold for the layout of 2.1 only.
+  (12.4 um). Along right angles it is 17.4 um, 13.82 um in release 3.0 and
+  12.58 um in the derivative (c40-2). A clock vote of four against four goes
+  to `clk_core`, as in the spare stage, which breaks it by the clock's name
+  and not by distance. Global
+  placement votes again and moves a cluster with a close vote, but detailed
+  placement, the clock tree and repair move registers after that vote, and
+  only the spare report on the routed layout checks the result. After a metal
+  change the spare report takes the change list and judges the spares that it
+  names against it.
+- ECO stage. The route session sets aside every fault that involves a branch
+  net, because the held wire still lands on pins that it takes off the net,
+  so real faults of a branch show only in the whole-block check that follows.
+  Release 2.2's first route left one there, which a change to the OAI22
+  removed. `_07745_` was routed whole by name (`ECO_WHOLE_eco2` in
+  `flow/eco.mk` at commit c44df4b). A released pin whose own metal carries the
+  kept wire stops the prune step, several gained pins of one net share one
+  branch target, and a net with a port takes no branch. The stage's own SPEF
+  reads wires back from DEF and gives up to 5 ps more clock insertion than the
+  final stage's. Sign-off extracts on its own. The change lists name synthesis
+  nets and cells (such as `_07745_`), which hold for the layout of 2.1 only.
   The spare report's change-list cases (a dropped tie, an input on another
   net, no list, a flop load on a scan net) judged the drill's ECO of 2.1 and
   are not run on the tree, which holds no change list of its own layout.
 - Equivalence of release 2.2. The project's own equivalence run on the ECO
-  netlist (`make eco2-equivalence` at commit c44df4b) ends undecided, because the checker pairs
-  no register of the patched RTL with the three spare flops. Sign-off's equiv
-  and rtl checks prove that netlist. In the testbench, a per-block event and
-  a drain event in adjacent cycles would set BLOCK_DONE once, so such a double
-  event is seen only when it falls after the clear, and the landing cycles of
-  the draining CTRL sweep are derived from the measured bridge latency.
-- Hand-off. The shift views are written with `scan_en` free. The top-level arc
-  check covers one input and one output of each interface at SS and FF, and
-  not TT or the shift views.
+  netlist (`make eco2-equivalence` at commit c44df4b) ends undecided, because
+  the checker pairs no register of the patched RTL with the three spare flops.
+  Sign-off's equiv and rtl checks prove that netlist. In the testbench, a
+  per-block event and a drain event in adjacent cycles would set BLOCK_DONE
+  once, so such a double event is seen only when it falls after the clear,
+  and the landing cycles of the draining CTRL sweep are derived from the
+  measured bridge latency.
+- Hand-off. The shift views are written with `scan_en` free. The top-level
+  arc check covers one input and one output of each interface at SS and FF,
+  and not TT or the shift views. The delivered SDC counts each clock from one
+  register, which may lie 1 ps or 0.1% of the period from the mean clock
+  arrival, whichever is larger. In the derivative's scratch hand-off the
+  `clk_fabric` register lies 1.14 ps from it.
 
 ## Releases
 
-| item | 3.0 | 2.2 | 2.1 | 2.0 | 1.1 | 1.0 |
-|---|---|---|---|---|---|---|
-| commit | 5ec9fbb | c44df4b | b9e5643 | 2ef01d2 | a831646 | cf2af95 |
-| content | a new layout of the grade with 2.2's function, 71 register clock gates (standard cells 18.26 mW against 24.74 mW) and 67 spare clusters | 2.1 with DONE_ON_IDLE and ID version 3, as a metal-only ECO on the routed 2.1 layout with 13 spare cells | 2.0 with 48 spare clusters in the base layers and a metal-only ECO stage | the 1.2 GHz grade `chenab_itx_g12`: 1.1's function at 833 ps on 1.0's die and pins | 1.0 with ERR_BLOCK at 0x024 and ID version 2, as ECO 1 on the routed 1.0 layout | the block at 943 ps |
-| sign-off | release-3.0: `make signoff` with `--release`, `SIGNOFF PASS` | release-2.2: `make signoff` with `--release`, both configurations `SIGNOFF PASS` | release-2.1: `make signoff` with `--release`, `SIGNOFF PASS` | release-2.0: `make signoff` with `--release`, `SIGNOFF PASS` | release-1.1: `chenab_itx-eco1` with `--release`, `SIGNOFF PASS` | release-1.0: `SIGNOFF PASS` with `--release` |
-| record | record-30, rows `chenab_itx_g12` of `runs/signoff.csv` | eco2-2, rows `chenab_itx_g12-eco2` | g21-2, rows `chenab_itx_g12` of `runs/signoff.csv` at commit b9e5643 | g12-2, the same rows before g21-2 | eco1-signoff, rows `chenab_itx-eco1` | signoff-5, rows `chenab_itx` |
-| hand-off | [release-3.0.rst](runs/release-3.0.rst) | [release-2.2.rst](runs/release-2.2.rst) | [release-2.1.rst](runs/release-2.1.rst) | [release-2.0.rst](runs/release-2.0.rst) | [release-1.1.rst](runs/release-1.1.rst) | [release-1.0.rst](runs/release-1.0.rst) |
+| release | commit | content | sign-off run |
+|---|---|---|---|
+| 1.0 | cf2af95 | the block at 943 ps | release-1.0 |
+| 1.1 | a831646 | 1.0 with ERR_BLOCK and ID version 2, as a metal-only ECO | release-1.1 |
+| 2.0 | 2ef01d2 | the 1.2 GHz grade: 1.1's function at 833 ps on 1.0's die and pins | release-2.0 |
+| 2.1 | b9e5643 | 2.0 with 48 spare clusters and a metal-only ECO stage | release-2.1 |
+| 2.2 | c44df4b | 2.1 with DONE_ON_IDLE and ID version 3, as a metal-only ECO | release-2.2 |
+| 3.0 | 5ec9fbb | a new layout of the grade with 71 register clock gates and 67 spare clusters | release-3.0 |
+| 4.0 | pending | the drop-in grade of 3.0 and the compact derivative, from one tree | release-4.0, pending |
 
-Releases 2.1 and 2.2 are both rebuilt from commit c44df4b: `make signoff`
-there builds the layout of 2.1, applies the ECO of 2.2 to it (`make eco2`),
-and signs off both configurations side by side, and `make handoff` and `make
-eco2-handoff` write their views. Later commits hold the folded RTL of 2.2 and
-no longer have the change lists or configurations of 2.1's database. Release
-3.0 is rebuilt from commit 5ec9fbb. Each release is rebuilt from its own commit, in a clean checkout of that
-commit with `build/` as a link under `/var/cache`: `make signoff` there builds
-the layout, signs it off and runs the own checks (at a831646 it builds 1.0,
-then ECO 1 on it), and `make handoff` writes the views. Release 2.0 is rebuilt
-so from commit 2ef01d2, which has no spare cells. The layout repeats byte for
-byte at a fixed thread count (8 for every recorded run). The lock check of an
-older commit compares the project with the locked files of its own time, so
-it fails against a lock folder that has moved on (the bench of 1.1 is now
-locked); the rest of its run does not depend on it.
+To rebuild a release, clone its commit, link `build/` to a folder under
+`/var/cache`, and run `make signoff` and then `make handoff` there with 8
+threads. The layout repeats byte for byte at a fixed thread count. Releases
+2.1 and 2.2 both come from commit c44df4b. What each release was, its
+sign-off and its key figures, with the targets table of releases 3.0 and
+2.2, are in the run record [Release history](runs/history.rst).
 
 ## Using the repository
 
@@ -244,52 +211,65 @@ the synthesis, place-and-route, simulation and equivalence tools named in
 each one runs. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 Python 3 with its standard library runs the model and the own checks.
 
+The make variable `PRODUCT` picks the product of every layout target, own
+check, sign-off run and hand-off: `PRODUCT=chenab_itx_g12` (the default) or
+`PRODUCT=chenab_itx_g12_compact`. The drop-in builds in `build/flow`, the
+compact derivative in `build/compact/flow`, and both start from the same
+netlist in `build/synth`.
+
 The test command, which CI runs, is:
 
 ```sh
 make test
 ```
 
-It runs sign-off's lock, design and bench checks, its coverage check and
-its mutant check on the tree, as three runs side by side. Beside them one lane runs the model's tests, checks the
-committed vectors against their generator, runs the lockstep comparison with
-release 2.2 on every testbench run, takes the tree through synthesis
-and placement, runs the floorplan check, proves the placed netlist equal to
-the RTL, runs sign-off's early check on the placed DEF, runs the formal jobs
-and counts the register unit's covers. The parts take 1, 1, 4 and 2 eighths
-of `THREADS` (8 by default). Every part runs to its end, and any failure fails
-the target. From a clean clone with an empty home folder it took 15 minutes
-52 seconds on 8 threads at commit 9b94dae, with a sign-off run on the same
-machine, most of it the mutant run. `make function` runs the three sign-off runs alone.
+It runs sign-off's lock, design and bench checks, its coverage check and its
+mutant check on the tree, as three runs side by side. Beside them one lane
+runs the model's tests, checks the committed vectors against their
+generator, runs the lockstep comparison with release 2.2 on every testbench
+run, and synthesizes the tree. It then builds the drop-in's floorplan and
+compares its DEF with release 3.0's, places the compact derivative, runs its
+floorplan check, proves its placed netlist equal to the RTL, and runs
+sign-off's early check on its placed DEF. The lane ends with the four formal
+jobs and the cover counts of the register unit. The parts take 1, 1, 4 and 2
+eighths of `THREADS` (8 by default). Every part runs to its end, and any
+failure fails the target. From a clean clone with an empty home folder it
+took 14 min 0 s on 8 threads at commit 99c0938 (run ci-40), with no sign-off
+run on the same machine. `make function` runs the three sign-off runs alone.
 
 Other targets:
 
 | target | what it does |
 |---|---|
 | `make synth` | synthesis into `build/synth/` |
-| `make place` | floorplan, scan swap, spare clusters, placement and chain stitching into `build/flow/` |
-| `make route` | clock tree, routing, fill, final netlist, DEF and GDS |
+| `make place` | floorplan, scan swap, spare clusters, placement and chain stitching of `PRODUCT` |
+| `make route` | clock tree, routing, fill, final netlist, DEF and GDS of `PRODUCT` |
+| `make check-floorplan` | the floorplan and placement against the product's outline file, each signal pin's edge and order against release 1.0's, macros, scan chains and spare clusters, with the utilization at the floorplan printed beside the product's reference figure (release 2.2's 53.45% for the drop-in, the specification's 57.0% for the compact derivative) |
+| `make dropin-compare` | the drop-in's final DEF, netlist and GDS against the SHA-256 of release 3.0's files in `flow/release_3.0_layout.sha256` (`DROPIN_FILES=2_1_floorplan.def` compares the floorplan alone) |
+| `make compact-outline` | the compact derivative's outline and pins in `flow/compact_outline.def`, from release 1.0's pins and `flow/settings_compact.tcl`, and the pin table of the integration notes |
 | `make clock-report` | insertion delay and skew at SS, TT and FF |
-| `make own-checks OWN_STAGE=6_final OWN_SPEF=build/flow/6_final.spef` | SLVT share, utilization, spare report, accumulator-loop report, hold at FF from `scan_in[0]`, scan shift and four-state reset simulations |
-| `make own-checks-bad` | each own check on bad inputs, where it must fail |
+| `make own-checks OWN_STAGE=6_final OWN_SPEF=build/flow/6_final.spef` | SLVT share, utilization, spare report, accumulator-loop report, hold at FF from `scan_in[0]`, scan shift and four-state reset simulations (for the compact derivative the SPEF is `build/compact/flow/6_final.spef`) |
+| `make own-checks-bad` | each own check on bad inputs, where it must fail, among them swapped pins, a mixed product, a moved array centre and changed bytes of the drop-in's files |
+| `make path-classes` | the worst setup path of each pipeline class, clock-gate enables and port group at SS (`CLASS_STAGE=place` for the placement), failing where an input port reaches a clock gate's enable |
 | `make power-breakdown POWER_RUN=build/signoff/NAME` | power of a sign-off run by unit and class, checked against its `report.json`, the register groups' loads on the workload in the simulator, the clock-gating efficiency and the ranking of register groups for gating, in `build/power/NAME/breakdown.inc` (`POWER_OUT` moves it) |
 | `make power-breakdown-bad POWER_RUN=...` | the power breakdown on a missing activity file, a cut-off instance table, an unparsed line and a report whose sum differs, where it must fail |
 | `make spare-picture`, `make spare-table SPARE_RUN=...` | the picture of the spare clusters, and their table in `doc/spare_clusters.inc` |
+| `make record-pictures` | the placed, congestion, routed and spare pictures of `PRODUCT` in `runs/pictures/`, named after the product |
 | `make eco ECO_NAME=NAME` | the metal-only ECO stage with the change list `eco/NAME.eco` on the routed layout, into `build/eco/NAME/` (the tree holds no change list of the current layout) |
 | `make eco-signoff ECO_NAME=NAME`, `make eco-compare-bad ECO_NAME=NAME` | the change's sign-off of `signoff/chenab_itx_g12_NAME.toml` against its start, and the DEF comparison on broken results (a moved cell, a changed unlisted wire, a lost kept shape, a released pin still touched, a branch cut off), which must fail |
 | `make eco-own-checks ECO_NAME=NAME` | the own checks on the outputs of an ECO in `build/eco/NAME/`, with the spare report against its change list |
-| `make handoff` | the hand-off views (GDS, LEF, functional Liberty at SS, TT and FF, shift Liberty at SS and FF, netlist, SPEF, stand-alone SDC) and the two report documents, checked, in `build/handoff/` |
-| `make formal` | the proofs that padding never meets a data write in the input buffer, that a stuck transpose SRAM enable stays unseen, and that no lane accumulator reads the operand outside the cycle after an issue |
-| `make formal-bad` | each formal job on a deliberately observable variant, which must give a counterexample |
+| `make formal` | four proofs: padding never meets a data write in the input buffer (`pad_write`), a stuck transpose SRAM enable stays unseen (`bank_enable`), no lane accumulator reads the operand outside the cycle after `issue_valid` (`lane_operand`), and no output-buffer entry is written in a cycle that pops it (`resid_entry_write`) |
+| `make formal-bad` | the bank, bridge, lane and output-buffer jobs each on a deliberately observable variant, which must give a counterexample |
 | `make covers` | the cover counts of the register unit in `test=pipeline` |
 | `make lockstep`, `make lockstep-bad` | the current RTL and release 2.2 side by side on every testbench run, compared at every port, and the same with a planted fault that must be found. `make lockstep-src-check` compares the committed copy of release 2.2 with its commit |
-| `make path-classes` | the worst setup path of each pipeline class, clock-gate enables and port group at SS (`CLASS_STAGE=place` for the placement), failing where an input port reaches a clock gate's enable |
-| `make check-floorplan` | the floorplan and placement against the frozen outline, with pins, macros, scan chains and spare clusters, and the utilization beside release 2.2's |
-| `make signoff` | the layout from a clean checkout to GDS, its sign-off run and the own checks |
+| `make signoff` | both layouts from a clean checkout to GDS, then each product's sign-off run, one after the other and each timed with its peak memory, and its own checks. The drop-in also runs `dropin-compare` and the lockstep runs. `SIGNOFF_ARGS=--release` passes the release bars |
+| `make handoff` | the views of both products, checked: the drop-in's as `chenab_itx` in `build/handoff/`, the compact derivative's as `chenab_itx_compact` in `build/compact/handoff/` (GDS, LEF, functional Liberty at SS, TT and FF, shift Liberty at SS and FF, netlist, SPEF, stand-alone SDC and the two report documents) |
+| `make handoff-check-bad` | the view checks of both products on broken inputs, where each must fail |
 
-Every stage reruns when the content of its inputs changes, not their dates.
-Keep `build/` as a link to a folder under `/var/cache` on your machine.
-
+Two sign-off runs do not fit in the machine's memory side by side, so `make
+signoff` runs them one after the other. Every stage reruns when the content
+of its inputs changes, not their dates. Keep `build/` as a link to a folder
+under `/var/cache` on your machine.
 
 ## Layout of the repository
 
@@ -299,10 +279,10 @@ Keep `build/` as a link to a folder under `/var/cache` on your machine.
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact Python reference model, its tests and the vector generator |
 | `tb/` | top-level testbench and the SRAM's simulation model |
-| `tests/` | generated vectors (`cases/`) and the own checks' benches |
+| `tests/` | generated vectors (`cases/`), the formal jobs, the planted faults, the lockstep copy of release 2.2 and the own checks' benches |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | layout scripts, one per stage, their settings, and the outline and pins of release 1.0 |
-| `scripts/` | own checks and helpers |
+| `flow/` | layout scripts, one per stage, the common settings `settings.tcl` and the compact derivative's `settings_compact.tcl`, the outline files of both products (`release_1.0_outline.def`, `compact_outline.def`), and the SHA-256 of release 3.0's layout |
+| `scripts/` | own checks and the scripts that the flow and the hand-off call |
 | `tools/` | everything that names the tools: make include, synthesis script, equivalence job |
-| `signoff/` | sign-off configuration of the grade, the settings it shares with the earlier releases, and the locked limits |
-| `runs/` | table of runs, run records and pictures |
+| `signoff/` | sign-off configurations of both products (`chenab_itx_g12.toml`, `chenab_itx_g12_compact.toml`), their common settings, and the locked limits of each |
+| `runs/` | table of runs, run records, the release history and pictures |
