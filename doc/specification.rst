@@ -2789,6 +2789,14 @@ tree.
      - c44df4b
      - release 2.1 with DONE_ON_IDLE and ID version 3, made in metal only
        on the routed 2.1 layout
+   * - 3.0
+     - 5ec9fbb
+     - a new layout of the grade with 71 register clock gates and 67 spare
+       clusters, with the function of release 2.2
+   * - 4.0
+     - 3e24ce4
+     - the drop-in grade of release 3.0, byte for byte, and the compact
+       derivative ``chenab_itx_g12_compact``, both from this tree
 
 To rebuild a release, check out its commit and run ``make signoff`` there,
 which builds the layout with ``make route`` and signs it off. At a831646,
@@ -2809,3 +2817,8 @@ sign-off configurations of the drill, the rehearsal and release 2.2 and the
 make file of the patched copy named cells and nets of the routed 2.1 netlist,
 so they are no longer part of the tree. The ID stays 0x4954_0308, since
 release 3.0 changes no register or port.
+
+Release 4.0 is built from commit 3e24ce4, where ``make signoff`` lays out
+both products from one netlist, signs off the drop-in and then the
+derivative, and ``make handoff`` writes the views of both. The drop-in's
+layout there equals release 3.0's byte for byte (``make dropin-compare``).

@@ -37,9 +37,12 @@ global route gave these figures, beside the drop-in's layout of release 3.0:
 Placed timing at SS by path class (``make path-classes CLASS_STAGE=place``):
 SRAM read +175.1 ps, ROM and recoding +73.1 ps, Booth products +31.5 ps,
 four-product sum +36.1 ps, accumulator loop +55.2 ps, and none of the 71 clock
-gate enables fed from a port. The congestion estimate
-(``runs/pictures/chenab_itx_g12_compact_placed_rudy.png``) peaks in the lane
-clusters and stays below overflow. The first global route did not overflow,
+gate enables fed from a port. The congestion estimate peaks in the lane
+clusters and stays below overflow. The committed pictures
+(``runs/pictures/chenab_itx_g12_compact_placed.png`` and
+``chenab_itx_g12_compact_placed_rudy.png``) are of c40-2's placement, which
+differs from c40-1's only by the setup repair around the spare links
+(placed setup +29.0 ps, 39,701 cells against 39,700). The first global route did not overflow,
 so the outline stands and the bank channels keep 6.0 um. The step up to
 154.440 x 96.390 um was not needed.
 
