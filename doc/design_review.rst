@@ -541,8 +541,11 @@ D2 and D3 are planted in the RTL patch of release 2.2 by the configuration
        SHA-256 of release 3.0's files in ``make signoff``, and CI holds its
        floorplan DEF the same way. A change to the shared stage scripts for
        the derivative's sake is tried on the drop-in first.
-     - the comparison on the drop-in rebuilt after the derivative's changes
-       (run dropin-try, 4 of 4 files equal, after a first try that set
+     - the comparison in the clean-clone ``make signoff`` (run
+       release-4.0, final DEF, netlist and GDS 3 of 3 equal), in CI (run
+       ci-40, floorplan DEF), and on the drop-in rebuilt after the
+       derivative's changes (run dropin-try, 4 of 4 files equal, after a
+       first try that set
        ``dont_touch`` on the spare links from global placement on changed 6
        hold buffers and failed it), and its failure in ``make
        own-checks-bad`` on the floorplan built with ``array_centre_x`` moved
@@ -576,8 +579,10 @@ D2 and D3 are planted in the RTL patch of release 2.2 by the configuration
        (``scripts/run_measured.sh``). The RTL faults are judged once, in the
        drop-in's configuration, and the derivative plants only the gate left
        closed in shift, which needs its own placement.
-     - the clean-clone release run, timed and with the peak memory of each
-       sign-off run
+     - the clean-clone release run release-4.0 (134 min in all): the
+       drop-in's sign-off run took 80 min with at most 33.4 GiB in use, the
+       derivative's 48 min with at most 16.6 GiB, one after the other, and
+       both gave SIGNOFF PASS
    * - C4
      - The derivative's own checks read the drop-in's files. The own checks
        fix their DEF, netlist and chain files to ``build/flow``, the SPEF
@@ -590,7 +595,8 @@ D2 and D3 are planted in the RTL patch of release 2.2 by the configuration
        outline file and reference utilization, the early sign-off and the
        equivalence folder take their files from ``PRODUCT``. The placed fault
        names the product in its build and its command.
-     - the derivative's own checks on ``build/compact`` (run c40-2: die
+     - the derivative's own checks on ``build/compact`` (runs c40-2 and
+       release-4.0: die
        153.792 x 96.120 um, 67 clusters within 12.58 um, 9 chains shifted,
        SLVT 6.05%), and ``make own-checks-bad`` with a mixed product, the
        derivative's check given the drop-in's placement (``FAIL placed
@@ -606,6 +612,7 @@ D2 and D3 are planted in the RTL patch of release 2.2 by the configuration
        in ``build/compact/handoff``, checked against its own outline and
        against the routed files with the name changed back. The RTL module
        stays ``chenab_itx``, and the drop-in's views keep their name.
-     - ``make handoff`` for both products in one clone, with different
-       macro names and each LEF of its own die, and ``make
+     - ``make handoff`` for both products in the clone of run release-4.0,
+       with the macros ``chenab_itx`` (LEF equal to 1.0's) and
+       ``chenab_itx_compact`` (153.792 x 96.12 um), and ``make
        handoff-check-bad`` on the broken inputs of both

@@ -901,6 +901,15 @@ lines, beside or in place of those for ``chenab_itx``:
 Sign-off status
 ---------------
 
+Release 4.0 (commit 3e24ce4) signed off both products in one clean-clone run
+of ``make signoff`` with the release bars (run release-4.0). The drop-in
+``chenab_itx_g12`` passed 31 checks (SIGNOFF PASS, 18 of 18 faults), and its
+layout and views are byte for byte release 3.0's, its LEF still equal to
+release 1.0's. The compact derivative ``chenab_itx_g12_compact`` passed 31
+checks (SIGNOFF PASS, die area 14,782 um2, standard cells 18.27 mW, whole
+block 51.50 mW, drop 2.12%), and every own check of both passed
+(``runs/release-4.0.rst``).
+
 Release 3.0 (commit 5ec9fbb) passed the whole sign-off run with the release
 bars in a clean checkout (run release-3.0, SIGNOFF PASS, 31 checks with the
 locked limits compared, the two power goals among them), and every own check

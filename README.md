@@ -25,87 +25,68 @@ entering on the west edge and residuals leaving on the east edge.
 
 ## Targets and results
 
-The drop-in's layout is byte for byte that of release 3.0, so its column
-holds the figures of release 3.0's release run, release-3.0, until the
-release 4.0 run replaces them. The compact column holds the figures of run
-c40-2 on the derivative's first layout, which is not yet signed off (see
-Status). Each figure names its run. Paths into and out of the SRAMs, their
-power and the IR drop rest on the typical-only view of `fakeram7_128x64` and
-are estimates.
+Both columns hold the figures of the release run release-4.0 (`make signoff
+SIGNOFF_ARGS=--release` in a clean clone of commit 3e24ce4) and of the own
+checks that it ran. The drop-in's layout and figures are byte for byte those
+of release 3.0. Paths into and out of the SRAMs, their power and the IR drop
+rest on the typical-only view of `fakeram7_128x64` and are estimates.
 
 | target | specification | drop-in, release 4.0 | compact, release 4.0 |
 |---|---|---|---|
-| die area, outline | drop-in: release 1.0's, 162.864 x 101.790 um; compact: at most 14,900 um2 | 162.864 x 101.790 um, 16,578 um2, LEF equal to 1.0's (release-3.0) | 153.792 x 96.120 um, 14,782 um2 (c40-2) |
-| utilization at the floorplan, without spares | printed beside 2.2's 53.45% (drop-in) or the specification's 57.0% (compact) | 50.68% (release-3.0) | 56.96% (c40-2) |
-| standard-cell power on the workload at TT | goal at most 22.2 mW (drop-in), 18.6 mW (compact) | 18.255 mW (release-3.0) | 18.274 mW (c40-2) |
-| whole-block power on the workload at TT | goal at most 55.5 mW (drop-in), 51.9 mW (compact) | 51.484 mW (release-3.0) | 51.503 mW (c40-2) |
-| setup at SS, 0.63 V, 100 C (func, shift) | 833 ps, slack >= 0 | +25.7 ps, +5,615.8 ps (release-3.0) | +16.9 ps, +5,607 ps (c40-2) |
-| hold at SS, TT and FF (func, shift) | slack >= 0 | +13.8 ps, +13.5 ps, both at FF (release-3.0) | +12.3 ps, +11.5 ps, both at FF (c40-2) |
-| function (bench, lockstep) | release 2.2's cycle for cycle | 16 of 16, 12 of 12 runs against 2.2 (release-3.0) | 16 of 16 (c40-2), 12 of 12 runs against 2.2 (ci-40) |
-| equivalence | netlist against the RTL | equiv 6 of 6, rtl 7 of 7 (release-3.0) | equiv 6 of 6, rtl 7 of 7 (c40-2) |
-| lanes | 6 to 12, planned 8 | 8 (release-3.0) | 8 (c40-2) |
-| 16x16 array time | 2,048 / lanes | 256 cycles (release-3.0) | 256 cycles (c40-2) |
-| stalls on alternating 4x4, 32x32 DST-7, 64x64 | 0 | 0 (release-3.0) | 0 (c40-2) |
-| clock (insertion, skew) | at most 350 ps and 80 ps | sign-off 250.1 ps and 30.4 ps, clock report at SS 259.4 ps and 32.5 ps (release-3.0) | sign-off 260.0 ps and 28.1 ps, clock report at SS 269.5 ps and 32.4 ps (c40-2) |
-| static IR drop | at most 3% a rail, goal 2.48% | 1.62% (release-3.0) | 2.12% (c40-2) |
-| pins, edges and order frozen to 1.0 | release 1.0's 252 signal pins, each on its edge in its order | release 1.0's pins, frozen 4 of 4 (release-3.0) | release 1.0's edges and order, frozen 2 of 2 (c40-2) |
-| spare clusters (reach) | every logic cell within 15 um along x plus y | 67 clusters, 938 cells, 13.82 um (release-3.0) | 67 clusters, 938 cells, 12.58 um (c40-2) |
-| signal routing | M7 and below, M8 and M9 power | M2 to M7, routing 6 of 6, DRC 3 of 3 (release-3.0) | M7 and below, routing 6 of 6, DRC 3 of 3 (c40-2) |
-| coverage | 90% of lines and branches | 100% of 2,082 lines and 1,608 branches (release-3.0) | 100% of lines and branches (c40-2) |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (release-3.0) | 28 of 30, 19 of 20 (c40-2) |
-| planted faults | every one caught | 18 of 18 (release-3.0) | 1 of 1, its own fault `gate_scan_closed` (c40-faults). The 17 RTL faults are judged with the drop-in |
-| SLVT share | at most 35% | 6.80% of 40,766 cells (release-3.0) | 6.05% (c40-2) |
+| die area, outline | drop-in: release 1.0's, 162.864 x 101.790 um; compact: at most 14,900 um2 | 162.864 x 101.790 um, 16,578 um2, LEF equal to 1.0's (release-4.0) | 153.792 x 96.120 um, 14,782 um2 (release-4.0) |
+| utilization at the floorplan, without spares | printed beside 2.2's 53.45% (drop-in) or the specification's 57.0% (compact) | 50.68% (release-4.0) | 56.96% (release-4.0) |
+| standard-cell power on the workload at TT | goal at most 22.2 mW (drop-in), 18.6 mW (compact) | 18.255 mW (release-4.0) | 18.274 mW (release-4.0) |
+| whole-block power on the workload at TT | goal at most 55.5 mW (drop-in), 51.9 mW (compact) | 51.484 mW (release-4.0) | 51.503 mW (release-4.0) |
+| setup at SS, 0.63 V, 100 C (func, shift) | 833 ps, slack >= 0 | +25.7 ps, +5,615.8 ps (release-4.0) | +16.9 ps, +5,607 ps (release-4.0) |
+| hold at SS, TT and FF (func, shift) | slack >= 0 | +13.8 ps, +13.5 ps, both at FF (release-4.0) | +12.3 ps, +11.5 ps, both at FF (release-4.0) |
+| function (bench, lockstep) | release 2.2's cycle for cycle | 16 of 16, 12 of 12 runs against 2.2 (release-4.0) | 16 of 16 (release-4.0), 12 of 12 runs against 2.2 (release-4.0) |
+| equivalence | netlist against the RTL | equiv 6 of 6, rtl 7 of 7 (release-4.0) | equiv 6 of 6, rtl 7 of 7 (release-4.0) |
+| lanes | 6 to 12, planned 8 | 8 (release-4.0) | 8 (release-4.0) |
+| 16x16 array time | 2,048 / lanes | 256 cycles (release-4.0) | 256 cycles (release-4.0) |
+| stalls on alternating 4x4, 32x32 DST-7, 64x64 | 0 | 0 (release-4.0) | 0 (release-4.0) |
+| clock (insertion, skew) | at most 350 ps and 80 ps | sign-off 250.1 ps and 30.4 ps, clock report at SS 259.4 ps and 32.5 ps (release-4.0) | sign-off 260.0 ps and 28.1 ps, clock report at SS 269.5 ps and 32.4 ps (release-4.0) |
+| static IR drop | at most 3% a rail, goal 2.48% | 1.62% (release-4.0) | 2.12% (release-4.0) |
+| pins, edges and order frozen to 1.0 | release 1.0's 252 signal pins, each on its edge in its order | release 1.0's pins, frozen 4 of 4 (release-4.0) | release 1.0's edges and order, frozen 2 of 2 (release-4.0) |
+| spare clusters (reach) | every logic cell within 15 um along x plus y | 67 clusters, 938 cells, 13.82 um (release-4.0) | 67 clusters, 938 cells, 12.58 um (release-4.0) |
+| signal routing | M7 and below, M8 and M9 power | M2 to M7, routing 6 of 6, DRC 3 of 3 (release-4.0) | M7 and below, routing 6 of 6, DRC 3 of 3 (release-4.0) |
+| coverage | 90% of lines and branches | 100% of 2,082 lines and 1,608 branches (release-4.0) | 100% of lines and branches (release-4.0) |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (release-4.0) | 28 of 30, 19 of 20 (release-4.0) |
+| planted faults | every one caught | 18 of 18 (release-4.0) | 1 of 1, its own fault `gate_scan_closed` (release-4.0). The 17 RTL faults are judged with the drop-in |
+| SLVT share | at most 35% | 6.80% of 40,766 cells (release-4.0) | 6.05% (release-4.0) |
 
 ## Status
 
-Release 4.0 is not signed off. Its release run, release-4.0 (`make signoff
-SIGNOFF_ARGS=--release` in a clean clone, which signs off both products one
-after the other), is pending.
+Release 4.0 is signed off and rests on commit 3e24ce4. In a clean clone of
+that commit, `make signoff SIGNOFF_ARGS=--release` (run release-4.0, 134 min
+on 8 threads) built both layouts and signed them off one after the other,
+each with the release bars and the lock compared:
 
-| product | figures | commit | state |
-|---|---|---|---|
-| drop-in `chenab_itx_g12` | run release-3.0 | 5ec9fbb | signed off as release 3.0. The tree rebuilds that layout byte for byte (run dropin-try, `make dropin-compare` 4 of 4 files, and the floorplan comparison of CI run ci-40) |
-| compact `chenab_itx_g12_compact` | run c40-2, faults from run c40-faults, lockstep from CI run ci-40 | c40-2 at caf365b, c40-faults and ci-40 at 99c0938 | not signed off. No whole sign-off run has passed yet |
+| product | sign-off | own checks and hand-off |
+|---|---|---|
+| drop-in `chenab_itx_g12` | `SIGNOFF PASS`, 31 passed, goals 9 of 9, faults 18 of 18, record 20 of 20 (80 min, at most 33.4 GiB in use) | all passed; final DEF, netlist and GDS equal to release 3.0's (`make dropin-compare`); lockstep with release 2.2 on 12 of 12 runs; views equal to release 3.0's, LEF equal to 1.0's |
+| compact `chenab_itx_g12_compact` | `SIGNOFF PASS`, 31 passed, goals 8 of 8, faults 1 of 1, record 20 of 20 (48 min, at most 16.6 GiB in use) | all passed; views named `chenab_itx_compact`, LEF of 153.792 x 96.12 um |
 
-The derivative's sign-off run c40-2 (`signoff run
-signoff/chenab_itx_g12_compact.toml -j 8 --record`, 42 min, at most 15.3 GiB
-in use) passed 29 checks, recorded its 18 figures in `runs/signoff.csv`, and
-ended in `SIGNOFF FAIL` on its faults check alone. That check could not run,
-because the clean copy that it takes of a project over 3 GB left out
-`build/compact/flow/3_place.v`. Each configuration now names its placed
-netlist under `needs`, and the faults check run again alone on the same layout
-(run c40-faults) caught `gate_scan_closed`, 1 of 1. Every own check of c40-2
-passed: floorplan check, clock report, path classes (S3 Booth products the
-worst class at +10.9 ps at SS, none of 71 gate enables from a port), SLVT
-share, utilization, spare report, accumulator-loop report, hold paths, scan
-shift through 9 chains with 6,695 flops (134 of them spare) and four-state
-reset of the RTL and the netlist. The first layout of the same outline, run
-c40-1, had no overflow at 21.25% usage in its first global route and +13.6 ps
-of setup at SS after repair, so the outline was kept with 6.0 um bank channels
-([c40: first layouts of the compact derivative](runs/c40.rst)). A hand-off of
-the derivative into a scratch folder passed its checks, with the views named
-`chenab_itx_compact` and a LEF die of 153.792 x 96.12 um. The hand-off of both
-products from the release run is pending.
-
-The formal job `resid_entry_write` now proves that no output-buffer entry's
-clock gate opens in a cycle that pops the same entry, so the mutant with the
-inverted clock at entry 10's gate, a survivor since release 3.0, is
-unobservable in functional mode. CI (`.ci/run` from a clean clone with an
-empty home folder) passed at commit 99c0938 in 14 min 0 s (run ci-40).
-Releases 1.0 to 3.0, their sign-off runs and figures are described in
-[Release history](runs/history.rst).
+`make handoff` in the same clone wrote and checked both sets of views, and
+`make handoff-check-bad` and `make own-checks-bad` for each product saw every
+broken input fail ([Release 4.0](runs/release-4.0.rst)). The derivative's
+first layout, run c40-1, had no overflow at 21.25% usage in its first global
+route, so its first outline was kept with 6.0 um bank channels, and run c40-2
+recorded its figures ([c40: first layouts of the compact
+derivative](runs/c40.rst)). The formal job `resid_entry_write` proves that no
+output-buffer entry's clock gate opens in a cycle that pops the same entry,
+so the mutant with the inverted clock at entry 10's gate, a survivor since
+release 3.0, is unobservable in functional mode. CI (`.ci/run` from a clean
+clone with an empty home folder) passed at commit 99c0938 in 14 min 0 s (run
+ci-40). Releases 1.0 to 3.0, their sign-off runs and figures are described
+in [Release history](runs/history.rst).
 
 These remain open:
 
-- Release 4.0's release run, release-4.0, and the hand-off of both products
-  from it. Until then the compact derivative has passed its sign-off checks
-  only in two parts (c40-2 and c40-faults), and the drop-in's figures are
-  those of release-3.0.
-- The derivative's setup margin is +16.9 ps (c40-2, from `coef_valid` to
-  `u_coef_in.in_data[42]`) against the drop-in's +25.7 ps (release-3.0).
-- The derivative's static IR drop is 2.12% on VDD and 1.74% on VSS (c40-2),
+- The derivative's setup margin is +16.9 ps (release-4.0, from `coef_valid` to
+  `u_coef_in.in_data[42]`) against the drop-in's +25.7 ps.
+- The derivative's static IR drop is 2.12% on VDD and 1.74% on VSS (release-4.0),
   worst at the SRAM `g_bank[1].g_macro[1]`, against 1.62% in the drop-in
-  (release-3.0). It meets the goal of 2.48%, but the SRAM current is
+  (release-4.0). It meets the goal of 2.48%, but the SRAM current is
   unchanged, so a drop near the grade's was expected. The cause has not been
   analysed.
 - The floorplan check compares the derivative's rows with its outline file
@@ -147,7 +128,7 @@ These remain open:
   listed where it was wrongly placed would pass. The largest distance from a
   logic cell to a cluster in release 2.1 is measured in a straight line
   (12.4 um). Along right angles it is 17.4 um, 13.82 um in release 3.0 and
-  12.58 um in the derivative (c40-2). A clock vote of four against four goes
+  12.58 um in the derivative (release-4.0). A clock vote of four against four goes
   to `clk_core`, as in the spare stage, which breaks it by the clock's name
   and not by distance. Global
   placement votes again and moves a cluster with a close vote, but detailed
@@ -194,7 +175,7 @@ These remain open:
 | 2.1 | b9e5643 | 2.0 with 48 spare clusters and a metal-only ECO stage | release-2.1 |
 | 2.2 | c44df4b | 2.1 with DONE_ON_IDLE and ID version 3, as a metal-only ECO | release-2.2 |
 | 3.0 | 5ec9fbb | a new layout of the grade with 71 register clock gates and 67 spare clusters | release-3.0 |
-| 4.0 | pending | the drop-in grade of 3.0 and the compact derivative, from one tree | release-4.0, pending |
+| 4.0 | 3e24ce4 | the drop-in grade of 3.0, byte for byte, and the compact derivative `chenab_itx_g12_compact`, from one tree | release-4.0 |
 
 To rebuild a release, clone its commit, link `build/` to a folder under
 `/var/cache`, and run `make signoff` and then `make handoff` there with 8
