@@ -62,3 +62,4 @@ c40-2,2026-12-25,caf365b,sign-off,16.9,0.0,11.5,0,0,6172.0,40857,"compact deriva
 c40-faults,2026-12-25,99c0938,sign-off,,,,,,,,"--only faults on c40-2's layout with needs = [build/compact/flow/3_place.v]: gate_scan_closed caught, 1 of 1"
 ci-40,2026-12-25,99c0938,CI,,,,,,,,".ci/run in a clean clone with an empty home folder, 8 threads: passed in 14 min 0 s; the drop-in's floorplan DEF equal to release 3.0's, the derivative placed and checked"
 release-4.0,2026-12-25,3e24ce4,sign-off,16.9,0.0,11.5,0,0,6172.0,40857,"make signoff SIGNOFF_ARGS=--release in a clean clone, 8 threads, 134 min: chenab_itx_g12 SIGNOFF PASS (31 passed, faults 18 of 18, record 20 of 20, 80 min, at most 33.4 GiB in use; layout byte-equal to release 3.0's, dropin-compare 3 of 3) and chenab_itx_g12_compact SIGNOFF PASS (31 passed, goals 8 of 8: die 14,782 um2, standard cells 18.274 mW, whole 51.503 mW, IR 2.12%; faults 1 of 1, record 20 of 20, 48 min, at most 16.6 GiB); every own check of both passed; make handoff for both (drop-in views equal to 3.0's, LEF equal to 1.0's; derivative's named chenab_itx_compact); figures in this row are the derivative's (release-4.0.rst)"
+ci-41,2026-12-25,66e281c,CI,,,,,,,,".ci/run in a clean clone with an empty home folder, 8 threads, on the release record's commit: passed in 14 min 27 s"

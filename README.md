@@ -77,7 +77,8 @@ output-buffer entry's clock gate opens in a cycle that pops the same entry,
 so the mutant with the inverted clock at entry 10's gate, a survivor since
 release 3.0, is unobservable in functional mode. CI (`.ci/run` from a clean
 clone with an empty home folder) passed at commit 99c0938 in 14 min 0 s (run
-ci-40). Releases 1.0 to 3.0, their sign-off runs and figures are described
+ci-40) and at the release record's commit 66e281c in 14 min 27 s (run
+ci-41). Releases 1.0 to 3.0, their sign-off runs and figures are described
 in [Release history](runs/history.rst).
 
 These remain open:
