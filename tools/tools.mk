@@ -14,14 +14,15 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIBERTY_DIR = $(PLATFORM_DIR)/lib/NLDM
 SYNTH_VT = RVT LVT SLVT
 LIBERTY_SS = $(foreach vt,$(SYNTH_VT),$(sort $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
-LIBERTY_MACRO = $(LIBERTY_DIR)/fakeram7_128x64.lib
+MACRO_MASTER ?= fakeram7_128x64
+LIBERTY_MACRO = $(LIBERTY_DIR)/$(MACRO_MASTER).lib
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/$(MACRO_MASTER).lef
 export LIBERTY_SS LIBERTY_MACRO TECH_LEF CELL_LEFS PLATFORM_DIR
 
 # Synthesis
-RTL_FILES = $(sort $(wildcard rtl/*.sv))
-SYNTH_DIR = build/synth
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SYNTH_DIR ?= build/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/chenab_itx.synth.v
 SYNTH_SDC = constraints/func.sdc
 SLVT_LIMIT_PCT = 35
