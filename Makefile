@@ -2,16 +2,20 @@
 THREADS ?= 8
 export TMPDIR := /tmp
 
-# Product: the drop-in grade in release 1.0's outline, or the compact derivative
-# Both are laid out from one synthesized netlist. The derivative's settings are
-# read after the shared ones, and its results go to a folder of their own.
-PRODUCTS = chenab_itx_g12 chenab_itx_g12_compact
+# Product: the drop-in grade in release 1.0's outline, the compact derivative, or the
+# memory derivative in the compact's outline with 256-word SRAMs
+# The first two are laid out from one synthesized netlist. Each derivative's settings
+# are read after the shared ones, and its results go to a folder of its own.
+PRODUCTS = chenab_itx_g12 chenab_itx_g12_compact chenab_itx_g12_m256
 PRODUCT ?= chenab_itx_g12
 ifeq ($(filter $(PRODUCT),$(PRODUCTS)),)
 $(error PRODUCT=$(PRODUCT) is none of $(PRODUCTS))
 endif
 SIGNOFF_CONFIG := signoff/$(PRODUCT).toml
 SIGNOFF_NAME := $(PRODUCT)
+DESIGN_FILE = design.json
+MACRO_MASTER = fakeram7_128x64
+MACRO_MODEL = tb/models/fakeram7_128x64.sv
 ifeq ($(PRODUCT),chenab_itx_g12)
 PRODUCT_BUILD = build
 PRODUCT_SETTINGS =
@@ -20,7 +24,9 @@ PRODUCT_VIEWS = chenab_itx
 PRODUCT_UTILIZATION_PCT = 53.45
 PRODUCT_UTILIZATION_SOURCE = release 2.2's
 PRODUCT_START_UTILIZATION_PCT = 53
-else
+RELEASE_REFERENCE = flow/release_3.0_layout.sha256
+RELEASE_REFERENCE_NAME = release 3.0
+else ifeq ($(PRODUCT),chenab_itx_g12_compact)
 PRODUCT_BUILD = build/compact
 PRODUCT_SETTINGS = flow/settings_compact.tcl
 PRODUCT_OUTLINE = flow/compact_outline.def
@@ -28,6 +34,21 @@ PRODUCT_VIEWS = chenab_itx_compact
 PRODUCT_UTILIZATION_PCT = 57.0
 PRODUCT_UTILIZATION_SOURCE = the specification's
 PRODUCT_START_UTILIZATION_PCT = 57.0
+RELEASE_REFERENCE = flow/release_4.0_compact_layout.sha256
+RELEASE_REFERENCE_NAME = release 4.0
+else
+PRODUCT_BUILD = build/m256
+PRODUCT_SETTINGS = flow/settings_compact.tcl flow/settings_m256.tcl
+PRODUCT_OUTLINE = flow/compact_outline.def
+PRODUCT_VIEWS = chenab_itx_m256
+PRODUCT_UTILIZATION_PCT = 56.4
+PRODUCT_UTILIZATION_SOURCE = the specification's
+PRODUCT_START_UTILIZATION_PCT = 56.4
+DESIGN_FILE = design_m256.json
+MACRO_MASTER = fakeram7_256x32
+MACRO_MODEL = tests/models/fakeram7_256x32.sv
+SYNTH_DIR = build/m256/synth
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_FILE))
 endif
 export FLOW_PRODUCT_SETTINGS := $(PRODUCT_SETTINGS)
 
@@ -107,6 +128,7 @@ formal:
 	sby -f -d build/formal/bank_enable tests/formal/bank_enable.sby proof
 	sby -f -d build/formal/lane_operand tests/formal/lane_operand.sby proof
 	sby -f -d build/formal/resid_entry_write tests/formal/resid_entry_write.sby proof
+	sby -f -d build/formal/bank_m256 tests/formal/bank_m256.sby proof
 
 # Check that each proof finds a counterexample for its bad variant
 # A bad task passes only with FAIL (rc=2), so an undecided or broken run fails here.
@@ -114,7 +136,7 @@ formal-bad:
 	@mkdir -p build/formal
 	python3 tests/formal/bridge_mutant.py rtl/itx_reg_bridge.sv build/formal/itx_reg_bridge_mutant.sv
 	@status=0; \
-	for job in bank_enable bridge_capture lane_operand resid_entry_write; do \
+	for job in bank_enable bridge_capture lane_operand resid_entry_write bank_m256; do \
 	  echo "formal-bad: $$job"; \
 	  sby -f -d build/formal/$${job}_bad tests/formal/$$job.sby bad; rc=$$?; \
 	  if [ $$rc -eq 2 ] && grep -q "failed assertion" build/formal/$${job}_bad/logfile.txt; then \
@@ -125,8 +147,8 @@ formal-bad:
 	done; \
 	exit $$status
 
-# Build both products to GDS, then run the whole sign-off and the own checks of each
-# The two sign-off runs go one after the other, since two at once do not fit in memory.
+# Build every product to GDS, then run the whole sign-off and the own checks of each
+# The sign-off runs go one after the other, since two at once do not fit in memory.
 # Every check runs even when an earlier one fails, and any failure fails the target.
 # SIGNOFF_ARGS passes --record or --release to the sign-off runs.
 SIGNOFF_ARGS ?=
@@ -142,12 +164,14 @@ signoff: signoff-layouts
 	exit $$status
 
 signoff-layouts:
-	$(MAKE) --no-print-directory route PRODUCT=chenab_itx_g12
-	$(MAKE) --no-print-directory route PRODUCT=chenab_itx_g12_compact
+	@for product in $(PRODUCTS); do \
+	  $(MAKE) --no-print-directory route PRODUCT=$$product || exit 1; \
+	done
 
 # Sign off one product
-# The drop-in is compared with release 3.0's layout. The lockstep runs judge the RTL,
-# which both products share, so they run with the drop-in.
+# The drop-in and the compact derivative are compared with the layouts of their releases.
+# The lockstep runs judge the RTL, so they run with the drop-in and with the memory
+# derivative, whose bank half is its own.
 signoff-product: route
 	@status=0; \
 	scripts/run_measured.sh "signoff run $(SIGNOFF_NAME)" build/signoff/$(SIGNOFF_NAME).measured \
@@ -156,8 +180,10 @@ signoff-product: route
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) own-checks OWN_STAGE=6_final OWN_SPEF=$(FLOW_RESULTS)/6_final.spef || status=1; \
 	$(MAKE) path-classes || status=1; \
-	if [ "$(PRODUCT)" = chenab_itx_g12 ]; then \
-	  $(MAKE) dropin-compare || status=1; \
+	if [ -n "$(RELEASE_REFERENCE)" ]; then \
+	  $(MAKE) release-compare || status=1; \
+	fi; \
+	if [ "$(PRODUCT)" != chenab_itx_g12_compact ]; then \
 	  $(MAKE) lockstep-src-check || status=1; \
 	  $(MAKE) lockstep || status=1; \
 	fi; \

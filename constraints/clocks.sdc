@@ -17,8 +17,8 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # The SRAM has a typical view only, so its delays get twice the derate of the cells.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_128x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_*]
 
 # Core to fabric
 # The two clocks are asynchronous. Core data reaches the fabric side only through a

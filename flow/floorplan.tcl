@@ -146,6 +146,33 @@ if {$bank_arrangement eq "columns"} {
   set bank_lly $south_y
   set bank_urx [expr {$right + 4 * $macro_height}]
   set bank_ury [expr {$north_y + $macro_width}]
+} elseif {$bank_arrangement in {north_row north_row_centre}} {
+  # Stand the eight tall macros in one row along the north edge, half A to the west.
+  # Each pair is mirrored so that both pin edges face the channel between them, and
+  # neighbouring pairs keep the gap that back-to-back obstructions need.
+  set row_y [expr {floor(($core_y1 - $macro_height) / $m4_pitch) * $m4_pitch}]
+  set x [expr {floor(($core_x1 - $macro_width) / $site_width) * $site_width}]
+  set slots {}
+  for {set slot 7} {$slot >= 0} {incr slot -1} {
+    set slots [linsert $slots 0 [list $x [expr {$slot % 2 ? "R0" : "MY"}]]]
+    set step [expr {$slot % 2 ? $bank_channel : $bank_gap}]
+    set x [expr {floor(($x - $step - $macro_width) / $site_width) * $site_width}]
+  }
+  # Centre the row on the north edge instead, moved by whole M7 pitches to keep the straps' phase
+  if {$bank_arrangement eq "north_row_centre"} {
+    set shift [expr {round(([lindex $slots 0 0] - $core_x0) / 2.0 / $strap_m7_pitch) * $strap_m7_pitch}]
+    set slots [lmap slot $slots {list [expr {floor(([lindex $slot 0] - $shift) / $site_width) * $site_width}] [lindex $slot 1]}]
+  }
+  foreach half {0 1} {
+    foreach index {0 1 2 3} {
+      lassign [lindex $slots [expr {4 * $half + $index}]] slot_x orientation
+      dict set bank_places "$half $index" [list $slot_x $row_y $orientation]
+    }
+  }
+  set bank_llx [lindex $slots 0 0]
+  set bank_lly $row_y
+  set bank_urx [expr {[lindex $slots 7 0] + $macro_width}]
+  set bank_ury [expr {$row_y + $macro_height}]
 } else {
   error "floorplan: unknown bank arrangement $bank_arrangement"
 }
@@ -195,7 +222,7 @@ add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -pitch $strap_m5_pitc
 add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -pitch $strap_m6_pitch \
   -spacing [expr {$strap_m6_pitch / 2.0 - $strap_m6_width}] -offset 1.44 -snap_to_grid
 add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -pitch $strap_m7_pitch \
-  -spacing [expr {$strap_m7_pitch / 2.0 - $strap_m7_width}] -offset 4.8 -snap_to_grid
+  -spacing [expr {$strap_m7_pitch / 2.0 - $strap_m7_width}] -offset $strap_m7_offset -snap_to_grid
 add_pdn_stripe -grid core -layer M8 -width $strap_m8_width -pitch $strap_m8_pitch \
   -spacing [expr {$strap_m8_pitch / 2.0 - $strap_m8_width}] -offset 4.8 -snap_to_grid
 add_pdn_stripe -grid core -layer M9 -width $strap_m9_width -pitch $strap_m9_pitch \

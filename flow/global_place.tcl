@@ -92,9 +92,11 @@ proc remove_dead_cell {inst} {
   }
 }
 
-# Fence each half's bank logic into its channel
+# Fence each channel's bank logic into it
 # A plain or partial blockage kept the channels empty, and none let 1,500 unrelated cells crowd
-# the pin mouths, so only the cells that share a net with one half's macros may stand there.
+# the pin mouths, so only the cells that share a net with the channel's macros, and with no
+# other macro, may stand there. A half's two columns face one channel, and in a row of
+# mirrored pairs each pair faces its own.
 set half_macros [dict create 0 {} 1 {}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] &&
@@ -102,16 +104,28 @@ foreach inst [$block getInsts] {
     dict lappend half_macros $half $inst
   }
 }
-set halo [expr {round($macro_halo * $dbu)}]
+set channel_groups {}
 foreach half {0 1} {
   set macros [dict get $half_macros $half]
-  set other [dict get $half_macros [expr {1 - $half}]]
-  set lefts [lsort -integer -unique [lmap inst $macros {[$inst getBBox] xMin}]]
-  if {$bank_arrangement ne "columns" || [llength $lefts] != 2} {
-    continue
+  if {$bank_arrangement eq "columns"} {
+    if {[llength [lsort -integer -unique [lmap inst $macros {[$inst getBBox] xMin}]]] == 2} {
+      lappend channel_groups [list bank_channel_$half $half $macros]
+    }
+  } elseif {$bank_arrangement in {north_row north_row_centre}} {
+    set ordered [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros]
+    foreach pair {0 1} {
+      lappend channel_groups [list bank_channel_${half}_$pair $half [lrange $ordered [expr {2 * $pair}] [expr {2 * $pair + 1}]]]
+    }
   }
+}
+set all_macros [concat {*}[dict values $half_macros]]
+set halo [expr {round($macro_halo * $dbu)}]
+foreach channel_group $channel_groups {
+  lassign $channel_group name half macros
+  set other [lmap inst $all_macros {expr {[lsearch -exact $macros $inst] >= 0 ? [continue] : $inst}}]
+  set lefts [lsort -integer -unique [lmap inst $macros {[$inst getBBox] xMin}]]
 
-  # Find the channel between the two columns
+  # Find the channel between the west and east macros
   set low [$die yMax]
   set high 0
   foreach inst $macros {
@@ -125,7 +139,7 @@ foreach half {0 1} {
     set high [expr {max($high, [$box yMax])}]
   }
 
-  # Collect the cells on this half's macro nets and on no net of the other half
+  # Collect the cells on this channel's macro nets and on no net of another macro
   set members [dict create]
   foreach inst $macros {
     foreach iterm [$inst getITerms] {
@@ -142,7 +156,7 @@ foreach half {0 1} {
     }
   }
   set cells {}
-  dict for {name cell} $members {
+  dict for {cell_name cell} $members {
     set shared 0
     foreach iterm [$cell getITerms] {
       set net [$iterm getNet]
@@ -159,8 +173,8 @@ foreach half {0 1} {
       lappend cells $cell
     }
   }
-  set fill [fence $block bank_channel_$half [list [expr {$west_edge + $halo}] $low [expr {$east_edge - $halo}] $high] $cells]
-  puts [format "global placement: half %d channel fence holds %d cells, %.1f%% of its rows" $half [llength $cells] $fill]
+  set fill [fence $block $name [list [expr {$west_edge + $halo}] $low [expr {$east_edge - $halo}] $high] $cells]
+  puts [format "global placement: %s fence holds %d cells, %.1f%% of its rows" $name [llength $cells] $fill]
 }
 
 # Fence the output registers along their edges

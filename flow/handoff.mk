@@ -19,9 +19,15 @@ HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_DESIGN = $(PRODUCT_VIEWS)
 HANDOFF_ROUTED_DESIGN = chenab_itx
 
-# The drop-in grade delivers release 1.0's LEF unchanged
+# The drop-in grade delivers release 1.0's LEF unchanged, and the compact derivative release
+# 4.0's. The memory derivative's LEF is the compact's of release 4.0 with the macro named
+# chenab_itx_m256 in its MACRO, FOREIGN and END lines, so its SHA-256 is that of the renamed file.
 RELEASE_1.0_LEF_SHA256 = a074d51dc5eda91f4d467fd93940b8d53ccd880eb75c0e42246420376af455c7
-HANDOFF_LEF_SHA256 = $(if $(filter chenab_itx_g12,$(PRODUCT)),$(RELEASE_1.0_LEF_SHA256))
+RELEASE_4.0_COMPACT_LEF_SHA256 = 932334ef6c2e8211f6a9d4fcdfbad213721627a779c4bb75016bc2e88ddffe95
+RELEASE_4.0_COMPACT_LEF_RENAMED_SHA256 = 95d3a025b5532adadc0adddda5ac2d61c238a90ab728159ff7e669c1a45e3256
+HANDOFF_LEF_SHA256 = $(if $(filter chenab_itx_g12,$(PRODUCT)),$(RELEASE_1.0_LEF_SHA256))$(if \
+	$(filter chenab_itx_g12_compact,$(PRODUCT)),$(RELEASE_4.0_COMPACT_LEF_SHA256))$(if \
+	$(filter chenab_itx_g12_m256,$(PRODUCT)),$(RELEASE_4.0_COMPACT_LEF_RENAMED_SHA256))
 
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_ROUTED = $(foreach kind,odb def v spef gds,$(HANDOFF_FROM)/6_final.$(kind))

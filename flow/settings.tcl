@@ -43,6 +43,7 @@ set strap_m7_width 0.288
 # M7 straps every 9.6 um give each SRAM a VDD and a VSS strap above it. At
 # 19.2 um the SRAMs' ground current ran along M6 to a strap beside the macro.
 set strap_m7_pitch 9.6
+set strap_m7_offset 4.8
 set strap_m8_width 1.6
 set strap_m8_pitch 19.2
 set strap_m9_width 1.6
@@ -127,7 +128,9 @@ set hold_margin 15
 # fill
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
-# product settings, which the build names for the compact derivative only
-if {[info exists ::env(FLOW_PRODUCT_SETTINGS)] && $::env(FLOW_PRODUCT_SETTINGS) ne ""} {
-  source $::env(FLOW_PRODUCT_SETTINGS)
+# product settings, which the build names for the derivatives only, in their order
+if {[info exists ::env(FLOW_PRODUCT_SETTINGS)]} {
+  foreach product_settings $::env(FLOW_PRODUCT_SETTINGS) {
+    source $product_settings
+  }
 }

@@ -337,9 +337,33 @@ def routed_layers(words):
     return layers
 
 
+def special_wires(words):
+    """Wires of a special net as (layer, width, points), in database units."""
+    wires = []
+    position = 0
+    while position < len(words) - 2:
+        if words[position] not in {"ROUTED", "FIXED", "COVER", "NEW"} or not re.fullmatch(r"M\d+", words[position + 1]):
+            position += 1
+            continue
+        layer, width = words[position + 1], int(words[position + 2])
+        position += 3
+        while position < len(words) - 1 and words[position] == "+" and words[position + 1] in {"SHAPE", "MASK", "STYLE"}:
+            position += 3
+        points = []
+        while position < len(words) and words[position] == "(":
+            end = words.index(")", position)
+            x, y = words[position + 1:position + 3]
+            previous = points[-1] if points else (None, None)
+            points.append((previous[0] if x == "*" else int(x), previous[1] if y == "*" else int(y)))
+            position = end + 1
+        wires.append((layer, width, points))
+    return wires
+
+
 def read_special_net(words, design):
     name = words[1]
     design["special_layers"][name] |= routed_layers(words)
+    design.setdefault("special_wires", {})[name] = special_wires(words)
 
 
 def read_net(words, design):
@@ -407,13 +431,18 @@ def read_settings(path, settings):
             # The flow sources the product's settings here, and the check reads them as the next file
             if sourced is not None:
                 if text == "}":
-                    sourced = None
-                elif text != f"source $::env({sourced})":
+                    depth -= 1
+                    if depth == 0:
+                        sourced = None
+                elif text == f"foreach product_settings $::env({sourced}) {{":
+                    depth += 1
+                elif text != "source $product_settings":
                     raise ParseError(f"{path}:{number}: unparsed line '{text}' in the block on {sourced}")
                 continue
             block = re.fullmatch(r"if \{\[info exists ::env\((\w+)\)\].*\} \{", text)
             if block and pending is None:
                 sourced = block.group(1)
+                depth = 1
                 continue
 
             if pending is not None:
@@ -659,6 +688,14 @@ def check_macros(design, library, settings):
                    "west column pins " + "/".join(sorted({sides[name] for name in west})) +
                    ", east column pins " + "/".join(sorted({sides[name] for name in east})))
             channel = min(boxes[name][0] for name in east) - max(boxes[name][2] for name in west)
+        elif arrangement == "north_row":
+            ordered = sorted(members, key=lambda name: boxes[name][0])
+            rows = {round(boxes[name][1], 3) for name in boxes}
+            facing = [sides[name] for name in ordered] == ["east", "west", "east", "west"]
+            report(f"half {half} orientation", facing and len(rows) == 1,
+                   f"{len(rows)} row of all eight, pins from west to east " +
+                   "/".join(sides[name] for name in ordered) + ", expected east/west/east/west")
+            channel = min(boxes[ordered[2 * pair + 1]][0] - boxes[ordered[2 * pair]][2] for pair in (0, 1))
         else:
             rows = sorted({round(boxes[name][1], 3) for name in members})
             expected = "south" if half == 0 else "north"
@@ -668,7 +705,7 @@ def check_macros(design, library, settings):
             channel = min(boxes[name][1] for name in halves[0]) - max(boxes[name][3] for name in halves[1])
         report(f"half {half} channel", channel >= channel_min - 1e-6,
                f"{channel:.3f} um between the facing pin edges, at least {channel_min}")
-    if arrangement == "columns":
+    if arrangement in {"columns", "north_row"}:
         west_half = max(boxes[name][2] for name in halves[0])
         east_half = min(boxes[name][0] for name in halves[1])
         report("half A west of half B", west_half <= east_half + 1e-6,
@@ -685,12 +722,20 @@ def check_macros(design, library, settings):
              if component["halo"] is None or min(component["halo"]) / units < halo - 1e-6]
     report("macro halos", not short, ", ".join(short) or f"every macro has a halo of {halo} um or more")
     placement = [blockage for blockage in design["blockages"] if blockage["kind"] == "PLACEMENT"]
-    if arrangement == "columns" and settings.get("after_tree"):
-        for half in sorted(halves):
-            print(f"SKIP half {half} channel fence: the clock tree stage releases the fences, so a DEF from "
+    # Channels, each between the pin edges of a half's columns or of a mirrored pair
+    channels = []
+    for half, members in sorted(halves.items()):
+        if arrangement == "columns":
+            channels.append((f"half {half} channel", members))
+        elif arrangement == "north_row":
+            ordered = sorted(members, key=lambda name: boxes[name][0])
+            channels += [(f"half {half} pair {pair} channel", ordered[2 * pair:2 * pair + 2]) for pair in (0, 1)]
+    if channels and settings.get("after_tree"):
+        for label, _ in channels:
+            print(f"SKIP {label} fence: the clock tree stage releases the fences, so a DEF from "
                   f"after it has none; the placement's DEF is checked for them", flush=True)
-    elif arrangement == "columns":
-        for half, members in sorted(halves.items()):
+    else:
+        for label, members in channels:
             low = min(boxes[name][2] for name in members)
             high = max(boxes[name][0] for name in members)
             fences = [name for name, region in design["regions"].items() if region["type"] == "FENCE" and
@@ -709,13 +754,52 @@ def check_macros(design, library, settings):
                            rect[1] / units - 1e-6 <= y <= rect[3] / units + 1e-6
                            for fence in fences for rect in design["regions"][fence]["rects"]):
                     strays.append(plain(member))
-            report(f"half {half} channel fence", len(fences) == 1 and bool(cells) and not strays,
+            report(f"{label} fence", len(fences) == 1 and bool(cells) and not strays,
                    f"{len(fences)} fence(s) in the channel holding {len(cells)} cells" +
                    (f", {len(strays)} outside it such as {strays[0]}" if strays else ""))
     corridor = [blockage for blockage in placement if blockage["soft"] and
                 any(rect[0] / units <= die[0] + 2.0 and rect[1] / units <= die[1] + 2.0 for rect in blockage["rects"])]
     soft = [blockage for blockage in placement if blockage["soft"]]
     report("clock corridor", bool(corridor), f"{len(soft)} soft blockages, {len(corridor)} at the southwest corner")
+
+
+def check_sram_straps(design, library, settings):
+    """Every SRAM has a VDD and a VSS strap on M7 inside its width and over its height."""
+    units = design["units"]
+    master = settings["macro_master"]
+    macros = {name: component for name, component in design["components"].items()
+              if component["master"] == master}
+    wires = design.get("special_wires", {})
+    if not macros:
+        report("SRAM M7 straps", False, f"no instance of {master}")
+        return
+    if sorted(wires) != ["VDD", "VSS"]:
+        report("SRAM M7 straps", False, f"special nets {', '.join(sorted(wires)) or 'none'}, expected VDD and VSS")
+        return
+    straps = {net: [] for net in wires}
+    for net, segments in wires.items():
+        for layer, width, points in segments:
+            if layer != "M7" or len(points) != 2 or points[0][0] != points[1][0]:
+                continue
+            x = points[0][0] / units
+            low, high = sorted(point[1] / units for point in points)
+            straps[net].append((x - width / units / 2, x + width / units / 2, low, high))
+    worst = None
+    for name, component in sorted(macros.items()):
+        box = box_of(component, library, units)
+        for net in ("VDD", "VSS"):
+            inside = [min(strap[0] - box[0], box[2] - strap[1]) for strap in straps[net]
+                      if strap[0] >= box[0] and strap[1] <= box[2] and
+                      min(strap[3], box[3]) - max(strap[2], box[1]) >= (box[3] - box[1]) / 2]
+            margin = max(inside) if inside else None
+            if margin is None:
+                report(f"SRAM M7 straps {plain(name)}", False, f"no {net} strap on M7 inside its x span "
+                       f"{box[0]:.3f} to {box[2]:.3f} um over half its height")
+            elif worst is None or margin < worst[0]:
+                worst = (margin, plain(name), net)
+    if worst is not None and len([name for name in FAILURES if name.startswith("SRAM M7 straps")]) == 0:
+        report("SRAM M7 straps", True, f"a VDD and a VSS strap on M7 over each of {len(macros)} SRAMs, the closest "
+               f"{worst[0]:.3f} um inside the edge of {worst[1]} ({worst[2]})")
 
 
 def pin_edge(pin, die, units):
@@ -1092,6 +1176,7 @@ def main():
         check_pin_order(floorplan, pin_reference, "floorplan")
         outline = floorplan_utilization(floorplan, library, arguments.reference_utilization_pct,
                                         arguments.reference_utilization_source)
+        check_sram_straps(floorplan, library, settings)
         design = floorplan
         if arguments.placed:
             print(f"reading {arguments.placed}", flush=True)

@@ -15,13 +15,13 @@ foreach input [list $def_file $sdc_file $spef_file] {
 }
 puts "hold paths: $corner corner, mode $mode, $def_file"
 
-# Read the kit views of this corner
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
+# Read the kit views of this corner, with the product's SRAM
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-read_lef $platform_dir/lef/fakeram7_128x64.lef
+read_lef $platform_dir/lef/$macro_master.lef
 set liberty_dir $platform_dir/lib/NLDM
 foreach flavour {RVT LVT SLVT} {
   read_liberty $liberty_dir/asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz
@@ -30,7 +30,7 @@ foreach flavour {RVT LVT SLVT} {
   read_liberty $liberty_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
   read_liberty $liberty_dir/asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz
 }
-read_liberty $liberty_dir/fakeram7_128x64.lib
+read_liberty $liberty_dir/$macro_master.lib
 
 # Load the routed layout with its parasitics
 source [file join [file dirname [file normalize [info script]]] timed_layout.tcl]

@@ -11,7 +11,6 @@ chains=${OWN_CHAINS:-$flow/scan_chains.txt}
 spares=${OWN_SPARES:-$flow/spare_clusters.txt}
 threads=${THREADS:-4}
 dropin=chenab_itx_g12
-compact=chenab_itx_g12_compact
 rm -rf "$bad"
 mkdir -p "$bad"
 cases=0
@@ -319,78 +318,85 @@ pins_pattern=$(cat "$bad/floorplan_pins_swapped.pattern" 2>/dev/null) || pins_pa
 expect_failure_on floorplan_pins_swapped "$pins_pattern" -o "$flow/3_place.odb" check-floorplan \
     CHECK_FLOORPLAN_DEF="$bad/floorplan_pins_swapped.def"
 
-# The derivative's checks on the drop-in's placement, whose die is release 1.0's
-if [ "$product" = "$compact" ]; then
+# A derivative's checks on the drop-in's placement, whose die is release 1.0's
+if [ "$product" != "$dropin" ]; then
     dropin_build=$($make_command -s --eval 'product-build: ; @echo $(PRODUCT_BUILD)' product-build PRODUCT=$dropin)
     dropin_placed=$dropin_build/flow/3_place.def
     [ -f "$dropin_placed" ] || not_made "no placement of the drop-in at $dropin_placed"
     expect_failure_on mixed_product "placed die" -o "$flow/3_place.odb" check-floorplan \
         CHECK_PLACED_DEF="$dropin_placed"
 else
-    echo "bad input: the mixed-product case runs on $compact"
+    echo "bad input: the mixed-product case runs on the derivatives"
 fi
 
-# Compare copies with release 3.0's layout, which must fail on each file named
-expect_dropin_failure() {
+# Compare copies with the layout of the product's release, which must fail on each file named
+product_value() {
+    $make_command -s --eval "product-value: ; @echo \$($1)" product-value PRODUCT="$product"
+}
+release=$(product_value RELEASE_REFERENCE_NAME)
+
+expect_release_failure() {
     local name=$1 folder=$2 file
     shift 2
     cases=$((cases + 1))
     echo "bad input: $name"
-    if run_make dropin-compare FLOW_RESULTS="$folder" DROPIN_FILES="$*" > "$bad/$name.log" 2>&1; then
+    if run_make release-compare FLOW_RESULTS="$folder" RELEASE_FILES="$*" > "$bad/$name.log" 2>&1; then
         echo "bad input: MISSED, $name passed, see $bad/$name.log"
         missed=$((missed + 1))
         return
     fi
     for file in "$@"; do
-        if ! grep -qF "dropin compare: $file differs from release 3.0's" "$bad/$name.log"; then
+        if ! grep -qF "release compare: $file differs from $release's" "$bad/$name.log"; then
             echo "bad input: MISSED, $name failed, but $file was not found to differ, see $bad/$name.log"
             missed=$((missed + 1))
             return
         fi
     done
-    grep -E "^dropin compare|^FAIL" "$bad/$name.log" | sed 's/^/    /'
+    grep -E "^release compare|^FAIL" "$bad/$name.log" | sed 's/^/    /'
 }
 
-if [ "$product" = "$dropin" ]; then
+if [ -n "$release" ]; then
     # Floorplans with the array centre as set and moved east by 0.01 of the core
-    # The unchanged one must equal release 3.0's, or the moved one proves nothing.
-    centre_x=$(awk '$1 == "set" && $2 == "array_centre_x" {print $3 + 0.01}' flow/settings.tcl)
-    [ -n "$centre_x" ] || not_made "no array_centre_x in flow/settings.tcl"
-    mkdir -p "$bad/dropin_centre"
-    printf '# Drop-in settings with the array centre moved\nset array_centre_x %s\n' "$centre_x" \
-        > "$bad/dropin_centre/settings.tcl"
+    # The unchanged one must equal the release's, or the moved one proves nothing.
+    product_settings=$(product_value PRODUCT_SETTINGS)
+    centre_x=$(awk '$1 == "set" && $2 == "array_centre_x" {value = $3 + 0.01} END {print value}' \
+        flow/settings.tcl $product_settings)
+    [ -n "$centre_x" ] || not_made "no array_centre_x in flow/settings.tcl $product_settings"
+    mkdir -p "$bad/release_centre"
+    printf '# Settings with the array centre moved\nset array_centre_x %s\n' "$centre_x" \
+        > "$bad/release_centre/settings.tcl"
     for variant in same centre; do
-        folder=$bad/dropin_$variant/flow
+        folder=$bad/release_$variant/flow
         if [ "$variant" = same ]; then
             extra=()
         else
-            extra=(PRODUCT_SETTINGS="$bad/dropin_centre/settings.tcl")
+            extra=(PRODUCT_SETTINGS="$product_settings $bad/release_centre/settings.tcl")
         fi
-        echo "bad input: floorplan of the drop-in in $folder"
-        run_make floorplan "${extra[@]}" FLOW_RESULTS="$folder" THREADS="$threads" > "$bad/dropin_$variant.log" 2>&1 ||
-            not_made "the floorplan in $folder was not built, see $bad/dropin_$variant.log"
+        echo "bad input: floorplan of $product in $folder"
+        run_make floorplan "${extra[@]}" FLOW_RESULTS="$folder" THREADS="$threads" > "$bad/release_$variant.log" 2>&1 ||
+            not_made "the floorplan in $folder was not built, see $bad/release_$variant.log"
     done
-    if run_make dropin-compare FLOW_RESULTS="$bad/dropin_same/flow" DROPIN_FILES=2_1_floorplan.def \
-        > "$bad/dropin_same_compare.log" 2>&1; then
-        grep "^PASS" "$bad/dropin_same_compare.log" | sed 's/^/    unchanged settings: /'
+    if run_make release-compare FLOW_RESULTS="$bad/release_same/flow" RELEASE_FILES=2_1_floorplan.def \
+        > "$bad/release_same_compare.log" 2>&1; then
+        grep "^PASS" "$bad/release_same_compare.log" | sed 's/^/    unchanged settings: /'
     else
-        not_made "the floorplan with the settings as they are differs from release 3.0's, see $bad/dropin_same_compare.log"
+        not_made "the floorplan with the settings as they are differs from $release's, see $bad/release_same_compare.log"
     fi
-    corridors=$(grep -h "^floorplan: trunk corridor" "$bad"/dropin_{same,centre}/flow/logs/2_1_floorplan.log 2>/dev/null |
+    corridors=$(grep -h "^floorplan: trunk corridor" "$bad"/release_{same,centre}/flow/logs/2_1_floorplan.log 2>/dev/null |
         sort -u | wc -l)
     [ "$corridors" -eq 2 ] || not_made "the moved centre did not change the trunk corridor of the floorplan"
-    expect_dropin_failure dropin_centre_moved "$bad/dropin_centre/flow" 2_1_floorplan.def
+    expect_release_failure release_centre_moved "$bad/release_centre/flow" 2_1_floorplan.def
 
     # Copies of the final DEF, netlist and GDS with one byte changed in each
-    # The drop-in's own files must equal release 3.0's first.
+    # The product's own files must equal the release's first.
     final_files=(6_final.def 6_final.v 6_final.gds)
-    if run_make dropin-compare DROPIN_FILES="${final_files[*]}" > "$bad/dropin_same_final.log" 2>&1; then
-        grep "^PASS" "$bad/dropin_same_final.log" | sed 's/^/    unchanged files: /'
+    if run_make release-compare RELEASE_FILES="${final_files[*]}" > "$bad/release_same_final.log" 2>&1; then
+        grep "^PASS" "$bad/release_same_final.log" | sed 's/^/    unchanged files: /'
     else
-        not_made "the drop-in's final files differ from release 3.0's, see $bad/dropin_same_final.log"
+        not_made "the final files of $product differ from $release's, see $bad/release_same_final.log"
     fi
-    mkdir -p "$bad/dropin_byte"
-    python3 - "$flow" "$bad/dropin_byte" "${final_files[@]}" <<'EOF' || not_made "the changed copies were not made"
+    mkdir -p "$bad/release_byte"
+    python3 - "$flow" "$bad/release_byte" "${final_files[@]}" <<'EOF' || not_made "the changed copies were not made"
 import shutil
 import sys
 
@@ -405,9 +411,9 @@ for name in names:
         handle.write(bytes([byte ^ 1]))
     print(f"bad input: byte {middle} of {name} changed from {byte:#04x} to {byte ^ 1:#04x}")
 EOF
-    expect_dropin_failure dropin_byte_changed "$bad/dropin_byte" "${final_files[@]}"
+    expect_release_failure release_byte_changed "$bad/release_byte" "${final_files[@]}"
 else
-    echo "bad input: the comparison with release 3.0 runs on $dropin only"
+    echo "bad input: $product has no earlier release, so no layout comparison"
 fi
 
 # Placement in which the first clock gate's enable is taken from the coef_valid port

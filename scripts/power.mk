@@ -8,7 +8,7 @@ POWER_RUN ?= build/signoff/$(SIGNOFF_NAME)
 POWER_DIR ?= build/power/$(notdir $(POWER_RUN))
 POWER_OUT ?= $(POWER_DIR)/breakdown.inc
 POWER_TREE ?= .
-POWER_MODELS = $(OWN_CELL_MODELS) tb/models/fakeram7_128x64.sv
+POWER_MODELS = $(OWN_CELL_MODELS) $(MACRO_MODEL)
 
 .PHONY: power-breakdown power-breakdown-bad
 

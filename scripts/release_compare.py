@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compare the drop-in grade's layout files with release 3.0's"""
+"""Compare a product's layout files with those of the release that it must reproduce"""
 
 import argparse
 import hashlib
@@ -24,15 +24,16 @@ def read_reference(path):
                 continue
             words = line.split()
             if len(words) != 2 or len(words[0]) != 64:
-                sys.exit(f"FAIL dropin compare: line {number} of {path} is not a SHA-256 and a file name")
+                sys.exit(f"FAIL release compare: line {number} of {path} is not a SHA-256 and a file name")
             reference[words[1]] = words[0]
     return reference
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--reference", required=True, help="SHA-256 list of release 3.0's files")
-    parser.add_argument("--results", required=True, help="layout folder of the drop-in grade")
+    parser.add_argument("--reference", required=True, help="SHA-256 list of the release's files")
+    parser.add_argument("--release", required=True, help="name of that release, for the messages")
+    parser.add_argument("--results", required=True, help="layout folder of the product")
     parser.add_argument("files", nargs="+", help="files of the folder to compare")
     args = parser.parse_args()
 
@@ -41,21 +42,21 @@ def main():
     for name in args.files:
         path = os.path.join(args.results, name)
         if name not in reference:
-            print(f"dropin compare: {name} has no line in {args.reference}")
+            print(f"release compare: {name} has no line in {args.reference}")
             failed += 1
             continue
         if not os.path.isfile(path):
-            print(f"dropin compare: {path} is missing")
+            print(f"release compare: {path} is missing")
             failed += 1
             continue
         found = digest(path)
         same = found == reference[name]
-        print(f"dropin compare: {name} {'equals' if same else 'differs from'} release 3.0's ({found[:16]})")
+        print(f"release compare: {name} {'equals' if same else 'differs from'} {args.release}'s ({found[:16]})")
         failed += not same
     if failed:
-        print(f"FAIL dropin compare: {failed} of {len(args.files)} files differ from release 3.0 or could not be read")
+        print(f"FAIL release compare: {failed} of {len(args.files)} files differ from {args.release}'s or could not be read")
         sys.exit(1)
-    print(f"PASS dropin compare: {len(args.files)} of {len(args.files)} files equal release 3.0's")
+    print(f"PASS release compare: {len(args.files)} of {len(args.files)} files equal {args.release}'s")
 
 
 if __name__ == "__main__":
