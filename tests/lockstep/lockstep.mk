@@ -6,17 +6,21 @@ endif
 
 LOCKSTEP_RELEASE = c44df4b
 LOCKSTEP_REFERENCE = tests/lockstep/release_2.2
-LOCKSTEP_DIR ?= build/lockstep
+DESIGN_FILE ?= design.json
+MACRO_MODEL ?= tb/models/fakeram7_128x64.sv
+LOCKSTEP_DIR ?= $(PRODUCT_BUILD)/lockstep
 LOCKSTEP_JOBS ?= $(THREADS)
 LOCKSTEP_TIMEOUT_S ?= 300
 LOCKSTEP_PLANTS = resid_valid_delay resid_data_flip
 
 # The RTL instantiates the kit's clock gate, so its model comes from the kit
+# Release 2.2 keeps its 128x64 SRAMs whatever the current design's macro is.
 LOCKSTEP_CELLS = $(firstword $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_*.v))
-LOCKSTEP_MODELS = tb/models/fakeram7_128x64.sv $(LOCKSTEP_CELLS)
+LOCKSTEP_MACRO_MODELS = $(sort tb/models/fakeram7_128x64.sv $(MACRO_MODEL))
+LOCKSTEP_MODELS = $(LOCKSTEP_MACRO_MODELS) $(LOCKSTEP_CELLS)
 LOCKSTEP_RUN = python3 tests/lockstep/lockstep_run.py --command '$(LOCKSTEP_SIM)' \
-	--reference $(LOCKSTEP_REFERENCE) --models $(LOCKSTEP_MODELS) --jobs $(LOCKSTEP_JOBS) \
-	--timeout $(LOCKSTEP_TIMEOUT_S)
+	--design $(DESIGN_FILE) --reference $(LOCKSTEP_REFERENCE) --models $(LOCKSTEP_MODELS) \
+	--jobs $(LOCKSTEP_JOBS) --timeout $(LOCKSTEP_TIMEOUT_S)
 
 .PHONY: lockstep lockstep-bad lockstep-src lockstep-src-check
 

@@ -171,6 +171,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--command", required=True,
                         help="simulator command with {timescale}, {top}, {files} and {plusargs}")
+    parser.add_argument("--design", default="design.json", help="design file that lists the current RTL")
     parser.add_argument("--reference", required=True, help="folder of the prefixed release 2.2 RTL")
     parser.add_argument("--models", nargs="+", required=True, help="macro and cell models")
     parser.add_argument("--work", required=True, help="folder for the copies, the file list and the logs")
@@ -182,7 +183,10 @@ def main():
     expected_port = PLANTS[arguments.plant]["port"] if arguments.plant else None
 
     # Read the design and its testbench
-    with open(os.path.join(ROOT, "design.json"), encoding="utf-8") as handle:
+    design_path = os.path.join(ROOT, arguments.design)
+    if not os.path.isfile(design_path):
+        fail(f"design file {arguments.design} is missing")
+    with open(design_path, encoding="utf-8") as handle:
         design = json.load(handle)
     bench = design["bench"]
     period_ns = design["clocks"][0]["period_ns"]
@@ -203,7 +207,7 @@ def main():
     with open(file_list, "w", encoding="utf-8") as handle:
         handle.write("".join(f"+incdir+{os.path.join(ROOT, folder)}\n" for folder in bench["inc"]))
         handle.write("".join(source + "\n" for source in sources))
-    print(f"{label}: {len(current)} current and {len(reference)} release 2.2 files, "
+    print(f"{label}: {len(current)} current files of {arguments.design} and {len(reference)} release 2.2 files, "
           f"{len(bench['plusargs'])} runs, {arguments.jobs} side by side", flush=True)
 
     # Run every stimulus of the testbench
