@@ -2756,6 +2756,288 @@ The spare grid stays 10 by 7. In the smaller core its pitches are 15.2 x
 13.4 um, and a cell at the corner of a grid cell lies 12.6 um from the
 clusters around it.
 
+Memory derivative (release 5.0)
+-------------------------------
+
+The memory derivative ``chenab_itx_g12_m256`` is the compact derivative of
+release 4.0 with its transpose banks in eight ``fakeram7_256x32`` SRAMs, for
+a parent whose memory compiler offers 256-word macros and no 128x64. It keeps
+the compact derivative's die, its 252 signal pins and its supply pins, and
+the function, testbench, clocks, modes and port budgets of release 4.0. Its
+outputs must equal those of release 4.0 cycle for cycle. The top, the
+transpose write and the sequencer do not change. Only the bank half and its
+SRAM wrapper are replaced, so the drop-in and the compact derivative are
+built from the same files as in release 4.0.
+
+The design file ``design_m256.json`` lists ``rtl/m256/itx_sram_256x32.sv``
+and ``rtl/m256/itx_bank.sv`` in place of ``rtl/itx_sram_128x64.sv`` and
+``rtl/itx_bank.sv``, and names ``fakeram7_256x32`` as its macro. The
+simulation model of the macro, by the kit's pin names, is
+``tests/models/fakeram7_256x32.sv``. The sign-off configuration is
+``signoff/chenab_itx_g12_m256.toml``.
+
+The macro
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - words
+     - 256 of 32 bits, so the bit count of a half is that of release 4.0
+   * - size
+     - 8.36 x 42.0 um (351.1 um2). Eight take 2,809 um2, against 2,889 um2
+       for eight 128x64 macros.
+   * - signal pins
+     - 75 on M4 along the west edge, which is the long one: ``rd_out[31:0]``,
+       ``wd_in[31:0]``, ``addr_in[7:0]``, ``we_in``, ``ce_in`` and ``clk``
+   * - obstructions
+     - M1 to M4 over the whole macro, so M5 to M7 cross it
+   * - Liberty view
+     - typical corner only, 218 ps from clock to output, and the access
+       energy and leakage of the 128x64
+   * - power in sign-off
+     - 2.83 mW a macro added to the Liberty figure, as for the 128x64
+
+Because the view is typical-only, timing into and out of the macros, the
+block's power and the IR drop remain estimates, as in the other products.
+
+Memory map
+~~~~~~~~~~
+
+A word holds two 16-bit intermediates of one column, rows 2p (bits 15:0) and
+2p+1 (bits 31:16), where p = y / 2 is the row pair. In a half, column x and
+row pair p live in macro (x + p) mod 4 at address 32 (x / 4) + p. A half of
+four macros therefore holds 32 columns of 64 rows, the 2,048 intermediates of
+release 4.0.
+
+The skew by p is what keeps the cycles of release 4.0. A pass-1 quad (rows
+4r to 4r+3 of one column) is the two pairs 2r and 2r+1, which lie in two
+different macros and are written in one cycle. The four columns 4j to 4j+3
+of a pass-2 row lie in four different macros at the same address, so the
+row is read in one cycle. Without the skew both pairs of a quad would fall
+into one macro, which has a single port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column x
+     - row y
+     - pair p
+     - macro
+     - address
+     - bits
+   * - 13
+     - 36
+     - 18
+     - 3
+     - 114
+     - 15:0
+   * - 13
+     - 37
+     - 18
+     - 3
+     - 114
+     - 31:16
+   * - 13
+     - 38
+     - 19
+     - 0
+     - 115
+     - 15:0
+   * - 12
+     - 37
+     - 18
+     - 2
+     - 114
+     - 31:16
+   * - 5
+     - 4
+     - 2
+     - 3
+     - 34
+     - 15:0
+
+Bank half
+~~~~~~~~~
+
+The bank half keeps the module name ``itx_bank`` and the ports of release
+4.0, and translates release 4.0's quad write and row read into accesses of
+the 256x32 macros. Its four macros are instances ``g_macro[m].u_sram`` of the
+wrapper ``itx_sram_256x32``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - port
+     - width
+     - use
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - 1 each
+     - core clock, reset (for the assertion only) and scan enable
+   * - ``write_valid``
+     - 1
+     - a quad write in this cycle
+   * - ``write_macro``
+     - 2
+     - column x mod 4 of the quad
+   * - ``write_address``
+     - 7
+     - A = 16 (x / 4) + r, where the quad holds rows 4r to 4r+3
+   * - ``write_data``
+     - 64
+     - rows 4r to 4r+3, row 4r in bits 15:0
+   * - ``read_valid``
+     - 1
+     - a row read in this cycle
+   * - ``read_address``
+     - 7
+     - A = 16 j + y / 4 for row y of columns 4j to 4j+3
+   * - ``read_row``
+     - 2
+     - R = y mod 4
+   * - ``row_data``
+     - 64
+     - the row, column 4j + c in bits 16c + 15:16c, in the cycle after the
+       read
+
+A quad write with macro field M and address A writes two macros. The low
+pair (``write_data[31:0]``, rows 4r and 4r+1) goes to macro (M + 2 A[0])
+mod 4 at address 2A, and the high pair (``write_data[63:32]``) to the next
+macro mod 4 at address 2A+1. Only these two macros are enabled, and each
+takes exactly its own pair.
+
+A row read with address A and row R reads address {A, R[1]} in all four
+macros. Beside each macro, R[0] selects bits 15:0 or 31:16 of its word. The
+four selected words are then rotated back into column order by
+{A[0], R[1]}, which is p mod 4, so column 4j + c comes from macro
+(c + {A[0], R[1]}) mod 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - access
+     - release 4.0's ports
+     - 256x32 macros
+   * - quad write, column 13, rows 36 to 39
+     - M = 1, A = 57
+     - macro 3 at 114 (rows 36 and 37), macro 0 at 115 (rows 38 and 39)
+   * - first quad of a wide group, column 5, rows 0 to 3
+     - M = 1, A = 16
+     - macro 1 at 32, macro 2 at 33
+   * - second quad of the group, one cycle later, rows 4 to 7
+     - M = 1, A = 17
+     - macro 3 at 34, macro 0 at 35
+   * - row read, row 37 of columns 12 to 15
+     - A = 57, R = 1
+     - address 114 in all four, bits 31:16, rotation 2: columns 12 to 15
+       from macros 2, 3, 0 and 1
+
+A wide group writes two macros in each of its two cycles, all four in all,
+and no cycle writes two words into one macro.
+
+The half adds two registers to release 4.0's logic in place of its two-bit
+row select. Both load at a read, on the half's gated clock, and have no
+reset, as the row select had none. ``row_data`` is undefined until the first
+read of the half, and nothing uses it before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - register
+     - bits
+     - loads at a read
+   * - ``word_select``
+     - 1
+     - R[0], the half of each macro's word that goes to the array
+   * - ``rotation``
+     - 2
+     - {A[0], R[1]}, the turn of the four words into column order
+
+The read path gains one multiplexer level after the macro's 218 ps. The word
+select sits beside each macro and the rotation beside the half select at the
+array.
+
+Write and read cycles
+~~~~~~~~~~~~~~~~~~~~~
+
+The cycles are those of release 4.0. A quad write is taken at the clock edge
+at which ``write_valid`` is high. A row read is taken at the clock edge at
+which ``read_valid`` is high, and ``row_data`` carries the row in the next
+cycle and holds it until the next read of the half. The schedule of the
+sequencer is unchanged, and the array stall count stays zero.
+
+The clock gate of the half opens in a cycle with a read or a write, with the
+enable of release 4.0. Every chip enable is low while ``scan_en`` is high. A
+half must never be read and written in one cycle, which the pass order of
+section Transpose memory ensures and the bank half asserts in simulation.
+
+Bank channels
+~~~~~~~~~~~~~
+
+The macros of a half stand in mirrored pairs whose pin edges face one
+channel of 6.0 um. Each channel holds the bank logic of its two macros and
+carries, along its 42 um, the 64 write bits (either macro can take either
+pair), the 32 selected read bits of its two macros on their way to the
+array, two 8-bit addresses, two chip enables, two write enables and the
+gated clock. With the few controls of the translation these are about 120
+nets. The macros' M4 pins reach the channel cells on M4 stubs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - pitch
+     - tracks in a channel
+     - supply straps
+     - free tracks
+   * - M5
+     - along the channel
+     - 0.048 um
+     - 125
+     - up to three of 0.12 um, 4 tracks each
+     - at least 113
+   * - M7
+     - along the channel
+     - 0.064 um
+     - 93
+     - up to two of 0.288 um, 6 tracks each
+     - at least 81
+   * - M6
+     - across the channel
+     - 0.064 um
+     - 656 over 42 um
+     - 14 or 15 of 0.288 um, 6 tracks each
+     - at least 566
+
+The nets along the channel take about 62% of the 194 free M5 and M7 tracks,
+close to the 60% that the 128x64 channels filled on M3 and M5. M3 (166
+tracks at 0.036 um) is left to the pin access of the channel cells. M6
+crosses the channel and the macros, and carries the nets that leave a
+channel sideways.
+
+Checks of the bank half
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The formal job ``tests/formal/bank_m256.sby`` (``make formal``) reads
+release 4.0's bank half and wrapper with their module names prefixed
+``rel40_`` beside the derivative's half and drives both with the same
+inputs. For any sequence that never reads and writes in one cycle it proves
+that every row read returns in the derivative what release 4.0 returns, for
+every intermediate that a quad write has written, and that each quad write
+enables exactly its two macros with their own pairs and addresses. Its bad
+task, the map without the skew, must end in a counterexample (``make
+formal-bad``). The sign-off configuration plants three faults in the half,
+an unrotated read, the pairs of a quad swapped and the map without the skew,
+and the testbench must fail on each. The lockstep run against release 2.2
+takes the design file and the SRAM model from ``DESIGN_FILE`` and
+``MACRO_MODEL``, so it runs on the derivative's RTL as well.
+
 Releases
 --------
 
