@@ -97,9 +97,12 @@ proc inside {point box} {
 }
 
 # Find the free cluster place nearest a target centre, where given one whose nearest registers are all on the clock
-proc legal_place {target_x target_y {clock ""}} {
+proc legal_place {target_x target_y {clock ""} {search ""} {most 0}} {
   global core site_width row_height cluster_width cluster_height obstacles inner spare_search um
-  set reach [expr {round($spare_search * $um)}]
+  if {$search eq ""} {
+    set search $spare_search
+  }
+  set reach [expr {round($search * $um)}]
   set nearby {}
   foreach box $obstacles {
     if {[overlaps $box [list [expr {$target_x - $reach - $cluster_width}] [expr {$target_y - $reach - $cluster_height}] \
@@ -136,10 +139,26 @@ proc legal_place {target_x target_y {clock ""}} {
         break
       }
     }
-    if {$free && ($clock eq "" ||
-        [dict keys [clock_votes [expr {$x + $cluster_width / 2}] [expr {$y + $cluster_height / 2}]]] eq $clock)} {
+    if {!$free} {
+      continue
+    }
+    if {$clock eq ""} {
       return [list $x $y]
     }
+    set votes [clock_votes [expr {$x + $cluster_width / 2}] [expr {$y + $cluster_height / 2}]]
+    if {!$most} {
+      if {[dict keys $votes] eq $clock} {
+        return [list $x $y]
+      }
+      continue
+    }
+    set share [expr {[dict exists $votes $clock] ? [dict get $votes $clock] : 0}]
+    if {![info exists best] || $share > [lindex $best 0]} {
+      set best [list $share $x $y]
+    }
+  }
+  if {[info exists best] && [lindex $best 0] > 0} {
+    return [lrange $best 1 2]
   }
   return ""
 }
@@ -282,8 +301,20 @@ proc make_cluster {purpose target_x target_y {module_clock ""}} {
   global block db um site_width row_height cluster_width cluster_height spare_rows spare_flavour spare_search \
     clearance enable_net obstacles clusters spare_area
   set place [legal_place $target_x $target_y $module_clock]
+
+  # Search twice as far for the free place with most trial registers of the module's clock
+  # A cluster by a clock boundary can find the registers of both clocks mixed all round the
+  # target. The fabric registers can fill the band along the south edge, where no cluster
+  # stands, with core registers just inside it. The vote of global placement later moves
+  # such a cluster towards a place where all its neighbours agree.
   if {$place eq ""} {
-    error [format "spares: no free place within %.1f um of %.2f %.2f (%s%s)" $spare_search \
+    puts [format "spares: no free place within %.1f um of %.2f %.2f (%s%s) among registers of its clock alone, searching %.1f um for the most" \
+      $spare_search [expr {$target_x / $um}] [expr {$target_y / $um}] $purpose \
+      [expr {$module_clock eq "" ? "" : " on $module_clock"}] [expr {2 * $spare_search}]]
+    set place [legal_place $target_x $target_y $module_clock [expr {2 * $spare_search}] 1]
+  }
+  if {$place eq ""} {
+    error [format "spares: no free place within %.1f um of %.2f %.2f (%s%s)" [expr {2 * $spare_search}] \
       [expr {$target_x / $um}] [expr {$target_y / $um}] $purpose [expr {$module_clock eq "" ? "" : " on $module_clock"}]]
   }
   lassign $place x y
