@@ -8,8 +8,9 @@ the ECO that adds ERR_BLOCK for release 1.1, G1 to G5 in the design of the 1.2
 GHz grade ``chenab_itx_g12``, S1 to S5 in the design of its spare cells and
 metal-only ECO stage for release 2.1, D1 to D5 in the design of
 DONE_ON_IDLE, the metal-only change of release 2.2, P1 to P5 in the
-design of the power recovery of release 3.0, and C1 to C5 in the design of
-the compact derivative of release 4.0. The make targets that
+design of the power recovery of release 3.0, C1 to C5 in the design of
+the compact derivative of release 4.0, and M1 to M3 in the design of the
+memory derivative of release 5.0. The make targets that
 rows ECO1 to ECO5 name exist only at the commit of release 1.1 (a831646).
 The tests and runs that rows D1 to D5 name belong to release 2.2 (runs
 rehearsal-1, eco2-1 and eco2-2). The failing cases
@@ -616,3 +617,47 @@ D2 and D3 are planted in the RTL patch of release 2.2 by the configuration
        with the macros ``chenab_itx`` (LEF equal to 1.0's) and
        ``chenab_itx_compact`` (153.792 x 96.12 um), and ``make
        handoff-check-bad`` on the broken inputs of both
+   * - M1
+     - A second set of function runs and a synthesis take CI past 20
+       minutes. Release 4.0's CI runs one set of bench, mutant and coverage
+       builds, one synthesis and one placement. The derivative's bench
+       compiles against its own RTL, and its placement needs a second
+       synthesis of about 37,000 cells, a third floorplan and a second
+       equivalence run, while finding D5 already showed that two sets of
+       function runs overrun.
+     - medium
+     - CI keeps its function runs on the tree's configuration. For the
+       derivative it runs the bank-half proof, its synthesis, placement,
+       equivalence and early sign-off, and it compares the compact's
+       floorplan with release 4.0's instead of placing it. The derivative's
+       bench, gate runs, coverage, mutants and faults run in ``make
+       signoff``.
+     - the CI time of the landing that adds the derivative (run ci-50 in
+       ``runs/runs.csv``)
+   * - M2
+     - No room for the rotation between a half's two pairs. A half's two
+       channels are 17.2 um apart across two macros, and the 0.48 um gap
+       between them lies inside the halos. Column 4j comes from macros 0, 1
+       and 2 for rows 0 to 5, so a rotation in the channels pulls 32 to 64
+       nets across the macros, which no track count includes.
+     - low
+     - Each channel selects its two macros' words, and the four selected
+       words are rotated into column order at the array, beside the half
+       select. The specification counts a channel's tracks for 64 write
+       bits, 32 selected read bits and two macros' addresses, enables and
+       clock.
+     - the placement of run c50-1 (four channel fences of 101 to 103
+       cells, no overflow at 18.45% usage, ``runs/pictures``) and its placed
+       SRAM read class at +128.0 ps at SS
+   * - M3
+     - The new wrapper would keep the name ``itx_sram_128x64``, so the
+       netlist shows 128x64 wrappers holding 256x32 macros, and a formal job
+       that loads both bank halves finds two modules of each name.
+     - low
+     - The wrapper is ``itx_sram_256x32`` in a file of that name. The bank
+       half keeps the name ``itx_bank`` and release 4.0's ports, and the
+       formal job reads 4.0's half and wrapper with their names prefixed
+       ``rel40_``.
+     - the formal job ``bank_m256`` in ``make formal`` (a proof at depth 4)
+       and its bad task, the map without the skew, ending in a
+       counterexample in ``make formal-bad``

@@ -3021,6 +3021,64 @@ tracks at 0.036 um) is left to the pin access of the channel cells. M6
 crosses the channel and the macros, and carries the nets that leave a
 channel sideways.
 
+Floorplan
+~~~~~~~~~
+
+The derivative takes the compact derivative's outline file unchanged: a die
+of 153.792 x 96.120 um, a core of 151.632 x 93.960 um, the 252 signal pins
+at their places and the supply pins on M9. Its LEF is the compact's with the
+macro name changed.
+
+The eight macros stand in one row along the north edge, flush with the
+core's northeast corner, half A in the west four. Each half is two mirrored
+pairs. The west macro of a pair is mirrored (MY) so that its pins face east,
+the east macro is unturned with its pins facing west, and the 6.0 um between
+them is the pair's channel. Pairs stand 0.48 um apart, which back-to-back
+obstructions need. The row is 8 x 8.36 + 4 x 6.0 + 3 x 0.48 = 92.32 um wide
+(92.384 um with each macro snapped to the site grid) and 42.0 um tall, from
+x = 60.318 to 152.702 um and y = 53.040 to 95.040 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - compact (release 4.0)
+     - memory derivative
+   * - bank block, without halos
+     - 80.5 x 44.8 um, two rows of four
+     - 92.4 x 42.0 um, one row of eight
+   * - bank channels
+     - two, one a half
+     - four, one a pair
+   * - utilization at the floorplan (cells and macros over the core)
+     - 57.0%
+     - 56.6%
+   * - array centre, shares of the core
+     - 0.34, 0.44
+     - 0.28, 0.45
+
+The floorplan utilization of 56.6% counts release 4.0's 5,226 um2 of
+synthesized cells, about 35 um2 more for the bank halves' word select and
+rotation, and 2,809 um2 of macros over 14,247 um2 of core. The array centre
+keeps the compact's rule: 72% along the free region west of the bank block
+and 83% along the free region south of it. Each channel has its own fence,
+which holds the cells that share a net with the pair's two macros and with
+no other macro.
+
+The M7 straps of one net stand 9.6 um apart and those of the other net 4.8
+um from them, while a macro is 8.36 um wide. Each macro has a VDD and a VSS
+strap of 0.288 um on M7 inside its width only for M7 offsets of 1.79 to
+2.68 um (or 6.59 to 7.48 um) from the core's west edge. The derivative uses
+2.08 um, which puts the first VSS strap's centre at x = 3.152 um and leaves
+every such strap at least 0.29 um inside the macro's edge. Channels narrowed evenly to 5.0 or 5.5 um leave no
+offset that serves all eight macros. The M5, M6, M8 and M9 straps and the
+macro grid are those of the compact derivative.
+
+The spare grid stays 10 by 7. Its points inside the bank block move out of
+it or drop out, each channel takes one cluster halfway up, and the stage
+adds clusters at the tops of the channels, where a free point lies more
+than 15 um from a cluster.
+
 Checks of the bank half
 ~~~~~~~~~~~~~~~~~~~~~~~
 

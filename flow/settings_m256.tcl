@@ -8,8 +8,8 @@ set macro_master fakeram7_256x32
 set bank_arrangement north_row
 
 # The M7 straps of one net stand 9.6 um apart, wider than a macro of 8.36 um. With
-# 6.0 um channels and 0.48 um gaps, VDD straps 2.08 um from the core's west edge put
-# a VDD and a VSS strap at least 0.3 um inside every macro of the row.
+# 6.0 um channels and 0.48 um gaps, offsets of 1.79 to 2.68 um put a VDD and a VSS
+# strap inside every macro of the row, and 2.08 um leaves each 0.29 um inside.
 set strap_m7_offset 2.08
 
 # clock trunk corridor to the array centre, at the compact's shares of the free region west
