@@ -78,7 +78,7 @@ Testbench runs
        covers of the register unit.
 
 The bank wrapper holds an assertion that no half, and so no macro, is read
-and written in one cycle. Four proofs in ``tests/formal/`` run in
+and written in one cycle. Five proofs in ``tests/formal/`` run in
 ``make formal``. ``pad_write`` shows that zero padding of a short block never
 meets a data write in the input buffer, ``bank_enable`` that a stuck chip
 enable of a transpose SRAM stays unseen, and ``lane_operand`` that no lane's
@@ -86,7 +86,8 @@ accumulator reads the operand outside the cycle after an issue. These three
 carry over to the grade unchanged. They read only modules that are the same
 as in release 1.0, and the lane stages did not move. ``resid_entry_write``,
 from release 4.0, shows that no output-buffer entry is written in a cycle
-that pops it (below).
+that pops it (below). ``bank_m256``, from release 5.0, shows the memory
+derivative's bank half equal to release 4.0's (below).
 
 Coverage and mutants
 --------------------
@@ -145,11 +146,33 @@ because a result reaches the buffer seven cycles after its issue. The job's
 invariants out, so that the buffer can take a write into the entry that is
 being popped. It must end in a counterexample, and does after 26 cycles.
 
-``make formal-bad`` runs the bank, bridge, lane and output-buffer jobs each
-on a deliberately observable variant, which must end in a counterexample. The
-bank job takes the same enable stuck at 0, the bridge job one read-data bit
-inverted, the lane job an operand that is known in the issue cycle instead of
-the cycle after it, and the output-buffer job a spare credit.
+The ``bank_m256`` job reads release 4.0's bank half and SRAM wrapper, with
+their module names prefixed ``rel40_`` by ``tests/formal/prefix_modules.py``,
+beside the memory derivative's half, and drives both with the same inputs.
+One intermediate, chosen by a free constant column and row, is watched. Each
+SRAM of the proof stores only the word that holds it and returns a free value
+at any other address, so the proof covers every word of the real macros. It
+proves by k-induction (depth 4, about 2 s) that each row read that follows the
+watched quad's write returns the watched intermediate equal in both halves,
+and that each quad write enables exactly two macros, each with its own pair
+and address. It assumes only that a half is never read and written in one
+cycle, and leaves ``scan_en`` free. Rows that no quad has written are not
+compared, because both halves return power-up contents there. A cover task,
+outside ``make formal``, reaches a write followed by a read with rotation 2.
+
+``make formal-bad`` runs the bank, bridge, lane, output-buffer and
+memory-derivative jobs each on a deliberately observable variant, which must
+end in a counterexample. The bank job takes the same enable stuck at 0, the
+bridge job one read-data bit inverted, the lane job an operand that is known
+in the issue cycle instead of the cycle after it, the output-buffer job a
+spare credit, and the ``bank_m256`` job the memory map without the skew
+(``tests/faults/m3_map_without_skew.patch``).
+
+The memory derivative's testbench runs, coverage, mutants, gate runs and
+faults run in its sign-off run (``make signoff``), and CI runs only its proof,
+synthesis, placement, equivalence and early check. Its three bank faults (an
+unrotated read, the pairs of a quad swapped, the map without the skew) each
+failed 11 of the 12 testbench runs.
 
 The bank job is a miter of two copies of both bank halves with the operand
 select, driven by one sequencer and one transpose write unit. It proves by

@@ -275,6 +275,28 @@ EOF
 expect_failure_on floorplan_row_up "floorplan (core|rows)" -o "$flow/3_place.odb" check-floorplan \
     FLOW_RESULTS="$flow" CHECK_FLOORPLAN_DEF="$bad/floorplan_row_up.def"
 
+# Floorplan with the VSS straps on M7 drawn on M6, so that no SRAM has a VSS strap on M7
+python3 - "$flow/2_1_floorplan.def" "$bad/floorplan_m7_vss.def" <<'EOF' || not_made "the floorplan without VSS straps on M7 was not made"
+import re
+import sys
+
+source, target = sys.argv[1:]
+text = open(source).read()
+start = text.index("\nSPECIALNETS")
+end = text.index("\nEND SPECIALNETS")
+nets = re.split(r"(?=\n    - )", text[start:end])
+count = 0
+for index, net in enumerate(nets):
+    if net.startswith("\n    - VSS "):
+        nets[index], count = re.subn(r"\b(ROUTED|NEW) M7 (\d+) \+ SHAPE STRIPE", r"\1 M6 \2 + SHAPE STRIPE", net)
+if count == 0:
+    sys.exit("bad input: no VSS strap on M7 in the floorplan")
+open(target, "w").write(text[:start] + "".join(nets) + text[end:])
+print(f"bad input: {count} VSS straps moved from M7 to M6")
+EOF
+expect_failure_on floorplan_m7_vss "SRAM M7 straps" -o "$flow/3_place.odb" check-floorplan \
+    FLOW_RESULTS="$flow" CHECK_FLOORPLAN_DEF="$bad/floorplan_m7_vss.def"
+
 # Floorplan with two neighbouring pins in the middle of the west edge swapped along it
 # Only the coordinate along the edge is swapped, so that each pin keeps its own layer and reach.
 python3 - "$flow/2_1_floorplan.def" "$bad/floorplan_pins_swapped.def" "$bad/floorplan_pins_swapped.pattern" \
