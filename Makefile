@@ -48,6 +48,7 @@ DESIGN_FILE = design_m256.json
 MACRO_MASTER = fakeram7_256x32
 MACRO_MODEL = tests/models/fakeram7_256x32.sv
 SYNTH_DIR = build/m256/synth
+FROZEN_START = build/m256/frozen/compact_outline_srams.def
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_FILE))
 endif
 export FLOW_PRODUCT_SETTINGS := $(PRODUCT_SETTINGS)
@@ -174,6 +175,7 @@ signoff-layouts:
 # derivative, whose bank half is its own.
 signoff-product: route
 	@status=0; \
+	$(MAKE) frozen-start || status=1; \
 	scripts/run_measured.sh "signoff run $(SIGNOFF_NAME)" build/signoff/$(SIGNOFF_NAME).measured \
 	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(SIGNOFF_NAME) || status=1; \
 	$(MAKE) check-floorplan || status=1; \

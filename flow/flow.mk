@@ -302,6 +302,20 @@ compact-outline:
 	python3 scripts/pin_table.py --def flow/compact_outline.def --out doc/compact_pins.inc \
 		--title "Signal pins of the compact derivative, from west to north, each edge in its order"
 
+# Start of the memory derivative's frozen check
+# The compact's outline file holds no cell, and sign-off's frozen check stops on a start
+# without one, so the start is that file line for line with the product's eight SRAMs
+# from its floorplan added. Products that freeze against a file with cells have none.
+.PHONY: frozen-start print-FROZEN_START
+print-FROZEN_START:
+	@echo $(FROZEN_START)
+
+frozen-start: $(FLOW_RESULTS)/2_1_floorplan.odb
+	@if [ -z "$(FROZEN_START)" ]; then echo "frozen start: $(PRODUCT) freezes against a file of its own"; exit 0; fi; \
+	mkdir -p $(dir $(FROZEN_START)) && \
+	python3 scripts/frozen_start.py $(PRODUCT_OUTLINE) $(or $(FROZEN_FLOORPLAN_DEF),$(FLOW_RESULTS)/2_1_floorplan.def) \
+	  $(MACRO_MASTER) 8 $(FROZEN_START)
+
 # Layouts against their release
 # The drop-in's layout must stay byte for byte that of release 3.0, which release 4.0
 # reproduced, and the compact derivative's that of release 4.0. RELEASE_FILES=2_1_floorplan.def

@@ -571,7 +571,7 @@ def frozen_outline(outline, design, library, settings):
     boxes = [[round(value * units) for value in box_of(component, library, units)]
              for component in design["components"].values()
              if component["location"] is not None and
-             (library["macros"][component["master"]]["class"] or "").startswith("BLOCK")]
+             (library["macros"].get(component["master"], {}).get("class") or "").startswith("BLOCK")]
     rows = []
     for name, site, x, y, orient, count, height_count, step, _ in outline["rows"]:
         if height_count != 1:
@@ -1181,6 +1181,11 @@ def main():
         if arguments.placed:
             print(f"reading {arguments.placed}", flush=True)
             design = read_def(arguments.placed)
+            # A layout of another product can hold another SRAM, whose LEF this product does not read
+            unknown = sorted({component["master"] for component in design["components"].values()
+                              if component["master"] not in library["macros"]})
+            report("placed masters", not unknown, "every cell's master in the product's LEFs" if not unknown
+                   else f"{', '.join(unknown)} in no LEF that {arguments.placed} was checked with")
             design["outline"] = outline_of(design, library)
             check_outline(design, frozen_outline(outline_def, design, library, settings), settings, "placed")
             check_pin_order(design, pin_reference, "placed")

@@ -297,6 +297,25 @@ EOF
 expect_failure_on floorplan_m7_vss "SRAM M7 straps" -o "$flow/3_place.odb" check-floorplan \
     FLOW_RESULTS="$flow" CHECK_FLOORPLAN_DEF="$bad/floorplan_m7_vss.def"
 
+# Floorplan that lost one SRAM, from which the start of the frozen check must not be made
+# Only a product whose frozen check starts from an outline file without cells has this case.
+frozen_start=$($make_command --no-print-directory -s PRODUCT="$product" print-FROZEN_START 2>/dev/null)
+if [ -n "$frozen_start" ]; then
+    python3 - "$flow/2_1_floorplan.def" "$bad/floorplan_sram_lost.def" <<'EOF' || not_made "the floorplan without one SRAM was not made"
+import sys
+
+source, target = sys.argv[1:]
+lines = open(source).read().split("\n")
+kept = [line for line in lines if not line.startswith("    - g_bank\\[1\\].u_bank.g_macro\\[3\\].u_sram.u_macro ")]
+if len(kept) != len(lines) - 1:
+    sys.exit("bad input: the floorplan holds no SRAM g_bank[1].g_macro[3]")
+open(target, "w").write("\n".join(kept))
+print("bad input: SRAM g_bank[1].g_macro[3] removed from the floorplan")
+EOF
+    expect_failure_on frozen_start_sram_lost "frozen start" frozen-start \
+        FROZEN_FLOORPLAN_DEF="$bad/floorplan_sram_lost.def" FROZEN_START="$bad/frozen_start.def"
+fi
+
 # Floorplan with two neighbouring pins in the middle of the west edge swapped along it
 # Only the coordinate along the edge is swapped, so that each pin keeps its own layer and reach.
 python3 - "$flow/2_1_floorplan.def" "$bad/floorplan_pins_swapped.def" "$bad/floorplan_pins_swapped.pattern" \
@@ -459,9 +478,13 @@ EOF
 expect_failure_on gate_enable_port "clock-gate enable from a port" path-classes CLASS_STAGE=place \
     CLASS_DEF_FILE="$bad/gate_from_port.def" CLASS_REPORT="$bad/path_classes_place.txt"
 
-# Layout in which four of the eight registers nearest the cluster on clk_fabric are moved to clk_core
-# The vote is then four against four, a tie that goes to clk_core as in the spares stage.
-python3 - "$def_file" "$spares" "$bad/spare_tie_vote.def" <<'EOF_PY' || not_made "the tied vote was not planted"
+# Layout in which registers nearest the cluster on clk_fabric are moved to clk_core until the
+# vote of its eight nearest registers is four against four, a tie that goes to clk_core as in
+# the spares stage. The memory derivative has no cluster on clk_fabric, and a tie on a
+# clk_core cluster goes to its own clock, so there five of the eight registers nearest the
+# first cluster with all eight on clk_core are moved to clk_fabric, which then wins the vote.
+python3 - "$def_file" "$spares" "$bad/spare_tie_vote.def" "$bad/spare_tie_vote.pattern" \
+    <<'EOF_PY' || not_made "the tied vote was not planted"
 import math
 import os
 import sys
@@ -470,7 +493,7 @@ sys.path.insert(0, "scripts")
 from layout_files import read_lefs
 from spare_report import Netlist, cell_box, centre, read_clusters, read_layout, read_pin_directions
 
-def_file, spares, target = sys.argv[1:]
+def_file, spares, target, pattern_file = sys.argv[1:]
 lefs = [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split()
 library = read_lefs(lefs)
 directions = {}
@@ -478,29 +501,51 @@ for path in lefs:
     read_pin_directions(path, directions)
 design = read_layout(def_file)
 netlist = Netlist(design, directions)
-cluster, listed = next((name, cluster) for name, cluster in read_clusters(spares).items()
-                       if cluster["clock"] == "clk_fabric")
-point = centre(listed["box"])
-registers = [(math.dist(centre(cell_box(component, library, design["units"])), point), component["name"])
+registers = [(centre(cell_box(component, library, design["units"])), component["name"])
              for component in design["components"]
              if component["master"].startswith("SDFH") and not component["name"].startswith("spare_")]
-nearest = [name for _, name in sorted(registers)[:8]]
-fabric = [name for name in nearest if netlist.clock_root(name) == "clk_fabric"]
-if len(fabric) < 4:
-    sys.exit(f"bad input: only {len(fabric)} of the registers nearest {cluster} are on clk_fabric")
+
+
+def nearest(listed):
+    point = centre(listed["box"])
+    return [name for _, name in sorted((math.dist(place, point), name) for place, name in registers)[:8]]
+
+
+clusters = read_clusters(spares)
+chosen = None
+for wanted in ("clk_fabric", "clk_core"):
+    for name, listed in clusters.items():
+        if listed["clock"] != wanted:
+            continue
+        own = [register for register in nearest(listed) if netlist.clock_root(register) == wanted]
+        if len(own) >= 4 and (wanted == "clk_fabric" or len(own) == 8):
+            chosen = (name, wanted, own)
+            break
+    if chosen:
+        break
+if chosen is None:
+    sys.exit("bad input: no cluster with four or more of its nearest registers on its own clock")
+cluster, clock, own = chosen
+other = "clk_core" if clock == "clk_fabric" else "clk_fabric"
 text = open(def_file).read()
-port = "( PIN clk_core )"
+port = f"( PIN {other} )"
 if text.count(port) != 1:
-    sys.exit("bad input: no single net on the clk_core port")
-for name in fabric[:len(fabric) - 4]:
+    sys.exit(f"bad input: no single net on the {other} port")
+moved = own[:len(own) - 4] if clock == "clk_fabric" else own[:5]
+for name in moved:
     pin = f"( {name} CLK )"
     if text.count(pin) != 1:
         sys.exit(f"bad input: {pin} is on {text.count(pin)} nets")
     text = text.replace(pin, "").replace(port, f"{port} {pin}")
 open(target, "w").write(text)
-print(f"bad input: {len(fabric) - 4} registers near {cluster} moved to clk_core")
+if clock == "clk_fabric":
+    pattern = rf"cluster {cluster} clock: .*clk_core \(4\), clk_fabric \(4\), a tie that goes to clk_core"
+else:
+    pattern = rf"cluster {cluster} clock: .*clk_core \(3\), clk_fabric \(5\), mostly clk_fabric"
+open(pattern_file, "w").write(pattern)
+print(f"bad input: {len(moved)} registers near {cluster} ({clock}) moved to {other}")
 EOF_PY
-tie_line="cluster spare_[0-9_]+ clock: .*clk_core \(4\), clk_fabric \(4\), a tie that goes to clk_core"
+tie_line=$(cat "$bad/spare_tie_vote.pattern" 2>/dev/null || echo "no pattern: the vote was not planted")
 expect_failure_on spare_tie_vote "$tie_line" spare-report \
     OWN_DEF="$bad/spare_tie_vote.def" OWN_SPARES="$spares" OWN_DIR="$bad/own"
 

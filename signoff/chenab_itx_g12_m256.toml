@@ -9,9 +9,9 @@ gds = "build/m256/flow/6_final.gds"
 
 # The memory derivative takes the compact derivative's place in its parent
 [frozen]
-start = "flow/compact_outline.def"
+start = "build/m256/frozen/compact_outline_srams.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the memory derivative replaces the compact derivative of release 4.0 in its parent, so its ports, pin shapes, pin order, die and core are those of the compact's outline, which scripts/compact_outline.py wrote"
+reason = "the memory derivative replaces the compact derivative of release 4.0 in its parent, so its ports, pin shapes, pin order, die and core are those of the compact's outline flow/compact_outline.def, which scripts/compact_outline.py wrote; make frozen-start copies that file line for line and adds the eight SRAMs of the floorplan, since the check stops on a start that holds no cell"
 
 # The parent grid keeps 0.52% of the 3% drop budget, as for the grade
 [[goal]]
