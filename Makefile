@@ -123,13 +123,16 @@ function-mutants:
 # Prove that zero padding never meets a data write in the input buffer, that
 # the stuck chip enable of a transpose SRAM stays unseen, that no lane's
 # accumulator reads the operand outside the cycle after an issue, and that no
-# output-buffer entry is written in a cycle that pops it
+# output-buffer entry is written in a cycle that pops it; and, for the memory
+# derivative, that its bank half returns release 4.0's row reads and that the
+# stuck chip enable of one of its SRAMs stays unseen too
 formal:
 	sby -f -d build/formal/pad_write tests/formal/pad_write.sby
 	sby -f -d build/formal/bank_enable tests/formal/bank_enable.sby proof
 	sby -f -d build/formal/lane_operand tests/formal/lane_operand.sby proof
 	sby -f -d build/formal/resid_entry_write tests/formal/resid_entry_write.sby proof
 	sby -f -d build/formal/bank_m256 tests/formal/bank_m256.sby proof
+	sby -f -d build/formal/bank_enable_m256 tests/formal/bank_enable_m256.sby proof
 
 # Check that each proof finds a counterexample for its bad variant
 # A bad task passes only with FAIL (rc=2), so an undecided or broken run fails here.
@@ -137,7 +140,7 @@ formal-bad:
 	@mkdir -p build/formal
 	python3 tests/formal/bridge_mutant.py rtl/itx_reg_bridge.sv build/formal/itx_reg_bridge_mutant.sv
 	@status=0; \
-	for job in bank_enable bridge_capture lane_operand resid_entry_write bank_m256; do \
+	for job in bank_enable bridge_capture lane_operand resid_entry_write bank_m256 bank_enable_m256; do \
 	  echo "formal-bad: $$job"; \
 	  sby -f -d build/formal/$${job}_bad tests/formal/$$job.sby bad; rc=$$?; \
 	  if [ $$rc -eq 2 ] && grep -q "failed assertion" build/formal/$${job}_bad/logfile.txt; then \

@@ -78,7 +78,7 @@ Testbench runs
        covers of the register unit.
 
 The bank wrapper holds an assertion that no half, and so no macro, is read
-and written in one cycle. Five proofs in ``tests/formal/`` run in
+and written in one cycle. Six proofs in ``tests/formal/`` run in
 ``make formal``. ``pad_write`` shows that zero padding of a short block never
 meets a data write in the input buffer, ``bank_enable`` that a stuck chip
 enable of a transpose SRAM stays unseen, and ``lane_operand`` that no lane's
@@ -87,7 +87,9 @@ carry over to the grade unchanged. They read only modules that are the same
 as in release 1.0, and the lane stages did not move. ``resid_entry_write``,
 from release 4.0, shows that no output-buffer entry is written in a cycle
 that pops it (below). ``bank_m256``, from release 5.0, shows the memory
-derivative's bank half equal to release 4.0's (below).
+derivative's bank half equal to release 4.0's, and ``bank_enable_m256``
+shows a stuck chip enable of one of its SRAMs unseen, as ``bank_enable``
+does for the 128x64 banks (below).
 
 Coverage and mutants
 --------------------
@@ -160,13 +162,29 @@ cycle, and leaves ``scan_en`` free. Rows that no quad has written are not
 compared, because both halves return power-up contents there. A cover task,
 outside ``make formal``, reaches a write followed by a read with rotation 2.
 
-``make formal-bad`` runs the bank, bridge, lane, output-buffer and
+The memory derivative's sign-off run c50-2 caught 28 of 30 mutants over all
+modules and 19 of 20 in control logic. Besides the output-buffer gate's
+inverted clock and zero padding, it left one survivor in the new bank half:
+the chip enable of macro 3 of half B stuck at 1 (``rtl/m256/itx_bank.sv``
+line 62). That macro then reads in every cycle in which it is not written,
+so its output changes outside the read's data cycle. The
+``bank_enable_m256`` job is ``bank_enable`` on the derivative's half: the
+same sequencer, transpose write and operand select, the abstract macro of
+256 words of 32 bits, and the half's word select and rotation held equal in
+place of the 128x64 half's row select. It proves by k-induction (depth 6,
+about 2 s) that the lanes' operand is equal in the original and the mutant
+whenever they take it, with ``scan_en`` low and under the same assumption
+that a half is never read and written in one cycle. Its ``bad`` task, the
+same enable stuck at 0, ends in a counterexample.
+
+``make formal-bad`` runs the bank, bridge, lane, output-buffer and both
 memory-derivative jobs each on a deliberately observable variant, which must
 end in a counterexample. The bank job takes the same enable stuck at 0, the
 bridge job one read-data bit inverted, the lane job an operand that is known
 in the issue cycle instead of the cycle after it, the output-buffer job a
-spare credit, and the ``bank_m256`` job the memory map without the skew
-(``tests/faults/m3_map_without_skew.patch``).
+spare credit, the ``bank_m256`` job the memory map without the skew
+(``tests/faults/m3_map_without_skew.patch``), and the ``bank_enable_m256``
+job its enable stuck at 0.
 
 The memory derivative's testbench runs, coverage, mutants, gate runs and
 faults run in its sign-off run (``make signoff``), and CI runs only its proof,
