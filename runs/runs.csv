@@ -63,3 +63,9 @@ c40-faults,2026-12-25,99c0938,sign-off,,,,,,,,"--only faults on c40-2's layout w
 ci-40,2026-12-25,99c0938,CI,,,,,,,,".ci/run in a clean clone with an empty home folder, 8 threads: passed in 14 min 0 s; the drop-in's floorplan DEF equal to release 3.0's, the derivative placed and checked"
 release-4.0,2026-12-25,3e24ce4,sign-off,16.9,0.0,11.5,0,0,6172.0,40857,"make signoff SIGNOFF_ARGS=--release in a clean clone, 8 threads, 134 min: chenab_itx_g12 SIGNOFF PASS (31 passed, faults 18 of 18, record 20 of 20, 80 min, at most 33.4 GiB in use; layout byte-equal to release 3.0's, dropin-compare 3 of 3) and chenab_itx_g12_compact SIGNOFF PASS (31 passed, goals 8 of 8: die 14,782 um2, standard cells 18.274 mW, whole 51.503 mW, IR 2.12%; faults 1 of 1, record 20 of 20, 48 min, at most 16.6 GiB); every own check of both passed; make handoff for both (drop-in views equal to 3.0's, LEF equal to 1.0's; derivative's named chenab_itx_compact); figures in this row are the derivative's (release-4.0.rst)"
 ci-41,2026-12-25,66e281c,CI,,,,,,,,".ci/run in a clean clone with an empty home folder, 8 threads, on the release record's commit: passed in 14 min 27 s"
+c50-drop,2026-12-25,uncommitted,analysis,,,,,,,,"static drop of release 4.0's compact layout solved again outside sign-off with its decks' inputs, reproducing its voltage files; cause of 2.12% against the drop-in's 1.62%: the M8 straps' phase against the lower SRAM row (moved 5.664 um with the smaller core); M8 in the drop-in's phase gave 1.60%, M7 or M9 phase and cell density not the cause (c50.rst)"
+c50-1,2026-12-25,uncommitted,route,23.4,0.0,14.0,0,0,,41028,"memory derivative, bank row of mirrored pairs in the northeast corner with four 6.004 um channels, M7 offset 2.08 um: 56.65% at the floorplan, placed setup +25.8 ps (SRAM read class +128.0 ps), placement estimate 18.45% with no overflow, global route 19.61% with no overflow, routed clean; flow timer figures; partial sign-off setup +31.1 ps, hold +13.2 ps, IR 1.12% VDD and 1.72% VSS (c50.rst)"
+c50-alt,2026-12-25,uncommitted,place,34.3,,,0,,,,"alternative bank row centred on the north edge (BANK_ARRANGEMENT=north_row_centre): transpose wiring 4,120 um against 3,942 um, placement estimate 19.34% against 18.45%, SRAM read class +115.6 ps; a lane cluster east of the row adds a hot spot, so the northeast row was kept (c50.rst)"
+c50-faults-1,2026-12-25,uncommitted,sign-off,,,,,,,,"--only faults on c50-1's layout: the three bank faults caught, the build of gate_scan_closed stopped in the spare stage (no free place with fabric registers within the search reach); the stage now searches twice as far (c50.rst)"
+c50-2,2026-12-25,40757db,sign-off,31.1,0.0,13.2,0,0,6182.4,41028,"memory derivative rebuilt on a new machine, --record, 46 min, at most 21.3 GiB in use: SIGNOFF FAIL with 29 passed and frozen stopped (its start, the compact's outline file, holds no cell); goals 9 of 9 (die 14,782 um2, standard cells 18.335 mW, whole 51.507 mW, IR 1.72%), faults 4 of 4, mutants 28 of 30 and 19 of 20, 18 figures recorded; every own check passed (spare reach 14.66 um, clock report SS 250.2 ps mean and 32.7 ps skew) (c50.rst)"
+c50-3,2026-12-25,d97a2d8,sign-off,,,,,,,,"--only frozen on c50-2's layout from the start that make frozen-start writes (the compact's outline file with the eight SRAMs): 4 of 4 items passed (c50.rst)"

@@ -120,3 +120,21 @@ chenab_itx_g12_compact,setup_slack_ns,0.016877
 chenab_itx_g12_compact,synth_cells,36865
 chenab_itx_g12_compact,timed_endpoints,27899
 chenab_itx_g12_compact,wire_length_um,298243
+chenab_itx_g12_m256,bench_array_cycles_16x16,256
+chenab_itx_g12_m256,bench_array_stall_cycles,0
+chenab_itx_g12_m256,bench_lanes,8
+chenab_itx_g12_m256,cell_area_um2,6182.43
+chenab_itx_g12_m256,cell_power_mw,18.3354
+chenab_itx_g12_m256,core_area_um2,14247.3
+chenab_itx_g12_m256,die_area_um2,14782.5
+chenab_itx_g12_m256,excepted_endpoints,944
+chenab_itx_g12_m256,exceptions,6
+chenab_itx_g12_m256,hold_slack_ns,0.013225
+chenab_itx_g12_m256,lane_cycles_16x16,2048
+chenab_itx_g12_m256,max_delays_ns,13.333
+chenab_itx_g12_m256,period_ns,0.833
+chenab_itx_g12_m256,power_mw,51.5067
+chenab_itx_g12_m256,setup_slack_ns,0.031056
+chenab_itx_g12_m256,synth_cells,37157
+chenab_itx_g12_m256,timed_endpoints,27423
+chenab_itx_g12_m256,wire_length_um,274536
