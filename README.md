@@ -4,18 +4,21 @@ Chenab-ITX (`chenab_itx`) is the VVC inverse-transform engine of a 4K60 media
 SoC. It takes dequantized coefficient blocks from 4x4 to 64x64 on a 64-bit
 valid/ready stream, applies the two-pass inverse DCT-2, DST-7 or DCT-8 of
 ITU-T H.266 (clause 8.7.4) bit for bit, and sends residual blocks on a second
-stream. Eight MAC lanes do the arithmetic, and eight `fakeram7_128x64` SRAMs
-hold the transpose between the passes. Registers are reached over AHB-Lite on
+stream. Eight MAC lanes do the arithmetic, and eight SRAMs (`fakeram7_128x64`,
+or `fakeram7_256x32` in the memory derivative) hold the transpose between the
+passes. Registers are reached over AHB-Lite on
 a separate fabric clock.
 
-This tree builds two products of the 1.2 GHz speed grade from the same RTL.
+This tree builds three products of the 1.2 GHz speed grade from the same RTL,
+the memory derivative with a bank half of its own.
 Each is one flat ASAP7 macro for a core clock of 833 ps, with spare cells in
 its base layers for fixes in metal alone.
 
 | product | views | die | use |
 |---|---|---|---|
 | `chenab_itx_g12` (drop-in) | `chenab_itx` | 162.864 x 101.790 um, 16,578 um2 | drops into the place of the 1.06 GHz block of releases 1.0 and 1.1, with its die, pins and function. Its layout is byte for byte that of release 3.0. |
-| `chenab_itx_g12_compact` (compact) | `chenab_itx_compact` | 153.792 x 96.120 um, 14,782 um2 | for a parent that places the block anew. It has the same function and the same 252 signal pins on the same edges, in the same order along each edge. |
+| `chenab_itx_g12_compact` (compact) | `chenab_itx_compact` | 153.792 x 96.120 um, 14,782 um2 | for a parent that places the block anew. It has the same function and the same 252 signal pins on the same edges, in the same order along each edge. Its layout is byte for byte that of release 4.0. |
+| `chenab_itx_g12_m256` (memory derivative) | `chenab_itx_m256` | 153.792 x 96.120 um, 14,782 um2 | the compact's die, pins and function for a parent whose memory compiler offers 256-word macros: its transpose banks are eight `fakeram7_256x32`, and its LEF is the compact's with the macro name changed. |
 
 ![Routed layout of the compact derivative](runs/pictures/chenab_itx_g12_compact_routed.png)
 
@@ -195,9 +198,11 @@ Python 3 with its standard library runs the model and the own checks.
 
 The make variable `PRODUCT` picks the product of every layout target, own
 check, sign-off run and hand-off: `PRODUCT=chenab_itx_g12` (the default) or
-`PRODUCT=chenab_itx_g12_compact`. The drop-in builds in `build/flow`, the
-compact derivative in `build/compact/flow`, and both start from the same
-netlist in `build/synth`.
+`PRODUCT=chenab_itx_g12_compact` or `PRODUCT=chenab_itx_g12_m256`. The
+drop-in builds in `build/flow`, the compact derivative in
+`build/compact/flow`, and both start from the same netlist in `build/synth`.
+The memory derivative takes its RTL from `design_m256.json` and builds its
+own netlist in `build/m256/synth` and its layout in `build/m256/flow`.
 
 The test command, which CI runs, is:
 
@@ -209,11 +214,15 @@ It runs sign-off's lock, design and bench checks, its coverage check and its
 mutant check on the tree, as three runs side by side. Beside them one lane
 runs the model's tests, checks the committed vectors against their
 generator, runs the lockstep comparison with release 2.2 on every testbench
-run, and synthesizes the tree. It then builds the drop-in's floorplan and
-compares its DEF with release 3.0's, places the compact derivative, runs its
-floorplan check, proves its placed netlist equal to the RTL, and runs
-sign-off's early check on its placed DEF. The lane ends with the four formal
-jobs and the cover counts of the register unit. The parts take 1, 1, 4 and 2
+run, and synthesizes the tree. It then builds the floorplans of the drop-in
+and the compact derivative and compares their DEFs with those of releases
+3.0 and 4.0, synthesizes and places the memory derivative, runs its
+floorplan check, proves its placed netlist equal to its RTL, and runs
+sign-off's early check on its placed DEF. The lane ends with the six formal
+jobs, the memory derivative's two among them, and the cover counts of
+the register unit. The function runs stay on the tree's configuration: the
+memory derivative's bench, gate runs, coverage, mutants and faults run in
+`make signoff`. The parts take 1, 1, 4 and 2
 eighths of `THREADS` (8 by default). Every part runs to its end, and any
 failure fails the target. From a clean clone with an empty home folder it
 took 14 min 0 s on 8 threads at commit 99c0938 (run ci-40), with no sign-off
@@ -226,8 +235,9 @@ Other targets:
 | `make synth` | synthesis into `build/synth/` |
 | `make place` | floorplan, scan swap, spare clusters, placement and chain stitching of `PRODUCT` |
 | `make route` | clock tree, routing, fill, final netlist, DEF and GDS of `PRODUCT` |
-| `make check-floorplan` | the floorplan and placement against the product's outline file, each signal pin's edge and order against release 1.0's, macros, scan chains and spare clusters, with the utilization at the floorplan printed beside the product's reference figure (release 2.2's 53.45% for the drop-in, the specification's 57.0% for the compact derivative) |
-| `make dropin-compare` | the drop-in's final DEF, netlist and GDS against the SHA-256 of release 3.0's files in `flow/release_3.0_layout.sha256` (`DROPIN_FILES=2_1_floorplan.def` compares the floorplan alone) |
+| `make check-floorplan` | the floorplan and placement against the product's outline file, each signal pin's edge and order against release 1.0's, macros, scan chains and spare clusters, with the utilization at the floorplan printed beside the product's reference figure (release 2.2's 53.45% for the drop-in, the specification's 57.0% for the compact derivative and 56.6% for the memory derivative); for the memory derivative also its bank row, one fence a channel and a VDD and a VSS M7 strap over each SRAM |
+| `make release-compare` | the final DEF, netlist and GDS of the drop-in against the SHA-256 of release 3.0's files in `flow/release_3.0_layout.sha256`, and of the compact derivative against release 4.0's in `flow/release_4.0_compact_layout.sha256` (`RELEASE_FILES=2_1_floorplan.def` compares the floorplan alone) |
+| `make frozen-start PRODUCT=chenab_itx_g12_m256` | the start of the memory derivative's frozen check: the compact's outline file line for line, with the eight SRAMs of the floorplan added, since sign-off's frozen check stops on a start that holds no cell (`make signoff` makes it before the run) |
 | `make compact-outline` | the compact derivative's outline and pins in `flow/compact_outline.def`, from release 1.0's pins and `flow/settings_compact.tcl`, and the pin table of the integration notes |
 | `make clock-report` | insertion delay and skew at SS, TT and FF |
 | `make own-checks OWN_STAGE=6_final OWN_SPEF=build/flow/6_final.spef` | SLVT share, utilization, spare report, accumulator-loop report, hold at FF from `scan_in[0]`, scan shift and four-state reset simulations (for the compact derivative the SPEF is `build/compact/flow/6_final.spef`) |
@@ -240,13 +250,13 @@ Other targets:
 | `make eco ECO_NAME=NAME` | the metal-only ECO stage with the change list `eco/NAME.eco` on the routed layout, into `build/eco/NAME/` (the tree holds no change list of the current layout) |
 | `make eco-signoff ECO_NAME=NAME`, `make eco-compare-bad ECO_NAME=NAME` | the change's sign-off of `signoff/chenab_itx_g12_NAME.toml` against its start, and the DEF comparison on broken results (a moved cell, a changed unlisted wire, a lost kept shape, a released pin still touched, a branch cut off), which must fail |
 | `make eco-own-checks ECO_NAME=NAME` | the own checks on the outputs of an ECO in `build/eco/NAME/`, with the spare report against its change list |
-| `make formal` | four proofs: padding never meets a data write in the input buffer (`pad_write`), a stuck transpose SRAM enable stays unseen (`bank_enable`), no lane accumulator reads the operand outside the cycle after `issue_valid` (`lane_operand`), and no output-buffer entry is written in a cycle that pops it (`resid_entry_write`) |
-| `make formal-bad` | the bank, bridge, lane and output-buffer jobs each on a deliberately observable variant, which must give a counterexample |
+| `make formal` | six proofs: the memory derivative's bank half returns release 4.0's row reads and writes each quad into exactly two macros (`bank_m256`), a stuck SRAM enable in it stays unseen (`bank_enable_m256`), padding never meets a data write in the input buffer (`pad_write`), a stuck transpose SRAM enable stays unseen (`bank_enable`), no lane accumulator reads the operand outside the cycle after `issue_valid` (`lane_operand`), and no output-buffer entry is written in a cycle that pops it (`resid_entry_write`) |
+| `make formal-bad` | the bank, bridge, lane and output-buffer jobs each on a deliberately observable variant, and the memory derivative's two jobs on the map without the skew and the enable stuck at 0, which must give a counterexample |
 | `make covers` | the cover counts of the register unit in `test=pipeline` |
 | `make lockstep`, `make lockstep-bad` | the current RTL and release 2.2 side by side on every testbench run, compared at every port, and the same with a planted fault that must be found. `make lockstep-src-check` compares the committed copy of release 2.2 with its commit |
-| `make signoff` | both layouts from a clean checkout to GDS, then each product's sign-off run, one after the other and each timed with its peak memory, and its own checks. The drop-in also runs `dropin-compare` and the lockstep runs. `SIGNOFF_ARGS=--release` passes the release bars |
-| `make handoff` | the views of both products, checked: the drop-in's as `chenab_itx` in `build/handoff/`, the compact derivative's as `chenab_itx_compact` in `build/compact/handoff/` (GDS, LEF, functional Liberty at SS, TT and FF, shift Liberty at SS and FF, netlist, SPEF, stand-alone SDC and the two report documents) |
-| `make handoff-check-bad` | the view checks of both products on broken inputs, where each must fail |
+| `make signoff` | the three layouts from a clean checkout to GDS, then each product's sign-off run, one after the other and each timed with its peak memory, and its own checks. The drop-in and the compact derivative also run `release-compare`, and the drop-in and the memory derivative the lockstep runs on their RTL. `SIGNOFF_ARGS=--release` passes the release bars |
+| `make handoff` | the views of the three products, checked: the drop-in's as `chenab_itx` in `build/handoff/`, the compact derivative's as `chenab_itx_compact` in `build/compact/handoff/`, the memory derivative's as `chenab_itx_m256` in `build/m256/handoff/` with its LEF held equal to the compact's with the name changed (GDS, LEF, functional Liberty at SS, TT and FF, shift Liberty at SS and FF, netlist, SPEF, stand-alone SDC and the two report documents) |
+| `make handoff-check-bad` | the view checks of the three products on broken inputs, where each must fail |
 
 Two sign-off runs do not fit in the machine's memory side by side, so `make
 signoff` runs them one after the other. Every stage reruns when the content
@@ -258,13 +268,13 @@ under `/var/cache` on your machine.
 | folder | contents |
 |---|---|
 | `doc/` | specification, interface (ports, formats, registers), design review, verification, integration notes |
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog, one module per file; `rtl/m256/` holds the memory derivative's bank half and SRAM wrapper |
 | `model/` | bit-exact Python reference model, its tests and the vector generator |
 | `tb/` | top-level testbench and the SRAM's simulation model |
-| `tests/` | generated vectors (`cases/`), the formal jobs, the planted faults, the lockstep copy of release 2.2 and the own checks' benches |
+| `tests/` | generated vectors (`cases/`), the formal jobs, the planted faults, the lockstep copy of release 2.2, the own checks' benches and the `fakeram7_256x32` simulation model (`tests/models/`) |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | layout scripts, one per stage, the common settings `settings.tcl` and the compact derivative's `settings_compact.tcl`, the outline files of both products (`release_1.0_outline.def`, `compact_outline.def`), and the SHA-256 of release 3.0's layout |
+| `flow/` | layout scripts, one per stage, the common settings `settings.tcl`, the compact derivative's `settings_compact.tcl` and the memory derivative's `settings_m256.tcl` (read after the compact's), the outline files (`release_1.0_outline.def`, `compact_outline.def`, which both derivatives use), and the SHA-256 of release 3.0's and release 4.0's compact layouts |
 | `scripts/` | own checks and the scripts that the flow and the hand-off call |
 | `tools/` | everything that names the tools: make include, synthesis script, equivalence job |
-| `signoff/` | sign-off configurations of both products (`chenab_itx_g12.toml`, `chenab_itx_g12_compact.toml`), their common settings, and the locked limits of each |
+| `signoff/` | sign-off configurations of the three products (`chenab_itx_g12.toml`, `chenab_itx_g12_compact.toml`, `chenab_itx_g12_m256.toml`), their common settings, and the locked limits of each |
 | `runs/` | table of runs, run records, the release history and pictures |
