@@ -134,7 +134,7 @@ handoff-reports:
 	python3 scripts/acc_loop_document.py --loop $(HANDOFF_DIR)/own/acc_loop --routed $(HANDOFF_ROUTED) \
 		--out $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_acc_loop.rst
 	python3 scripts/stall_figure.py $(HANDOFF_SIGNOFF_REPORT) --routed $(HANDOFF_ROUTED) \
-		--sources "$(HANDOFF_SOURCES)" --out $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_stalls.rst
+		--sources "$(HANDOFF_SOURCES)" --design-file $(DESIGN_FILE) --out $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_stalls.rst
 
 # Run the bench alone, for a stall count where no sign-off run matches the checkout
 # Use it with HANDOFF_SIGNOFF_REPORT=$(HANDOFF_DIR)/bench/report.json.
@@ -224,7 +224,7 @@ handoff-check-bad:
 	exit $$status
 
 handoff-check-bad-product: handoff-views handoff-sdc-check-bad $(HANDOFF_TOP_SDC)
-	bash scripts/check_views_bad.sh --views $(HANDOFF_DIR) --routed $(HANDOFF_FROM) \
+	DESIGN_FILE=$(DESIGN_FILE) bash scripts/check_views_bad.sh --views $(HANDOFF_DIR) --routed $(HANDOFF_FROM) \
 		--report $(HANDOFF_SIGNOFF_REPORT) --top-sdc $(HANDOFF_TOP_SDC) --guide $(HANDOFF_GUIDE) \
 		--design $(HANDOFF_DESIGN) --routed-design $(HANDOFF_ROUTED_DESIGN) --outline $(HANDOFF_OUTLINE) \
 		--other-outline $(HANDOFF_OTHER_OUTLINE) --lef-sha256 "$(HANDOFF_LEF_SHA256)" --sources "$(HANDOFF_SOURCES)"

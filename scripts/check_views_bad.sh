@@ -308,7 +308,8 @@ inputs = data['inputs']; \
 inputs.update({key: hashlib.sha256(open(key, 'rb').read()).hexdigest() for key in inputs if key.startswith(('${prefix}rtl/', '${prefix}tb/'))}); \
 $edit; json.dump(data, open(sys.argv[2], 'w'))" "$report" "$work/$name.json" ||
     { echo "check views bad: FAIL $name could not edit $report"; failed=$((failed + 1)); return; }
-  python3 scripts/stall_figure.py "$work/$name.json" --routed $routed_files --sources "$sources" --out "$work/$name.rst" \
+  python3 scripts/stall_figure.py "$work/$name.json" --routed $routed_files --sources "$sources" \
+    --design-file "${DESIGN_FILE:-design.json}" --out "$work/$name.rst" \
     > "$work/$name.log" 2>&1
   judge "$name" "$expected" $? "$work/$name.log"
 }
@@ -319,6 +320,8 @@ run_report_case stalls_nonzero "limit 0, FAIL" \
   "data['checks']['bench']['figures']['bench_array_stall_cycles']['value'] = 3.0"
 run_report_case rtl_changed "ran other sources than the checkout" \
   "data['inputs']['${prefix}rtl/itx_sequencer.sv'] = '0' * 64"
+run_report_case rtl_unread "did not read" \
+  "del data['inputs']['${prefix}' + json.load(open('${DESIGN_FILE:-design.json}'))['files'][-1]]"
 run_report_case layout_changed "read another layout than the routed block" \
   "data['inputs']['$routed/6_final.def'] = '0' * 64"
 run_report_case alternating_failed "run/test=alternating is fail" \

@@ -20,6 +20,7 @@ def main():
     parser.add_argument("--routed", nargs="+", required=True, help="files of the routed block")
     parser.add_argument("--out", required=True, help="document to write")
     parser.add_argument("--sources", default="", help="folder that holds the run's rtl/ and tb/, if not the checkout's")
+    parser.add_argument("--design-file", default="design.json", help="the product's design file, whose RTL the run must read")
     args = parser.parse_args()
     root = args.sources.rstrip("/") + "/" if args.sources else ""
 
@@ -44,7 +45,10 @@ def main():
     changed = [name for name in sources if not Path(name).is_file() or sha256(name) != inputs[name]]
     if changed:
         raise ValueError(f"{args.report} ran other sources than the checkout: {' '.join(changed)}")
-    unlisted = sorted(str(path) for path in Path(root + "rtl").glob("*.sv") if str(path) not in inputs)
+    design_files = json.loads(Path(args.design_file).read_text()).get("files", [])
+    if not design_files:
+        raise ValueError(f"{args.design_file} lists no files")
+    unlisted = sorted(root + name for name in design_files if root + name not in inputs)
     if unlisted:
         raise ValueError(f"{args.report} did not read {' '.join(unlisted)}")
     print(f"stall figure: {len(sources)} RTL and bench files equal the checkout", flush=True)
