@@ -898,6 +898,67 @@ lines, beside or in place of those for ``chenab_itx``:
    set_timing_derate -early -cell_check 1.0 [get_lib_cells */chenab_itx_compact]
    set_timing_derate -late -cell_check 1.0 [get_lib_cells */chenab_itx_compact]
 
+Memory derivative
+-----------------
+
+The memory derivative ``chenab_itx_g12_m256`` (release 5.0) is the compact
+derivative for a parent whose memory compiler offers 256-word macros and no
+128x64. Its transpose banks are eight ``fakeram7_256x32`` (8.36 x 42.0 um,
+256 words of 32 bits), and everything that the parent sees is the compact
+derivative's: the die of 153.792 x 96.120 um, the 252 signal pins at the same
+places, the M9 supply pins, the function cycle for cycle, the clocks, modes
+and port budgets. Its views are named ``chenab_itx_m256``, and its LEF is
+the compact's with only the macro name changed, so it takes the compact's
+place in a floorplan without other changes. Inside, the eight SRAMs stand in
+one row along the north edge, from x = 60.318 to 152.702 um and y = 53.040 to
+95.040 um, where the compact has two rows of four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - compact derivative ``chenab_itx_compact``
+     - memory derivative ``chenab_itx_m256``
+   * - standard-cell power, workload at TT
+     - 18.27 mW
+     - 18.34 mW
+   * - whole block, workload at TT
+     - 51.50 mW
+     - 51.51 mW
+   * - static IR drop, worst rail
+     - 2.12% (VDD, at an SRAM)
+     - 1.72% (VSS, at a clock buffer); VDD 1.12%
+   * - ``clk_core`` insertion delay and skew at SS (sign-off)
+     - 260 ps, 28 ps
+     - 256 ps, 31 ps
+   * - setup and hold slack at SS and FF
+     - +16.9 ps, +12.3 ps
+     - +31.1 ps, +13.2 ps
+
+The figures are those of sign-off run c50-2 for the memory derivative and of
+run release-4.0 for the compact. The SRAM figures rest on the typical-only
+view of ``fakeram7_256x32``, with 2.83 mW stated for each macro, and are
+estimates. The clock arrives at the registers 4 ps earlier than in the
+compact, so balance the two products' trees separately if your top holds
+both.
+
+You build the derivative with ``make route handoff-product
+PRODUCT=chenab_itx_g12_m256``, which writes its views into
+``build/m256/handoff/`` and lists their SHA-256 sums in
+``chenab_itx_m256.sha256``. The files are those of the table in What you
+receive, with ``chenab_itx_m256`` in place of ``chenab_itx`` in each name,
+checked against the routed files as for the compact derivative. The hand-off
+also holds the LEF equal to the compact's of release 4.0 once the macro name
+is changed back. The RTL module is still ``chenab_itx``.
+
+Exempt the derivative from the check derates of your top with these two
+lines:
+
+.. code-block:: tcl
+
+   set_timing_derate -early -cell_check 1.0 [get_lib_cells */chenab_itx_m256]
+   set_timing_derate -late -cell_check 1.0 [get_lib_cells */chenab_itx_m256]
+
 Sign-off status
 ---------------
 

@@ -28,34 +28,37 @@ entering on the west edge and residuals leaving on the east edge.
 
 ## Targets and results
 
-Both columns hold the figures of the release run release-4.0 (`make signoff
-SIGNOFF_ARGS=--release` in a clean clone of commit 3e24ce4) and of the own
-checks that it ran. The drop-in's layout and figures are byte for byte those
-of release 3.0. Paths into and out of the SRAMs, their power and the IR drop
-rest on the typical-only view of `fakeram7_128x64` and are estimates.
+The drop-in's and compact's columns hold the figures of the release run
+release-4.0 (`make signoff SIGNOFF_ARGS=--release` in a clean clone of
+commit 3e24ce4) and of the own checks that it ran. The drop-in's layout and
+figures are byte for byte those of release 3.0. The memory derivative's
+column holds those of its recording sign-off run c50-2 and its own checks,
+with the frozen check of run c50-3. Paths into and out of the SRAMs, their
+power and the IR drop rest on the typical-only views of `fakeram7_128x64`
+and `fakeram7_256x32` and are estimates.
 
-| target | specification | drop-in, release 4.0 | compact, release 4.0 |
-|---|---|---|---|
-| die area, outline | drop-in: release 1.0's, 162.864 x 101.790 um; compact: at most 14,900 um2 | 162.864 x 101.790 um, 16,578 um2, LEF equal to 1.0's (release-4.0) | 153.792 x 96.120 um, 14,782 um2 (release-4.0) |
-| utilization at the floorplan, without spares | printed beside 2.2's 53.45% (drop-in) or the specification's 57.0% (compact) | 50.68% (release-4.0) | 56.96% (release-4.0) |
-| standard-cell power on the workload at TT | goal at most 22.2 mW (drop-in), 18.6 mW (compact) | 18.255 mW (release-4.0) | 18.274 mW (release-4.0) |
-| whole-block power on the workload at TT | goal at most 55.5 mW (drop-in), 51.9 mW (compact) | 51.484 mW (release-4.0) | 51.503 mW (release-4.0) |
-| setup at SS, 0.63 V, 100 C (func, shift) | 833 ps, slack >= 0 | +25.7 ps, +5,615.8 ps (release-4.0) | +16.9 ps, +5,607 ps (release-4.0) |
-| hold at SS, TT and FF (func, shift) | slack >= 0 | +13.8 ps, +13.5 ps, both at FF (release-4.0) | +12.3 ps, +11.5 ps, both at FF (release-4.0) |
-| function (bench, lockstep) | release 2.2's cycle for cycle | 16 of 16, 12 of 12 runs against 2.2 (release-4.0) | 16 of 16 (release-4.0), 12 of 12 runs against 2.2 (release-4.0) |
-| equivalence | netlist against the RTL | equiv 6 of 6, rtl 7 of 7 (release-4.0) | equiv 6 of 6, rtl 7 of 7 (release-4.0) |
-| lanes | 6 to 12, planned 8 | 8 (release-4.0) | 8 (release-4.0) |
-| 16x16 array time | 2,048 / lanes | 256 cycles (release-4.0) | 256 cycles (release-4.0) |
-| stalls on alternating 4x4, 32x32 DST-7, 64x64 | 0 | 0 (release-4.0) | 0 (release-4.0) |
-| clock (insertion, skew) | at most 350 ps and 80 ps | sign-off 250.1 ps and 30.4 ps, clock report at SS 259.4 ps and 32.5 ps (release-4.0) | sign-off 260.0 ps and 28.1 ps, clock report at SS 269.5 ps and 32.4 ps (release-4.0) |
-| static IR drop | at most 3% a rail, goal 2.48% | 1.62% (release-4.0) | 2.12% (release-4.0) |
-| pins, edges and order frozen to 1.0 | release 1.0's 252 signal pins, each on its edge in its order | release 1.0's pins, frozen 4 of 4 (release-4.0) | release 1.0's edges and order, frozen 2 of 2 (release-4.0) |
-| spare clusters (reach) | every logic cell within 15 um along x plus y | 67 clusters, 938 cells, 13.82 um (release-4.0) | 67 clusters, 938 cells, 12.58 um (release-4.0) |
-| signal routing | M7 and below, M8 and M9 power | M2 to M7, routing 6 of 6, DRC 3 of 3 (release-4.0) | M7 and below, routing 6 of 6, DRC 3 of 3 (release-4.0) |
-| coverage | 90% of lines and branches | 100% of 2,082 lines and 1,608 branches (release-4.0) | 100% of lines and branches (release-4.0) |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (release-4.0) | 28 of 30, 19 of 20 (release-4.0) |
-| planted faults | every one caught | 18 of 18 (release-4.0) | 1 of 1, its own fault `gate_scan_closed` (release-4.0). The 17 RTL faults are judged with the drop-in |
-| SLVT share | at most 35% | 6.80% of 40,766 cells (release-4.0) | 6.05% (release-4.0) |
+| target | specification | drop-in, release 4.0 | compact, release 4.0 | memory derivative |
+|---|---|---|---|---|
+| die area, outline | drop-in: release 1.0's, 162.864 x 101.790 um; compact: at most 14,900 um2 | 162.864 x 101.790 um, 16,578 um2, LEF equal to 1.0's (release-4.0) | 153.792 x 96.120 um, 14,782 um2 (release-4.0) | the compact's outline, 153.792 x 96.120 um, 14,782 um2 (c50-2), frozen 4 of 4 against the compact's outline file (c50-3) |
+| utilization at the floorplan, without spares | printed beside 2.2's 53.45% (drop-in) or the specification's 57.0% (compact) | 50.68% (release-4.0) | 56.96% (release-4.0) | 56.65% beside the specification's 56.6% (c50-2) |
+| standard-cell power on the workload at TT | goal at most 22.2 mW (drop-in), 18.6 mW (compact) | 18.255 mW (release-4.0) | 18.274 mW (release-4.0) | 18.335 mW, goal 18.6 mW (c50-2) |
+| whole-block power on the workload at TT | goal at most 55.5 mW (drop-in), 51.9 mW (compact) | 51.484 mW (release-4.0) | 51.503 mW (release-4.0) | 51.507 mW, goal 51.9 mW (c50-2) |
+| setup at SS, 0.63 V, 100 C (func, shift) | 833 ps, slack >= 0 | +25.7 ps, +5,615.8 ps (release-4.0) | +16.9 ps, +5,607 ps (release-4.0) | +31.1 ps, +5,580.5 ps (c50-2) |
+| hold at SS, TT and FF (func, shift) | slack >= 0 | +13.8 ps, +13.5 ps, both at FF (release-4.0) | +12.3 ps, +11.5 ps, both at FF (release-4.0) | +13.2 ps, +13.2 ps, both at FF (c50-2) |
+| function (bench, lockstep) | release 2.2's cycle for cycle | 16 of 16, 12 of 12 runs against 2.2 (release-4.0) | 16 of 16 (release-4.0), 12 of 12 runs against 2.2 (release-4.0) | 16 of 16 on its RTL, 12 of 12 runs against 2.2 (c50-2); bank proofs `bank_m256` and `bank_enable_m256` |
+| equivalence | netlist against the RTL | equiv 6 of 6, rtl 7 of 7 (release-4.0) | equiv 6 of 6, rtl 7 of 7 (release-4.0) | equiv 6 of 6, rtl 7 of 7 (c50-2) |
+| lanes | 6 to 12, planned 8 | 8 (release-4.0) | 8 (release-4.0) | 8 (c50-2) |
+| 16x16 array time | 2,048 / lanes | 256 cycles (release-4.0) | 256 cycles (release-4.0) | 256 cycles (c50-2) |
+| stalls on alternating 4x4, 32x32 DST-7, 64x64 | 0 | 0 (release-4.0) | 0 (release-4.0) | 0 (c50-2) |
+| clock (insertion, skew) | at most 350 ps and 80 ps | sign-off 250.1 ps and 30.4 ps, clock report at SS 259.4 ps and 32.5 ps (release-4.0) | sign-off 260.0 ps and 28.1 ps, clock report at SS 269.5 ps and 32.4 ps (release-4.0) | sign-off 256.0 ps and 31.2 ps, clock report at SS 250.2 ps mean and 32.7 ps (c50-2) |
+| static IR drop | at most 3% a rail, goal 2.48% | 1.62% (release-4.0) | 2.12% (release-4.0) | 1.72% (VSS; VDD 1.12%), every SRAM with a VDD and a VSS strap on M7 (c50-2) |
+| pins, edges and order frozen to 1.0 | release 1.0's 252 signal pins, each on its edge in its order | release 1.0's pins, frozen 4 of 4 (release-4.0) | release 1.0's edges and order, frozen 2 of 2 (release-4.0) | the compact's pins, edges and order (c50-2, c50-3) |
+| spare clusters (reach) | every logic cell within 15 um along x plus y | 67 clusters, 938 cells, 13.82 um (release-4.0) | 67 clusters, 938 cells, 12.58 um (release-4.0) | 68 clusters, 952 cells, 14.66 um (c50-2) |
+| signal routing | M7 and below, M8 and M9 power | M2 to M7, routing 6 of 6, DRC 3 of 3 (release-4.0) | M7 and below, routing 6 of 6, DRC 3 of 3 (release-4.0) | M2 to M7, routing 6 of 6, DRC 3 of 3 (c50-2) |
+| coverage | 90% of lines and branches | 100% of 2,082 lines and 1,608 branches (release-4.0) | 100% of lines and branches (release-4.0) | 100% of lines and branches (c50-2) |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (release-4.0) | 28 of 30, 19 of 20 (release-4.0) | 28 of 30, 19 of 20 (c50-2) |
+| planted faults | every one caught | 18 of 18 (release-4.0) | 1 of 1, its own fault `gate_scan_closed` (release-4.0). The 17 RTL faults are judged with the drop-in | 4 of 4: `gate_scan_closed` and three bank faults (c50-2) |
+| SLVT share | at most 35% | 6.80% of 40,766 cells (release-4.0) | 6.05% (release-4.0) | 5.72% of 41,028 cells (c50-2) |
 
 ## Status
 
