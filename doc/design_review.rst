@@ -632,8 +632,11 @@ D2 and D3 are planted in the RTL patch of release 2.2 by the configuration
        floorplan with release 4.0's instead of placing it. The derivative's
        bench, gate runs, coverage, mutants and faults run in ``make
        signoff``.
-     - the CI time of the landing that adds the derivative (run ci-50 in
-       ``runs/runs.csv``)
+     - the CI time of the landing that adds the derivative: ``.ci/run``
+       passed in 14 min 58 s at commit c203795 (run ci-50 in
+       ``runs/runs.csv``), with the derivative's proofs, synthesis,
+       placement, equivalence and early check, and both floorplan
+       comparisons
    * - M2
      - No room for the rotation between a half's two pairs. A half's two
        channels are 17.2 um apart across two macros, and the 0.48 um gap

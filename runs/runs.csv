@@ -69,3 +69,4 @@ c50-alt,2026-12-25,uncommitted,place,34.3,,,0,,,,"alternative bank row centred o
 c50-faults-1,2026-12-25,uncommitted,sign-off,,,,,,,,"--only faults on c50-1's layout: the three bank faults caught, the build of gate_scan_closed stopped in the spare stage (no free place with fabric registers within the search reach); the stage now searches twice as far (c50.rst)"
 c50-2,2026-12-25,40757db,sign-off,31.1,0.0,13.2,0,0,6182.4,41028,"memory derivative rebuilt on a new machine, --record, 46 min, at most 21.3 GiB in use: SIGNOFF FAIL with 29 passed and frozen stopped (its start, the compact's outline file, holds no cell); goals 9 of 9 (die 14,782 um2, standard cells 18.335 mW, whole 51.507 mW, IR 1.72%), faults 4 of 4, mutants 28 of 30 and 19 of 20, 18 figures recorded; every own check passed (spare reach 14.66 um, clock report SS 250.2 ps mean and 32.7 ps skew) (c50.rst)"
 c50-3,2026-12-25,d97a2d8,sign-off,,,,,,,,"--only frozen on c50-2's layout from the start that make frozen-start writes (the compact's outline file with the eight SRAMs): 4 of 4 items passed (c50.rst)"
+ci-50,2026-12-25,c203795,CI,,,,,,,,".ci/run in a clean clone with an empty home folder, 8 threads, on the landing that adds the memory derivative: passed in 14 min 58 s (the drop-in's and compact's floorplans equal to releases 3.0 and 4.0, the memory derivative synthesized, placed, checked, proved equal to its RTL and early-checked, six formal jobs); its hand-off runs on 4 threads ran beside it, and the release run started in its last two minutes"

@@ -228,8 +228,10 @@ memory derivative's bench, gate runs, coverage, mutants and faults run in
 `make signoff`. The parts take 1, 1, 4 and 2
 eighths of `THREADS` (8 by default). Every part runs to its end, and any
 failure fails the target. From a clean clone with an empty home folder it
-took 14 min 0 s on 8 threads at commit 99c0938 (run ci-40), with no sign-off
-run on the same machine. `make function` runs the three sign-off runs alone.
+took 14 min 58 s on 8 threads at commit c203795 (run ci-50), the first
+landing with the memory derivative, with hand-off runs of 4 threads beside
+it; before the derivative it took 14 min 0 s with nothing beside it (run
+ci-40). `make function` runs the three sign-off runs alone.
 
 Other targets:
 
