@@ -935,8 +935,8 @@ one row along the north edge, from x = 60.318 to 152.702 um and y = 53.040 to
      - +16.9 ps, +12.3 ps
      - +31.1 ps, +13.2 ps
 
-The figures are those of sign-off run c50-2 for the memory derivative and of
-run release-4.0 for the compact. The SRAM figures rest on the typical-only
+The figures are those of the release run release-5.0 for both products
+(the compact's equal those of release 4.0). The SRAM figures rest on the typical-only
 view of ``fakeram7_256x32``, with 2.83 mW stated for each macro, and are
 estimates. The clock arrives at the registers 4 ps earlier than in the
 compact, so balance the two products' trees separately if your top holds
@@ -961,6 +961,18 @@ lines:
 
 Sign-off status
 ---------------
+
+Release 5.0 (commit 46dfa3e) signed off the three products in one
+clean-clone run of ``make signoff`` with the release bars (run release-5.0).
+The drop-in ``chenab_itx_g12`` and the compact derivative
+``chenab_itx_g12_compact`` passed 31 checks each (SIGNOFF PASS), with their
+final DEF, netlist and GDS equal to releases 3.0 and 4.0 and their views
+equal but for one line pair of the SDC files: the SRAM derate now names
+``[get_lib_cells */fakeram7_*]``, which selects the same cells. The memory
+derivative ``chenab_itx_g12_m256`` passed 31 checks (SIGNOFF PASS, die area
+14,782 um2, standard cells 18.34 mW, whole block 51.51 mW, drop 1.72%, 4 of
+4 faults), and every own check of the three passed
+(``runs/release-5.0.rst``).
 
 Release 4.0 (commit 3e24ce4) signed off both products in one clean-clone run
 of ``make signoff`` with the release bars (run release-4.0). The drop-in

@@ -3137,6 +3137,11 @@ tree.
      - 3e24ce4
      - the drop-in grade of release 3.0, byte for byte, and the compact
        derivative ``chenab_itx_g12_compact``, both from this tree
+   * - 5.0
+     - 46dfa3e
+     - the drop-in grade and the compact derivative of release 4.0, byte
+       for byte, and the memory derivative ``chenab_itx_g12_m256`` on eight
+       ``fakeram7_256x32``, from this tree
 
 To rebuild a release, check out its commit and run ``make signoff`` there,
 which builds the layout with ``make route`` and signs it off. At a831646,

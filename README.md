@@ -30,72 +30,91 @@ entering on the west edge and residuals leaving on the east edge.
 
 The drop-in's and compact's columns hold the figures of the release run
 release-4.0 (`make signoff SIGNOFF_ARGS=--release` in a clean clone of
-commit 3e24ce4) and of the own checks that it ran. The drop-in's layout and
+commit 3e24ce4) and of the own checks that it ran, which release-5.0
+reproduced byte for byte. The drop-in's layout and
 figures are byte for byte those of release 3.0. The memory derivative's
-column holds those of its recording sign-off run c50-2 and its own checks,
-with the frozen check of run c50-3. Paths into and out of the SRAMs, their
+column holds those of the same run release-5.0, which rebuilt the layout of
+its recording run c50-2 with the same figures. Paths into and out of the SRAMs, their
 power and the IR drop rest on the typical-only views of `fakeram7_128x64`
 and `fakeram7_256x32` and are estimates.
 
-| target | specification | drop-in, release 4.0 | compact, release 4.0 | memory derivative |
+| target | specification | drop-in, release 4.0 | compact, release 4.0 | memory derivative, release 5.0 |
 |---|---|---|---|---|
-| die area, outline | drop-in: release 1.0's, 162.864 x 101.790 um; compact: at most 14,900 um2 | 162.864 x 101.790 um, 16,578 um2, LEF equal to 1.0's (release-4.0) | 153.792 x 96.120 um, 14,782 um2 (release-4.0) | the compact's outline, 153.792 x 96.120 um, 14,782 um2 (c50-2), frozen 4 of 4 against the compact's outline file (c50-3) |
-| utilization at the floorplan, without spares | printed beside 2.2's 53.45% (drop-in) or the specification's 57.0% (compact) | 50.68% (release-4.0) | 56.96% (release-4.0) | 56.65% beside the specification's 56.6% (c50-2) |
-| standard-cell power on the workload at TT | goal at most 22.2 mW (drop-in), 18.6 mW (compact) | 18.255 mW (release-4.0) | 18.274 mW (release-4.0) | 18.335 mW, goal 18.6 mW (c50-2) |
-| whole-block power on the workload at TT | goal at most 55.5 mW (drop-in), 51.9 mW (compact) | 51.484 mW (release-4.0) | 51.503 mW (release-4.0) | 51.507 mW, goal 51.9 mW (c50-2) |
-| setup at SS, 0.63 V, 100 C (func, shift) | 833 ps, slack >= 0 | +25.7 ps, +5,615.8 ps (release-4.0) | +16.9 ps, +5,607 ps (release-4.0) | +31.1 ps, +5,580.5 ps (c50-2) |
-| hold at SS, TT and FF (func, shift) | slack >= 0 | +13.8 ps, +13.5 ps, both at FF (release-4.0) | +12.3 ps, +11.5 ps, both at FF (release-4.0) | +13.2 ps, +13.2 ps, both at FF (c50-2) |
-| function (bench, lockstep) | release 2.2's cycle for cycle | 16 of 16, 12 of 12 runs against 2.2 (release-4.0) | 16 of 16 (release-4.0), 12 of 12 runs against 2.2 (release-4.0) | 16 of 16 on its RTL, 12 of 12 runs against 2.2 (c50-2); bank proofs `bank_m256` and `bank_enable_m256` |
-| equivalence | netlist against the RTL | equiv 6 of 6, rtl 7 of 7 (release-4.0) | equiv 6 of 6, rtl 7 of 7 (release-4.0) | equiv 6 of 6, rtl 7 of 7 (c50-2) |
-| lanes | 6 to 12, planned 8 | 8 (release-4.0) | 8 (release-4.0) | 8 (c50-2) |
-| 16x16 array time | 2,048 / lanes | 256 cycles (release-4.0) | 256 cycles (release-4.0) | 256 cycles (c50-2) |
-| stalls on alternating 4x4, 32x32 DST-7, 64x64 | 0 | 0 (release-4.0) | 0 (release-4.0) | 0 (c50-2) |
-| clock (insertion, skew) | at most 350 ps and 80 ps | sign-off 250.1 ps and 30.4 ps, clock report at SS 259.4 ps and 32.5 ps (release-4.0) | sign-off 260.0 ps and 28.1 ps, clock report at SS 269.5 ps and 32.4 ps (release-4.0) | sign-off 256.0 ps and 31.2 ps, clock report at SS 250.2 ps mean and 32.7 ps (c50-2) |
-| static IR drop | at most 3% a rail, goal 2.48% | 1.62% (release-4.0) | 2.12% (release-4.0) | 1.72% (VSS; VDD 1.12%), every SRAM with a VDD and a VSS strap on M7 (c50-2) |
-| pins, edges and order frozen to 1.0 | release 1.0's 252 signal pins, each on its edge in its order | release 1.0's pins, frozen 4 of 4 (release-4.0) | release 1.0's edges and order, frozen 2 of 2 (release-4.0) | the compact's pins, edges and order (c50-2, c50-3) |
-| spare clusters (reach) | every logic cell within 15 um along x plus y | 67 clusters, 938 cells, 13.82 um (release-4.0) | 67 clusters, 938 cells, 12.58 um (release-4.0) | 68 clusters, 952 cells, 14.66 um (c50-2) |
-| signal routing | M7 and below, M8 and M9 power | M2 to M7, routing 6 of 6, DRC 3 of 3 (release-4.0) | M7 and below, routing 6 of 6, DRC 3 of 3 (release-4.0) | M2 to M7, routing 6 of 6, DRC 3 of 3 (c50-2) |
-| coverage | 90% of lines and branches | 100% of 2,082 lines and 1,608 branches (release-4.0) | 100% of lines and branches (release-4.0) | 100% of lines and branches (c50-2) |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (release-4.0) | 28 of 30, 19 of 20 (release-4.0) | 28 of 30, 19 of 20 (c50-2) |
-| planted faults | every one caught | 18 of 18 (release-4.0) | 1 of 1, its own fault `gate_scan_closed` (release-4.0). The 17 RTL faults are judged with the drop-in | 4 of 4: `gate_scan_closed` and three bank faults (c50-2) |
-| SLVT share | at most 35% | 6.80% of 40,766 cells (release-4.0) | 6.05% (release-4.0) | 5.72% of 41,028 cells (c50-2) |
+| die area, outline | drop-in: release 1.0's, 162.864 x 101.790 um; compact: at most 14,900 um2 | 162.864 x 101.790 um, 16,578 um2, LEF equal to 1.0's (release-4.0) | 153.792 x 96.120 um, 14,782 um2 (release-4.0) | the compact's outline, 153.792 x 96.120 um, 14,782 um2 (release-5.0), frozen 4 of 4 against the compact's outline file (release-5.0) |
+| utilization at the floorplan, without spares | printed beside 2.2's 53.45% (drop-in) or the specification's 57.0% (compact) | 50.68% (release-4.0) | 56.96% (release-4.0) | 56.65% beside the specification's 56.6% (release-5.0) |
+| standard-cell power on the workload at TT | goal at most 22.2 mW (drop-in), 18.6 mW (compact) | 18.255 mW (release-4.0) | 18.274 mW (release-4.0) | 18.335 mW, goal 18.6 mW (release-5.0) |
+| whole-block power on the workload at TT | goal at most 55.5 mW (drop-in), 51.9 mW (compact) | 51.484 mW (release-4.0) | 51.503 mW (release-4.0) | 51.507 mW, goal 51.9 mW (release-5.0) |
+| setup at SS, 0.63 V, 100 C (func, shift) | 833 ps, slack >= 0 | +25.7 ps, +5,615.8 ps (release-4.0) | +16.9 ps, +5,607 ps (release-4.0) | +31.1 ps, +5,580.5 ps (release-5.0) |
+| hold at SS, TT and FF (func, shift) | slack >= 0 | +13.8 ps, +13.5 ps, both at FF (release-4.0) | +12.3 ps, +11.5 ps, both at FF (release-4.0) | +13.2 ps, +13.2 ps, both at FF (release-5.0) |
+| function (bench, lockstep) | release 2.2's cycle for cycle | 16 of 16, 12 of 12 runs against 2.2 (release-4.0) | 16 of 16 (release-4.0), 12 of 12 runs against 2.2 (release-4.0) | 16 of 16 on its RTL, 12 of 12 runs against 2.2 (release-5.0); bank proofs `bank_m256` and `bank_enable_m256` |
+| equivalence | netlist against the RTL | equiv 6 of 6, rtl 7 of 7 (release-4.0) | equiv 6 of 6, rtl 7 of 7 (release-4.0) | equiv 6 of 6, rtl 7 of 7 (release-5.0) |
+| lanes | 6 to 12, planned 8 | 8 (release-4.0) | 8 (release-4.0) | 8 (release-5.0) |
+| 16x16 array time | 2,048 / lanes | 256 cycles (release-4.0) | 256 cycles (release-4.0) | 256 cycles (release-5.0) |
+| stalls on alternating 4x4, 32x32 DST-7, 64x64 | 0 | 0 (release-4.0) | 0 (release-4.0) | 0 (release-5.0) |
+| clock (insertion, skew) | at most 350 ps and 80 ps | sign-off 250.1 ps and 30.4 ps, clock report at SS 259.4 ps and 32.5 ps (release-4.0) | sign-off 260.0 ps and 28.1 ps, clock report at SS 269.5 ps and 32.4 ps (release-4.0) | sign-off 256.0 ps and 31.2 ps, clock report at SS 263.8 ps and 32.7 ps (release-5.0) |
+| static IR drop | at most 3% a rail, goal 2.48% | 1.62% (release-4.0) | 2.12% (release-4.0) | 1.72% (VSS; VDD 1.12%), every SRAM with a VDD and a VSS strap on M7 (release-5.0) |
+| pins, edges and order frozen to 1.0 | release 1.0's 252 signal pins, each on its edge in its order | release 1.0's pins, frozen 4 of 4 (release-4.0) | release 1.0's edges and order, frozen 2 of 2 (release-4.0) | the compact's pins, edges and order (release-5.0) |
+| spare clusters (reach) | every logic cell within 15 um along x plus y | 67 clusters, 938 cells, 13.82 um (release-4.0) | 67 clusters, 938 cells, 12.58 um (release-4.0) | 68 clusters, 952 cells, 14.66 um (release-5.0) |
+| signal routing | M7 and below, M8 and M9 power | M2 to M7, routing 6 of 6, DRC 3 of 3 (release-4.0) | M7 and below, routing 6 of 6, DRC 3 of 3 (release-4.0) | M2 to M7, routing 6 of 6, DRC 3 of 3 (release-5.0) |
+| coverage | 90% of lines and branches | 100% of 2,082 lines and 1,608 branches (release-4.0) | 100% of lines and branches (release-4.0) | 100% of lines and branches (release-5.0) |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (release-4.0) | 28 of 30, 19 of 20 (release-4.0) | 28 of 30, 19 of 20 (release-5.0) |
+| planted faults | every one caught | 18 of 18 (release-4.0) | 1 of 1, its own fault `gate_scan_closed` (release-4.0). The 17 RTL faults are judged with the drop-in | 4 of 4: `gate_scan_closed` and three bank faults (release-5.0) |
+| SLVT share | at most 35% | 6.80% of 40,766 cells (release-4.0) | 6.05% (release-4.0) | 5.72% of 41,028 cells (release-5.0) |
 
 ## Status
 
-Release 4.0 is signed off and rests on commit 3e24ce4. In a clean clone of
-that commit, `make signoff SIGNOFF_ARGS=--release` (run release-4.0, 134 min
-on 8 threads) built both layouts and signed them off one after the other,
-each with the release bars and the lock compared:
+Release 5.0 is signed off and rests on commit 46dfa3e. In a clean clone of
+that commit beside the project's lock, `make signoff SIGNOFF_ARGS=--release`
+(run release-5.0, 234 min on 8 threads) built the three layouts and signed
+them off one after the other, each with the release bars and the lock
+compared:
 
 | product | sign-off | own checks and hand-off |
 |---|---|---|
-| drop-in `chenab_itx_g12` | `SIGNOFF PASS`, 31 passed, goals 9 of 9, faults 18 of 18, record 20 of 20 (80 min, at most 33.4 GiB in use) | all passed; final DEF, netlist and GDS equal to release 3.0's (`make dropin-compare`); lockstep with release 2.2 on 12 of 12 runs; views equal to release 3.0's, LEF equal to 1.0's |
-| compact `chenab_itx_g12_compact` | `SIGNOFF PASS`, 31 passed, goals 8 of 8, faults 1 of 1, record 20 of 20 (48 min, at most 16.6 GiB in use) | all passed; views named `chenab_itx_compact`, LEF of 153.792 x 96.12 um |
+| drop-in `chenab_itx_g12` | `SIGNOFF PASS`, 31 passed, goals 9 of 9, faults 18 of 18, record 20 of 20 (94 min, at most 32.7 GiB in use) | all passed; final DEF, netlist and GDS equal to release 3.0's (`make release-compare`); lockstep with release 2.2 on 12 of 12 runs; views equal to release 3.0's but for the SRAM derate line of the SDC files, LEF equal to 1.0's |
+| compact `chenab_itx_g12_compact` | `SIGNOFF PASS`, 31 passed, goals 8 of 8, faults 1 of 1, record 20 of 20 (52 min, at most 15.1 GiB in use) | all passed; final DEF, netlist and GDS equal to release 4.0's (`make release-compare`); views equal to release 4.0's but for the SRAM derate line of the SDC files |
+| memory `chenab_itx_g12_m256` | `SIGNOFF PASS`, 31 passed, goals 9 of 9, faults 4 of 4, record 20 of 20 (78 min, at most 17.0 GiB in use) | all passed; lockstep with release 2.2 on 12 of 12 runs on its RTL; views named `chenab_itx_m256`, LEF equal to the compact's of release 4.0 with the name changed |
 
-`make handoff` in the same clone wrote and checked both sets of views, and
-`make handoff-check-bad` and `make own-checks-bad` for each product saw every
-broken input fail ([Release 4.0](runs/release-4.0.rst)). The derivative's
-first layout, run c40-1, had no overflow at 21.25% usage in its first global
-route, so its first outline was kept with 6.0 um bank channels, and run c40-2
-recorded its figures ([c40: first layouts of the compact
-derivative](runs/c40.rst)). The formal job `resid_entry_write` proves that no
-output-buffer entry's clock gate opens in a cycle that pops the same entry,
-so the mutant with the inverted clock at entry 10's gate, a survivor since
-release 3.0, is unobservable in functional mode. CI (`.ci/run` from a clean
-clone with an empty home folder) passed at commit 99c0938 in 14 min 0 s (run
-ci-40) and at the release record's commit 66e281c in 14 min 27 s (run
-ci-41). Releases 1.0 to 3.0, their sign-off runs and figures are described
-in [Release history](runs/history.rst).
+`make handoff-product`, `make handoff-check-bad-product` and `make
+own-checks-bad` ran for each product in the same clone and saw every broken
+input fail ([Release 5.0](runs/release-5.0.rst)). The memory derivative's
+first layout, run c50-1, kept the bank row of the specification against a
+centred alternative (run c50-alt), and run c50-2 recorded its figures; its
+frozen check needed a start with cells, which `make frozen-start` writes
+(run c50-3) ([c50: first layouts of the memory derivative](runs/c50.rst)).
+The formal jobs `bank_m256` and `bank_enable_m256` prove its bank half equal
+to release 4.0's at every written row read and its one surviving mutant
+unseen. CI (`.ci/run` from a clean clone with an empty home folder) passed
+at commit c203795 in 14 min 58 s (run ci-50), the landing that added the
+memory derivative. Release 4.0 is described in [Release 4.0](runs/release-4.0.rst),
+and releases 1.0 to 3.0 in [Release history](runs/history.rst).
 
 These remain open:
 
-- The derivative's setup margin is +16.9 ps (release-4.0, from `coef_valid` to
-  `u_coef_in.in_data[42]`) against the drop-in's +25.7 ps.
-- The derivative's static IR drop is 2.12% on VDD and 1.74% on VSS (release-4.0),
-  worst at the SRAM `g_bank[1].g_macro[1]`, against 1.62% in the drop-in
-  (release-4.0). It meets the goal of 2.48%, but the SRAM current is
-  unchanged, so a drop near the grade's was expected. The cause has not been
-  analysed.
+- The compact derivative's setup margin is +16.9 ps (release-5.0, from
+  `coef_valid` to `u_coef_in.in_data[42]`) against the drop-in's +25.7 ps and
+  the memory derivative's +31.1 ps.
+- The memory derivative has no spare cluster on `clk_fabric` (release-5.0):
+  no cluster's eight nearest registers are on that clock, so a metal fix
+  among the AHB-Lite slave's registers has spare gates but no spare flop on
+  its clock. In the build of its fault `gate_scan_closed` the fabric cluster
+  took `clk_core` by its vote.
+- The memory derivative's frozen check starts from the compact's outline
+  file with its eight SRAMs added (`make frozen-start`), since sign-off's
+  frozen check stops on a start without cells. The ports, pins, pin order
+  and outline it keeps are the outline file's, line for line.
+- The bank proofs of the memory derivative compare only rows that a quad
+  write has written, assume that a half is never read and written in one
+  cycle (the bank's assertion checks it in simulation only), and
+  `bank_enable_m256` holds `scan_en` low. The track counts of its bank
+  channels are computed from the nets, not read from the router.
+- The compact derivative's static IR drop is 2.12% on VDD and 1.74% on VSS
+  (release-4.0), worst at the SRAM `g_bank[1].g_macro[1]`, against 1.62% in
+  the drop-in (release-4.0). It meets the goal of 2.48%. Analysis run
+  c50-drop traced it to the phase of the M8 straps against the lower SRAM
+  row, which the smaller core moved by 5.664 um: with M8 in the drop-in's
+  phase the same layout read 1.60% ([c50](runs/c50.rst)). The compact's
+  layout stays as released, so the drop stays.
 - The floorplan check compares the derivative's rows with its outline file
   after cutting them at the layout's own macros, so a moved macro is caught
   only by the macro checks.
@@ -183,6 +202,7 @@ These remain open:
 | 2.2 | c44df4b | 2.1 with DONE_ON_IDLE and ID version 3, as a metal-only ECO | release-2.2 |
 | 3.0 | 5ec9fbb | a new layout of the grade with 71 register clock gates and 67 spare clusters | release-3.0 |
 | 4.0 | 3e24ce4 | the drop-in grade of 3.0, byte for byte, and the compact derivative `chenab_itx_g12_compact`, from one tree | release-4.0 |
+| 5.0 | 46dfa3e | the drop-in grade and the compact derivative of 4.0, byte for byte, and the memory derivative `chenab_itx_g12_m256` on eight `fakeram7_256x32` | release-5.0 |
 
 To rebuild a release, clone its commit, link `build/` to a folder under
 `/var/cache`, and run `make signoff` and then `make handoff` there with 8
