@@ -131,13 +131,21 @@ output and the interrupt are driven straight from a flip-flop.
      - north
      - scan chain outputs
 
-A beat is transferred on a rising edge of ``clk_core`` at which both
-``valid`` and ``ready`` of its stream are high. ``coef_ready`` and
-``resid_valid`` are low while ``rst_core_n`` is low and in the first cycle
-after it rises. In the RTL, ``scan_out`` is driven low and ``scan_in`` is
-unread. The chains are stitched in the layout, where each ``scan_out`` is
-gated by ``scan_en``, so it reads 0 while ``scan_en`` is low. ``scan_en`` must
-be low in functional operation.
+A beat is transferred on a rising edge of ``clk_core`` at which both ``valid``
+and ``ready`` of its stream are high. Where this document counts core cycles,
+a beat, a header included, is transferred or accepted in the cycle that starts
+at the clock edge that transfers it. The source may drop ``coef_valid``, or
+change its beat, before the beat is transferred. Once ``resid_valid`` is high,
+it stays high, with ``resid_data`` and ``resid_last`` unchanged, until the
+beat is transferred or a core reset. ``coef_ready`` and ``resid_valid`` are
+low in every cycle that starts at a core clock edge that samples
+``rst_core_n`` low. ``coef_ready`` can rise at the first edge that samples it
+high, so the first beat can be transferred at the next edge. A beat
+transferred at the first edge that samples ``rst_core_n`` low is lost with its
+block. In the RTL, ``scan_out`` is driven low and ``scan_in`` is unread. The
+chains are stitched in the layout, where each ``scan_out`` is gated by
+``scan_en``, so it reads 0 while ``scan_en`` is low. ``scan_en`` must be low
+in functional operation.
 
 Coefficient stream
 ------------------
@@ -428,13 +436,15 @@ access inserts wait states (``ahb_hreadyout`` low), at most 10 fabric cycles.
 Unused bits read as zero and ignore writes. The counters are 32 bits and wrap.
 IRQ_STATUS bits are sticky. BLOCK_DONE sets when ``resid_last`` is
 transferred, or with DONE_ON_IDLE at 1 when the block drains, as described
-below. ERR_HEADER sets when a header with a substitute is accepted,
-ERR_SHORT and ERR_LONG when the block that has them ends (or, for ERR_LONG, when
-a beat outside any block is dropped). ``irq`` is high while any bit is set in
-both IRQ_STATUS and IRQ_ENABLE. It follows the register through a
-synchronizer, so it rises and falls one core cycle plus 2 to 3 fabric cycles
-after the register changes. ``irq`` is low while ``rst_fabric_n`` is low and for up to three fabric
-cycles after it rises, until the synchronizer has refilled.
+below. ERR_HEADER sets when a header with a substitute is accepted, ERR_SHORT
+and ERR_LONG when the block that has them ends (or, for ERR_LONG, when a beat
+outside any block is dropped). ``irq`` is high while any bit is set in both
+IRQ_STATUS and IRQ_ENABLE. It follows the register through a synchronizer, so
+it rises and falls one core cycle plus 1 to 3 fabric cycles after the register
+changes. At a core reset ``irq`` falls 1 to 3 fabric cycles after the first
+core clock edge that samples ``rst_core_n`` low. ``irq`` is low while
+``rst_fabric_n`` is low and for up to three fabric cycles after it rises,
+until the synchronizer has refilled.
 
 BLOCK_DONE on drain
 ~~~~~~~~~~~~~~~~~~~
@@ -442,11 +452,10 @@ BLOCK_DONE on drain
 With DONE_ON_IDLE at 1 the block raises BLOCK_DONE when it has drained, that
 is when no accepted block is left to output, instead of once for each output
 block. The times below count core cycles from cycle 0, the cycle in which an
-output block is done. That is the core cycle after the one in which its
-``resid_last`` is transferred. BLOCKS_OUT counts the block in cycle 0 and
-reads the new count from cycle +1. An event raised in a cycle sets its
-IRQ_STATUS bit at the end of that cycle, so the bit reads 1 from the next
-cycle.
+output block is done. That is the cycle in which its ``resid_last`` is
+transferred. BLOCKS_OUT counts the block in cycle 0 and reads the new count
+from cycle +1. An event raised in a cycle sets its IRQ_STATUS bit at the end
+of that cycle, so the bit reads 1 from the next cycle.
 
 STATUS.BUSY is high while the count of blocks accepted and not yet done is
 above zero. A header accepted in a cycle is counted from the next cycle, and
@@ -667,6 +676,8 @@ Where requests meet
        It is captured only if VALID is still 0 or ERR_BLOCK is written in
        that cycle. VALID is still 0 there if it was 0 before the header, the
        open block had every data beat and the header had no substitute.
+       ``coef_ready`` is low at the clock edge after every header transfer,
+       so no other beat is accepted in the cycle of this later ERR_SHORT.
    * - A data beat outside any block
      - ERR_LONG sets in IRQ_STATUS. ERR_BLOCK is not changed, even while
        VALID is 0. An ERR_BLOCK write in the same cycle clears it as usual.
@@ -746,6 +757,9 @@ Resets
 
 Both resets are synchronous and active low, and both clocks must run while a
 reset is low. Each reset must stay low for at least its minimum length.
+Outside reset either clock may stop and start again, and the block goes on
+where it stopped. Stop ``clk_core`` only while no AHB-Lite transfer to the
+block is in its data phase, and start none until it runs again.
 
 .. list-table::
    :header-rows: 1

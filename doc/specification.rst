@@ -1848,16 +1848,17 @@ The event at the input of IRQ_STATUS bit 0 is:
    idle        = busy_previous & !status_busy
    block_done  = (done_on_idle_delayed & idle) | (!done_on_idle & ev_block_done)
 
-``ev_block_done`` is high in the cycle after the ``resid_last`` transfer, and
-``idle`` one cycle later, in the first cycle with ``status_busy`` low. The two
-sources of the event are therefore a cycle apart. A select that read
+``ev_block_done`` is high in the cycle of the ``resid_last`` transfer
+(cycle 0), and ``idle`` one cycle later, in the first cycle with
+``status_busy`` low. The two sources of the event are therefore a cycle
+apart. A select that read
 ``done_on_idle`` in both terms would lose the event when CTRL is written from
 1 to 0 in the cycle of ``ev_block_done``, and would raise two when it is
 written from 0 to 1 there. The idle term takes the bit delayed by one core
-cycle instead, so both terms read the value of the cycle of
-``ev_block_done``, and no CTRL write in any cycle around a block's end loses
-or doubles the event. Only IRQ_STATUS bit 0 takes the selected event.
-BLOCKS_OUT keeps ``ev_block_done``.
+cycle instead, so both terms read the value of the cycle of ``ev_block_done``,
+and no CTRL write in any cycle around a block's end loses or doubles the
+event. Only IRQ_STATUS bit 0 takes the selected event. BLOCKS_OUT keeps
+``ev_block_done``.
 
 Three new registers hold the state. Each is a spare flop of the clusters at
 the register unit, ``spare_42_6`` and ``spare_52_7``, which are on

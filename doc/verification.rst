@@ -358,13 +358,13 @@ ERR_BLOCK
 
 The testbench works out the expected ERR_BLOCK itself. One process follows
 every accepted beat at its transfer cycle, with the framing and the BLOCKS_IN
-count, and takes short and long blocks from the data beats counted against
-the size in the expected output header, cross-checked with that header's
-error flags. The model's ``run_stream`` gives the same value for a stream. It
+count, and takes short and long blocks from the data beats counted against the
+size in the expected output header, cross-checked with that header's error
+flags. The model's ``run_stream`` gives the same value for a stream. It
 assumes that the late ERR_SHORT of a header-only block inside an open block
-has a core cycle of its own, which ``coef_ready`` ensures, since it is low in
-the cycle after every header. The testbench counted that meeting in every run
-and never saw it.
+has a core cycle of its own, which ``coef_ready`` ensures, since it is low at
+the clock edge after every header transfer. The testbench counted that meeting
+in every run and never saw it.
 
 .. list-table::
    :header-rows: 1
