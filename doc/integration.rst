@@ -962,6 +962,12 @@ lines:
 Sign-off status
 ---------------
 
+Release 5.1 (commit d81449a) signed off the three products of release 5.0
+again in one clean-clone run of ``make signoff`` with the release bars (run
+release-5.1): each passed 31 checks (SIGNOFF PASS), the drop-in's and the
+compact's final DEF, netlist and GDS equal releases 3.0 and 4.0, and the
+memory derivative's views equal release 5.0's (``runs/release-5.1.rst``).
+
 Release 5.0 (commit 46dfa3e) signed off the three products in one
 clean-clone run of ``make signoff`` with the release bars (run release-5.0).
 The drop-in ``chenab_itx_g12`` and the compact derivative

@@ -3143,6 +3143,10 @@ tree.
      - the drop-in grade and the compact derivative of release 4.0, byte
        for byte, and the memory derivative ``chenab_itx_g12_m256`` on eight
        ``fakeram7_256x32``, from this tree
+   * - 5.1
+     - d81449a
+     - the three products of release 5.0, byte for byte, with the interface
+       documents corrected
 
 To rebuild a release, check out its commit and run ``make signoff`` there,
 which builds the layout with ``make route`` and signs it off. At a831646,

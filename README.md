@@ -63,21 +63,23 @@ and `fakeram7_256x32` and are estimates.
 
 ## Status
 
-Release 5.0 is signed off and rests on commit 46dfa3e. In a clean clone of
-that commit beside the project's lock, `make signoff SIGNOFF_ARGS=--release`
-(run release-5.0, 234 min on 8 threads) built the three layouts and signed
-them off one after the other, each with the release bars and the lock
-compared:
+Release 5.1 is signed off and rests on commit d81449a. It is release 5.0's
+three products, byte for byte, with the interface documents corrected. In a
+clean clone of that commit beside the project's lock, `make signoff
+SIGNOFF_ARGS=--release` (run release-5.1, 241 min on 8 threads) built the
+three layouts and signed them off one after the other, each with the release
+bars and the lock compared:
 
 | product | sign-off | own checks and hand-off |
 |---|---|---|
-| drop-in `chenab_itx_g12` | `SIGNOFF PASS`, 31 passed, goals 9 of 9, faults 18 of 18, record 20 of 20 (94 min, at most 32.7 GiB in use) | all passed; final DEF, netlist and GDS equal to release 3.0's (`make release-compare`); lockstep with release 2.2 on 12 of 12 runs; views equal to release 3.0's but for the SRAM derate line of the SDC files, LEF equal to 1.0's |
-| compact `chenab_itx_g12_compact` | `SIGNOFF PASS`, 31 passed, goals 8 of 8, faults 1 of 1, record 20 of 20 (52 min, at most 15.1 GiB in use) | all passed; final DEF, netlist and GDS equal to release 4.0's (`make release-compare`); views equal to release 4.0's but for the SRAM derate line of the SDC files |
-| memory `chenab_itx_g12_m256` | `SIGNOFF PASS`, 31 passed, goals 9 of 9, faults 4 of 4, record 20 of 20 (78 min, at most 17.0 GiB in use) | all passed; lockstep with release 2.2 on 12 of 12 runs on its RTL; views named `chenab_itx_m256`, LEF equal to the compact's of release 4.0 with the name changed |
+| drop-in `chenab_itx_g12` | `SIGNOFF PASS`, 31 passed, goals 9 of 9, faults 18 of 18, record 20 of 20 (101 min, at most 32.6 GiB in use) | all passed; final DEF, netlist and GDS equal to release 3.0's (`make release-compare`); lockstep with release 2.2 on 12 of 12 runs; views equal to release 3.0's but for the SRAM derate line of the SDC files, LEF equal to 1.0's |
+| compact `chenab_itx_g12_compact` | `SIGNOFF PASS`, 31 passed, goals 8 of 8, faults 1 of 1, record 20 of 20 (50 min, at most 13.8 GiB in use) | all passed; final DEF, netlist and GDS equal to release 4.0's (`make release-compare`); views equal to release 4.0's but for the SRAM derate line of the SDC files |
+| memory `chenab_itx_g12_m256` | `SIGNOFF PASS`, 31 passed, goals 9 of 9, faults 4 of 4, record 20 of 20 (71 min, at most 16.9 GiB in use) | all passed; lockstep with release 2.2 on 12 of 12 runs on its RTL; views equal to release 5.0's, named `chenab_itx_m256`, LEF equal to the compact's of release 4.0 with the name changed |
 
 `make handoff-product`, `make handoff-check-bad-product` and `make
 own-checks-bad` ran for each product in the same clone and saw every broken
-input fail ([Release 5.0](runs/release-5.0.rst)). The memory derivative's
+input fail ([Release 5.1](runs/release-5.1.rst)). Release 5.0 (commit
+46dfa3e, run release-5.0) is described in [Release 5.0](runs/release-5.0.rst). The memory derivative's
 first layout, run c50-1, kept the bank row of the specification against a
 centred alternative (run c50-alt), and run c50-2 recorded its figures; its
 frozen check needed a start with cells, which `make frozen-start` writes
@@ -204,6 +206,7 @@ These remain open:
 | 3.0 | 5ec9fbb | a new layout of the grade with 71 register clock gates and 67 spare clusters | release-3.0 |
 | 4.0 | 3e24ce4 | the drop-in grade of 3.0, byte for byte, and the compact derivative `chenab_itx_g12_compact`, from one tree | release-4.0 |
 | 5.0 | 46dfa3e | the drop-in grade and the compact derivative of 4.0, byte for byte, and the memory derivative `chenab_itx_g12_m256` on eight `fakeram7_256x32` | release-5.0 |
+| 5.1 | d81449a | the three products of 5.0, byte for byte, with the interface documents corrected | release-5.1 |
 
 To rebuild a release, clone its commit, link `build/` to a folder under
 `/var/cache`, and run `make signoff` and then `make handoff` there with 8
