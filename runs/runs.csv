@@ -73,3 +73,4 @@ ci-50,2026-12-25,c203795,CI,,,,,,,,".ci/run in a clean clone with an empty home 
 release-5.0,2026-12-25,46dfa3e,sign-off,31.1,0.0,13.2,0,0,6182.4,41028,"make signoff SIGNOFF_ARGS=--release in a clean clone beside the lock, 8 threads, 234 min: chenab_itx_g12 SIGNOFF PASS (31 passed, faults 18 of 18, record 20 of 20, 94 min, at most 32.7 GiB; release-compare 3 of 3 against release 3.0), chenab_itx_g12_compact SIGNOFF PASS (31 passed, goals 8 of 8, faults 1 of 1, 52 min, at most 15.1 GiB; release-compare 3 of 3 against release 4.0) and chenab_itx_g12_m256 SIGNOFF PASS (31 passed, goals 9 of 9: die 14,782 um2, standard cells 18.335 mW, whole 51.507 mW, IR 1.72%; faults 4 of 4, record 20 of 20, 78 min, at most 17.0 GiB); every own check of the three passed; hand-off of the three (memory derivative's LEF equal to the compact's renamed), hand-off bad inputs 40, 51 and 51 cases, own-check bad inputs 23, 24 and 23; figures in this row are the memory derivative's (release-5.0.rst)"
 ci-51,2026-12-25,79c80d3,CI,,,,,,,,".ci/run in a clean clone with an empty home folder, 8 threads, on the release record's commit, with nothing beside it: passed in 14 min 34 s"
 release-5.1,2026-12-25,d81449a,sign-off,31.1,0.0,13.2,0,0,6182.4,41028,"make signoff SIGNOFF_ARGS=--release in a clean clone beside the lock, 8 threads, 241 min: chenab_itx_g12 SIGNOFF PASS (31 passed, faults 18 of 18, record 20 of 20, 101 min, at most 32.6 GiB; release-compare 3 of 3 against release 3.0), chenab_itx_g12_compact SIGNOFF PASS (31 passed, goals 8 of 8, faults 1 of 1, 50 min, at most 13.8 GiB; release-compare 3 of 3 against release 4.0) and chenab_itx_g12_m256 SIGNOFF PASS (31 passed, goals 9 of 9 with release-5.0's figures, faults 4 of 4, record 20 of 20, 71 min, at most 16.9 GiB; its eleven views equal release 5.0's by SHA-256); every own check of the three passed; hand-off bad inputs 40, 51 and 51 cases, own-check bad inputs 23, 24 and 23; figures in this row are the memory derivative's (release-5.1.rst)"
+ci-52,2026-12-25,207589c,CI,,,,,,,,".ci/run in a clean clone with an empty home folder, 8 threads, on release 5.1's record commit, with nothing beside it: passed in 15 min 16 s"

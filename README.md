@@ -88,8 +88,9 @@ The formal jobs `bank_m256` and `bank_enable_m256` prove its bank half equal
 to release 4.0's at every written row read and its one surviving mutant
 unseen. CI (`.ci/run` from a clean clone with an empty home folder) passed
 at commit c203795 in 14 min 58 s (run ci-50), the landing that added the
-memory derivative, and at the release record's commit 79c80d3 in 14 min 34 s
-(run ci-51). Release 4.0 is described in [Release 4.0](runs/release-4.0.rst),
+memory derivative, at release 5.0's record commit 79c80d3 in 14 min 34 s
+(run ci-51), and at release 5.1's record commit 207589c in 15 min 16 s (run
+ci-52). Release 4.0 is described in [Release 4.0](runs/release-4.0.rst),
 and releases 1.0 to 3.0 in [Release history](runs/history.rst).
 
 These remain open:
